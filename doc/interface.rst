@@ -1,0 +1,284 @@
+Glockner-CEP interface
+======================
+
+This manual gives everything that can be seen at the ports of the two levels,
+``cep_top`` and its partition ``cep_quad``. A testbench or a reference model
+can be written from it alone. ``N`` stands for the parameter ``N_BANKS`` of
+``cep_top``, and ``T`` for its parameter ``TOP_CHAINS``, the number of scan
+chains that the top adds to the sixteen of its partitions.
+
+Every stream is valid/ready. A word moves on a rising edge of its clock at
+which both valid and ready are 1. A valid word stays on the port, unchanged,
+until it moves. No port takes a word while the logic behind it is in reset.
+
+Ports of cep_top
+----------------
+
+=====================  =====  =========  ===========  ==========================================
+port                   dir    width      clock        use
+=====================  =====  =========  ===========  ==========================================
+``clk``                in     1                       core clock, 115 MHz
+``rst_n``              in     1          async        core reset, active low
+``ev<q>_valid``        in     1          ``clk``      event of quadrant q (q = 0 to 3)
+``ev<q>_ready``        out    1          ``clk``
+``ev<q>_patch``        in     250        ``clk``      5x5 samples, see `Events`_
+``ev<q>_col``          in     11         ``clk``      centre pixel column within the quadrant
+``ev<q>_row``          in     11         ``clk``      centre pixel row within the quadrant
+``host_valid``         in     1          ``clk``      host stream, see `Host packets`_
+``host_ready``         out    1          ``clk``
+``host_data``          in     32         ``clk``
+``host_last``          in     1          ``clk``      last word of a packet
+``ro_clk``             in     1                       readout clock, 80 MHz, asynchronous to ``clk``
+``ro_rst_n``           in     1          async        readout reset, active low
+``ro_valid``           out    1          ``ro_clk``   readout stream, see `Readout frame`_
+``ro_ready``           in     1          ``ro_clk``
+``ro_data``            out    32         ``ro_clk``
+``ro_last``            out    1          ``ro_clk``   last word of a frame
+``test_mode``          in     1                       scan test: bypasses the reset synchronizers
+``scan_en``            in     1                       scan shift enable
+``scan_in``            in     16 + T                  chain inputs
+``scan_out``           out    16 + T                  chain outputs
+``mbist_mode``         in     1          ``clk``      memory test mode
+``mbist_start``        in     1          ``clk``      starts the memory test
+``mbist_done``         out    1          ``clk``      all memory tests finished
+``mbist_fail``         out    4 + N      ``clk``      one fail bit per SRAM
+=====================  =====  =========  ===========  ==========================================
+
+Chains 4q to 4q + 3 of ``scan_in`` and ``scan_out`` belong to partition q. Of
+the top's own chains, 16 to 14 + T are clocked by ``clk`` and chain 15 + T by
+``ro_clk``. Until the chains are stitched in the layout, ``scan_out`` is 0.
+
+Ports of cep_quad
+-----------------
+
+The partition has the same ``clk``, ``rst_n``, ``test_mode`` and ``scan_en``,
+four chains (``scan_in[3:0]``, ``scan_out[3:0]``), the event stream without
+the quadrant number (``ev_valid``, ``ev_ready``, ``ev_patch``, ``ev_col``,
+``ev_row``), and these ports towards the top.
+
+=================  =====  =====  ==================================================
+port               dir    width  use
+=================  =====  =====  ==================================================
+``cfg_mode3x3``    in     1      1 selects 3x3 mode
+``map_valid``      in     1      map write
+``map_ready``      out    1
+``map_addr``       in     9      map entry address
+``map_data``       in     32     map entry
+``pos_valid``      out    1      position stream
+``pos_ready``      in     1
+``pos_x``          out    21     column position, 1/256 pixel, two's complement
+``pos_y``          out    21     row position, 1/256 pixel, two's complement
+``mbist_mode``     in     1
+``mbist_start``    in     1
+``mbist_done``     out    1
+``mbist_fail``     out    1
+=================  =====  =====  ==================================================
+
+Events
+------
+
+An event is a 5x5 patch of 10-bit unsigned samples centred on the pixel
+(``ev_col``, ``ev_row``). Sample S(r, c) of patch row r and patch column c
+(both 0 to 4) lies in ``ev_patch[10(5r+c)+9 : 10(5r+c)]`` and belongs to pixel
+(``ev_col`` + c - 2, ``ev_row`` + r - 2). In 3x3 mode every sample with r or c
+equal to 0 or 4 is taken as 0.
+
+Each partition takes one event a cycle and gives one position for each event,
+in the order of the events. The number of cycles between them is not part of
+this interface.
+
+The partition forms the row sums R(r), the column sums C(c) and
+
+* Q = sum of all S(r, c)
+* Nx = sum over c of c C(c), Ny = sum over r of r R(r)
+* dx = 2 Nx - 3 Q, dy = 2 Ny - 3 Q.
+
+The ratio bins are
+
+* bin_x = 16 and bin_y = 8 if Q = 0
+* bin_x = 0 if dx < 0, 31 if dx >= 2 Q, else floor(16 dx / Q)
+* bin_y = 0 if dy < 0, 15 if dy >= 2 Q, else floor(8 dy / Q).
+
+This is floor(32 (Nx/Q - 1.5)) and floor(16 (Ny/Q - 1.5)), clamped, which bins
+the centroid's offset within the central pixel. The same formula serves 3x3
+mode: with the outer ring at zero, weights 1 to 3 on the inner columns equal
+weights 0 to 2 plus Q, so 1.5 Q there is the 0.5 Q of 3x3 weights.
+
+The map entry at address 16 bin_x + bin_y (``{bin_x, bin_y}``) holds the
+offsets off_x in bits 15:0 and off_y in bits 31:16, each a 16-bit two's
+complement number in 1/256 pixel. The position is
+
+* ``pos_x`` = 256 ``ev_col`` + off_x
+* ``pos_y`` = 256 ``ev_row`` + off_y
+
+in 21-bit two's complement, which holds the whole range of -32,768 to
+556,799 without overflow.
+
+Map writes
+----------
+
+A word on ``map_valid``, ``map_addr`` and ``map_data`` writes that map entry.
+The map SRAM has one port. A write wins over an event's read in the same
+cycle, and the event waits one cycle, so events slow down but a write never
+waits for events. Every event accepted on ``ev_*`` after the cycle in which a
+map write moved reads the new entry; an event accepted earlier may read the old
+or the new one. ``map_ready`` is 0 during reset and in memory test mode. The
+SRAM is not cleared by reset, so the map must be loaded after power-up.
+
+Host packets
+------------
+
+A packet is one or more 32-bit words on the host stream, the last one marked by
+``host_last``. The first word is the header, whose bits 31:28 hold the opcode.
+Header bits that the table does not name are ignored.
+
+======  ========  =======================================================  =============
+opcode  packet    header fields                                            words
+======  ========  =======================================================  =============
+1       MAP       quadrant [27:26], start address [24:16], count - 1 [8:0]  1 + count
+2       WINDOW    origin row ``oy`` [27:14], origin column ``ox`` [13:0]    1
+3       MODE      3x3 mode [0]                                               1
+4       START     run [0]                                                    1
+5       READOUT                                                              1
+6       CLEAR                                                                1
+======  ========  =======================================================  =============
+
+MAP is followed by count entries (1 to 512), written to the map of the named
+quadrant at the start address and the following ones, modulo 512. WINDOW takes
+its origin in quarter-pixel bins. Packets run in order, each once the one
+before it has ended.
+
+Errors. A packet is discarded and counted as one packet error when
+
+* its opcode is 0 or 7 to 15 (its words up to ``host_last`` are dropped)
+* a one-word packet has no ``host_last`` on its header (it does not run, and
+  its words up to ``host_last`` are dropped)
+* a MAP packet ends before its count of entries (the entries that arrived are
+  written and stay)
+* a MAP packet has more words than its count (the entries up to the count are
+  written, the rest up to ``host_last`` are dropped).
+
+MAP entries take effect as they arrive, so after an error in a MAP packet the
+map holds a mix of new and old entries, and the host must load it again.
+
+``host_ready`` is 0 during reset, in memory test mode, while a MAP entry waits
+for its partition, while a READOUT runs and while a CLEAR runs.
+
+Configuration
+-------------
+
+==============  ==========  ========================================
+register        reset       set by
+==============  ==========  ========================================
+run             0           START
+3x3 mode        0           MODE
+ox, oy          0, 0        WINDOW
+counted         0           +1 per accumulated event, 32 bits
+dropped         0           +1 per dropped position, 32 bits
+errors          0           +1 per packet error, 16 bits
+==============  ==========  ========================================
+
+The counters saturate and are cleared by CLEAR and by a core reset. MODE,
+WINDOW and START take effect in the cycle after their header moves. MODE then
+applies to events that reach a partition's sums after the change; events
+already past that point may be taken in either mode. WINDOW applies to
+positions that reach the window test after the change; those already past it
+count in the bins of the old origin.
+
+Accumulation
+------------
+
+Position (``pos_x``, ``pos_y``) of quadrant q has the global position
+gx = ``pos_x`` + 524,288 (q mod 2) and gy = ``pos_y`` + 524,288 (q div 2), in
+1/256 pixel. Quadrant 0 is at the origin, 1 to its right, 2 below it and 3
+diagonal. Its quarter-pixel bin is (floor(gx / 64) - ox, floor(gy / 64) - oy)
+= (x, y). The window holds 0 <= x < 16 N and 0 <= y < 64.
+
+A position is dropped, and counted in dropped, when run is 0 or the bin lies
+outside the window. Otherwise the count of bin (x, y) goes up by one, unless it
+is 65,535, and counted goes up by one. Every position is thus either counted or
+dropped, once.
+
+Bin (x, y) lives in bank (p + y) mod N, word 8 y + (p div N), at bits 15:0 if
+x is even and 31:16 if it is odd, where p = x div 2. Consecutive bin pairs of a
+row, and consecutive rows of a column, fall on different banks.
+
+Outcomes where requests meet:
+
+* Positions of several quadrants on one bank in one cycle all count. They are
+  served in round-robin order, which is not part of this interface.
+* Hits on one bin at any distance in cycles, including back to back, all count:
+  a bin hit k times goes up by k, up to 65,535.
+* A full queue in a bank holds its source, and the source holds its partition's
+  position stream, so no position is lost.
+
+Counts are not cleared by reset. CLEAR sets every count to zero.
+
+READOUT and CLEAR
+-----------------
+
+READOUT and CLEAR pause accumulation. The sources stop taking positions (the
+partitions hold them, so ``ev_ready`` can fall), and the command waits until
+every position taken has reached its bank. Run keeps its value, and
+accumulation goes on when the command ends.
+
+READOUT then reads the window into the readout stream and ends when the last
+word of its frame, the trailer, has entered the readout FIFO. A READOUT that
+arrives while the readout domain is in reset ends at once without a frame.
+
+CLEAR writes zero to every word of every bank (512 cycles) and clears the
+counters. Positions held during a CLEAR count in the new histogram if run is
+1, at the origin that holds then, so a host that changes the window sends
+START 0, CLEAR, WINDOW and START 1.
+
+Readout frame
+-------------
+
+A frame has 512 N data words in raster order, then three trailer words. Data
+word i (i = 0 to 512 N - 1) holds bins (2p, y) in bits 15:0 and (2p + 1, y)
+in bits 31:16, with y = i div 8N and p = i mod 8N.
+
+=======  ==========================================================  ===========
+word     contents                                                    ``ro_last``
+=======  ==========================================================  ===========
+T0       counted                                                     0
+T1       dropped                                                     0
+T2       abort flag [31], errors [15:0], other bits 0                1
+=======  ==========================================================  ===========
+
+Counted, dropped and errors are the values when the last data word was read.
+Frames follow each other in the order of their READOUT packets.
+
+Resets
+------
+
+``rst_n`` and ``ro_rst_n`` are asserted asynchronously and released by
+synchronizers. In ``test_mode`` the synchronizers are bypassed.
+
+Core reset. The partitions, the host decoder, the configuration, the
+counters and the accumulation pipeline go to their reset state; ``ev<q>_ready``
+and ``host_ready`` are 0. The SRAM contents stay. If the readout side has
+already put a data word of the frame on its outputs, it keeps that word until it
+moves, then ends the frame with a trailer whose T0 and T1 are 0 and whose T2
+has the abort flag and errors 0. Words of the frame that had not reached the
+outputs are discarded. Otherwise it sends nothing. ``ro_valid`` then stays 0
+until both domains are out of reset.
+
+Readout reset. ``ro_valid`` falls at once and the frame is cut without a
+trailer. The core side abandons a READOUT in progress, discards what it had not
+sent, and accumulation goes on. ``ro_valid`` stays 0 until both domains are out
+of reset; the next READOUT gives a whole frame.
+
+A transfer is accepted in the first cycle after a reset ends.
+
+Memory test
+-----------
+
+With ``mbist_mode`` at 1, a rising ``mbist_start`` runs March C- on every SRAM
+at once: ascending write 0, ascending read 0 write 1, ascending read 1 write 0,
+descending read 0 write 1, descending read 1 write 0, ascending read 0, with
+words of all zeros and all ones. ``mbist_done`` rises when every SRAM has
+finished and holds, with the fail bits, until ``mbist_mode`` falls or the next
+start. ``mbist_fail`` bit q is the map SRAM of partition q and bit 4 + b bank
+b. The test destroys the map and the counts. In memory test mode the streams
+take nothing and ``ro_valid`` is 0.
