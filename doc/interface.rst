@@ -224,7 +224,7 @@ accumulation goes on when the command ends.
 
 READOUT then reads the window into the readout stream and ends when the last
 word of its frame, the trailer, has entered the readout FIFO. A READOUT that
-arrives while the readout domain is in reset ends at once without a frame.
+arrives while the readout domain is in reset ends without a frame.
 
 CLEAR writes zero to every word of every bank (512 cycles) and clears the
 counters. Positions held during a CLEAR count in the new histogram if run is
@@ -257,19 +257,25 @@ synchronizers. In ``test_mode`` the synchronizers are bypassed.
 
 Core reset. The partitions, the host decoder, the configuration, the
 counters and the accumulation pipeline go to their reset state; ``ev<q>_ready``
-and ``host_ready`` are 0. The SRAM contents stay. If the readout side has
-already put a data word of the frame on its outputs, it keeps that word until it
-moves, then ends the frame with a trailer whose T0 and T1 are 0 and whose T2
-has the abort flag and errors 0. Words of the frame that had not reached the
-outputs are discarded. Otherwise it sends nothing. ``ro_valid`` then stays 0
-until both domains are out of reset.
+and ``host_ready`` are 0. The SRAM contents stay. A frame is open on the
+readout side from its first word on ``ro_*`` until the word with ``ro_last``
+moves. If a frame is open, the readout side keeps the word on its outputs until
+it moves, then ends the frame with three aborted trailer words: T0 and T1 are 0,
+T2 has the abort flag and errors 0, and the last carries ``ro_last``. This
+holds also when the word on the outputs was the frame's own T0 or T1, so such a
+frame is three words longer. If the word on the outputs was the frame's own T2,
+the frame ends normally. Words that had not reached the outputs are discarded.
+If no word of the frame had been offered, nothing is sent. ``ro_valid`` then
+stays 0 until both domains are out of reset.
 
 Readout reset. ``ro_valid`` falls at once and the frame is cut without a
 trailer. The core side abandons a READOUT in progress, discards what it had not
 sent, and accumulation goes on. ``ro_valid`` stays 0 until both domains are out
 of reset; the next READOUT gives a whole frame.
 
-A transfer is accepted in the first cycle after a reset ends.
+The ready outputs of a domain rise within four clock edges after its reset
+port is released, and a transfer is accepted in the first cycle in which they
+are 1.
 
 Memory test
 -----------
@@ -280,5 +286,7 @@ descending read 0 write 1, descending read 1 write 0, ascending read 0, with
 words of all zeros and all ones. ``mbist_done`` rises when every SRAM has
 finished and holds, with the fail bits, until ``mbist_mode`` falls or the next
 start. ``mbist_fail`` bit q is the map SRAM of partition q and bit 4 + b bank
-b. The test destroys the map and the counts. In memory test mode the streams
-take nothing and ``ro_valid`` is 0.
+b. The test destroys the map and the counts. In memory test mode the event and
+host streams take nothing. A frame in progress pauses: a word already on the
+readout outputs stays until it moves, and no further word is offered until
+``mbist_mode`` falls.

@@ -1,0 +1,170 @@
+Glockner-CEP design review
+==========================
+
+Before design work began, the architecture was checked against Glockner-CEP
+block implementation specification by working concrete cases through it. Each
+row below is a case that failed, with the fix now in Glockner-CEP
+specification, or the reason for none, and the test or run that covers it.
+None of these tests and runs has been made yet. The runs record each one as it
+is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - With 4 queue entries and a 5-cycle credit round trip, a quadrant that
+       stays on one bank launches only 4 times in 5 cycles, so the peak rate
+       falls below 4.0. The peak workload was not defined well enough to
+       measure.
+     - high
+     - Six entries per queue. The peak workload puts quadrant q at cycle t on
+       bank (q + t) mod ``N_BANKS``, in a window over the sensor centre.
+     - ``peak_workload``, ``one_bank``, and the reference model's rate for
+       the same stimuli
+   * - DR2
+     - A readout reset alone cleared the read pointer while the core side kept
+       its copy, so two words were lost and ``ro_last`` landed in the next
+       frame. A core reset alone emptied the FIFO under an offered word, and
+       the frame ended without ``ro_last``.
+     - high
+     - Each reset is taken into the other domain. A core reset lets the
+       offered word finish and closes the frame with an aborted trailer. A
+       readout reset cuts the frame. Writer and ``ro_valid`` stay off until
+       both domains are out of reset.
+     - ``core_reset``, ``readout_reset``
+   * - DR3
+     - A CLEAR decoded a few cycles after a READOUT zeroed the banks faster
+       than the 80 MHz readout read them, so the frame held mostly zeros. A
+       START then counted into unread bins.
+     - high
+     - Commands run in order, and ``host_ready`` stays 0 while a READOUT or a
+       CLEAR runs.
+     - ``back_to_back``, ``readout_backpressure``
+   * - DR4
+     - Ratio bins taken from Nx / Q over the whole patch used about 7% of the
+       map for a real event spread, and bin_y stepped by a quarter pixel, so y
+       could not be corrected.
+     - medium
+     - Bin the centroid's offset within the central pixel, 32 steps in x and
+       16 in y, clamped, with Q = 0 on the centre bins.
+     - ``subpixel``
+   * - DR5
+     - With the bank chosen by x alone, a column or a spot narrower than a
+       bin pair sends every update to one bank, one update a cycle.
+     - medium
+     - Bank (p + y) mod ``N_BANKS``, word {y, p div ``N_BANKS``}, which stays
+       one-to-one for every count from 6 to 12.
+     - ``one_bank``, ``uniform``
+   * - DR6
+     - Four partitions and four banks were wider than the die drawn around
+       them, and utilization was quoted without the SRAM while sign-off counts
+       it.
+     - medium
+     - Die derived from the rows (about 2,960 x 1,850 um, estimate), banks at
+       the partition pitch, utilization taken as placement density by the
+       project's own script.
+     - First floorplan and the floorplan check in CI
+   * - DR7
+     - Twelve banks in two rows span 4,363 um and more than double the die.
+       At 6 banks one partition had no bank group above it.
+     - medium
+     - Rows hold up to four groups over the partitions from the west. Nine to
+       twelve banks add a third row and band, and the count is chosen with
+       that cost in view.
+     - ``N_BANKS`` set after the first synthesis and recorded in the runs,
+       first floorplan
+   * - DR8
+     - Eight top chains of 500 cannot hold the top's flops (at least 3,800 at
+       8 banks), and the short ``ro_clk`` chain cannot be balanced with the
+       others.
+     - medium
+     - As many ``clk`` chains as the flops need at 500 a chain, fixed after
+       the first synthesis. The ``ro_clk`` chain stands apart from the
+       balance rule.
+     - Scan shift simulation through every chain, scan check in CI
+   * - DR9
+     - The SRAM inputs need up to 1.03 ns hold at the slow corner, and a flop's
+       0.3 ns clock-to-output leaves about 0.78 ns to repair on hundreds of
+       nets.
+     - medium
+     - SRAM clocks about 0.8 ns early, delay cells in rows along the pin edges
+       for the rest.
+     - Hold at both corners after the clock tree (not run yet) and at sign-off
+   * - DR10
+     - Without framing, a MAP packet with one entry too many turns that entry
+       into a header whose count can swallow later commands until a reset.
+     - medium
+     - ``host_last`` ends every packet. A packet with a wrong length or opcode
+       is discarded up to ``host_last`` and counted.
+     - ``host_errors``
+   * - DR11
+     - The cell ceilings of the sign-off limits, at twice the planned sizes,
+       would pass a top of 40,000 cells.
+     - medium
+     - None. The ceiling only stops a runaway netlist, because synthesis
+       settings alone move a count by half. The planned size is held by
+       counting placed cells against 62,000 and setting ``N_BANKS`` from it.
+     - Placed-cell count of both levels in the runs
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Under full event traffic the single-port map SRAM is read every cycle,
+       so a map write that waits for a free cycle can wait forever and hold
+       the host stream, READOUT included.
+     - high
+     - A map write wins and the event waits one cycle.
+     - ``map_while_running``
+   * - L2
+     - Each level's IR run feeds the partitions' TopMetal1 straps over their
+       whole length, so the drop and current along them, between the
+       TopMetal2 crossings, are checked at neither level.
+     - medium
+     - One IR and EM run on the merged grid of both levels, fed only at the
+       ten TopMetal2 taps. Not built yet.
+     - Merged IR and EM run, planned for sign-off
+   * - L3
+     - A core reset alone could withdraw a word offered on ``ro_data``. A core
+       reset of one cycle, shorter than an ``ro_clk`` period, could be missed
+       by the ``ro_clk`` side.
+     - high
+     - A reset request held until the other side acknowledges it and applied
+       there as a synchronous clear. The offered word stays until taken,
+       then the aborted trailer follows.
+     - ``core_reset``
+   * - L4
+     - A 20-bit position overflows at a quadrant's high edge: column 2,047
+       with an offset of +1 pixel gives 524,288.
+     - medium
+     - Positions of 21 bits, global positions of 22.
+     - ``subpixel`` and the reference model's tests
+   * - L5
+     - Whether READOUT and CLEAR stop accumulation or only pause it was left
+       open, so run could be lost across a READOUT.
+     - medium
+     - Both pause it. The sources hold their positions and run keeps its
+       value.
+     - ``back_to_back``
+   * - L6
+     - A MAP packet that ends early cannot be discarded, because its entries
+       have already been written.
+     - medium
+     - MAP entries take effect as they arrive, and the short packet counts one
+       error.
+     - ``host_errors``

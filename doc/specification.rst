@@ -1,0 +1,855 @@
+Glockner-CEP specification
+==========================
+
+Glockner-CEP is the centroiding event processor of an electron camera's
+readout ASIC, built in IHP SG13G2 for a 115 MHz core clock. The sensor is read
+out in four quadrants of 2,048 x 2,048 pixels. Each quadrant feeds one copy of
+the partition ``cep_quad``, which turns a thresholded 5x5 patch into a position
+in 1/256 pixel. The top level ``cep_top`` bins the four position streams into a
+region-of-interest histogram held in accumulator banks, takes its configuration
+from the host stream and sends the histogram out on the readout stream.
+
+The ports, the packet and frame formats, the bin mapping and the outcome of
+every reset as seen from outside are given in Glockner-CEP interface, and are
+not repeated here. The requirements are those of Glockner-CEP block
+implementation specification. Figures marked "estimate" rest on an estimate
+and are replaced by those of the first synthesis and placement, whose run
+records name them.
+
+Levels
+------
+
+============  ====================  ==================  ===========================
+level         instances             cells (estimate)    memories
+============  ====================  ==================  ===========================
+``cep_quad``  ``u_quad0`` to        12,000 each         one map SRAM each
+              ``u_quad3``
+``cep_top``   1                     14,000 of its own   ``N_BANKS`` bank SRAMs (8)
+============  ====================  ==================  ===========================
+
+``cep_quad`` is hardened once and placed four times. The whole block comes to
+about 62,000 cells (4 x 12,000 + 14,000) and 12 SRAMs at ``N_BANKS`` = 8.
+
+At peak the block takes four events a cycle, one per quadrant, and the
+accumulator must keep up with all four (4.0 events a cycle). Under uniform
+illumination of the window it must sustain at least 3.5.
+
+The partition
+-------------
+
+The partition takes one event a cycle and gives one position per event, in
+order. Its pipeline runs from the south edge, where the patch enters, to the
+north edge, where the position leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 60
+
+   * - stage
+     - unit
+     - work
+   * - P0
+     - input
+     - Patch (250 bits) and pixel address (2 x 11 bits) registered at the pins.
+       A skid buffer keeps ``ev_ready`` a register output.
+   * - P1
+     - sums
+     - In 3x3 mode the outer ring is zeroed. Five row sums R(r) and five
+       column sums C(c), 13 bits each.
+   * - P2
+     - moments
+     - Charge Q (15 bits) and first moments Nx and Ny (17 bits), then
+       dx = 2 Nx - 3 Q and dy = 2 Ny - 3 Q (18 bits, signed).
+   * - P3 to P5
+     - divider
+     - Restoring division of 16 dx and 8 dy by Q, two quotient bits a stage,
+       with the clamps and the Q = 0 case of Glockner-CEP interface, Events.
+       Gives bin_x (5 bits) and bin_y (4 bits).
+   * - P6
+     - map address
+     - {bin_x, bin_y} registered beside the map SRAM's address pins.
+   * - P7
+     - map read
+     - SRAM access. The entry is registered straight out of the macro, with
+       nothing else in that cycle.
+   * - P8
+     - position
+     - ``pos_x`` and ``pos_y`` = 256 x pixel + signed offset, 21 bits two's
+       complement. Output register and skid buffer.
+
+The pixel address and the mode bit travel with the event. ``cfg_mode3x3`` is
+registered at the partition's pin and takes effect at P1.
+
+Positions are 21 bits wide because the range is -32,768 (column 0, offset
+-32,768) to 556,799 (column 2,047, offset +32,767). A 20-bit value would
+already overflow at column 2,047 with an offset of +1 pixel (524,288). The
+source adds 524,288 for the right and lower quadrants, so the global position
+reaches 1,081,087 and takes 22 bits.
+
+The pipeline advances as a whole. It holds when the position in P8 is not
+taken or when a map write takes the SRAM. The skid buffers at P0 and P8 keep
+``ev_ready`` and ``pos_valid`` registered while the hold spreads.
+
+Map writes
+~~~~~~~~~~
+
+The map SRAM has one port, shared by map writes and event reads. A map write
+always wins. It is registered at the partition's pins and written in the next
+cycle, during which the event in P6 does not issue its read and the pipeline
+holds for that cycle. ``map_ready`` is therefore 1 except in reset and in
+memory test mode, and a run of map writes slows events but is never held up
+by them. A write is in the SRAM two cycles after it moves on the link, long
+before any event accepted after it reaches P7.
+
+The top
+-------
+
+The top's units are listed in the order in which a position passes through
+them, then those that serve the host, the readout and test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70
+
+   * - unit
+     - work
+   * - source (x4)
+     - One per quadrant. Adds the quadrant's offset to form the global
+       position (22 bits, two's complement), takes the quarter-pixel bin,
+       subtracts the window origin, tests the window, and picks bank, word
+       and half. Launches on its lane when it holds a credit for that bank.
+       Positions outside the window or while run is 0 are dropped and counted.
+   * - lane (x4)
+     - One registered lane per source, running east and west along the bank
+       band past every bank group.
+   * - queue
+     - One queue per source in every bank (virtual output queues), 6 entries
+       each. A credit per entry goes back to the source when the entry
+       leaves.
+   * - bank (x ``N_BANKS``)
+     - Round-robin pick among its four queues, read-modify-write of the
+       two-port SRAM with forwarding, clear engine, readout reads.
+   * - readout
+     - Reads the window in raster order, at most one word a cycle, into the
+       readout FIFO. Latches counted, dropped and errors after the last data
+       word and writes the three trailer words.
+   * - readout FIFO
+     - 16 entries of 32 data bits and the last-word flag, written on ``clk``
+       and read on ``ro_clk`` with Gray pointers. The
+       ``ro_clk`` side drives ``ro_valid``, ``ro_data`` and ``ro_last`` from
+       an output register.
+   * - host
+     - Packet decoder on the host stream, configuration registers, counters,
+       command sequencing, and MAP entries forwarded to the addressed
+       partition.
+   * - BIST
+     - March C- sequencer for the bank SRAMs, with a compare beside each bank.
+       Each partition has its own controller for its map SRAM.
+   * - resets
+     - A reset synchronizer for each domain, the cross-domain reset requests
+       of `Resets`_, and the test bypass.
+
+Window and banks
+~~~~~~~~~~~~~~~~
+
+The window is 16 ``N_BANKS`` bins wide and 64 bins high, 128 x 64 at 8 banks.
+Bin (x, y) lies in bank (p + y) mod ``N_BANKS`` with p = x div 2, as given in
+Glockner-CEP interface, Accumulation. Each bank holds 512 words of two 16-bit
+counts. Because consecutive bin pairs of a row and consecutive rows of a
+column fall on different banks, a narrow spot, a column or a row spreads over
+all banks.
+
+Queues and credits
+~~~~~~~~~~~~~~~~~~
+
+A credit comes back to its source 5 cycles after the launch that used it when
+the entry is picked at once: launch register, lane register, queue write, pick
+and credit return. A source that sends to one bank every cycle therefore needs
+5 credits for that bank. The sixth entry covers a cycle in which the entry
+waits behind another source. With fewer entries a source that stays on one
+bank loses launches (4 in 5 cycles with 4 entries). A full queue holds its
+source, and the source holds its partition's position stream, so no position
+is lost.
+
+Bank read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two-port bank SRAM gives its data 6.45 to 6.70 ns after its clock at the
+slow corner, so the read data is registered at the macro's pins and the
+increment follows a cycle later. An update reads on port A (stage R),
+registers the word (D), increments one half with saturation at 65,535 (W) and
+writes the whole word on port B from the W register. The three updates behind
+it read before that write has landed, the third on the same edge as the
+write, which the macro does not resolve. The values in W, W2 and W3 are
+therefore forwarded, youngest first. The 9-bit word-address compares against
+W, W2 and W3 are made a stage early and registered, so the one-cycle loop
+holds only the forward mux and the increment.
+
+The bit-mask pins are tied high in the wrapper because every write is a whole
+word.
+
+Commands
+~~~~~~~~
+
+Packets run in order, each once the one before it has ended. READOUT and
+CLEAR pause accumulation. The sources stop taking positions and hold them in
+their partitions, the command waits until every position already launched has
+been written to its bank, and run keeps its value. Accumulation goes on when
+the command ends. ``host_ready`` stays 0 while a READOUT runs, until its
+trailer has entered the readout FIFO, and while a CLEAR runs, so a following
+CLEAR or START cannot touch the window before it has been read.
+
+The entries of a MAP packet are forwarded and written as they arrive. A MAP
+packet that ends before its count, or goes on past it, counts one packet
+error. The entries already written stay, so the host must load that map
+again.
+
+A READOUT taken while the readout domain is in reset ends without a frame
+(see `Readout reset alone`_).
+
+Counters
+~~~~~~~~
+
+=====================  ======  ==================================================
+counter                width   behaviour
+=====================  ======  ==================================================
+counted                32      +1 per position that passes the window test with
+                               run at 1, up to 4 a cycle; saturates
+dropped                32      +1 per dropped position, up to 4 a cycle;
+                               saturates
+errors                 16      +1 per packet error; saturates
+bin count              16      +1 per hit, holds at 65,535
+credit                 3       per source and bank, 0 to 6
+MAP entries left       10      1 to 512
+clear address          9       512 words per bank
+readout word           13      up to 512 x 12 + 3 words of a frame
+aborted trailer word   2       ``ro_clk`` side, T0 to T2 of an aborted trailer
+FIFO pointer           5       Gray, one per side
+BIST address           9       with a 3-bit March element count
+=====================  ======  ==================================================
+
+Counted, dropped and errors are cleared by CLEAR and by a core reset.
+
+Memories
+--------
+
+=======  ==================================  ================  =============  ============
+use      macro                               size (um)         count          level
+=======  ==================================  ================  =============  ============
+map      RM_IHPSG13_1P_512x32_c2_bm_bist     416.64 x 191.34   4              ``cep_quad``
+bank     RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77   ``N_BANKS``    ``cep_top``
+=======  ==================================  ================  =============  ============
+
+Each macro sits behind a wrapper (``cep_map_sram``, ``cep_bank_sram``) that
+ties A_DLY and B_DLY to 1, ties the bit masks high and connects the BIST
+ports. Clock gates (``cep_clock_gate``, sg13g2_slgcp_1 with its test enable on
+``scan_en``) and synchronizers (``cep_sync``, ``cep_reset_sync``) have wrappers
+too. Both macros have their signal pins along one long edge, which is the
+south edge in R0.
+
+The kit's fast SRAM views are characterized at -55 C while the standard cells'
+fast views are at -40 C. Hold at the fast corner is judged with these views as
+they are, and figures that rest on them are marked as such.
+
+Sizing parameter N_BANKS
+------------------------
+
+``N_BANKS`` (6 to 12) sets the number of banks, the window's width of
+16 ``N_BANKS`` bins, the number of queues (4 ``N_BANKS``), the width of
+``mbist_fail`` and most of the top's cells. It is set after the first
+synthesis to the value that brings the placed total of both levels nearest
+62,000 cells, and the value and the count it gave are recorded in the runs.
+Until then it is 8 (estimate), and every figure here is given for 8.
+
+Bank rows A and B hold up to four banks each, so 6 to 8 banks keep the
+outline of `Floorplan`_. Nine to twelve banks need a third bank row and its
+own band, 220 + 450 = 670 um more height (estimate). The die then grows to
+about 2,960 x 2,520 um, which is 1.17:1 and no longer the 1.6:1 outline. The
+count is chosen with that cost in view, and the floorplan script takes
+``N_BANKS``.
+
+Clocks and resets
+-----------------
+
+==========  ==========  =========  ===================  =========================================
+clock       port        period     uncertainty (ns)     domain
+                                   setup, hold
+==========  ==========  =========  ===================  =========================================
+clk         ``clk``     8.70 ns    0.26, 0.05           everything but the readout side
+ro_clk      ``ro_clk``  12.5 ns    0.38, 0.05           FIFO read side and the ``ro_*`` ports
+shift       both        40 ns      0.26, 0.05           tester clock in scan shift
+==========  ==========  =========  ===================  =========================================
+
+``clk`` and ``ro_clk`` are asynchronous. Data crosses only through the readout
+FIFO, whose pointers are Gray coded and pass through two-flop synchronizers
+(``cep_sync``). The reset requests and their acknowledges of `Resets`_ cross
+the same way, as levels held until the other side has answered.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 50
+
+   * - exception
+     - reason
+   * - ``clk`` and ``ro_clk`` asynchronous, every crossing bounded by
+       set_max_delay 8.0 ns (data path only)
+     - The clocks have no phase relation. The bound keeps the bits of a Gray
+       pointer, and the FIFO entry it points at, within one period of the
+       faster clock, so the reading side never sees a pointer ahead of its
+       data.
+   * - ``rst_n`` and ``ro_rst_n`` to the reset pins of the synchronizers,
+       set_max_delay 8.0 ns
+     - Assertion is asynchronous by design and release is synchronized. The
+       bound keeps the assertion within one core period.
+   * - case analysis on ``test_mode``, ``scan_en`` and ``mbist_mode`` per mode
+     - See `Modes`_. Each mode is timed with the values it runs with.
+
+No multicycle path and no false path inside one clock is used.
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``ro_rst_n`` (readout) are active low, asserted
+asynchronously and released through a two-flop synchronizer in their own
+domain. Each level has its own synchronizer for ``clk``, so the partitions and
+the top may leave reset up to a cycle apart. Every link between the levels is
+valid/ready with ready at 0 in reset, so no word is lost or doubled by this.
+A ready output is 1 at the latest after the third rising edge of its clock
+that follows the release of its reset input (two synchronizer stages and the
+output register), unless Glockner-CEP interface gives another reason for it to
+be 0. In ``test_mode`` the synchronizers are bypassed.
+
+Each reset is also carried into the other domain, as a request held until
+that domain has answered. The readout FIFO is split along the domains. Its
+write pointer and the writer's copy of the read pointer belong to the core
+domain, and its read pointer and the reader's copy of the write pointer to the
+readout domain. Its 16 words are reset only by the readout reset (synchronized
+into ``clk``), because after a core reset the ``ro_clk`` side may still read
+words written before it.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The core domain resets asynchronously, the FIFO write pointer included. A
+request flop in the ``clk`` domain is set asynchronously by the core reset and
+stays set until the ``ro_clk`` side acknowledges it, or until the readout
+side's own request shows that it is itself in reset. Because the request is
+held, a core reset of one cycle (8.7 ns), shorter than an ``ro_clk`` period,
+is never missed, and no ``ro_clk`` flop out of reset sees an asynchronous
+change.
+
+The request reaches the ``ro_clk`` side through a two-flop synchronizer. The
+write pointer's jump to zero reaches the reader through its synchronizer and
+two more registers, so the request always arrives first and the reader stops
+before it could take the jump for new words. While it sees the request, the
+``ro_clk`` side works as a synchronous clear:
+
+1. It takes no more words from the FIFO and holds its read pointer and its
+   copy of the write pointer at zero. The words left in the FIFO are
+   discarded.
+2. If a frame is open (from its first word on the outputs until its last word
+   is on them), the word on the outputs stays until it moves. Then T0 and T1
+   are sent as zero and T2 with the abort flag and ``ro_last``, from
+   constants. This holds also when the frame's own T0 or T1 was the word on
+   the outputs, so an aborted frame always ends with those three words.
+3. It acknowledges the request a cycle after seeing it.
+
+The request falls when the acknowledge comes back, and the acknowledge falls
+in turn. The FIFO writer and the reader stay off, with their pointers at zero,
+while any request or acknowledge is up in either direction, which lasts until
+both domains are out of reset. ``ro_valid`` is therefore 0 after the aborted
+trailer until then.
+
+Readout reset alone
+~~~~~~~~~~~~~~~~~~~
+
+The readout domain resets asynchronously, the FIFO read pointer, the FIFO
+words and the output register included, so ``ro_valid`` falls at once and the
+frame is cut without a trailer. A request flop in the ``ro_clk`` domain is set
+asynchronously by the readout reset and held until the ``clk`` side
+acknowledges it, or until the core side's own request shows that it is in
+reset.
+
+The writer's copy of the read pointer passes its synchronizer and one more
+register, behind the request's two flops, so the writer stops before it could
+take the jump for free space. While it sees the request, the ``clk`` side
+abandons a READOUT in progress (no more bank reads or FIFO writes, reads
+already issued finish and are dropped, the pause ends and accumulation goes
+on), holds its write pointer and its copy of the read pointer at zero, and
+acknowledges. The next READOUT gives a whole frame.
+
+A READOUT taken while the readout domain is in reset pauses accumulation as
+usual and ends without a frame once the request has been seen for 15 cycles.
+That is longer than the handshake lasts after a readout reset has ended, so a
+READOUT that meets only the end of the handshake waits for it and gives a whole
+frame.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 30 42
+
+   * - mode
+     - clocks
+     - case analysis
+     - timed
+   * - func
+     - ``clk`` 8.70 ns, ``ro_clk`` 12.5 ns
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 0
+     - Every functional path, the port budgets, the crossings and the
+       asynchronous reset inputs.
+   * - shift
+     - 40 ns on both clock ports
+     - ``test_mode`` 1
+     - The scan chains and every port at 25% of the period. ``scan_en`` is
+       timed as an input, because it switches between shift and capture.
+   * - capture
+     - ``clk`` 8.70 ns, ``ro_clk`` 12.5 ns
+     - ``test_mode`` 1, ``scan_en`` 0
+     - Functional paths at speed with the reset synchronizers bypassed. The
+       functional port budgets are kept, although the tester holds inputs
+       and masks outputs.
+   * - mbist
+     - ``clk`` 8.70 ns, ``ro_clk`` 12.5 ns
+     - ``mbist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0
+     - The BIST controllers and the SRAMs' BIST ports at speed.
+
+Capture is launch-on-capture. The launch and capture pulses come from the
+chip's clock controller outside this block, so each clock port carries either
+the tester's shift clock or the functional clock, and no clock is generated or
+divided inside the block.
+
+In memory test mode the streams take nothing and ``ro_valid`` is 0. A rising
+``mbist_start`` runs March C- on every SRAM at once (see `Memory BIST`_).
+
+Floorplan
+---------
+
+The die is set by the partition row and the two bank rows. From south to
+north, in die coordinates with the core starting 20 um inside the die edge:
+
+=============  ===========  ============  =====================================================
+band           height (um)  y (um)        contents
+=============  ===========  ============  =====================================================
+core ring      20           0 to 20
+south strip    30           20 to 50      top port buffers for the patch streams and scan ports
+partitions     740          50 to 790     ``u_quad0`` to ``u_quad3``, west to east
+pin channel    20           790 to 810    top wiring to the partitions' north-edge pins
+bank row A     220          810 to 1030   the first bank of each group (MX, pins up)
+bank band      430          1030 to 1460  sources, lanes, queues, bank pipelines, clear and
+                                          readout reads, BIST compares, clock spine
+bank row B     220          1460 to 1680  the second bank of each group (R0, pins down)
+north band     150          1680 to 1830  host decoder and configuration, readout engine and
+                                          FIFO, ``ro_clk`` logic, BIST sequencer
+core ring      20           1830 to 1850
+=============  ===========  ============  =====================================================
+
+Partition q spans x = 20 + 740 q to 720 + 740 q, with 40 um channels between
+partitions. Bank group g holds banks 2g (row A) and 2g + 1 (row B) and stands
+above partition g, each bank starting at the partition's west edge. The gaps
+between banks (54.51 um, and 14.51 um at the east end of each row) lie over the
+north-east corner of each partition and the channel beside it. They carry the
+clock drops and some vertical wiring. The gap in the middle of row B (x =
+1,445.49 to 1,500) lies under the ``clk`` port at the centre of the north edge.
+At 6 or 7 banks the rows hold three or four groups from the west, and group 3
+holds one bank at 7.
+
+The top's end of every link to partition q is registered in the bank band
+above that partition. Map writes, the mode and the BIST start reach those
+registers from the north band through one more register stage. The banks block
+Metal1 to Metal4 over their whole area, so the partitions' north-edge pins
+(Metal4) are reached from the pin channel, where the top's wires turn onto
+TopMetal1, which is vertical, to cross bank row A. The lanes run east and west
+on Metal5 and Metal3.
+
+Inside ``cep_quad`` the map SRAM is placed in the north-west corner of the
+core in R0, its pin edge facing the logic, with a 10 um keep-out. The patch
+enters on the south edge and the pipeline runs north, with the map address and
+data registers and the hold delay cells in rows along the SRAM's pin edge. No
+signal route crosses the SRAM.
+
+================  ===================  =====  ==========================================
+edge              ports                pins   placement
+================  ===================  =====  ==========================================
+south             ``ev_*``,            282    in the partition's own 700 um, opposite
+                  ``scan_in``,                the top's ports for that quadrant
+                  ``scan_out``
+north             links, ``scan_en``,  96     east of the SRAM's keep-out, with ``clk``
+                  ``test_mode``,              and ``rst_n`` at the north-east end,
+                  ``clk``, ``rst_n``          under the gap in bank row A
+================  ===================  =====  ==========================================
+
+The north edge east of the SRAM holds about 460 Metal4 tracks for 96 pins. In
+the pin channel the top spreads them onto TopMetal1 positions (3.28 um pitch)
+over the whole 685 um width of the bank above, about 200 positions.
+
+Derived sizes
+~~~~~~~~~~~~~
+
+Average cell area (estimate). The standard-cell LEF gives 3.78 um rows and a
+0.48 um site. Its 29 single-drive combinational cells average 12.3 um², and
+the scan flop with reset (sg13g2_sdfrbpq_1, 16.80 x 3.78 um) is 63.5 um². About
+one cell in seven of the partition is a flop (about 1,700 flops, the patch
+register and its skid buffer of 273 bits each among them), so the average is
+0.15 x 63.5 + 0.85 x 12.3 = 20.0 um².
+
+Partition (estimate). 12,000 cells at 20.0 um² are 240,000 um², which need
+428,600 um² at 56% placement density. The map SRAM with its keep-out takes
+(416.64 + 10) x (191.34 + 10) = 85,900 um², so the core needs about
+514,500 um². The partition's width is set to 700 um by the bank pitch below,
+so the core is 735 um tall, about 750 um with the core margins. The partition
+band is drawn at 740 um. The difference, 1.4%, lies within the estimate, and
+the floorplan script sets the partition's height from the synthesized cell
+area at 56%, which then sets the band.
+
+Placement density here is standard-cell area over the core area less the
+macros and their keep-outs, measured by the project's own script. Sign-off's
+utilisation_pct counts macros and reads higher.
+
+Bank pitch. A bank is 685.49 um wide. With the partitions at a 740 um pitch
+(700 um and a 40 um channel) a bank row of four spans 4 x 685.49 + 3 x 54.51 =
+2,905.49 um and fits over the partition row, with 54.51 um gaps wide enough for
+a clock drop between the keep-outs of two banks.
+
+Die (estimate). The partition row is 4 x 700 + 3 x 40 = 2,920 um wide and the
+bands add up to 30 + 740 + 20 + 220 + 430 + 220 + 150 = 1,810 um. With 20 um
+for the core ring on every side the die is 2,960 x 1,850 um, exactly 1.6:1
+(1.59:1 with a 750 um partition). Bank rows of 220 um hold the 219.77 um
+banks, whose keep-outs lie in the bank band and the pin channel.
+
+Top density (estimate). About 30% of the top's cells are flops (queues, bank
+pipelines, credits and the FIFO), so its average cell is 0.30 x 63.5 + 0.70 x
+12.3 = 27.7 um², and 14,000 cells take 388,000 um². The south strip, the bank
+band (430 um) and the north band give 1,781,200 um², less 54,800 um² of bank keep-outs,
+so the top's own placement density is about 22%. The bank band is taller than
+its cells need because the die is set by the rows and the outline.
+
+Clock tree
+----------
+
+``clk`` enters at the centre of the north edge. A trunk at double width and
+double spacing (Metal4 vertical, Metal5 horizontal) runs down the middle gap of
+bank row B to a spine in the bank band. From the spine it taps each bank group
+and drops through the gaps of bank row A to the ``clk`` pin at each
+partition's north-east corner. The trunk reaches every partition and every
+bank group at double width, and is built by the project's clock script before
+the tree builder runs.
+
+Below the taps the tree builder builds local trees, balanced against each
+partition's insertion delay taken from its timing view, so the registers on
+both sides of a link see the same clock. The SRAM clock pins hang higher in
+the tree than their registers and see the clock about 0.8 ns early at the slow
+corner, at both levels. This serves the SRAMs' input hold and their read path
+at once (see `Timing budgets`_).
+
+``ro_clk`` enters on the north edge beside the readout ports and has its own
+small tree in the north band, with no trunk.
+
+Power grid
+----------
+
+===========  =========  ==================================================================
+level        layer      use
+===========  =========  ==================================================================
+partition    Metal1     rails along the cell rows
+partition    Metal5     stripes over the map SRAM, crossing its Metal4 supply pins, and
+                        over the logic at a pitch that leaves most Metal5 tracks to signals
+partition    TopMetal1  straps, which are the partition's supply pins
+top          TopMetal1  core ring east and west; straps over the top's own rows
+top          TopMetal2  core ring north and south; straps across the die, joined to the
+                        partitions' TopMetal1 pins where they cross them
+top          Metal5     stripes over the banks' Metal4 supply pins and over the top's rows
+top          Metal1     rails along the top's cell rows
+===========  =========  ==================================================================
+
+The ring is fed through five TopMetal2 taps per rail along the east and west
+edges: VDD three west and two east, VSS two west and three east. These ten
+taps are the only feed points given to IR analysis of the top. The SRAMs'
+VDDARRAY! pins are joined to VDD. Via1 to Via4 are 20 ohm a cut, so every via
+stack from Metal1 to the straps is an array.
+
+Over the partition's logic, Metal5 carries the ratio-divide and map-read
+routes around the SRAM as well as the grid, because the SRAM blocks Metal1 to
+Metal4. The Metal5 stripes there take no more than 10% of the layer's tracks.
+
+IR drop and electromigration
+----------------------------
+
+The static drop is limited to 2% per rail at 1.25 times the peak workload's
+power. Drop scales with current, so the limit is 2% / 1.25 = 1.6% at the peak
+workload's own power, the power that sign-off's IR run uses (activity from the
+``peak_workload`` run). It is shared between the levels because their drops
+add:
+
+============  =====  ===============  ==================================================
+level         share  at 1.20 V        measured from
+============  =====  ===============  ==================================================
+partition     0.6%   7.2 mV           its TopMetal1 pins to its cells
+top           1.0%   12.0 mV          the ten TopMetal2 taps to the partitions' pins and
+                                      the top's own cells
+total         1.6%   19.2 mV
+============  =====  ===============  ==================================================
+
+Current density is checked by the project's own script on every strap and
+via, at 1.25 times the currents of the sign-off IR run, against 60% of the
+DCCURRENTDENSITY of the technology LEF:
+
+=============  ===========  ===========
+layer          LEF limit    60%
+=============  ===========  ===========
+Metal1         1            0.6
+Metal2 to 5    2            1.2
+Via1 to Via4   0.4          0.24
+TopVia1        1.4          0.84
+TopMetal1      15           9
+TopVia2        10           6
+TopMetal2      16           9.6
+=============  ===========  ===========
+
+Values are in the LEF's own units (mA per um of width for wires).
+
+Merged grid
+~~~~~~~~~~~
+
+Each level's IR run feeds its nets at that level's supply pins. The partition
+run holds the whole length of every TopMetal1 strap at the supply, and the top
+run sees the partition's current arrive at those pins. In the block, current
+enters a partition's TopMetal1 strap only where a TopMetal2 strap crosses it,
+so the drop and the current along the TopMetal1 straps between crossings are
+seen by neither run.
+
+The rule for the block is therefore judged on the merged grid of both levels,
+fed only at the ten TopMetal2 taps: the drop from the taps to any cell is at
+most 1.6% at the peak workload's power, and every strap and via of both
+levels, the partitions' TopMetal1 straps included, stays under 60% of the LEF
+limit at 1.25 times the currents of that run. This merged IR and EM run is
+planned for the sign-off stage and is not built yet. Until it runs, the sum of
+the two levels' figures can understate the drop, and the current on the
+partitions' TopMetal1 straps is unchecked.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the specification's (Glockner-CEP block implementation
+specification, Interfaces and floorplan). The partition's are derived from
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - ports
+     - top (ns)
+     - partition (ns)
+     - derivation
+   * - ``ev*`` in and out
+     - 3.9
+     - 4.7
+     - 3.9 ns outside the block, plus 0.8 ns for the top's buffer in the south
+       strip and its wire (estimate).
+   * - links between the levels (``map_*``, ``pos_*``, ``cfg_mode3x3``,
+       ``mbist_*``)
+     - 4.35
+     - 4.35
+     - Registered on both sides, so each side gets half the 8.70 ns period.
+   * - ``host_*``
+     - 4.3
+     -
+     - Top only.
+   * - ``ro_*`` (on ``ro_clk``)
+     - 5.0
+     -
+     - Top only.
+   * - ``scan_*``, ``scan_en``, ``test_mode`` outside shift
+     - 50% of the period
+     - 50% of the period plus 0.8
+     - The top's buffer and wire to the partition's pin, as for the patch
+       streams (estimate).
+   * - ``mbist_*`` outside shift
+     - 50% of the period
+     - 4.35
+     - Tester pins at the top, links at the partition.
+   * - every port in shift
+     - 25% of 40
+     - 10.8, and 20 on the links
+     - Tester pins add the 0.8 ns of the top's buffer and wire, and the links
+       take half the shift period.
+   * - ``rst_n``
+     - max delay 8.0
+     - max delay 8.0
+     - Asynchronous assertion, see `Timing exceptions`_.
+
+Each port is driven by sg13g2_buf_2 and loaded with 15 fF. The partition's
+input patch path thus has 8.70 - 4.7 - 0.26 = 3.74 ns for its buffering up to
+the P0 register, less the register's setup.
+
+SRAM read
+~~~~~~~~~
+
+The kit's slow Liberty views (1.08 V, 125 C) give an access time of 6.27 to
+6.52 ns for the map SRAM and 6.45 to 6.70 ns for the bank SRAM over their slew
+and load tables.
+
+=============================================  ========
+item                                           ns
+=============================================  ========
+period                                         8.70
+setup uncertainty                              -0.26
+access, worst, with 5% derate (6.70 x 1.05)    -7.04
+data register setup, scan flop (estimate)      -0.35
+wire to the register beside the pins (est.)    -0.05
+slack with the clocks balanced                 1.00
+early SRAM clock, 0.8 ns less 5% derate        +0.76
+slack (estimate)                               1.76
+=============================================  ========
+
+Nothing but the register at the pins fits in the read cycle.
+
+The early SRAM clock costs the SRAM's input paths the same 0.8 ns. With
+setup up to 0.97 ns on the enable pins and a clock-to-output of about 0.3 ns,
+8.70 - 0.26 - 0.8 - 0.97 - 0.3 = 6.37 ns are left for the input wire and the
+hold delay cells, from registers that sit beside the pins.
+
+SRAM hold
+~~~~~~~~~
+
+The slow Liberty views give hold times of up to 1.03 ns on the bank SRAM's
+data pins (0.91 ns on the map SRAM's, 0.85 ns on the address pins), and the
+fast views up to 0.40 ns.
+
+==========================================  ===============  ===============
+item                                        slow (ns)        fast (ns)
+==========================================  ===============  ===============
+required: hold plus 0.05 ns uncertainty     1.08             0.45
+flop clock-to-output (estimate)             0.30             0.15
+early SRAM clock (estimate at fast)         0.80             0.40
+5% derate on the above (estimate)           -0.06            -0.03
+available                                   1.04             0.52
+margin before repair                        -0.04            +0.07
+==========================================  ===============  ===============
+
+The early clock covers most of the hold at the slow corner. The remainder is
+repaired with delay cells, placed in the rows along the SRAMs' pin edges, and
+their count is known after the first clock tree. The fast figures rest on the
+SRAMs' -55 C views.
+
+Other budgets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 60
+
+   * - path
+     - budget
+   * - collision loop
+     - Forward mux and saturating 16-bit increment in one cycle, compares
+       registered a stage early. The loop's registers are placed beside the
+       bank's pins.
+   * - crossbar lane
+     - Registered at the source and at the queue, up to 2.9 mm on Metal5 with
+       repeaters, about 1.5 ns at the slow corner (estimate).
+   * - crossings
+     - At most 8.0 ns from launch to the first synchronizer stage.
+   * - first placement
+     - Worst setup slack within 5% of the period (-0.44 ns) at the slow
+       corner, with scan flops, clock gates, 5% OCV and uncertainty. A worse
+       result goes back to the RTL's pipelining rather than to the placer's
+       settings.
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV for setup
+and hold, and at the fast corner for hold.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flip-flop is a scan flop with a reset, and every clock gate has its test
+enable on ``scan_en``. ``cep_quad`` has four chains (about 425 flops each,
+estimate). The top has as many ``clk`` chains as its flops need at about 500
+a chain (about nine at 8 banks, estimate) and one chain that holds every
+``ro_clk`` flop, so no chain changes clock. The ``clk`` chains are balanced
+within 10% of each other, and none ends on the first stage of a synchronizer.
+The ``ro_clk`` chain, far shorter, stands apart from that rule. The chain
+counts are fixed after the first synthesis and set the interface's
+``TOP_CHAINS``. Flops are swapped to scan flops after the floorplan, and the
+chains are stitched by location after the first global placement.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs March C- on all SRAMs in parallel at 115 MHz, through the
+SRAMs' own BIST ports, and reports a fail bit for each (Glockner-CEP
+interface, Memory test). One pass is 10 operations on each of 512 words, about
+5,120 cycles (45 us). Each partition's controller tests its map SRAM and
+answers the top over the link. The top's sequencer in the north band drives
+the bank SRAMs, and the compares sit beside the banks. BIST must pass on all
+SRAMs in simulation of the final netlist.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The top-level testbench checks the ports against a reference model written
+from Glockner-CEP interface. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 66
+
+   * - run
+     - what it shows
+   * - ``peak_workload``
+     - Window over the sensor centre, every quadrant an in-window event each
+       cycle, quadrant q at cycle t on bank (q + t) mod ``N_BANKS``. Measures
+       the peak rate against 4.0 events a cycle and gives the activity for
+       power and IR.
+   * - ``uniform``
+     - Positions spread evenly over the window. Measures the sustained rate
+       against 3.5 events a cycle.
+   * - ``collisions``
+     - Hits on one bin and one word at distances of 1 to 4 cycles and back to
+       back, and saturation at 65,535. Every hit counts.
+   * - ``one_bank``
+     - One quadrant on one bank (one launch a cycle), then all four on one
+       bank (no loss under a full queue), then a one-pixel column and a
+       one-row spot spread over all banks.
+   * - ``map_while_running``
+     - MAP packets during full event traffic. Writes never wait, events after
+       a write read the new entry, and the host stream is not held.
+   * - ``readout_backpressure``
+     - READOUT with ``ro_ready`` toggled and held low. The frame is whole and
+       in order, and accumulation resumes when it ends.
+   * - ``back_to_back``
+     - READOUT, CLEAR and START sent back to back. The frame is whole before
+       the CLEAR, the sources hold their positions during the pause, and run
+       keeps its value.
+   * - ``core_reset``
+     - Core reset alone in mid-traffic and mid-frame, one cycle and long, with
+       ``ro_ready`` low and high. The offered word stays, the aborted trailer
+       follows, ``ro_valid`` stays 0 until both domains are out of reset, and
+       a transfer in the first cycle after the reset is taken.
+   * - ``readout_reset``
+     - Readout reset alone in mid-frame and during a READOUT. The frame is
+       cut, accumulation goes on, a READOUT during the reset ends without a
+       frame, and the next READOUT gives a whole frame.
+   * - ``mbist``
+     - March C- on every SRAM: ``mbist_done`` and clear fail bits, and the
+       fail bit of an SRAM with a fault forced into its model.
+   * - ``host_errors``
+     - Bad opcodes, a missing ``host_last``, short and long MAP packets, each
+       followed by valid commands. One error each, and the commands after
+       them run.
+   * - ``subpixel``
+     - Centroid swept through the central pixel in both modes, Q = 0, and
+       offsets at the ends of their range at columns and rows 0 and 2,047.
+       Bins and 21-bit positions match the model.
