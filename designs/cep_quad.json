@@ -1,0 +1,89 @@
+{
+  "top": "cep_quad",
+  "files": [
+    "rtl/cep_clock_gate.sv",
+    "rtl/cep_sync.sv",
+    "rtl/cep_reset_sync.sv",
+    "rtl/cep_map_sram.sv",
+    "rtl/cep_mbist.sv",
+    "rtl/cep_event_input.sv",
+    "rtl/cep_sums.sv",
+    "rtl/cep_moments.sv",
+    "rtl/cep_divider.sv",
+    "rtl/cep_map_address.sv",
+    "rtl/cep_map_read.sv",
+    "rtl/cep_position.sv",
+    "rtl/cep_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cep_tb",
+    "files": [
+      "rtl/cep_bank_map.sv",
+      "rtl/cep_bank_sram.sv",
+      "rtl/cep_queue.sv",
+      "rtl/cep_bank.sv",
+      "rtl/cep_source.sv",
+      "rtl/cep_accum.sv",
+      "rtl/cep_reset_ctrl.sv",
+      "rtl/cep_host.sv",
+      "rtl/cep_counters.sv",
+      "rtl/cep_readout.sv",
+      "rtl/cep_async_fifo.sv",
+      "rtl/cep_ro_port.sv",
+      "rtl/cep_mbist_ctrl.sv",
+      "rtl/cep_top.sv",
+      "tb/cep_tb.sv"
+    ],
+    "instance": "dut.u_quad0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=peak_workload",
+      "+test=uniform",
+      "+test=collisions",
+      "+test=one_bank",
+      "+test=map_while_running",
+      "+test=readout_backpressure",
+      "+test=back_to_back",
+      "+test=core_reset",
+      "+test=readout_reset",
+      "+test=mbist",
+      "+test=host_errors",
+      "+test=subpixel"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cep_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/cep_quad/config.mk",
+    "sdc": [
+      "constraints/cep_quad.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
