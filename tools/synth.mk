@@ -1,0 +1,72 @@
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+
+SYNTH_DIR := build/synth
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+QUAD_RTL ?= $(call design_files,cep_quad)
+TOP_RTL ?= $(call design_files,cep_top)
+
+.PHONY: synth synth-quad synth-top eqcheck-quad
+
+synth: synth-quad synth-top
+
+synth-quad: $(SYNTH_DIR)/cep_quad/cep_quad.v
+
+synth-top: $(SYNTH_DIR)/cep_top/cep_top.v
+
+# partition alone
+$(SYNTH_DIR)/cep_quad/cep_quad.v: $(QUAD_RTL) designs/cep_quad.json constraints/cep_quad.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl cep_quad $(@D) $(QUAD_RTL) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040" $(@D)/synth.log || true
+
+# top, with the hardened partition as a black box
+$(SYNTH_DIR)/cep_top/cep_top.v: $(TOP_RTL) designs/cep_top.json constraints/cep_top.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl cep_top $(@D) -blackbox cep_quad $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040" $(@D)/synth.log || true
+
+# equivalence of the partition's netlist with its RTL
+# The checker refuses paths through links and inputs in its working folder, so it
+# runs in the real folder with its inputs one level below.
+STDCELL_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MAP_SLOW_LIB := $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+eqcheck-quad: $(SYNTH_DIR)/cep_quad/cep_quad.v tools/eqcheck_quad.yaml
+	set -e; \
+	work=$$(readlink -f $(SYNTH_DIR)/cep_quad)/eqcheck; \
+	rm -rf $$work; \
+	mkdir -p $$work/in; \
+	$(GATESYN) ref --top cep_quad --threads 4 --lib $(STDCELL_SLOW_LIB) --lib $(MAP_SLOW_LIB) \
+	  --findings $$work/in/findings.txt -o $$work/in/ref.v $(QUAD_RTL) > $$work/ref.log 2>&1 || (tail -n 30 $$work/ref.log; exit 1); \
+	cp $(SYNTH_DIR)/cep_quad/cep_quad.v $$work/in/net.v; \
+	cp -r $(SYNTH_DIR)/cep_quad/stages $$work/in/stages; \
+	sed 's|@PDK_ROOT@|$(PDK_ROOT)|g' tools/eqcheck_quad.yaml > $$work/job.yaml; \
+	cd $$work; \
+	status=0; \
+	$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	grep -h "Verdict" eqcheck.log; \
+	exit $$status
+
+# top at each bank count, from a copy of cep_top.sv whose default is changed
+BANK_COUNTS := 6 8 10 12
+BANKS_DIR := $(SYNTH_DIR)/banks
+
+.PHONY: synth-banks synth-counts
+
+synth-banks: $(foreach n,$(BANK_COUNTS),$(BANKS_DIR)/$(n)/cep_top.v)
+
+$(BANKS_DIR)/%/cep_top.v: $(TOP_RTL) constraints/cep_top.sdc tools/synth.tcl
+	mkdir -p $(@D)/rtl
+	sed 's/parameter int N_BANKS = [0-9]*,/parameter int N_BANKS = $*,/' rtl/cep_top.sv > $(@D)/rtl/cep_top.sv
+	grep -q "N_BANKS = $*," $(@D)/rtl/cep_top.sv
+	$(GATESYN) tools/synth.tcl cep_top $(@D) -blackbox cep_quad $(patsubst rtl/cep_top.sv,$(@D)/rtl/cep_top.sv,$(TOP_RTL)) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
+
+synth-counts: synth-quad synth-banks
+	$(PYTHON) tools/cell_counts.py quad=$(SYNTH_DIR)/cep_quad/cells.txt \
+	  $(foreach n,$(BANK_COUNTS),top$(n)=$(BANKS_DIR)/$(n)/cells.txt) | tee $(SYNTH_DIR)/counts.tsv
