@@ -18,7 +18,13 @@ module cep_reset_sync (
     end
   end
 
-  // scan test drives the reset straight from the port
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // scan test drives the reset straight from the port. The bypass is one kit
+  // mux cell, because a mux built from gates can glitch the clears it drives.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

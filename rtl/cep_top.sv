@@ -1,6 +1,6 @@
 module cep_top #(
   parameter int N_BANKS = 8,
-  parameter int TOP_CHAINS = 10
+  parameter int TOP_CHAINS = 13
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -1,0 +1,107 @@
+# mode
+# Sign-off names the mode. The layout flow names none, and then leaves test_mode,
+# scan_en and mbist_mode free at the functional clock, so that shift paths get hold repair.
+if {[info exists ::SIGNOFF_MODE]} {
+    set cep_mode $::SIGNOFF_MODE
+} else {
+    set cep_mode layout
+}
+if {$cep_mode ni {layout func shift capture mbist}} {
+    error "constraints/cep_quad.sdc: unknown mode $cep_mode"
+}
+
+# clocks
+if {$cep_mode eq "shift"} {
+    set clk_period 40.0
+} else {
+    set clk_period 8.70
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# mode pins
+switch $cep_mode {
+    func {
+        # functional operation: scan and memory test are off
+        set_case_analysis 0 [get_ports test_mode]
+        # functional operation: scan flops take their functional input
+        set_case_analysis 0 [get_ports scan_en]
+        # functional operation: the map SRAM is not under memory test
+        set_case_analysis 0 [get_ports mbist_mode]
+    }
+    shift {
+        # scan shift: the reset synchronizer is bypassed while scan_en is timed as an input
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    capture {
+        # scan capture: the reset synchronizer stays bypassed
+        set_case_analysis 1 [get_ports test_mode]
+        # scan capture: launch and capture through the functional inputs
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    mbist {
+        # memory test: the BIST controller owns the map SRAM
+        set_case_analysis 1 [get_ports mbist_mode]
+        # memory test runs with scan off
+        set_case_analysis 0 [get_ports test_mode]
+        # memory test runs with scan flops on their functional input
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# port budgets
+# Each port that passes straight through the top gets the top's budget plus the
+# top's buffers and wire: 0.8 ns on the south edge, 2.0 ns from the north edge.
+if {$cep_mode eq "shift"} {
+    set top_test_delay [expr {0.25 * $clk_period}]
+    set patch_delay [expr {$top_test_delay + 0.8}]
+} else {
+    set top_test_delay [expr {0.5 * $clk_period}]
+    set patch_delay [expr {3.9 + 0.8}]
+}
+set link_delay [expr {0.5 * $clk_period}]
+set scan_delay [expr {$top_test_delay + 0.8}]
+set test_delay [expr {$top_test_delay + 2.0}]
+
+# patch stream
+set patch_inputs [get_ports {ev_valid ev_patch* ev_col* ev_row*}]
+set_input_delay {*}$core -max $patch_delay $patch_inputs
+set_input_delay {*}$core -min 0.0 $patch_inputs
+set_output_delay {*}$core -max $patch_delay [get_ports ev_ready]
+set_output_delay {*}$core -min 0.0 [get_ports ev_ready]
+
+# links to the top
+set link_inputs [get_ports {cfg_mode3x3 map_valid map_addr* map_data* pos_ready mbist_mode mbist_start}]
+set link_outputs [get_ports {map_ready pos_valid pos_x* pos_y* mbist_done mbist_fail}]
+set_input_delay {*}$core -max $link_delay $link_inputs
+set_input_delay {*}$core -min 0.0 $link_inputs
+set_output_delay {*}$core -max $link_delay $link_outputs
+set_output_delay {*}$core -min 0.0 $link_outputs
+
+# scan chains
+set_input_delay {*}$core -max $scan_delay [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_delay [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# test controls
+set_input_delay {*}$core -max $test_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+
+# asynchronous reset
+# rst_n is asserted asynchronously and released through the reset synchronizer,
+# so it is bounded below one core period and has no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,149 @@
+# mode
+# Sign-off names the mode. The layout flow names none, and then leaves test_mode,
+# scan_en and mbist_mode free at the functional clocks, so that shift paths get hold repair.
+if {[info exists ::SIGNOFF_MODE]} {
+    set cep_mode $::SIGNOFF_MODE
+} else {
+    set cep_mode layout
+}
+if {$cep_mode ni {layout func shift capture mbist}} {
+    error "constraints/cep_top.sdc: unknown mode $cep_mode"
+}
+
+# clocks
+# In shift the tester drives both clock ports at 40 ns.
+if {$cep_mode eq "shift"} {
+    set clk_period 40.0
+    set ro_period 40.0
+    set ro_setup 0.26
+} else {
+    set clk_period 8.70
+    set ro_period 12.5
+    set ro_setup 0.38
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+create_clock -name ro_clk -period $ro_period [get_ports ro_clk]
+set_clock_uncertainty -setup $ro_setup [get_clocks ro_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ro_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# mode pins
+switch $cep_mode {
+    func {
+        # functional operation: scan and memory test are off
+        set_case_analysis 0 [get_ports test_mode]
+        # functional operation: scan flops take their functional input
+        set_case_analysis 0 [get_ports scan_en]
+        # functional operation: no SRAM is under memory test
+        set_case_analysis 0 [get_ports mbist_mode]
+    }
+    shift {
+        # scan shift: the reset synchronizers are bypassed while scan_en is timed as an input
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    capture {
+        # scan capture: the reset synchronizers stay bypassed
+        set_case_analysis 1 [get_ports test_mode]
+        # scan capture: launch and capture through the functional inputs
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    mbist {
+        # memory test: the BIST controllers own every SRAM
+        set_case_analysis 1 [get_ports mbist_mode]
+        # memory test runs with scan off
+        set_case_analysis 0 [get_ports test_mode]
+        # memory test runs with scan flops on their functional input
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set readout [at_mean_arrival ro_clk]
+
+# port budgets
+if {$cep_mode eq "shift"} {
+    set patch_delay [expr {0.25 * $clk_period}]
+    set host_delay [expr {0.25 * $clk_period}]
+    set readout_delay [expr {0.25 * $ro_period}]
+    set test_share 0.25
+} else {
+    set patch_delay 3.9
+    set host_delay 4.3
+    set readout_delay 5.0
+    set test_share 0.5
+}
+
+# patch streams
+set patch_inputs [get_ports {ev*_valid ev*_patch* ev*_col* ev*_row*}]
+set_input_delay {*}$core -max $patch_delay $patch_inputs
+set_input_delay {*}$core -min 0.0 $patch_inputs
+set_output_delay {*}$core -max $patch_delay [get_ports ev*_ready]
+set_output_delay {*}$core -min 0.0 [get_ports ev*_ready]
+
+# host stream
+set host_inputs [get_ports {host_valid host_data* host_last}]
+set_input_delay {*}$core -max $host_delay $host_inputs
+set_input_delay {*}$core -min 0.0 $host_inputs
+set_output_delay {*}$core -max $host_delay [get_ports host_ready]
+set_output_delay {*}$core -min 0.0 [get_ports host_ready]
+
+# readout stream
+set readout_outputs [get_ports {ro_valid ro_data* ro_last}]
+set_input_delay {*}$readout -max $readout_delay [get_ports ro_ready]
+set_input_delay {*}$readout -min 0.0 [get_ports ro_ready]
+set_output_delay {*}$readout -max $readout_delay $readout_outputs
+set_output_delay {*}$readout -min 0.0 $readout_outputs
+
+# test pins
+# The last scan chain holds the ro_clk flops, every other chain the clk flops.
+set chains [llength [get_ports scan_in*]]
+set ro_chain [expr {$chains - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $ro_chain} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set test_inputs [concat [get_ports {scan_en test_mode mbist_mode mbist_start}] $core_scan_in]
+set test_outputs [concat [get_ports {mbist_done mbist_fail*}] $core_scan_out]
+set test_delay [expr {$test_share * $clk_period}]
+set_input_delay {*}$core -max $test_delay $test_inputs
+set_input_delay {*}$core -min 0.0 $test_inputs
+set_output_delay {*}$core -max $test_delay $test_outputs
+set_output_delay {*}$core -min 0.0 $test_outputs
+
+# scan_en also reaches the ro_clk flops and clock gates, so it is timed against both clocks
+set ro_scan_delay [expr {$test_share * $ro_period}]
+set_input_delay {*}$readout -max $ro_scan_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$readout -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$readout -max $ro_scan_delay [get_ports "scan_in\[$ro_chain\]"]
+set_input_delay {*}$readout -min 0.0 [get_ports "scan_in\[$ro_chain\]"]
+set_output_delay {*}$readout -max $ro_scan_delay [get_ports "scan_out\[$ro_chain\]"]
+set_output_delay {*}$readout -min 0.0 [get_ports "scan_out\[$ro_chain\]"]
+
+# clock domain crossings
+# clk and ro_clk are asynchronous. The readout FIFO crosses with Gray pointers and
+# start and abort with a request and acknowledge pair, so both directions are
+# bounded below one core period and have no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ro_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ro_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ro_clk]
+set_false_path -hold -from [get_clocks ro_clk] -to [get_clocks clk]
+
+# asynchronous resets
+# rst_n and ro_rst_n are asserted asynchronously and released through reset
+# synchronizers in both domains, so they are bounded below one core period and
+# have no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ro_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ro_rst_n}]

@@ -1,0 +1,93 @@
+include = "signoff/cep_quad.limits.toml"
+design = "designs/cep_quad.json"
+
+[files]
+synth = "build/synth/cep_quad/cep_quad.v"
+def = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/6_final.def"
+gds = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/6_final.gds"
+
+# the first mode is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/cep_quad.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cep_quad.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cep_quad.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cep_quad.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# patch stream: 3.9 ns outside the top and 0.8 ns for the top's port buffer and wire
+[[timing.port]]
+name = ["ev_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+
+# scan chains on the south edge: the top's half period and 0.8 ns
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 5.15]
+output_ns = [0.0, 5.15]
+
+# test controls from the north edge: the top's half period and 2.0 ns
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 6.35]
+
+# links to the top, registered on both sides: half the period each
+[[timing.port]]
+name = ["cfg_mode3x3", "map_*", "pos_*", "mbist_*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# shift: the top's quarter of 40 ns and the same wire allowances
+[[timing.port]]
+name = ["ev_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.8]
+output_ns = [0.0, 10.8]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+[power]
+workload = "test=peak_workload"
+
+# the reset synchronizer is the only crossing in the partition
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives every clear from rst_n while the clock is stopped"
+
+# scan is inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL declares the scan ports and ties scan_out low"

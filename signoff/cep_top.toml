@@ -1,0 +1,83 @@
+include = "signoff/cep_top.limits.toml"
+design = "designs/cep_top.json"
+
+[files]
+synth = "build/synth/cep_top/cep_top.v"
+def = "build/cep_top/results/ihp-sg13g2/cep_top/base/6_final.def"
+gds = "build/cep_top/results/ihp-sg13g2/cep_top/base/6_final.gds"
+
+# the first mode is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/cep_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cep_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cep_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cep_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# the hardened partition, placed four times
+[[macro]]
+name = "cep_quad"
+lef = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad.lef"
+gds = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/6_final.gds"
+lib = { slow = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad_slow.lib", typical = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad_typ.lib", fast = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad_fast.lib" }
+
+[power]
+workload = "test=peak_workload"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ro_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset is asserted asynchronously and released through two-flop reset synchronizers, in its own domain and in the other"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ro_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every clear from the reset ports while the clocks are stopped"
+
+# reset handshake between the domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_request", "u_reset_ctrl.core_acknowledge", "u_reset_ctrl.ro_request", "u_reset_ctrl.ro_acknowledge"]
+reason = "request and acknowledge levels, each through a two-flop synchronizer"
+
+# readout FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_word*"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+# memory test flag into the readout side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.memory_test"]
+reason = "a level that holds ro_valid low in memory test mode, through a two-flop synchronizer"
+
+# scan is inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL declares the scan ports and ties the scan outputs low"
