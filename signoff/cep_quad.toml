@@ -26,6 +26,10 @@ sdc = ["constraints/cep_quad.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# the bank SRAM is simulated in the top's bench, where the partition is tested
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # patch stream: 3.9 ns outside the top and 0.8 ns for the top's port buffer and wire
 [[timing.port]]
 name = ["ev_*"]
@@ -71,6 +75,9 @@ load_ff = 15.0
 
 [power]
 workload = "test=peak_workload"
+# the busy stretch of the peak workload, between the figures that the run prints
+from_ns = "peak_busy_from_ns"
+to_ns = "peak_busy_to_ns"
 
 # the reset synchronizer is the only crossing in the partition
 [[crossing]]

@@ -38,6 +38,9 @@ lib = { slow = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad_slow.li
 
 [power]
 workload = "test=peak_workload"
+# the busy stretch of the peak workload, between the figures that the run prints
+from_ns = "peak_busy_from_ns"
+to_ns = "peak_busy_to_ns"
 
 # resets
 [[crossing]]
