@@ -1,0 +1,91 @@
+# Layout targets. Every stage leaves its database under build/<level>/, so a
+# rerun starts from the first stage whose inputs changed.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON ?= python3
+PROJECT := $(abspath .)
+export PROJECT NUM_CORES
+
+QUAD_NETLIST ?= build/synth/cep_quad/cep_quad.v
+QUAD_SDC ?= constraints/cep_quad.sdc
+TOP_NETLIST ?= build/synth/cep_top/cep_top.v
+TOP_SDC ?= constraints/cep_top.sdc
+N_BANKS ?= 8
+export QUAD_NETLIST QUAD_SDC TOP_NETLIST TOP_SDC N_BANKS
+
+PDK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+# The netlist and SDC come from synthesis and the constraints, so the flow's
+# own synthesis steps are taken as done (-o) and never run.
+define level
+$(1)_WORK := $(PROJECT)/build/$(2)
+$(1)_RESULTS := $(PROJECT)/build/$(2)/results/ihp-sg13g2/$(2)/base
+$(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/$(2)/config.mk WORK_HOME=$$($(1)_WORK) \
+  -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+.PHONY: floorplan-$(3) gpl-$(3) place-$(3) report-$(3) grt-$(3) check-$(3) picture-$(3)
+
+floorplan-$(3): $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) floorplan
+
+gpl-$(3): $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) 3_3_place_gp
+
+place-$(3): $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) place
+	$$($(1)_FLOW) 3_place.odb.def
+	$$(MAKE) --no-print-directory report-$(3)
+
+report-$(3):
+	cp $$($(1)_RESULTS)/3_place.sdc $$($(1)_RESULTS)/3_layout.sdc
+	(echo 'set ::SIGNOFF_MODE func'; cat $$($(1)_SDC)) > $$($(1)_RESULTS)/3_func.sdc
+	for mode in layout func; do \
+	  $$($(1)_FLOW) run REPORT_MODE=$$$$mode RUN_SCRIPT=$(PROJECT)/flow/report_place.tcl \
+	    RUN_LOG_NAME_STEM=3_report_$$$$mode || exit 1; \
+	done
+
+grt-$(3): place-$(3)
+	$$($(1)_FLOW) 5_1_grt
+
+check-$(3):
+	$$(PYTHON) scripts/check_floorplan.py $(2) $$($(1)_RESULTS)/3_place.odb.def
+
+picture-$(3):
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$$(PDK_LEFS) $(4)" PICTURE_LAYER=$(5) \
+	  PICTURE_DEF=$$($(1)_RESULTS)/3_place.odb.def PICTURE_PNG=doc/images/$(2)_placed.png \
+	  openroad -exit -no_init -no_splash $(PROJECT)/flow/picture.tcl
+endef
+
+$(eval $(call level,QUAD,cep_quad,quad,,TopMetal1))
+QUAD_VIEWS := $(QUAD_RESULTS)
+$(eval $(call level,TOP,cep_top,top,$(QUAD_VIEWS)/cep_quad.lef,TopMetal2))
+
+# The partition's views for the top, one corner a session. The SDC loses its
+# set_driving_cell lines, which would count the port driver into every arc.
+.PHONY: abstract-quad
+abstract-quad:
+	mkdir -p $(QUAD_VIEWS)
+	grep -v set_driving_cell $(QUAD_SDC) > $(QUAD_RESULTS)/3_views.sdc
+	for corner in slow fast typ; do \
+	  $(QUAD_FLOW) run CORNERS=$$corner ABSTRACT_DIR=$(QUAD_VIEWS) \
+	    RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_$$corner || exit 1; \
+	done
+
+floorplan-top place-top: $(QUAD_VIEWS)/cep_quad.lef
+
+$(QUAD_VIEWS)/cep_quad.lef:
+	$(MAKE) --no-print-directory place-quad
+	$(MAKE) --no-print-directory abstract-quad

@@ -1,0 +1,2 @@
+# keep-out around every macro, so its pins stay reachable
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
