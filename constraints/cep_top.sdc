@@ -147,3 +147,11 @@ set_false_path -hold -from [get_clocks ro_clk] -to [get_clocks clk]
 # have no hold check.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ro_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ro_rst_n}]
+
+# static test pins in the layout flow
+# test_mode and scan_en are held by case analysis in every mode but shift, where
+# scan_en is timed against the 40 ns tester clock. At the functional clocks their
+# setup is therefore not repaired by the flow; their hold paths still are.
+if {$cep_mode eq "layout"} {
+    set_false_path -setup -from [get_ports {test_mode scan_en}]
+}

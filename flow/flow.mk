@@ -28,13 +28,15 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/$(2)/config.mk WORK_HOME=$$($(1)_WORK) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
+# A new netlist or SDC whose content differs throws away every later stage,
+# because the flow is told to take its synthesis results as old.
 $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST)
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*; cp $$< $$@; }
 
 $$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC)
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*; cp $$< $$@; }
 
 .PHONY: floorplan-$(3) gpl-$(3) place-$(3) report-$(3) grt-$(3) check-$(3) picture-$(3)
 

@@ -41,16 +41,20 @@ T3      top, port buffers in      2,978.40 x  25,138   22.8 %   -1.604 ns    +0.
         front, chains end north   1,863.54
 T4      top, ``ro_clk`` chain     2,978.40 x  25,261   22.8 %   -1.552 ns    +0.425 ns     0
         mended                    1,863.54
+Q4      partition, test pins      699.84 x    7,890    58.8 %   +1.372 ns    +1.372 ns     0
+        static in layout mode     517.86
+T6      top, on Q4's views,       2,978.40 x  23,452   22.3 %   +1.083 ns    +1.083 ns     0
+        13 chains of its own      1,863.54
 ======  ========================  ==========  =======  =======  ===========  ============  ============
 
-Q1 and T1 ran on an earlier netlist and constraints of the same RTL. Q2 and
-T4 are the present state, which ``make place-quad abstract-quad place-top``
-rebuilds. The layout-mode TNS is -39 ns for Q2 and -1,485 ns for T4. Global
-routing of Q2, after the stock clock tree, ended with no overflow, 26% of
-the routing resources used and 512 mm of wire. Q2 and T4 together hold
-58,929 placed standard cells and twelve SRAMs. The early sign-off run on
-each level's placed DEF passed its lock, sdc, constrained and exceptions
-checks.
+Q1 and T1 ran on an earlier netlist and constraints of the same RTL. Q4 and
+T6 are the present state, which ``make place-quad abstract-quad place-top``
+rebuilds: the constraints hold the exception of `Layout mode`_ and the top
+declares 13 scan chains of its own. Q4 and T6 together hold 55,012 placed
+standard cells (4 x 7,890 + 23,452) and twelve SRAMs. Global routing of Q2,
+after the stock clock tree, ended with no overflow, 26% of the routing
+resources used and 512 mm of wire. The early sign-off run on each level's
+placed DEF passed its lock, sdc, constrained and exceptions checks (T4, Q2).
 
 The partition
 -------------
@@ -128,6 +132,9 @@ worst (+0.48 ns) and the top's scan outputs followed (+0.92 ns), because the
 chains ended on the south side of their strips, away from their ports on
 the north edge.
 
+Layout mode
+~~~~~~~~~~~
+
 In layout mode T4 misses by 1.55 ns on two kinds of path, neither of which a
 sign-off mode times:
 
@@ -148,7 +155,9 @@ the layout mode alone, with hold left timed::
 
    set_false_path -setup -from [get_ports {test_mode scan_en}]
 
-With it, both levels were placed again (Q3 and T5, on Q3's views):
+With it, both levels were placed again (Q3 and T5, on Q3's views). The
+exception now stands in the constraints, in the layout mode alone, and Q4
+and T6 are the runs with it:
 
 ======  =======  =======  ===========  ===========
 run     cells    density  layout WNS   func WNS
@@ -247,17 +256,17 @@ one scan input cut, with four faults::
    cep_quad: FAIL chain 1 forks or stops after 343 flops
    cep_quad: FAIL 34 scan flops on no chain, such as u_input.ev_ready$_DFF_PN0_
 
-On T4 it fails, and rightly: the top's RTL declares ten chains of its own,
-so its nine ``clk`` chains hold 641 flops each against about 500. Twelve
-``clk`` chains and the ``ro_clk`` chain (13 in all) would hold the 5,762
-``clk`` flops at 481 a chain.
+On T4 it failed, and rightly: the top's RTL declared ten chains of its own,
+so its nine ``clk`` chains held 641 flops each against about 500. The top
+now declares 13, and T6 passes with twelve ``clk`` chains of 471 to 481 flops
+and the ``ro_clk`` chain of 78::
+
+   cep_top: chains 16:481 17:481 ... 26:481 27:471 28:78
+   cep_top: PASS, 0 faults
 
 Open
 ----
 
-* The top's chains: 13 chains of its own are needed (see above).
-* The layout-mode exception above belongs in the constraints, with its
-  reason, before the layout-mode figures can be held to the target.
 * Hold is not judged: before the clock tree the fast corner shows -0.19 ns
   (Q2) and -0.24 ns (T4) into the SRAMs' inputs, which the early
   SRAM clock and delay cells are planned to mend.

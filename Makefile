@@ -1,0 +1,53 @@
+# Glockner-CEP build and check targets
+
+SHELL := /bin/bash
+JOBS ?= 4
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+export FLOW_HOME PDK_ROOT
+
+-include tools/synth.mk
+-include tools/pnr.mk
+-include flow/flow.mk
+
+.PHONY: test model-test rate bench-top bench-quad mutants ci
+
+# test command of the README
+test: model-test bench-quad bench-top
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+rate:
+	$(PYTHON) -m model.cep_rate
+
+bench-quad:
+	$(SIGNOFF) run signoff/cep_quad.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_quad
+
+bench-top:
+	$(SIGNOFF) run signoff/cep_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_top
+
+mutants:
+	$(SIGNOFF) run signoff/cep_quad.toml --only mutants -j $(JOBS) --out build/signoff/mutants_quad
+	$(SIGNOFF) run signoff/cep_top.toml --only mutants -j $(JOBS) --out build/signoff/mutants_top
+
+# early sign-off: the partition on its placed DEF, the top on its netlist
+QUAD_PLACED_DEF := build/cep_quad/results/ihp-sg13g2/cep_quad/base/3_place.odb.def
+
+.PHONY: early-quad early-top
+early-quad:
+	$(SIGNOFF) run signoff/cep_quad.toml --early $(QUAD_PLACED_DEF) -j $(JOBS) --out build/signoff/early_quad
+
+early-top:
+	$(SIGNOFF) run signoff/cep_top.toml --early build/synth/cep_top/cep_top.v -j $(JOBS) --out build/signoff/early_top
+
+# continuous integration
+ci: test mutants
+	$(MAKE) synth-quad
+	$(MAKE) place-quad
+	$(MAKE) check-quad
+	$(MAKE) eqcheck-quad
+	$(MAKE) early-quad
+	$(MAKE) synth-top
+	$(MAKE) early-top
