@@ -11,7 +11,7 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 QUAD_RTL ?= $(call design_files,cep_quad)
 TOP_RTL ?= $(call design_files,cep_top)
 
-.PHONY: synth synth-quad synth-top eqcheck-quad
+.PHONY: synth synth-quad synth-top equiv-quad
 
 synth: synth-quad synth-top
 
@@ -37,7 +37,7 @@ $(SYNTH_DIR)/cep_top/cep_top.v: $(TOP_RTL) designs/cep_top.json constraints/cep_
 STDCELL_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MAP_SLOW_LIB := $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-eqcheck-quad: $(SYNTH_DIR)/cep_quad/cep_quad.v tools/eqcheck_quad.yaml
+equiv-quad: $(SYNTH_DIR)/cep_quad/cep_quad.v tools/eqcheck_quad.yaml
 	set -e; \
 	work=$$(readlink -f $(SYNTH_DIR)/cep_quad)/eqcheck; \
 	rm -rf $$work; \

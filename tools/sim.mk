@@ -1,0 +1,115 @@
+# four-state simulation: poppy
+POPPY ?= poppy
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+SIM_DIR ?= build/sim
+SIM_THREADS ?= 4
+SIM_TIMEOUT ?= 1800
+SIM_ROUTER ?= $(or $(OPENROAD_EXE),$(shell command -v laypnr))
+
+# kit models, read in place
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+MAP_SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+BANK_SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+KIT_MODELS := $(CELL_MODELS) $(MAP_SRAM_MODELS) $(BANK_SRAM_MODELS)
+
+# Specify blocks are off, so cells and SRAM models switch in zero time.
+# Registers and SRAM contents start at X.
+SIM_RUN = timeout $(SIM_TIMEOUT) $(POPPY) sim -nospecify --threads $(SIM_THREADS)
+
+sim_design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+.PHONY: scan-sim scan-sim-quad scan-sim-top xprop xprop-quad-rtl xprop-top-rtl xprop-quad-gate xprop-top-gate
+
+# scan flush of the placed netlists
+SCAN_STAGE ?= 3_place
+SCAN_DIR ?= $(SIM_DIR)/scan
+SCAN_QUAD_DB ?= build/cep_quad/results/ihp-sg13g2/cep_quad/base/$(SCAN_STAGE).odb
+SCAN_QUAD_LOG ?= build/cep_quad/logs/ihp-sg13g2/cep_quad/base/3_1_place_gp_skip_io.log
+SCAN_TOP_DB ?= build/cep_top/results/ihp-sg13g2/cep_top/base/$(SCAN_STAGE).odb
+SCAN_TOP_LOG ?= build/cep_top/logs/ihp-sg13g2/cep_top/base/3_1_place_gp_skip_io.log
+
+scan-sim: scan-sim-quad scan-sim-top
+
+# The database and its stitching log are copied first, because the layout of
+# a level can be rebuilt while the netlist is written.
+$(SCAN_DIR)/cep_quad/cep_quad.v: $(SCAN_QUAD_DB) $(SCAN_QUAD_LOG) tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	cp $(SCAN_QUAD_DB) $(@D)/placed.odb
+	cp $(SCAN_QUAD_LOG) $(@D)/stitch.log
+	PLACED_DB=$(@D)/placed.odb NETLIST=$@.tmp $(SIM_ROUTER) -exit tests/scan/write_netlist.tcl > $(@D)/netlist.log 2>&1 || (tail -n 20 $(@D)/netlist.log; exit 1)
+	mv $@.tmp $@
+
+$(SCAN_DIR)/cep_top/cep_top.v: $(SCAN_TOP_DB) $(SCAN_TOP_LOG) tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	cp $(SCAN_TOP_DB) $(@D)/placed.odb
+	cp $(SCAN_TOP_LOG) $(@D)/stitch.log
+	PLACED_DB=$(@D)/placed.odb NETLIST=$@.tmp $(SIM_ROUTER) -exit tests/scan/write_netlist.tcl > $(@D)/netlist.log 2>&1 || (tail -n 20 $(@D)/netlist.log; exit 1)
+	mv $@.tmp $@
+
+# Both the trace and the flush run, so that a fault shows in each, and either
+# one fails the target.
+scan-sim-quad: $(SCAN_DIR)/cep_quad/cep_quad.v tests/scan/trace_chains.py tests/scan/scan_tb.sv
+	@set -u; dir=$(SCAN_DIR)/cep_quad; status=0; \
+	$(PYTHON) tests/scan/trace_chains.py --top cep_quad \
+	  --netlist $$dir/cep_quad.v --models $(KIT_MODELS) --stitch-log $$dir/stitch.log \
+	  --lengths $$dir/chains.txt --report $$dir/trace.txt || status=1; \
+	$(SIM_RUN) --top scan_tb $(KIT_MODELS) $$dir/cep_quad.v tests/scan/scan_tb.sv \
+	  +chains=$$dir/chains.txt > $$dir/sim.log 2>&1 || status=1; \
+	grep -q "^scan flush passed" $$dir/sim.log || status=1; \
+	sed -n '/shift cycles/,$$p' $$dir/sim.log; \
+	echo "scan-sim-quad: exit $$status, log in $$dir"; exit $$status
+
+scan-sim-top: $(SCAN_DIR)/cep_top/cep_top.v $(SCAN_DIR)/cep_quad/cep_quad.v tests/scan/trace_chains.py tests/scan/scan_tb.sv
+	@set -u; dir=$(SCAN_DIR)/cep_top; status=0; \
+	$(PYTHON) tests/scan/trace_chains.py --top cep_top --partition-chains 16 --clock 28=ro_clk \
+	  --netlist $$dir/cep_top.v --netlist $(SCAN_DIR)/cep_quad/cep_quad.v --models $(KIT_MODELS) \
+	  --stitch-log $$dir/stitch.log --partition-stitch-log $(SCAN_DIR)/cep_quad/stitch.log \
+	  --lengths $$dir/chains.txt --report $$dir/trace.txt || status=1; \
+	$(SIM_RUN) --top scan_tb -D SCAN_TOP $(KIT_MODELS) $(SCAN_DIR)/cep_quad/cep_quad.v $$dir/cep_top.v \
+	  tests/scan/scan_tb.sv +chains=$$dir/chains.txt > $$dir/sim.log 2>&1 || status=1; \
+	grep -q "^scan flush passed" $$dir/sim.log || status=1; \
+	sed -n '/shift cycles/,$$p' $$dir/sim.log; \
+	echo "scan-sim-top: exit $$status, log in $$dir"; exit $$status
+
+# reset and idle from X, on RTL and on the synthesized netlists
+XPROP_DIR ?= $(SIM_DIR)/xprop
+XPROP_QUAD_NETLIST ?= build/synth/cep_quad/cep_quad.v
+XPROP_TOP_NETLIST ?= build/synth/cep_top/cep_top.v
+
+xprop: xprop-quad-rtl xprop-top-rtl xprop-quad-gate xprop-top-gate
+
+# $(1) run name, $(2) defines, $(3) design files
+define xprop_run
+	@set -u; dir=$(XPROP_DIR)/$(1); status=0; mkdir -p $$dir; \
+	$(SIM_RUN) --top xprop_tb $(2) $(KIT_MODELS) $(3) tests/xprop/xprop_tb.sv > $$dir/sim.log 2>&1 || status=1; \
+	grep -q "^no unknown control output" $$dir/sim.log || status=1; \
+	sed -n '/resets released/,$$p' $$dir/sim.log; \
+	echo "xprop $(1): exit $$status, log in $$dir"; exit $$status
+endef
+
+xprop-quad-rtl: $(call sim_design_files,cep_quad) tests/xprop/xprop_tb.sv
+	$(call xprop_run,cep_quad_rtl,,$(call sim_design_files,cep_quad))
+
+xprop-top-rtl: $(call sim_design_files,cep_top) tests/xprop/xprop_tb.sv
+	$(call xprop_run,cep_top_rtl,-D XPROP_TOP,$(call sim_design_files,cep_top))
+
+xprop-quad-gate: $(XPROP_QUAD_NETLIST) tests/xprop/xprop_tb.sv
+	$(call xprop_run,cep_quad_gate,,$(XPROP_QUAD_NETLIST))
+
+xprop-top-gate: $(XPROP_QUAD_NETLIST) $(XPROP_TOP_NETLIST) tests/xprop/xprop_tb.sv
+	$(call xprop_run,cep_top_gate,-D XPROP_TOP,$(XPROP_QUAD_NETLIST) $(XPROP_TOP_NETLIST))
+
+# the placed netlists, where scan_out comes from the last flop of each chain
+.PHONY: xprop-placed xprop-quad-placed xprop-top-placed
+
+xprop-placed: xprop-quad-placed xprop-top-placed
+
+xprop-quad-placed: $(SCAN_DIR)/cep_quad/cep_quad.v tests/xprop/xprop_tb.sv
+	$(call xprop_run,cep_quad_placed,,$(SCAN_DIR)/cep_quad/cep_quad.v)
+
+xprop-top-placed: $(SCAN_DIR)/cep_quad/cep_quad.v $(SCAN_DIR)/cep_top/cep_top.v tests/xprop/xprop_tb.sv
+	$(call xprop_run,cep_top_placed,-D XPROP_TOP,$(SCAN_DIR)/cep_quad/cep_quad.v $(SCAN_DIR)/cep_top/cep_top.v)
