@@ -9,6 +9,7 @@ export FLOW_HOME PDK_ROOT
 
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/sim.mk
 -include flow/flow.mk
 
 .PHONY: test model-test rate bench-top bench-quad mutants ci
@@ -28,9 +29,7 @@ bench-quad:
 bench-top:
 	$(SIGNOFF) run signoff/cep_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_top
 
-mutants:
-	$(SIGNOFF) run signoff/cep_quad.toml --only mutants -j $(JOBS) --out build/signoff/mutants_quad
-	$(SIGNOFF) run signoff/cep_top.toml --only mutants -j $(JOBS) --out build/signoff/mutants_top
+mutants: mutants-quad mutants-top
 
 # early sign-off: the partition on its placed DEF, the top on its netlist
 QUAD_PLACED_DEF := build/cep_quad/results/ihp-sg13g2/cep_quad/base/3_place.odb.def
@@ -42,12 +41,21 @@ early-quad:
 early-top:
 	$(SIGNOFF) run signoff/cep_top.toml --early build/synth/cep_top/cep_top.v -j $(JOBS) --out build/signoff/early_top
 
-# continuous integration
-ci: test mutants
+# continuous integration, in three groups that .ci/run starts side by side
+MUTANT_JOBS ?= 5
+
+.PHONY: mutants-quad mutants-top ci-layout
+mutants-quad:
+	$(SIGNOFF) run signoff/cep_quad.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants_quad
+
+mutants-top:
+	$(SIGNOFF) run signoff/cep_top.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants_top
+
+ci-layout:
 	$(MAKE) synth-quad
 	$(MAKE) place-quad
 	$(MAKE) check-quad
-	$(MAKE) eqcheck-quad
+	$(MAKE) equiv-quad
 	$(MAKE) early-quad
 	$(MAKE) synth-top
 	$(MAKE) early-top

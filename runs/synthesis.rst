@@ -9,7 +9,7 @@ figures count its own cells only. The tools and their settings are described
 in ``tools/README.rst``.
 
 The figures below come from ``make synth-quad synth-top synth-counts
-eqcheck-quad`` (``build/synth/counts.tsv``, ``build/synth/*/results.txt`` and
+equiv-quad`` (``build/synth/counts.tsv``, ``build/synth/*/results.txt`` and
 the synthesis logs), followed by the early sign-off runs named in each section.
 
 Cell counts
@@ -157,7 +157,7 @@ layout flow, where it leaves about 2.1 ns for the partition's own
 Equivalence
 -----------
 
-The partition's netlist was compared with its RTL (``make eqcheck-quad``),
+The partition's netlist was compared with its RTL (``make equiv-quad``),
 with one clock and the rule against new pulses on clocks and clears on. The
 check did not pass::
 

@@ -34,7 +34,7 @@ same RTL. Each row names the run that made it; the run records are in `runs/`.
 | static IR drop | 2% at 1.25 x peak power | not run | open |
 | supply current density | under 60% of the LEF DC limit at 1.25 x peak | not run | open |
 | clock trunks | double width on Metal4 and Metal5 | not built | open |
-| partition netlist equal to RTL | proved | equivalent | `make eqcheck-quad` |
+| partition netlist equal to RTL | proved | equivalent | `make equiv-quad` |
 
 `N_BANKS` is 8. At 10 banks the placed count would come nearer to 62,000, but
 the third bank row takes the outline to 1.27:1; `runs/synthesis.rst` has the
@@ -78,7 +78,7 @@ levels.
 | `make place-quad abstract-quad place-top` | floorplan to placement, the partition's views, then the top |
 | `make check-quad check-top` | floorplan and scan targets of the placed design |
 | `make picture-quad picture-top` | the placed pictures in `doc/images` |
-| `make eqcheck-quad` | equivalence of the partition's netlist and RTL |
+| `make equiv-quad` | equivalence of the partition's netlist and RTL |
 | `make early-quad early-top` | early sign-off on the placed partition and the top's netlist |
 | `make rate` | the crossbar rate table of the cycle model |
 
