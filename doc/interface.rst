@@ -253,7 +253,8 @@ Resets
 ------
 
 ``rst_n`` and ``ro_rst_n`` are asserted asynchronously and released by
-synchronizers. In ``test_mode`` the synchronizers are bypassed.
+synchronizers. In ``test_mode`` the synchronizers are bypassed, so each reset
+acts from its port at once; the function is otherwise unchanged.
 
 Core reset. The partitions, the host decoder, the configuration, the
 counters and the accumulation pipeline go to their reset state; ``ev<q>_ready``
@@ -286,7 +287,8 @@ descending read 0 write 1, descending read 1 write 0, ascending read 0, with
 words of all zeros and all ones. ``mbist_done`` rises when every SRAM has
 finished and holds, with the fail bits, until ``mbist_mode`` falls or the next
 start. ``mbist_fail`` bit q is the map SRAM of partition q and bit 4 + b bank
-b. The test destroys the map and the counts. In memory test mode the event and
+b. A core reset ends a test in progress and clears ``mbist_done`` and
+``mbist_fail``. The test destroys the map and the counts. In memory test mode the event and
 host streams take nothing. A frame in progress pauses: a word already on the
 readout outputs stays until it moves, and no further word is offered until
 ``mbist_mode`` falls.

@@ -21,9 +21,14 @@ module cep_tb;
   localparam int MAP_LAG = 16;
   localparam int MODE_LAG = 16;
 
-  // bounds for a reset's release and for the readout side to come back
-  localparam int READY_AFTER_RESET = 16;
+  // clk edges from a core reset's release until the ready outputs are 1
+  localparam int READY_EDGES = 4;
+
+  // bound for the readout side to come back
   localparam int RO_SETTLE = 12;
+
+  // March C- makes ten accesses to every word, one a cycle on the map SRAM's single port
+  localparam int MARCH_CYCLES = 10 * 512;
 
   localparam int OUT_DROPPED = -1;
   localparam int OUT_GONE = -2;
@@ -73,6 +78,8 @@ module cep_tb;
     logic [31:0] held_data;
     int trailer_index;
     bit open;
+    longint bin_sum;
+    bit sum_exact;
 
     function new();
       lo = new[BINS];
@@ -171,6 +178,7 @@ module cep_tb;
 
   int ro_policy;
   int ro_ready_percent;
+  int ro_tick;
   bit ro_hold;
   logic [31:0] ro_held_data;
   logic ro_held_last;
@@ -182,6 +190,7 @@ module cep_tb;
   int measure_mask;
 
   longint mbist_mode_cycles;
+  longint mbist_off_cycles;
 
   // model state
   logic [31:0] map_now [4][512];
@@ -204,6 +213,7 @@ module cep_tb;
   longint counted_hi;
   longint dropped_lo;
   longint dropped_hi;
+  bit histogram_exact;
 
   pending_t pending [$];
   longint hold_mark [4];
@@ -467,6 +477,7 @@ module cep_tb;
     end
     clear_counters();
     errors = 0;
+    histogram_exact = 1;
     for (int q = 0; q < 4; q++)
       hold_mark[q] = cycle + 600;
     foreach (pending[i])
@@ -494,6 +505,8 @@ module cep_tb;
     f.held_data = 0;
     f.trailer_index = 0;
     f.open = 1;
+    f.bin_sum = 0;
+    f.sum_exact = histogram_exact;
     foreach (pending[i])
       widen_frame(f, pending[i]);
     frames.push_back(f);
@@ -585,6 +598,7 @@ module cep_tb;
     pending.delete();
     clear_counters();
     errors = 0;
+    histogram_exact = 0;
     run = 0;
     mode_prev = mode3x3;
     mode3x3 = 0;
@@ -617,10 +631,17 @@ module cep_tb;
       if (host_ready !== 1'b0)
         fail($sformatf("host_ready is %b while rst_n is 0", host_ready));
     end
-    if (mbist_mode)
+    if (mbist_mode) begin
       mbist_mode_cycles++;
-    else
+      mbist_off_cycles = 0;
+    end else begin
       mbist_mode_cycles = 0;
+      mbist_off_cycles++;
+    end
+    if (checks_on && rst_n && mbist_fail !== '0)
+      fail($sformatf("mbist_fail is %b", mbist_fail));
+    if (checks_on && mbist_off_cycles > 8 && mbist_done !== 1'b0)
+      fail($sformatf("mbist_done is %b out of memory test mode", mbist_done));
     if (checks_on && mbist_mode_cycles > 2) begin
       for (int q = 0; q < 4; q++)
         if (ev_valid[q] && ev_ready[q] !== 1'b0)
@@ -696,6 +717,15 @@ module cep_tb;
     case (ro_policy)
       0: ro_ready = 1;
       1: ro_ready = ($urandom % 100) < ro_ready_percent;
+      3: ro_ready = !(ro_valid === 1'b1 && ro_last === 1'b1);
+      // slow at the end of a frame, so that every trailer word waits for room
+      4: begin
+        ro_tick++;
+        if (frames.size() > 0 && frames[0].index >= DATA_WORDS - 40)
+          ro_ready = ro_tick % 8 == 0;
+        else
+          ro_ready = ($urandom % 100) < ro_ready_percent;
+      end
       default: ro_ready = 0;
     endcase
   end
@@ -742,6 +772,7 @@ module cep_tb;
       for (int h = 0; h < 2; h++) begin
         int value;
         value = int'(h ? data[31:16] : data[15:0]);
+        f.bin_sum += value;
         if ($isunknown(h ? data[31:16] : data[15:0]) || value < f.lo[b+h] || value > f.hi[b+h]) begin
           if (f.lo[b+h] == f.hi[b+h])
             fail($sformatf("word %0d bin (%0d, %0d): expected %0d, seen %0d", f.index, 2*p+h, y, f.lo[b+h], value));
@@ -759,6 +790,13 @@ module cep_tb;
           fail("ro_last on T0");
         if ($isunknown(data) || longint'(data) < f.counted_lo || longint'(data) > f.counted_hi)
           fail($sformatf("T0 counted: expected %0d to %0d, seen %0d", f.counted_lo, f.counted_hi, data));
+        // every counted position adds one to a bin, so after a CLEAR, and while
+        // no bin can have saturated, the bins of a frame add up to T0 exactly
+        for (int b = 0; b < BINS; b++)
+          if (f.hi[b] >= SATURATED)
+            f.sum_exact = 0;
+        if (f.sum_exact && longint'(data) != f.bin_sum)
+          fail($sformatf("T0 counted %0d, but the frame's bins add up to %0d", data, f.bin_sum));
       end
       1: begin
         if (last !== 1'b0)
@@ -1146,7 +1184,10 @@ module cep_tb;
   function automatic void core_reset_seen();
     model_core_reset();
     for (int i = 0; i < frames.size(); i++) begin
-      if (i == 0 && (frames[0].index > 0 || frames[0].shown || ro_valid === 1'b1)) begin
+      if (i == 0 && frames[0].index == DATA_WORDS + 2 && ro_valid === 1'b1 && ro_last === 1'b1) begin
+        // T2 on the outputs ends its frame normally
+        frames[0].open = 0;
+      end else if (i == 0 && (frames[0].index > 0 || frames[0].shown || ro_valid === 1'b1)) begin
         frames[0].aborting = 1;
         frames[0].trailer_index = 0;
         frames[0].held_expected = ro_valid === 1'b1;
@@ -1160,17 +1201,14 @@ module cep_tb;
   endfunction
 
   task automatic ready_after_core_reset();
-    int waited;
-    waited = 0;
-    while (host_ready !== 1'b1 || ev_ready[0] !== 1'b1 || ev_ready[1] !== 1'b1 ||
-           ev_ready[2] !== 1'b1 || ev_ready[3] !== 1'b1) begin
+    for (int edges = 1; edges <= READY_EDGES; edges++) begin
       @(posedge clk);
-      waited++;
-      if (waited > READY_AFTER_RESET) begin
-        fail($sformatf("ports not ready %0d cycles after rst_n rose", READY_AFTER_RESET));
+      #(clk_period / 4.0);
+      if (host_ready === 1'b1 && ev_ready[0] === 1'b1 && ev_ready[1] === 1'b1 &&
+          ev_ready[2] === 1'b1 && ev_ready[3] === 1'b1)
         return;
-      end
     end
+    fail($sformatf("ports not ready %0d clk edges after rst_n rose", READY_EDGES));
   endtask
 
   // configuration used by most runs: window over the sensor centre
@@ -1307,6 +1345,26 @@ module cep_tb;
     end
     wait_feeds();
 
+    // one bin in each half of two banks per quadrant, up to 1023 each, so
+    // that bits 0 to 9 of every bank's write data are written as 1
+    for (int q = 0; q < 4; q++) begin
+      stim_t target [4];
+      int row;
+      int first;
+      row = q / 2 ? 40 : 8;
+      first = 32 * (q % 2) + 4;
+      for (int i = 0; i < 4; i++) begin
+        int pair;
+        pair = first + ((2 * q + i / 2 - row - first) % N_BANKS + N_BANKS) % N_BANKS;
+        if (!aimed_event(q, 2 * pair + i % 2, row, target[i]))
+          bench_error($sformatf("quadrant %0d cannot reach bin (%0d, %0d)", q, 2 * pair + i % 2, row));
+      end
+      for (int k = 0; k < 1023; k++)
+        for (int i = 0; i < 4; i++)
+          feed[q].push_back(target[i]);
+    end
+    wait_feeds();
+
     // saturation, with the other half of the word counting on
     push_aimed(0, centre_x, centre_y, 65600, 0);
     push_aimed(1, centre_x - 1, centre_y, 3000, 0);
@@ -1417,9 +1475,16 @@ module cep_tb;
       push_random(q, 2000, 20, 0);
     drain();
 
-    // events keep coming while the frame is read
+    // events keep coming while the frame is read. quadrant 0 first aims at
+    // the first word of the raster, so that positions on their way to it
+    // meet the READOUT.
+    for (int i = 0; i < 200; i++) begin
+      push_aimed(0, 0, 0, 1, 0);
+      push_aimed(0, 1, 0, 1, 0);
+    end
     for (int q = 0; q < 4; q++)
       push_random(q, 1500, 20, 2);
+    cycles(100);
     ro_ready_percent = 50;
     ro_policy = 1;
     host_push(header(OP_READOUT, 28'h0), 1);
@@ -1440,7 +1505,7 @@ module cep_tb;
     ro_policy = 0;
     drain();
     ro_ready_percent = 85;
-    ro_policy = 1;
+    ro_policy = 4;
     check_readout();
     ro_policy = 0;
   endtask
@@ -1480,6 +1545,7 @@ module cep_tb;
 
   task automatic test_core_reset();
     int waited;
+    stim_t s;
     bring_up(0);
 
     // reset in mid-traffic, with a host word and events waiting over it
@@ -1539,6 +1605,66 @@ module cep_tb;
     set_run(1);
     for (int q = 0; q < 4; q++)
       push_random(q, 500, 20, 1);
+    drain();
+    check_readout();
+
+    // reset while T2 waits on ro_ready, then nothing more
+    ro_policy = 3;
+    readout();
+    waited = 0;
+    while (ro_valid !== 1'b1 || ro_last !== 1'b1) begin
+      @(posedge ro_clk);
+      waited++;
+      if (waited > 40000)
+        bench_error("T2 never shown");
+    end
+    repeat (4) @(posedge ro_clk);
+    core_reset_pulse(clk_period);
+    ready_after_core_reset();
+    repeat (20) @(posedge ro_clk);
+    ro_policy = 0;
+    wait_frames(2000);
+    cycles(100);
+
+    // counts in word 0 of every bank
+    set_window(CENTRE_OX, CENTRE_OY);
+    set_run(1);
+    for (int x = 0; x < 16; x++)
+      push_aimed(0, x, 0, 5, 0);
+    drain();
+
+    // reset in test mode between two clk edges while every quadrant sends,
+    // with quadrants 0 and 1 keeping the write port of bank 6 busy. With no
+    // edge inside the pulse, state that lacks a reset keeps its value.
+    for (int k = 0; k < 1500; k++)
+      for (int q = 0; q < 2; q++) begin
+        if (!random_event(q, 6, 20, s))
+          bench_error("no event on bank 6");
+        feed[q].push_back(s);
+      end
+    push_random(2, 1500, 20, 0);
+    push_random(3, 1500, 20, 0);
+    cycles(300);
+    @(negedge clk);
+    test_mode = 1;
+    cycles(2);
+    @(negedge clk);
+    #(clk_period / 8.0);
+    rst_n = 0;
+    core_reset_seen();
+    #(clk_period / 8.0);
+    rst_n = 1;
+    ready_after_core_reset();
+    cycles(4);
+    @(negedge clk);
+    test_mode = 0;
+    for (int q = 0; q < 4; q++)
+      feed[q].delete();
+    drain();
+    set_window(CENTRE_OX, CENTRE_OY);
+    set_run(1);
+    for (int q = 0; q < 4; q++)
+      push_random(q, 300, 20, 1);
     drain();
     check_readout();
   endtask
@@ -1609,17 +1735,46 @@ module cep_tb;
     ro_down = 0;
     drain();
     check_readout();
+
+    // cut a frame near its end, while its trailer may wait for room
+    ro_policy = 0;
+    readout();
+    waited = 0;
+    while (frames.size() > 0 && frames[0].index < DATA_WORDS - 18) begin
+      @(posedge ro_clk);
+      waited++;
+      if (waited > 40000)
+        bench_error("frame does not reach its end");
+    end
+    ro_policy = 2;
+    cycles(200);
+    @(negedge ro_clk);
+    ro_rst_n = 0;
+    ro_down = 1;
+    frames.delete();
+    repeat (3) @(posedge ro_clk);
+    ro_rst_n = 1;
+    ro_policy = 0;
+    cycles(RO_SETTLE);
+    ro_down = 0;
+    drain();
+    check_readout();
   endtask
 
-  task automatic run_mbist(bit check_done_falls);
+  // a start of 0 cycles is held until the test has finished
+  task automatic run_mbist(int start_cycles, bit check_done_falls);
     int waited;
+    longint started;
     @(negedge clk);
     mbist_start = 1;
-    cycles(3);
-    @(negedge clk);
-    mbist_start = 0;
+    started = cycle;
+    if (start_cycles > 0) begin
+      cycles(start_cycles);
+      @(negedge clk);
+      mbist_start = 0;
+    end
     if (check_done_falls) begin
-      cycles(4);
+      cycles(8);
       if (mbist_done !== 1'b0)
         fail("mbist_done still 1 after the next start");
     end
@@ -1627,18 +1782,32 @@ module cep_tb;
     while (mbist_done !== 1'b1) begin
       @(posedge clk);
       waited++;
-      if (waited > 40000) begin
+      if (waited > 12000) begin
         fail("mbist_done never rose");
+        mbist_start = 0;
         return;
       end
     end
-    $display("FIGURE mbist_cycles %0d", waited);
+    $display("FIGURE mbist_cycles %0d", cycle - started);
+    if (cycle - started < MARCH_CYCLES)
+      fail($sformatf("mbist_done rose %0d cycles after the start, before March C- could end", cycle - started));
     for (int i = 0; i < 20; i++) begin
       @(posedge clk);
       if (mbist_done !== 1'b1)
         fail("mbist_done did not hold");
       if (mbist_fail !== '0)
         fail($sformatf("mbist_fail is %b", mbist_fail));
+    end
+
+    // the level of mbist_start after its rise starts nothing
+    if (start_cycles == 0) begin
+      @(negedge clk);
+      mbist_start = 0;
+      for (int i = 0; i < 20; i++) begin
+        @(posedge clk);
+        if (mbist_done !== 1'b1)
+          fail("mbist_done fell when mbist_start fell");
+      end
     end
   endtask
 
@@ -1665,8 +1834,8 @@ module cep_tb;
     for (int q = 0; q < 4; q++)
       feed[q].push_back(held[q]);
     host_push(header(OP_CLEAR, 28'h0), 1);
-    run_mbist(0);
-    run_mbist(1);
+    run_mbist(0, 0);
+    run_mbist(1, 1);
     forget_maps();
     for (int b = 0; b < BINS; b++) begin
       lo[b] = 0;
@@ -1777,6 +1946,11 @@ module cep_tb;
     for (int q = 0; q < 3; q++)
       push_stray(q, 200);
     drain();
+
+    // the packet error count saturates
+    for (int i = 0; i < 65540; i++)
+      host_push(header(4'h0, 28'h0), 1);
+    host_wait();
     host_push(header(OP_READOUT, 28'hfed_cba9), 1);
     host_wait();
     wait_frames(40000);
@@ -1896,6 +2070,7 @@ module cep_tb;
     ro_ready = 1;
     ro_policy = 0;
     ro_ready_percent = 100;
+    ro_tick = 0;
     ro_hold = 0;
     ro_held_data = '0;
     ro_held_last = 0;
@@ -1905,6 +2080,7 @@ module cep_tb;
     measure_events = 0;
     measure_mask = 0;
     mbist_mode_cycles = 0;
+    mbist_off_cycles = 0;
     for (int q = 0; q < 4; q++) begin
       ev_valid[q] = 0;
       ev_patch[q] = '0;
@@ -1934,6 +2110,7 @@ module cep_tb;
       hi[b] = SATURATED;
     end
     clear_counters();
+    histogram_exact = 0;
     ro_down = 0;
     host_state = 0;
     map_quadrant = 0;
