@@ -19,16 +19,17 @@ records name them.
 Levels
 ------
 
-============  ====================  ==================  ===========================
-level         instances             cells (estimate)    memories
-============  ====================  ==================  ===========================
-``cep_quad``  ``u_quad0`` to        12,000 each         one map SRAM each
+============  ====================  =========  ===============  ===========================
+level         instances             planned    placed (Q4, T6)  memories
+============  ====================  =========  ===============  ===========================
+``cep_quad``  ``u_quad0`` to        12,000     7,890 each       one map SRAM each
               ``u_quad3``
-``cep_top``   1                     14,000 of its own   ``N_BANKS`` bank SRAMs (8)
-============  ====================  ==================  ===========================
+``cep_top``   1                     14,000     23,452 own       ``N_BANKS`` bank SRAMs (8)
+============  ====================  =========  ===============  ===========================
 
-``cep_quad`` is hardened once and placed four times. The whole block comes to
-about 62,000 cells (4 x 12,000 + 14,000) and 12 SRAMs at ``N_BANKS`` = 8.
+``cep_quad`` is hardened once and placed four times. The whole block was
+planned at about 62,000 cells and 12 SRAMs, and is placed at 55,012 standard
+cells and 12 SRAMs at ``N_BANKS`` = 8.
 
 At peak the block takes four events a cycle, one per quadrant, and the
 accumulator must keep up with all four (4.0 events a cycle). Under uniform
@@ -256,16 +257,14 @@ Sizing parameter N_BANKS
 
 ``N_BANKS`` (6 to 12) sets the number of banks, the window's width of
 16 ``N_BANKS`` bins, the number of queues (4 ``N_BANKS``), the width of
-``mbist_fail`` and most of the top's cells. It is set after the first
-synthesis to the value that brings the placed total of both levels nearest
-62,000 cells, and the value and the count it gave are recorded in the runs.
-Until then it is 8 (estimate), and every figure here is given for 8.
+``mbist_fail`` and most of the top's cells. It was set after the first
+synthesis, to come near 62,000 placed cells with the die cost of a third bank
+row in view, and is 8 (see `Derived sizes`_). Every figure here is given
+for 8.
 
 Bank rows A and B hold up to four banks each, so 6 to 8 banks keep the
 outline of `Floorplan`_. Nine to twelve banks need a third bank row and its
-own band, 220 + 450 = 670 um more height (estimate). The die then grows to
-about 2,960 x 2,520 um, which is 1.17:1 and no longer the 1.6:1 outline. The
-count is chosen with that cost in view, and the floorplan script takes
+own band, and the outline is then lost. The floorplan script takes
 ``N_BANKS``.
 
 Clocks and resets
@@ -430,42 +429,41 @@ In memory test mode the streams take nothing and ``ro_valid`` is 0. A rising
 Floorplan
 ---------
 
-The die is set by the partition row and the two bank rows. From south to
-north, in die coordinates with the core starting 20 um inside the die edge:
+The die is set by the partition row, the two bank rows and the 1.6:1
+outline. The partition's size is derived from its synthesized cells (see
+`Derived sizes`_), and the top's bands are built on it. From south to north,
+in core coordinates, at 8 banks (run T6 of the floorplan records):
 
-=============  ===========  ============  =====================================================
-band           height (um)  y (um)        contents
-=============  ===========  ============  =====================================================
-core ring      20           0 to 20
-south strip    30           20 to 50      top port buffers for the patch streams and scan ports
-partitions     740          50 to 790     ``u_quad0`` to ``u_quad3``, west to east
-pin channel    20           790 to 810    top wiring to the partitions' north-edge pins
-bank row A     220          810 to 1030   the first bank of each group (MX, pins up)
-bank band      430          1030 to 1460  sources, lanes, queues, bank pipelines, clear and
-                                          readout reads, BIST compares, clock spine
-bank row B     220          1460 to 1680  the second bank of each group (R0, pins down)
-north band     150          1680 to 1830  host decoder and configuration, readout engine and
-                                          FIFO, ``ro_clk`` logic, BIST sequencer
-core ring      20           1830 to 1850
-=============  ===========  ============  =====================================================
+=============  ===========  =====================================================
+band           height (um)  contents
+=============  ===========  =====================================================
+south strip    30.24        top port buffers for the patch streams and scan ports
+partitions     517.86       ``u_quad0`` to ``u_quad3``, west to east
+pin channel    18.90        top wiring to the partitions' north-edge pins
+bank row A     219.77       the first bank of each group (MX, pins up)
+bank band      645.30       sources, lanes, queues, bank pipelines, clear and
+                            readout reads, BIST compares, clock spine
+bank row B     219.77       the second bank of each group (R0, pins down)
+north band     151.20       host decoder and configuration, readout engine and
+                            FIFO, ``ro_clk`` logic, BIST sequencer
+=============  ===========  =====================================================
 
-Partition q spans x = 20 + 740 q to 720 + 740 q, with 40 um channels between
-partitions. Bank group g holds banks 2g (row A) and 2g + 1 (row B) and stands
-above partition g, each bank starting at the partition's west edge. The gaps
-between banks (54.51 um, and 14.51 um at the east end of each row) lie over the
-north-east corner of each partition and the channel beside it. They carry the
-clock drops and some vertical wiring. The gap in the middle of row B (x =
-1,445.49 to 1,500) lies under the ``clk`` port at the centre of the north edge.
-At 6 or 7 banks the rows hold three or four groups from the west, and group 3
-holds one bank at 7.
+The core is 2,918.88 x 1,803.06 um inside a die of 2,978.40 x 1,863.54 um,
+which holds the core ring. The partitions stand at a pitch of 739.68 um (the
+699.84 um partition and a channel of 39.84 um, 83 sites, so that they stay on
+the routing tracks). Bank group g holds banks 2g (row A) and 2g + 1 (row B)
+and stands above partition g, each bank starting at the partition's west edge.
+The gaps between banks (about 54 um) lie over the north-east corner of each
+partition and the channel beside it. They carry the clock drops and some
+vertical wiring. The gap in the middle of row B lies under the ``clk`` port at
+the centre of the north edge. At 6 banks the rows hold three groups from the
+west.
 
 The top's end of every link to partition q is registered in the bank band
-above that partition. Map writes, the mode and the BIST start reach those
-registers from the north band through one more register stage. The banks block
-Metal1 to Metal4 over their whole area, so the partitions' north-edge pins
-(Metal4) are reached from the pin channel, where the top's wires turn onto
-TopMetal1, which is vertical, to cross bank row A. The lanes run east and west
-on Metal5 and Metal3.
+above that partition. The banks block Metal1 to Metal4 over their whole area,
+so the partitions' north-edge pins (Metal4) are reached from the pin channel,
+where the top's wires turn onto TopMetal1, which is vertical, to cross bank row
+A. The lanes run east and west on Metal5 and Metal3.
 
 Inside ``cep_quad`` the map SRAM is placed in the north-west corner of the
 core in R0, its pin edge facing the logic, with a 10 um keep-out. The patch
@@ -491,43 +489,44 @@ over the whole 685 um width of the bank above, about 200 positions.
 Derived sizes
 ~~~~~~~~~~~~~
 
-Average cell area (estimate). The standard-cell LEF gives 3.78 um rows and a
-0.48 um site. Its 29 single-drive combinational cells average 12.3 um², and
-the scan flop with reset (sg13g2_sdfrbpq_1, 16.80 x 3.78 um) is 63.5 um². About
-one cell in seven of the partition is a flop (about 1,700 flops, the patch
-register and its skid buffer of 273 bits each among them), so the average is
-0.15 x 63.5 + 0.85 x 12.3 = 20.0 um².
-
-Partition (estimate). 12,000 cells at 20.0 um² are 240,000 um², which need
-428,600 um² at 56% placement density. The map SRAM with its keep-out takes
-(416.64 + 10) x (191.34 + 10) = 85,900 um², so the core needs about
-514,500 um². The partition's width is set to 700 um by the bank pitch below,
-so the core is 735 um tall, about 750 um with the core margins. The partition
-band is drawn at 740 um. The difference, 1.4%, lies within the estimate, and
-the floorplan script sets the partition's height from the synthesized cell
-area at 56%, which then sets the band.
+Partition. The partition's width is the bank's above it (685.49 um) plus
+the keep-outs, 1,458 sites or 699.84 um of die and 690.24 um of core. Its
+height follows from the first synthesis: 6,751 cells whose area, with every
+flop counted as the scan flop that replaces it, is 145,800 um². At 56%
+placement density they need 260,400 um², and the map SRAM with its 10 um
+keep-out takes (416.64 + 10) x (191.34 + 10) = 85,900 um², so the core needs
+346,300 um², which is 133 rows of 3.78 um (502.74 um) at 690.24 um. With the
+core margins the die is 699.84 x 517.86 um. Placement adds port, tie and
+repair buffers, so the placed density is 58.8% (run Q4).
 
 Placement density here is standard-cell area over the core area less the
 macros and their keep-outs, measured by the project's own script. Sign-off's
 utilisation_pct counts macros and reads higher.
 
-Bank pitch. A bank is 685.49 um wide. With the partitions at a 740 um pitch
-(700 um and a 40 um channel) a bank row of four spans 4 x 685.49 + 3 x 54.51 =
-2,905.49 um and fits over the partition row, with 54.51 um gaps wide enough for
-a clock drop between the keep-outs of two banks.
+The planned 12,000 cells a partition (about 700 x 740 um) were nearly
+twice the synthesized count: the partition is 6,751 cells after synthesis and
+7,890 after placement, and the band is 517.86 um tall instead of 740.
 
-Die (estimate). The partition row is 4 x 700 + 3 x 40 = 2,920 um wide and the
-bands add up to 30 + 740 + 20 + 220 + 430 + 220 + 150 = 1,810 um. With 20 um
-for the core ring on every side the die is 2,960 x 1,850 um, exactly 1.6:1
-(1.59:1 with a 750 um partition). Bank rows of 220 um hold the 219.77 um
-banks, whose keep-outs lie in the bank band and the pin channel.
+Bank pitch. A bank row of four spans 4 x 685.49 um with gaps of about 54 um,
+2,906 um, and fits over the partition row of 4 x 699.84 + 3 x 39.84 =
+2,918.88 um.
 
-Top density (estimate). About 30% of the top's cells are flops (queues, bank
-pipelines, credits and the FIFO), so its average cell is 0.30 x 63.5 + 0.70 x
-12.3 = 27.7 um², and 14,000 cells take 388,000 um². The south strip, the bank
-band (430 um) and the north band give 1,781,200 um², less 54,800 um² of bank keep-outs,
-so the top's own placement density is about 22%. The bank band is taller than
-its cells need because the die is set by the rows and the outline.
+Die. The width is the partition row plus the core ring, 2,978.40 um. The
+south strip, the partitions, the pin channel, both bank rows and the north
+band take 1,157.74 um of core height. The outline is held at 1.6:1, so the
+core is 1,803.06 um tall and the bank band takes the rest, 645.30 um, and the
+die is 2,978.40 x 1,863.54 um (1.60:1).
+
+Bank count. At 10 or 12 banks a third bank row and a second bank band are
+needed. With the same bands the die becomes 2,978.40 x 2,347.38 um (1.27:1),
+which breaks the outline. Placed at 8 banks the block holds 55,012 standard
+cells and twelve SRAMs (runs Q4 and T6), 11% under the planned 62,000. The
+first synthesis estimated 61,500 at 10 banks, so 10 would be nearer by count,
+but the outline and the third row's die cost keep ``N_BANKS`` at 8.
+
+Top density. The top's own cells (23,452 after placement, 529,600 um²) take
+22.3% of the core less the macros and keep-outs (run T6). The bank band is
+taller than its cells need because the die is set by the rows and the outline.
 
 Clock tree
 ----------
