@@ -11,6 +11,7 @@ export FLOW_HOME PDK_ROOT
 -include tools/pnr.mk
 -include tools/sim.mk
 -include flow/flow.mk
+-include flow/em.mk
 
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
