@@ -4,6 +4,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 PYTHON ?= python3
+SIGNOFF ?= signoff
 PROJECT := $(abspath .)
 export PROJECT NUM_CORES
 
@@ -75,16 +76,54 @@ $(eval $(call level,QUAD,cep_quad,quad,,TopMetal1))
 QUAD_VIEWS := $(QUAD_RESULTS)
 $(eval $(call level,TOP,cep_top,top,$(QUAD_VIEWS)/cep_quad.lef,TopMetal2))
 
-# The partition's views for the top, one corner a session. The SDC loses its
+# Stages of the partition after placement. A stage whose scripts or settings
+# are newer than its database is redone, and so is every stage after it.
+QUAD_CTS_INPUTS := $(QUAD_SDC) flow/common.mk flow/cep_quad/config.mk \
+  flow/cep_quad/detach_sram_clock.tcl flow/cep_quad/sram_clock.tcl
+QUAD_ROUTE_INPUTS := flow/global_route.tcl flow/routing_layers.tcl
+
+# $(1) results folder, $(2) the stage's database, $(3) its inputs, $(4) the
+# files of that stage and the later ones
+define restart
+	@for input in $(3); do \
+	  if [ -e $(1)/$(2) ] && [ $$input -nt $(1)/$(2) ]; then \
+	    echo "$$input changed: redoing from $(2)"; rm -f $(addprefix $(1)/,$(4)); break; \
+	  fi; \
+	done
+endef
+
+.PHONY: cts-quad route-quad final-quad views-quad signoff-quad
+
+cts-quad: $(QUAD_RESULTS)/1_2_yosys.v $(QUAD_RESULTS)/1_2_yosys.sdc
+	$(call restart,$(QUAD_RESULTS),4_1_cts.odb,$(QUAD_CTS_INPUTS),4_* 5_* 6_* route.guide)
+	$(QUAD_FLOW) cts
+
+route-quad: cts-quad
+	$(call restart,$(QUAD_RESULTS),5_1_grt.odb,$(QUAD_ROUTE_INPUTS),5_* 6_* route.guide)
+	$(QUAD_FLOW) route
+
+final-quad: route-quad
+	$(QUAD_FLOW) finish
+
+# The partition's views for the top, one corner a session, from the routed
+# partition once it exists and else from its placement. The SDC loses its
 # set_driving_cell lines, which would count the port driver into every arc.
+QUAD_ABSTRACT_STAGE ?= $(if $(wildcard $(QUAD_RESULTS)/6_final.odb),6_final,3_place)
+
 .PHONY: abstract-quad
 abstract-quad:
 	mkdir -p $(QUAD_VIEWS)
 	grep -v set_driving_cell $(QUAD_SDC) > $(QUAD_RESULTS)/3_views.sdc
 	for corner in slow fast typ; do \
-	  $(QUAD_FLOW) run CORNERS=$$corner ABSTRACT_DIR=$(QUAD_VIEWS) \
-	    RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_$$corner || exit 1; \
+	  $(QUAD_FLOW) run CORNERS=$$corner ABSTRACT_DIR=$(QUAD_VIEWS) ABSTRACT_STAGE=$(QUAD_ABSTRACT_STAGE) \
+	    RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl RUN_LOG_NAME_STEM=$(QUAD_ABSTRACT_STAGE)_abstract_$$corner || exit 1; \
 	done
+
+views-quad: final-quad
+	$(MAKE) --no-print-directory abstract-quad QUAD_ABSTRACT_STAGE=6_final
+
+signoff-quad: views-quad
+	$(SIGNOFF) run signoff/cep_quad.toml -j $(NUM_CORES) --out build/signoff/cep_quad
 
 floorplan-top place-top: $(QUAD_VIEWS)/cep_quad.lef
 

@@ -1,0 +1,34 @@
+Runs
+====
+
+Every layout run of both levels, one row each. Setup WNS and TNS are read at
+the slow corner in the func mode, and hold WNS at the worst corner. Placement
+runs are timed with ideal clocks and placement estimates, later stages with
+the built tree. Rows that reached sign-off give sign-off's figures. Overflow
+counts gcell edges over capacity after global routing, and the DRC count is
+the router's violations and the KLayout deck's markers. Area is the die. A
+dash means the run did not reach that step. Each run is described in the
+record named in the last column.
+
+=====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
+run    level     stage       WNS (ns)   TNS (ns)  hold WNS   overflow  DRC    area (um)             record
+=====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
+Q1     cep_quad  placement   +1.261     0         --         --        --     699.84 x 517.86       Floorplan and placement
+T1     cep_top   placement   +0.242     0         --         --        --     2,978.40 x 1,863.54   Floorplan and placement
+Q2     cep_quad  placement   +0.916     0         --         0         --     699.84 x 517.86       Floorplan and placement
+T2     cep_top   placement   +0.477     0         --         60,133    --     2,978.40 x 1,863.54   Floorplan and placement
+T3     cep_top   placement   +0.328     0         --         0         --     2,978.40 x 1,863.54   Floorplan and placement
+T4     cep_top   placement   +0.425     0         --         --        --     2,978.40 x 1,863.54   Floorplan and placement
+Q3     cep_quad  placement   +1.363     0         --         --        --     699.84 x 517.86       Floorplan and placement
+T5     cep_top   placement   +1.196     0         --         --        --     2,978.40 x 1,863.54   Floorplan and placement
+Q4     cep_quad  placement   +1.372     0         --         --        --     699.84 x 517.86       Floorplan and placement
+T6     cep_top   placement   +1.083     0         --         --        --     2,978.40 x 1,863.54   Floorplan and placement
+Q5     cep_quad  clock tree  +1.748     0         +0.100     --        --     699.84 x 517.86       Partition clock tree
+Q6     cep_quad  sign-off    +1.988     0         +0.091     0         0, 0   699.84 x 517.86       Partition clock tree
+Q7     cep_quad  sign-off    +1.964     0         +0.090     0         0, 0   699.84 x 517.86       Partition clock tree
+=====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
+
+The global routes of Q2, T2 and T3 were side runs from those placements, and
+Q5's figures are the flow's own in the layout mode. The records are
+Floorplan and placement runs, and Partition clock tree, routing and
+sign-off.
