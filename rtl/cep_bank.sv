@@ -348,6 +348,7 @@ module cep_bank (
   cep_mbist u_mbist (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .mbist_mode  (mbist_mode),
     .mbist_start (mbist_start),
     .bist_active (bist_active),

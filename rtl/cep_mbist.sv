@@ -1,6 +1,7 @@
 module cep_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mbist_mode,
   input  logic        mbist_start,
   output logic        bist_active,
@@ -36,6 +37,7 @@ module cep_mbist (
   logic        check_second;
   logic        check_expected_second;
   logic [31:0] read_word;
+  logic        read_clk;
   logic        mismatch;
 
   // inputs registered
@@ -135,9 +137,17 @@ module cep_mbist (
     end
   end
 
-  // loaded every cycle without an enable, so nothing but the register follows
-  // the macro's read path
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Only the cycle that carries read data loads the register, through a clock
+  // gate, so the macro's read path keeps no logic and an idle macro's unknown
+  // output never reaches a flop.
+  cep_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (check_first),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_word <= '0;
     end else begin

@@ -274,6 +274,7 @@ module cep_quad (
   cep_mbist u_mbist (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .mbist_mode  (mbist_mode),
     .mbist_start (mbist_start),
     .bist_active (bist_active),
