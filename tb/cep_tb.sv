@@ -27,6 +27,12 @@ module cep_tb;
   // bound for the readout side to come back
   localparam int RO_SETTLE = 12;
 
+  // clk cycles that a host word may wait when no READOUT or CLEAR runs
+  localparam int HOST_STALL = 16;
+
+  // phases of ro_clk at which a one-cycle core reset is placed
+  localparam int RESET_PHASES = 8;
+
   // March C- makes ten accesses to every word, one a cycle on the map SRAM's single port
   localparam int MARCH_CYCLES = 10 * 512;
 
@@ -70,6 +76,9 @@ module cep_tb;
     longint counted_hi;
     longint dropped_lo;
     longint dropped_hi;
+    longint taken_lo;
+    longint taken_hi;
+    longint counted_seen;
     int errors;
     int index;
     bit shown;
@@ -175,6 +184,10 @@ module cep_tb;
   bit host_fired;
   int host_gap;
   longint host_accepted;
+  longint host_stall;
+  longint host_stall_max;
+  bit watch_stream;
+  longint stream_gaps;
 
   int ro_policy;
   int ro_ready_percent;
@@ -213,6 +226,8 @@ module cep_tb;
   longint counted_hi;
   longint dropped_lo;
   longint dropped_hi;
+  longint taken_lo;
+  longint taken_hi;
   bit histogram_exact;
 
   pending_t pending [$];
@@ -362,6 +377,23 @@ module cep_tb;
     end
   endfunction
 
+  // a position cleared away by CLEAR before it was counted or dropped
+  function automatic bit gone_possible(pending_t p);
+    /*verilator no_inline_task*/
+    for (int i = 0; i < p.count; i++)
+      if (p.outcome[i] == OUT_GONE)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit gone_certain(pending_t p);
+    /*verilator no_inline_task*/
+    for (int i = 0; i < p.count; i++)
+      if (p.outcome[i] != OUT_GONE)
+        return 0;
+    return 1;
+  endfunction
+
   function automatic void settle(pending_t p);
     bit any_bin;
     bit all_bin;
@@ -381,6 +413,10 @@ module cep_tb;
       dropped_lo++;
     if (any_drop)
       dropped_hi++;
+    if (!gone_possible(p))
+      taken_lo++;
+    if (!gone_certain(p))
+      taken_hi++;
   endfunction
 
   function automatic void widen_frame(frame_t f, pending_t p);
@@ -397,6 +433,8 @@ module cep_tb;
       f.counted_hi++;
     if (any_drop)
       f.dropped_hi++;
+    if (!gone_certain(p))
+      f.taken_hi++;
   endfunction
 
   // every pending event may still meet the configuration that holds now
@@ -468,6 +506,8 @@ module cep_tb;
     counted_hi = 0;
     dropped_lo = 0;
     dropped_hi = 0;
+    taken_lo = 0;
+    taken_hi = 0;
   endfunction
 
   function automatic void model_clear();
@@ -497,6 +537,9 @@ module cep_tb;
     f.counted_hi = counted_hi;
     f.dropped_lo = dropped_lo;
     f.dropped_hi = dropped_hi;
+    f.taken_lo = taken_lo;
+    f.taken_hi = taken_hi;
+    f.counted_seen = 0;
     f.errors = errors;
     f.index = 0;
     f.shown = 0;
@@ -655,6 +698,14 @@ module cep_tb;
       host_accepted++;
       model_host_word(host_data, host_last);
     end
+    if (host_valid && !host_fired)
+      host_stall++;
+    else
+      host_stall = 0;
+    if (host_stall > host_stall_max)
+      host_stall_max = host_stall;
+    if (watch_stream && ev_valid[0] !== 1'b1)
+      stream_gaps++;
 
     for (int q = 0; q < 4; q++) begin
       fired[q] = ev_valid[q] && ev_ready[q] === 1'b1;
@@ -790,6 +841,7 @@ module cep_tb;
           fail("ro_last on T0");
         if ($isunknown(data) || longint'(data) < f.counted_lo || longint'(data) > f.counted_hi)
           fail($sformatf("T0 counted: expected %0d to %0d, seen %0d", f.counted_lo, f.counted_hi, data));
+        f.counted_seen = longint'(data);
         // every counted position adds one to a bin, so after a CLEAR, and while
         // no bin can have saturated, the bins of a frame add up to T0 exactly
         for (int b = 0; b < BINS; b++)
@@ -803,6 +855,12 @@ module cep_tb;
           fail("ro_last on T1");
         if ($isunknown(data) || longint'(data) < f.dropped_lo || longint'(data) > f.dropped_hi)
           fail($sformatf("T1 dropped: expected %0d to %0d, seen %0d", f.dropped_lo, f.dropped_hi, data));
+        // every position since the last clear is counted or dropped, once
+        $display("frame: counted %0d + dropped %0d = %0d positions, %0d to %0d taken", f.counted_seen, data,
+                 f.counted_seen + longint'(data), f.taken_lo, f.taken_hi);
+        if (f.counted_seen + longint'(data) < f.taken_lo || f.counted_seen + longint'(data) > f.taken_hi)
+          fail($sformatf("T0 + T1 is %0d, but %0d to %0d positions were taken", f.counted_seen + longint'(data),
+                         f.taken_lo, f.taken_hi));
       end
       default: begin
         if (last !== 1'b1)
@@ -1166,6 +1224,17 @@ module cep_tb;
     end
   endtask
 
+  task automatic wait_word(int index);
+    int waited;
+    waited = 0;
+    while (frames.size() != 1 || frames[0].aborting || frames[0].index < index) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 40000)
+        bench_error($sformatf("frame does not reach word %0d", index));
+    end
+  endtask
+
   task automatic check_readout(int limit_cycles = 40000);
     readout();
     wait_frames(limit_cycles);
@@ -1214,6 +1283,9 @@ module cep_tb;
   // configuration used by most runs: window over the sensor centre
   localparam int CENTRE_OX = 8192 - WIDTH / 2;
   localparam int CENTRE_OY = 8192 - HEIGHT / 2;
+
+  // map entries 320 to 327 (bin_x 20) hold the offsets at the ends of the range
+  localparam int EDGE_BASE = 320;
 
   task automatic bring_up(int variant);
     rst_n = 0;
@@ -1428,6 +1500,9 @@ module cep_tb;
 
   task automatic test_map_while_running();
     logic [31:0] entries [$];
+    longint started;
+    longint ended;
+    longint events;
     bring_up(0);
 
     // rewrite maps while events flow
@@ -1465,6 +1540,59 @@ module cep_tb;
     cycles(MODE_LAG + 8);
     for (int q = 0; q < 4; q++)
       push_random(q, 800, 60, 0);
+    drain();
+    check_readout();
+
+    // a whole map and commands behind it while quadrant 0 offers an event every cycle
+    clear();
+    set_run(1);
+    push_random(0, 1500, 20, 0);
+    cycles(200);
+    watch_stream = 1;
+    stream_gaps = 0;
+    host_stall_max = 0;
+    started = cycle;
+    events = ev_accepted[0];
+    load_map(0, 0);
+    host_push(header(OP_START, 28'h0), 1);
+    host_push(header(OP_START, 28'h1), 1);
+    host_push(header(OP_READOUT, 28'h0), 1);
+    while (host_feed.size() > 0 || host_valid) begin
+      @(posedge clk);
+      if (host_stall > HOST_STALL) begin
+        fail($sformatf("host word %08h waited %0d cycles against the event stream", host_data, host_stall));
+        return;
+      end
+    end
+    $display("map of 513 words, START 0, START 1 and READOUT taken in %0d cycles, longest wait %0d, %0d events meanwhile",
+             cycle - started, host_stall_max, ev_accepted[0] - events);
+    if (host_stall_max > HOST_STALL)
+      fail($sformatf("a host word waited %0d cycles against the event stream", host_stall_max));
+
+    // events behind these read the new entries, in this frame and after the clear
+    push_random(0, 2500, 20, 0);
+    host_push(header(OP_CLEAR, 28'h0), 1);
+    ended = 0;
+    while (frames.size() > 0 || host_feed.size() > 0 || host_valid) begin
+      @(posedge clk);
+      if (frames.size() == 0 && ended == 0)
+        ended = cycle;
+      if (cycle - started > 40000)
+        bench_error("READOUT or CLEAR never taken");
+    end
+    if (ended > 0 && cycle - ended > 32)
+      fail($sformatf("CLEAR taken %0d cycles after the frame ended", cycle - ended));
+    started = cycle;
+    host_push(header(OP_START, 28'h1), 1);
+    host_wait();
+    $display("START taken %0d cycles after the CLEAR", cycle - started);
+    if (cycle - started > 512 + 2 * DRAIN)
+      fail($sformatf("START behind a CLEAR waited %0d cycles", cycle - started));
+    cycles(1000);
+    watch_stream = 0;
+    if (stream_gaps > 0)
+      fail($sformatf("ev0_valid was 0 in %0d cycles of the full-rate stream", stream_gaps));
+    feed[0].delete();
     drain();
     check_readout();
   endtask
@@ -1541,6 +1669,26 @@ module cep_tb;
     wait_frames(40000);
     drain();
     check_readout();
+
+    // CLEAR, then READOUT, while every quadrant offers an event each cycle.
+    // Positions held over either pause count once it ends, so the next
+    // frame's T0 + T1 covers every event taken after the CLEAR.
+    set_run(1);
+    for (int q = 0; q < 4; q++)
+      push_random(q, 2000, 20, 0);
+    cycles(300);
+    host_push(header(OP_CLEAR, 28'h0), 1);
+    host_push(header(OP_START, 28'h1), 1);
+    host_wait();
+    cycles(300);
+    host_push(header(OP_READOUT, 28'h0), 1);
+    host_wait();
+    wait_frames(40000);
+    for (int q = 0; q < 4; q++)
+      if (feed[q].size() == 0)
+        bench_error("stream ended before the READOUT did");
+    drain();
+    check_readout();
   endtask
 
   task automatic test_core_reset();
@@ -1598,6 +1746,51 @@ module cep_tb;
     repeat (40) @(posedge ro_clk);
     ro_policy = 0;
     wait_frames(2000);
+
+    // row 0 gets a different count in every word, so that a stale word shows
+    cycles(RO_SETTLE);
+    clear();
+    set_window(CENTRE_OX, CENTRE_OY);
+    set_run(1);
+    for (int p = 0; p < 24; p++)
+      push_aimed(0, 2 * p, 0, p + 1, 0);
+    drain();
+    cycles(DRAIN);
+
+    // one-cycle resets at eight phases of ro_clk, each while a word waits on
+    // ro_ready. In odd phases the next READOUT is sent as soon as host_ready
+    // rises, while the held word and the aborted trailer are still to come.
+    host_push(header(OP_READOUT, 28'h0), 1);
+    for (int phase = 0; phase < RESET_PHASES; phase++) begin
+      host_wait();
+      wait_word(2 + 2 * phase);
+      ro_policy = 2;
+      waited = 0;
+      while (ro_valid !== 1'b1) begin
+        @(posedge ro_clk);
+        waited++;
+        if (waited > 100)
+          bench_error("no readout word shown");
+      end
+      repeat (2) @(posedge ro_clk);
+      #(0.3 + ro_period * phase / RESET_PHASES);
+      $display("core reset %0.2f ns after an ro_clk edge, word %08h held", 0.3 + ro_period * phase / RESET_PHASES, ro_data);
+      rst_n = 0;
+      core_reset_seen();
+      #(clk_period);
+      rst_n = 1;
+      ready_after_core_reset();
+      if (phase % 2 == 1)
+        host_push(header(OP_READOUT, 28'h0), 1);
+      repeat (20) @(posedge ro_clk);
+      ro_policy = 0;
+      if (phase % 2 == 0) begin
+        wait_frames(2000);
+        host_push(header(OP_READOUT, 28'h0), 1);
+      end
+    end
+    host_wait();
+    wait_frames(40000);
 
     // nothing more until the next readout, which is whole
     cycles(200);
@@ -2023,7 +2216,24 @@ module cep_tb;
     end
   endfunction
 
+  // event of quadrant q at a pixel through edge entry e, which the model
+  // must place on bin (x, y), or drop when x is -1
+  function automatic void push_edge(int q, int col, int row, int e, int count, int x, int y);
+    stim_t s;
+    int o;
+    s.gap = 0;
+    s.col = col;
+    s.row = row;
+    s.patch = spot(EDGE_BASE / 16, e);
+    o = outcome_now(q, s);
+    if (o != (x < 0 ? OUT_DROPPED : y * WIDTH + x))
+      bench_error($sformatf("edge event of quadrant %0d at (%0d, %0d) gives %0d", q, col, row, o));
+    repeat (count)
+      feed[q].push_back(s);
+  endfunction
+
   task automatic test_subpixel();
+    logic [31:0] entries [$];
     int col [4];
     int row [4];
     bring_up(2);
@@ -2041,6 +2251,62 @@ module cep_tb;
       check_readout();
       clear();
     end
+
+    // offsets of +1 pixel past column and row 2047, and -32768 at column and row 0
+    set_mode(0);
+    cycles(MODE_LAG + 8);
+    entries.push_back({16'sd256, 16'sd256});
+    entries.push_back({16'sd0, 16'sd256});
+    entries.push_back({16'sd256, 16'sd0});
+    entries.push_back({16'h8000, 16'h8000});
+    entries.push_back({16'sd0, 16'h8000});
+    entries.push_back({16'h8000, 16'sd0});
+    entries.push_back({16'h7fff, 16'h7fff});
+    entries.push_back({16'sd0, 16'sd0});
+    for (int q = 0; q < 4; q++)
+      push_map(q, EDGE_BASE, entries);
+    host_wait();
+    cycles(MAP_LAG + 4);
+
+    // sensor centre: column and row 2048 of quadrant 0 lie inside
+    set_window(CENTRE_OX, CENTRE_OY);
+    push_edge(0, 2047, 2047, 0, 3, 64, 32);
+    push_edge(0, 2047, 2045, 1, 4, 64, 20);
+    push_edge(0, 2045, 2047, 2, 5, 52, 32);
+    push_edge(0, 2047, 2047, 6, 2, -1, 0);
+    push_edge(1, 0, 2047, 0, 6, 68, 32);
+    push_edge(2, 2047, 0, 0, 7, 64, 36);
+    push_edge(3, 2047, 2047, 0, 2, -1, 0);
+    drain();
+
+    // origin 0: column and row 4096 are far outside, and must not wrap to 0
+    set_window(0, 0);
+    push_edge(1, 2047, 5, 0, 3, -1, 0);
+    push_edge(2, 5, 2047, 0, 4, -1, 0);
+    push_edge(3, 2047, 2047, 0, 5, -1, 0);
+    push_edge(0, 0, 5, 4, 2, -1, 0);
+    push_edge(0, 5, 0, 5, 3, -1, 0);
+    push_edge(0, 0, 0, 3, 2, -1, 0);
+    push_edge(0, 3, 3, 7, 6, 12, 12);
+    drain();
+
+    // a window at the top of the origin range reaches column and row 4096
+    set_window(16384 - 70, 16384 - 40);
+    push_edge(3, 2047, 2047, 0, 3, 70, 40);
+    push_edge(3, 2047, 2045, 1, 4, 70, 28);
+    push_edge(3, 2045, 2047, 2, 5, 58, 40);
+    push_edge(1, 2047, 2047, 0, 2, -1, 0);
+    push_edge(3, 2047, 2047, 6, 2, -1, 0);
+    drain();
+
+    // -32768 at column or row 0 of quadrants 1 to 3 reaches back across the origin
+    set_window(7680 - 74, 7680 - 42);
+    push_edge(3, 0, 0, 3, 3, 74, 42);
+    push_edge(1, 0, 1916, 4, 4, 74, 26);
+    push_edge(2, 1910, 0, 5, 5, 34, 42);
+    push_edge(0, 0, 0, 3, 2, -1, 0);
+    drain();
+    check_readout();
   endtask
 
   initial begin
@@ -2067,6 +2333,10 @@ module cep_tb;
     host_fired = 0;
     host_gap = 0;
     host_accepted = 0;
+    host_stall = 0;
+    host_stall_max = 0;
+    watch_stream = 0;
+    stream_gaps = 0;
     ro_ready = 1;
     ro_policy = 0;
     ro_ready_percent = 100;
