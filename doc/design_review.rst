@@ -5,8 +5,10 @@ Before design work began, the architecture was checked against Glockner-CEP
 block implementation specification by working concrete cases through it. Each
 row below is a case that failed, with the fix now in Glockner-CEP
 specification, or the reason for none, and the test or run that covers it.
-None of these tests and runs has been made yet. The runs record each one as it
-is made.
+Every testbench run named below passes at both levels, under
+``signoff run --only lock,design,bench`` with the mutant bars met; the layout
+runs are recorded in the runs folder, and a row that names a run not yet made
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +132,8 @@ Later findings
        the host stream, READOUT included.
      - high
      - A map write wins and the event waits one cycle.
-     - ``map_while_running``
+     - ``map_while_running``: a 512-entry map and the commands behind it
+       against a full-rate stream, each host word taken within 16 cycles
    * - L2
      - Each level's IR run feeds the partitions' TopMetal1 straps over their
        whole length, so the drop and current along them, between the
@@ -147,20 +150,23 @@ Later findings
      - A reset request held until the other side acknowledges it and applied
        there as a synchronous clear. The offered word stays until taken,
        then the aborted trailer follows.
-     - ``core_reset``
+     - ``core_reset``: one-cycle resets at eight ``ro_clk`` phases with the
+       word held
    * - L4
      - A 20-bit position overflows at a quadrant's high edge: column 2,047
        with an offset of +1 pixel gives 524,288.
      - medium
      - Positions of 21 bits, global positions of 22.
-     - ``subpixel`` and the reference model's tests
+     - ``subpixel``: events at columns and rows 0 and 2,047 with the
+       largest offsets, and the reference model's tests
    * - L5
      - Whether READOUT and CLEAR stop accumulation or only pause it was left
        open, so run could be lost across a READOUT.
      - medium
      - Both pause it. The sources hold their positions and run keeps its
        value.
-     - ``back_to_back``
+     - ``back_to_back``: READOUT and CLEAR under a full-rate stream, with
+       every bin exact and the counts after them
    * - L6
      - A MAP packet that ends early cannot be discarded, because its entries
        have already been written.
