@@ -25,10 +25,10 @@ rate:
 	$(PYTHON) -m model.cep_rate
 
 bench-quad:
-	$(SIGNOFF) run signoff/cep_quad.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_quad
+	$(SIGNOFF) run signoff/cep_quad.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_quad
 
 bench-top:
-	$(SIGNOFF) run signoff/cep_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_top
+	$(SIGNOFF) run signoff/cep_top.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_top
 
 mutants: mutants-quad mutants-top
 

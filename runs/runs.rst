@@ -26,9 +26,12 @@ T6     cep_top   placement   +1.083     0         --         --        --     2,
 Q5     cep_quad  clock tree  +1.748     0         +0.100     --        --     699.84 x 517.86       Partition clock tree
 Q6     cep_quad  sign-off    +1.988     0         +0.091     0         0, 0   699.84 x 517.86       Partition clock tree
 Q7     cep_quad  sign-off    +1.964     0         +0.090     0         0, 0   699.84 x 517.86       Partition clock tree
+Q8     cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Partition clock tree
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
-Q5's figures are the flow's own in the layout mode. The records are
+Q5's figures are the flow's own in the layout mode. Q8 is Q7's flow rebuilt
+from synthesis on the RTL whose BIST read register loads only with read data
+(commit 3f7db6e): the whole sign-off run passed again, at 14.25 mW. The records are
 Floorplan and placement runs, and Partition clock tree, routing and
 sign-off.

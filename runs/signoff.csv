@@ -8,16 +8,16 @@ cep_quad,bench_peak_busy_to_ns,161886
 cep_quad,bench_peak_events_per_cycle,4
 cep_quad,bench_shared_bank_events_per_cycle,1
 cep_quad,bench_sustained_events_per_cycle,4
-cep_quad,cell_area_um2,163688
+cep_quad,cell_area_um2,163093
 cep_quad,core_area_um2,347011
 cep_quad,die_area_um2,362419
 cep_quad,excepted_endpoints,6036
 cep_quad,exceptions,11
-cep_quad,hold_slack_ns,0.089674
+cep_quad,hold_slack_ns,0.089993
 cep_quad,max_delays_ns,8
 cep_quad,period_ns,8.7
-cep_quad,power_mw,14.8549
-cep_quad,setup_slack_ns,1.96407
-cep_quad,synth_cells,6750
-cep_quad,timed_endpoints,20211
-cep_quad,wire_length_um,343996
+cep_quad,power_mw,14.253
+cep_quad,setup_slack_ns,1.89071
+cep_quad,synth_cells,6758
+cep_quad,timed_endpoints,20216
+cep_quad,wire_length_um,361626
