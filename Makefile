@@ -10,6 +10,7 @@ export FLOW_HOME PDK_ROOT
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sim.mk
+-include tools/flat.mk
 -include flow/flow.mk
 -include flow/em.mk
 

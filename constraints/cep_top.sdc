@@ -132,6 +132,13 @@ set_input_delay {*}$readout -min 0.0 [get_ports "scan_in\[$ro_chain\]"]
 set_output_delay {*}$readout -max $ro_scan_delay [get_ports "scan_out\[$ro_chain\]"]
 set_output_delay {*}$readout -min 0.0 [get_ports "scan_out\[$ro_chain\]"]
 
+# scan_en is timed against each clock only at that clock's own flops and clock
+# gates. The input delay taken against the other clock is a second reference
+# for the same pin, not a crossing, so it does not fall under the bound between
+# the clocks.
+set_false_path -from [get_clocks ro_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ro_clk]
+
 # clock domain crossings
 # clk and ro_clk are asynchronous. The readout FIFO crosses with Gray pointers and
 # start and abort with a request and acknowledge pair, so both directions are

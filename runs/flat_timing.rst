@@ -1,0 +1,241 @@
+Flat timing across the hierarchy
+================================
+
+``cep_top`` holds four placements of the hardened partition ``cep_quad``
+(``u_quad0`` to ``u_quad3``). Sign-off times each level on its own and times
+the top through the partition's Liberty view, so no sign-off run sees a path
+that starts in the top and ends in a partition's registers, or the reverse,
+with both clock trees and both layouts as built. Flat timing reads the final
+netlist of each level with its own extracted parasitics and times the whole
+chip in one session.
+
+Method
+------
+
+``scripts/flat_timing.tcl`` runs one session for each mode and corner:
+
+#. The kit's cell and SRAM Liberty of the corner are read in place. The
+   partition's own Liberty view is never read.
+#. The partition's final netlist and the top's are read and the top is
+   linked, so each ``u_quad`` instance is the partition's real netlist. A
+   session stops if an instance holds no cells, because a black-box stub in a
+   later netlist would replace the real one unnoticed.
+#. The partition's SPEF is read once for each instance with ``read_spef
+   -path``, and the top's SPEF for the top.
+#. ``constraints/cep_top.sdc`` is sourced with ``::SIGNOFF_MODE`` set to the
+   mode and ``::clock_tree_built`` set to 1, so the port budgets count from
+   the mean clock arrival as they do at sign-off (0 for the placed trial,
+   which has no tree). Every clock is propagated. The top's SPEF is then read
+   again, because the SDC sets the output loads after the first reading.
+#. Annotation is counted. A driver without a load (an unused SRAM output or a
+   spare tie cell) has no net to extract and is counted apart.
+#. Setup (slow corner) or hold (both corners) is reported: worst slack and
+   TNS over the whole chip, the worst paths through any pin of a partition's
+   edge, and the worst register-to-register paths through such a pin.
+
+One corner is loaded in each session. The corners are those of sign-off:
+
+==================  ======================  =======================  ==============  ============
+corner              cells                   SRAMs                    parasitics      checks
+==================  ======================  =======================  ==============  ============
+slow                ``slow_1p08V_125C``     ``slow_1p08V_125C``      max RC          setup, hold
+fast                ``fast_1p32V_m40C``     ``fast_1p32V_m55C``      min RC          hold
+==================  ======================  =======================  ==============  ============
+
+The SRAMs' fast view is characterized at -55 C, the cells' at -40 C. The modes
+are func, shift, capture and mbist, which gives twelve rows.
+
+Running
+-------
+
+``tools/flat.mk`` holds the targets. The final run copies each level's
+``layout/final.v`` and ``parasitics/<corner>.spef`` from the level's sign-off
+folder into ``build/flat/inputs`` (with their SHA-256 sums in
+``copied.txt``), because every sign-off run empties its folder.
+
+======================================  ===============================================================
+command                                 top netlist and parasitics
+======================================  ===============================================================
+``make flat-timing``                    the top's sign-off outputs; reports in ``build/flat``
+``make flat-timing FLAT_TRIAL=routed``  the layout flow's final netlist and its own single extraction,
+                                        for both corners; reports in ``build/flat/trial_routed``
+``make flat-timing FLAT_TRIAL=placed``  the netlist of the placed database, no clock tree and no
+                                        parasitics; reports in ``build/flat/trial_placed``
+======================================  ===============================================================
+
+The partition always comes from its sign-off outputs. Each session writes
+``<mode>_<corner>.rpt`` and the target writes ``summary.txt``. Sessions use one
+thread each (``FLAT_THREADS``), so ``make -j 4 flat-timing`` runs four side by
+side. The twelve sessions of the routed trial took 20 s that way. A session
+that stops or passes ``FLAT_TIMEOUT`` (1,800 s) leaves its log as
+``<mode>_<corner>.rpt.log`` and no report.
+
+The target fails on any of the following:
+
+* a missing input file, or a session that stops or runs out of time,
+* a report without its last line, or a figure that is missing or not a
+  number (worst slack, TNS, the worst path across an edge and the worst
+  register-to-register path across an edge, for each check),
+* a negative slack in any of these,
+* a loaded driver without parasitics, or a partly annotated driver.
+
+Results
+-------
+
+The top's sign-off run has not been made, so no final figures exist. Both sets
+below are trials. In each, the partition is that of run Q8 (its sign-off run
+ended in SIGNOFF PASS with a setup slack of 1.891 ns and a hold slack of
+0.090 ns).
+
+Routed trial
+~~~~~~~~~~~~
+
+The top is run T7 of the top-level clock tree and routing runs, timed from the
+layout flow's final netlist and its own extraction. These figures are a trial:
+that extraction is not sign-off's, and one set serves both corners in place of
+max and min RC.
+
+=======  ======  =====  ========  ==========  =========  =============  ==============
+mode     corner  check  WNS (ns)  TNS (ns)    edge (ns)  register to    result
+                                                         register (ns)
+=======  ======  =====  ========  ==========  =========  =============  ==============
+func     slow    setup  +1.197    0           +2.342     +3.463         pass
+func     slow    hold   +0.100    0           +0.157     +0.640         pass
+func     fast    hold   +0.013    0           +0.067     +0.172         pass
+shift    slow    setup  -17.900   -118,550.1  -17.900    +34.763        negative slack
+shift    slow    hold   +0.100    0           +0.157     +0.640         pass
+shift    fast    hold   +0.013    0           +0.067     +0.172         pass
+capture  slow    setup  +1.197    0           +1.515     +3.463         pass
+capture  slow    hold   +0.100    0           +0.157     +0.640         pass
+capture  fast    hold   +0.013    0           +0.067     +0.172         pass
+mbist    slow    setup  +1.197    0           +2.342     +3.463         pass
+mbist    slow    hold   +0.100    0           +0.157     +0.640         pass
+mbist    fast    hold   +0.013    0           +0.067     +0.172         pass
+=======  ======  =====  ========  ==========  =========  =============  ==============
+
+Every loaded driver was annotated and none only in part. 285 drivers have no
+load: the unused B_DOUT pins of the eight bank SRAMs (256), 13 tie cells in the
+top and 4 in each partition.
+
+The worst paths that cross a partition's edge:
+
+==============  ========  ==========================================  ================================================
+mode, check     slack     start                                       end
+==============  ========  ==========================================  ================================================
+func setup      +2.342    ``ev0_valid`` (port)                        ``u_quad0/u_input.u_main_gate.u_cell``
+func setup      +3.463    ``u_mbist_ctrl.memory_test``                ``u_quad3/memory_test``
+capture setup   +1.515    ``rst_n`` (port, recovery)                  ``u_quad3/u_input.skid_word[139]``
+func hold slow  +0.157    ``ev1_patch[81]`` (port)                    ``u_quad1/u_input.skid_word[81]``
+func hold slow  +0.640    ``u_quad0/u_position.pos_y[19]``            ``u_accum.g_source[0].u_source.skid_word[28]``
+func hold fast  +0.067    ``ev1_patch[246]`` (port)                   ``u_quad1/u_input.skid_word[246]``
+func hold fast  +0.172    ``u_quad2/u_mbist.done``                    ``u_mbist_ctrl.done_q[2]``
+shift setup     -17.900   ``scan_en`` (port, against ``ro_clk``)      ``u_quad0/u_mbist.data``
+==============  ========  ==========================================  ================================================
+
+The worst paths that stay in one level are in the top: ``host_data[30]`` to
+``u_host.run`` (setup, +1.197 ns), the bank BIST data register to its SRAM
+(slow hold, +0.100 ns, the repair margin) and ``host_data[0]`` to
+``u_host.map_data[0]`` (fast hold, +0.013 ns). In the register paths above,
+the partitions' registers are clocked at 1.99 to 2.04 ns and the top's at 2.24
+to 2.41 ns (slow corner), inside the spread of the top's registers that run T7
+gives (2.03 to 2.47 ns).
+
+Shift mode
+~~~~~~~~~~
+
+In shift mode 12,238 scan-enable pins (SCE) of ``clk`` registers and clock
+gates fail setup: 6,134 in the top (worst -11.34 ns) and 6,104 in the
+partitions (worst -17.90 ns). These counts come from a listing of every
+failing path from ``scan_en`` in a session of the routed trial in shift mode,
+run beside the target. The
+worst path, from the shift report:
+
+.. code-block:: text
+
+   Startpoint: scan_en (input port clocked by ro_clk)
+   Endpoint: u_quad0/u_mbist.data$_DFFE_PN0P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: path delay
+   Path Type: max
+   ...
+                              10.000   11.068 ^ input external delay
+        1    0.007    0.040    0.000   11.068 ^ scan_en (in)
+   ...
+                      0.601    0.002   17.325 ^ u_quad0/input429/A (sg13g2_buf_1)
+   ...
+                      0.357    0.005   25.467 ^ u_quad0/u_mbist.data$_DFFE_PN0P_/SCE (sg13g2_sdfrbpq_1)
+                                       25.467   data arrival time
+
+                               8.000    8.000   max_delay
+                              -0.433    7.567   library setup time
+   ...
+                                     -17.900   slack (VIOLATED)
+
+The cause lies in the top's constraints. In shift mode ``scan_en`` carries a
+second input delay against ``ro_clk`` of a quarter of 40 ns (10 ns), so that
+the ``ro_clk`` registers see it. From that delay, every ``clk`` register is a
+crossing from ``ro_clk`` to ``clk`` and falls under the 8 ns bound of the
+crossings, which the input delay alone exceeds. Sign-off of the top in shift
+mode should see the top's 6,134 endpoints as well, since they are the top's
+own registers. Against ``clk`` the worst path from ``scan_en`` meets with
++14.58 ns. The constraints need the ``ro_clk`` reference of ``scan_en`` kept
+off the ``clk`` registers (for example a false path from ``ro_clk`` through
+``scan_en`` to ``clk``, with its written reason that the ``clk`` reference
+already times these paths).
+The constraints now carry that exception in both directions (``ro_clk``
+to ``clk`` and ``clk`` to ``ro_clk`` through ``scan_en``), with its reason.
+The routed trial run again on them meets in every mode: shift setup
++1.515 ns, every other figure unchanged (``make flat-timing
+FLAT_TRIAL=routed``, ``build/flat/trial_routed/summary.txt``). The path is
+also long: ``scan_en`` reaches the partition's pin 6.3 ns after the port through
+17 buffers and inverters and needs 8.1 ns more inside. The layout flow leaves
+that setup unrepaired because the pin is static at the functional clocks.
+
+Placed trial
+~~~~~~~~~~~~
+
+The top was also timed from its placed database with no parasitics, to
+develop the script. Every row fails, as expected: 23,541 loaded drivers have
+no parasitics and 366 (the nets to the partitions' pins) have them only in
+part, and ``clk`` reaches 1,568 pins unbuffered (16.8 ns slew). Setup WNS was
+-11.466 ns and hold WNS -20.114 ns (slow) and -8.671 ns (fast). These figures
+say nothing about the design.
+
+Failing on bad inputs
+---------------------
+
+Each case was run in func mode at the slow corner, on the routed trial but for
+the third, into ``build/flat/bad``, where ``README.txt`` gives the commands.
+
+==========================================================  ==========================================  ====
+input                                                       result                                      exit
+==========================================================  ==========================================  ====
+clock period cut from 8.70 to 6.00 ns in a copy of the SDC  setup WNS -1.503 ns, negative slack         2
+a top SPEF that does not exist                              no rule to make the missing file            2
+the top's sign-off outputs, absent (no ``FLAT_TRIAL``)      the top's ``final.v`` is missing            2
+the partition SPEF without its first 100 nets               400 partly annotated drivers                2
+a report cut off after the first hold figure                unparsed                                    2
+the func fast report under the func slow name               unparsed                                    2
+==========================================================  ==========================================  ====
+
+Not run and open
+----------------
+
+* The final run waits for the top's sign-off outputs. Until it is made, the
+  figures above are trials.
+* Shift setup fails, as described above.
+* The trial's top was placed and routed on the partition's views of an
+  earlier build than Q8, so the top's wires end where the older pins lay.
+* The trial's top SPEF is one extraction for both corners, and couplings are
+  grounded in both levels, so crosstalk is not modelled.
+* The top's SPEF names about 1,600 antenna diodes that the top's netlist
+  leaves out. Their pin capacitance (about 0.05 fF each) is lost, and the
+  session warns of each missing pin.
+* In the flat session the port budgets' reference register is picked among all
+  ``clk`` registers, the partitions' included. The top's sign-off picks it
+  among the top's registers. In run T7 the partitions' registers lie within
+  about 0.05 ns of the top's mean. The difference was not measured.
+* The typical corner, setup at the fast corner, pulse width, and the slew,
+  capacitance and fanout limits were not run in the flat session. Sign-off
+  checks the last three at each level.
+* The figures were not compared with a second timer.
