@@ -1,0 +1,67 @@
+Sign-off of cep_quad
+====================
+
+The partition's whole sign-off run on the layout of run Q8 (RTL of commit
+3f7db6e), made with ``signoff run signoff/cep_quad.toml -j 8 --record``. The
+lines below are the run's own check lines and verdict, copied from its log;
+the notes under each check are left out.
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  placement    3 of 3 items passed, 7 s
+   PASS  structure    6 of 6 items passed, 11 s
+   PASS  grid         7 of 7 items passed, 15 s
+   PASS  antenna      1 of 1 items passed, 17 s
+   PASS  design       14 of 14 items passed, 31 s
+   PASS  crossings    10 of 10 items passed, 116 s
+   PASS  equiv        6 of 6 items passed, 189 s
+   PASS  parasitics   3 of 3 items passed, 206 s
+   PASS  corners      18 of 18 items passed, 206 s
+   PASS  electrical   37 of 37 items passed, 207 s
+   PASS  slack        78 of 78 items passed, 207 s
+   PASS  macros       7 of 7 items passed, 242 s
+   PASS  lvs          10 of 10 items passed, 310 s
+   PASS  routing      6 of 6 items passed, 357 s
+   PASS  coverage     3 of 3 items passed, 376 s
+   PASS  bench        15 of 15 items passed, 394 s
+   PASS  rtl          6 of 6 items passed, 402 s
+   PASS  clocks       20 of 20 items passed, 448 s
+   PASS  exceptions   3 of 3 items passed, 448 s
+   PASS  constrained  33 of 33 items passed, 448 s
+   PASS  sdc          42 of 42 items passed, 450 s
+   PASS  drc          3 of 3 items passed, 461 s
+   PASS  gatesim      24 of 24 items passed, 520 s
+   PASS  power        3 of 3 items passed, 553 s
+   PASS  ir           2 of 2 items passed, 572 s
+   PASS  mutants      2 of 2 items passed, 769 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+
+   SIGNOFF PASS cep_quad: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Main figures of the run (report.json):
+
+=========================  ==============
+figure                     value
+=========================  ==============
+setup slack, slow corner   +1.891 ns
+hold slack, worst corner   +0.090 ns (fast)
+clock latency              1.437 ns
+clock skew                 0.111 ns
+port skew                  0.060 ns
+power, peak workload       14.25 mW
+static IR drop             0.036% (limit 0.6%)
+placed cells               8,517
+synthesized cells          6,758
+die area                   362,419 um2
+=========================  ==============
+
+The project's electromigration check on the same run's currents (``make
+em-quad``) gives a worst element of 11.50% of the technology LEF's limit at
+1.25 times the currents (VDD Metal1), against the bar of 60%.
