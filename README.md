@@ -11,30 +11,33 @@ readout stream.
 
 <img src="doc/images/cep_top_placed.png" width="420" alt="cep_top placed: the four partitions along the south edge, bank rows and the bank band above them">
 
-The design is at the trial-netlist stage: both levels are synthesized and
-placed at full size. It is **not signed off**; clock tree, routing, GDS,
-IR drop and the whole sign-off run are still open.
+The partition `cep_quad` is signed off: its whole `signoff` run ends in
+`SIGNOFF PASS cep_quad` (run Q8). The top `cep_top` is routed with its clock
+trunk, but its whole sign-off run has not passed, so the block as a whole is
+**not signed off**.
 
 ## Targets and results
 
-Figures come from commit `facf8b1` (RTL, constraints and flow as placed),
-and the bench figures from `signoff run ... --only lock,design,bench` on the
-same RTL. Each row names the run that made it; the run records are in `runs/`.
+Figures come from commit `3f7db6e` of the RTL with the flow and constraints as
+committed here; each row names the run that made it, and the run records are
+in `runs/` (the table of runs is `runs/runs.rst`). A trial figure is marked as
+one.
 
 | target | required | measured | run |
 |---|---|---|---|
 | peak workload | 4.0 events a cycle | 4.000 | bench `peak_workload` (`make bench-top`) |
 | sustained uniform rate | 3.5 events a cycle | 4.000 | bench `uniform` (`make bench-top`) |
-| setup at slow corner, 5% OCV, 8.70 ns | met after routing | placed, ideal clocks: +1.372 ns partition, +1.083 ns top | Q4, T6 in `runs/floorplan.rst` |
-| hold at slow and fast corners | met after routing | not judged yet (before the clock tree the fast corner shows -0.19 ns into the map SRAM) | open |
+| setup at slow corner, 5% OCV | met | partition +1.891 ns (sign-off); top flat +1.197 ns (trial) | Q8 sign-off; flat timing of T7 (trial) in `runs/flat_timing.rst` |
+| hold at slow and fast corners | met | partition +0.090 ns (sign-off); top flat +0.013 ns at fast (trial) | Q8 sign-off; flat timing of T7 (trial) |
 | placed size | about 62,000 cells, 12 SRAMs | 55,012 cells (4 x 7,890 + 23,452), 12 SRAMs at 8 banks | Q4, T6 |
 | outline | about 1.6:1 | 2,978.40 x 1,863.54 um, 1.60:1 | T6 |
 | partition placement density | 56% at the floorplan | 58.8% after placement | Q4 |
-| memory BIST on all SRAMs | passes in the final netlist | passes in RTL simulation (bench `mbist`); netlist not simulated yet | bench `mbist` |
-| static IR drop | 2% at 1.25 x peak power | not run | open |
-| supply current density | under 60% of the LEF DC limit at 1.25 x peak | not run | open |
-| clock trunks | double width on Metal4 and Metal5 | not built | open |
-| partition netlist equal to RTL | proved | equivalent | `make equiv-quad` |
+| memory BIST on all SRAMs | passes in the final netlist | passes in the partition's final netlist (sign-off gatesim, Q8); top netlist not yet | Q8 sign-off |
+| static IR drop | 2% at 1.25 x peak power (0.6% partition, 1.0% top at peak) | partition 0.036%; top not run | Q8 sign-off |
+| supply current density | under 60% of the LEF DC limit at 1.25 x peak | partition 11.5%; top not run; partition straps in the merged grid not built | `make em-quad` on Q8 |
+| clock trunks | double width on Metal4 and Metal5 | built and held by `scripts/check_trunk.py` | T7 in `runs/top_backend.rst` |
+| partition netlist equal to RTL | proved | equivalent | `make equiv-quad`; sign-off equiv and rtl (Q8) |
+| mutants and coverage | sign-off bars | top 26/30 and 19/20, partition 29/30 and 15/20; lines 99.2%, branches 98.7% (top) | `make mutants`, `make test` |
 
 `N_BANKS` is 8. At 10 banks the placed count would come nearer to 62,000, but
 the third bank row takes the outline to 1.27:1; `runs/synthesis.rst` has the
@@ -42,22 +45,29 @@ figures and the decision. The design is 11% under the planned size at 8 banks,
 because the partition is smaller than planned; nothing was added to reach a
 size.
 
+RTL freeze: the RTL is frozen at commit `3f7db6e`. A later change to `rtl/`
+needs a reason from a report, a review or a failing test, named in its commit.
+
 ## Closed and open
 
 Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
 reference and rate models, the full RTL of both levels, the self-checking
-testbench (twelve runs passing at both levels), constraints for the modes
-`func`, `shift`, `capture` and `mbist`, synthesis of both levels, the
-partition's equivalence proof, floorplan, power grid, scan insertion and
-placement of both levels.
+testbench (twelve runs, passing at both levels with the mutant and coverage
+bars met), constraints for the modes `func`, `shift`, `capture` and `mbist`,
+synthesis, the partition's equivalence proof, floorplan, power grid, scan,
+placement of both levels, the partition's clock tree, routing, GDS, views and
+whole sign-off (`runs/signoff_cep_quad.rst`), the top's clock trunk and
+routing, the scan flush of every chain and the reset check (`make scan-sim`,
+`make xprop`), flat timing and electromigration scripts.
 
-Open: mutant and coverage results in CI, the clock tree and its trunk,
-hold, routing, GDS, the partition's routed views, IR drop and
-electromigration (including the merged grid of both levels), gate-level and
-four-state simulations, the scan shift simulation and the whole sign-off run
-at both levels. Every miss of a sign-off run will stand in `signoff/pending`
-with its figure.
+Open: the top's whole sign-off run and every miss it shows (to be listed in
+`signoff/pending` with its figure), IR drop and electromigration of the top
+and of the merged grid of both levels (the current along the partitions'
+TopMetal1 straps), flat timing on the top's sign-off parasitics (only a trial
+on the layout flow's own extraction has run), and the reset check of the
+placed top after the BIST read fix (its last run, before the fix, found
+`scan_out[17]` unknown).
 
 ## Using it
 
@@ -66,7 +76,7 @@ The test command is
     make test
 
 which runs the reference model's tests and `signoff run --only
-lock,design,bench` at both levels. `.ci/run` calls it, then runs the mutants,
+lock,design,bench,coverage` at both levels. `.ci/run` calls it, then runs the mutants,
 synthesizes and places the partition through placement, checks the placed
 floorplan and scan chains (`scripts/check_floorplan.py`), proves the
 partition's netlist equal to its RTL, and runs `signoff run --early` on both
@@ -80,6 +90,9 @@ levels.
 | `make picture-quad picture-top` | the placed pictures in `doc/images` |
 | `make equiv-quad` | equivalence of the partition's netlist and RTL |
 | `make early-quad early-top` | early sign-off on the placed partition and the top's netlist |
+| `make cts-quad route-quad final-quad views-quad` | the partition's clock tree, routing, GDS and views |
+| `make scan-sim xprop` | scan flush of every chain, reset check |
+| `make flat-timing em-quad` | flat timing across the hierarchy, electromigration |
 | `make rate` | the crossbar rate table of the cycle model |
 
 The project needs the installed `signoff` command, which is its sign-off:
