@@ -12,6 +12,7 @@ export FLOW_HOME PDK_ROOT
 -include tools/sim.mk
 -include tools/flat.mk
 -include flow/flow.mk
+-include flow/top.mk
 -include flow/em.mk
 
 .PHONY: test model-test rate bench-top bench-quad mutants ci
@@ -61,3 +62,21 @@ ci-layout:
 	$(MAKE) early-quad
 	$(MAKE) synth-top
 	$(MAKE) early-top
+
+# every level from a clean checkout to GDS, the whole sign-off of each level,
+# then the project's own checks
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff:
+	$(MAKE) synth-quad
+	$(MAKE) place-quad
+	$(MAKE) cts-quad route-quad final-quad views-quad
+	$(SIGNOFF) run signoff/cep_quad.toml -j $(SIGNOFF_JOBS) --out build/signoff/cep_quad
+	$(MAKE) synth-top
+	$(MAKE) place-top
+	$(MAKE) cts-top global-route-top route-top final-top gds-top
+	$(SIGNOFF) run signoff/cep_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cep_top
+	$(MAKE) flat-timing
+	$(MAKE) em-quad em-top
+	$(MAKE) scan-sim xprop xprop-placed

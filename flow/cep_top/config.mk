@@ -8,12 +8,13 @@ include $(PROJECT)/flow/common.mk
 export SYNTH_NETLIST_FILES = $(abspath $(TOP_NETLIST))
 export SDC_FILE = $(abspath $(TOP_SDC))
 
-# partitions as hardened blocks, from the partition's placed views
+# partitions as hardened blocks, from the partition's views and GDS
 export QUAD_VIEWS = $(PROJECT)/build/cep_quad/results/ihp-sg13g2/cep_quad/base
 export ADDITIONAL_LEFS += $(QUAD_VIEWS)/cep_quad.lef
 export ADDITIONAL_SLOW_LIBS += $(QUAD_VIEWS)/cep_quad_slow.lib
 export ADDITIONAL_FAST_LIBS += $(QUAD_VIEWS)/cep_quad_fast.lib
 export ADDITIONAL_TYP_LIBS += $(QUAD_VIEWS)/cep_quad_typ.lib
+export ADDITIONAL_GDS += $(QUAD_VIEWS)/6_final.gds
 
 # floorplan
 export CORE_MARGIN_X = 29.76
@@ -46,3 +47,35 @@ export SCAN_OWN_CLOCK = ro_clk
 export SCAN_STRIP_WIDTH = 120
 export PLACE_DENSITY = 0.55
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cep_top/port_buffers.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cep_top/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cep_top/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(abspath $(TOP_SDC))
+export TRUNK_BUFFER = sg13g2_buf_16
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export TRUNK_RULE = clk_trunk_double
+export TRUNK_LAYERS = Metal4-Metal5
+export TRUNK_SPINE_ROWS = 8
+export TRUNK_STRAP_LAYER = TopMetal1
+export CTS_LOCAL_ARGS = -sink_clustering_size 8 -max_skew $(CLOCK_MAX_SKEW) -apply_ndr none
+export SRAM_CLOCK_LEAD = 0.8
+export BALANCE_SCENE = slow
+export HOLD_SCENE = fast
+export CLOCK_MAX_SKEW = 0.15
+export BALANCE_STEP = 0.1
+export BALANCE_MAX_STAGES = 16
+export BALANCE_BUFFER = sg13g2_buf_2
+export BALANCE_SPACING = 40
+export PARTITION_CLOCK_SLEW = 0.1
+export HOLD_SLACK_MARGIN = 0.1
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cep_top/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cep_top/release_ports.tcl
+export PARTITION_DIODE = sg13g2_antennanp
+
+# fill
+# Decap cells break the Metal1 spacing rule M1.b, so fill takes fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
