@@ -44,8 +44,14 @@ switch $cep_mode {
         set_case_analysis 0 [get_ports mbist_mode]
     }
     shift {
-        # scan shift: the reset synchronizers are bypassed while scan_en is timed as an input
+        # scan shift: the reset synchronizers are bypassed
         set_case_analysis 1 [get_ports test_mode]
+        # scan shift: the tester holds scan_en at 1 through the whole shift and
+        # changes it only between shift and capture, with the clocks stopped by
+        # the chip's clock controller. Held here, the flops take only their scan
+        # inputs, so no path crosses between the two asynchronous 40 ns clocks
+        # through scan_en or a functional input.
+        set_case_analysis 1 [get_ports scan_en]
     }
     capture {
         # scan capture: the reset synchronizers stay bypassed
@@ -131,13 +137,6 @@ set_input_delay {*}$readout -max $ro_scan_delay [get_ports "scan_in\[$ro_chain\]
 set_input_delay {*}$readout -min 0.0 [get_ports "scan_in\[$ro_chain\]"]
 set_output_delay {*}$readout -max $ro_scan_delay [get_ports "scan_out\[$ro_chain\]"]
 set_output_delay {*}$readout -min 0.0 [get_ports "scan_out\[$ro_chain\]"]
-
-# scan_en is timed against each clock only at that clock's own flops and clock
-# gates. The input delay taken against the other clock is a second reference
-# for the same pin, not a crossing, so it does not fall under the bound between
-# the clocks.
-set_false_path -from [get_clocks ro_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ro_clk]
 
 # clock domain crossings
 # clk and ro_clk are asynchronous. The readout FIFO crosses with Gray pointers and

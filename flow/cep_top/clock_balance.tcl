@@ -48,7 +48,7 @@ proc delay_to { head measure targets } {
     unset_dont_touch [get_cells [$head getName]]
     unset_dont_touch $feed
     set inserted [insert_buffer -buffer_cell $::env(BALANCE_BUFFER) -load_pins [list [get_pins [$head getName]/A]] \
-      -location [list $x $y] -buffer_name $base -net_name $base]
+      -location [list $x $y] -buffer_name $base -net_name ${base}_net]
     if { [catch { $inserted getName } name] } {
       set name [get_full_name $inserted]
     }
@@ -70,12 +70,12 @@ set lines {}
 # free registers against the gated ones of their root
 set registers [register_arrivals $slow]
 foreach root {clk_tap0 clk_tap1 clk_tap2 clk_tap3 ro_clk} {
-  if { [$block findInst ${root}_free] eq "NULL" || ![dict exists $registers $root] } {
+  if { [$block findInst ${root}_free_buf] eq "NULL" || ![dict exists $registers $root] } {
     continue
   }
   set gated [average [dict get $registers $root]]
   set before [free_mean $root $slow]
-  lassign [delay_to [$block findInst ${root}_free] [list free_mean $root] [dict create $slow $gated]] stages after
+  lassign [delay_to [$block findInst ${root}_free_buf] [list free_mean $root] [dict create $slow $gated]] stages after
   lappend lines [format "%-9s free registers %.3f -> %.3f ns against gated %.3f ns, %d stages" \
     $root $before [dict get $after $slow] $gated $stages]
 }
@@ -97,7 +97,7 @@ for { set g 0 } { $g < 4 } { incr g } {
 set latest [tcl::mathfunc::max {*}$latest]
 for { set g 0 } { $g < 4 } { incr g } {
   set before [tap_mean clk_tap$g $slow]
-  lassign [delay_to [$block findInst clk_trunk_tap$g] [list tap_mean clk_tap$g] [dict create $slow $latest]] \
+  lassign [delay_to [$block findInst clk_trunk_tap${g}_buf] [list tap_mean clk_tap$g] [dict create $slow $latest]] \
     stages after
   lappend lines [format "clk_tap%d  registers %.3f -> %.3f ns against %.3f ns, %d stages" \
     $g $before [dict get $after $slow] $latest $stages]
@@ -113,7 +113,7 @@ foreach scene $scenes {
 foreach quad [lsort -command west_first_inst [masters_of cep_quad]] {
   set name [$quad getName]
   set before [pin_mid $name/clk $slow]
-  lassign [delay_to [$block findInst clk_trunk_drop[quad_index $quad]] [list pin_mid $name/clk] $targets] \
+  lassign [delay_to [$block findInst clk_trunk_drop[quad_index $quad]_buf] [list pin_mid $name/clk] $targets] \
     stages after
   set line [format "%-9s %d stages, pin %.3f ns ->" $name $stages $before]
   foreach scene $scenes {
@@ -131,7 +131,7 @@ foreach bank [lsort -command west_first_inst [masters_of $::env(BANK_MACRO)]] {
   set group_mean [average [dict get $registers $slow group$group]]
   set pin "[$bank getName]/A_CLK"
   set before [pin_mid $pin $slow]
-  lassign [delay_to [$block findInst clk_trunk_sram$index] [list pin_mid $pin] \
+  lassign [delay_to [$block findInst clk_trunk_sram${index}_buf] [list pin_mid $pin] \
     [dict create $slow [expr { $group_mean - $::env(SRAM_CLOCK_LEAD) }]]] stages after
   lappend lines [format "bank %-4d group %d, lead %.3f -> %.3f ns, %d stages" \
     $index $group [expr { $group_mean - $before }] [expr { $group_mean - [dict get $after $slow] }] $stages]

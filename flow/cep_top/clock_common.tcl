@@ -73,6 +73,9 @@ proc bank_clock_pins { bank } {
 
 # Put a cell of the trunk centred on (x, y) in microns, on the nearest row
 # that holds it, snapped to the sites, and fix it there.
+# A trunk buffer is named after its net with a _buf suffix: an instance that
+# shares its name with a net makes the parasitics reader take that net's nodes
+# for pins of the instance, and the net is left unannotated.
 proc trunk_cell { block master name x y } {
   set dbu [$block getDbUnitsPerMicron]
   set width [$master getWidth]
@@ -94,7 +97,7 @@ proc trunk_cell { block master name x y } {
   set site [[$row getSite] getWidth]
   set origin [[$row getBBox] xMin]
   set row_x [expr { $origin + (($row_x - $origin) / $site) * $site }]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buf]
   $inst setOrient [$row getOrient]
   $inst setLocation $row_x [[$row getBBox] yMin]
   $inst setPlacementStatus FIRM
@@ -250,7 +253,7 @@ proc nearest_tap { inst } {
   set x [inst_um $inst x]
   set best ""
   for { set g 0 } { $g < 4 } { incr g } {
-    set distance [expr { abs($x - [inst_um [[ord::get_db_block] findInst clk_trunk_tap$g] x]) }]
+    set distance [expr { abs($x - [inst_um [[ord::get_db_block] findInst clk_trunk_tap${g}_buf] x]) }]
     if { $best eq "" || $distance < [lindex $best 1] } {
       set best [list $g $distance]
     }

@@ -229,7 +229,7 @@ foreach net $trunk_nets {
   $net setSigType CLOCK
 }
 set_dont_touch [get_nets [lmap net $trunk_nets { $net getName }]]
-set_dont_touch [get_cells {clk_trunk_* *_free}]
+set_dont_touch [get_cells {clk_trunk_*_buf *_free_buf}]
 
 # The tree builder gets the tap nets and every gated net below them, since a
 # net behind a clock gate is otherwise left unbuffered, and ro_clk whole.
