@@ -182,11 +182,11 @@ own registers. Against ``clk`` the worst path from ``scan_en`` meets with
 off the ``clk`` registers (for example a false path from ``ro_clk`` through
 ``scan_en`` to ``clk``, with its written reason that the ``clk`` reference
 already times these paths).
-The constraints now carry that exception in both directions (``ro_clk``
-to ``clk`` and ``clk`` to ``ro_clk`` through ``scan_en``), with its reason.
-The routed trial run again on them meets in every mode: shift setup
-+1.515 ns, every other figure unchanged (``make flat-timing
-FLAT_TRIAL=routed``, ``build/flat/trial_routed/summary.txt``). The path is
+A false path through ``scan_en`` between the clocks cleared that trial
+(shift setup +1.515 ns), but it left the crossings unbounded, which the
+top's sign-off rejects (constrained, shift mode). The constraints instead
+hold ``scan_en`` at 1 in shift, as the tester does through the whole shift,
+so no path crosses between the two 40 ns clocks through it. The path is
 also long: ``scan_en`` reaches the partition's pin 6.3 ns after the port through
 17 buffers and inverters and needs 8.1 ns more inside. The layout flow leaves
 that setup unrepaired because the pin is static at the functional clocks.
