@@ -27,11 +27,22 @@ Q5     cep_quad  clock tree  +1.748     0         +0.100     --        --     69
 Q6     cep_quad  sign-off    +1.988     0         +0.091     0         0, 0   699.84 x 517.86       Partition clock tree
 Q7     cep_quad  sign-off    +1.964     0         +0.090     0         0, 0   699.84 x 517.86       Partition clock tree
 Q8     cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Partition clock tree
+C1     cep_top   clock tree  +0.973     0         +0.100     --        --     2,978.40 x 1,863.54   Top clock tree and routing
+C3     cep_top   clock tree  +1.361     0         +0.100     --        --     2,978.40 x 1,863.54   Top clock tree and routing
+R1     cep_top   routing     +1.520     0         +0.100     2         0      2,978.40 x 1,863.54   Top clock tree and routing
+T7     cep_top   final       +1.41      0         +0.100     0         0      2,978.40 x 1,863.54   Top clock tree and routing
+R8     cep_top   GDS         +1.79      0         +0.100     2         0      2,978.40 x 1,863.54   Top clock tree and routing
+R9     cep_top   GDS         see below  --        --         --        0      2,978.40 x 1,863.54   Top clock tree and routing
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
 Q5's figures are the flow's own in the layout mode. Q8 is Q7's flow rebuilt
 from synthesis on the RTL whose BIST read register loads only with read data
-(commit 3f7db6e): the whole sign-off run passed again, at 14.25 mW. The records are
+(commit 3f7db6e): the whole sign-off run passed again, at 14.25 mW. The top
+runs C1 to R8 give the flow's own figures in the layout mode (hold at the
+repair's margin of 0.1 ns); R9 is R8's flow rebuilt from synthesis on the
+same RTL, with the trunk buffers named apart from their nets and scan_en held
+in shift, and its figures are those of its whole sign-off run in
+``runs/signoff_cep_top.rst``. The records are
 Floorplan and placement runs, and Partition clock tree, routing and
 sign-off.

@@ -48,6 +48,15 @@ sources.VDD = [["TopMetal2", 1.000, 370.240], ["TopMetal2", 1.000, 970.240], ["T
 sources.VSS = [["TopMetal2", 1.000, 670.240], ["TopMetal2", 1.000, 1270.240], ["TopMetal2", 2977.400, 310.240], ["TopMetal2", 2977.400, 910.240], ["TopMetal2", 2977.400, 1510.240]]
 
 # resets
+# Each partition releases its reset through a synchronizer of its own, which the
+# partition's own sign-off checks (crossings, reset/rst_n), so at this level the
+# raw reset may reach the partitions' rst_n pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_quad*.rst_n"]
+reason = "the reset pin of a hardened partition, which synchronizes it inside, as its own sign-off shows"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ro_rst_n"]
