@@ -91,6 +91,10 @@ the LEF limit against the bar of 60%. The result line was::
 
    PASS  em  worst 17.18% of the LEF limit (VSS Metal1)
 
+The present partition, run Q8 (rebuilt on the final RTL), gives::
+
+   PASS  em  worst 11.50% of the LEF limit (VDD Metal1)
+
 Read per square micron of cut, the worst Via1 to Via4 use would be 40% and the
 worst TopVia1 use 12%.
 
@@ -111,11 +115,7 @@ a folder with no current files.
 Not checked
 -----------
 
-* The top. ``cep_top`` has no routed sign-off run yet, so
-  ``build/signoff/cep_top`` does not exist and ``make em-top`` fails on the
-  missing DEF and current files. The target passes the bank SRAM's LEF and the
-  partition's abstract, so the partitions' TopMetal1 pins are judged at their
-  own width once the top runs.
+* The top's TopVia2 resistors that the script cannot place (see `Top`_).
 * The current along the partition's TopMetal1 straps. The partition run feeds
   every strap over its whole length, so the strap segments carry no current
   (0.00% above) and the figure shows nothing. In the block, current enters a
@@ -124,3 +124,28 @@ Not checked
   the specification (Merged grid) requires for the block. That run is planned
   and not built, so the TopMetal1 straps' current stays unchecked until it is.
 * The standard cells' own supply pin metal, as above.
+
+Top
+---
+
+``make em-top`` on the currents of the top's whole sign-off run R9 (static
+IR at the peak workload, fed only at the ten TopMetal2 taps) fails: 100
+resistors of the TopVia2 layer, on both nets, have their solver nodes up to
+10 um from the nearest TopVia2 array of their net, beyond the 3 um that the
+script accepts, so it cannot tell which array carries them. Every element it
+did place lies under the bar (worst use at 1.25 times the currents):
+
+=========  =========  =========  ==========================================
+net        layer      worst use  place
+=========  =========  =========  ==========================================
+VDD        Metal1     14.45%     standard-cell rail
+VDD        TopMetal2  16.81%     west tap at y 370.24 um
+VDD        TopVia2    7.14%      east edge, 25 cuts
+VSS        Metal1     21.30%     standard-cell rail
+VSS        TopMetal1  18.41%     east ring
+VSS        TopMetal2  24.66%     east tap at y 310.24 um
+VSS        TopVia2    10.52%     east edge, 10 cuts
+=========  =========  =========  ==========================================
+
+The miss stands in the pending list as ``em_top`` until the script matches
+those nodes to their arrays.

@@ -82,10 +82,42 @@ The target fails on any of the following:
 Results
 -------
 
-The top's sign-off run has not been made, so no final figures exist. Both sets
-below are trials. In each, the partition is that of run Q8 (its sign-off run
-ended in SIGNOFF PASS with a setup slack of 1.891 ns and a hold slack of
-0.090 ns).
+Final run
+~~~~~~~~~
+
+``make flat-timing`` on the outputs of the top's whole sign-off run R9 and the
+partition's run Q8 (``build/flat/summary.txt``). Every loaded driver was
+annotated, none only in part.
+
+=======  ======  =====  ==========  =========  ============  ============  ======
+mode     corner  check  WNS (ns)    TNS (ns)   edge (ns)     reg (ns)      result
+=======  ======  =====  ==========  =========  ============  ============  ======
+func     slow    setup  +1.604      0          +2.289        +2.883        pass
+func     slow    hold   +0.116      0          +0.243        +0.554        pass
+func     fast    hold   -0.025      -0.060     +0.035        +0.111        fail
+shift    slow    setup  +0.764      0          +0.764        +34.183       pass
+shift    slow    hold   +0.116      0          +0.243        +0.554        pass
+shift    fast    hold   -0.025      -0.060     +0.035        +0.111        fail
+capture  slow    setup  +0.764      0          +0.764        +2.883        pass
+capture  slow    hold   +0.116      0          +0.243        +0.554        pass
+capture  fast    hold   -0.025      -0.060     +0.035        +0.111        fail
+mbist    slow    setup  +1.604      0          +2.289        +2.883        pass
+mbist    slow    hold   +0.116      0          +0.243        +0.554        pass
+mbist    fast    hold   -0.025      -0.060     +0.035        +0.111        fail
+=======  ======  =====  ==========  =========  ============  ============  ======
+
+Every path that crosses a partition's edge meets, in every mode and corner.
+The three fast-corner hold misses are input ports of the top into ``u_host``
+(``host_data[28]`` to ``u_host.readout_request``, -0.025 ns; ``host_data[28]``
+to ``u_host.mode3x3``, -0.017 ns; ``host_data[29]`` to
+``u_host.clear_request``, -0.012 ns). The top's own sign-off times the same
+ports with hold met. The flat session takes the port budgets' reference from
+the mean arrival over every ``clk`` register, the partitions' included, and
+the top's sign-off from the top's own, so the two references differ by the
+partitions' offset from the top's mean. This miss stands in the pending list
+under ``flat_timing``.
+
+The trials below came before the top's sign-off run.
 
 Routed trial
 ~~~~~~~~~~~~
@@ -221,9 +253,7 @@ the func fast report under the func slow name               unparsed            
 Not run and open
 ----------------
 
-* The final run waits for the top's sign-off outputs. Until it is made, the
-  figures above are trials.
-* Shift setup fails, as described above.
+* Fast-corner hold at three host inputs (-0.025 ns at worst), see `Final run`_.
 * The trial's top was placed and routed on the partition's views of an
   earlier build than Q8, so the top's wires end where the older pins lay.
 * The trial's top SPEF is one extraction for both corners, and couplings are
