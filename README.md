@@ -13,30 +13,30 @@ readout stream.
 
 The partition `cep_quad` is signed off: its whole `signoff` run ends in
 `SIGNOFF PASS cep_quad` (run Q8). The top `cep_top` is routed with its clock
-trunk, but its whole sign-off run has not passed, so the block as a whole is
-**not signed off**.
+trunk and has had a whole sign-off run (R9, `runs/signoff_cep_top.rst`), whose
+misses, and those of the project's own checks, stand in `signoff/pending`.
+The block as a whole is **not signed off**.
 
 ## Targets and results
 
-Figures come from commit `3f7db6e` of the RTL with the flow and constraints as
+Figures come from the RTL of commit `3f7db6e` with the flow and constraints as
 committed here; each row names the run that made it, and the run records are
-in `runs/` (the table of runs is `runs/runs.rst`). A trial figure is marked as
-one.
+in `runs/` (the table of runs is `runs/runs.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
 | peak workload | 4.0 events a cycle | 4.000 | bench `peak_workload` (`make bench-top`) |
 | sustained uniform rate | 3.5 events a cycle | 4.000 | bench `uniform` (`make bench-top`) |
-| setup at slow corner, 5% OCV | met | partition +1.891 ns (sign-off); top flat +1.197 ns (trial) | Q8 sign-off; flat timing of T7 (trial) in `runs/flat_timing.rst` |
-| hold at slow and fast corners | met | partition +0.090 ns (sign-off); top flat +0.013 ns at fast (trial) | Q8 sign-off; flat timing of T7 (trial) |
+| setup at slow corner, 5% OCV | met | partition +1.891 ns, top +SETUP_TOP ns (sign-off); flat +0.764 ns | Q8, R9 sign-off; flat timing of R9 with Q8 |
+| hold at slow and fast corners | met | partition +0.090 ns, top +HOLD_TOP ns (sign-off); flat -0.025 ns at three host inputs | Q8, R9 sign-off; flat timing (`runs/flat_timing.rst`) |
 | placed size | about 62,000 cells, 12 SRAMs | 55,012 cells (4 x 7,890 + 23,452), 12 SRAMs at 8 banks | Q4, T6 |
 | outline | about 1.6:1 | 2,978.40 x 1,863.54 um, 1.60:1 | T6 |
 | partition placement density | 56% at the floorplan | 58.8% after placement | Q4 |
-| memory BIST on all SRAMs | passes in the final netlist | passes in the partition's final netlist (sign-off gatesim, Q8); top netlist not yet | Q8 sign-off |
-| static IR drop | 2% at 1.25 x peak power (0.6% partition, 1.0% top at peak) | partition 0.036%; top not run | Q8 sign-off |
-| supply current density | under 60% of the LEF DC limit at 1.25 x peak | partition 11.5%; top not run; partition straps in the merged grid not built | `make em-quad` on Q8 |
-| clock trunks | double width on Metal4 and Metal5 | built and held by `scripts/check_trunk.py` | T7 in `runs/top_backend.rst` |
-| partition netlist equal to RTL | proved | equivalent | `make equiv-quad`; sign-off equiv and rtl (Q8) |
+| memory BIST on all SRAMs | passes in the final netlist | passes in the final netlists of both levels (sign-off gatesim, bench `mbist`) | Q8, R9 sign-off |
+| static IR drop | 2% at 1.25 x peak power (0.6% partition, 1.0% top, at peak) | partition 0.036%, top IR_TOP%; merged grid not built | Q8, R9 sign-off |
+| supply current density | under 60% of the LEF DC limit at 1.25 x peak | partition 11.5%; top under 25% where placed, check fails on 100 TopVia2 resistors; merged grid not built | `make em-quad em-top` (`runs/electromigration.rst`) |
+| clock trunks | double width on Metal4 and Metal5 | built and held by `scripts/check_trunk.py` (PASS) | R9 |
+| partition netlist equal to RTL | proved | equivalent | `make equiv-quad`; sign-off equiv and rtl |
 | mutants and coverage | sign-off bars | top 26/30 and 19/20, partition 29/30 and 15/20; lines 99.2%, branches 98.7% (top) | `make mutants`, `make test` |
 
 `N_BANKS` is 8. At 10 banks the placed count would come nearer to 62,000, but
@@ -52,22 +52,21 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
-reference and rate models, the full RTL of both levels, the self-checking
-testbench (twelve runs, passing at both levels with the mutant and coverage
-bars met), constraints for the modes `func`, `shift`, `capture` and `mbist`,
-synthesis, the partition's equivalence proof, floorplan, power grid, scan,
-placement of both levels, the partition's clock tree, routing, GDS, views and
-whole sign-off (`runs/signoff_cep_quad.rst`), the top's clock trunk and
-routing, the scan flush of every chain and the reset check (`make scan-sim`,
-`make xprop`), flat timing and electromigration scripts.
+reference and rate models, the full RTL of both levels (frozen), the
+self-checking testbench (twelve runs, passing at both levels with the mutant
+and coverage bars met), constraints for the modes `func`, `shift`, `capture`
+and `mbist`, synthesis, the partition's equivalence proof, floorplan, power
+grid, scan, placement, clock tree, routing, GDS and views of both levels, the
+partition's whole sign-off (`runs/signoff_cep_quad.rst`), the scan flush of
+every chain of both routed levels (`make scan-sim SCAN_STAGE=6_final`, 29
+chains) and the reset check of RTL, synthesized and placed netlists (`make
+xprop xprop-placed`).
 
-Open: the top's whole sign-off run and every miss it shows (to be listed in
-`signoff/pending` with its figure), IR drop and electromigration of the top
-and of the merged grid of both levels (the current along the partitions'
-TopMetal1 straps), flat timing on the top's sign-off parasitics (only a trial
-on the layout flow's own extraction has run), and the reset check of the
-placed top after the BIST read fix (its last run, before the fix, found
-`scan_out[17]` unknown).
+Open, each with its figure in `signoff/pending`: the misses of the top's whole
+sign-off run, fast-corner hold of 25 ps at three host inputs in flat timing,
+the electromigration check of the top (100 TopVia2 resistors it cannot
+place), and IR drop and current density on the merged grid of both levels
+(the current along the partitions' TopMetal1 straps), which is not built.
 
 ## Using it
 
