@@ -27,13 +27,13 @@ in `runs/` (the table of runs is `runs/runs.rst`).
 |---|---|---|---|
 | peak workload | 4.0 events a cycle | 4.000 | bench `peak_workload` (`make bench-top`) |
 | sustained uniform rate | 3.5 events a cycle | 4.000 | bench `uniform` (`make bench-top`) |
-| setup at slow corner, 5% OCV | met | partition +1.891 ns, top +SETUP_TOP ns (sign-off); flat +0.764 ns | Q8, R9 sign-off; flat timing of R9 with Q8 |
-| hold at slow and fast corners | met | partition +0.090 ns, top +HOLD_TOP ns (sign-off); flat -0.025 ns at three host inputs | Q8, R9 sign-off; flat timing (`runs/flat_timing.rst`) |
+| setup at slow corner, 5% OCV | met | partition +1.891 ns, top +1.812 ns (sign-off); flat +0.764 ns | Q8, R9 sign-off; flat timing of R9 with Q8 |
+| hold at slow and fast corners | met | partition +0.090 ns, top +0.059 ns (sign-off); flat -0.025 ns at three host inputs | Q8, R9 sign-off; flat timing (`runs/flat_timing.rst`) |
 | placed size | about 62,000 cells, 12 SRAMs | 55,012 cells (4 x 7,890 + 23,452), 12 SRAMs at 8 banks | Q4, T6 |
 | outline | about 1.6:1 | 2,978.40 x 1,863.54 um, 1.60:1 | T6 |
 | partition placement density | 56% at the floorplan | 58.8% after placement | Q4 |
 | memory BIST on all SRAMs | passes in the final netlist | passes in the final netlists of both levels (sign-off gatesim, bench `mbist`) | Q8, R9 sign-off |
-| static IR drop | 2% at 1.25 x peak power (0.6% partition, 1.0% top, at peak) | partition 0.036%, top IR_TOP%; merged grid not built | Q8, R9 sign-off |
+| static IR drop | 2% at 1.25 x peak power (0.6% partition, 1.0% top, at peak) | partition 0.036%, top 0.63% (VDD); merged grid not built | Q8, R9 sign-off |
 | supply current density | under 60% of the LEF DC limit at 1.25 x peak | partition 11.5%; top under 25% where placed, check fails on 100 TopVia2 resistors; merged grid not built | `make em-quad em-top` (`runs/electromigration.rst`) |
 | clock trunks | double width on Metal4 and Metal5 | built and held by `scripts/check_trunk.py` (PASS) | R9 |
 | partition netlist equal to RTL | proved | equivalent | `make equiv-quad`; sign-off equiv and rtl |
