@@ -13,9 +13,11 @@ readout stream.
 
 The partition `cep_quad` is signed off: its whole `signoff` run ends in
 `SIGNOFF PASS cep_quad` (run Q8). The top `cep_top` is routed with its clock
-trunk and has had a whole sign-off run (R9, `runs/signoff_cep_top.rst`), whose
-misses, and those of the project's own checks, stand in `signoff/pending`.
-The block as a whole is **not signed off**.
+trunk. Its whole sign-off run R9 (`runs/signoff_cep_top.rst`) had passed 29
+checks and failed one (crossings, on the partitions' reset pins, fixed in the
+configuration since) when its drc check was still running, so it has no
+verdict yet. The misses of the project's own checks stand in
+`signoff/pending`. The block as a whole is **not signed off**.
 
 ## Targets and results
 
@@ -62,8 +64,9 @@ every chain of both routed levels (`make scan-sim SCAN_STAGE=6_final`, 29
 chains) and the reset check of RTL, synthesized and placed netlists (`make
 xprop xprop-placed`).
 
-Open, each with its figure in `signoff/pending`: the misses of the top's whole
-sign-off run, fast-corner hold of 25 ps at three host inputs in flat timing,
+Open: a whole sign-off run of the top that ends with a verdict (R9 had not
+finished its drc check), and, each with its figure in `signoff/pending`,
+fast-corner hold of 25 ps at three host inputs in flat timing,
 the electromigration check of the top (100 TopVia2 resistors it cannot
 place), and IR drop and current density on the merged grid of both levels
 (the current along the partitions' TopMetal1 straps), which is not built.
