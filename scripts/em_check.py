@@ -12,7 +12,6 @@ from pathlib import Path
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BIN_UM = 20.0
-VIA_REACH_UM = 3.0
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 
@@ -363,6 +362,15 @@ class Index:
     def near(self, key, x, y):
         return self.bins.get((key, int(x // self.size), int(y // self.size)), [])
 
+    def within(self, key, box):
+        columns = range(int(box[0] // self.size), int(box[2] // self.size) + 1)
+        rows = range(int(box[1] // self.size), int(box[3] // self.size) + 1)
+        if len(columns) * len(rows) > 400:
+            raise CheckError(f"a crossing of {len(columns) * len(rows)} bins on {key} is too large to search")
+        for bx in columns:
+            for by in rows:
+                yield from self.bins.get((key, bx, by), [])
+
 
 def inside(box, x, y, slack=1):
     return box[0] - slack <= x <= box[2] + slack and box[1] - slack <= y <= box[3] + slack
@@ -429,7 +437,7 @@ def check_net(net, current_file, layers, order, def_data, macros, units, scale, 
     worst = {}
     over = []
     cell_segments = 0
-    nearby = 0
+    crossed = 0
     via_current = defaultdict(float)
     resistors = defaultdict(int)
     via_info = {}
@@ -481,18 +489,29 @@ def check_net(net, current_file, layers, order, def_data, macros, units, scale, 
                 match = min(exact or candidates, key=lambda item: item[4])
                 break
         if match is None:
-            # the solver can put a via's nodes on the nearest grid node of each layer, off its cuts
-            reach = VIA_REACH_UM * units
-            near = []
-            for px, py in ((bx, by), (ax, ay)):
-                for item in vias.near(cut_layer, px, py):
-                    box = item[1]
-                    distance = math.hypot(max(box[0] - px, 0, px - box[2]), max(box[1] - py, 0, py - box[3]))
-                    if distance <= reach:
-                        near.append((distance, item[4], item))
-            if near:
-                match = min(near, key=lambda entry: entry[:2])[2]
-                nearby += 1
+            # the solver can put a via's nodes on the nearest grid node of each layer, off its cuts: the
+            # array then stands where the wire that holds the lower node crosses the wire that holds the
+            # upper one
+            first = [item[0] for item in wires.near(layer0, ax, ay) if inside(item[0], ax, ay)]
+            second = [item[0] for item in wires.near(layer1, bx, by) if inside(item[0], bx, by)]
+            crossing = []
+            for one in first:
+                for two in second:
+                    box = [max(one[0], two[0]), max(one[1], two[1]), min(one[2], two[2]), min(one[3], two[3])]
+                    if box[0] <= box[2] and box[1] <= box[3]:
+                        crossing.append(box)
+            found = {}
+            for box in crossing:
+                for item in vias.within(cut_layer, box):
+                    via_box = item[1]
+                    if via_box[0] <= box[2] and box[0] <= via_box[2] and via_box[1] <= box[3] and box[1] <= via_box[3]:
+                        distance = min(math.hypot(max(via_box[0] - px, 0, px - via_box[2]),
+                                                  max(via_box[1] - py, 0, py - via_box[3]))
+                                       for px, py in ((ax, ay), (bx, by)))
+                        found[item[0]] = (distance, item)
+            if found:
+                match = min(found.values(), key=lambda entry: entry[0])[1]
+                crossed += 1
         if match is None:
             errors.append(f"{where}: no {cut_layer} via of {net} at ({x0}, {y0}) or ({x1}, {y1})")
             continue
@@ -505,7 +524,7 @@ def check_net(net, current_file, layers, order, def_data, macros, units, scale, 
     for key, amps in via_current.items():
         cut_layer, cuts, place, where = via_info[key]
         judge(layers[cut_layer], cut_layer, amps, cuts, place, scale, bar, worst, over, errors, where)
-    return worst, over, errors, (cell_segments, nearby, shared)
+    return worst, over, errors, (cell_segments, shared, crossed)
 
 
 def judge(layer, name, amps, size, place, scale, bar, worst, over, errors, where):
@@ -573,12 +592,13 @@ def main():
     print("em: segment widths from the DEF's special nets and the macro LEFs' pins, via cuts from the DEF's vias")
     print(f"{'net':<5} {'layer':<10} {'elements':>8} {'worst use':>9} {'mA':>9} {'limit mA':>9} {'size':>10}  place")
     over = []
-    for net, (worst, net_over, net_errors, (cell_segments, nearby, shared)) in results.items():
+    for net, (worst, net_over, net_errors, (cell_segments, shared, crossed)) in results.items():
         for name in sorted(worst, key=lambda n: order.index(n)):
             elements, (use, milliamps, limit_ma, size, place) = worst[name]
             print(f"{net:<5} {name:<10} {elements:>8} {use:>8.2f}% {milliamps:>9.4f} {limit_ma:>9.3f} {size:>10}  {place}")
         print(f"{net:<5} {'cell pins':<10} {cell_segments:>8}  not judged (inside standard-cell supply pins)")
-        print(f"{net:<5} vias found within {VIA_REACH_UM:g} um of their cuts: {nearby}, met by more than one resistor: {shared}")
+        print(f"{net:<5} vias found at the crossing of the wires that hold their nodes: {crossed}, "
+              f"met by more than one resistor: {shared}")
         over += [(net,) + item for item in net_over]
         errors += net_errors
 
