@@ -78,5 +78,5 @@ signoff:
 	$(MAKE) cts-top global-route-top route-top final-top gds-top
 	$(SIGNOFF) run signoff/cep_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cep_top
 	$(MAKE) flat-timing
-	$(MAKE) em-quad em-top
+	$(MAKE) em-quad em-top merged-grid
 	$(MAKE) scan-sim xprop xprop-placed

@@ -27,3 +27,62 @@ em-quad:
 
 em-top:
 	set -o pipefail; $(call em_run,cep_top)
+
+# merged grid of both levels, fed only at the top's ten TopMetal2 taps
+# The top's and the partition's DEF and instance powers come from their sign-off
+# runs; the feed points are those of the top's sign-off configuration. The
+# merged grid is solved twice, by the place-and-route tool's solver (router)
+# and by OpenROAD's (openroad), whose meshes differ; each result is judged.
+MERGED_DIR := build/merged
+MERGED_SUPPLY := 1.2
+MERGED_LIMIT ?= 1.6
+MERGED_THREADS := 1
+MERGED_TIMEOUT ?= 1800
+MERGED_SOLVERS := router openroad
+MERGED_EXE_router = $(OPENROAD_EXE)
+MERGED_EXE_openroad = $(shell command -v openroad)
+MERGED_LEF_LIST := $(EM_TECH_LEF) $(EM_CELL_LEF) $(EM_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  $(EM_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+merged_sources = $(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/cep_top.toml", "rb")); \
+  print(";".join(" ".join(str(v) for v in p) for p in c["power"]["sources"]["$(1)"]))')
+
+.PHONY: merged-grid
+merged-grid: $(foreach solver,$(MERGED_SOLVERS),$(MERGED_DIR)/$(solver)/drop.rpt $(MERGED_DIR)/$(solver)/em.rpt)
+
+$(MERGED_DIR)/merged.def: build/signoff/cep_top/layout/final.def build/signoff/cep_quad/layout/final.def \
+    build/signoff/cep_top/power/instances.tsv build/signoff/cep_quad/power/instances.tsv scripts/merge_grid.py
+	mkdir -p $(MERGED_DIR)
+	set -o pipefail; $(PYTHON) scripts/merge_grid.py --top build/signoff/cep_top/layout/final.def \
+	  --block cep_quad=build/signoff/cep_quad/layout/final.def \
+	  --top-power build/signoff/cep_top/power/instances.tsv \
+	  --block-power cep_quad=build/signoff/cep_quad/power/instances.tsv \
+	  --out $@.tmp --map $(MERGED_DIR)/map.tsv --powers $(MERGED_DIR)/powers.tsv \
+	  --regions $(MERGED_DIR)/regions.txt | tee $(MERGED_DIR)/merge.log
+	mv $@.tmp $@
+
+define merged_solver
+$(MERGED_DIR)/$(1)/%.current.csv: $(MERGED_DIR)/merged.def scripts/merged_ir.tcl
+	test -x "$$(MERGED_EXE_$(1))" || { echo "merged grid: no solver for $(1)"; exit 1; }
+	mkdir -p $$(@D)
+	rm -f $$@ $(MERGED_DIR)/$(1)/$$*.voltage.csv
+	cd $(MERGED_DIR)/$(1) && MERGED_LEFS="$$(MERGED_LEF_LIST)" MERGED_DEF=$$(abspath $$<) \
+	  MERGED_POWERS=$$(abspath $(MERGED_DIR)/powers.tsv) MERGED_NET=$$* MERGED_VOLTS=$$(MERGED_SUPPLY) \
+	  MERGED_SOURCES="$$(call merged_sources,$$*)" MERGED_OUT=$$* \
+	  timeout $$(MERGED_TIMEOUT) $$(MERGED_EXE_$(1)) -no_splash -no_init -threads $$(MERGED_THREADS) -exit \
+	  $$(abspath scripts/merged_ir.tcl) > $$*.log 2>&1 || { tail -5 $$*.log; exit 1; }
+	grep -q '^merged_ir: finished' $(MERGED_DIR)/$(1)/$$*.log
+	test -s $$@ && test -s $(MERGED_DIR)/$(1)/$$*.voltage.csv
+
+$(MERGED_DIR)/$(1)/drop.rpt: $(MERGED_DIR)/$(1)/VDD.current.csv $(MERGED_DIR)/$(1)/VSS.current.csv scripts/merged_drop.py
+	set -o pipefail; $$(PYTHON) scripts/merged_drop.py $(MERGED_DIR)/$(1) --map $(MERGED_DIR)/map.tsv \
+	  --net VDD=$$(MERGED_SUPPLY) --net VSS=0 --supply $$(MERGED_SUPPLY) --limit $$(MERGED_LIMIT) | tee $$@.tmp
+	mv $$@.tmp $$@
+
+$(MERGED_DIR)/$(1)/em.rpt: $(MERGED_DIR)/$(1)/VDD.current.csv $(MERGED_DIR)/$(1)/VSS.current.csv scripts/em_check.py
+	set -o pipefail; $$(PYTHON) scripts/em_check.py $(MERGED_DIR)/$(1) --def $(MERGED_DIR)/merged.def \
+	  --tech-lef $$(EM_TECH_LEF) $$(foreach lef,$$(filter-out $$(EM_TECH_LEF),$$(MERGED_LEF_LIST)),--macro-lef $$(lef)) \
+	  --net VDD --net VSS --scale $$(EM_SCALE) --bar $$(EM_BAR) \
+	  $$$$(sed 's/^/--region /' $(MERGED_DIR)/regions.txt) | tee $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(foreach solver,$(MERGED_SOLVERS),$(eval $(call merged_solver,$(solver))))

@@ -125,6 +125,7 @@ def read_tech_lef(path):
             skip = head
 
     for via in vias.values():
+        via["pads"] = [(layer, box) for layer, box in via["rects"] if layers.get(layer, {}).get("type") == "ROUTING"]
         cuts = [(layer, box) for layer, box in via["rects"] if layers.get(layer, {}).get("type") == "CUT"]
         cut_layers = {layer for layer, box in cuts}
         via["cut_layer"] = cut_layers.pop() if len(cut_layers) == 1 else None
@@ -194,7 +195,8 @@ def def_vias(section, layers, lef_vias, units):
     for name, via in lef_vias.items():
         if via["cut_layer"] and via["cuts"]:
             boxes = [[v * units for v in box] for box in via["cuts"]]
-            vias[name] = {"cut_layer": via["cut_layer"], "cuts": len(boxes), "box": bounding(boxes)}
+            pads = [(layer, [v * units for v in box]) for layer, box in via["pads"]]
+            vias[name] = {"cut_layer": via["cut_layer"], "cuts": len(boxes), "box": bounding(boxes), "pads": pads}
     for statement in section.split(";"):
         tokens = statement.split()
         if not tokens:
@@ -218,7 +220,19 @@ def def_vias(section, layers, lef_vias, units):
             height = rows * int(size.group(2)) + (rows - 1) * int(spacing.group(2))
             dx, dy = (int(origin.group(1)), int(origin.group(2))) if origin else (0, 0)
             box = [dx - width / 2, dy - height / 2, dx + width / 2, dy + height / 2]
-            vias[name] = {"cut_layer": stack.group(2), "cuts": rows * columns, "box": box}
+            # the landing pads: the cut array grown by each layer's enclosure, moved by its offset
+            enclosure = re.search(r"\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)", fields)
+            offset = re.search(r"\+ OFFSET (-?\d+) (-?\d+) (-?\d+) (-?\d+)", fields)
+            if not enclosure:
+                raise CheckError(f"VIAS {name}: no ENCLOSURE in '{fields}'")
+            grow = [int(v) for v in enclosure.groups()]
+            shift = [int(v) for v in offset.groups()] if offset else [0, 0, 0, 0]
+            pads = []
+            for index, layer in ((0, stack.group(1)), (1, stack.group(3))):
+                gx, gy = grow[2 * index], grow[2 * index + 1]
+                sx, sy = shift[2 * index], shift[2 * index + 1]
+                pads.append((layer, [box[0] - gx + sx, box[1] - gy + sy, box[2] + gx + sx, box[3] + gy + sy]))
+            vias[name] = {"cut_layer": stack.group(2), "cuts": rows * columns, "box": box, "pads": pads}
         else:
             cuts = []
             for layer, points in re.findall(r"\+ RECT (\S+)\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*){2})", fields):
@@ -227,7 +241,12 @@ def def_vias(section, layers, lef_vias, units):
                     cuts.append((layer, values))
             if "+ POLYGON" in fields or not cuts or len({layer for layer, box in cuts}) != 1:
                 raise CheckError(f"VIAS {name}: cannot find its cuts")
-            vias[name] = {"cut_layer": cuts[0][0], "cuts": len(cuts), "box": bounding([box for layer, box in cuts])}
+            pads = []
+            for layer, points in re.findall(r"\+ RECT (\S+)\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*){2})", fields):
+                if layers.get(layer, {}).get("type") == "ROUTING":
+                    pads.append((layer, bounding([[int(v) for v in re.findall(r"-?\d+", points)]])))
+            vias[name] = {"cut_layer": cuts[0][0], "cuts": len(cuts), "box": bounding([box for layer, box in cuts]),
+                          "pads": pads}
     return vias
 
 
@@ -425,12 +444,15 @@ def check_net(net, current_file, layers, order, def_data, macros, units, scale, 
                 else:
                     cells.add(layer, placed, (placed, (instance, pin)))
 
-    # vias of the net
+    # vias of the net, and their landing pads, which carry current like any wire of the net
     vias = Index(units)
     for serial, (name, x, y) in enumerate(via_places):
         via = def_data["via_defs"][name]
         box = [x + via["box"][0], y + via["box"][1], x + via["box"][2], y + via["box"][3]]
         vias.add(via["cut_layer"], box, (serial, box, x, y, via["cuts"]))
+        for layer, pad in via["pads"]:
+            placed = [x + pad[0], y + pad[1], x + pad[2], y + pad[3]]
+            wires.add(layer, placed, (placed, 0, f"via {name}"))
 
     rows, errors = read_currents(current_file)
     position = {name: i for i, name in enumerate(order)}
@@ -438,6 +460,7 @@ def check_net(net, current_file, layers, order, def_data, macros, units, scale, 
     over = []
     cell_segments = 0
     crossed = 0
+    regional = {}
     via_current = defaultdict(float)
     resistors = defaultdict(int)
     via_info = {}
@@ -472,7 +495,7 @@ def check_net(net, current_file, layers, order, def_data, macros, units, scale, 
             # overlapping shapes: the narrowest is taken, which can only overstate the density
             width = min(found)[0] / units
             judge(layers[layer0], layer0, abs(amps), width, f"({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})",
-                  scale, bar, worst, over, errors, where)
+                  scale, bar, worst, over, errors, where, ((x0 + x1) / 2, (y0 + y1) / 2), regional)
             continue
 
         low, high = sorted((layer0, layer1), key=lambda name: position[name])
@@ -518,16 +541,21 @@ def check_net(net, current_file, layers, order, def_data, macros, units, scale, 
         # a via array that the solver splits into several resistors is judged on their sum
         via_current[match[0]] += abs(amps)
         resistors[match[0]] += 1
-        via_info[match[0]] = (cut_layer, match[4], f"({match[2] / units:.3f}, {match[3] / units:.3f})", where)
+        via_info[match[0]] = (cut_layer, match[4], f"({match[2] / units:.3f}, {match[3] / units:.3f})", where,
+                              (match[2] / units, match[3] / units))
 
     shared = sum(1 for key in via_current if resistors[key] > 1)
     for key, amps in via_current.items():
-        cut_layer, cuts, place, where = via_info[key]
-        judge(layers[cut_layer], cut_layer, amps, cuts, place, scale, bar, worst, over, errors, where)
-    return worst, over, errors, (cell_segments, shared, crossed)
+        cut_layer, cuts, place, where, point = via_info[key]
+        judge(layers[cut_layer], cut_layer, amps, cuts, place, scale, bar, worst, over, errors, where, point, regional)
+    return worst, over, errors, (cell_segments, shared, crossed), regional
 
 
-def judge(layer, name, amps, size, place, scale, bar, worst, over, errors, where):
+# named regions (x1, y1, x2, y2 in um) whose worst elements are reported apart; they change no verdict
+REGIONS = {}
+
+
+def judge(layer, name, amps, size, place, scale, bar, worst, over, errors, where, point=None, regional=None):
     if layer["limit"] is None and layer["values"] is None:
         errors.append(f"{where}: the technology LEF gives {name} no DCCURRENTDENSITY")
         return
@@ -555,6 +583,13 @@ def judge(layer, name, amps, size, place, scale, bar, worst, over, errors, where
         entry[1] = record
     if use >= bar:
         over.append((name,) + record)
+    if point is not None and regional is not None:
+        for region, (x1, y1, x2, y2) in REGIONS.items():
+            if x1 <= point[0] <= x2 and y1 <= point[1] <= y2:
+                entry = regional.setdefault((region, name), [0, record])
+                entry[0] += 1
+                if use > entry[1][0]:
+                    entry[1] = record
 
 
 def main():
@@ -566,10 +601,22 @@ def main():
     parser.add_argument("--net", action="append", default=[])
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--bar", type=float, default=60.0, help="percent of the LEF limit")
+    parser.add_argument("--region", action="append", default=[],
+                        help="NAME=X1,Y1,X2,Y2 in um: report the worst element of each layer inside it as well")
     args = parser.parse_args()
 
     errors = []
     results = {}
+    for item in args.region:
+        name, _, box = item.partition("=")
+        try:
+            values = [float(v) for v in box.split(",")]
+            if len(values) != 4 or not name:
+                raise ValueError
+        except ValueError:
+            errors.append(f"--region {item}: want NAME=X1,Y1,X2,Y2")
+            continue
+        REGIONS[name] = values
     try:
         layers, order, lef_vias = read_tech_lef(args.tech_lef)
         macros = read_macro_lefs(args.macro_lef)
@@ -589,16 +636,22 @@ def main():
         errors.append(str(error))
 
     print(f"em: {args.ir_dir} at {args.scale:g} times its currents, bar {args.bar:g}% of the LEF limit")
-    print("em: segment widths from the DEF's special nets and the macro LEFs' pins, via cuts from the DEF's vias")
+    print("em: segment widths from the DEF's special nets, its vias' landing pads and the macro LEFs' pins, "
+          "via cuts from the DEF's vias")
     print(f"{'net':<5} {'layer':<10} {'elements':>8} {'worst use':>9} {'mA':>9} {'limit mA':>9} {'size':>10}  place")
     over = []
-    for net, (worst, net_over, net_errors, (cell_segments, shared, crossed)) in results.items():
+    for net, (worst, net_over, net_errors, (cell_segments, shared, crossed), regional) in results.items():
         for name in sorted(worst, key=lambda n: order.index(n)):
             elements, (use, milliamps, limit_ma, size, place) = worst[name]
             print(f"{net:<5} {name:<10} {elements:>8} {use:>8.2f}% {milliamps:>9.4f} {limit_ma:>9.3f} {size:>10}  {place}")
         print(f"{net:<5} {'cell pins':<10} {cell_segments:>8}  not judged (inside standard-cell supply pins)")
         print(f"{net:<5} vias found at the crossing of the wires that hold their nodes: {crossed}, "
               f"met by more than one resistor: {shared}")
+        for region in REGIONS:
+            for name in sorted((n for r, n in regional if r == region), key=lambda n: order.index(n)):
+                elements, (use, milliamps, limit_ma, size, place) = regional[(region, name)]
+                print(f"{net:<5} {name:<10} {elements:>8} {use:>8.2f}% {milliamps:>9.4f} {limit_ma:>9.3f} {size:>10}  "
+                      f"{place}  in {region}")
         over += [(net,) + item for item in net_over]
         errors += net_errors
 
