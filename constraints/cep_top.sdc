@@ -161,3 +161,22 @@ set_false_path -hold -from [get_ports {rst_n ro_rst_n}]
 if {$cep_mode eq "layout"} {
     set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
+
+# hold margin at the top's own inputs in the layout flow
+# The host and test inputs end on the top's own registers. Flat timing across
+# the hierarchy takes the port budgets' reference from every clk register, the
+# partitions' included, which are clocked earlier than the top's; in that
+# session the host inputs met hold with 0.084 ns less than in the top's own
+# sign-off and missed it by up to 0.025 ns at the fast corner. Between global
+# and detailed routing the hold slack of the scan inputs also fell by up to
+# 0.16 ns (scan_in[17] to u_mbist_ctrl, whose register is clocked 0.15 ns after
+# the reference), after the last hold repair. The layout flow therefore repairs
+# the hold of these inputs against a minimum input delay below the budget's 0:
+# 0.15 ns below for the host inputs, whose hold buffers also delay their setup
+# paths to host_ready (0.35 ns left 0.11 ns of setup), and 0.35 ns below for
+# the test inputs, whose setup has most of the period to spare. -add_delay
+# keeps scan_en's ro_clk reference. Sign-off's modes keep the budget.
+if {$cep_mode eq "layout"} {
+    set_input_delay {*}$core -min -0.15 -add_delay $host_inputs
+    set_input_delay {*}$core -min -0.35 -add_delay $test_inputs
+}

@@ -130,3 +130,11 @@ floorplan-top place-top: $(QUAD_VIEWS)/cep_quad.lef
 $(QUAD_VIEWS)/cep_quad.lef:
 	$(MAKE) --no-print-directory place-quad
 	$(MAKE) --no-print-directory abstract-quad
+
+# pictures of the routed levels, from the layout flow's final DEFs
+.PHONY: picture-routed
+picture-routed:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PDK_LEFS)" PICTURE_DEF=$(QUAD_RESULTS)/6_final.def \
+	  PICTURE_PNG=doc/images/cep_quad_routed.png openroad -exit -no_init -no_splash $(PROJECT)/flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PDK_LEFS) $(QUAD_VIEWS)/cep_quad.lef" PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+	  PICTURE_PNG=doc/images/cep_top_routed.png openroad -exit -no_init -no_splash $(PROJECT)/flow/picture_routed.tcl
