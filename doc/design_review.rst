@@ -97,7 +97,8 @@ says so.
      - medium
      - SRAM clocks about 0.8 ns early, delay cells in rows along the pin edges
        for the rest.
-     - Hold at both corners after the clock tree (not run yet) and at sign-off
+     - Hold at both corners after the clock tree (runs Q5 and C1 on) and at
+       sign-off (slack, every mode and corner)
    * - DR10
      - Without framing, a MAP packet with one entry too many turns that entry
        into a header whose count can swallow later commands until a reset.
@@ -140,8 +141,8 @@ Later findings
        TopMetal2 crossings, are checked at neither level.
      - medium
      - One IR and EM run on the merged grid of both levels, fed only at the
-       ten TopMetal2 taps. Not built yet.
-     - Merged IR and EM run, planned for sign-off
+       ten TopMetal2 taps.
+     - ``make merged-grid`` (drop and EM on the merged grid, two solvers)
    * - L3
      - A core reset alone could withdraw a word offered on ``ro_data``. A core
        reset of one cycle, shorter than an ``ro_clk`` period, could be missed

@@ -626,10 +626,13 @@ The rule for the block is therefore judged on the merged grid of both levels,
 fed only at the ten TopMetal2 taps: the drop from the taps to any cell is at
 most 1.6% at the peak workload's power, and every strap and via of both
 levels, the partitions' TopMetal1 straps included, stays under 60% of the LEF
-limit at 1.25 times the currents of that run. This merged IR and EM run is
-planned for the sign-off stage and is not built yet. Until it runs, the sum of
-the two levels' figures can understate the drop, and the current on the
-partitions' TopMetal1 straps is unchecked.
+limit at 1.25 times the currents of that run. ``make merged-grid`` builds
+this run from the two levels' sign-off outputs: each partition's cells and
+supply wiring are moved into the top's layout, every cell draws the power of
+its own level's sign-off power run, and the ten taps are the only sources.
+The grid is solved by two solvers, whose meshes differ, and both results are
+judged. The run and its figures are recorded in the project's run records
+(Merged supply grid).
 
 Timing budgets
 --------------

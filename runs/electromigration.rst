@@ -12,8 +12,8 @@ Method
 Sign-off's IR run writes, for each supply net, every resistor of the grid
 with its current in amperes (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``).
 The file gives the two end nodes and their layers, but no width. The check
-(``scripts/em_check.py``, run by ``make em-quad`` and ``make em-top`` from
-``flow/em.mk``) takes the rest from the DEF that the same sign-off run wrote
+(``scripts/em_check.py``, run by ``make em-quad``, ``make em-top`` and
+``make merged-grid`` from ``flow/em.mk``) takes the rest from the DEF that the same sign-off run wrote
 (``layout/final.def``):
 
 * A segment's width is that of the special-net wire that holds both of its
@@ -21,9 +21,14 @@ The file gives the two end nodes and their layers, but no width. The check
   Metal4 supply pins take the pin's width from the SRAM's LEF.
 * A via is the DEF via of the net on that cut layer whose cuts hold one of
   its nodes, and its cut count is the via's ROWCOL. The solver sometimes puts
-  both nodes on nearby grid nodes off the cuts, so a via within 3 um is taken
-  (10 such vias on VSS, none on VDD). Where one array is met by more than one
-  resistor (68 on VDD, 43 on VSS), the currents are added.
+  a via's nodes on the nearest grid node of each layer, off the cuts (up to
+  10 um away at the top's TopVia2 arrays). Such a via is the array that
+  stands where the wire holding the lower node crosses the wire holding the
+  upper one. Where one array is met by more than one resistor, the currents
+  are added.
+* A segment may also lie inside a via's landing pad on a metal layer (the
+  cut array grown by the via's enclosure on that layer), where a solver
+  splits an array in two. Its width is the pad's extent across the segment.
 * Each current is multiplied by 1.25 and divided by the LEF limit for that
   layer, times the width for a wire or the cut count for a via.
 
@@ -32,8 +37,8 @@ no limit, on a segment or via that it cannot place in the DEF, and on a
 missing file or a line that it cannot parse.
 
 The solver also meshes the standard cells' own Metal1 supply pins together
-with the rails, often with diagonal segments. Those segments (5,155 on VDD and
-5,651 on VSS) lie inside the library's pin metal, carry no width of their own
+with the rails, often with diagonal segments. Those segments (4,960 on VDD and
+5,519 on VSS in run Q9) lie inside the library's pin metal, carry no width of their own
 and are counted but not judged. Every other segment was found on a rail,
 stripe, strap or SRAM pin.
 
@@ -91,9 +96,12 @@ the LEF limit against the bar of 60%. The result line was::
 
    PASS  em  worst 17.18% of the LEF limit (VSS Metal1)
 
-The present partition, run Q8 (rebuilt on the final RTL), gives::
+The present partition, runs Q8 and Q9 (rebuilt on the final RTL; Q9 is the
+same layout rebuilt on another machine), gives::
 
    PASS  em  worst 11.50% of the LEF limit (VDD Metal1)
+
+with the 10 off-cut VSS vias now placed at their wires' crossing.
 
 Read per square micron of cut, the worst Via1 to Via4 use would be 40% and the
 worst TopVia1 use 12%.
@@ -115,37 +123,46 @@ a folder with no current files.
 Not checked
 -----------
 
-* The top's TopVia2 resistors that the script cannot place (see `Top`_).
-* The current along the partition's TopMetal1 straps. The partition run feeds
-  every strap over its whole length, so the strap segments carry no current
-  (0.00% above) and the figure shows nothing. In the block, current enters a
-  strap only where a TopMetal2 strap crosses it.
-* The merged grid of both levels, fed only at the ten TopMetal2 taps, which
-  the specification (Merged grid) requires for the block. That run is planned
-  and not built, so the TopMetal1 straps' current stays unchecked until it is.
+* The current along the partition's TopMetal1 straps in the partition's own
+  run: that run feeds every strap over its whole length, so the strap
+  segments carry no current (0.00% above). The merged grid judges them (see
+  `Merged grid`_).
 * The standard cells' own supply pin metal, as above.
 
 Top
 ---
 
-``make em-top`` on the currents of the top's whole sign-off run R9 (static
-IR at the peak workload, fed only at the ten TopMetal2 taps) fails: 100
-resistors of the TopVia2 layer, on both nets, have their solver nodes up to
-10 um from the nearest TopVia2 array of their net, beyond the 3 um that the
-script accepts, so it cannot tell which array carries them. Every element it
-did place lies under the bar (worst use at 1.25 times the currents):
+``make em-top`` on the currents of the top's whole sign-off run R10 (static
+IR at the peak workload, fed only at the ten TopMetal2 taps, 0.63% drop on
+both nets) passes::
+
+   PASS  em  worst 24.74% of the LEF limit (VSS TopMetal2)
 
 =========  =========  =========  ==========================================
 net        layer      worst use  place
 =========  =========  =========  ==========================================
-VDD        Metal1     14.45%     standard-cell rail
-VDD        TopMetal2  16.81%     west tap at y 370.24 um
-VDD        TopVia2    7.14%      east edge, 25 cuts
-VSS        Metal1     21.30%     standard-cell rail
-VSS        TopMetal1  18.41%     east ring
-VSS        TopMetal2  24.66%     east tap at y 310.24 um
-VSS        TopVia2    10.52%     east edge, 10 cuts
+VDD        Metal1     16.01%     standard-cell rail
+VDD        TopMetal1  11.16%     u_quad0's TopMetal1 pin at x 71.56 um
+VDD        TopMetal2  16.87%     west tap at y 370.24 um
+VDD        TopVia2    7.18%      east edge, 25 cuts
+VSS        Metal1     18.56%     standard-cell rail
+VSS        TopMetal1  18.47%     east ring
+VSS        TopMetal2  24.74%     east tap at y 310.24 um
+VSS        TopVia2    10.56%     east edge, 10 cuts
 =========  =========  =========  ==========================================
 
-The miss stands in the pending list as ``em_top`` until the script matches
-those nodes to their arrays.
+Of the TopVia2 resistors, 312 (VDD) and 401 (VSS) have their nodes off the
+cuts; each was placed at the crossing of the wires that hold its nodes. With
+the earlier rule (a via within 3 um of a node), 100 of them could not be
+placed in run R9 and the check failed. The crossing rule was seen to fail on
+a copy of the partition's currents in which one TopVia1 resistor was moved
+10 um east, off every TopMetal1 strap (``no TopVia1 via of VSS at (26.085,
+323.96) or (26.8, 321.93)``, exit 1).
+
+Merged grid
+-----------
+
+The merged grid of both levels, fed only at the ten taps, is the Merged
+supply grid record. Its worst element is 47.27% of the LEF limit (a VSS
+Metal1 rail in ``u_quad3``, OpenROAD's solution), and the partitions'
+TopMetal1 straps carry at most 5.39%.

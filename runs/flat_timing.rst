@@ -85,37 +85,62 @@ Results
 Final run
 ~~~~~~~~~
 
-``make flat-timing`` on the outputs of the top's whole sign-off run R9 and the
-partition's run Q8 (``build/flat/summary.txt``). Every loaded driver was
+``make flat-timing`` on the outputs of the top's whole sign-off run R10 and
+the partition's run Q9 (``build/flat/summary.txt``). Every loaded driver was
 annotated, none only in part.
 
 =======  ======  =====  ==========  =========  ============  ============  ======
 mode     corner  check  WNS (ns)    TNS (ns)   edge (ns)     reg (ns)      result
 =======  ======  =====  ==========  =========  ============  ============  ======
-func     slow    setup  +1.604      0          +2.289        +2.883        pass
-func     slow    hold   +0.116      0          +0.243        +0.554        pass
-func     fast    hold   -0.025      -0.060     +0.035        +0.111        fail
-shift    slow    setup  +0.764      0          +0.764        +34.183       pass
-shift    slow    hold   +0.116      0          +0.243        +0.554        pass
-shift    fast    hold   -0.025      -0.060     +0.035        +0.111        fail
-capture  slow    setup  +0.764      0          +0.764        +2.883        pass
-capture  slow    hold   +0.116      0          +0.243        +0.554        pass
-capture  fast    hold   -0.025      -0.060     +0.035        +0.111        fail
-mbist    slow    setup  +1.604      0          +2.289        +2.883        pass
-mbist    slow    hold   +0.116      0          +0.243        +0.554        pass
-mbist    fast    hold   -0.025      -0.060     +0.035        +0.111        fail
+func     slow    setup  +1.027      0          +1.589        +3.123        pass
+func     slow    hold   +0.298      0          +0.396        +0.573        pass
+func     fast    hold   +0.062      0          +0.113        +0.139        pass
+shift    slow    setup  +0.829      0          +0.829        +34.423       pass
+shift    slow    hold   +0.298      0          +0.396        +0.573        pass
+shift    fast    hold   +0.062      0          +0.113        +0.139        pass
+capture  slow    setup  +0.829      0          +0.829        +3.123        pass
+capture  slow    hold   +0.298      0          +0.396        +0.573        pass
+capture  fast    hold   +0.062      0          +0.113        +0.139        pass
+mbist    slow    setup  +1.027      0          +1.589        +3.123        pass
+mbist    slow    hold   +0.298      0          +0.396        +0.573        pass
+mbist    fast    hold   +0.062      0          +0.113        +0.139        pass
 =======  ======  =====  ==========  =========  ============  ============  ======
 
-Every path that crosses a partition's edge meets, in every mode and corner.
-The three fast-corner hold misses are input ports of the top into ``u_host``
-(``host_data[28]`` to ``u_host.readout_request``, -0.025 ns; ``host_data[28]``
-to ``u_host.mode3x3``, -0.017 ns; ``host_data[29]`` to
-``u_host.clear_request``, -0.012 ns). The top's own sign-off times the same
-ports with hold met. The flat session takes the port budgets' reference from
-the mean arrival over every ``clk`` register, the partitions' included, and
-the top's sign-off from the top's own, so the two references differ by the
-partitions' offset from the top's mean. This miss stands in the pending list
-under ``flat_timing``.
+The target ended with ``flat timing: pass``. The worst paths: setup from
+``host_data[28]`` to ``u_host.host_ready`` (func, +1.027 ns) and from
+``rst_n`` to ``u_quad3/u_input.skid_word[139]`` (recovery in shift and
+capture, +0.829 ns); fast hold on a scan hop of the top,
+``u_accum.g_bank[6].u_bank.u_mbist.start_last`` to ``bist_write``
+(+0.062 ns); slow hold inside ``u_quad2``, from a map write register to its
+SRAM (+0.298 ns).
+
+Earlier final runs
+~~~~~~~~~~~~~~~~~~
+
+On run R9 with Q8 three host inputs missed fast hold in every mode
+(``host_data[28]`` to ``u_host.readout_request``, -0.025 ns, TNS
+-0.060 ns). The top's own sign-off met hold on these ports: the flat session
+takes the port budgets' reference from every ``clk`` register, the
+partitions' included, and the partitions' registers are clocked earlier
+than the top's, which moved the reference 0.084 ns earlier. The routed trial
+of the next layout also showed the scan inputs within 3 ps of a miss, having
+lost up to 0.16 ns of hold between global and detailed routing. The layout
+mode of the top's constraints now repairs the host inputs against a minimum
+input delay of -0.15 ns and the test inputs against -0.35 ns (sign-off's
+modes keep 0, and the reason is written in the constraints).
+
+On the layout that followed (its sign-off run was stopped in drc), three
+scan hops of the top missed fast hold by up to 6 ps, the worst
+``start_last`` to ``bist_write`` at -0.006 ns, which the top's sign-off had
+met with +0.074 ns. The two sessions differ in the cell Liberty: flat timing
+reads the kit's ``sg13g2_stdcell`` library in place (revision 0.1.4, whose
+pin capacitances are ranges, so the late clock path sees the upper end),
+while the layout flow and sign-off read the flow platform's copy (revision
+0.1.3, single values). On that path the capture clock's nets were 16 to 19%
+more heavily loaded, and the capture clock arrived 0.065 ns later. A session
+of the top alone on the partition's Liberty view, with either timer, gave
+the same -0.006 ns, so the hierarchy played no part. The top's hold repair
+now keeps 0.2 ns in hand in place of 0.1 ns, which R10 passes above.
 
 The trials below came before the top's sign-off run.
 
@@ -253,19 +278,23 @@ the func fast report under the func slow name               unparsed            
 Not run and open
 ----------------
 
-* Fast-corner hold at three host inputs (-0.025 ns at worst), see `Final run`_.
-* The trial's top was placed and routed on the partition's views of an
-  earlier build than Q8, so the top's wires end where the older pins lay.
+* The routed trial T7's top was placed and routed on the partition's views of
+  an earlier build than Q8, so its wires end where the older pins lay.
 * The trial's top SPEF is one extraction for both corners, and couplings are
   grounded in both levels, so crosstalk is not modelled.
 * The top's SPEF names about 1,600 antenna diodes that the top's netlist
   leaves out. Their pin capacitance (about 0.05 fF each) is lost, and the
   session warns of each missing pin.
 * In the flat session the port budgets' reference register is picked among all
-  ``clk`` registers, the partitions' included. The top's sign-off picks it
-  among the top's registers. In run T7 the partitions' registers lie within
-  about 0.05 ns of the top's mean. The difference was not measured.
+  ``clk`` registers, the partitions' included; the top's sign-off picks it
+  among the top's registers. The difference moved the reference 0.084 ns in
+  run R9 (see `Earlier final runs`_); the top's repair now allows for it at
+  its own inputs.
+* Flat timing reads the kit's Liberty revision 0.1.4 and sign-off the flow
+  platform's revision 0.1.3, so the two disagree by up to 0.08 ns of hold on
+  some top paths (see `Earlier final runs`_). Neither revision was checked
+  against the other beyond that path.
 * The typical corner, setup at the fast corner, pulse width, and the slew,
   capacitance and fanout limits were not run in the flat session. Sign-off
   checks the last three at each level.
-* The figures were not compared with a second timer.
+* The figures were compared with a second timer only on the one path above.
