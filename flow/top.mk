@@ -32,3 +32,48 @@ gds-top: $(TOP_QUAD_GDS)
 check-trunk-top:
 	$(TOP_FLOW) 5_route.odb.def
 	$(PYTHON) scripts/check_trunk.py $(TOP_RESULTS)/5_route.odb.def $(PDK_LEFS) $(QUAD_VIEWS)/cep_quad.lef
+
+# Antenna rules on the merged GDS, layer by layer
+# Sign-off's antenna check reads the top's LEF views, so it sees neither side
+# of a net that crosses a partition's edge. The kit's antenna deck sees both in
+# the merged GDS, but takes a net as protected on every layer once a diode or
+# driver joins it through any layer, a higher one included. This target
+# derives, in the build folder, a copy of the kit's deck in which a diode
+# protects a gate only on the layers whose metal, counted upwards, already
+# joins it, and every other ratio is held to the limit without a diode; it runs
+# the copy on the top's merged GDS and fails on any marker, on a missing
+# report, or if a deck edit found nothing to change.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DIR ?= build/antenna
+ANTENNA_GDS ?= $(TOP_RESULTS)/6_final.gds
+ANTENNA_TOP ?= cep_top
+ANTENNA_TIMEOUT ?= 5400
+
+.PHONY: antenna-strict
+antenna-strict:
+	mkdir -p $(ANTENNA_DIR)
+	rm -f $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(ANTENNA_DIR)/strict.drc
+	for edit in "has_diode', 0)" '"d" => diode' 'area(d) > 0.16 ? 0 : area' "script_dir = '/"; do \
+	  grep -qF "$$edit" $(ANTENNA_DIR)/strict.drc || { echo "antenna-strict: the deck edit '$$edit' found nothing"; exit 1; }; done
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	  -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb) > $(ANTENNA_DIR)/$(ANTENNA_TOP).log 2>&1
+	$(PYTHON) -c 'import sys, xml.etree.ElementTree as et; r = et.parse(sys.argv[1]).getroot(); \
+	  n = len(r.findall("./items/item")); c = len(r.findall("./categories/category")); \
+	  print(f"antenna-strict: {n} markers in {c} rules"); sys.exit(0 if n == 0 and c > 0 else 1)' $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb
+
+# Minimum-area markers of the top's sign-off drc, measured in the merged GDS
+# Sign-off checks the top with each partition as a black box, which keeps part
+# of the partition's metal near its edge and none of its vias; a wire there
+# that ends in a via stack can then stand alone under the minimum area. This
+# measures the metal under each such marker in the top's merged GDS, where the
+# partition's via pads join it, and fails if any stands there too.
+MIN_AREA_RULES ?= M3.d:30/0,30/2:0.144
+.PHONY: min-area-recheck
+min-area-recheck:
+	set -e; for rule in $(MIN_AREA_RULES); do \
+	  IFS=: read name layers minimum <<< "$$rule"; \
+	  $${PYTHON_EXE:-python3} scripts/min_area_recheck.py --gds $(TOP_RESULTS)/6_final.gds --top cep_top \
+	    --rule $$name --layers $$layers --min $$minimum build/signoff/cep_top/drc/*.lyrdb; done
