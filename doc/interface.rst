@@ -132,16 +132,16 @@ A packet is one or more 32-bit words on the host stream, the last one marked by
 ``host_last``. The first word is the header, whose bits 31:28 hold the opcode.
 Header bits that the table does not name are ignored.
 
-======  ========  =======================================================  =============
-opcode  packet    header fields                                            words
-======  ========  =======================================================  =============
-1       MAP       quadrant [27:26], start address [24:16], count - 1 [8:0]  1 + count
-2       WINDOW    origin row ``oy`` [27:14], origin column ``ox`` [13:0]    1
+======  ========  =========================================================  =============
+opcode  packet    header fields                                              words
+======  ========  =========================================================  =============
+1       MAP       quadrant [27:26], start address [24:16], count - 1 [8:0]   1 + count
+2       WINDOW    origin row ``oy`` [27:14], origin column ``ox`` [13:0]     1
 3       MODE      3x3 mode [0]                                               1
 4       START     run [0]                                                    1
 5       READOUT                                                              1
 6       CLEAR                                                                1
-======  ========  =======================================================  =============
+======  ========  =========================================================  =============
 
 MAP is followed by count entries (1 to 512), written to the map of the named
 quadrant at the start address and the following ones, modulo 512. WINDOW takes
