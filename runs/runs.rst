@@ -32,7 +32,9 @@ C3     cep_top   clock tree  +1.361     0         +0.100     --        --     2,
 R1     cep_top   routing     +1.520     0         +0.100     2         0      2,978.40 x 1,863.54   Top clock tree and routing
 T7     cep_top   final       +1.41      0         +0.100     0         0      2,978.40 x 1,863.54   Top clock tree and routing
 R8     cep_top   GDS         +1.79      0         +0.100     2         0      2,978.40 x 1,863.54   Top clock tree and routing
-R9     cep_top   GDS         see below  --        --         --        0      2,978.40 x 1,863.54   Top clock tree and routing
+R9     cep_top   sign-off    +1.812     0         +0.059     --        0      2,978.40 x 1,863.54   Sign-off of cep_top
+Q9     cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Sign-off of cep_quad
+R10    cep_top   sign-off    +1.135     0         +0.139     0         0, 1   2,978.40 x 1,863.54   Sign-off of cep_top
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -43,6 +45,14 @@ runs C1 to R8 give the flow's own figures in the layout mode (hold at the
 repair's margin of 0.1 ns); R9 is R8's flow rebuilt from synthesis on the
 same RTL, with the trunk buffers named apart from their nets and scan_en held
 in shift, and its figures are those of its whole sign-off run in
-``runs/signoff_cep_top.rst``. The records are
+``runs/signoff_cep_top.rst``, which had not ended in drc when its record
+was written. Q9 is Q8 rebuilt from a clean checkout on a replaced machine,
+with equal figures. R10 is the top rebuilt on Q9 with the hold repair of the
+constraints' layout mode at its own inputs (-0.15 ns host, -0.35 ns test)
+and a repair margin of 0.2 ns, which flat timing across the hierarchy called
+for; its figures are those of its whole sign-off run, whose drc check had
+marked one minimum-area error inside a partition's black box and had two
+parts of its extra rules still running when the record was written. The
+records are
 Floorplan and placement runs, and Partition clock tree, routing and
 sign-off.

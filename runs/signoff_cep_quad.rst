@@ -65,3 +65,13 @@ die area                   362,419 um2
 The project's electromigration check on the same run's currents (``make
 em-quad``) gives a worst element of 11.50% of the technology LEF's limit at
 1.25 times the currents (VDD Metal1), against the bar of 60%.
+
+Run Q9
+------
+
+The same layout rebuilt from a clean checkout on a replaced machine (commit
+41744f1, eight layout threads), then ``signoff run signoff/cep_quad.toml -j 8
+--record``. It ended in ``SIGNOFF PASS cep_quad: 28 passed`` with every
+figure of ``runs/signoff.csv`` equal to Q8's (setup +1.891 ns, hold +0.090 ns,
+14.25 mW, 20,216 timed endpoints), so the layout repeated exactly. Its
+outputs feed the top's run R10, flat timing and the merged grid.

@@ -1,6 +1,99 @@
 Sign-off of cep_top
 ===================
 
+Run R10
+-------
+
+The top's whole sign-off run on the layout of run R10 (RTL of commit 3f7db6e,
+flow and constraints of commit 2090ef8: hold repaired with 0.2 ns in hand,
+and at the top's own inputs against -0.15 ns for the host and -0.35 ns for
+the test inputs), made with ``signoff run signoff/cep_top.toml -j 8 --record``
+on the partition of run Q9, whose own run passed. The check lines below are
+copied from the run's log; the notes under each check are left out.
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 33 s
+   PASS  equiv        6 of 6 items passed, 56 s
+   PASS  bench        16 of 16 items passed, 167 s
+   PASS  antenna      1 of 1 items passed, 181 s
+   PASS  crossings    13 of 13 items passed, 224 s
+   PASS  placement    3 of 3 items passed, 224 s
+   PASS  coverage     3 of 3 items passed, 233 s
+   PASS  grid         7 of 7 items passed, 293 s
+   PASS  routing      6 of 6 items passed, 662 s
+   PASS  power        4 of 4 items passed, 706 s
+   PASS  gatesim      24 of 24 items passed, 715 s
+   PASS  macros       11 of 11 items passed, 725 s
+   PASS  parasitics   3 of 3 items passed, 869 s
+   PASS  electrical   37 of 37 items passed, 880 s
+   PASS  slack        90 of 90 items passed, 908 s
+   PASS  corners      18 of 18 items passed, 921 s
+   PASS  ir           2 of 2 items passed, 1037 s
+   PASS  rtl          6 of 6 items passed, 1444 s
+   PASS  lvs          11 of 11 items passed, 1625 s
+   PASS  mutants      2 of 2 items passed, 1751 s
+   PASS  exceptions   3 of 3 items passed, 1838 s
+   PASS  clocks       32 of 32 items passed, 1839 s
+   PASS  constrained  33 of 33 items passed, 1839 s
+   PASS  sdc          43 of 43 items passed, 1844 s
+
+The drc check had printed no line when this record was written. Its parts
+had ended as follows (``build/signoff/cep_top/drc``): the kit's main rules
+(front end, back end, wells) with no marker; four of the six parts of the
+extra rules with one marker; the other two parts, the front-end rules (181
+rules) and the latch-up rules, still running after 2 hours 50 minutes of
+one core each, in the run's flat mode on the 3 mm die. levels, goals and
+record had printed nothing either, so the run has no verdict yet and the
+top is not signed off.
+
+The one marker::
+
+   M3.d  Min. Metal3 area (um2) = 0.144
+         polygon (2473.965,61.22; 2474.485,61.42), cell cep_top, 0.104 um2
+
+It lies 0.74 um inside ``u_quad3``, above the partition's Metal4 pin
+``ev_patch[37]``. The top's drc takes the partition, whose own drc and lvs
+passed on the same GDS (run Q9), as a black box: the GDS that it checks
+holds the partition's metal near its edge but none of its via cells, so this
+Metal3 wire stands there without the Via2 and Via3 landing pads that it
+ends in. In the merged GDS of the flow the wire and the pads form one
+polygon of 0.1449 um2 (``make min-area-recheck``, which measures the metal
+under each such marker in the merged GDS, and which fails with 0.1040 um2
+when pointed at the GDS that sign-off checked). The item stands in the
+pending list with a reason that starts with ``tool:``.
+
+Main figures of R10, read from the run's timing, power and IR reports:
+
+===========================  ==============================================
+figure                       value
+===========================  ==============================================
+setup slack, slow corner     +1.135 ns (func, capture, mbist; shift +2.178 ns)
+hold slack, fast corner      +0.139 ns (every mode; slow corner +0.436 ns)
+static IR drop               0.63% of VDD and of VSS (limit 1.0%), fed only
+                             at the ten TopMetal2 taps
+power, peak workload         103.45 mW: the top's cells and SRAMs 46.44 mW
+                             (power/instances.tsv) and 14.25 mW for each
+                             partition, from its own run
+routed standard cells        32,792 (1,559 antenna diodes among them) and 8
+                             bank SRAMs, with four partitions of 8,517
+===========================  ==============================================
+
+The project's own checks on the same outputs: flat timing across the
+hierarchy passes in every mode and corner (fast hold +0.062 ns, setup
++0.829 ns), the top's EM check gives 24.74% of the LEF limit, the merged
+grid of both levels 0.863% drop and 47.27% of the LEF limit, the scan flush
+passes on all 29 chains of both routed levels, and the layer-by-layer
+antenna deck finds no marker in the merged GDS.
+
+Run R9
+------
+
 The top's first whole sign-off run on a routed layout, run R9 (RTL of commit
 3f7db6e, the flow of commit 706c72f, with its trunk buffers named apart
 from their nets), made with ``signoff run signoff/cep_top.toml -j 12 --record``

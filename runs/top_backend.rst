@@ -316,6 +316,17 @@ legalised. The router's antenna repair found 128 violations after the first
 detailed route and none after its third round. The routed partition's LEF
 carries antenna gate areas, which the placed one lacked.
 
+Sign-off's antenna check reads the top with the partitions as LEF views, and
+the kit's own antenna deck credits a diode to every layer of its net once any
+layer joins it. ``make antenna-strict`` runs a copy of the kit's deck,
+derived in the build folder, in which a diode protects a gate only on the
+layers whose metal already joins it, on the merged GDS of R10 (the top with
+the four partitions' own GDS): 0 markers in 31 rules, 27 minutes on one
+thread. The partition's GDS alone also gives 0 markers. An inverter whose
+input carries a 120 um2 Metal1 wire and no diode
+(``scripts/antenna_bad_gds.py``) gives 14 markers (Ant.b on every layer) and
+fails the target.
+
 The trunk check
 ---------------
 
@@ -346,8 +357,10 @@ Open
   the tap trees. The tree builder builds gated nets apart from the tap trees,
   and its own even-out step changed no cell on C2.
 * Metal density fill was not run, only filler cells (sg13g2_fill_1 and
-  sg13g2_fill_2). The kit's DRC deck and the stricter antenna deck were not
-  run on the merged GDS.
+  sg13g2_fill_2); sign-off's drc does not judge density for a block. The
+  kit's DRC deck runs on the top inside sign-off's drc check, with each
+  partition as a black box; the layer-by-layer antenna deck ran on the
+  merged GDS (above).
 * The balancing figures rest on the routed partition's views as copied for
   T8. A new partition needs ``make place-top`` and the later targets again,
   since its pins set the top's port positions.

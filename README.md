@@ -9,46 +9,57 @@ accumulator banks that histogram a region-of-interest window, takes its
 configuration from a 32-bit host stream and sends the counts out on an 80 MHz
 readout stream.
 
-<img src="doc/images/cep_top_placed.png" width="420" alt="cep_top placed: the four partitions along the south edge, bank rows and the bank band above them">
+<img src="doc/images/cep_top_routed.png" width="520" alt="cep_top routed: the four partitions along the south edge, two bank rows and the bank band between them, the TopMetal2 straps across the die">
 
-The partition `cep_quad` is signed off: its whole `signoff` run ends in
-`SIGNOFF PASS cep_quad` (run Q8). The top `cep_top` is routed with its clock
-trunk. Its whole sign-off run R9 (`runs/signoff_cep_top.rst`) had passed 29
-checks and failed one (crossings, on the partitions' reset pins, fixed in the
-configuration since) when its drc check was still running, so it has no
-verdict yet. The misses of the project's own checks stand in
-`signoff/pending`. The block as a whole is **not signed off**.
+Both levels are routed to GDS. The partition `cep_quad` is signed off: its
+whole `signoff` run ends in `SIGNOFF PASS cep_quad` (runs Q8 and Q9, the same
+layout). The top `cep_top` has had its whole sign-off run R10
+(`runs/signoff_cep_top.rst`): every check but drc passed, 29 of them, LVS
+and timing in every mode and corner included. Its drc check passed the kit's
+main rules and four of its six parts of extra rules, which marked one
+minimum-area error (M3.d) inside a partition, where sign-off's black box
+keeps a wire without its vias; in the merged GDS that metal meets the rule
+(`make min-area-recheck`), and the item stands in `signoff/pending` as a tool
+row. The last two parts of extra rules (front-end and latch-up) were still
+running when this README was written, so R10 has **no verdict yet** and the
+top is **not signed off**. The project's own checks pass on R10 and Q9: flat
+timing across the hierarchy in every mode, the merged supply grid of both
+levels fed only at the ten TopMetal2 taps, electromigration of each level,
+the scan flush of all 29 chains, the reset check and the layer-by-layer
+antenna rules on the merged GDS.
 
 ## Targets and results
 
-Figures come from the RTL of commit `3f7db6e` with the flow and constraints as
-committed here; each row names the run that made it, and the run records are
-in `runs/` (the table of runs is `runs/runs.rst`).
+Figures come from the RTL of commit `3f7db6e` with the flow and constraints of
+commit `2090ef8`; each row names the run that made it, and the run
+records are in `runs/` (the table of runs is `runs/runs.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
 | peak workload | 4.0 events a cycle | 4.000 | bench `peak_workload` (`make bench-top`) |
 | sustained uniform rate | 3.5 events a cycle | 4.000 | bench `uniform` (`make bench-top`) |
-| setup at slow corner, 5% OCV | met | partition +1.891 ns, top +1.812 ns (sign-off); flat +0.764 ns | Q8, R9 sign-off; flat timing of R9 with Q8 |
-| hold at slow and fast corners | met | partition +0.090 ns, top +0.059 ns (sign-off); flat -0.025 ns at three host inputs | Q8, R9 sign-off; flat timing (`runs/flat_timing.rst`) |
-| placed size | about 62,000 cells, 12 SRAMs | 55,012 cells (4 x 7,890 + 23,452), 12 SRAMs at 8 banks | Q4, T6 |
-| outline | about 1.6:1 | 2,978.40 x 1,863.54 um, 1.60:1 | T6 |
-| partition placement density | 56% at the floorplan | 58.8% after placement | Q4 |
-| memory BIST on all SRAMs | passes in the final netlist | passes in the final netlists of both levels (sign-off gatesim, bench `mbist`) | Q8, R9 sign-off |
-| static IR drop | 2% at 1.25 x peak power (0.6% partition, 1.0% top, at peak) | partition 0.036%, top 0.63% (VDD); merged grid not built | Q8, R9 sign-off |
-| supply current density | under 60% of the LEF DC limit at 1.25 x peak | partition 11.5%; top under 25% where placed, check fails on 100 TopVia2 resistors; merged grid not built | `make em-quad em-top` (`runs/electromigration.rst`) |
-| clock trunks | double width on Metal4 and Metal5 | built and held by `scripts/check_trunk.py` (PASS) | R9 |
+| setup at slow corner, 5% OCV | met | partition +1.891 ns, top +1.135 ns (sign-off); flat +0.829 ns | Q9, R10 sign-off; flat timing (`runs/flat_timing.rst`) |
+| hold at slow and fast corners | met | partition +0.090 ns, top +0.139 ns (sign-off); flat +0.062 ns | Q9, R10 sign-off; flat timing |
+| placed size | about 62,000 cells, 12 SRAMs | placed 55,012 cells (4 x 7,890 + 23,452) at T6; routed 66,860 (4 x 8,517 + 32,792, antenna diodes and hold buffers included), 12 SRAMs at 8 banks | Q4, T6; Q9, R10 |
+| outline | about 1.6:1 | 2,978.40 x 1,863.54 um, 1.60:1 | T6, R10 |
+| partition placement density | 56% at the floorplan | 58.9% after placement | Q9 (`make check-quad`) |
+| memory BIST on all SRAMs | passes in the final netlist | passes in the final netlists of both levels (sign-off gatesim, bench `mbist`) | Q9, R10 sign-off |
+| static IR drop | 2% at 1.25 x peak power, so 1.6% at peak (0.6% partition, 1.0% top) | partition 0.036%, top 0.63% (each level fed at its own pins); merged grid of both levels from the ten taps 0.863% (VDD) | Q9, R10 sign-off; `make merged-grid` (`runs/merged_grid.rst`) |
+| supply current density | under 60% of the LEF DC limit at 1.25 x peak | partition 11.50%, top 24.74%, merged grid 47.27% (a partition's Metal1 rail) | `make em-quad em-top merged-grid` (`runs/electromigration.rst`) |
+| clock trunks | double width on Metal4 and Metal5 | built and held by `scripts/check_trunk.py` (PASS) | R10 |
 | partition netlist equal to RTL | proved | equivalent | `make equiv-quad`; sign-off equiv and rtl |
 | mutants and coverage | sign-off bars | top 26/30 and 19/20, partition 29/30 and 15/20; lines 99.2%, branches 98.7% (top) | `make mutants`, `make test` |
 
 `N_BANKS` is 8. At 10 banks the placed count would come nearer to 62,000, but
 the third bank row takes the outline to 1.27:1; `runs/synthesis.rst` has the
-figures and the decision. The design is 11% under the planned size at 8 banks,
-because the partition is smaller than planned; nothing was added to reach a
-size.
+figures and the decision. The design was placed 11% under the planned size at
+8 banks, because the partition is smaller than planned; nothing was added to
+reach a size. Routed, with the antenna diodes and the hold repair, it holds
+66,860 standard cells.
 
 RTL freeze: the RTL is frozen at commit `3f7db6e`. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, named in its commit.
+No RTL change was made after it.
 
 ## Closed and open
 
@@ -59,17 +70,28 @@ self-checking testbench (twelve runs, passing at both levels with the mutant
 and coverage bars met), constraints for the modes `func`, `shift`, `capture`
 and `mbist`, synthesis, the partition's equivalence proof, floorplan, power
 grid, scan, placement, clock tree, routing, GDS and views of both levels, the
-partition's whole sign-off (`runs/signoff_cep_quad.rst`), the scan flush of
-every chain of both routed levels (`make scan-sim SCAN_STAGE=6_final`, 29
-chains) and the reset check of RTL, synthesized and placed netlists (`make
-xprop xprop-placed`).
+partition's whole sign-off (`runs/signoff_cep_quad.rst`), flat timing across
+the hierarchy (`runs/flat_timing.rst`), the merged supply grid
+(`runs/merged_grid.rst`), electromigration of both levels
+(`runs/electromigration.rst`), the scan flush of every chain of both routed
+levels (`make scan-sim SCAN_STAGE=6_final`, 29 chains), the reset check of
+RTL, synthesized and placed netlists (`make xprop xprop-placed`) and the
+layer-by-layer antenna rules on the top's merged GDS (`make antenna-strict`,
+0 markers).
 
-Open: a whole sign-off run of the top that ends with a verdict (R9 had not
-finished its drc check), and, each with its figure in `signoff/pending`,
-fast-corner hold of 25 ps at three host inputs in flat timing,
-the electromigration check of the top (100 TopVia2 resistors it cannot
-place), and IR drop and current density on the merged grid of both levels
-(the current along the partitions' TopMetal1 straps), which is not built.
+Open: the verdict of the top's whole sign-off run R10, whose drc check was
+still running its front-end and latch-up extra rules; the M3.d marker that
+sign-off's black-boxed partition gives (`signoff/pending`, a tool row, with
+`make min-area-recheck` standing in); density fill, which sign-off does not
+judge for a block and the flow does not insert.
+
+Weaknesses found and listed in the records: the two solvers of the merged grid
+disagree by a factor of four on the partitions' Metal1 rails, and the worse
+(47.27% of the LEF limit, under the bar of 60%) stands; flat timing reads the
+kit's Liberty revision 0.1.4 and sign-off the flow platform's 0.1.3, which
+differ by up to 0.08 ns of hold on some top paths, and the top's hold repair
+keeps 0.2 ns in hand for it; flat timing grounds coupling capacitance, so
+crosstalk is not modelled there.
 
 ## Using it
 
@@ -94,7 +116,12 @@ levels.
 | `make early-quad early-top` | early sign-off on the placed partition and the top's netlist |
 | `make cts-quad route-quad final-quad views-quad` | the partition's clock tree, routing, GDS and views |
 | `make scan-sim xprop` | scan flush of every chain, reset check |
-| `make flat-timing em-quad` | flat timing across the hierarchy, electromigration |
+| `make flat-timing em-quad em-top` | flat timing across the hierarchy, electromigration of each level |
+| `make merged-grid` | drop and current density on the merged grid of both levels (two solvers) |
+| `make antenna-strict` | layer-by-layer antenna rules on the top's merged GDS |
+| `make cts-top global-route-top route-top final-top gds-top` | the top's clock trunk and tree, routing, fill and GDS with the partitions merged |
+| `make picture-routed` | the routed pictures in `doc/images` |
+| `make signoff` | every level from a clean checkout to GDS, both whole sign-off runs and the project's own checks |
 | `make rate` | the crossbar rate table of the cycle model |
 
 The project needs the installed `signoff` command, which is its sign-off:
