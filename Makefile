@@ -79,4 +79,5 @@ signoff:
 	$(SIGNOFF) run signoff/cep_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cep_top
 	$(MAKE) flat-timing
 	$(MAKE) em-quad em-top merged-grid
+	$(MAKE) antenna-strict min-area-recheck
 	$(MAKE) scan-sim xprop xprop-placed
