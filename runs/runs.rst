@@ -50,9 +50,9 @@ was written. Q9 is Q8 rebuilt from a clean checkout on a replaced machine,
 with equal figures. R10 is the top rebuilt on Q9 with the hold repair of the
 constraints' layout mode at its own inputs (-0.15 ns host, -0.35 ns test)
 and a repair margin of 0.2 ns, which flat timing across the hierarchy called
-for; its figures are those of its whole sign-off run, whose drc check had
-marked one minimum-area error inside a partition's black box and had two
-parts of its extra rules still running when the record was written. The
-records are
+for; its figures are those of its whole sign-off run, which ended in
+SIGNOFF FAIL on drc alone: two parts of the kit's extra rules ran out of
+time, and the parts that ended marked one minimum-area error inside a
+partition's black box (the DRC count of 1). The records are
 Floorplan and placement runs, and Partition clock tree, routing and
 sign-off.

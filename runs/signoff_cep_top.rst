@@ -9,7 +9,8 @@ flow and constraints of commit 2090ef8: hold repaired with 0.2 ns in hand,
 and at the top's own inputs against -0.15 ns for the host and -0.35 ns for
 the test inputs), made with ``signoff run signoff/cep_top.toml -j 8 --record``
 on the partition of run Q9, whose own run passed. The check lines below are
-copied from the run's log; the notes under each check are left out.
+copied from the run's log, with the one error's path shortened; the notes
+under each check are left out.
 
 ::
 
@@ -42,17 +43,28 @@ copied from the run's log; the notes under each check are left out.
    PASS  clocks       32 of 32 items passed, 1839 s
    PASS  constrained  33 of 33 items passed, 1839 s
    PASS  sdc          43 of 43 items passed, 1844 s
+   ERROR drc          2 of 3 items passed, 11768 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
 
-The drc check had printed no line when this record was written. Its parts
-had ended as follows (``build/signoff/cep_top/drc``): the kit's main rules
-(front end, back end, wells) with no marker; four of the six parts of the
-extra rules with one marker; the other two parts, the front-end rules (181
-rules) and the latch-up rules, still running after 2 hours 50 minutes of
-one core each, in the run's flat mode on the 3 mm die. levels, goals and
-record had printed nothing either, so the run has no verdict yet and the
-top is not signed off.
+   SIGNOFF FAIL cep_top (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
 
-The one marker::
+The run took 196 minutes. Its drc check passed its items ``gds/wires`` and
+``gds/cells`` (the GDS holds every shape and cell of the database) and
+failed on ``run``: of the six parts of the kit's extra rules, the latch-up
+part (LU.c and LU.c1) and the front-end part (181 rules) had not ended after
+180 minutes each, on one thread in flat mode on the 3 mm die, and were
+stopped. The kit's main rules (front end, back end, wells) had ended with no
+marker, and the other four extra parts with one marker between them. The
+drc check named no rule item, since its run did not end. The miss stands in
+``signoff/pending`` as ``cep_top:drc:run``, and the configuration now sets
+``patience = 6``, which doubles every time-out of the next run.
+
+The one marker, in the report of an extra part that had ended
+(``drc/extra5.lyrdb``)::
 
    M3.d  Min. Metal3 area (um2) = 0.144
          polygon (2473.965,61.22; 2474.485,61.42), cell cep_top, 0.104 um2
@@ -65,8 +77,10 @@ Metal3 wire stands there without the Via2 and Via3 landing pads that it
 ends in. In the merged GDS of the flow the wire and the pads form one
 polygon of 0.1449 um2 (``make min-area-recheck``, which measures the metal
 under each such marker in the merged GDS, and which fails with 0.1040 um2
-when pointed at the GDS that sign-off checked). The item stands in the
-pending list with a reason that starts with ``tool:``.
+when pointed at the GDS that sign-off checked). When a run of the top's drc
+ends, this item will fail as ``rule/M3.d`` and needs a pending row whose
+reason starts with ``tool:``; no such row stands now, because R10 did not
+judge it.
 
 Main figures of R10, read from the run's timing, power and IR reports:
 

@@ -1,5 +1,9 @@
 include = "signoff/cep_top.limits.toml"
 design = "designs/cep_top.json"
+# Every tool's time-out is multiplied by this. At 3, in run R10, the latch-up
+# part of the kit's extra DRC rules had not ended after 180 minutes on one
+# thread in flat mode on the 3 mm die.
+patience = 6
 
 [files]
 synth = "build/synth/cep_top/cep_top.v"

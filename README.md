@@ -14,15 +14,16 @@ readout stream.
 Both levels are routed to GDS. The partition `cep_quad` is signed off: its
 whole `signoff` run ends in `SIGNOFF PASS cep_quad` (runs Q8 and Q9, the same
 layout). The top `cep_top` has had its whole sign-off run R10
-(`runs/signoff_cep_top.rst`): every check but drc passed, 29 of them, LVS
-and timing in every mode and corner included. Its drc check passed the kit's
-main rules and four of its six parts of extra rules, which marked one
-minimum-area error (M3.d) inside a partition, where sign-off's black box
-keeps a wire without its vias; in the merged GDS that metal meets the rule
-(`make min-area-recheck`), and the item stands in `signoff/pending` as a tool
-row. The last two parts of extra rules (front-end and latch-up) were still
-running when this README was written, so R10 has **no verdict yet** and the
-top is **not signed off**. The project's own checks pass on R10 and Q9: flat
+(`runs/signoff_cep_top.rst`), which ends in **`SIGNOFF FAIL cep_top`**: 29
+checks passed, LVS and timing in every mode and corner included, and drc
+failed because two of the six parts of the kit's extra rules (latch-up and
+front end) had not ended after 180 minutes each; the kit's main rules had
+ended with no marker. The miss stands in `signoff/pending`, and the
+configuration now doubles the time-outs (`patience = 6`) for the next run.
+The top is **not signed off**. One extra part marked a minimum-area error
+(M3.d) inside a partition, where sign-off's black box keeps a wire without
+its vias; in the merged GDS that metal meets the rule
+(`make min-area-recheck`). The project's own checks pass on R10 and Q9: flat
 timing across the hierarchy in every mode, the merged supply grid of both
 levels fed only at the ten TopMetal2 taps, electromigration of each level,
 the scan flush of all 29 chains, the reset check and the layer-by-layer
@@ -79,11 +80,12 @@ RTL, synthesized and placed netlists (`make xprop xprop-placed`) and the
 layer-by-layer antenna rules on the top's merged GDS (`make antenna-strict`,
 0 markers).
 
-Open: the verdict of the top's whole sign-off run R10, whose drc check was
-still running its front-end and latch-up extra rules; the M3.d marker that
-sign-off's black-boxed partition gives (`signoff/pending`, a tool row, with
-`make min-area-recheck` standing in); density fill, which sign-off does not
-judge for a block and the flow does not insert.
+Open: the top's drc, which did not end in R10 (`signoff/pending`,
+`cep_top:drc:run`; at `patience = 6` each drc part of the next run may take up
+to 360 minutes); the M3.d marker that sign-off's black-boxed partition
+gives, which will need a pending row starting with `tool:` once a drc run
+ends, with `make min-area-recheck` standing in; density fill, which sign-off
+does not judge for a block and the flow does not insert.
 
 Weaknesses found and listed in the records: the two solvers of the merged grid
 disagree by a factor of four on the partitions' Metal1 rails, and the worse
