@@ -121,6 +121,7 @@ levels.
 | `make flat-timing em-quad em-top` | flat timing across the hierarchy, electromigration of each level |
 | `make merged-grid` | drop and current density on the merged grid of both levels (two solvers) |
 | `make antenna-strict` | layer-by-layer antenna rules on the top's merged GDS |
+| `make min-area-recheck` | the metal under each minimum-area marker of the top's drc, measured in the merged GDS |
 | `make cts-top global-route-top route-top final-top gds-top` | the top's clock trunk and tree, routing, fill and GDS with the partitions merged |
 | `make picture-routed` | the routed pictures in `doc/images` |
 | `make signoff` | every level from a clean checkout to GDS, both whole sign-off runs and the project's own checks |
@@ -130,7 +131,8 @@ The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at every level signs the design off. It also needs the
 tools named in `tools/README.rst` (synthesis, place and route, simulation,
 equivalence), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
-`$PDK_ROOT`, Verilator, OpenROAD and Python 3 with pytest. Everything that
+`$PDK_ROOT`, Verilator, OpenROAD, KLayout with its Python module (at
+`$PYTHON_EXE`) and Python 3 with pytest. Everything that
 names a particular tool is kept in `tools/`.
 
 | folder | contents |
@@ -144,5 +146,6 @@ names a particular tool is kept in `tools/`.
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions of each level |
 | `runs/` | run records |
+| `scripts/` | the project's own checks: floorplan, trunk, flat timing, electromigration, merged grid, minimum area, antenna test input |
 | `tools/` | tool-specific scripts, make includes and versions |
 | `doc/` | specification, interface, design review, pictures |
