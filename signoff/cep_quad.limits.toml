@@ -28,3 +28,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# outline at the specification's 56% starting utilization: 699.84 x 517.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 362500

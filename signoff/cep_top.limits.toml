@@ -88,3 +88,9 @@ min = 3.5
 [[goal]]
 figure = "bench_peak_events_per_cycle"
 min = 4.0
+
+# outline: four partitions at 56% utilization with 40 um channels, two bank
+# rows and the 1.6:1 aspect ratio, 2,978.40 x 1,863.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 5551000
