@@ -11,12 +11,16 @@ FLAT_SIGNOFF_DIR ?= build/signoff
 FLAT_TRIAL ?=
 PDK_ROOT ?= /opt/pdk
 
-# kit Liberty, read in place
+# the cell views that sign-off reads, read in place: the standard cells from
+# the layout flow's platform (Liberty revision 0.1.3, as the layout flow itself
+# reads them), the SRAMs from the kit
 # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+FLOW_HOME ?= /opt/orfs/flow
+FLAT_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FLAT_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 flat_sram_corner = $(if $(filter fast_1p32V_m40C,$(1)),fast_1p32V_m55C,$(1))
-flat_libs = $(FLAT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+flat_libs = $(FLAT_CELL_LIBS)/sg13g2_stdcell_$(1).lib \
   $(foreach sram,$(FLAT_SRAMS),$(FLAT_KIT)/sg13g2_sram/lib/$(sram)_$(call flat_sram_corner,$(1)).lib)
 flat_checks = $(if $(filter slow_%,$(1)),setup hold,hold)
 
@@ -71,7 +75,7 @@ $(FLAT_TRIAL_DIR)/cep_top_routed.%: $(FLAT_TOP_RESULTS)/6_final.%
 # A session that stops or runs out of time leaves its log beside the report,
 # and no report.
 define flat_session
-$(FLAT_RUN_DIR)/$(1)_$(2).rpt: scripts/flat_timing.tcl $(FLAT_SDC) $(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST) \
+$(FLAT_RUN_DIR)/$(1)_$(2).rpt: scripts/flat_timing.tcl $(FLAT_SDC) $(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST) $(call flat_libs,$(2)) \
   $(call flat_quad_spef,$(2)) $(call flat_top_spef,$(2))
 	@command -v $(FLAT_TIMER) > /dev/null || { echo "flat timing: no timer $(FLAT_TIMER)"; exit 1; }
 	@mkdir -p $$(@D)
