@@ -113,3 +113,64 @@ xprop-quad-placed: $(SCAN_DIR)/cep_quad/cep_quad.v tests/xprop/xprop_tb.sv
 
 xprop-top-placed: $(SCAN_DIR)/cep_quad/cep_quad.v $(SCAN_DIR)/cep_top/cep_top.v tests/xprop/xprop_tb.sv
 	$(call xprop_run,cep_top_placed,-D XPROP_TOP,$(SCAN_DIR)/cep_quad/cep_quad.v $(SCAN_DIR)/cep_top/cep_top.v)
+
+# memory test on the final netlists of both levels: one clean run, then one run
+# for each fault in MBIST_FAULTS (SRAM:bit:value, a read data bit of that SRAM
+# stuck at value), each of which must raise exactly that SRAM's fail bit
+MBIST_DIR ?= build/mbist
+MBIST_THREADS ?= 2
+MBIST_QUAD_NETLIST ?= build/cep_quad/results/ihp-sg13g2/cep_quad/base/6_final.v
+MBIST_TOP_NETLIST ?= build/cep_top/results/ihp-sg13g2/cep_top/base/6_final.v
+MBIST_FAULTS ?= 0:0:1 1:9:0 2:17:1 3:31:0 4:4:1 5:13:0 6:22:1 7:30:0 8:7:1 9:16:0 10:25:1 11:2:0
+MBIST_ARGS ?=
+MBIST_BENCH := tests/mbist/mbist_probe.sv tests/mbist/mbist_tb.sv
+MBIST_NETLISTS := $(MBIST_DIR)/netlist/cep_quad.v $(MBIST_DIR)/netlist/cep_top.v
+MBIST_RUN = timeout $(SIM_TIMEOUT) $(POPPY) sim -nospecify --threads $(MBIST_THREADS) --build-threads $(MBIST_THREADS) --top mbist_tb
+
+.PHONY: mbist-gate mbist-gate-clean mbist-gate-fault mbist-netlists mbist-rtl
+
+mbist-gate: mbist-gate-clean mbist-gate-fault
+
+# The netlists are copied on every call, so that a run never reads a stale
+# copy when the variables point back to an older netlist.
+mbist-netlists:
+	@mkdir -p $(MBIST_DIR)/netlist
+	@cp $(MBIST_QUAD_NETLIST) $(MBIST_DIR)/netlist/cep_quad.v
+	@cp $(MBIST_TOP_NETLIST) $(MBIST_DIR)/netlist/cep_top.v
+	@echo "netlists: $(MBIST_QUAD_NETLIST) $(MBIST_TOP_NETLIST)"
+	@sha256sum $(MBIST_NETLISTS)
+
+# $(1) run folder, $(2) design files, $(3) defines and plusargs
+define mbist_run
+	mkdir -p $(1); \
+	start=$$(date +%s); \
+	if $(MBIST_RUN) $(KIT_MODELS) $(2) $(MBIST_BENCH) $(3) $(MBIST_ARGS) > $(1)/sim.log 2>&1 \
+	  && grep -q "^bench passed" $(1)/sim.log; then \
+	  grep -E "^(fault|FIGURE|bench passed)" $(1)/sim.log; \
+	else \
+	  status=1; echo "$(1): failed"; \
+	  grep -E "^(fault|FIGURE|ERROR|FATAL)" $(1)/sim.log || tail -n 8 $(1)/sim.log; \
+	fi; \
+	echo "$(1): $$(( $$(date +%s) - start )) s wall"
+endef
+
+mbist-gate-clean: mbist-netlists $(MBIST_BENCH)
+	@set -u; status=0; \
+	$(call mbist_run,$(MBIST_DIR)/clean,$(MBIST_NETLISTS),); \
+	sed -n '/^map 0:/,/^bank 7:/p' $(MBIST_DIR)/clean/sim.log; \
+	echo "mbist-gate-clean: exit $$status"; exit $$status
+
+mbist-gate-fault: mbist-netlists $(MBIST_BENCH)
+	@set -u; status=0; \
+	test -n "$(strip $(MBIST_FAULTS))" || { echo "no fault listed"; status=1; }; \
+	for fault in $(MBIST_FAULTS); do \
+	  sram=$${fault%%:*}; rest=$${fault#*:}; bit=$${rest%%:*}; value=$${rest#*:}; \
+	  $(call mbist_run,$(MBIST_DIR)/fault_$$sram,$(MBIST_NETLISTS),+fault_sram=$$sram +fault_bit=$$bit +fault_value=$$value); \
+	done; \
+	echo "mbist-gate-fault: exit $$status"; exit $$status
+
+# the same bench on the RTL, for reference
+mbist-rtl: $(call sim_design_files,cep_top) $(MBIST_BENCH)
+	@set -u; status=0; \
+	$(call mbist_run,$(MBIST_DIR)/rtl,$(call sim_design_files,cep_top),-D MBIST_RTL); \
+	echo "mbist-rtl: exit $$status"; exit $$status
