@@ -33,21 +33,31 @@ em-top:
 # runs; the feed points are those of the top's sign-off configuration. The
 # merged grid is solved twice, by the place-and-route tool's solver (router)
 # and by OpenROAD's (openroad), whose meshes differ; each result is judged.
+# Both solve at the peak workload's power. The grid is linear, so drop and
+# current density are judged at MERGED_SCALE times those of the solution.
 MERGED_DIR := build/merged
 MERGED_SUPPLY := 1.2
-MERGED_LIMIT ?= 1.6
+MERGED_SCALE := $(EM_SCALE)
+MERGED_LIMIT ?= 2
 MERGED_THREADS := 1
 MERGED_TIMEOUT ?= 1800
 MERGED_SOLVERS := router openroad
 MERGED_EXE_router = $(OPENROAD_EXE)
 MERGED_EXE_openroad = $(shell command -v openroad)
-MERGED_LEF_LIST := $(EM_TECH_LEF) $(EM_CELL_LEF) $(EM_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-  $(EM_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+MERGED_SRAM_LEFS := $(EM_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(EM_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+MERGED_CELL_LEF := $(MERGED_DIR)/cells.lef
+MERGED_LEF_LIST := $(EM_TECH_LEF) $(abspath $(MERGED_CELL_LEF)) $(MERGED_SRAM_LEFS)
+# Every one of these layers needs a figure inside and outside the partitions.
+# Metal2 and Metal3 carry no wire of either grid, only the via stacks.
+MERGED_LAYERS := Metal1,Via1,Via2,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+MERGED_ACTIVITY := cep_top cep_quad
+MERGED_MAP_SOLVER ?= openroad
 merged_sources = $(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/cep_top.toml", "rb")); \
   print(";".join(" ".join(str(v) for v in p) for p in c["power"]["sources"]["$(1)"]))')
 
-.PHONY: merged-grid
-merged-grid: $(foreach solver,$(MERGED_SOLVERS),$(MERGED_DIR)/$(solver)/drop.rpt $(MERGED_DIR)/$(solver)/em.rpt)
+.PHONY: merged-grid picture-drop
+merged-grid: $(foreach solver,$(MERGED_SOLVERS),$(MERGED_DIR)/$(solver)/drop.rpt $(MERGED_DIR)/$(solver)/em.rpt) \
+  $(MERGED_DIR)/handoff.rpt
 
 $(MERGED_DIR)/merged.def: build/signoff/cep_top/layout/final.def build/signoff/cep_quad/layout/final.def \
     build/signoff/cep_top/power/instances.tsv build/signoff/cep_quad/power/instances.tsv scripts/merge_grid.py
@@ -60,8 +70,14 @@ $(MERGED_DIR)/merged.def: build/signoff/cep_top/layout/final.def build/signoff/c
 	  --regions $(MERGED_DIR)/regions.txt | tee $(MERGED_DIR)/merge.log
 	mv $@.tmp $@
 
+# the cells' supply pins as one contact each (see scripts/cell_contacts.py), for both solvers
+$(MERGED_CELL_LEF): $(EM_CELL_LEF) scripts/cell_contacts.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/cell_contacts.py $< $@.tmp
+	mv $@.tmp $@
+
 define merged_solver
-$(MERGED_DIR)/$(1)/%.current.csv: $(MERGED_DIR)/merged.def scripts/merged_ir.tcl
+$(MERGED_DIR)/$(1)/%.current.csv: $(MERGED_DIR)/merged.def $(MERGED_CELL_LEF) scripts/merged_ir.tcl
 	test -x "$$(MERGED_EXE_$(1))" || { echo "merged grid: no solver for $(1)"; exit 1; }
 	mkdir -p $$(@D)
 	rm -f $$@ $(MERGED_DIR)/$(1)/$$*.voltage.csv
@@ -75,14 +91,37 @@ $(MERGED_DIR)/$(1)/%.current.csv: $(MERGED_DIR)/merged.def scripts/merged_ir.tcl
 
 $(MERGED_DIR)/$(1)/drop.rpt: $(MERGED_DIR)/$(1)/VDD.current.csv $(MERGED_DIR)/$(1)/VSS.current.csv scripts/merged_drop.py
 	set -o pipefail; $$(PYTHON) scripts/merged_drop.py $(MERGED_DIR)/$(1) --map $(MERGED_DIR)/map.tsv \
-	  --net VDD=$$(MERGED_SUPPLY) --net VSS=0 --supply $$(MERGED_SUPPLY) --limit $$(MERGED_LIMIT) | tee $$@.tmp
+	  --net VDD=$$(MERGED_SUPPLY) --net VSS=0 --supply $$(MERGED_SUPPLY) --scale $$(MERGED_SCALE) \
+	  --limit $$(MERGED_LIMIT) --figures $(MERGED_DIR)/$(1)/drop.tsv.tmp | tee $$@.tmp
+	mv $(MERGED_DIR)/$(1)/drop.tsv.tmp $(MERGED_DIR)/$(1)/drop.tsv
 	mv $$@.tmp $$@
 
 $(MERGED_DIR)/$(1)/em.rpt: $(MERGED_DIR)/$(1)/VDD.current.csv $(MERGED_DIR)/$(1)/VSS.current.csv scripts/em_check.py
 	set -o pipefail; $$(PYTHON) scripts/em_check.py $(MERGED_DIR)/$(1) --def $(MERGED_DIR)/merged.def \
 	  --tech-lef $$(EM_TECH_LEF) $$(foreach lef,$$(filter-out $$(EM_TECH_LEF),$$(MERGED_LEF_LIST)),--macro-lef $$(lef)) \
-	  --net VDD --net VSS --scale $$(EM_SCALE) --bar $$(EM_BAR) \
-	  $$$$(sed 's/^/--region /' $(MERGED_DIR)/regions.txt) | tee $$@.tmp
+	  --net VDD --net VSS --scale $$(MERGED_SCALE) --bar $$(EM_BAR) \
+	  $$$$(sed 's/^/--region /' $(MERGED_DIR)/regions.txt) --figures $(MERGED_DIR)/$(1)/em.tsv.tmp | tee $$@.tmp
+	mv $(MERGED_DIR)/$(1)/em.tsv.tmp $(MERGED_DIR)/$(1)/em.tsv
 	mv $$@.tmp $$@
 endef
 $(foreach solver,$(MERGED_SOLVERS),$(eval $(call merged_solver,$(solver))))
+
+# hand-off figures at 1.25 times the peak workload, with the workload's run named
+$(MERGED_DIR)/handoff.rpt: $(foreach solver,$(MERGED_SOLVERS),$(MERGED_DIR)/$(solver)/drop.rpt $(MERGED_DIR)/$(solver)/em.rpt) \
+    $(foreach level,$(MERGED_ACTIVITY),build/signoff/$(level)/activity/run.log) scripts/merged_handoff.py
+	set -o pipefail; $(PYTHON) scripts/merged_handoff.py \
+	  $(foreach solver,$(MERGED_SOLVERS),--solver $(solver)=$(MERGED_DIR)/$(solver)) \
+	  --regions $(MERGED_DIR)/regions.txt --layers $(MERGED_LAYERS) \
+	  --powers $(MERGED_DIR)/powers.tsv --map $(MERGED_DIR)/map.tsv \
+	  $(foreach level,$(MERGED_ACTIVITY),--activity $(level)=signoff/$(level).toml,build/signoff/$(level)/activity/run.log) \
+	  --scale $(MERGED_SCALE) --supply $(MERGED_SUPPLY) --drop-limit $(MERGED_LIMIT) --bar $(EM_BAR) | tee $@.tmp
+	mv $@.tmp $@
+
+# drop map of one solution beside the routed pictures
+picture-drop: $(MERGED_DIR)/$(MERGED_MAP_SOLVER)/drop.rpt scripts/drop_map.py
+	$${PYTHON_EXE:-python3} scripts/drop_map.py $(MERGED_DIR)/$(MERGED_MAP_SOLVER) --def $(MERGED_DIR)/merged.def \
+	  $(foreach lef,$(MERGED_SRAM_LEFS),--macro-lef $(lef)) --regions $(MERGED_DIR)/regions.txt \
+	  --net VDD=$(MERGED_SUPPLY) --net VSS=0 \
+	  --tap "VDD=$(call merged_sources,VDD)" --tap "VSS=$(call merged_sources,VSS)" \
+	  --scale $(MERGED_SCALE) --supply $(MERGED_SUPPLY) --limit $(MERGED_LIMIT) --solver $(MERGED_MAP_SOLVER) \
+	  --out doc/images/merged_drop.png

@@ -128,6 +128,12 @@ Not checked
   segments carry no current (0.00% above). The merged grid judges them (see
   `Merged grid`_).
 * The standard cells' own supply pin metal, as above.
+* The cell-pin segments above are the solver's 1 mOhm links from each cell's
+  terminal to every rail node under its pin, which short the rail under the
+  cell (see the Merged supply grid record, Metal1 rails). The Metal1 figures
+  of both levels' own checks rest on sign-off's solution with those links and
+  were not corrected; the merged grid, solved with one contact for each cell,
+  gives the partitions' rails at most 15.58% and the top's 12.47%.
 
 Top
 ---
@@ -163,6 +169,8 @@ Merged grid
 -----------
 
 The merged grid of both levels, fed only at the ten taps, is the Merged
-supply grid record. Its worst element is 47.27% of the LEF limit (a VSS
-Metal1 rail in ``u_quad3``, OpenROAD's solution), and the partitions'
-TopMetal1 straps carry at most 5.39%.
+supply grid record. Its worst element is 21.88% of the LEF limit (the VSS
+TopMetal2 strap at the east tap, OpenROAD's solution). The partitions' Metal1
+rails reach 15.58% and their TopMetal1 straps 5.56%. The 47.27% on a Metal1
+rail of ``u_quad3`` in that record's first run was a fault of OpenROAD's mesh,
+which joined each cell's supply terminal to every rail node under the cell.

@@ -7,16 +7,24 @@ run sees each partition as a macro drawing its current at those pins. In the
 block, current enters a partition's TopMetal1 strap only where a top TopMetal2
 strap crosses it, so neither run sees the drop along those straps or the
 current in them. The specification (Merged grid) therefore judges the block on
-one grid of both levels, fed only at the ten TopMetal2 taps: drop at most 1.6%
-at the peak workload's power (2% at 1.25 times it), and every strap and via
-of both levels under 60% of the technology LEF's limit at 1.25 times the
-currents of that run.
+one grid of both levels, fed only at the ten TopMetal2 taps.
+
+Both limits stand at 1.25 times the peak workload's power. The Glockner-CEP
+block implementation specification gives them under Targets: "Static IR drop
+at most 2% per rail at 1.25 times peak workload power" and "Supply current
+density under 60% of the technology LEF DC limit on every strap and via, at
+1.25 times peak". The specification (IR drop and electromigration) carries
+them over unchanged. The grid is judged here at 1.25 times the peak
+workload's power, against 2% of 1.2 V (24 mV) for the drop of every cell pin
+and 60% of the LEF limit for every strap and via of both levels. This is the
+same as 1.6% at the peak workload's own power.
 
 Method
 ------
 
 ``make merged-grid`` (``flow/em.mk``) runs these steps on the outputs of both
-levels' sign-off runs:
+levels' sign-off runs. The DEFs are those that sign-off exported from the
+final databases of both levels.
 
 #. ``scripts/merge_grid.py`` copies the top's DEF (``layout/final.def``) and
    replaces each ``cep_quad`` placement by the partition's own components and
@@ -29,140 +37,301 @@ levels' sign-off runs:
 #. Each merged cell gets the power of its own level's sign-off power run
    (``power/instances.tsv``, total power of each instance at the peak
    workload). A cell without a row stops the merge.
-#. ``scripts/merged_ir.tcl`` solves one net. It reads the technology, cell and
-   SRAM LEFs and the merged DEF, so the resistances are the technology LEF's
-   (0.135 ohm a square on Metal1, 0.103 on Metal2 to Metal5, 0.021 on
-   TopMetal1, 0.0145 on TopMetal2; 20 ohm a cut on Via1 to Via4, 4 on
+#. ``scripts/cell_contacts.py`` writes a copy of the standard-cell LEF
+   (``build/merged/cells.lef``) in which every supply pin is one 0.26 um
+   contact in the middle of the cell's rail strip. Both solvers read this
+   copy. The reason is given under `Metal1 rails`_.
+#. ``scripts/merged_ir.tcl`` solves one net. It reads the technology LEF, the
+   cell copy, the SRAM LEFs and the merged DEF, so the resistances are the
+   technology LEF's (0.135 ohm a square on Metal1, 0.103 on Metal2 to Metal5,
+   0.021 on TopMetal1, 0.0145 on TopMetal2; 20 ohm a cut on Via1 to Via4, 4 on
    TopVia1, 2.2 on TopVia2). Any block pin of the net is kept as metal and is
    no longer a pin. Each of the net's five taps, as the top's sign-off
    configuration lists them (``[power]`` sources), becomes a source square of
    the tap strap's width (10 um), slid along the strap to stay on it. These
-   are the only sources. The solver writes the voltage of every cell's supply
-   pin and the current of every resistor.
+   are the only sources. A cell with a power whose supply pin has no shape
+   stops the run. The solver writes the voltage of every cell's supply pin and
+   the current of every resistor.
 #. ``scripts/merged_drop.py`` takes the worst drop over every cell pin of each
-   net and judges it against 1.6% of 1.2 V (19.2 mV), and reports the worst
-   pin of the top's cells and of each partition.
+   net and of each level (the top's cells and each partition) at 1.25 times
+   the solution and judges it against 2% of 1.2 V.
 #. ``scripts/em_check.py`` (the project's EM check, see the Electromigration
-   record) judges every resistor at 1.25 times its current against
-   60% of the LEF limit, with widths and cut counts from the merged DEF, and
-   also reports the worst element of each layer inside each partition's
-   outline.
+   record) judges every resistor at 1.25 times its current against 60% of the
+   LEF limit, with widths and cut counts from the merged DEF. It also reports
+   the worst element of each layer inside each partition's outline and
+   outside all of them.
+#. ``scripts/merged_handoff.py`` gathers the figures of both solvers into
+   ``build/merged/handoff.rpt``, with the workload's test and busy window read
+   from both levels' sign-off activity runs and the power of each level. It
+   fails on any missing figure: every net and level must have a drop, and every
+   net must have a worst element inside and outside the partitions on Metal1,
+   Via1 to Via4, Metal4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, from
+   both solvers. Metal2 and Metal3 carry only the via stacks and are reported
+   where a solver meshes them.
+
+``make picture-drop`` draws the drop map ``doc/images/merged_drop.png`` with
+``scripts/drop_map.py`` from OpenROAD's solution: the worst pin drop in each
+10 um bin at 1.25 times the peak workload, one panel for each net, with the
+partitions, the SRAMs and the net's taps outlined.
 
 The grid is solved twice. The first solver is the place-and-route tool's
 (``router`` in ``flow/em.mk``, named in the tools record); the second is
 OpenROAD 26Q2, the engine of sign-off's IR check. They mesh the grid
-differently: the first splits each via array in two and puts few nodes on the
-Metal1 rails (15,583 Metal1 segments on VDD); the second meshes every rail and
-the cells' own supply pins (300,151 Metal1 segments). Each solution is judged
-on its own, and the worse figure of the two stands for the block.
+differently: the first splits each via array in two and has no node on a
+Metal1 rail between two via stacks (15,583 Metal1 segments on VDD); the second
+meshes every rail at each cell's contact (52,154 Metal1 segments on VDD). Both
+solve at the peak workload's power. Every cell is a current source of its
+power over 1.2 V, so the grid is linear, and drop and current at 1.25 times
+the power are 1.25 times those of the solution. Each solution is judged on its
+own, and the worse figure of the two stands for the block.
 
 As a check of the feeding, the top's sign-off DEF alone was solved the same
 way (its partitions as macros drawing the power of their own run): OpenROAD
-gave 0.63% on VDD, the figure of the top's own sign-off IR check; the first
-solver gave 0.85%.
+gave 0.63% on VDD at the peak workload, the figure of the top's own sign-off
+IR check; the first solver gave 0.85%.
+
+Workload and power
+------------------
+
+=========  ===================================  ===========================================  ==================
+level      power                                activity                                     at peak workload
+=========  ===================================  ===========================================  ==================
+cep_top    top's sign-off run R10, power run    test ``peak_workload`` of the top-level      46.438 mW (cells)
+           at the typical corner, 1.20 V, 25 C  testbench, busy window 22,681 to 161,886 ns
+cep_quad   partition's sign-off run Q9, same    the same test and window, in a partition of  14.253 mW each
+           corner                               the top-level testbench
+all                                                                                          103.450 mW
+=========  ===================================  ===========================================  ==================
+
+The busy window is the stretch over which the test measures 4.000 events a
+cycle, one for each quadrant in every cycle, so the four partitions work
+alike and each merged partition draws the partition run's power. At 1.25
+times the grid carries 129.313 mW.
 
 Results
 -------
 
-Run on the outputs of the top's sign-off run R10 and the partition's run Q9
-(RTL of commit 3f7db6e), at 103.45 mW in all (top cells 46.44 mW, each
-partition 14.25 mW).
+``make merged-grid`` on the outputs of the top's sign-off run R10 and the
+partition's run Q9 (RTL of commit 3f7db6e), with the cell contacts above, took
+61 s with two jobs (``make -j2``, one thread each). ``handoff.rpt`` ends::
 
-Drop, worst cell pin:
+   PASS  drop 1.079% (12.945 mV) VDD u_quad2 (router), limit 2%
+   PASS  current density 21.88% VSS TopMetal2 outside (openroad), bar 60%
+   PASS  merged hand-off
+
+Drop at 1.25 times the peak workload, worst cell pin of each level:
 
 =====  =========  ===================  ===================  ===========================
 net    level      first solver         OpenROAD             limit
 =====  =========  ===================  ===================  ===========================
-VDD    top        9.571 mV, 0.798%     8.633 mV, 0.719%
-VDD    u_quad0    7.182 mV, 0.599%     6.393 mV, 0.533%
-VDD    u_quad1    9.823 mV, 0.819%     8.758 mV, 0.730%
-VDD    u_quad2    10.356 mV, 0.863%    9.310 mV, 0.776%
-VDD    u_quad3    9.427 mV, 0.786%     8.487 mV, 0.707%
-VDD    worst      **0.863%**           0.776%               1.6% (19.2 mV), PASS
-VSS    top        9.365 mV, 0.780%     9.256 mV, 0.771%
-VSS    u_quad0    9.763 mV, 0.814%     9.565 mV, 0.797%
-VSS    u_quad1    10.042 mV, 0.837%    9.844 mV, 0.820%
-VSS    u_quad2    9.295 mV, 0.775%     9.199 mV, 0.767%
-VSS    u_quad3    7.049 mV, 0.587%     6.995 mV, 0.583%
-VSS    worst      **0.837%**           0.820%               1.6% (19.2 mV), PASS
+VDD    top        11.964 mV, 0.997%    11.073 mV, 0.923%
+VDD    u_quad0    8.978 mV, 0.748%     8.336 mV, 0.695%
+VDD    u_quad1    12.279 mV, 1.023%    11.393 mV, 0.949%
+VDD    u_quad2    12.945 mV, 1.079%    12.095 mV, 1.008%
+VDD    u_quad3    11.784 mV, 0.982%    11.026 mV, 0.919%
+VDD    worst      **1.079%**           1.008%               2% (24 mV), PASS
+VSS    top        11.706 mV, 0.976%    11.781 mV, 0.982%
+VSS    u_quad0    12.204 mV, 1.017%    12.283 mV, 1.024%
+VSS    u_quad1    12.553 mV, 1.046%    12.668 mV, 1.056%
+VSS    u_quad2    11.619 mV, 0.968%    11.774 mV, 0.981%
+VSS    u_quad3    8.811 mV, 0.734%     9.008 mV, 0.751%
+VSS    worst      1.046%               **1.056%**           2% (24 mV), PASS
 =====  =========  ===================  ===================  ===========================
 
-Fed the same way, the top alone (its partitions as macros) gave 0.63%
-(OpenROAD) and 0.85% (first solver) on VDD; the merged grid gives 0.776% and
-0.863%. The partitions' own straps and rails thus add 0.15% (OpenROAD) to
-the drop from the taps, against their own run's 0.036% fed over the straps'
-whole length.
+The worst pins are those of the clock buffer
+``u_quad2/clkbuf_2_1__f__00046_`` at (1,774.80, 343.98) um on VDD and of the
+cell ``u_quad1/u_map_sram.u_macro_52`` at (1,051.20, 362.88) um on VSS. Both
+lie in the row of partitions, which the TopMetal2 straps above feed only where
+they cross the partitions' TopMetal1 straps. Fed the same way, the top alone gave
+0.63% (OpenROAD) and 0.85% (first solver) on VDD at peak, that is 0.79% and
+1.06% at 1.25 times.
 
-Current density at 1.25 times the currents, worst element of each layer over
-the whole grid (both nets), in percent of the LEF limit:
+Current density at 1.25 times, worst element of each layer over both nets
+and both solvers, in percent of the LEF limit. Inside means inside a
+partition's outline, which also holds the top's TopMetal2 straps over it.
 
-==========  ===============  ===============
-layer       first solver     OpenROAD
-==========  ===============  ===============
-Metal1      12.25%           **47.27%**
-Metal2      0.61%            (no segment)
-Metal3      0.06%            (no segment)
-Metal4      2.21%            11.30%
-Metal5      7.56%            15.89%
-Via1-Via4   1.51%            3.37%
-TopVia1     5.99%            16.94%
-TopMetal1   12.38%           12.67%
-TopVia2     7.74%            7.74%
-TopMetal2   21.64%           22.04%
-==========  ===============  ===============
+==========  ============================  ==============================  ============================  ==============================
+layer       inside, figure that stands    where (solution)                outside                       where (solution)
+==========  ============================  ==============================  ============================  ==============================
+Metal1      15.58% (first solver 12.25%)  VDD rail, u_quad0 (OpenROAD)    12.47% (7.71%)                VDD rail of the top (OpenROAD)
+Via1-Via3   1.52% (1.51%)                 VSS, u_quad3 (OpenROAD)         1.41% (1.40%)                 VDD (OpenROAD)
+Metal4      11.51% (2.21%)                VSS map SRAM pin, u_quad0       8.07% (1.54%)                 VSS bank SRAM pin (OpenROAD)
+Via4        3.46% (1.51%)                 VDD, u_quad0 (OpenROAD)         1.72% (1.40%)                 VSS (OpenROAD)
+Metal5      16.27% (7.56%)                VDD over the map SRAM, u_quad0  8.01% (7.01%)                 VDD, east edge (OpenROAD)
+TopVia1     17.35% (5.99%)                VDD over the map SRAM, u_quad0  10.19% (5.60%)                VDD, east edge (OpenROAD)
+TopMetal1   5.56% (4.39%)                 VDD strap, u_quad0 (OpenROAD)   12.82% (12.38%)               VSS west ring (OpenROAD)
+TopVia2     5.36% (4.93%)                 VDD, u_quad0 (OpenROAD)         7.82% (7.74%)                 VSS west ring (OpenROAD)
+TopMetal2   12.94% (12.77%)               VSS strap, u_quad3 (OpenROAD)   **21.88%** (21.64%)           VSS east tap (OpenROAD)
+==========  ============================  ==============================  ============================  ==============================
 
-Both solutions pass (``PASS  em  worst 21.64% of the LEF limit (VSS
-TopMetal2)`` and ``PASS  em  worst 47.27% of the LEF limit (VSS Metal1)``).
-The worst element is a VSS Metal1 rail segment in ``u_quad3`` beside a via
-stack, 0.166 mA against 0.44 mA at 1.25 times (47.27%), in OpenROAD's
-solution. The partition's own run gave its rails at most 11.5%: in the merged
-grid the rails of the partition nearest the east VSS taps also carry part of
-the current along the partition, in parallel with the Metal5 stripes. The
-first solver's coarse rail mesh does not show it.
+The figure in parentheses is the first solver's on the same side. The worst
+element of the block is the VSS TopMetal2 strap beside the east tap at y
+310.24 um, 35.0 mA at 1.25 times on 10 um (21.88%), where the partitions'
+VSS current leaves for the east taps. The partitions' TopMetal1 straps, which
+neither level's own run judged, carry at most 3.34 mA at 1.25 times on their
+4 um width (5.56%).
 
-The partitions' TopMetal1 straps, which neither level's own run judged,
-carry at most 2.63 mA (first solver, ``u_quad0`` VDD, 4.39%) and 3.24 mA
-(OpenROAD, ``u_quad0`` VDD, 5.39%) on their 4 um width.
+In the drop map (OpenROAD's solution) the partitions lie between 3.5 and
+12.7 mV at 1.25 times and the bank band mostly between 3 and 6 mV. The top's
+worst cells (11.8 mV) are antenna diodes in the channels between the
+partitions. ``u_quad0`` is the lowest on VDD and ``u_quad3`` on VSS, each
+nearest the side with three taps of its net.
 
-Per partition, worst Metal1 and TopMetal1 (OpenROAD):
+Metal1 rails
+------------
 
-=========  ================  ================  ================  ================
-           VDD Metal1        VDD TopMetal1     VSS Metal1        VSS TopMetal1
-=========  ================  ================  ================  ================
-u_quad0    30.51%            5.39%             16.85%            3.49%
-u_quad1    18.91%            1.52%             10.34%            0.73%
-u_quad2    15.58%            0.78%             22.38%            0.86%
-u_quad3    25.95%            2.45%             47.27%            4.29%
-=========  ================  ================  ================  ================
+The first run of this record (the same inputs, with the cells' supply pins as
+the library draws them) gave the partitions' Metal1 rails 47.27% of the LEF
+limit in OpenROAD's solution and 12.25% in the first solver's. The worst
+element was a piece of a VSS rail in ``u_quad3`` with 0.166 mA.
+
+**Hand calculation.** The rail is the VSS rail of ``u_quad3`` at y 340.20 um
+(279.72 in the partition), between the via stacks under the VSS TopMetal1
+straps at x 2,715.60 and 2,765.60 um (466.80 and 516.80 in the partition).
+It is 0.44 um wide, so with 0.135 ohm a square (technology LEF, Metal1) it
+has 0.307 ohm/um. Its cells draw their power over 1.2 V (run Q9):
+
+=========  ================================  ==========  ========  ========
+instance   ``u_quad3/...``                   centre, um  power     current
+=========  ================================  ==========  ========  ========
+b3_18776   ``u_moments.out_col[0]`` flop     2,719.44    6.905 uW  5.754 uA
+b3_17065   ``rebuffer1322``                  2,728.80    0.1 nW    0
+b3_17056   ``rebuffer1308``                  2,730.72    0.1 nW    0
+b3_19071   ``u_sums.out_col[4]`` flop        2,731.44    4.995 uW  4.163 uA
+b3_18829   ``u_moments.out_row[6]`` flop     2,740.08    4.993 uW  4.161 uA
+b3_15658   ``_10425_``                       2,752.08    0.3 nW    0
+b3_18780   ``u_moments.out_col[3]`` flop     2,756.88    7.783 uW  6.486 uA
+b3_19218   ``u_sums.out_valid`` flop         2,762.16    6.171 uW  5.142 uA
+all                                                                25.71 uA
+=========  ================================  ==========  ========  ========
+
+Every solution reports the pin voltage of the outermost cells, A (b3_18776,
+x 2,719.44) and B (b3_19218, x 2,762.16). Between them the rail is 42.72 um,
+13.11 ohm. The VSS current that flows east through a point x of the rail is::
+
+   I(x) = (V(A) - V(B)) / 13.11 ohm
+          + sum over cells west of x of I(cell) (x(cell) - x(A)) / 42.72 um
+          - sum over cells east of x of I(cell) (x(B) - x(cell)) / 42.72 um
+
+For OpenROAD's worst piece (2,747.45 to 2,749.335 um) the cells' part is
++3.18 - 0.80 = +2.38 uA. With each solution's own pin voltages:
+
+========================  =======  =======  ===========  ===========  =================  ================
+solution                  V(A)     V(B)     V(A) - V(B)  hand         solver's figure    at 1.25 times,
+                          mV       mV       over R, uA   calculation  for the piece, uA  hand / solver
+========================  =======  =======  ===========  ===========  =================  ================
+first solver              4.602    4.208    30.06        32.44 uA     30.12              9.22% / 8.56%
+OpenROAD, first run       4.667    4.541    9.61         11.99 uA     166.40             3.41% / 47.27%
+OpenROAD, cut contacts    4.937    4.529    31.13        33.51 uA     33.53              9.52% / 9.53%
+========================  =======  =======  ===========  ===========  =================  ================
+
+OpenROAD's first figure is 14 times what its own voltages drive through the
+rail, and 6.5 times all the current of the cells between the stacks. It also
+breaks Kirchhoff's current law along the rail: the pieces on either side
+(2,746.30 to 2,747.45 and 2,749.335 to 2,749.57 um) carry 0.43 uA and 0.23 uA,
+and no cell there draws more than 6.5 uA. OpenROAD's first figure is wrong.
+
+**Cause.** The grid netlist that OpenROAD writes (``write_pg_spice``, which
+wrote every resistor and then stopped with an error before the current sinks)
+shows each cell's terminal joined by 1 mOhm to every rail node under its
+supply pin::
+
+   R524389 Node_Metal1_2747710_340200 Node_Metal1_2749335_340200 R=4.985795e-01
+   R524668 Node_Metal1_2749335_340200 ITermNode_Metal1_2756583_340502 R=1.000000e-03
+   R525977 ITermNode_Metal1_2756583_340502 Node_Metal1_2764250_340200 R=1.000000e-03
+
+A cell's supply pin is a strip along its whole width that lies on the rail, so
+these links short the rail under every cell: b3_18780's terminal ties 2,749.335
+to 2,764.25 um together. Only the gaps between cells keep the rail's
+resistance, so in the solution the rail carries far more of the partition's
+east-west current than its metal would, and all of it passes through the gaps. The piece at 2,747.45
+lies in such a gap, between b3_18829 and b3_18780. The EM check counted the
+links as cell-pin segments and did not judge them.
+
+**Fix.** ``scripts/cell_contacts.py`` cuts every supply pin in the solvers'
+copy of the cell LEF to one 0.26 um contact in the middle of its strip, so a
+terminal meets its rail at one node and the rail keeps its own 0.307 ohm/um
+between cells. The fingers that reach into the cell are dropped; they carry
+only the cell's own current, which now enters the rail at the cell's middle.
+The corrected solution matches the hand calculation to 0.02 uA. The first
+solver's results did not change (drop and current density to the last digit),
+since its mesh puts no rail node under a cell.
+
+**The first solver.** Its only rail resistor between the stacks
+(2,716.625 to 2,764.575 um) carries 30.12 uA, the current that the voltage
+difference of its end nodes drives. Its voltages and figure agree with the
+hand calculation's first term, but with no node between the stacks it does
+not show the cells' part. Next to the east stack the rail also carries the
+cells' current from the west: 45.16 uA in OpenROAD's corrected solution
+(2,762.16 to 2,765.60 um) against the first solver's 30.94 uA. Its Metal1
+figures are therefore low by up to the current of the cells in one span, and
+OpenROAD's corrected figures stand for Metal1.
+
+Before and after the cut contacts, at 1.25 times (OpenROAD; the first solver
+unchanged):
+
+=====================================  ===============================  ===============================
+figure                                 first run                        cut contacts
+=====================================  ===============================  ===============================
+resistors, VDD / VSS                   418,978 / 417,226                133,507 / 133,991
+worst VDD drop                         11.638 mV, 0.970%                12.095 mV, 1.008%
+worst VSS rise                         12.305 mV, 1.025%                12.668 mV, 1.056%
+Metal1, VDD / VSS                      30.51% / 47.27%                  15.58% / 14.58%
+Via1 to Via3, VDD / VSS                2.92% / 3.04%                    1.42% / 1.52%
+TopMetal2, VSS                         22.04%                           21.88%
+worst element                          47.27%, VSS Metal1, u_quad3      21.88%, VSS TopMetal2, east tap
+=====================================  ===============================  ===============================
+
+With the rails no longer shorted, the drop in OpenROAD's solution rises by 3%
+to 4% and comes within 7% of the first solver's.
 
 Failing inputs
 --------------
 
-Each was run once by hand into ``build/merged_bad``; each exited with 1.
+Each was run once by hand, into ``build/merged_bad`` for the first six and
+into ``build/merged_work`` for the rest; each exited with 1 (make with 2).
 
-=============================================================  ====================================================================
-input                                                          result
-=============================================================  ====================================================================
-the top's DEF with ``u_quad1`` turned S                        ``block u_quad1 stands S; only N (R0) is merged``
-the top's power rows without ``u_host.run``                    ``no power for u_host.run$_DFFE_PN0P_``
-a feed point 10 um off the tap strap (VDD, y 380.24)           ``no TopMetal2 wire of VDD at 1.0 380.24``
-a power row for a cell that the merged DEF lacks               ``... names no_such_cell, which the merged DEF does not hold``
-one VDD pin's voltage set to 1.170 V                           ``FAIL  drop VDD 2.500% (30.000 mV)``
-one VSS voltage made unreadable                                ``cannot parse ...``, ``FAIL  merged drop  1 errors``
-no VSS voltage file                                            ``cannot read ...``, ``FAIL  merged drop  1 errors``
-=============================================================  ====================================================================
+============================================================  ==========================================================================
+input                                                         result
+============================================================  ==========================================================================
+the top's DEF with ``u_quad1`` turned S                       ``block u_quad1 stands S; only N (R0) is merged``
+the top's power rows without ``u_host.run``                   ``no power for u_host.run$_DFFE_PN0P_``
+a feed point 10 um off the tap strap (VDD, y 380.24)          ``no TopMetal2 wire of VDD at 1.0 380.24``
+a power row for a cell that the merged DEF lacks              ``... names no_such_cell, which the merged DEF does not hold``
+one VSS voltage made unreadable                               ``cannot parse ...``, ``FAIL  merged drop  1 errors``
+no VSS voltage file                                           ``cannot read ...``, ``FAIL  merged drop  1 errors``
+one VDD pin's voltage set to 1.170 V                          ``FAIL  drop VDD 3.125% (37.500 mV) at ANTENNA_1, limit 2%``
+cell LEF, VSS strip of ``sg13g2_nor3_2`` cut to 4.0 um        ``sg13g2_nor3_2 VSS: 0 strips across the cell`` (``cell_contacts.py``)
+cell copy without the VSS contact of ``sg13g2_nor3_2``        ``2 supply pins of VSS have no shape, first _21293_/VSS _21315_/VSS``
+                                                              (``merged_ir.tcl`` in OpenROAD)
+``em.tsv`` of OpenROAD without VSS TopVia2 outside            ``missing figure: current density VSS TopVia2 outside the partitions
+                                                              (openroad)``, ``FAIL  merged hand-off  1 errors`` (``make merged-grid``)
+partition's activity log without ``peak_busy_to_ns``          ``no FIGURE peak_busy_to_ns``, ``FAIL  merged hand-off  1 errors``
+first solver's VDD drop of ``u_quad2`` set to 25 mV           ``FAIL  drop 2.083% (25.000 mV) VDD u_quad2 (router), limit 2%``
+one VSS voltage made unreadable, for the drop map             ``VSS.voltage.csv:100: cannot parse '...,nan?'``, no picture
+============================================================  ==========================================================================
 
 The EM check's own failing inputs are in the Electromigration record.
 
 Not checked
 -----------
 
-* The two solvers disagree on the Metal1 rails by a factor of four and on the
-  drop by about 10%; no third solver or measurement decides between them, so
-  the worse of the two is taken.
+* On the SRAMs' supply (Metal4 pins, Via4, Metal5 and TopVia1 over the map
+  SRAM of ``u_quad0``) and on the top's Metal1 rails, OpenROAD's figures are
+  1.6 to 5 times the first solver's (TopVia1 17.35% against 5.99%, Metal4
+  11.51% against 2.21%). No hand calculation decides there, and the worse
+  figure stands.
+* Sign-off's own IR runs use OpenROAD on each level's grid with the cells'
+  supply pins as drawn, so they carry the same links. Their drop (partition
+  0.036%, top 0.63% at peak) and the levels' own EM checks, which read their
+  currents (Metal1 11.50% and 18.56%), were not rerun with cut contacts. In
+  the merged grid the cut raised OpenROAD's drop by 3% to 4%.
+* The power is the sign-off power run's, at the typical corner (1.20 V,
+  25 C). Leakage at the rated 125 C junction is higher and is not in these
+  figures.
 * Currents are static, at the peak workload's average power; no dynamic drop
   or peak current is computed.
-* The cells' own supply pin metal is counted and not judged, as in the
-  levels' own EM checks.
+* A cell's current enters its rail at the middle of the cell, not along its
+  fingers, which moves at most 10 uA by at most half a cell's width.
 * Filler and tap cells, which draw no current, are left out of the merged
   grid; their supply pins add no path that the rails do not already give.

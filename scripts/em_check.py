@@ -551,8 +551,10 @@ def check_net(net, current_file, layers, order, def_data, macros, units, scale, 
     return worst, over, errors, (cell_segments, shared, crossed), regional
 
 
-# named regions (x1, y1, x2, y2 in um) whose worst elements are reported apart; they change no verdict
+# named regions (x1, y1, x2, y2 in um) whose worst elements are reported apart, with those outside
+# every region; they change no verdict
 REGIONS = {}
+OUTSIDE = "outside"
 
 
 def judge(layer, name, amps, size, place, scale, bar, worst, over, errors, where, point=None, regional=None):
@@ -583,13 +585,26 @@ def judge(layer, name, amps, size, place, scale, bar, worst, over, errors, where
         entry[1] = record
     if use >= bar:
         over.append((name,) + record)
-    if point is not None and regional is not None:
-        for region, (x1, y1, x2, y2) in REGIONS.items():
-            if x1 <= point[0] <= x2 and y1 <= point[1] <= y2:
-                entry = regional.setdefault((region, name), [0, record])
-                entry[0] += 1
-                if use > entry[1][0]:
-                    entry[1] = record
+    if point is not None and regional is not None and REGIONS:
+        found = [region for region, (x1, y1, x2, y2) in REGIONS.items()
+                 if x1 <= point[0] <= x2 and y1 <= point[1] <= y2]
+        for region in found or [OUTSIDE]:
+            entry = regional.setdefault((region, name), [0, record])
+            entry[0] += 1
+            if use > entry[1][0]:
+                entry[1] = record
+
+
+def write_figures(path, results, order):
+    with open(path, "w") as out:
+        out.write("net\tlayer\tregion\telements\tuse_pct\tma\tlimit_ma\tsize\tplace\n")
+        for net, result in results.items():
+            worst, regional = result[0], result[4]
+            entries = [(("all", name), item) for name, item in worst.items()] + list(regional.items())
+            for (region, name), (elements, (use, milliamps, limit_ma, size, place)) in sorted(
+                    entries, key=lambda entry: (order.index(entry[0][1]), entry[0][0])):
+                out.write(f"{net}\t{name}\t{region}\t{elements}\t{use:.2f}\t{milliamps:.4f}\t{limit_ma:.3f}\t"
+                          f"{size}\t{place}\n")
 
 
 def main():
@@ -603,6 +618,7 @@ def main():
     parser.add_argument("--bar", type=float, default=60.0, help="percent of the LEF limit")
     parser.add_argument("--region", action="append", default=[],
                         help="NAME=X1,Y1,X2,Y2 in um: report the worst element of each layer inside it as well")
+    parser.add_argument("--figures", help="write the worst element of each net, layer and region to this file")
     args = parser.parse_args()
 
     errors = []
@@ -615,6 +631,9 @@ def main():
                 raise ValueError
         except ValueError:
             errors.append(f"--region {item}: want NAME=X1,Y1,X2,Y2")
+            continue
+        if name in (OUTSIDE, "all"):
+            errors.append(f"--region {item}: the name {name} is taken")
             continue
         REGIONS[name] = values
     try:
@@ -647,7 +666,7 @@ def main():
         print(f"{net:<5} {'cell pins':<10} {cell_segments:>8}  not judged (inside standard-cell supply pins)")
         print(f"{net:<5} vias found at the crossing of the wires that hold their nodes: {crossed}, "
               f"met by more than one resistor: {shared}")
-        for region in REGIONS:
+        for region in list(REGIONS) + ([OUTSIDE] if REGIONS else []):
             for name in sorted((n for r, n in regional if r == region), key=lambda n: order.index(n)):
                 elements, (use, milliamps, limit_ma, size, place) = regional[(region, name)]
                 print(f"{net:<5} {name:<10} {elements:>8} {use:>8.2f}% {milliamps:>9.4f} {limit_ma:>9.3f} {size:>10}  "
@@ -664,6 +683,11 @@ def main():
 
     if not errors and not any(result[0] for result in results.values()):
         errors.append(f"{args.ir_dir}: no element was judged")
+    if args.figures:
+        try:
+            write_figures(args.figures, results, order)
+        except OSError as error:
+            errors.append(f"cannot write {args.figures}: {error.strerror}")
     if errors or over:
         print(f"FAIL  em  {len(over)} elements at or over {args.bar:g}%, {len(errors)} errors")
         return 1

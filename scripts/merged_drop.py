@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Worst static drop of each supply net on the merged grid, against a limit in percent of the supply.
 
-usage: merged_drop.py --map MAP.tsv --net VDD=1.2 --net VSS=0 --supply 1.2 --limit 1.6 DIR
+usage: merged_drop.py --map MAP.tsv --net VDD=1.2 --net VSS=0 --supply 1.2 --scale 1.25 --limit 2 DIR
 
 DIR holds NET.voltage.csv for each net (one row for each supply pin of each
 instance, as the solver writes it). The drop of a power net is the supply less
 the pin's voltage, that of a ground net the pin's voltage less 0. The map of
 scripts/merge_grid.py names the level of each instance: the top, or the block
-placement it came from.
+placement it came from. The grid is linear, so the drop at SCALE times the
+solved power is SCALE times the solved drop; the limit applies to the scaled
+drop.
 """
 
 import argparse
@@ -26,6 +28,8 @@ def main():
     parser.add_argument("--net", action="append", default=[], help="NET=VOLTS at the feed points")
     parser.add_argument("--supply", type=float, required=True, help="supply voltage, for the percentage")
     parser.add_argument("--limit", type=float, required=True, help="percent of the supply")
+    parser.add_argument("--scale", type=float, default=1.0, help="power, as a multiple of the solved power")
+    parser.add_argument("--figures", help="write the worst pin of each net and level to this file")
     args = parser.parse_args()
 
     errors = []
@@ -80,7 +84,7 @@ def main():
                     if name not in level:
                         errors.append(f"{path}:{line}: {row[0]} is not in the map")
                         continue
-                    drop = abs(feed - volts_here)
+                    drop = args.scale * abs(feed - volts_here)
                     pins += 1
                     where = level[name]
                     if drop >= worst.get(where, (-1.0,))[0]:
@@ -93,7 +97,7 @@ def main():
             continue
         results.append((net, pins, worst))
 
-    print(f"merged drop: {args.dir}, limit {args.limit:g}% of {args.supply:g} V")
+    print(f"merged drop: {args.dir} at {args.scale:g} times its power, limit {args.limit:g}% of {args.supply:g} V")
     print(f"{'net':<5} {'level':<8} {'pins':>7} {'worst mV':>9} {'worst %':>8}  instance (x, y um)")
     failed = False
     for net, pins, worst in results:
@@ -105,6 +109,16 @@ def main():
         verdict = "PASS" if percent <= args.limit else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{verdict}  drop {net} {percent:.3f}% ({1000 * drop:.3f} mV) at {name}, limit {args.limit:g}%")
+    if args.figures:
+        try:
+            with open(args.figures, "w") as out:
+                out.write("net\tlevel\tpins\tdrop_mv\tdrop_pct\tinstance\tx\ty\n")
+                for net, pins, worst in results:
+                    for where, (drop, name, x, y) in sorted(worst.items()):
+                        out.write(f"{net}\t{where}\t{pins}\t{1000 * drop:.3f}\t{100 * drop / args.supply:.3f}\t"
+                                  f"{name}\t{x}\t{y}\n")
+        except OSError as error:
+            errors.append(f"cannot write {args.figures}: {error.strerror}")
     for error in errors[:50]:
         print(f"error: {error}")
     if errors or failed or not results:

@@ -13,6 +13,10 @@
 # RESISTANCE of each cut). Each feed point becomes a square of the width of the
 # net's wire that holds it, and those squares are the only sources: any block
 # pin of the net in the DEF is kept as a wire and is no longer a pin.
+#
+# The cell LEF is the one that scripts/cell_contacts.py writes, with each supply
+# pin cut down to one contact on its rail, so that no solver ties a rail's nodes
+# together under a cell.
 
 proc need {name} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -49,6 +53,7 @@ if { [catch {
   gets $handle header
   set total 0.0
   set count 0
+  set unplaced {}
   while { [gets $handle line] >= 0 } {
     set fields [split $line "\t"]
     if { [llength $fields] != 2 || ![string is double -strict [lindex $fields 1]] } {
@@ -57,11 +62,20 @@ if { [catch {
     lassign $fields name watts
     set inst [$block findInst $name]
     if { $inst eq "NULL" } { error "merged_ir: $powers_file names $name, which the merged DEF does not hold" }
+    # a supply pin without shapes would leave the cell's current out of the solution
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] eq $net && ![lindex [$iterm getAvgXY] 0] } {
+        lappend unplaced "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
     set_pdnsim_inst_power -inst $name -power $watts
     set total [expr { $total + $watts }]
     incr count
   }
   close $handle
+  if { [llength $unplaced] } {
+    error "merged_ir: [llength $unplaced] supply pins of $net_name have no shape, first [lrange $unplaced 0 4]"
+  }
   puts "merged_ir: $count instance powers, [format %.3f [expr { $total * 1000 }]] mW in all"
 
   # The solver feeds a net at its block pins. Pins that the DEF brings are kept
