@@ -14,6 +14,7 @@ export FLOW_HOME PDK_ROOT
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/em.mk
+-include flow/handoff.mk
 
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 

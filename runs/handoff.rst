@@ -1,0 +1,189 @@
+Hand-off views
+==============
+
+``make handoff`` builds, into ``build/handoff``, every view of ``cep_top``
+and ``cep_quad`` that chip integration receives, and a ``MANIFEST`` that lists
+them. The abstracts and timing models are written in router sessions from each
+level's routed database (``6_final.odb``), and the GDS is the flow's own. The
+netlists, parasitics and constraints are those of the sign-off run that judged
+the database, copied unchanged. The targets are in ``flow/handoff.mk``, the
+sessions in ``flow/handoff/`` and the checks and the manifest's generator in
+``scripts/``. Nothing in ``build/handoff`` is committed.
+
+=============  ==================================================  ====================================================
+view           files in ``build/handoff``                          made from
+=============  ==================================================  ====================================================
+GDS            ``gds/cep_top.gds``, ``gds/cep_quad.gds``           the flow's ``6_final.gds``; the top's holds the
+                                                                   partition's GDS merged in
+LEF abstract   ``lef/LEVEL.lef``                                   a router session on ``6_final.odb``
+Liberty model  ``lib/LEVEL_slow.lib``, ``_typ``, ``_fast``         a router session on ``6_final.odb`` for each corner
+netlist        ``verilog/LEVEL.v``, ``verilog/LEVEL.pg.v``         sign-off's ``layout/final.v`` and ``final.pg.v``
+parasitics     ``spef/LEVEL_max.spef``, ``spef/LEVEL_min.spef``    sign-off's slow and fast corner SPEF
+constraints    ``sdc/LEVEL_MODE_CORNER.sdc``                       sign-off's ``timing/MODE/CORNER/effective.sdc``
+model check    ``lib/model_check.txt``                             ``make handoff-check``
+=============  ==================================================  ====================================================
+
+Building
+--------
+
+::
+
+    make -j 4 handoff HANDOFF_RUN_QUAD=Q9 HANDOFF_RUN_TOP=R10
+
+Each view group has its own target (``handoff-gds``, ``handoff-lef``,
+``handoff-lib``, ``handoff-netlist``, ``handoff-spef``, ``handoff-sdc``,
+``handoff-check``, ``handoff-manifest``). Every router session runs on one
+thread (``HANDOFF_THREADS``), so four jobs use four threads. From an empty
+``build/handoff`` the whole target took 24 s on four jobs. The top's model
+session takes about 15 s, its database session of the check about 5 s and
+the model side of the check a fraction of a second. The partition's sessions
+take 2 to 3 s, and the check of the merged GDS 11 s.
+
+The manifest has one row for each of the 43 files, with the columns file,
+level, kind, corner or mode, source file, source run, commit and sha256. The
+source run is ``HANDOFF_RUN`` (or ``HANDOFF_RUN_QUAD`` and
+``HANDOFF_RUN_TOP``), ``unrecorded`` when none is given. The commit is
+``git rev-parse HEAD``, with ``-dirty`` when ``git status`` lists any change.
+The generator writes no manifest, and fails, when a file is missing or empty,
+when the folder holds a file that its table does not name, when a copy differs
+from its source, or when a level's sign-off report lists another SHA-256 for
+that level's ``6_final.def`` or ``6_final.gds`` than the results folder holds
+now. That last test ties sign-off's outputs to the database that the models
+are written from, since both are rebuilt by other work. A router session
+stops when the odb's instance and pin counts differ from its DEF, and when
+the parasitics leave a loaded driver without values.
+
+Views
+-----
+
+Each Liberty model is written in a session with one corner loaded, with
+sign-off's parasitics of that corner and the level's constraints less
+``set_driving_cell``. No mode is named, so the test pins stay free as in the
+layout flow, and the model holds the scan paths beside the functional ones.
+``test_mode`` and ``scan_en`` therefore get hold arcs only, because their
+setup is a false path in that mode. The model's delay arcs carry no derate and
+its setup and hold arcs carry the constraints' 5% derates, so a session that
+applies its own 5% derates to the instance, as sign-off does, gets the
+database's figure. The router's model writer leaves out exceptions given with
+``-through`` or ``-to`` (the clock crossings' ``set_max_delay``), which makes
+the model tighter there. The top's models read the partition's hand-off
+models of the same corner.
+
+The LEF abstracts block every layer that the level wires, over the whole
+outline (``cep_quad`` Metal1 to TopMetal1, ``cep_top`` Metal1 to TopMetal2).
+The partition's supply pins are its 14 TopMetal1 straps a net. The top's are
+every TopMetal2 shape of its grid, ring and straps (49 a net), and each strap
+reaches both die edges. The ten taps of the IR analysis lie on them, which
+the LEF check tests, but a connection elsewhere is outside that analysis.
+
+The kit's calibrated extraction rules have one corner (``IHP_rcx_patterns``,
+which the flow's platform also carries). The kit also holds minimum, nominal
+and maximum rule files derived with open tools, which its own configuration
+leaves commented out and which neither the flow nor sign-off reads. Sign-off
+extracts once and writes the slow corner's file with capacitance at 1.12
+times nominal and the fast corner's at 0.88, as the multiplier of
+``*C_UNIT``, with resistance at nominal. The hand-off's maximum and minimum RC
+files are those two, unchanged, so "maximum RC" means maximum capacitance at
+nominal resistance. A reader that accepts only 1, 10 or 100 as that
+multiplier needs the values rescaled. The router reads it: the net of
+``pos_valid`` in ``cep_quad`` has 0.98, 0.87 and 0.77 fF in the slow, typical
+and fast files.
+
+The constraints are handed off for each mode and corner, because the port
+budgets count from a register that sign-off picks at each corner. The files
+name the instance pins of the hand-off netlists, and hold the case analysis,
+derates and driving cells of the mode.
+
+Model against database
+----------------------
+
+``make handoff-check`` times an input and an output port of each level twice
+at the slow and fast corners: in the routed database with sign-off's
+parasitics, and through the level's model in a wrapper with the same ports.
+Both sessions read the same constraints, and each compared port is then set
+to the clock's ideal edge, so that the slack is the path inside the level.
+The check fails above 25 ps, on a path timed on one side only, and on a
+session that stops or a figure file that is cut short or unparsed. The
+figures below come from the build on the databases of runs Q9 and R10, at
+commit ``096e567`` with this work not yet committed. The negative hold slacks
+belong to the ideal input edge and are no timing result.
+
+========  ======  ==========  =====  =============  ==========  ===============
+level     corner  port        check  database (ns)  model (ns)  difference (ps)
+========  ======  ==========  =====  =============  ==========  ===============
+cep_quad  slow    pos_ready   setup  7.8347         7.8347      0.0
+cep_quad  slow    pos_ready   hold   -0.7572        -0.7572     0.0
+cep_quad  slow    pos_valid   setup  6.3670         6.3664      -0.6
+cep_quad  slow    pos_valid   hold   1.8055         1.8054      -0.1
+cep_quad  fast    pos_ready   setup  8.2038         8.2038      0.0
+cep_quad  fast    pos_ready   hold   -0.3352        -0.3352     0.0
+cep_quad  fast    pos_valid   setup  7.6072         7.6069      -0.3
+cep_quad  fast    pos_valid   hold   0.6949         0.6948      -0.1
+cep_top   slow    host_valid  setup  8.0923         8.0923      0.0
+cep_top   slow    host_valid  hold   -1.2117        -1.2117     0.0
+cep_top   slow    host_ready  setup  4.6557         4.6559      +0.2
+cep_top   slow    host_ready  hold   3.2700         3.2697      -0.3
+cep_top   fast    host_valid  setup  8.4048         8.4048      0.0
+cep_top   fast    host_valid  hold   -0.6040        -0.6040     0.0
+cep_top   fast    host_ready  setup  6.9194         6.9195      +0.1
+cep_top   fast    host_ready  hold   1.2872         1.2867      -0.5
+========  ======  ==========  =====  =============  ==========  ===============
+
+The check was run on bad models in a folder of their own
+(``HANDOFF_LIB_DIR``):
+
+=====================================================================  ===========================================
+model                                                                  result
+=====================================================================  ===========================================
+``cep_quad_slow.lib`` with 30 ps added to every value of the late      ``pos_valid`` setup -32.1 ps, FAIL (the 30 ps
+clock-to-output tables of ``pos_valid``                                and the session's 5% derate)
+the same with 20 ps                                                    -21.6 ps, pass
+``cep_quad_slow.lib`` standing as ``cep_quad_fast.lib``                -1,240.8 to +1,110.5 ps, FAIL on all four
+a port name that the level lacks                                       the session stops, FAIL
+=====================================================================  ===========================================
+
+A model written with ``set_driving_cell`` kept is no bad input for this
+router: at the slow corner of both levels it came out identical to the
+hand-off's, byte for byte. The constraints are still filtered. A fast model
+of ``cep_quad`` written with both corners loaded had the same port paths as
+the one-corner model, but a ``minimum_period`` of 6.806 ns (the slow
+corner's) in place of 2.954 ns. The check compares no period, so it would not
+see that. One corner a session keeps it out.
+
+The other checks were each seen to fail once. The GDS check failed on a top
+GDS whose ``cep_quad`` cell had been emptied, the LEF check on the
+partition's LEF without its obstructions, on the top's LEF held to the
+partition's DEF and on a tap file with VDD and VSS swapped (all ten taps off
+their pins). The manifest's generator failed with five problems, and wrote no
+manifest, on a copy of the folder with an emptied SPEF, a removed SDC, an
+extra Liberty file and a shortened netlist, held to a sign-off report that
+listed another SHA-256 for the top's DEF. A session stopped on the
+partition's odb read against its placed DEF (19,220 against 7,896
+components), and on the top read with the partition's SPEF (26,745 loaded
+drivers without parasitics).
+
+Not provided and open
+---------------------
+
+* No SPEF is extracted with the kit's open-tool minimum and maximum rule
+  files, because they are not calibrated and sign-off does not read them.
+  Typical parasitics are not handed off. The typical models read sign-off's
+  typical file.
+* The model check compares two ports of each level, at the slow and fast
+  corners. Other ports, the typical models, periods, pulse widths and the
+  clock-tree arcs are not compared.
+* The partition's own views in the layout flow's results, which the top's
+  layout and its sign-off read, are written from the flow's single extraction.
+  Against the hand-off models they differ by up to 86 ps at the slow corner
+  (``pos_valid`` clock-to-output earlier by 86 ps, ``pos_ready`` hold by
+  70 ps) and 19 ps at the fast. The top's sign-off figures rest on those
+  views. Flat timing reads the netlists and is not affected.
+* In the top's merged GDS, 100 library cells under ``cep_quad`` (cells that
+  the top or the bank SRAMs also use) hold their shapes twice, or beside the
+  shapes of another version of that cell. The GDS check requires the
+  partition cell itself to match the partition's own GDS exactly and takes
+  more shapes in a library cell. Sign-off's drc reads that merged GDS.
+* Sign-off's outputs stay in ``build/signoff`` only until its next run empties
+  the folder, so the hand-off must be built before then. Sign-off records no
+  commit, so the manifest's commit is that of the tree that built the
+  hand-off.
