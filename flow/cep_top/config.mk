@@ -82,4 +82,6 @@ export PARTITION_DIODE = sg13g2_antennanp
 
 # fill
 # Decap cells break the Metal1 spacing rule M1.b, so fill takes fill cells alone.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/cep_top/fill_rows.tcl
+export FILL_GAP_MAX = 10
