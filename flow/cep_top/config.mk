@@ -69,11 +69,11 @@ export BALANCE_MAX_STAGES = 16
 export BALANCE_BUFFER = sg13g2_buf_2
 export BALANCE_SPACING = 40
 export PARTITION_CLOCK_SLEW = 0.1
-# Hold is repaired with 0.2 ns in hand. With 0.1 ns, flat timing across the
-# hierarchy on the kit's Liberty revision 0.1.4, whose pin capacitances are
-# ranges, found three scan hops of the top 6 ps short at the fast corner, where
-# sign-off on the flow's Liberty revision 0.1.3 gave them 74 ps.
-export HOLD_SLACK_MARGIN = 0.2
+# Hold is repaired with 0.1 ns in hand. From this repair at global route to
+# sign-off, the top's worst hold slack fell by 0.061 ns in run R10 (0.200 to
+# 0.139), and the layout before it, repaired with 0.1 ns, met hold at sign-off
+# by 0.074 ns. Flat timing now reads the same cell views as sign-off.
+export HOLD_SLACK_MARGIN = 0.1
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cep_top/global_route.tcl
