@@ -39,3 +39,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_timing.tcl
 export CHECK_SDC_FILE = $(SDC_FILE)
 export CHECK_SDC_MODES = layout func shift capture mbist
 export TIE_CELLS = sg13g2_tiehi sg13g2_tielo
+
+# late repair on the routed database
+# Sign-off scales one extraction's capacitance for each corner; the repair
+# reads the same factors.
+export ECO_CAP_SCALE = slow 1.12 fast 0.88
+export ECO_HOLD_TARGET = 0
+export ECO_HOLD_MARGIN = 0.02

@@ -92,7 +92,7 @@ define restart
 	done
 endef
 
-.PHONY: cts-quad route-quad final-quad views-quad signoff-quad
+.PHONY: cts-quad route-quad final-quad eco-quad views-quad signoff-quad
 
 cts-quad: $(QUAD_RESULTS)/1_2_yosys.v $(QUAD_RESULTS)/1_2_yosys.sdc
 	$(call restart,$(QUAD_RESULTS),4_1_cts.odb,$(QUAD_CTS_INPUTS),4_* 5_* 6_* route.guide)
@@ -104,6 +104,13 @@ route-quad: cts-quad
 
 final-quad: route-quad
 	$(QUAD_FLOW) finish
+
+# late repair on the routed database, then the final report again if it
+# changed anything
+QUAD_REPORTS := build/cep_quad/reports/ihp-sg13g2/cep_quad/base
+eco-quad: final-quad
+	$(QUAD_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	grep -q "nothing to repair" $(QUAD_REPORTS)/7_eco.rpt || { $(QUAD_FLOW) do-6_report && $(QUAD_FLOW) do-gds; }
 
 # The partition's views for the top, one corner a session, from the routed
 # partition once it exists and else from its placement. The SDC loses its
@@ -119,7 +126,7 @@ abstract-quad:
 	    RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl RUN_LOG_NAME_STEM=$(QUAD_ABSTRACT_STAGE)_abstract_$$corner || exit 1; \
 	done
 
-views-quad: final-quad
+views-quad: eco-quad
 	$(MAKE) --no-print-directory abstract-quad QUAD_ABSTRACT_STAGE=6_final
 
 signoff-quad: views-quad

@@ -3,9 +3,10 @@
 # they are called in order (make cts-top global-route-top route-top final-top).
 
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
+TOP_REPORTS := build/cep_top/reports/ihp-sg13g2/cep_top/base
 TOP_QUAD_GDS ?= $(QUAD_VIEWS)/6_final.gds
 
-.PHONY: cts-top global-route-top route-top final-top gds-top check-trunk-top
+.PHONY: cts-top global-route-top route-top final-top eco-top gds-top check-trunk-top
 
 $(TOP_PLACED):
 	$(MAKE) --no-print-directory place-top
@@ -24,6 +25,14 @@ route-top:
 final-top:
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/cep_top/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_trunk
+
+# late repair on the routed database, then the final report again if it
+# changed anything
+eco-top:
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	grep -q "nothing to repair" $(TOP_REPORTS)/7_eco.rpt || { \
+	  $(TOP_FLOW) do-6_report && \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/cep_top/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_trunk; }
 
 # The partitions' GDS is merged in, so this waits for the routed partition.
 gds-top: $(TOP_QUAD_GDS)
