@@ -66,19 +66,54 @@ ci-layout:
 
 # every level from a clean checkout to GDS, the whole sign-off of each level,
 # then the project's own checks
+# Runs that need each other's outputs wait for them; the rest go side by side
+# (at most three at once). Every stage goes on after another stage fails, and
+# build/signoff/stages.txt records each one's wall time and exit status. The
+# top's sign-off needs the partition's, which judges the partition's GDS.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_STAGES := build/signoff/stages.txt
+stage_run = @mkdir -p build/signoff/stage; start=$$(date +%s); \
+  ( $(2) ) > build/signoff/stage/$(1).log 2>&1; status=$$?; \
+  echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(SIGNOFF_STAGES); \
+  tail -n 3 build/signoff/stage/$(1).log
 
-.PHONY: signoff
+.PHONY: signoff signoff-stages stage-layout-quad stage-signoff-quad stage-layout-top stage-signoff-top \
+  stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
+
 signoff:
-	$(MAKE) synth-quad
-	$(MAKE) place-quad
-	$(MAKE) cts-quad route-quad final-quad views-quad
-	$(SIGNOFF) run signoff/cep_quad.toml -j $(SIGNOFF_JOBS) --out build/signoff/cep_quad
-	$(MAKE) synth-top
-	$(MAKE) place-top
-	$(MAKE) cts-top global-route-top route-top final-top gds-top
-	$(SIGNOFF) run signoff/cep_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cep_top
-	$(MAKE) flat-timing
-	$(MAKE) em-quad em-top merged-grid
-	$(MAKE) antenna-strict min-area-recheck
-	$(MAKE) scan-sim xprop xprop-placed
+	@mkdir -p build/signoff; rm -f $(SIGNOFF_STAGES); echo "start $$(date -u +%FT%TZ) $$(git rev-parse --short HEAD)" > $(SIGNOFF_STAGES)
+	$(MAKE) --no-print-directory -j 3 signoff-stages
+	@cat $(SIGNOFF_STAGES); ! grep -v "exit 0$$" $(SIGNOFF_STAGES) | grep -q " exit "
+
+signoff-stages: stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
+
+stage-layout-quad:
+	$(call stage_run,layout-quad,$(MAKE) synth-quad && $(MAKE) place-quad && $(MAKE) views-quad)
+
+stage-signoff-quad: stage-layout-quad
+	$(call stage_run,signoff-quad,$(SIGNOFF) run signoff/cep_quad.toml -j $(SIGNOFF_JOBS) --out build/signoff/cep_quad)
+
+stage-layout-top: stage-layout-quad
+	$(call stage_run,layout-top,$(MAKE) synth-top && $(MAKE) place-top && \
+	  $(MAKE) cts-top global-route-top route-top final-top eco-top gds-top)
+
+stage-signoff-top: stage-layout-top stage-signoff-quad
+	$(call stage_run,signoff-top,$(SIGNOFF) run signoff/cep_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cep_top)
+
+stage-flat: stage-signoff-quad stage-signoff-top
+	$(call stage_run,flat-timing,$(MAKE) flat-timing-clean && $(MAKE) -j 4 flat-timing)
+
+stage-grid: stage-signoff-quad stage-signoff-top
+	$(call stage_run,grid,$(MAKE) em-quad em-top merged-grid)
+
+stage-antenna: stage-layout-top
+	$(call stage_run,antenna-strict,$(MAKE) antenna-strict)
+
+stage-area: stage-signoff-top
+	$(call stage_run,min-area-recheck,$(MAKE) min-area-recheck)
+
+stage-simulation: stage-layout-top
+	$(call stage_run,simulation,$(MAKE) scan-sim xprop xprop-placed && $(MAKE) mbist-gate)
+
+stage-handoff: stage-signoff-quad stage-signoff-top
+	$(call stage_run,handoff,$(MAKE) -j 4 handoff)
