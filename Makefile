@@ -91,14 +91,14 @@ stage-layout-quad:
 	$(call stage_run,layout-quad,$(MAKE) synth-quad && $(MAKE) place-quad && $(MAKE) views-quad)
 
 stage-signoff-quad: stage-layout-quad
-	$(call stage_run,signoff-quad,$(SIGNOFF) run signoff/cep_quad.toml -j $(SIGNOFF_JOBS) --out build/signoff/cep_quad)
+	$(call stage_run,signoff-quad,$(SIGNOFF) run signoff/cep_quad.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_quad)
 
 stage-layout-top: stage-layout-quad
 	$(call stage_run,layout-top,$(MAKE) synth-top && $(MAKE) place-top && \
 	  $(MAKE) cts-top global-route-top route-top final-top eco-top gds-top)
 
 stage-signoff-top: stage-layout-top stage-signoff-quad
-	$(call stage_run,signoff-top,$(SIGNOFF) run signoff/cep_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cep_top)
+	$(call stage_run,signoff-top,$(SIGNOFF) run signoff/cep_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_top)
 
 stage-flat: stage-signoff-quad stage-signoff-top
 	$(call stage_run,flat-timing,$(MAKE) flat-timing-clean && $(MAKE) -j 4 flat-timing)

@@ -77,7 +77,8 @@ QUAD_VIEWS := $(QUAD_RESULTS)
 $(eval $(call level,TOP,cep_top,top,$(QUAD_VIEWS)/cep_quad.lef,TopMetal2))
 
 # Stages of the partition after placement. A stage whose scripts or settings
-# are newer than its database is redone, and so is every stage after it.
+# differ in content from those it was last run with is redone, and so is every
+# stage after it. The sums of its inputs stand beside its database.
 QUAD_CTS_INPUTS := $(QUAD_SDC) flow/common.mk flow/cep_quad/config.mk \
   flow/cep_quad/detach_sram_clock.tcl flow/cep_quad/sram_clock.tcl
 QUAD_ROUTE_INPUTS := flow/global_route.tcl flow/routing_layers.tcl
@@ -85,11 +86,11 @@ QUAD_ROUTE_INPUTS := flow/global_route.tcl flow/routing_layers.tcl
 # $(1) results folder, $(2) the stage's database, $(3) its inputs, $(4) the
 # files of that stage and the later ones
 define restart
-	@for input in $(3); do \
-	  if [ -e $(1)/$(2) ] && [ $$input -nt $(1)/$(2) ]; then \
-	    echo "$$input changed: redoing from $(2)"; rm -f $(addprefix $(1)/,$(4)); break; \
-	  fi; \
-	done
+	@sums=$$(sha256sum $(3) | sha256sum | cut -c1-64); stamp=$(1)/$(2).inputs; \
+	if [ -e $(1)/$(2) ] && [ "$$(cat $$stamp 2>/dev/null)" != "$$sums" ]; then \
+	  echo "inputs of $(2) changed: redoing from it"; rm -f $(addprefix $(1)/,$(4)); \
+	fi; \
+	mkdir -p $(1); echo $$sums > $$stamp
 endef
 
 .PHONY: cts-quad route-quad final-quad eco-quad views-quad signoff-quad
