@@ -443,18 +443,23 @@ into its model). Sign-off times the memory test mode at speed.
 What the block leaves to the chip
 ---------------------------------
 
-Metal fill
-~~~~~~~~~~
+Density fill
+~~~~~~~~~~~~
 
-The block's GDS holds no metal fill. In the GDS of run R10 every fill layer
-of the kit's layer table, Metal1 to TopMetal2 among them, holds no shape
-(generated, ``--section fill``). The rows are filled with filler cells alone
-(sg13g2_fill_1 and sg13g2_fill_2).
-Sign-off does not judge density for a block, and the block's metal density
-was not measured. The chip's fill must therefore cover the whole area of the
-block, partitions included, and bring every layer within the kit's density
-rules. The block's timing and IR figures were extracted without fill, so the
-chip's own extraction must include the fill's capacitance.
+The block's GDS holds no density fill on any layer. In the GDS of run R10
+every fill layer of the kit's layer table, Metal1 to TopMetal2 among them,
+holds no shape (generated, ``--section fill``). Within the rows, the gaps
+between cells are filled with filler cells (sg13g2_fill_1 to sg13g2_fill_8).
+From run R11 on, the top's rows stop where its cells stop: a gap of more than
+10 um between cells in a row holds no row and no filler, so the north band,
+the ends of the bank band and the wider gaps in the logic carry no Activ or
+poly of the block at all (the Metal1 supply rails still run there).
+Sign-off does not judge density for a block, and the block's density was not
+measured. The chip's fill must therefore cover the whole area of the block,
+partitions included, Activ and poly as well as metal, and bring every layer
+within the kit's density rules. The block's timing and IR figures were
+extracted without fill, so the chip's own extraction must include the fill's
+capacitance.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~

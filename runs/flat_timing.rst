@@ -14,7 +14,9 @@ Method
 
 ``scripts/flat_timing.tcl`` runs one session for each mode and corner:
 
-#. The kit's cell and SRAM Liberty of the corner are read in place. The
+#. The cell and SRAM Liberty of the corner that sign-off reads are read in
+   place: the standard cells from the layout flow's platform (revision 0.1.3,
+   which the layout flow reads too) and the SRAMs from the kit. The
    partition's own Liberty view is never read.
 #. The partition's final netlist and the top's are read and the top is
    linked, so each ``u_quad`` instance is the partition's real netlist. A
@@ -113,6 +115,32 @@ capture, +0.829 ns); fast hold on a scan hop of the top,
 ``u_accum.g_bank[6].u_bank.u_mbist.start_last`` to ``bist_write``
 (+0.062 ns); slow hold inside ``u_quad2``, from a map write register to its
 SRAM (+0.298 ns).
+
+Cell views
+~~~~~~~~~~
+
+Up to run R10 the sessions read the kit's ``sg13g2_stdcell`` Liberty in place
+(revision 0.1.4), while the layout flow and sign-off read the flow platform's
+copy (revision 0.1.3). The targets now read the platform's copy. Both sessions
+below ran on the same inputs, the sign-off outputs of R10 and Q9:
+
+=============================================  ===============  ===============  ==========
+figure                                         revision 0.1.4   revision 0.1.3   sign-off
+=============================================  ===============  ===============  ==========
+fast hold, worst path                          +0.062 (top)     +0.091 (u_quad)  +0.090 Q9
+fast hold, ``scan_in[28]`` to ``ro_data[18]``  +0.114           +0.139           +0.139 R10
+fast hold across a partition edge              +0.113           +0.154
+slow hold, worst path                          +0.298           +0.329
+slow setup, func and mbist                     +1.027           +1.193           +1.135 R10
+slow setup, shift and capture                  +0.829           +0.877
+=============================================  ===============  ===============  ==========
+
+On the same views the top's worst sign-off hold path gives the sign-off figure
+to the picosecond, and the worst path of the chip is the partition's own map
+write into its SRAM (``sram_write_data[31]``), which the partition's sign-off
+gives as +0.090 ns. The 0.2 ns hold margin that the top had kept since R10 for
+the gap between the revisions was then set back to 0.1 ns, from the loss
+between the repair at global route and sign-off in R10 (0.200 to 0.139 ns).
 
 Earlier final runs
 ~~~~~~~~~~~~~~~~~~
@@ -290,10 +318,9 @@ Not run and open
   among the top's registers. The difference moved the reference 0.084 ns in
   run R9 (see `Earlier final runs`_); the top's repair now allows for it at
   its own inputs.
-* Flat timing reads the kit's Liberty revision 0.1.4 and sign-off the flow
-  platform's revision 0.1.3, so the two disagree by up to 0.08 ns of hold on
-  some top paths (see `Earlier final runs`_). Neither revision was checked
-  against the other beyond that path.
+* Flat timing and sign-off read the flow platform's Liberty revision 0.1.3.
+  The kit's revision 0.1.4 differs from it by up to 0.08 ns of hold on some
+  top paths (see `Earlier final runs`_), and no step reads it.
 * The typical corner, setup at the fast corner, pulse width, and the slew,
   capacitance and fanout limits were not run in the flat session. Sign-off
   checks the last three at each level.

@@ -105,6 +105,50 @@ grid of both levels 0.863% drop and 47.27% of the LEF limit, the scan flush
 passes on all 29 chains of both routed levels, and the layer-by-layer
 antenna deck finds no marker in the merged GDS.
 
+Run time of the drc check
+-------------------------
+
+Sign-off's drc runs the kit's rule decks on one thread in flat mode. On R10
+the two parts that ran out of time were the latch-up rules (LU.c and LU.c1)
+and the front-end part of the extra rules (181 rules, stopped in Act.c). The
+partition's drc, on the same decks, took under five minutes a part, so the
+time did not follow the die's area alone. The parts' own scripts, as sign-off
+wrote them for R10, were run by KLayout on GDS files derived from R10's
+checked GDS, one thread each:
+
+==========================================  =========  ==========  =========
+GDS                                         part       minutes     markers
+==========================================  =========  ==========  =========
+R10 as checked (465,315 filler cells)       latch-up   over 180    not ended
+R10 as checked                              extra0     over 180    not ended
+west quarter of R10 (x 0 to 750 um)         extra0     over 19.5   stopped
+R10 with no filler                          latch-up   7.2         0
+R10, filler only in gaps up to 10 um        latch-up   8.8         0
+R10, filler only in gaps up to 10 um        extra0     18.2        1 (pSD.b)
+R10, filler only in gaps up to 10 um        front      5.7         0
+R10, filler only in gaps up to 10 um        wells      6.8         0
+==========================================  =========  ==========  =========
+
+The cause was the filler. Every row of the top ran the whole width of the
+die, including the north band and the ends of the bank band where no cell is
+placed, and the fill step covered them with 465,315 two-site filler cells:
+cells took 27% of the 609,087 um of row, filler the rest. Each filler cell
+holds the substrate and well ties under its rails, with their contacts, so
+the tie Activ of every row merged into strips up to 2,900 um long. The
+latch-up rules grow each tie contact inside its Activ in 29 steps of
+0.21 um, each step a sizing and a Boolean AND with all the Activ of the die,
+and Act.c measures the gates' enclosure by that same Activ; in flat mode
+both work on the whole strips. The one pSD.b marker lies where the derived
+GDS had lost filler by its centre point at a row end, 0.11 um from the next
+row's end, which the flow's own cut does not do.
+
+The fix is in the flow (``flow/cep_top/fill_rows.tcl``, before the fill
+step): each row keeps only its stretches of cells, a gap of up to 10 um stays
+in the stretch and is filled, and a wider gap loses its sites. Fill takes the
+wide fill cells as well. The layout of run R11 holds 18,054 filler cells; the
+block's GDS leaves Activ and poly fill of the empty areas to the chip, as it
+already left metal fill.
+
 Run R9
 ------
 
