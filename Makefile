@@ -72,6 +72,9 @@ ci-layout:
 # top's sign-off needs the partition's, which judges the partition's GDS.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STAGES := build/signoff/stages.txt
+# The layout flow's own makefile builds some files as side effects, so a stage
+# runs it one job at a time.
+STAGE_MAKE = $(MAKE) -j 1
 stage_run = @mkdir -p build/signoff/stage; start=$$(date +%s); \
   ( $(2) ) > build/signoff/stage/$(1).log 2>&1; status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(SIGNOFF_STAGES); \
@@ -88,32 +91,32 @@ signoff:
 signoff-stages: stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
 
 stage-layout-quad:
-	$(call stage_run,layout-quad,$(MAKE) synth-quad && $(MAKE) place-quad && $(MAKE) views-quad)
+	$(call stage_run,layout-quad,$(STAGE_MAKE) synth-quad && $(STAGE_MAKE) place-quad && $(STAGE_MAKE) views-quad)
 
 stage-signoff-quad: stage-layout-quad
 	$(call stage_run,signoff-quad,$(SIGNOFF) run signoff/cep_quad.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_quad)
 
 stage-layout-top: stage-layout-quad
-	$(call stage_run,layout-top,$(MAKE) synth-top && $(MAKE) place-top && \
-	  $(MAKE) cts-top global-route-top route-top final-top eco-top gds-top)
+	$(call stage_run,layout-top,$(STAGE_MAKE) synth-top && $(STAGE_MAKE) place-top && \
+	  $(STAGE_MAKE) cts-top global-route-top route-top final-top eco-top gds-top)
 
 stage-signoff-top: stage-layout-top stage-signoff-quad
 	$(call stage_run,signoff-top,$(SIGNOFF) run signoff/cep_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_top)
 
 stage-flat: stage-signoff-quad stage-signoff-top
-	$(call stage_run,flat-timing,$(MAKE) flat-timing-clean && $(MAKE) -j 4 flat-timing)
+	$(call stage_run,flat-timing,$(STAGE_MAKE) flat-timing-clean && $(MAKE) -j 4 flat-timing)
 
 stage-grid: stage-signoff-quad stage-signoff-top
-	$(call stage_run,grid,$(MAKE) em-quad em-top merged-grid)
+	$(call stage_run,grid,$(STAGE_MAKE) em-quad em-top merged-grid)
 
 stage-antenna: stage-layout-top
-	$(call stage_run,antenna-strict,$(MAKE) antenna-strict)
+	$(call stage_run,antenna-strict,$(STAGE_MAKE) antenna-strict)
 
 stage-area: stage-signoff-top
-	$(call stage_run,min-area-recheck,$(MAKE) min-area-recheck)
+	$(call stage_run,min-area-recheck,$(STAGE_MAKE) min-area-recheck)
 
 stage-simulation: stage-layout-top
-	$(call stage_run,simulation,$(MAKE) scan-sim xprop xprop-placed && $(MAKE) mbist-gate)
+	$(call stage_run,simulation,$(STAGE_MAKE) scan-sim xprop xprop-placed && $(STAGE_MAKE) mbist-gate)
 
 stage-handoff: stage-signoff-quad stage-signoff-top
 	$(call stage_run,handoff,$(MAKE) -j 4 handoff)
