@@ -85,3 +85,4 @@ export PARTITION_DIODE = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/cep_top/fill_rows.tcl
 export FILL_GAP_MAX = 10
+export FILL_ROW_GRID = 4.8
