@@ -116,7 +116,8 @@ stage-area: stage-signoff-top
 	$(call stage_run,min-area-recheck,$(STAGE_MAKE) min-area-recheck)
 
 stage-simulation: stage-layout-top
-	$(call stage_run,simulation,$(STAGE_MAKE) scan-sim xprop xprop-placed && $(STAGE_MAKE) mbist-gate)
+	$(call stage_run,simulation,$(STAGE_MAKE) scan-sim SCAN_STAGE=6_final SCAN_DIR=build/sim/scan_final && \
+	  $(STAGE_MAKE) xprop xprop-placed && $(STAGE_MAKE) mbist-gate)
 
 stage-handoff: stage-signoff-quad stage-signoff-top
 	$(call stage_run,handoff,$(MAKE) -j 4 handoff)
