@@ -35,6 +35,10 @@ R8     cep_top   GDS         +1.79      0         +0.100     2         0      2,
 R9     cep_top   sign-off    +1.812     0         +0.059     --        0      2,978.40 x 1,863.54   Sign-off of cep_top
 Q9     cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Sign-off of cep_quad
 R10    cep_top   sign-off    +1.135     0         +0.139     0         0, 1   2,978.40 x 1,863.54   Sign-off of cep_top
+Q10    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Sign-off of cep_quad
+R11    cep_top   sign-off    +1.634     0         +0.080     6         0, 20  2,978.40 x 1,863.54   Sign-off of cep_top
+Q11    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Sign-off of cep_quad
+R12    cep_top   sign-off    +1.622     0         +0.080     6         0, 0   2,978.40 x 1,863.54   Sign-off of cep_top
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -53,6 +57,16 @@ and a repair margin of 0.2 ns, which flat timing across the hierarchy called
 for; its figures are those of its whole sign-off run, which ended in
 SIGNOFF FAIL on drc alone: two parts of the kit's extra rules ran out of
 time, and the parts that ended marked one minimum-area error inside a
-partition's black box (the DRC count of 1). The records are
+partition's black box (the DRC count of 1). R11 is the top from its clock
+tree with a hold repair margin of 0.1 ns, the rows cut to their stretches of
+cells before fill, and the late repair stage (62 hold buffers); its drc ended
+in every part and marked 20 notches where two rows sharing a rail ended one
+site apart (19 NW.b, 1 pSD.b), besides markers inside a partition that its
+run could not take as judged (see Sign-off of cep_top). Q10 is Q9's layout
+judged again with its GDS written anew. Q11 and R12 are the final run, one
+``make signoff`` from a clean checkout of commit 7b6c73d: both ended in
+SIGNOFF PASS, and the release runs of the same checkout too. The overflow
+of R11 and R12 counts tracks on six gcell edges over the derated capacity,
+none short of tracks. The records are
 Floorplan and placement runs, and Partition clock tree, routing and
 sign-off.

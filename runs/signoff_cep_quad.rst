@@ -75,3 +75,22 @@ The same layout rebuilt from a clean checkout on a replaced machine (commit
 figure of ``runs/signoff.csv`` equal to Q8's (setup +1.891 ns, hold +0.090 ns,
 14.25 mW, 20,216 timed endpoints), so the layout repeated exactly. Its
 outputs feed the top's run R10, flat timing and the merged grid.
+
+Runs Q10 and Q11
+----------------
+
+The locked limits now bound the die area (at most 362,500 um2), so every run
+from Q10 on has a ``goals`` item (362,419 um2). Q10 judged Q9's layout again
+after the layout flow had written its GDS anew (the same DEF, a new file), so
+that the top could take the partition as judged: ``SIGNOFF PASS cep_quad: 30
+passed``, ``record`` comparing every figure with Q9's.
+
+Q11 is the partition's run in the final ``make signoff`` from a clean
+checkout of commit 7b6c73d, with ``--record``. Its layout is again Q8's (the
+same DEF checksum, and the late repair stage found nothing to repair: hold
++0.082 ns and setup +1.851 ns on its own extraction). It ended in
+``SIGNOFF PASS cep_quad: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record``, with setup +1.891 ns, hold +0.090 ns, 14.25 mW and 0.036%
+of IR drop, as before. The release run of the same checkout, ``signoff run
+signoff/cep_quad.toml --release``, ended in ``SIGNOFF PASS cep_quad: 30
+passed``.

@@ -1,6 +1,108 @@
 Sign-off of cep_top
 ===================
 
+Run R12
+-------
+
+The final run: one ``make signoff`` in a clean checkout of commit 7b6c73d,
+with an empty build folder, which built both levels from the RTL and ran the
+partition's sign-off (Q11) and then the top's with ``--record``, on the
+partition that Q11 had judged. The top's layout is that of R11 with the row
+cut of ``flow/cep_top/fill_rows.tcl`` corrected (see Top-level clock tree and
+routing runs). The check lines, copied from the stage's log with the notes
+left out::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 154 s
+   PASS  placement    3 of 3 items passed, 157 s
+   PASS  antenna      1 of 1 items passed, 170 s
+   PASS  bench        16 of 16 items passed, 175 s
+   PASS  crossings    13 of 13 items passed, 218 s
+   PASS  parasitics   3 of 3 items passed, 426 s
+   PASS  electrical   37 of 37 items passed, 433 s
+   PASS  corners      18 of 18 items passed, 436 s
+   PASS  slack        90 of 90 items passed, 439 s
+   PASS  coverage     3 of 3 items passed, 441 s
+   PASS  grid         7 of 7 items passed, 521 s
+   PASS  power        4 of 4 items passed, 614 s
+   PASS  routing      6 of 6 items passed, 619 s
+   PASS  macros       11 of 11 items passed, 742 s
+   PASS  ir           2 of 2 items passed, 772 s
+   PASS  rtl          6 of 6 items passed, 845 s
+   PASS  gatesim      24 of 24 items passed, 888 s
+   PASS  lvs          11 of 11 items passed, 933 s
+   PASS  exceptions   3 of 3 items passed, 1218 s
+   PASS  clocks       32 of 32 items passed, 1218 s
+   PASS  constrained  33 of 33 items passed, 1218 s
+   PASS  sdc          43 of 43 items passed, 1224 s
+   PASS  mutants      2 of 2 items passed, 1354 s
+   PASS  drc          3 of 3 items passed, 2268 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+
+   SIGNOFF PASS cep_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every part of the kit's decks ended, in 5 to 14 minutes each (main rules:
+front 5.3, back 5.4, wells 6.3; extra rules: 6.5 to 14.2), on one thread in
+flat mode, and none marked anything. No minimum-area marker stands inside a
+partition's black box any longer, so ``make min-area-recheck`` has no marker
+to measure; the pending list is empty.
+
+===========================  ==============================================
+figure                       value
+===========================  ==============================================
+setup slack, slow corner     +1.622 ns (shift +1.807 ns)
+hold slack, fast corner      +0.080 ns (every mode; slow corner +0.209 ns)
+static IR drop               0.63% (limit 1.0%), fed only at the ten
+                             TopMetal2 taps
+power, peak workload         102.99 mW: the top's cells and SRAMs 45.98 mW
+                             and 14.25 mW for each partition
+routed standard cells        27,998 in the top (1,564 antenna diodes among
+                             them) and 4 x 8,517 in the partitions, 62,066
+                             in all, with 12 SRAMs
+die                          2,978.40 x 1,863.54 um, 5,550,368 um2 (goal at
+                             most 5,551,000)
+===========================  ==============================================
+
+The whole ``make signoff`` took 52 minutes. Its stages, from
+``build/signoff/stages.txt`` (three at a time where their inputs allowed)::
+
+   layout-quad 84 s exit 0
+   layout-top 204 s exit 0
+   simulation 76 s exit 0
+   signoff-quad 662 s exit 0
+   antenna-strict 928 s exit 0
+   signoff-top 2275 s exit 0
+   min-area-recheck 4 s exit 0
+   flat-timing 20 s exit 0
+   handoff 24 s exit 0
+   grid 116 s exit 0
+
+Run R11
+-------
+
+The layout of R11 (see Top-level clock tree and routing runs) was judged by a
+whole run without ``--record``, on the partition of Q9. It ended in
+SIGNOFF FAIL on four checks. Timing passed (setup +1.634 ns, hold +0.080 ns).
+The layout flow had written the partition's GDS again without a change to
+its database, and the new file carried no run of its own, so ``levels``
+failed, ``lvs`` could not take the partition as clean, and ``drc`` checked the
+partition's SRAM whole, whose own cells stand off the 5 nm grid
+(``metal1_pin_Offgrid``, 2,048 markers inside ``u_quad3``). Q10 then judged
+that GDS. ``record`` failed because the figures had moved from R10's
+(setup, cell area and wire length) and because the power held the top alone
+(45.98 mW against 103.45), the partitions having no run of their own. The two markers that the top's own layout caused
+were ``NW.b`` (19) and ``pSD.b`` (1), every one where two rows sharing a
+rail ended one site apart after the row cut; R12's cut ends them together or
+at least 2.4 um apart. Every drc part ended, the longest in 59 minutes.
+
 Run R10
 -------
 

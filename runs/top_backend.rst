@@ -285,6 +285,55 @@ on top of it. Each drop now takes the x in its gap farthest from the straps
 (R6: 727.92, 1,504.56, 2,253.36 and 2,942.64 um), and R6 passed. R7 and R8
 changed only the handling of the port nets (see `Sign-off`_).
 
+R11 and R12, fill, hold margin and the late repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R11 rebuilt the top from its clock tree with three changes. The hold repair
+keeps 0.1 ns in hand again (it had kept 0.2 ns in R10 for the gap between
+two Liberty revisions, which flat timing no longer reads). Before fill, each
+row keeps only its stretches of cells (``flow/cep_top/fill_rows.tcl``), so
+the wide empty areas hold no filler; the reason is the run time of
+sign-off's drc (see Sign-off of cep_top, Run time of the drc check). And a
+late repair stage now runs on the routed database (``make eco-top``,
+``flow/eco.tcl``): it extracts the layout once, scales the capacitance for
+each corner as sign-off does (1.12 slow, 0.88 fast), and repairs only if a
+hold, setup, slew, capacitance or fanout figure misses; the nets whose pins
+changed or whose cells moved lose their wires and are routed again, and the
+rows are filled again. On R11 it found three hold endpoints below zero, the
+worst a scan hop of bank 5's BIST read register::
+
+   eco: before hold -0.008 setup 1.568 slew 0 capacitance 0 fanout 0
+   eco: 124 nets rerouted
+   eco: after hold 0.087 setup 1.568 slew 0 capacitance 0 fanout 0
+
+The repair added 62 hold buffers (repair margin 0.02 ns), and detailed routing
+of the touched nets ended with no violation. Sign-off then gave +0.080 ns of
+hold at the fast corner and +1.634 ns of setup (R10: +0.139 and +1.135). The
+class of this miss is timing: the flow's repair at global route reaches its
+margin, and routing and extraction take a few picoseconds more from some
+scan hops than the margin covers.
+
+R11's drc ended in every part within 60 minutes and marked one pSD.b notch
+of 0.11 um where two rows sharing a rail ended one site apart, at
+x = 2,161.44 and 2,161.92 um. The first version of the row cut also left the
+rows that the macros had cut whole but one at each height. R12 (the flow of
+commit 7b6c73d) handles each row apart and ends every stretch on a row end
+or on a grid of 4.8 um that keeps 2.4 um clear of them, so rows sharing a
+rail end together or at least 2.4 um apart. Measured on the merged GDS
+with a plain space check of the NWell and pSD layers, R11's layout gives its
+19 and 1 notches and R12's none, and R12's sign-off drc marked nothing. R12
+holds more filler than R11 because its stretches end on the grid and its
+cut rows are cut at all.
+
+===============================  ==========  ==========  ==========
+figure                           R10         R11         R12
+===============================  ==========  ==========  ==========
+hold repair margin (ns)          0.2         0.1         0.1
+late repair hold buffers         --          62          62
+filler cells                     465,315     18,054      30,727
+rows after the cut               381         4,391       4,315
+===============================  ==========  ==========  ==========
+
 The port strip overflow of the trial route
 ------------------------------------------
 
@@ -356,11 +405,11 @@ Open
 * The skew of the top's registers (0.61 ns at the slow corner) lies inside
   the tap trees. The tree builder builds gated nets apart from the tap trees,
   and its own even-out step changed no cell on C2.
-* Metal density fill was not run, only filler cells (sg13g2_fill_1 and
-  sg13g2_fill_2); sign-off's drc does not judge density for a block. The
-  kit's DRC deck runs on the top inside sign-off's drc check, with each
-  partition as a black box; the layer-by-layer antenna deck ran on the
-  merged GDS (above).
+* Density fill was not run, only filler cells in the rows' stretches of
+  cells (sg13g2_fill_1 to sg13g2_fill_8); sign-off's drc does not judge
+  density for a block. The kit's DRC deck runs on the top inside sign-off's
+  drc check, with each partition as a black box; the layer-by-layer antenna
+  deck ran on the merged GDS (above).
 * The balancing figures rest on the routed partition's views as copied for
   T8. A new partition needs ``make place-top`` and the later targets again,
   since its pins set the top's port positions.
