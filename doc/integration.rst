@@ -5,23 +5,47 @@ Glockner-CEP integration notes
 hard block in IHP SG13G2 with a 115 MHz core clock. It takes the four patch
 streams of the sensor's quadrants on its south edge and the host and readout
 streams on its north edge. Inside it stand four placements of the hardened
-partition ``cep_quad``, eight bank SRAMs and the top's own logic. The block
-is handed over as its routed DEF, its GDS with the partitions' GDS merged
-in, its netlist, its extracted parasitics and its constraints by mode. Its
+partition ``cep_quad``, eight bank SRAMs and the top's own logic. Its
 function is given in Glockner-CEP specification and what is seen at its
 ports in Glockner-CEP interface. These notes give what the chip needs to
 place the block, feed it, clock it, reset it and test it.
 
-Every figure names the run that made it. Run R10 is the routed ``cep_top``
-and its whole sign-off run, and run Q9 the routed ``cep_quad`` and its own.
-The merged supply grid, the scan flush and flat timing across the hierarchy
-were run on these two databases. ``cep_quad`` is signed off. ``cep_top`` is
-not, because run R10 ended in SIGNOFF FAIL on its DRC check alone (see
-`Open items and estimates`_).
+The chip team receives the views that ``make handoff`` builds into
+``build/handoff`` from the routed databases and the sign-off outputs of both
+levels. A manifest (``MANIFEST``) lists every file with its level, kind,
+corner or mode, source file, source run, commit and SHA-256. How each view is
+made and checked is given in the Hand-off views record.
+
+=============  ================================================  ===============================
+view           files, for LEVEL ``cep_top`` and ``cep_quad``     corners or modes
+=============  ================================================  ===============================
+GDS            ``gds/LEVEL.gds``, the top's with the partition
+               merged in
+LEF abstract   ``lef/LEVEL.lef``
+Liberty model  ``lib/LEVEL_CORNER.lib``                          slow, typ and fast
+netlist        ``verilog/LEVEL.v``, and ``verilog/LEVEL.pg.v``
+               with the supply pins
+parasitics     ``spef/LEVEL_max.spef``, ``spef/LEVEL_min.spef``  max RC (slow), min RC (fast)
+constraints    ``sdc/LEVEL_MODE_CORNER.sdc``                     func, shift, capture and mbist,
+                                                                 each at slow, typ and fast
+model check    ``lib/model_check.txt``                           slow and fast
+=============  ================================================  ===============================
+
+Every figure names the run that made it. Run R12 is the routed ``cep_top``
+and its whole sign-off run, and run Q11 the routed ``cep_quad`` and its own.
+Both come from one ``make signoff`` in a clean checkout of commit 7b6c73d,
+which also ran flat timing across the hierarchy, the merged supply grid,
+electromigration, the scan flush, the memory test on the final netlists and
+the hand-off build on the same outputs. Both levels are signed off: Q11
+ended in SIGNOFF PASS cep_quad (29 checks) and R12 in SIGNOFF PASS cep_top
+(30 checks). R12's DRC ended in every part of the kit's decks, each part in
+5 to 14 minutes, with no marker. The hand-off manifest names Q11 and R12 as
+the source runs.
 
 The generated tables are printed by ``scripts/integration_tables.py``, which
 reads the routed DEFs, the last sign-off outputs of the top, the merged grid
-outputs and the scan flush outputs in the build folder. After a later run,
+outputs and the scan flush outputs in the build folder. The tables below were
+printed from the build of runs R12 and Q11. After a later run,
 ``python3 scripts/integration_tables.py --section NAME`` prints the table
 named below each one again. The section ``fill`` reads the GDS and needs
 KLayout's Python module (``$PYTHON_EXE``).
@@ -36,7 +60,7 @@ the north and south, and the supply rings lie in that margin.
 ========  ===================  ======  ===================  ================
 level     die (um)             aspect  core (um)            core origin (um)
 ========  ===================  ======  ===================  ================
-cep_top   2,978.40 x 1,863.54  1.60    2,918.88 x 1,803.06  29.76, 30.24
+cep_top   2,978.40 x 1,863.54  1.60    2,914.08 x 1,803.06  34.56, 30.24
 cep_quad  699.84 x 517.86      1.35    690.24 x 502.74      4.80, 7.56
 ========  ===================  ======  ===================  ================
 
@@ -49,7 +73,13 @@ u_quad2    1,509.12, 60.48  N
 u_quad3    2,248.80, 60.48  N
 =========  ===============  ===========
 
-Generated, ``--section outline``, from the routed DEFs of runs R10 and Q9.
+Generated, ``--section outline``, from the routed DEFs of runs R12 and Q11.
+
+The script measures the core over the placement rows. From run R11 on, the
+top keeps a row only where cells stand, and its westmost row starts
+34.56 um from the west edge, so the table gives a core 4.80 um narrower than
+the floorplan's. The floorplan's core and its Metal1 rails still start
+29.76 um from the west edge.
 
 The partitions stand in a row along the south edge, each behind its own
 patch stream, with the bank rows and the top's logic north of them
@@ -58,9 +88,9 @@ south edge and 96 on its north edge, all on Metal4, and only the top's own
 wiring reaches them.
 
 The block holds metal on every layer from Metal1 to TopMetal2. Signals are
-routed on Metal2 to TopMetal1, and the top's own signal wiring in run R10
-holds 410.9 mm of Metal2, 657.8 mm of Metal3, 428.6 mm of Metal4, 620.5 mm of
-Metal5 and 81.2 mm of TopMetal1. TopMetal2 carries only the supply.
+routed on Metal2 to TopMetal1, and the top's own signal wiring in run R12
+holds 399.6 mm of Metal2, 636.9 mm of Metal3, 419.7 mm of Metal4, 617.5 mm of
+Metal5 and 78.9 mm of TopMetal1. TopMetal2 carries only the supply.
 
 Pins
 ----
@@ -71,7 +101,7 @@ on the south edge in front of that partition. The north edge holds the host
 stream west of the centre, ``clk`` and ``rst_n`` at the centre, where the
 clock trunk starts, the readout stream with its clock and reset east of
 them, and the memory test, scan and test controls further east. The position
-of every pin is in the routed DEF.
+of every pin is in the LEF abstract.
 
 =======================  ====  ====  ===  =====  ======  ====================  =================================================
 interface                pins  in    out  edge   layer   x (um)                ports
@@ -109,10 +139,10 @@ test_mode    north  2,352.48
 mbist_start  north  2,381.28
 ===========  =====  ========
 
-Generated, ``--section pins``, from the routed DEF of run R10.
+Generated, ``--section pins``, from the routed DEF of run R12.
 
 Every signal port meets exactly one buffer inside the block, and sign-off's
-electrical check found no port that meets logic without one (run R10). The
+electrical check found no port that meets logic without one (run R12). The
 block is timed with every input driven by sg13g2_buf_2 and every output
 loaded with 15 fF. A heavier load on an output slows the block's own path to
 that port, which the chip must then time itself.
@@ -135,28 +165,28 @@ only feed points of the block's IR drop and current density analyses.
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
 net  edge  y (um)    width (um)  layer      merged, P&R solver (mA)  merged, OpenROAD (mA)  top alone, sign-off (mA)  1.25 x worst (% of limit)
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
-VDD  west  370.24    10.00       TopMetal2  27.65                    27.44                  29.44                     23.0
-VDD  west  970.24    10.00       TopMetal2  12.87                    12.56                  12.19                     10.1
-VDD  west  1,570.24  10.00       TopMetal2  9.07                     9.84                   9.71                      7.7
-VDD  east  610.24    10.00       TopMetal2  22.73                    22.96                  21.77                     17.9
-VDD  east  1,210.24  10.00       TopMetal2  13.90                    13.40                  13.11                     10.9
-VSS  west  670.24    10.00       TopMetal2  21.48                    22.17                  19.67                     17.3
-VSS  west  1,270.24  10.00       TopMetal2  13.36                    12.54                  12.16                     10.4
-VSS  east  310.24    10.00       TopMetal2  27.70                    28.21                  31.67                     24.7
-VSS  east  910.24    10.00       TopMetal2  13.91                    13.06                  12.65                     10.9
-VSS  east  1,510.24  10.00       TopMetal2  9.75                     10.23                  10.06                     8.0
+VDD  west  370.24    10.00       TopMetal2  27.58                    27.16                  29.36                     22.9
+VDD  west  970.24    10.00       TopMetal2  12.77                    12.50                  12.11                     10.0
+VDD  west  1,570.24  10.00       TopMetal2  9.02                     9.82                   9.66                      7.7
+VDD  east  610.24    10.00       TopMetal2  22.65                    23.01                  21.70                     18.0
+VDD  east  1,210.24  10.00       TopMetal2  13.79                    13.34                  13.00                     10.8
+VSS  west  670.24    10.00       TopMetal2  21.41                    22.29                  19.60                     17.4
+VSS  west  1,270.24  10.00       TopMetal2  13.27                    12.46                  12.07                     10.4
+VSS  east  310.24    10.00       TopMetal2  27.63                    27.92                  31.58                     24.7
+VSS  east  910.24    10.00       TopMetal2  13.82                    12.95                  12.56                     10.8
+VSS  east  1,510.24  10.00       TopMetal2  9.69                     10.20                  10.00                     8.0
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
 
-Generated, ``--section taps``, from the merged grid run recorded in the run
-records (Merged supply grid, on runs R10 and Q9) and from the IR run of
-sign-off run R10.
+Generated, ``--section taps``, from the merged grid run of the final
+``make signoff`` (run record Merged supply grid, on runs R12 and Q11) and
+from the IR run of sign-off run R12.
 
 The y figure is the centre of the strap. The west edge is at x = 0 and the
 east edge at x = 2,978.40 um. A tap's current is the sum of the currents in
 the solver's resistors that leave its feed square, a square of the strap's
 width at the edge. The currents are static, at the peak workload's power of
-103.45 mW (run R10, typical corner of 1.20 V and 25 C, activity of the
-testbench run ``peak_workload`` over its busy stretch), which draws 86.21 mA
+102.99 mW (run R12, typical corner of 1.20 V and 25 C, activity of the
+testbench run ``peak_workload`` over its busy stretch), which draws 85.82 mA
 from each rail at 1.2 V. In every solution the five taps of a net add up to
 that current within 0.01 mA, and the script stops if they are more than 1%
 off.
@@ -171,14 +201,15 @@ the LEF's DC limit of the 10 um strap (16 mA per um of TopMetal2, so
 160 mA). It bounds the strap at the tap from above, and the chip's own feed
 to each tap carries the same current.
 
-From the taps, the drop to the worst cell pin is 0.863% of VDD and 0.837% of
-VSS on the merged grid (P&R solver, where OpenROAD gives 0.776% and 0.820%),
+From the taps, the drop to the worst cell pin is 0.861% of VDD and 0.834% of
+VSS on the merged grid (P&R solver, where OpenROAD gives 0.804% and 0.842%),
 against the block's share of 1.6% at the peak workload's power (Glockner-CEP
 specification, IR drop and electromigration). These figures come from the
-project's own merged grid run. Sign-off's IR check of the top, which feeds
-each partition at its pins, gives 0.63% (run R10). The taps were held at
-exactly 1.2 V and 0 V, so the chip's drop up to the taps adds to these
-figures.
+project's own merged grid run on R12 and Q11, whose report gives them at
+1.25 times the power (1.076% and 1.053% at worst). Sign-off's IR check of
+the top, which feeds each partition at its pins, gives 0.63% on both nets
+(run R12). The taps were held at exactly 1.2 V and 0 V, so the chip's drop
+up to the taps adds to these figures.
 
 The supply pins of the routed DEF hold every TopMetal2 strap with both of its
 ends, not only the ten taps. A chip that also feeds other strap ends changes
@@ -194,7 +225,7 @@ clk     clk     8.70 ns  sg13g2_buf_16 (trunk root)  everything but the readout 
 ro_clk  ro_clk  12.5 ns  sg13g2_buf_4                readout FIFO read side and ``ro_*``
 ======  ======  =======  ==========================  ====================================
 
-The first cells are those of the netlist of run R10. In scan shift both ports
+The first cells are those of the netlist of run R12. In scan shift both ports
 carry the tester's 40 ns clock. The uncertainties are those of Glockner-CEP
 specification, Clocks and resets. No clock is generated or divided inside
 the block.
@@ -209,29 +240,32 @@ one that sees it later loses setup margin.
 ======  ======  =========  =========  =======================  ==============  ==============
 clock   corner  registers  mean (ns)  earliest to latest (ns)  port registers  port skew (ns)
 ======  ======  =========  =========  =======================  ==============  ==============
-clk     slow    5762       2.312      2.121 to 2.503           126             0.155
-ro_clk  slow    78         1.025      0.994 to 1.052           49              0.030
-clk     fast    5762       0.979      0.905 to 1.125           126             0.115
-ro_clk  fast    78         0.417      0.399 to 0.432           49              0.018
+clk     slow    5762       2.323      2.122 to 2.532           126             0.175
+ro_clk  slow    78         1.032      1.000 to 1.064           49              0.032
+clk     fast    5762       0.990      0.909 to 1.147           126             0.127
+ro_clk  fast    78         0.420      0.401 to 0.439           49              0.020
 ======  ======  =========  =========  =======================  ==============  ==============
 
-Generated, ``--section clocks``, from the functional mode of sign-off run R10.
+Generated, ``--section clocks``, from the functional mode of sign-off run R12.
 
 The mean is the insertion delay from the clock port, driven by sg13g2_buf_2
 like every input, over every register of the top on that clock, each taken
 midway between its early and late arrival with 5% OCV. The next column gives
 the earliest and the latest register. Strictly, the budgets count from one
 reference register, which sign-off picks nearest the mean. Its clock arrives
-at 2.312 ns (slow) and 0.979 ns (fast) for ``clk``, and at 1.040 ns and
-0.425 ns for ``ro_clk``.
+at 2.323 ns (slow) and 0.990 ns (fast) for ``clk``, and at 1.049 ns and
+0.428 ns for ``ro_clk``.
 
 The port registers are the top's own registers on port paths, and the port
 skew is the largest distance of one of them from the mean, as sign-off's
-clocks check measures it (at most 0.5 ns in the functional modes). The patch
+clocks check measures it (at most 0.5 ns in the functional modes). The port
+skew of ``clk`` rose from 0.155 ns in run R10 to 0.175 ns (slow) and from
+0.115 to 0.127 ns (fast). The top's clock tree was built again for runs R11
+and R12, and the cause of the rise was not traced. The patch
 streams end in the partitions' input registers, which these columns do not
 count. Those paths are timed through the partition's timing view at sign-off
 and through both netlists in flat timing across the hierarchy (run record of
-that name, on R10 and Q9), which passes in every mode and corner.
+that name, on R12 and Q11), which passes in every mode and corner.
 
 The readout clock ``ro_clk`` has no phase or frequency relation to ``clk``.
 Data crosses only through the 16-word readout FIFO, whose Gray-coded
@@ -284,7 +318,7 @@ edges of its own clock and the handshake between the domains needs edges of
 both. No minimum pulse width of the reset ports is timed. The testbench
 applied core resets from an eighth of a ``clk`` period up and readout resets
 of three ``ro_clk`` cycles and more, on the RTL and on the final netlist
-without delays (sign-off run R10, runs ``core_reset`` and
+without delays (sign-off run R12, runs ``core_reset`` and
 ``readout_reset``).
 
 After power-up the block is brought up in this order, as the testbench does
@@ -348,14 +382,18 @@ scan_en     0     0        0      1
 test_mode   0     1        0      1
 ==========  ====  =======  =====  =====
 
-Generated, ``--section budgets``, from the constraints as sign-off run R10
+Generated, ``--section budgets``, from the constraints as sign-off run R12
 read them at the slow corner.
 
 Capture keeps the functional budgets, although the tester holds the inputs
-and masks the outputs. In run R10 the worst setup slack is +1.135 ns in the
-functional, capture and memory test modes and +2.178 ns in shift, both at the
-slow corner, and the worst hold slack +0.139 ns at the fast corner in every
-mode.
+and masks the outputs. In run R12 the worst setup slack is +1.622 ns in the
+functional, capture and memory test modes and +1.807 ns in shift, both at the
+slow corner, and the worst hold slack +0.080 ns at the fast corner in every
+mode. Against run R10 (+1.135 ns and +0.139 ns) setup gained 0.487 ns and
+hold lost 0.059 ns. The top's hold repair keeps 0.1 ns in hand where R10 kept
+0.2 ns, which accounts for the lower hold slack. The worst setup path starts
+at a host input (``host_valid``), where the hold repair adds delay, and the
+gain was not traced further.
 
 Scan
 ----
@@ -378,8 +416,8 @@ chains    clock   level    flops               edge   x (um)
 28        ro_clk  top      78                  north  2,275.68 to 2,286.24
 ========  ======  =======  ==================  =====  ====================
 
-Generated, ``--section scan``, from the chain trace of the scan flush on the
-final databases of runs R10 and Q9 and the pins of R10.
+Generated, ``--section scan``, from the chain trace of the scan flush of the
+routed databases of runs R12 and Q11 and the pins of R12.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Shift runs at 25 MHz
 (40 ns) from the tester on both clock ports, with ``test_mode`` and
@@ -390,19 +428,22 @@ shifted by ``ro_clk`` alone. With ``scan_en`` held at 1 the flops take only
 their scan inputs, so no path crosses between the two clocks in shift, and
 the two shift clocks need no relation to each other.
 
-Sign-off times shift at 40 ns. The top's setup slack is +2.178 ns at the
-slow corner and its hold slack +0.139 ns at the fast corner (run R10), and
-the partition's +3.407 ns and +0.090 ns (run Q9). Capture is
+Sign-off times shift at 40 ns. The top's setup slack is +1.807 ns at the
+slow corner and its hold slack +0.080 ns at the fast corner (run R12), and
+the partition's +3.407 ns and +0.090 ns (run Q11). Capture is
 launch-on-capture at the functional clocks with ``scan_en`` at 0, and the
 launch and capture pulses come from the chip's clock controller. In capture
 the paths between ``clk`` and ``ro_clk`` are timed only as asynchronous
 crossings, so a pattern must not capture through them in a cycle that pulses
 both clocks.
 
-The scan flush ran in the simulator on the final netlists of runs R10 and Q9
-without delays. It shifted a marked stream through every chain at 40 ns, the
-``clk`` chains first (977 shift cycles) and then the ``ro_clk`` chain (171
-cycles), one clock at a time, and passed on all 29 chains.
+The scan flush ran in the simulator without delays on the routed netlists of
+runs R12 and Q11, clock trees, hold buffers and the late repair's buffers
+included (``make scan-sim SCAN_STAGE=6_final`` in the checkout of the final
+run; that run's own ``make signoff`` had flushed the placed netlists, and now
+flushes the routed ones). It shifted a marked stream through every chain at
+40 ns, the ``clk`` chains first (977 shift cycles) and then the ``ro_clk``
+chain (171 cycles), one clock at a time, and passed on all 29 chains.
 
 Memory BIST
 -----------
@@ -436,9 +477,12 @@ A test runs in this order:
 
 A core reset ends a test in progress and clears both outputs. The cycle count
 is the testbench's figure, the same on the RTL and on the final netlists of
-both levels (sign-off runs R10 and Q9, bench and gate-level simulation of the
-run ``mbist``, which also sees the fail bit of an SRAM with a fault forced
-into its model). Sign-off times the memory test mode at speed.
+both levels (sign-off runs R12 and Q11, bench and gate-level simulation of the
+run ``mbist``). ``make mbist-gate`` ran the memory test on the final netlists
+of R12 and Q11, those of the top after its late repair, and saw each SRAM's
+fail bit, and only that bit, rise when a fault was forced into that SRAM's
+model (Memory BIST on the final netlists). Sign-off times the memory test
+mode at speed.
 
 What the block leaves to the chip
 ---------------------------------
@@ -446,7 +490,7 @@ What the block leaves to the chip
 Density fill
 ~~~~~~~~~~~~
 
-The block's GDS holds no density fill on any layer. In the GDS of run R10
+The block's GDS holds no density fill on any layer. In the GDS of run R12
 every fill layer of the kit's layer table, Metal1 to TopMetal2 among them,
 holds no shape (generated, ``--section fill``). Within the rows, the gaps
 between cells are filled with filler cells (sg13g2_fill_1 to sg13g2_fill_8).
@@ -482,10 +526,9 @@ edge   layer      nearest (um)  what
 =====  =========  ============  =======================
 east   TopMetal2  0.00          VDD strap, VSS strap
 east   TopMetal1  3.76          VDD ring
-east   Metal5     9.12          signal wire centre line
-east   Metal4     9.12          signal wire centre line
-east   Metal3     17.28         signal wire centre line
-east   Metal2     26.40         signal wire centre line
+east   Metal5     9.60          signal wire centre line
+east   Metal3     9.60          signal wire centre line
+east   Metal4     9.60          signal wire centre line
 north  Metal3     0.42          signal wire centre line
 north  Metal4     0.42          signal wire centre line
 north  Metal5     0.84          signal wire centre line
@@ -498,15 +541,20 @@ south  Metal2     0.84          signal wire centre line
 south  Metal3     0.84          signal wire centre line
 south  TopMetal1  4.24          VDD ring
 south  TopMetal2  4.24          VDD ring
-south  Metal5     13.02         signal wire centre line
+south  Metal5     15.12         signal wire centre line
 south  Metal1     30.02         VSS rail
 west   TopMetal2  0.00          VDD strap, VSS strap
 west   TopMetal1  3.76          VDD ring
+west   Metal1     29.76         VDD rail, VSS rail
 =====  =========  ============  =======================
 
-Generated, ``--section edges``, from the routed DEF of run R10. Pins are left
-out, and rows are listed up to the core margin. A signal wire is given by its
-centre line, so its metal lies up to half its width nearer the edge.
+Generated, ``--section edges``, from the routed DEF of run R12. Pins are left
+out, and a shape is listed where it lies nearer the edge than the outermost
+row (34.56 um on the west, 29.76 um on the east and 30.24 um on the north and
+south). A signal wire is given by its centre line, so its metal lies up to
+half its width nearer the edge. Against run R10 the nearest signal wires at
+the east edge moved by up to 7.7 um (Metal3 from 17.28 to 9.60 um), because
+the top was routed again.
 
 The chip must therefore hold each layer's spacing rule to the block's
 boundary everywhere except where its own wire joins a pin or a tap. No chip
@@ -516,6 +564,9 @@ ends of VDD and VSS straps in turn.
 Open items and estimates
 ------------------------
 
+Both levels are signed off (runs Q11 and R12), and ``signoff/pending`` is
+empty. What the block's figures leave out or only estimate is listed here.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 30 48
@@ -523,53 +574,55 @@ Open items and estimates
    * - item
      - state
      - reason
-   * - sign-off of ``cep_top``
-     - SIGNOFF FAIL in run R10, on the DRC check alone, and listed as
-       pending
-     - Two of the six parts of the kit's extra DRC rules, the latch-up part
-       (LU.c, LU.c1) and a front-end part of 181 rules, had not ended after
-       180 minutes each, on one thread in flat mode on the 3 mm die. The
-       main rules and the other parts had ended. The next run doubles every
-       time-out.
-   * - minimum-area marker
-     - one M3.d marker inside ``u_quad3`` (0.104 um², rule 0.144 um²)
-     - Sign-off's DRC of the top takes each partition as a black box without
-       its via cells. In the merged GDS the wire and its landing pads measure
-       0.1449 um² (``make min-area-recheck`` on R10). Sign-off has not judged
-       it, since its DRC run did not end.
    * - DRC of the merged GDS
      - not run with the kit's whole deck
-     - The top's DRC holds the partitions as black boxes, and each partition
-       passed its own (run Q9). Only the antenna rules ran on the merged GDS
-       (0 markers, layer by layer, on R10).
-   * - views of ``cep_top``
-     - no LEF abstract and no Liberty model of the top were made in run R10
-     - The figures here come from the routed DEF and sign-off's reports.
+     - The top's DRC holds the partitions as black boxes, and the partition
+       passed its own DRC (run Q11). R12's DRC ended in every part of the kit's
+       decks, each in 5 to 14 minutes, with no marker. Only the antenna
+       rules ran on the merged GDS (0 markers in 31 rules, layer by layer, on
+       R12).
+   * - hand-off models
+     - checked on two ports of each level at the slow and fast corners
+     - Each model agreed with its routed database within 1.1 ps on those
+       ports (R12 and Q11, limit 25 ps). Other ports, the typical models,
+       periods, pulse widths and the clock-tree arcs were not compared. The
+       models leave out the clock crossings' set_max_delay, which makes them
+       tighter there. The top's sign-off read the partition's views from the
+       layout flow, which differ from the hand-off models by up to 86 ps
+       (measured on Q9, whose netlist Q11 repeats).
+   * - scan flush of the routed netlists
+     - without delays
+     - The flush of the routed netlists of R12 and Q11 passed on all 29
+       chains without cell or wire delays. Shift timing rests on static
+       timing, which passes at sign-off and in flat timing.
    * - tap currents
      - static, at the average power of the peak workload, typical corner
      - No dynamic drop and no peak current were computed, and the power run
        is at the typical corner alone. The three solutions differ by up to
-       14% at one tap (27.70 to 31.67 mA at the VSS tap at 310.24 um).
+       14% at one tap (27.63 to 31.58 mA at the VSS tap at 310.24 um).
    * - Metal1 rails of the merged grid
-     - worst 47.27% of the LEF limit (OpenROAD), 12.25% (P&R solver), at
+     - worst 15.57% of the LEF limit (OpenROAD), 12.23% (P&R solver), at
        1.25 times the currents
-     - The two solvers mesh the rails differently and nothing decides
-       between them, so the worse figure stands.
+     - The P&R solver has no rail node between two via stacks, so it leaves
+       out the cells' own current along the rail, and OpenROAD's figure
+       stands (run record Merged supply grid).
    * - via current density
      - read per cut, as sign-off's notes read the LEF
      - Read per square micron of cut, as the LEF language defines it, the
-       merged grid's worst Via1 to Via4 (3.37%) and TopVia1 (16.94%) would
-       come to about 93% and 96% of the limit, over the 60% bar. These two
-       are the recorded figures times 27.7 and 5.67 (cuts of 0.19 and
+       merged grid's worst Via1 to Via4 (3.45%) and TopVia1 (17.32%) would
+       come to about 96% and 98% of the limit, over the 60% bar. These two
+       are the recorded figures of R12 times 27.7 and 5.67 (cuts of 0.19 and
        0.42 um square), not a run of their own.
    * - fast corner
      - every fast-corner timing figure uses the SRAMs' fast views
      - The kit characterizes the SRAMs' fast views at -55 C, and the
        cells' at -40 C.
    * - cell Liberty revision
-     - flat timing reads revision 0.1.4, sign-off 0.1.3
-     - They differ by up to 0.08 ns of hold on some top paths. The top's
-       hold repair keeps 0.2 ns in hand for it.
+     - flat timing and sign-off read the flow platform's revision 0.1.3
+     - The kit's revision 0.1.4 differs from it by up to 0.08 ns of hold on
+       some top paths, and the top's worst hold slack in R12 is +0.080 ns.
+       A chip that times the block with revision 0.1.4 can therefore see
+       its hold near zero on those paths.
    * - crosstalk
      - not modelled in flat timing
      - Flat timing grounds the coupling capacitance.

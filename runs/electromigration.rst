@@ -38,9 +38,9 @@ missing file or a line that it cannot parse.
 
 The solver also meshes the standard cells' own Metal1 supply pins together
 with the rails, often with diagonal segments. Those segments (4,960 on VDD and
-5,519 on VSS in run Q9) lie inside the library's pin metal, carry no width of their own
-and are counted but not judged. Every other segment was found on a rail,
-stripe, strap or SRAM pin.
+5,519 on VSS in runs Q9 and Q11) lie inside the library's pin metal, carry no
+width of their own and are counted but not judged. Every other segment was
+found on a rail, stripe, strap or SRAM pin.
 
 Limits
 ------
@@ -96,12 +96,13 @@ the LEF limit against the bar of 60%. The result line was::
 
    PASS  em  worst 17.18% of the LEF limit (VSS Metal1)
 
-The present partition, runs Q8 and Q9 (rebuilt on the final RTL; Q9 is the
-same layout rebuilt on another machine), gives::
+The partition of runs Q8 and Q9 (rebuilt on the final RTL; Q9 is the same
+layout rebuilt on another machine) gave 11.50%, with the 10 off-cut VSS vias
+now placed at their wires' crossing. The final run, Q11, rebuilt the same
+netlist from a clean checkout of commit 7b6c73d, and ``make em-quad`` in its
+``make signoff`` (stage ``grid``) gives the same figures::
 
    PASS  em  worst 11.50% of the LEF limit (VDD Metal1)
-
-with the 10 off-cut VSS vias now placed at their wires' crossing.
 
 Read per square micron of cut, the worst Via1 to Via4 use would be 40% and the
 worst TopVia1 use 12%.
@@ -133,29 +134,35 @@ Not checked
   cell (see the Merged supply grid record, Metal1 rails). The Metal1 figures
   of both levels' own checks rest on sign-off's solution with those links and
   were not corrected; the merged grid, solved with one contact for each cell,
-  gives the partitions' rails at most 15.58% and the top's 12.47%.
+  gives the partitions' rails at most 15.57% and the top's 12.59% (R12 and
+  Q11).
 
 Top
 ---
 
-``make em-top`` on the currents of the top's whole sign-off run R10 (static
+``make em-top`` on the currents of the top's whole sign-off run R12 (static
 IR at the peak workload, fed only at the ten TopMetal2 taps, 0.63% drop on
-both nets) passes::
+both nets), in the stage ``grid`` of the final ``make signoff``, passes::
 
-   PASS  em  worst 24.74% of the LEF limit (VSS TopMetal2)
+   PASS  em  worst 24.67% of the LEF limit (VSS TopMetal2)
 
-=========  =========  =========  ==========================================
+=========  =========  =========  ==================================================
 net        layer      worst use  place
-=========  =========  =========  ==========================================
-VDD        Metal1     16.01%     standard-cell rail
-VDD        TopMetal1  11.16%     u_quad0's TopMetal1 pin at x 71.56 um
-VDD        TopMetal2  16.87%     west tap at y 370.24 um
-VDD        TopVia2    7.18%      east edge, 25 cuts
-VSS        Metal1     18.56%     standard-cell rail
-VSS        TopMetal1  18.47%     east ring
-VSS        TopMetal2  24.74%     east tap at y 310.24 um
-VSS        TopVia2    10.56%     east edge, 10 cuts
-=========  =========  =========  ==========================================
+=========  =========  =========  ==================================================
+VDD        Metal1     14.47%     standard-cell rail
+VDD        TopMetal1  11.13%     u_quad0's TopMetal1 pin at x 71.56 um
+VDD        TopMetal2  16.82%     west tap at y 370.24 um
+VDD        TopVia2    7.15%      east edge, 25 cuts
+VSS        Metal1     17.77%     standard-cell rail
+VSS        TopMetal1  18.42%     u_quad3's TopMetal1 pin at x 2,915.60 um
+VSS        TopMetal2  24.67%     east tap at y 310.24 um
+VSS        TopVia2    10.53%     over u_quad3's pin at x 2,915.60 um, 10 cuts
+=========  =========  =========  ==================================================
+
+Against R10 the worst VDD Metal1 rail segment fell from 16.01% to 14.47%,
+and the VSS one from 18.56% to 17.77%. Both are single rail segments of the
+top, and the report does not show the cause. The other figures moved by
+under 1%.
 
 Of the TopVia2 resistors, 312 (VDD) and 401 (VSS) have their nodes off the
 cuts; each was placed at the crossing of the wires that hold its nodes. With
@@ -169,8 +176,9 @@ Merged grid
 -----------
 
 The merged grid of both levels, fed only at the ten taps, is the Merged
-supply grid record. Its worst element is 21.88% of the LEF limit (the VSS
-TopMetal2 strap at the east tap, OpenROAD's solution). The partitions' Metal1
-rails reach 15.58% and their TopMetal1 straps 5.56%. The 47.27% on a Metal1
-rail of ``u_quad3`` in that record's first run was a fault of OpenROAD's mesh,
-which joined each cell's supply terminal to every rail node under the cell.
+supply grid record. On R12 and Q11 its worst element is 21.81% of the LEF
+limit (the VSS TopMetal2 strap at the east tap, OpenROAD's solution). The
+partitions' Metal1 rails reach 15.57% and their TopMetal1 straps 5.55%. The
+47.27% on a Metal1 rail of ``u_quad3`` in that record's first run was a
+fault of OpenROAD's mesh, which joined each cell's supply terminal to every
+rail node under the cell.

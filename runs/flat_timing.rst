@@ -87,34 +87,49 @@ Results
 Final run
 ~~~~~~~~~
 
-``make flat-timing`` on the outputs of the top's whole sign-off run R10 and
-the partition's run Q9 (``build/flat/summary.txt``). Every loaded driver was
-annotated, none only in part.
+``make flat-timing`` in the stage ``flat-timing`` of the final
+``make signoff`` (commit 7b6c73d), on the outputs of the top's whole sign-off
+run R12 and the partition's run Q11 (``build/flat/summary.txt``). The
+sessions read the flow platform's cell Liberty (revision 0.1.3), as sign-off
+does. Every loaded driver was annotated, none only in part.
 
 =======  ======  =====  ==========  =========  ============  ============  ======
 mode     corner  check  WNS (ns)    TNS (ns)   edge (ns)     reg (ns)      result
 =======  ======  =====  ==========  =========  ============  ============  ======
-func     slow    setup  +1.027      0          +1.589        +3.123        pass
-func     slow    hold   +0.298      0          +0.396        +0.573        pass
-func     fast    hold   +0.062      0          +0.113        +0.139        pass
-shift    slow    setup  +0.829      0          +0.829        +34.423       pass
-shift    slow    hold   +0.298      0          +0.396        +0.573        pass
-shift    fast    hold   +0.062      0          +0.113        +0.139        pass
-capture  slow    setup  +0.829      0          +0.829        +3.123        pass
-capture  slow    hold   +0.298      0          +0.396        +0.573        pass
-capture  fast    hold   +0.062      0          +0.113        +0.139        pass
-mbist    slow    setup  +1.027      0          +1.589        +3.123        pass
-mbist    slow    hold   +0.298      0          +0.396        +0.573        pass
-mbist    fast    hold   +0.062      0          +0.113        +0.139        pass
+func     slow    setup  +1.683      0          +2.103        +2.974        pass
+func     slow    hold   +0.209      0          +0.346        +0.662        pass
+func     fast    hold   +0.080      0          +0.092        +0.204        pass
+shift    slow    setup  +1.609      0          +1.609        +34.274       pass
+shift    slow    hold   +0.209      0          +0.346        +0.662        pass
+shift    fast    hold   +0.080      0          +0.092        +0.204        pass
+capture  slow    setup  +1.609      0          +1.609        +2.974        pass
+capture  slow    hold   +0.209      0          +0.346        +0.662        pass
+capture  fast    hold   +0.080      0          +0.092        +0.204        pass
+mbist    slow    setup  +1.683      0          +2.103        +2.974        pass
+mbist    slow    hold   +0.209      0          +0.346        +0.662        pass
+mbist    fast    hold   +0.080      0          +0.092        +0.204        pass
 =======  ======  =====  ==========  =========  ============  ============  ======
 
-The target ended with ``flat timing: pass``. The worst paths: setup from
-``host_data[28]`` to ``u_host.host_ready`` (func, +1.027 ns) and from
-``rst_n`` to ``u_quad3/u_input.skid_word[139]`` (recovery in shift and
-capture, +0.829 ns); fast hold on a scan hop of the top,
-``u_accum.g_bank[6].u_bank.u_mbist.start_last`` to ``bist_write``
-(+0.062 ns); slow hold inside ``u_quad2``, from a map write register to its
-SRAM (+0.298 ns).
+The target ended with ``flat timing: pass`` after 20 s on four jobs. The
+worst paths: setup from ``host_valid`` to ``u_host.entry_addr[1]`` (func,
++1.683 ns) and from ``rst_n`` to ``u_quad3/u_input.skid_word[139]`` (recovery
+in shift and capture, +1.609 ns); fast hold on a scan hop of the top,
+``u_accum.g_source[0].u_source.place_entry[1]`` to the scan input of
+``u_accum.g_source[1].u_source.bin_valid`` (+0.080 ns, which sign-off gives
+as +0.0795 ns); slow hold from bank 3's write data register
+(``w_data[13]``) into its SRAM (+0.209 ns). Across a partition's edge the
+worst are ``ev3_patch[246]`` into ``u_quad3`` (fast hold, +0.092 ns) and
+``u_quad0/u_position.pos_y[10]`` into source 0 of the top (fast hold between
+registers, +0.204 ns).
+
+Against the record's previous final run (R10 and Q9, read with revision
+0.1.4) setup rose from +1.027 to +1.683 ns (func) and from +0.829 to
++1.609 ns (shift and capture), slow hold fell from +0.298 to +0.209 ns and
+fast hold rose from +0.062 to +0.080 ns. Part of the change is the cell
+views (see `Cell views`_, +1.193 and +0.877 ns of setup on R10 with revision
+0.1.3), and the rest is the top's new layout, whose hold repair keeps 0.1 ns
+in hand where R10 kept 0.2 ns. The ``rst_n`` path into ``u_quad3`` was not
+compared with R10's path by path.
 
 Cell views
 ~~~~~~~~~~

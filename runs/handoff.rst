@@ -28,22 +28,33 @@ Building
 
 ::
 
-    make -j 4 handoff HANDOFF_RUN_QUAD=Q9 HANDOFF_RUN_TOP=R10
+    make -j 4 handoff HANDOFF_RUN_QUAD=Q11 HANDOFF_RUN_TOP=R12
 
 Each view group has its own target (``handoff-gds``, ``handoff-lef``,
 ``handoff-lib``, ``handoff-netlist``, ``handoff-spef``, ``handoff-sdc``,
 ``handoff-check``, ``handoff-manifest``). Every router session runs on one
-thread (``HANDOFF_THREADS``), so four jobs use four threads. From an empty
-``build/handoff`` the whole target took 24 s on four jobs. The top's model
-session takes about 15 s, its database session of the check about 5 s and
-the model side of the check a fraction of a second. The partition's sessions
-take 2 to 3 s, and the check of the merged GDS 11 s.
+thread (``HANDOFF_THREADS``), so four jobs use four threads. ``make signoff``
+runs the target as its stage ``handoff`` once both sign-off runs have ended.
+In the final run (commit 7b6c73d) that stage built the views of Q11 and R12
+from an empty ``build/handoff`` in 24 s on four jobs, and every check passed::
+
+   gds: cep_quad placed 4 times, 206 cells under it against 206 in build/handoff/gds/cep_quad.gds
+   gds: 99 library cells under cep_quad hold more than their shapes in build/handoff/gds/cep_quad.gds, such as RSC_IHPSG13_AND2X2
+   lef: cep_top 2978.4 x 1863.54 um, 1247 pins, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2; the DEF wires Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+   model check: pass (16 figures)
+   manifest: build/handoff/MANIFEST, 43 files, commit 7b6c73df2f7a03738c0daec60b9073958453621e-dirty
 
 The manifest has one row for each of the 43 files, with the columns file,
 level, kind, corner or mode, source file, source run, commit and sha256. The
 source run is ``HANDOFF_RUN`` (or ``HANDOFF_RUN_QUAD`` and
-``HANDOFF_RUN_TOP``), ``unrecorded`` when none is given. The commit is
-``git rev-parse HEAD``, with ``-dirty`` when ``git status`` lists any change.
+``HANDOFF_RUN_TOP``), ``unrecorded`` when none is given. In the final run
+the 21 files of ``cep_quad`` name Q11, the 21 of ``cep_top`` name R12 and the
+model check names both. The commit is ``git rev-parse HEAD``, with ``-dirty``
+when ``git status`` lists any change. The final run's manifest carries
+``-dirty`` although no source of a view had changed: the checkout differed
+from commit 7b6c73d only in ``runs/signoff.csv``, which both sign-off runs
+rewrite with ``--record`` before the hand-off stage starts.
+
 The generator writes no manifest, and fails, when a file is missing or empty,
 when the folder holds a file that its table does not name, when a copy differs
 from its source, or when a level's sign-off report lists another SHA-256 for
@@ -72,7 +83,8 @@ models of the same corner.
 The LEF abstracts block every layer that the level wires, over the whole
 outline (``cep_quad`` Metal1 to TopMetal1, ``cep_top`` Metal1 to TopMetal2).
 The partition's supply pins are its 14 TopMetal1 straps a net. The top's are
-every TopMetal2 shape of its grid, ring and straps (49 a net), and each strap
+every TopMetal2 shape of its grid, ring and straps (48 a net in R12), and
+each strap
 reaches both die edges. The ten taps of the IR analysis lie on them, which
 the LEF check tests, but a connection elsewhere is outside that analysis.
 
@@ -104,9 +116,10 @@ Both sessions read the same constraints, and each compared port is then set
 to the clock's ideal edge, so that the slack is the path inside the level.
 The check fails above 25 ps, on a path timed on one side only, and on a
 session that stops or a figure file that is cut short or unparsed. The
-figures below come from the build on the databases of runs Q9 and R10, at
-commit ``096e567`` with this work not yet committed. The negative hold slacks
-belong to the ideal input edge and are no timing result.
+figures below come from the hand-off stage of the final ``make signoff``, on
+the databases of runs Q11 and R12 (``build/handoff/lib/model_check.txt``).
+The largest difference is 1.1 ps. The negative hold slacks belong to the
+ideal input edge and are no timing result.
 
 ========  ======  ==========  =====  =============  ==========  ===============
 level     corner  port        check  database (ns)  model (ns)  difference (ps)
@@ -119,18 +132,24 @@ cep_quad  fast    pos_ready   setup  8.2038         8.2038      0.0
 cep_quad  fast    pos_ready   hold   -0.3352        -0.3352     0.0
 cep_quad  fast    pos_valid   setup  7.6072         7.6069      -0.3
 cep_quad  fast    pos_valid   hold   0.6949         0.6948      -0.1
-cep_top   slow    host_valid  setup  8.0923         8.0923      0.0
-cep_top   slow    host_valid  hold   -1.2117        -1.2117     0.0
-cep_top   slow    host_ready  setup  4.6557         4.6559      +0.2
-cep_top   slow    host_ready  hold   3.2700         3.2697      -0.3
-cep_top   fast    host_valid  setup  8.4048         8.4048      0.0
-cep_top   fast    host_valid  hold   -0.6040        -0.6040     0.0
-cep_top   fast    host_ready  setup  6.9194         6.9195      +0.1
-cep_top   fast    host_ready  hold   1.2872         1.2867      -0.5
+cep_top   slow    host_valid  setup  8.3157         8.3152      -0.5
+cep_top   slow    host_valid  hold   -1.3357        -1.3357     0.0
+cep_top   slow    host_ready  setup  4.7537         4.7542      +0.5
+cep_top   slow    host_ready  hold   3.1991         3.1985      -0.6
+cep_top   fast    host_valid  setup  8.4390         8.4380      -1.0
+cep_top   fast    host_valid  hold   -0.6260        -0.6260     0.0
+cep_top   fast    host_ready  setup  6.9434         6.9435      +0.1
+cep_top   fast    host_ready  hold   1.2723         1.2712      -1.1
 ========  ======  ==========  =====  =============  ==========  ===============
 
+The partition's figures equal those of Q9's build to the last digit, and
+Q11's netlist has Q9's SHA-256. The top's database figures differ from R10's
+by up to 0.22 ns (``host_valid`` setup at the slow corner, 8.3157 against
+8.0923 ns), since the top was laid out again for R11 and R12, and the model
+followed its database within 1.1 ps.
+
 The check was run on bad models in a folder of their own
-(``HANDOFF_LIB_DIR``):
+(``HANDOFF_LIB_DIR``), on the build of Q9 and R10:
 
 =====================================================================  ===========================================
 model                                                                  result
@@ -176,11 +195,13 @@ Not provided and open
   layout and its sign-off read, are written from the flow's single extraction.
   Against the hand-off models they differ by up to 86 ps at the slow corner
   (``pos_valid`` clock-to-output earlier by 86 ps, ``pos_ready`` hold by
-  70 ps) and 19 ps at the fast. The top's sign-off figures rest on those
-  views. Flat timing reads the netlists and is not affected.
-* In the top's merged GDS, 100 library cells under ``cep_quad`` (cells that
-  the top or the bank SRAMs also use) hold their shapes twice, or beside the
-  shapes of another version of that cell. The GDS check requires the
+  70 ps) and 19 ps at the fast. These figures were measured on Q9, whose
+  netlist Q11 repeats (the same SHA-256), and were not measured again. The
+  top's sign-off figures rest on those views. Flat timing reads the netlists
+  and is not affected.
+* In the top's merged GDS of R12, 99 library cells under ``cep_quad`` (cells
+  that the top or the bank SRAMs also use) hold their shapes twice, or beside
+  the shapes of another version of that cell. The GDS check requires the
   partition cell itself to match the partition's own GDS exactly and takes
   more shapes in a library cell. Sign-off's drc reads that merged GDS.
 * Sign-off's outputs stay in ``build/signoff`` only until its next run empties

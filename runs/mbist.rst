@@ -12,19 +12,26 @@ Method
 
 ``make mbist-gate`` simulates the top's routed netlist with four instances of
 the partition's routed netlist, the kit's cell models and the kit's SRAM
-models. The netlists are those of the layouts that sign-off runs Q9
-(partition) and R10 (top) read, whose DEFs match the hashes in those runs'
-reports. No closure ECO has been made on either level, so these are the final
-netlists. A later ECO's netlists are run by setting ``MBIST_QUAD_NETLIST`` and
+models. The results below come from the stage ``simulation`` of the final
+``make signoff`` (commit 7b6c73d), which ran the target on the netlists of
+the layouts that sign-off runs Q11 (partition) and R12 (top) then judged.
+Their DEFs match the hashes in those runs' reports. The layout stage of the
+top ends with the late repair (``make eco-top``), which on R12 added 58 hold
+buffers and resized 24 cells, so the top's netlist is the one after that
+repair. On the partition the late repair found nothing to repair. A netlist
+written elsewhere is run by setting ``MBIST_QUAD_NETLIST`` and
 ``MBIST_TOP_NETLIST``. The target copies both netlists into ``build/mbist``
 on every call and prints their SHA-256 sums.
 
 =========  ================================================================
 netlist    SHA-256 (first 16 digits)
 =========  ================================================================
-cep_quad   ``01ee0c0713d4aa30`` (``6_final.v`` of the partition)
-cep_top    ``2715c99ade599633`` (``6_final.v`` of the top)
+cep_quad   ``01ee0c0713d4aa30`` (``6_final.v`` of the partition, Q11)
+cep_top    ``9a82144ed44f4a62`` (``6_final.v`` of the top, R12)
 =========  ================================================================
+
+The partition's netlist is Q9's, byte for byte. The top's differs from R10's
+(``2715c99ade599633``), on which this record was first run.
 
 The testbench (``tests/mbist``) releases both resets, raises ``mbist_mode``,
 raises ``mbist_start`` and holds it, and waits for ``mbist_done``. The
@@ -67,16 +74,19 @@ is set at ``mbist_done`` and the other eleven stay 0.
 Results
 -------
 
-Clean run, all twelve SRAMs::
+Clean run on the netlists of Q11 and R12, all twelve SRAMs::
 
    FIGURE mbist_cycles 5128
+   mbist_fail 000000000000 at mbist_done, 000000000000 expected
    map 0: 2560 reads, 2560 writes, 0 words not read and written 5 times each, 0 unknown samples
    bank 7: 2560 reads, 2560 writes, 0 words not read and written 5 times each, 0 unknown samples
    bench passed: mbist_done after 5128 cycles, mbist_fail 000000000000 as expected
 
-The other ten SRAMs give the same line. The RTL gives 5,128 cycles too, as
-does the figure ``bench_mbist_cycles`` that sign-off recorded for both levels
-from the main testbench.
+The other ten SRAMs give the same line. Sign-off recorded the same 5,128
+cycles (``bench_mbist_cycles``) for both levels in Q11 and R12 from the main
+testbench on the RTL, and its gate-level simulation passed the test ``mbist``
+on the final netlist of each level. ``mbist-rtl`` was not part of the final
+run. On R10's build it gave 5,128 cycles too.
 
 =========  ====================  ================  ===========================  ======
 run        fault                 done (cycles)     ``mbist_fail`` (cycles)      result
@@ -98,15 +108,16 @@ fault_11   bank 7, bit 2 at 0    5,128             bit 11 at 1,543              
 
 A stuck-at-1 is caught at the first read of 0 (the first word of the second
 March element) and a stuck-at-0 at the first read of 1 (the first word of the
-third). Each simulation took 3 to 6 s of wall time at two simulator
-threads. ``make mbist-gate mbist-rtl`` took 68 s in all (96 s of CPU time),
-of which the RTL run took 2 s.
+third). The table is the same as on R10's netlist. Each of the thirteen
+simulations took 4 to 6 s of wall time at two simulator threads, 64 s in
+all.
 
 Checks seen to fail
 -------------------
 
-Each of these was run once, in its own folder under ``build/mbist``. Each
-ended with a non-zero exit of make, except the clean run on the cut netlist.
+Each of these was run once, on the netlists of Q9 and R10, in its own
+folder under ``build/mbist``. Each ended with a non-zero exit of make, except
+the clean run on the cut netlist.
 
 .. list-table::
    :header-rows: 1
@@ -154,9 +165,10 @@ Not covered
   decoder, coupling, transition and write-path faults, which March C- is
   meant to find, were not injected, and neither were two faults at once.
 * Sequences. One start from reset is run. A second start and the streams in
-  memory test mode are in the ``mbist`` test of the main testbench, which was
-  not run for this record. A reset or a fall of ``mbist_mode`` in the middle
-  of a test is run by neither.
+  memory test mode are in the ``mbist`` test of the main testbench, which
+  sign-off ran on the final netlists of Q11 and R12 (gate-level simulation,
+  passing from seeds 1 to 3 and from all ones). A reset or a fall of
+  ``mbist_mode`` in the middle of a test is run by neither.
 * Start state. Only the all-unknown start is run, with no random two-state
   start.
 * Each controller's own done. ``mbist_done`` is the AND of all twelve, so an

@@ -78,17 +78,18 @@ The grid is solved twice. The first solver is the place-and-route tool's
 (``router`` in ``flow/em.mk``, named in the tools record); the second is
 OpenROAD 26Q2, the engine of sign-off's IR check. They mesh the grid
 differently: the first splits each via array in two and has no node on a
-Metal1 rail between two via stacks (15,583 Metal1 segments on VDD); the second
-meshes every rail at each cell's contact (52,154 Metal1 segments on VDD). Both
+Metal1 rail between two via stacks (15,583 Metal1 segments on VDD in the final
+run); the second meshes every rail at each cell's contact (49,421). Both
 solve at the peak workload's power. Every cell is a current source of its
 power over 1.2 V, so the grid is linear, and drop and current at 1.25 times
 the power are 1.25 times those of the solution. Each solution is judged on its
 own, and the worse figure of the two stands for the block.
 
-As a check of the feeding, the top's sign-off DEF alone was solved the same
-way (its partitions as macros drawing the power of their own run): OpenROAD
-gave 0.63% on VDD at the peak workload, the figure of the top's own sign-off
-IR check; the first solver gave 0.85%.
+As a check of the feeding, the top's sign-off DEF of run R10 alone was solved
+the same way (its partitions as macros drawing the power of their own run):
+OpenROAD gave 0.63% on VDD at the peak workload, the figure of the top's own
+sign-off IR check, and the first solver gave 0.85%. This check was not
+repeated on R12, whose own sign-off IR check gives 0.63% again.
 
 Workload and power
 ------------------
@@ -96,55 +97,62 @@ Workload and power
 =========  ===================================  ===========================================  ==================
 level      power                                activity                                     at peak workload
 =========  ===================================  ===========================================  ==================
-cep_top    top's sign-off run R10, power run    test ``peak_workload`` of the top-level      46.438 mW (cells)
+cep_top    top's sign-off run R12, power run    test ``peak_workload`` of the top-level      45.975 mW (cells)
            at the typical corner, 1.20 V, 25 C  testbench, busy window 22,681 to 161,886 ns
-cep_quad   partition's sign-off run Q9, same    the same test and window, in a partition of  14.253 mW each
+cep_quad   partition's sign-off run Q11, same   the same test and window, in a partition of  14.253 mW each
            corner                               the top-level testbench
-all                                                                                          103.450 mW
+all                                                                                          102.987 mW
 =========  ===================================  ===========================================  ==================
 
 The busy window is the stretch over which the test measures 4.000 events a
 cycle, one for each quadrant in every cycle, so the four partitions work
 alike and each merged partition draws the partition run's power. At 1.25
-times the grid carries 129.313 mW.
+times the grid carries 128.734 mW.
 
 Results
 -------
 
-``make merged-grid`` on the outputs of the top's sign-off run R10 and the
-partition's run Q9 (RTL of commit 3f7db6e), with the cell contacts above, took
-61 s with two jobs (``make -j2``, one thread each). ``handoff.rpt`` ends::
+The final run is the stage ``grid`` of the final ``make signoff`` (commit
+7b6c73d), which ran ``make em-quad em-top merged-grid`` one job at a time on
+the outputs of the top's sign-off run R12 and the partition's run Q11, with
+the cell contacts above, in 116 s. ``build/merged/handoff.rpt`` ends::
 
-   PASS  drop 1.079% (12.945 mV) VDD u_quad2 (router), limit 2%
-   PASS  current density 21.88% VSS TopMetal2 outside (openroad), bar 60%
+   PASS  drop 1.076% (12.911 mV) VDD u_quad2 (router), limit 2%
+   PASS  current density 21.81% VSS TopMetal2 outside (openroad), bar 60%
    PASS  merged hand-off
+
+Against R10 and Q9, where this record was first run, the drops fell by about
+0.3% with the top's power (45.975 mW against 46.438 mW), and no current
+density moved by more than 1.5%.
 
 Drop at 1.25 times the peak workload, worst cell pin of each level:
 
 =====  =========  ===================  ===================  ===========================
 net    level      first solver         OpenROAD             limit
 =====  =========  ===================  ===================  ===========================
-VDD    top        11.964 mV, 0.997%    11.073 mV, 0.923%
-VDD    u_quad0    8.978 mV, 0.748%     8.336 mV, 0.695%
-VDD    u_quad1    12.279 mV, 1.023%    11.393 mV, 0.949%
-VDD    u_quad2    12.945 mV, 1.079%    12.095 mV, 1.008%
-VDD    u_quad3    11.784 mV, 0.982%    11.026 mV, 0.919%
-VDD    worst      **1.079%**           1.008%               2% (24 mV), PASS
-VSS    top        11.706 mV, 0.976%    11.781 mV, 0.982%
-VSS    u_quad0    12.204 mV, 1.017%    12.283 mV, 1.024%
-VSS    u_quad1    12.553 mV, 1.046%    12.668 mV, 1.056%
-VSS    u_quad2    11.619 mV, 0.968%    11.774 mV, 0.981%
-VSS    u_quad3    8.811 mV, 0.734%     9.008 mV, 0.751%
-VSS    worst      1.046%               **1.056%**           2% (24 mV), PASS
+VDD    top        11.934 mV, 0.994%    11.044 mV, 0.920%
+VDD    u_quad0    8.955 mV, 0.746%     8.314 mV, 0.693%
+VDD    u_quad1    12.250 mV, 1.021%    11.366 mV, 0.947%
+VDD    u_quad2    12.911 mV, 1.076%    12.066 mV, 1.006%
+VDD    u_quad3    11.746 mV, 0.979%    10.992 mV, 0.916%
+VDD    worst      **1.076%**           1.006%               2% (24 mV), PASS
+VSS    top        11.678 mV, 0.973%    11.751 mV, 0.979%
+VSS    u_quad0    12.175 mV, 1.015%    12.252 mV, 1.021%
+VSS    u_quad1    12.521 mV, 1.043%    12.635 mV, 1.053%
+VSS    u_quad2    11.582 mV, 0.965%    11.736 mV, 0.978%
+VSS    u_quad3    8.783 mV, 0.732%     8.980 mV, 0.748%
+VSS    worst      1.043%               **1.053%**           2% (24 mV), PASS
 =====  =========  ===================  ===================  ===========================
 
 The worst pins are those of the clock buffer
 ``u_quad2/clkbuf_2_1__f__00046_`` at (1,774.80, 343.98) um on VDD and of the
 cell ``u_quad1/u_map_sram.u_macro_52`` at (1,051.20, 362.88) um on VSS. Both
 lie in the row of partitions, which the TopMetal2 straps above feed only where
-they cross the partitions' TopMetal1 straps. Fed the same way, the top alone gave
-0.63% (OpenROAD) and 0.85% (first solver) on VDD at peak, that is 0.79% and
-1.06% at 1.25 times.
+they cross the partitions' TopMetal1 straps. The top's worst pins are those of
+antenna diodes in the channels between the partitions (``partition_diode_791``
+on VDD, ``partition_diode_395`` on VSS). Fed at the partitions' pins, the top
+alone gave 0.63% on VDD at peak in its sign-off IR check (R12), that is 0.79%
+at 1.25 times.
 
 Current density at 1.25 times, worst element of each layer over both nets
 and both solvers, in percent of the LEF limit. Inside means inside a
@@ -153,37 +161,38 @@ partition's outline, which also holds the top's TopMetal2 straps over it.
 ==========  ============================  ==============================  ============================  ==============================
 layer       inside, figure that stands    where (solution)                outside                       where (solution)
 ==========  ============================  ==============================  ============================  ==============================
-Metal1      15.58% (first solver 12.25%)  VDD rail, u_quad0 (OpenROAD)    12.47% (7.71%)                VDD rail of the top (OpenROAD)
-Via1-Via3   1.52% (1.51%)                 VSS, u_quad3 (OpenROAD)         1.41% (1.40%)                 VDD (OpenROAD)
-Metal4      11.51% (2.21%)                VSS map SRAM pin, u_quad0       8.07% (1.54%)                 VSS bank SRAM pin (OpenROAD)
-Via4        3.46% (1.51%)                 VDD, u_quad0 (OpenROAD)         1.72% (1.40%)                 VSS (OpenROAD)
-Metal5      16.27% (7.56%)                VDD over the map SRAM, u_quad0  8.01% (7.01%)                 VDD, east edge (OpenROAD)
-TopVia1     17.35% (5.99%)                VDD over the map SRAM, u_quad0  10.19% (5.60%)                VDD, east edge (OpenROAD)
-TopMetal1   5.56% (4.39%)                 VDD strap, u_quad0 (OpenROAD)   12.82% (12.38%)               VSS west ring (OpenROAD)
-TopVia2     5.36% (4.93%)                 VDD, u_quad0 (OpenROAD)         7.82% (7.74%)                 VSS west ring (OpenROAD)
-TopMetal2   12.94% (12.77%)               VSS strap, u_quad3 (OpenROAD)   **21.88%** (21.64%)           VSS east tap (OpenROAD)
+Metal1      15.57% (first solver 12.23%)  VDD rail, u_quad0 (OpenROAD)    12.59% (7.77%)                VDD rail of the top (OpenROAD)
+Via1-Via3   1.52% (1.51%)                 VSS, u_quad3 (OpenROAD)         1.39% (1.38%)                 VDD (OpenROAD)
+Metal4      11.48% (2.20%)                VSS map SRAM pin, u_quad0       8.04% (1.53%)                 VSS bank SRAM pin (OpenROAD)
+Via4        3.45% (1.51%)                 VDD, u_quad0 (OpenROAD)         1.71% (1.38%)                 VSS (OpenROAD)
+Metal5      16.24% (7.55%)                VDD over the map SRAM, u_quad0  7.98% (6.89%)                 VDD, east edge (OpenROAD)
+TopVia1     17.32% (5.98%)                VDD over the map SRAM, u_quad0  10.15% (5.58%)                VDD, east edge (OpenROAD)
+TopMetal1   5.55% (4.38%)                 VDD strap, u_quad0 (OpenROAD)   12.80% (12.36%)               VSS west ring (OpenROAD)
+TopVia2     5.34% (4.92%)                 VDD, u_quad0 (OpenROAD)         7.79% (7.71%)                 VSS west ring (OpenROAD)
+TopMetal2   12.91% (12.73%)               VSS strap, u_quad3 (OpenROAD)   **21.81%** (21.59%)           VSS east tap (OpenROAD)
 ==========  ============================  ==============================  ============================  ==============================
 
 The figure in parentheses is the first solver's on the same side. The worst
 element of the block is the VSS TopMetal2 strap beside the east tap at y
-310.24 um, 35.0 mA at 1.25 times on 10 um (21.88%), where the partitions'
+310.24 um, 34.9 mA at 1.25 times on 10 um (21.81%), where the partitions'
 VSS current leaves for the east taps. The partitions' TopMetal1 straps, which
-neither level's own run judged, carry at most 3.34 mA at 1.25 times on their
-4 um width (5.56%).
+neither level's own run judged, carry at most 3.33 mA at 1.25 times on their
+4 um width (5.55%).
 
-In the drop map (OpenROAD's solution) the partitions lie between 3.5 and
-12.7 mV at 1.25 times and the bank band mostly between 3 and 6 mV. The top's
-worst cells (11.8 mV) are antenna diodes in the channels between the
-partitions. ``u_quad0`` is the lowest on VDD and ``u_quad3`` on VSS, each
-nearest the side with three taps of its net.
+The drop map was drawn from OpenROAD's solution on R10 and Q9 and was not
+drawn again for R12, whose worst pin drops lie within 0.04 mV of R10's. In
+that map the partitions lie between 3.5 and 12.7 mV at 1.25 times and the
+bank band mostly between 3 and 6 mV. ``u_quad0`` is the lowest on VDD and
+``u_quad3`` on VSS, each nearest the side with three taps of its net.
 
 Metal1 rails
 ------------
 
-The first run of this record (the same inputs, with the cells' supply pins as
-the library draws them) gave the partitions' Metal1 rails 47.27% of the LEF
-limit in OpenROAD's solution and 12.25% in the first solver's. The worst
-element was a piece of a VSS rail in ``u_quad3`` with 0.166 mA.
+The first run of this record, on the outputs of R10 and Q9 with the cells'
+supply pins as the library draws them, gave the partitions' Metal1 rails
+47.27% of the LEF limit in OpenROAD's solution and 12.25% in the first
+solver's. The worst element was a piece of a VSS rail in ``u_quad3`` with
+0.166 mA.
 
 **Hand calculation.** The rail is the VSS rail of ``u_quad3`` at y 340.20 um
 (279.72 in the partition), between the via stacks under the VSS TopMetal1
@@ -267,8 +276,8 @@ cells' current from the west: 45.16 uA in OpenROAD's corrected solution
 figures are therefore low by up to the current of the cells in one span, and
 OpenROAD's corrected figures stand for Metal1.
 
-Before and after the cut contacts, at 1.25 times (OpenROAD; the first solver
-unchanged):
+Before and after the cut contacts, on R10 and Q9 at 1.25 times (OpenROAD;
+the first solver unchanged):
 
 =====================================  ===============================  ===============================
 figure                                 first run                        cut contacts
@@ -323,9 +332,10 @@ Not checked
   figure stands.
 * Sign-off's own IR runs use OpenROAD on each level's grid with the cells'
   supply pins as drawn, so they carry the same links. Their drop (partition
-  0.036%, top 0.63% at peak) and the levels' own EM checks, which read their
-  currents (Metal1 11.50% and 18.56%), were not rerun with cut contacts. In
-  the merged grid the cut raised OpenROAD's drop by 3% to 4%.
+  0.036%, top 0.63% at peak in Q11 and R12) and the levels' own EM checks,
+  which read their currents (Metal1 11.50% and 17.77%), were not rerun with
+  cut contacts. In the merged grid the cut raised OpenROAD's drop by 3% to
+  4% (R10).
 * The power is the sign-off power run's, at the typical corner (1.20 V,
   25 C). Leakage at the rated 125 C junction is higher and is not in these
   figures.

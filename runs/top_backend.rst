@@ -329,7 +329,7 @@ cut rows are cut at all.
 figure                           R10         R11         R12
 ===============================  ==========  ==========  ==========
 hold repair margin (ns)          0.2         0.1         0.1
-late repair hold buffers         --          62          62
+late repair hold buffers         --          62          58
 filler cells                     465,315     18,054      30,727
 rows after the cut               381         4,391       4,315
 ===============================  ==========  ==========  ==========
