@@ -66,9 +66,12 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# Sign-off's --record rewrites runs/signoff.csv in the checkout that it
+# judges, so that file alone does not mark the tree as changed.
 def commit():
     head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
-    status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True)
+    status = subprocess.run(["git", "status", "--porcelain", "--", ".", ":(exclude)runs/signoff.csv"],
+                            capture_output=True, text=True)
     if head.returncode or status.returncode:
         raise RuntimeError(f"git: {(head.stderr or status.stderr).strip()}")
     return head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
