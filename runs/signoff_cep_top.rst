@@ -85,6 +85,22 @@ The whole ``make signoff`` took 52 minutes. Its stages, from
    handoff 24 s exit 0
    grid 116 s exit 0
 
+Release 1.0
+~~~~~~~~~~~
+
+After the ``make signoff`` above, the same checkout of commit 7b6c73d ran
+``signoff run signoff/NAME.toml --release`` at both levels, each with its own
+output folder::
+
+   SIGNOFF PASS cep_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cep_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's release run took 22 minutes. Its drc ran the kit's main rules
+alone, since a release of over 10,000 cells leaves out the extra rules, and
+took the partition as a black box passed by Q11. Its ``record`` compared
+every figure with those that R12 had written to ``runs/signoff.csv``. Commit
+7b6c73d is release 1.0.
+
 Run R11
 -------
 

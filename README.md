@@ -11,52 +11,45 @@ readout stream.
 
 <img src="doc/images/cep_top_routed.png" width="520" alt="cep_top routed: the four partitions along the south edge, two bank rows and the bank band between them, the TopMetal2 straps across the die">
 
-Both levels are routed to GDS. The partition `cep_quad` is signed off: its
-whole `signoff` run ends in `SIGNOFF PASS cep_quad` (runs Q8 and Q9, the same
-layout). The top `cep_top` has had its whole sign-off run R10
-(`runs/signoff_cep_top.rst`), which ends in **`SIGNOFF FAIL cep_top`**: 29
-checks passed, LVS and timing in every mode and corner included, and drc
-failed because two of the six parts of the kit's extra rules (latch-up and
-front end) had not ended after 180 minutes each; the kit's main rules had
-ended with no marker. The miss stands in `signoff/pending`, and the
-configuration now doubles the time-outs (`patience = 6`) for the next run.
-The top is **not signed off**. One extra part marked a minimum-area error
-(M3.d) inside a partition, where sign-off's black box keeps a wire without
-its vias; in the merged GDS that metal meets the rule
-(`make min-area-recheck`). The project's own checks pass on R10 and Q9: flat
-timing across the hierarchy in every mode, the merged supply grid of both
-levels fed only at the ten TopMetal2 taps, electromigration of each level,
-the scan flush of all 29 chains, the reset check and the layer-by-layer
-antenna rules on the merged GDS.
+Both levels are signed off. Release 1.0 is commit `7b6c73d`: one
+`make signoff` in a clean checkout of it, with an empty build folder, built
+both levels from the RTL and ended in `SIGNOFF PASS cep_quad` (run Q11, 29
+checks) and `SIGNOFF PASS cep_top` (run R12, 30 checks), with every one of
+the project's own checks passing on the same outputs; it took 52 minutes.
+The release runs of that checkout (`signoff run signoff/NAME.toml
+--release`) ended in `SIGNOFF PASS cep_quad: 30 passed` and
+`SIGNOFF PASS cep_top: 31 passed` (a release of over 10,000 cells leaves out
+the kit's extra DRC rules, which R12 ran and passed). Release 1.0 holds no
+open sign-off item. The records are `runs/signoff_cep_quad.rst` and
+`runs/signoff_cep_top.rst`; `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the RTL of commit `3f7db6e` with the flow and constraints of
-commit `2090ef8`; each row names the run that made it, and the run
-records are in `runs/` (the table of runs is `runs/runs.rst`).
+Every figure comes from the final run of commit `7b6c73d` (Q11 for the
+partition, R12 for the top, and the project's own checks of the same
+`make signoff`) unless the row names another run; the run records are in
+`runs/` and the table of runs is `runs/runs.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| peak workload | 4.0 events a cycle | 4.000 | bench `peak_workload` (`make bench-top`) |
-| sustained uniform rate | 3.5 events a cycle | 4.000 | bench `uniform` (`make bench-top`) |
-| setup at slow corner, 5% OCV | met | partition +1.891 ns, top +1.135 ns (sign-off); flat +0.829 ns | Q9, R10 sign-off; flat timing (`runs/flat_timing.rst`) |
-| hold at slow and fast corners | met | partition +0.090 ns, top +0.139 ns (sign-off); flat +0.062 ns | Q9, R10 sign-off; flat timing |
-| placed size | about 62,000 cells, 12 SRAMs | placed 55,012 cells (4 x 7,890 + 23,452) at T6; routed 66,860 (4 x 8,517 + 32,792, antenna diodes and hold buffers included), 12 SRAMs at 8 banks | Q4, T6; Q9, R10 |
-| outline | about 1.6:1 | 2,978.40 x 1,863.54 um, 1.60:1 | T6, R10 |
-| partition placement density | 56% at the floorplan | 58.9% after placement | Q9 (`make check-quad`) |
-| memory BIST on all SRAMs | passes in the final netlist | passes in the final netlists of both levels (sign-off gatesim, bench `mbist`) | Q9, R10 sign-off |
-| static IR drop | 2% at 1.25 x peak power, so 1.6% at peak (0.6% partition, 1.0% top) | partition 0.036%, top 0.63% (each level fed at its own pins); merged grid of both levels from the ten taps 0.863% (VDD) | Q9, R10 sign-off; `make merged-grid` (`runs/merged_grid.rst`) |
-| supply current density | under 60% of the LEF DC limit at 1.25 x peak | partition 11.50%, top 24.74%, merged grid 47.27% (a partition's Metal1 rail) | `make em-quad em-top merged-grid` (`runs/electromigration.rst`) |
-| clock trunks | double width on Metal4 and Metal5 | built and held by `scripts/check_trunk.py` (PASS) | R10 |
+| peak workload | 4.0 events a cycle | 4.000 | bench `peak_workload` (sign-off bench, R12) |
+| sustained uniform rate | 3.5 events a cycle | 4.000 | bench `uniform` (R12) |
+| setup at slow corner, 5% OCV | met | partition +1.891 ns, top +1.622 ns (sign-off); flat +1.609 ns | Q11, R12; flat timing (`runs/flat_timing.rst`) |
+| hold at slow and fast corners | met | partition +0.090 ns, top +0.080 ns (sign-off); flat +0.080 ns | Q11, R12; flat timing |
+| placed size | about 62,000 cells, 12 SRAMs | routed 62,066 standard cells (4 x 8,517 + 27,998, antenna diodes and hold buffers included), 12 SRAMs at 8 banks | Q11, R12 |
+| outline | about 1.6:1; die at most 362,500 um2 (partition) and 5,551,000 um2 (top) | partition 699.84 x 517.86 um, 362,419 um2; top 2,978.40 x 1,863.54 um, 1.60:1, 5,550,368 um2 | Q11, R12 (`goals`) |
+| partition placement density | 56% at the floorplan | 58.9% after placement | Q11 (`make check-quad`) |
+| memory BIST on all SRAMs | passes in the final netlist | passes on the final netlists of both levels, 5,128 cycles, and each of 12 injected SRAM faults raises exactly its own fail bit | `make mbist-gate` (`runs/mbist.rst`); sign-off gatesim |
+| static IR drop | 2% at 1.25 x peak power (1.6% at peak; 0.6% partition, 1.0% top) | partition 0.036%, top 0.63% (each level fed at its own pins); merged grid of both levels from the ten taps 1.076% at 1.25 x peak (VDD, `u_quad2`) | Q11, R12; `make merged-grid` (`runs/merged_grid.rst`) |
+| supply current density | under 60% of the LEF DC limit at 1.25 x peak | partition 11.50%, top 24.67%; merged grid 21.81% (VSS TopMetal2 at an east tap), the partitions' Metal1 rails at most 15.57% | `make em-quad em-top merged-grid` (`runs/electromigration.rst`) |
+| clock trunks | double width on Metal4 and Metal5 | built and held by `scripts/check_trunk.py` (PASS) | R12 |
 | partition netlist equal to RTL | proved | equivalent | `make equiv-quad`; sign-off equiv and rtl |
-| mutants and coverage | sign-off bars | top 26/30 and 19/20, partition 29/30 and 15/20; lines 99.2%, branches 98.7% (top) | `make mutants`, `make test` |
+| mutants and coverage | sign-off bars | top 26/30 and 19/20, partition 29/30 and 15/20; lines 99.2%, branches 98.7% (top) | Q11, R12 |
 
 `N_BANKS` is 8. At 10 banks the placed count would come nearer to 62,000, but
 the third bank row takes the outline to 1.27:1; `runs/synthesis.rst` has the
-figures and the decision. The design was placed 11% under the planned size at
-8 banks, because the partition is smaller than planned; nothing was added to
-reach a size. Routed, with the antenna diodes and the hold repair, it holds
-66,860 standard cells.
+figures and the decision. Nothing was added to reach a size. Routed, with the
+antenna diodes and the hold repair, the design holds 62,066 standard cells.
 
 RTL freeze: the RTL is frozen at commit `3f7db6e`. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, named in its commit.
@@ -66,34 +59,55 @@ No RTL change was made after it.
 
 Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
-reference and rate models, the full RTL of both levels (frozen), the
-self-checking testbench (twelve runs, passing at both levels with the mutant
-and coverage bars met), constraints for the modes `func`, `shift`, `capture`
-and `mbist`, synthesis, the partition's equivalence proof, floorplan, power
-grid, scan, placement, clock tree, routing, GDS and views of both levels, the
-partition's whole sign-off (`runs/signoff_cep_quad.rst`), flat timing across
-the hierarchy (`runs/flat_timing.rst`), the merged supply grid
-(`runs/merged_grid.rst`), electromigration of both levels
-(`runs/electromigration.rst`), the scan flush of every chain of both routed
-levels (`make scan-sim SCAN_STAGE=6_final`, 29 chains), the reset check of
-RTL, synthesized and placed netlists (`make xprop xprop-placed`) and the
-layer-by-layer antenna rules on the top's merged GDS (`make antenna-strict`,
-0 markers).
+integration notes for the chip team (`doc/integration.rst`), the reference and
+rate models, the full RTL of both levels (frozen), the self-checking testbench
+(twelve runs, passing at both levels with the mutant and coverage bars met),
+constraints for the modes `func`, `shift`, `capture` and `mbist`, synthesis,
+the partition's equivalence proof, floorplan, power grid, scan, placement,
+clock tree, routing, the late repair stage, GDS and views of both levels, the
+whole sign-off of both levels (Q11, R12) and their release runs, flat timing
+across the hierarchy on the same cell views as sign-off
+(`runs/flat_timing.rst`), the merged supply grid with its hand-off figures at
+1.25 x peak and its drop map (`runs/merged_grid.rst`,
+`doc/images/merged_drop.png`), electromigration of both levels
+(`runs/electromigration.rst`), the memory test on the final netlists
+(`runs/mbist.rst`), the scan flush of every chain of both routed levels (29
+chains; the release commit's `make signoff` flushed the placed databases, and
+`make scan-sim SCAN_STAGE=6_final` flushed the routed ones of the same
+checkout, which `make signoff` now does itself), the reset check of RTL, synthesized and placed netlists, the
+layer-by-layer antenna rules on the top's merged GDS (0 markers), and the
+hand-off views (`make handoff`, `runs/handoff.rst`).
 
-Open: the top's drc, which did not end in R10 (`signoff/pending`,
-`cep_top:drc:run`; at `patience = 6` each drc part of the next run may take up
-to 360 minutes); the M3.d marker that sign-off's black-boxed partition
-gives, which will need a pending row starting with `tool:` once a drc run
-ends, with `make min-area-recheck` standing in; density fill, which sign-off
-does not judge for a block and the flow does not insert.
+Open, and left to the chip: density fill. Sign-off does not judge density for
+a block, the block's GDS holds no fill on any layer, and the top's rows stop
+where its cells stop, so its empty areas hold no Activ or poly either
+(`doc/integration.rst`, What the block leaves to the chip).
 
-Weaknesses found and listed in the records: the two solvers of the merged grid
-disagree by a factor of four on the partitions' Metal1 rails, and the worse
-(47.27% of the LEF limit, under the bar of 60%) stands; flat timing reads the
-kit's Liberty revision 0.1.4 and sign-off the flow platform's 0.1.3, which
-differ by up to 0.08 ns of hold on some top paths, and the top's hold repair
-keeps 0.2 ns in hand for it; flat timing grounds coupling capacitance, so
-crosstalk is not modelled there.
+Weaknesses found and listed in the records: on the SRAMs' grid and the top's
+Metal1 rails the merged grid's two solvers still differ by up to five times,
+and the worse figure stands (at most 17.35% of the limit); power and drop are
+at 25 C, without the leakage of a hot junction or dynamic drop; flat timing
+grounds coupling capacitance, so crosstalk is not modelled there; the
+partition's views that the top's sign-off reads come from the layout flow's
+own extraction and differ from the hand-off models by up to 86 ps at the slow
+corner (flat timing, which reads both levels' netlists and sign-off's
+parasitics, passes); mutants that survive the sign-off bench within its bars
+are listed in each run's notes, among them a memory test mismatch held at 0,
+which only the injected faults of `make mbist-gate` catch.
+
+## Hand-off
+
+`make handoff` builds, from the routed databases and the sign-off outputs of
+both levels, everything that chip integration receives, into `build/handoff`
+with a `MANIFEST` that gives each file's level, kind, corner or mode, source,
+run, commit and SHA-256: the top's GDS with the partitions merged and the
+partition's own, LEF abstracts with pins, obstructions and supply pins (the
+top's ten TopMetal2 taps), Liberty models at the slow, typical and fast
+corners written one corner a session, netlists with and without supply pins,
+SPEF at the maximum and minimum RC corners, and the SDC of each mode as
+sign-off reads it. `make handoff-check` holds each model to its routed
+database on one input and one output port at slow and fast (within 25 ps; the
+final run's largest difference is 1.1 ps). `make signoff` runs it last.
 
 ## Using it
 
@@ -110,21 +124,23 @@ levels.
 
 | target | does |
 |---|---|
+| `make signoff` | every level from a clean checkout to GDS, both whole sign-off runs and the project's own checks, side by side where they can run so; stage times in `build/signoff/stages.txt` |
 | `make synth-quad synth-top` | synthesis of each level |
 | `make place-quad abstract-quad place-top` | floorplan to placement, the partition's views, then the top |
 | `make check-quad check-top` | floorplan and scan targets of the placed design |
 | `make picture-quad picture-top` | the placed pictures in `doc/images` |
 | `make equiv-quad` | equivalence of the partition's netlist and RTL |
 | `make early-quad early-top` | early sign-off on the placed partition and the top's netlist |
-| `make cts-quad route-quad final-quad views-quad` | the partition's clock tree, routing, GDS and views |
+| `make cts-quad route-quad final-quad eco-quad views-quad` | the partition's clock tree, routing, GDS, late repair and views |
+| `make cts-top global-route-top route-top final-top eco-top gds-top` | the top's clock trunk and tree, routing, fill, late repair and GDS with the partitions merged |
 | `make scan-sim xprop` | scan flush of every chain, reset check |
+| `make mbist-gate` | memory test on the final netlists of both levels, clean and with injected SRAM faults |
 | `make flat-timing em-quad em-top` | flat timing across the hierarchy, electromigration of each level |
-| `make merged-grid` | drop and current density on the merged grid of both levels (two solvers) |
+| `make merged-grid picture-drop` | drop and current density on the merged grid of both levels (two solvers) with the hand-off figures at 1.25 x peak, and the drop map |
 | `make antenna-strict` | layer-by-layer antenna rules on the top's merged GDS |
 | `make min-area-recheck` | the metal under each minimum-area marker of the top's drc, measured in the merged GDS |
-| `make cts-top global-route-top route-top final-top gds-top` | the top's clock trunk and tree, routing, fill and GDS with the partitions merged |
+| `make handoff handoff-check` | the hand-off views and their manifest, and the models against the routed databases |
 | `make picture-routed` | the routed pictures in `doc/images` |
-| `make signoff` | every level from a clean checkout to GDS, both whole sign-off runs and the project's own checks |
 | `make rate` | the crossbar rate table of the cycle model |
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -139,13 +155,13 @@ names a particular tool is kept in `tools/`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench |
+| `tests/` | generated directed cases, the scan flush, the reset check and the memory test benches |
 | `model/` | reference model, rate model and their tests |
-| `tests/cases/` | generated directed cases and their generator |
 | `constraints/` | SDC of each level, by mode |
-| `flow/` | layout configuration and hooks |
+| `flow/` | layout configuration, hooks, the late repair stage and the hand-off targets |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions of each level |
 | `runs/` | run records |
-| `scripts/` | the project's own checks: floorplan, trunk, flat timing, electromigration, merged grid, minimum area, antenna test input |
+| `scripts/` | the project's own checks and generators: floorplan, trunk, flat timing, electromigration, merged grid and drop map, minimum area, antenna test input, hand-off manifest and model check, integration tables |
 | `tools/` | tool-specific scripts, make includes and versions |
-| `doc/` | specification, interface, design review, pictures |
+| `doc/` | specification, interface, integration notes, design review, pictures |
