@@ -141,3 +141,71 @@ flat-timing: $(FLAT_REPORTS)
 
 flat-timing-clean:
 	rm -rf $(FLAT_RUN_DIR)/*.rpt $(FLAT_RUN_DIR)/*.rpt.log $(FLAT_RUN_DIR)/summary.txt
+
+# crosstalk bound
+# The flat sessions again, with every SPEF read once more for each side, its
+# coupling capacitance at FLAT_CROSSTALK_COUPLING's first factor on the late
+# side and at its second on the early side. FLAT_CROSSTALK_SCOPE=partition or top times one level alone for
+# comparison: the partition on its own parasitics, or the top with the
+# partitions as their hand-off timing models.
+FLAT_CROSSTALK_COUPLING ?= 2 0
+FLAT_CROSSTALK_SCOPE ?= flat
+FLAT_QUAD_MODELS ?= build/handoff/lib
+flat_quad_model = $(FLAT_QUAD_MODELS)/cep_quad_$(if $(filter slow_%,$(1)),slow,fast).lib
+ifeq ($(FLAT_CROSSTALK_SCOPE),flat)
+FLAT_CROSSTALK_DIR ?= $(FLAT_DIR)/crosstalk
+FLAT_CROSSTALK_TOP := cep_top
+FLAT_CROSSTALK_PARTITIONS := $(FLAT_PARTITIONS)
+FLAT_CROSSTALK_SDC := $(FLAT_SDC)
+FLAT_CROSSTALK_NETLISTS := $(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST)
+flat_crosstalk_libs = $(call flat_libs,$(1))
+flat_crosstalk_partition_spef = $(call flat_quad_spef,$(1))
+flat_crosstalk_top_spef = $(call flat_top_spef,$(1))
+else ifeq ($(FLAT_CROSSTALK_SCOPE),partition)
+FLAT_CROSSTALK_DIR ?= $(FLAT_DIR)/crosstalk_partition
+FLAT_CROSSTALK_TOP := cep_quad
+FLAT_CROSSTALK_PARTITIONS :=
+FLAT_CROSSTALK_SDC := constraints/cep_quad.sdc
+FLAT_CROSSTALK_NETLISTS := $(FLAT_QUAD_NETLIST)
+flat_crosstalk_libs = $(call flat_libs,$(1))
+flat_crosstalk_partition_spef =
+flat_crosstalk_top_spef = $(call flat_quad_spef,$(1))
+else ifeq ($(FLAT_CROSSTALK_SCOPE),top)
+FLAT_CROSSTALK_DIR ?= $(FLAT_DIR)/crosstalk_top
+FLAT_CROSSTALK_TOP := cep_top
+FLAT_CROSSTALK_PARTITIONS :=
+FLAT_CROSSTALK_SDC := $(FLAT_SDC)
+FLAT_CROSSTALK_NETLISTS := $(FLAT_TOP_NETLIST)
+flat_crosstalk_libs = $(call flat_libs,$(1)) $(call flat_quad_model,$(1))
+flat_crosstalk_partition_spef =
+flat_crosstalk_top_spef = $(call flat_top_spef,$(1))
+else
+$(error FLAT_CROSSTALK_SCOPE must be flat, partition or top)
+endif
+
+define flat_crosstalk_session
+$(FLAT_CROSSTALK_DIR)/$(1)_$(2).rpt: scripts/flat_timing.tcl $(FLAT_CROSSTALK_SDC) $(FLAT_CROSSTALK_NETLISTS) \
+  $(call flat_crosstalk_libs,$(2)) $(call flat_crosstalk_partition_spef,$(2)) $(call flat_crosstalk_top_spef,$(2))
+	@command -v $(FLAT_TIMER) > /dev/null || { echo "flat crosstalk: no timer $(FLAT_TIMER)"; exit 1; }
+	@mkdir -p $$(@D)
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS="$(call flat_checks,$(2))" \
+	FLAT_PARTITIONS="$(FLAT_CROSSTALK_PARTITIONS)" FLAT_TOP=$(FLAT_CROSSTALK_TOP) \
+	FLAT_LIBS="$(call flat_crosstalk_libs,$(2))" \
+	FLAT_NETLISTS="$(FLAT_CROSSTALK_NETLISTS)" \
+	FLAT_PARTITION_SPEF="$(call flat_crosstalk_partition_spef,$(2))" FLAT_TOP_SPEF="$(call flat_crosstalk_top_spef,$(2))" \
+	FLAT_SDC=$(FLAT_CROSSTALK_SDC) FLAT_COUPLING="$(FLAT_CROSSTALK_COUPLING)" \
+	timeout $(FLAT_TIMEOUT) $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $$@.log 2>&1 \
+	  || { tail -n 20 $$@.log; echo "flat crosstalk: $(1) $(2) stopped, log in $$@.log"; exit 1; }
+	mv $$@.log $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_crosstalk_session,$(mode),$(corner)))))
+
+FLAT_CROSSTALK_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_CROSSTALK_DIR)/$(mode)_$(corner).rpt))
+
+.PHONY: flat-crosstalk flat-crosstalk-clean
+flat-crosstalk: $(FLAT_CROSSTALK_REPORTS) scripts/check_crosstalk.py
+	$(PYTHON) scripts/check_crosstalk.py --coupling "$(FLAT_CROSSTALK_COUPLING)" \
+	  --summary $(FLAT_CROSSTALK_DIR)/summary.txt $(FLAT_CROSSTALK_REPORTS)
+
+flat-crosstalk-clean:
+	rm -rf $(FLAT_CROSSTALK_DIR)/*.rpt $(FLAT_CROSSTALK_DIR)/*.rpt.log $(FLAT_CROSSTALK_DIR)/summary.txt
