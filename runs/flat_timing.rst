@@ -340,3 +340,228 @@ Not run and open
   capacitance and fanout limits were not run in the flat session. Sign-off
   checks the last three at each level.
 * The figures were compared with a second timer only on the one path above.
+
+Crosstalk bound
+---------------
+
+Sign-off's SPEF files hold the coupling capacitance between nets, 26% of the
+wire capacitance in the partition's file and 24% in the top's. The timer
+grounds every coupling capacitance at its face value and computes no delta
+delay, so the sessions above time each net as if its neighbours were quiet.
+``make flat-crosstalk`` bounds the effect by scaling the coupling capacitance
+in the same flat sessions.
+
+Method
+~~~~~~
+
+Each session of flat timing is run again with ``FLAT_COUPLING="2 0"``. After
+the SDC, every SPEF file (the partition's once for each ``u_quad`` instance,
+and the top's) is read twice more with ``read_spef
+-coupling_reduction_factor``: at 2 with ``-max`` and at 0 with ``-min``. Setup
+then sees the launch clock and the data path with their coupling doubled and
+the capture clock with none. Hold sees the reverse. Clock reconvergence
+pessimism removal takes the difference off the shared part of the clock path,
+as it does for the derates.
+
+A victim whose neighbour switches the other way in the same window sees its
+coupling capacitance twice (Miller factor 2), and one whose neighbour
+switches with it sees none (factor 0), when both have comparable slews. The
+late side at 2 therefore bounds the slow-down and the early side at 0 bounds
+the speed-up. Factor 0 on every file would also speed up the capture clock,
+which relaxes hold, so the split is the stricter bound for hold. For setup it
+keeps the launch clock and data at 2 and is stricter than 2 on every file by
+the capture clock alone.
+
+The SDC is read on the sign-off parasitics first, because it picks the
+register nearest the mean clock arrival for the port budgets when it is read.
+In a first version that read the files at 2 or 0 on both sides before the
+SDC, the func setup figure at factor 1 read +1.690 or +1.679 ns in place of
++1.683 ns, because the SDC had picked its reference under those factors.
+
+The bound has limits that must be kept in mind:
+
+* Factors 0 and 2 hold only for aggressors whose slews are comparable with
+  the victim's. An aggressor with a much faster slew can push the effective
+  factor above 2, or below 0, so on such a net the bound is not a bound.
+* Every aggressor is counted as switching in the worst direction inside the
+  victim's window, without timing windows or logic correlation. This is
+  pessimistic wherever neighbours cannot switch together.
+* The grounded capacitance changes the load, and so the delay and slew, but
+  not the waveform. Glitches on quiet nets are not checked at all.
+* Couplings between the levels are in neither file. The partition's
+  abstract blocks Metal1 to TopMetal1 over its whole area, so the top's
+  extraction sees no partition wire and the partition's sees no top wire.
+  Couplings across a partition's edge, and to the wiring inside the SRAMs,
+  are missing.
+* For setup, launch and capture are different clock edges, and the
+  neighbours of the shared clock path can switch differently on each. The
+  reconvergence credit for the coupling on that shared path is then
+  optimistic. On the worst paths below the credit moved by 0.6 ps at most.
+
+Running
+~~~~~~~
+
+``tools/flat.mk`` holds the target. It uses the inputs that ``make
+flat-timing`` copies into ``FLAT_DIR``, writes one report for each mode and
+corner into ``FLAT_DIR/crosstalk`` and checks them with
+``scripts/check_crosstalk.py``, which writes ``summary.txt``. For every check
+a report gives the worst slack under the bound, the ten worst endpoints with
+their start points, and the full report of the worst path. The files are then
+read again at factor 1 and the same paths are timed again, so that the cost
+of the bound is known path by path and split into launch clock, data path,
+capture clock, reconvergence credit and the endpoint's setup or hold time.
+
+====================================================  ================================================
+variable                                              use
+====================================================  ================================================
+``FLAT_CROSSTALK_COUPLING`` (``2 0``)                 late and early factors
+``FLAT_CROSSTALK_SCOPE`` (``flat``)                   ``partition`` times the partition alone on its
+                                                      own SPEF and SDC, ``top`` the top with the
+                                                      partitions as their hand-off timing models
+``FLAT_CROSSTALK_DIR``                                reports and summary
+====================================================  ================================================
+
+The target fails on any of the following:
+
+* a session that stops, or a missing input file,
+* a report that is missing, cut off before its end, under another mode's or
+  corner's name, or made with other factors,
+* a line of the crosstalk part that is not understood, a missing figure, or
+  a worst path that is not the worst slack,
+* a negative slack among the worst slack and the ten paths of any check,
+* a loaded driver without parasitics, or a partly annotated driver.
+
+Results
+~~~~~~~
+
+``make flat-crosstalk FLAT_DIR=build/flat_xtalk`` on the sign-off outputs of
+R12 and Q11 (the release 1.0 build, commit 7b6c73d), with the scripts of this
+section in the working tree. The eight sessions took 41 s on four jobs, and
+the summary ended in ``flat crosstalk: pass``. Every loaded driver was
+annotated. At factor 1 the sessions gave the figures of the final run above
+to the picosecond.
+
+These margins are estimates from the bound, not sign-off figures. Setup at
+the slow corner keeps +1.219 ns (shift and capture) and +1.629 ns (func and
+mbist). Hold at the fast corner keeps +0.056 ns, and +0.097 ns at the slow
+corner. No slack is negative, so no path goes to the late repair stage.
+
+=====  ======  ==============  ==========  ==========  =========================================================  ==========
+check  corner  modes           WNS bound   WNS x1      worst path under the bound                                 that path
+                               (ns)        (ns)                                                                   at x1 (ns)
+=====  ======  ==============  ==========  ==========  =========================================================  ==========
+setup  slow    func, mbist     +1.629      +1.683      ``host_valid`` to ``u_host.mode3x3``                       +1.690
+setup  slow    shift, capture  +1.219      +1.609      ``rst_n`` to ``u_quad3/u_input.skid_word[139]`` (RESET_B)  +1.609
+hold   slow    all four        +0.097      +0.209      bank 0 ``w_data[17]`` to its SRAM's ``B_DIN[17]``          +0.389
+hold   fast    all four        +0.056      +0.080      bank 0 ``w_data[17]`` to its SRAM's ``B_DIN[17]``          +0.149
+=====  ======  ==============  ==========  ==========  =========================================================  ==========
+
+The cost of the bound on each worst path, the bound less factor 1, in ns:
+
+=====  ======  ==============  =======  ============  =========  =============  ===========  ==============
+check  corner  modes           slack    launch clock  data path  capture clock  CRPR credit  setup or hold
+                                                                                             time
+=====  ======  ==============  =======  ============  =========  =============  ===========  ==============
+setup  slow    func, mbist     -0.061   +0.001        +0.073     -0.002         0            +0.015
+setup  slow    shift, capture  -0.390   0             +0.382     0              0            -0.009
+hold   slow    all four        -0.292   -0.003        -0.231     +0.001         0            +0.057
+hold   fast    all four        -0.093   -0.001        -0.076     0.000          0            +0.017
+=====  ======  ==============  =======  ============  =========  =============  ===========  ==============
+
+The last column is what remains of the change in required time once the clock
+terms are taken off. It is the endpoint's setup or hold time following the
+data slew. The clock nets carry little coupling, so the clock terms stay
+within 3 ps and nearly all of the cost lies in the data paths. From the func
+fast report:
+
+.. code-block:: text
+
+   flat: crosstalk hold worst slack 0.0555
+   flat: crosstalk hold path 1 slack 0.0555 from u_accum.g_bank[0].u_bank.w_data[17]$_DFF_PN0_/Q to u_accum.g_bank[0].u_bank.u_sram.u_macro/B_DIN[17]
+   flat: crosstalk hold path 2 slack 0.0689 from u_quad1/u_map_read.sram_write_data[21]$_DFF_PN0_/Q to u_quad1/u_map_sram.u_macro/A_DIN[21]
+   ...
+   flat: crosstalk hold terms bound launch_clock 0.9107 data 0.2126 capture_clock 0.6761 crpr -0.0263 arrival 1.1233 required 1.0677 slack 0.0555
+   flat: crosstalk hold terms factor1 launch_clock 0.9116 data 0.2881 capture_clock 0.6759 crpr -0.0263 arrival 1.1997 required 1.0506 slack 0.1490
+
+The worst hold path is a bank's write data register into its SRAM, whose
+hold time rises as the data edge sharpens (0.351 to 0.368 ns at the fast
+corner). Of the 30.6 fF on the register's output net at the fast corner,
+24.1 fF is coupling. The next nine at the fast corner are the partitions' map
+write data into their SRAMs (+0.069 to +0.071 ns under the bound). In shift
+and capture the ten worst setup paths all run from ``rst_n`` into registers
+of ``u_quad3`` under the asynchronous input bound of 8.0 ns, where the long
+reset distribution gains 0.382 ns. In test the tester changes ``rst_n`` while
+the clocks are stopped, so most neighbours are quiet then and the bound is
+pessimistic on that path.
+
+The bound against single factors on every file, from the same inputs, in ns
+(slow hold as in func, which at factors 0, 0 reads 1 ps more than shift):
+
+========================  =============  ================  ==========  ==========
+factors (late, early)     setup, func    setup, shift      hold, slow  hold, fast
+========================  =============  ================  ==========  ==========
+1, 1 (flat timing)        +1.683         +1.609            +0.209      +0.080
+2, 2                      +1.633         +1.219            +0.226      +0.080
+0, 0                      +1.715         +1.895            +0.099      +0.056
+2, 0 (the bound)          +1.629         +1.219            +0.097      +0.056
+========================  =============  ================  ==========  ==========
+
+Each level alone
+~~~~~~~~~~~~~~~~
+
+For comparison, ``FLAT_CROSSTALK_SCOPE=partition`` and ``top`` ran the same
+bound on each level alone (6 s and 19 s on four jobs, both passing). The top
+alone reads the partitions' hand-off Liberty models from ``build/handoff/lib``
+of the same build, which hold no coupling of the partition. At factor 1 the
+partition alone gives +1.890 and +0.090 ns of setup and fast hold, against
+Q11's +1.891 and +0.090 ns, and the top alone gives +1.623 and +0.080 ns,
+against R12's +1.622 and +0.080 ns. Figures in ns, bound and factor 1 in
+parentheses:
+
+=======================  ===================  ===================  ===================  ===================
+level                    setup, func          setup, shift         hold, slow           hold, fast
+=======================  ===================  ===================  ===================  ===================
+partition alone          +1.830 (+1.890)      +3.277 (+3.406)      +0.254 (+0.294)      +0.068 (+0.090)
+top alone                +1.569 (+1.623)      +1.720 (+1.806)      +0.097 (+0.209)      +0.056 (+0.080)
+flat                     +1.629 (+1.683)      +1.219 (+1.609)      +0.097 (+0.209)      +0.056 (+0.080)
+=======================  ===================  ===================  ===================  ===================
+
+The partition's worst setup path under the bound is ``u_sums.out_row_sum[53]``
+to ``u_moments.out_offset_y[15]`` (data path +0.105 ns), and its worst hold
+path is its map write data into the SRAM. The worst hold of the flat design
+is the top's own. The shift setup path of the flat design, from ``rst_n``
+across the top into a partition, is seen at neither level alone.
+
+Failing on bad inputs
+~~~~~~~~~~~~~~~~~~~~~
+
+Each case was run into ``build/flat_xtalk/bad``, where ``README.txt`` gives
+the commands. The checker exits 1, and make exits 2 when a recipe fails.
+
+=============================================================  ================================================  ====
+input                                                          result                                            exit
+=============================================================  ================================================  ====
+the func fast report cut inside its list of ten paths          unparsed, not read again at factor 1              1
+the reports of factors 2, 2 checked as the bound (2, 0)        unparsed, coupling factors (2, 2) in all eight    1
+a report that does not exist                                   unparsed, missing                                 1
+a path's slack replaced by ``n/a``                             unparsed line                                     1
+the func fast report under the func slow name                  unparsed, holds ``func_fast_1p32V_m40C.rpt``      1
+``clk`` hold uncertainty 0.05 to 0.15 ns in a copy of the SDC  func fast hold WNS -0.044 ns, negative slack      2
+one factor in ``FLAT_CROSSTALK_COUPLING``                      session stops, must be two factors                2
+``FLAT_CROSSTALK_SCOPE=top`` with no partition models          no rule to make the missing model                 2
+``FLAT_TRIAL=placed``, no top parasitics                       session stops, factors need the top's parasitics  2
+=============================================================  ================================================  ====
+
+Not run and open
+~~~~~~~~~~~~~~~~
+
+* No timer here computes crosstalk delta delay or noise, so the margins above
+  are a bound by scaled capacitance, with the limits listed under Method.
+  They were not compared with a timer that models crosstalk.
+* Couplings between the levels and to the SRAMs' internal wiring are not
+  extracted.
+* Setup at the fast corner and the typical corner were not run under the
+  bound, as in flat timing.
+* The sessions ran on one timer only. A partition session on OpenSTA stopped
+  in the annotation count, whose ``report_net`` prints no load count, so no
+  figure was compared with a second timer.
