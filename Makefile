@@ -69,7 +69,8 @@ ci-layout:
 # Runs that need each other's outputs wait for them; the rest go side by side
 # (at most three at once). Every stage goes on after another stage fails, and
 # build/signoff/stages.txt records each one's wall time and exit status. The
-# top's sign-off needs the partition's, which judges the partition's GDS.
+# top's layout and sign-off read the partition's hand-off models, which are
+# written on the partition's sign-off parasitics, so the levels run in turn.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STAGES := build/signoff/stages.txt
 # The layout flow's own makefile builds some files as side effects, so a stage
@@ -80,7 +81,7 @@ stage_run = @mkdir -p build/signoff/stage; start=$$(date +%s); \
   echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(SIGNOFF_STAGES); \
   tail -n 3 build/signoff/stage/$(1).log
 
-.PHONY: signoff signoff-stages stage-layout-quad stage-signoff-quad stage-layout-top stage-signoff-top \
+.PHONY: signoff signoff-stages stage-layout-quad stage-signoff-quad stage-models-quad stage-layout-top stage-signoff-top \
   stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
 
 signoff:
@@ -96,7 +97,10 @@ stage-layout-quad:
 stage-signoff-quad: stage-layout-quad
 	$(call stage_run,signoff-quad,$(SIGNOFF) run signoff/cep_quad.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_quad)
 
-stage-layout-top: stage-layout-quad
+stage-models-quad: stage-signoff-quad
+	$(call stage_run,models-quad,$(STAGE_MAKE) models-quad)
+
+stage-layout-top: stage-models-quad
 	$(call stage_run,layout-top,$(STAGE_MAKE) synth-top && $(STAGE_MAKE) place-top && \
 	  $(STAGE_MAKE) cts-top global-route-top route-top final-top eco-top gds-top)
 
@@ -104,7 +108,7 @@ stage-signoff-top: stage-layout-top stage-signoff-quad
 	$(call stage_run,signoff-top,$(SIGNOFF) run signoff/cep_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_top)
 
 stage-flat: stage-signoff-quad stage-signoff-top
-	$(call stage_run,flat-timing,$(STAGE_MAKE) flat-timing-clean && $(MAKE) -j 4 flat-timing)
+	$(call stage_run,flat-timing,$(STAGE_MAKE) flat-timing-clean flat-crosstalk-clean && $(MAKE) -j 4 -k flat-timing flat-crosstalk)
 
 stage-grid: stage-signoff-quad stage-signoff-top
 	$(call stage_run,grid,$(STAGE_MAKE) em-quad em-top merged-grid)

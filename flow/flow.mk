@@ -133,7 +133,17 @@ views-quad: eco-quad
 signoff-quad: views-quad
 	$(SIGNOFF) run signoff/cep_quad.toml -j $(NUM_CORES) --out build/signoff/cep_quad
 
-floorplan-top place-top: $(QUAD_VIEWS)/cep_quad.lef
+# The top times the partition by its hand-off models, which are written on the
+# partition's sign-off parasitics, so the partition is signed off first.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LIB_DIR ?= $(HANDOFF_DIR)/lib
+export QUAD_MODELS = $(PROJECT)/$(HANDOFF_LIB_DIR)
+QUAD_MODEL_LIBS := $(foreach corner,slow typ fast,$(HANDOFF_LIB_DIR)/cep_quad_$(corner).lib)
+
+.PHONY: models-quad
+models-quad: $(QUAD_MODEL_LIBS)
+
+floorplan-top place-top: $(QUAD_VIEWS)/cep_quad.lef $(QUAD_MODEL_LIBS)
 
 $(QUAD_VIEWS)/cep_quad.lef:
 	$(MAKE) --no-print-directory place-quad

@@ -49,6 +49,9 @@ handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(handoff_corner_$(2)).spef
 HANDOFF_PORTS_cep_quad ?= pos_ready pos_valid
 HANDOFF_PORTS_cep_top ?= host_valid host_ready
 
+$(HANDOFF_SIGNOFF)/%.spef:
+	@echo "handoff: $@ is missing; run that level's sign-off first"; exit 1
+
 # router sessions
 # $(1) level, $(2) script, $(3) log, $(4) the session's own settings
 handoff_session = test -x "$(OPENROAD_EXE)" || { echo "handoff: no router in OPENROAD_EXE"; exit 1; }; \

@@ -5,6 +5,11 @@ design = "designs/cep_top.json"
 # thread in flat mode on the 3 mm die.
 patience = 6
 
+# The partition is timed by its hand-off models, written on its own sign-off
+# parasitics (make signoff builds them between the two levels).
+[vars]
+quad_models = "build/handoff/lib"
+
 [files]
 synth = "build/synth/cep_top/cep_top.v"
 def = "build/cep_top/results/ihp-sg13g2/cep_top/base/6_final.def"
@@ -38,7 +43,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "cep_quad"
 lef = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad.lef"
 gds = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/6_final.gds"
-lib = { slow = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad_slow.lib", typical = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad_typ.lib", fast = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad_fast.lib" }
+lib = { slow = "$quad_models/cep_quad_slow.lib", typical = "$quad_models/cep_quad_typ.lib", fast = "$quad_models/cep_quad_fast.lib" }
 
 [power]
 workload = "test=peak_workload"

@@ -85,7 +85,7 @@ foreach root {clk_tap0 clk_tap1 clk_tap2 clk_tap3 ro_clk} {
 # then be delayed to meet the groups.
 set quad_insertion {}
 foreach scene $scenes {
-  dict set quad_insertion $scene [view_insertion $::env(QUAD_VIEWS)/cep_quad_$scene.lib $::env(PARTITION_CLOCK_SLEW)]
+  dict set quad_insertion $scene [view_insertion $::env(QUAD_MODELS)/cep_quad_$scene.lib $::env(PARTITION_CLOCK_SLEW)]
 }
 set latest {}
 foreach quad [masters_of cep_quad] {

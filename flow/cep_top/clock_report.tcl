@@ -18,7 +18,7 @@ foreach scene [list $::env(BALANCE_SCENE) $::env(HOLD_SCENE)] {
   lappend lines [format "%s: %d clk registers, insertion delay %.3f ns (mean), late %.3f to %.3f ns, skew %.3f ns" \
     $scene [llength $late] $mean [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
     [expr { [tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early] }]]
-  set insertion [view_insertion $::env(QUAD_VIEWS)/cep_quad_$scene.lib $::env(PARTITION_CLOCK_SLEW)]
+  set insertion [view_insertion $::env(QUAD_MODELS)/cep_quad_$scene.lib $::env(PARTITION_CLOCK_SLEW)]
   foreach quad [lsort -command west_first_inst [masters_of cep_quad]] {
     set pin [pin_mid [$quad getName]/clk $scene]
     lappend lines [format "%s: %-8s clk pin %.3f ns, its registers %.3f ns, %+.3f ns from the mean" \

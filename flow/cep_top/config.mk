@@ -8,12 +8,16 @@ include $(PROJECT)/flow/common.mk
 export SYNTH_NETLIST_FILES = $(abspath $(TOP_NETLIST))
 export SDC_FILE = $(abspath $(TOP_SDC))
 
-# partitions as hardened blocks, from the partition's views and GDS
+# partitions as hardened blocks
+# The outline and GDS come from the partition's layout. Its timing models are
+# the hand-off models, written on the partition's sign-off parasitics, so the
+# top is built and signed off on the views that chip integration receives.
 export QUAD_VIEWS = $(PROJECT)/build/cep_quad/results/ihp-sg13g2/cep_quad/base
+export QUAD_MODELS ?= $(PROJECT)/build/handoff/lib
 export ADDITIONAL_LEFS += $(QUAD_VIEWS)/cep_quad.lef
-export ADDITIONAL_SLOW_LIBS += $(QUAD_VIEWS)/cep_quad_slow.lib
-export ADDITIONAL_FAST_LIBS += $(QUAD_VIEWS)/cep_quad_fast.lib
-export ADDITIONAL_TYP_LIBS += $(QUAD_VIEWS)/cep_quad_typ.lib
+export ADDITIONAL_SLOW_LIBS += $(QUAD_MODELS)/cep_quad_slow.lib
+export ADDITIONAL_FAST_LIBS += $(QUAD_MODELS)/cep_quad_fast.lib
+export ADDITIONAL_TYP_LIBS += $(QUAD_MODELS)/cep_quad_typ.lib
 export ADDITIONAL_GDS += $(QUAD_VIEWS)/6_final.gds
 
 # floorplan
