@@ -43,12 +43,12 @@ ended in SIGNOFF PASS cep_quad (29 checks) and R12 in SIGNOFF PASS cep_top
 the source runs.
 
 The generated tables are printed by ``scripts/integration_tables.py``, which
-reads the routed DEFs, the last sign-off outputs of the top, the merged grid
-outputs and the scan flush outputs in the build folder. The tables below were
-printed from the build of runs R12 and Q11. After a later run,
-``python3 scripts/integration_tables.py --section NAME`` prints the table
-named below each one again. The section ``fill`` reads the GDS and needs
-KLayout's Python module (``$PYTHON_EXE``).
+reads the routed DEFs, the last sign-off outputs of the top, the outputs of
+the merged grid and of the top's own grid, and the scan flush outputs in the
+build folder. The tables below were printed from the build of runs R12 and
+Q11. After a later run, ``python3 scripts/integration_tables.py --section
+NAME`` prints the table named below each one again. The section ``fill``
+reads the GDS and needs KLayout's Python module (``$PYTHON_EXE``).
 
 Outline
 -------
@@ -163,53 +163,58 @@ The chip feeds the block at ten of these strap ends, the taps. They are the
 only feed points of the block's IR drop and current density analyses.
 
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
-net  edge  y (um)    width (um)  layer      merged, P&R solver (mA)  merged, OpenROAD (mA)  top alone, sign-off (mA)  1.25 x worst (% of limit)
+net  edge  y (um)    width (um)  layer      merged, P&R solver (mA)  merged, OpenROAD (mA)  top alone, OpenROAD (mA)  1.25 x worst (% of limit)
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
-VDD  west  370.24    10.00       TopMetal2  27.58                    27.16                  29.36                     22.9
-VDD  west  970.24    10.00       TopMetal2  12.77                    12.50                  12.11                     10.0
-VDD  west  1,570.24  10.00       TopMetal2  9.02                     9.82                   9.66                      7.7
-VDD  east  610.24    10.00       TopMetal2  22.65                    23.01                  21.70                     18.0
-VDD  east  1,210.24  10.00       TopMetal2  13.79                    13.34                  13.00                     10.8
-VSS  west  670.24    10.00       TopMetal2  21.41                    22.29                  19.60                     17.4
-VSS  west  1,270.24  10.00       TopMetal2  13.27                    12.46                  12.07                     10.4
-VSS  east  310.24    10.00       TopMetal2  27.63                    27.92                  31.58                     24.7
-VSS  east  910.24    10.00       TopMetal2  13.82                    12.95                  12.56                     10.8
-VSS  east  1,510.24  10.00       TopMetal2  9.69                     10.20                  10.00                     8.0
+VDD  west  370.24    10.00       TopMetal2  28.07                    27.64                  29.89                     23.4
+VDD  west  970.24    10.00       TopMetal2  13.07                    12.78                  12.35                     10.2
+VDD  west  1,570.24  10.00       TopMetal2  9.26                     10.08                  9.93                      7.9
+VDD  east  610.24    10.00       TopMetal2  23.10                    23.47                  22.14                     18.3
+VDD  east  1,210.24  10.00       TopMetal2  14.12                    13.66                  13.31                     11.0
+VSS  west  670.24    10.00       TopMetal2  21.84                    22.74                  20.03                     17.8
+VSS  west  1,270.24  10.00       TopMetal2  13.60                    12.76                  12.35                     10.6
+VSS  east  310.24    10.00       TopMetal2  28.11                    28.41                  32.15                     25.1
+VSS  east  910.24    10.00       TopMetal2  14.13                    13.24                  12.81                     11.0
+VSS  east  1,510.24  10.00       TopMetal2  9.94                     10.47                  10.28                     8.2
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
 
-Generated, ``--section taps``, from the merged grid run of the final
-``make signoff`` (run record Merged supply grid, on runs R12 and Q11) and
-from the IR run of sign-off run R12.
+Generated, ``--section taps``, from the merged grid and the top's own grid
+of ``make merged-grid em-top`` on the outputs of sign-off runs R12 and Q11,
+with each cell's leakage bounded at the rated 125 C junction (run records
+Merged supply grid and Electromigration).
 
 The y figure is the centre of the strap. The west edge is at x = 0 and the
 east edge at x = 2,978.40 um. A tap's current is the sum of the currents in
 the solver's resistors that leave its feed square, a square of the strap's
 width at the edge. The currents are static, at the peak workload's power of
-102.99 mW (run R12, typical corner of 1.20 V and 25 C, activity of the
-testbench run ``peak_workload`` over its busy stretch), which draws 85.82 mA
-from each rail at 1.2 V. In every solution the five taps of a net add up to
-that current within 0.01 mA, and the script stops if they are more than 1%
-off.
+105.15 mW, which draws 87.62 mA from each rail at 1.2 V. That power is the
+internal and switching power of sign-off's power runs (R12 and Q11, typical
+corner of 1.20 V and 25 C, activity of the testbench run ``peak_workload``
+over its busy stretch) with every cell's leakage replaced by its bound at
+125 C and 1.20 V for the typical process (2.18 mW in all, against 0.02 mW at
+25 C). In every solution the five taps of a net add up to that current within
+0.01 mA, and the script stops if they are more than 1% off.
 
 The two merged solutions solve one grid of both levels, in which every cell
-of the partitions and of the top draws the power of its own level's sign-off
-power run. The P&R solver is the place-and-route tool's own, and OpenROAD's
-is the engine of sign-off's IR check. The third solution is the top's own
-sign-off IR run, in which each partition draws its current at its TopMetal1
-pins. The last column is 1.25 times the largest of the three currents over
-the LEF's DC limit of the 10 um strap (16 mA per um of TopMetal2, so
-160 mA). It bounds the strap at the tap from above, and the chip's own feed
-to each tap carries the same current.
+of the partitions and of the top draws its own level's power. The P&R solver
+is the place-and-route tool's own, and OpenROAD's is the engine of sign-off's
+IR check. The third solution is the top's own grid solved alone by OpenROAD,
+as sign-off's IR run feeds it, with each partition drawing its current at its
+TopMetal1 pins. The last column is 1.25 times the largest of the three
+currents over the LEF's DC limit of the 10 um strap (16 mA per um of
+TopMetal2, so 160 mA). It bounds the strap at the tap from above, and the
+chip's own feed to each tap carries the same current.
 
-From the taps, the drop to the worst cell pin is 0.861% of VDD and 0.834% of
-VSS on the merged grid (P&R solver, where OpenROAD gives 0.804% and 0.842%),
-against the block's share of 1.6% at the peak workload's power (Glockner-CEP
-specification, IR drop and electromigration). These figures come from the
-project's own merged grid run on R12 and Q11, whose report gives them at
-1.25 times the power (1.076% and 1.053% at worst). Sign-off's IR check of
-the top, which feeds each partition at its pins, gives 0.63% on both nets
-(run R12). The taps were held at exactly 1.2 V and 0 V, so the chip's drop
-up to the taps adds to these figures.
+From the taps, the drop to the worst cell pin at the peak workload's power is
+0.875% of VDD and 0.856% of VSS on the merged grid (VDD from the P&R solver,
+where OpenROAD gives 0.818%, and VSS from OpenROAD, where the P&R solver gives
+0.849%), against the block's share of 1.6% at the peak workload's power
+(Glockner-CEP specification, IR drop and electromigration). The merged grid's
+report gives them at 1.25 times the power (1.094% and 1.070% at worst). The
+top's own grid, which feeds each partition at its pins, gives 0.644% of VDD
+and 0.640% of VSS (OpenROAD) and 0.867% and 0.845% (P&R solver), where
+sign-off's IR check of the top gave 0.63% at 25 C (run R12). The taps were
+held at exactly 1.2 V and 0 V, so the chip's drop up to the taps adds to these
+figures.
 
 The supply pins of the routed DEF hold every TopMetal2 strap with both of its
 ends, not only the ten taps. A chip that also feeds other strap ends changes
@@ -596,12 +601,17 @@ empty. What the block's figures leave out or only estimate is listed here.
        chains without cell or wire delays. Shift timing rests on static
        timing, which passes at sign-off and in flat timing.
    * - tap currents
-     - static, at the average power of the peak workload, typical corner
-     - No dynamic drop and no peak current were computed, and the power run
-       is at the typical corner alone. The three solutions differ by up to
-       14% at one tap (27.63 to 31.58 mA at the VSS tap at 310.24 um).
+     - static, at the average power of the peak workload, leakage at 125 C
+     - No dynamic drop and no peak current were computed. Internal and
+       switching power are those of the typical corner at 25 C, and only the
+       leakage is taken at the rated junction, bounded for the typical
+       process. A die of the fast process corner would leak 4.34 times that
+       bound (112.42 mW in all), which gave 1.154% drop and 23.47% current
+       density at 1.25 times in a merged grid run of its own. The three
+       solutions differ by up to 14% at one tap (28.11 to 32.15 mA at the VSS
+       tap at 310.24 um).
    * - Metal1 rails of the merged grid
-     - worst 15.57% of the LEF limit (OpenROAD), 12.23% (P&R solver), at
+     - worst 15.70% of the LEF limit (OpenROAD), 12.36% (P&R solver), at
        1.25 times the currents
      - The P&R solver has no rail node between two via stacks, so it leaves
        out the cells' own current along the rail, and OpenROAD's figure
@@ -609,10 +619,10 @@ empty. What the block's figures leave out or only estimate is listed here.
    * - via current density
      - read per cut, as sign-off's notes read the LEF
      - Read per square micron of cut, as the LEF language defines it, the
-       merged grid's worst Via1 to Via4 (3.45%) and TopVia1 (17.32%) would
-       come to about 96% and 98% of the limit, over the 60% bar. These two
-       are the recorded figures of R12 times 27.7 and 5.67 (cuts of 0.19 and
-       0.42 um square), not a run of their own.
+       merged grid's worst Via1 to Via4 (3.51%) and TopVia1 (17.61%) would
+       come to about 97% and 100% of the limit, over the 60% bar. These two
+       are the merged grid's figures at 125 C times 27.7 and 5.67 (cuts of
+       0.19 and 0.42 um square), not a run of their own.
    * - fast corner
      - every fast-corner timing figure uses the SRAMs' fast views
      - The kit characterizes the SRAMs' fast views at -55 C, and the

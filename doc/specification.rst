@@ -594,9 +594,12 @@ top           1.0%   12.0 mV          the ten TopMetal2 taps to the partitions' 
 total         1.6%   19.2 mV
 ============  =====  ===============  ==================================================
 
-Current density is checked by the project's own script on every strap and
-via, at 1.25 times the currents of the sign-off IR run, against 60% of the
-DCCURRENTDENSITY of the technology LEF:
+The power for drop and current density is the peak workload's, with every
+cell's and SRAM's leakage bounded at the rated junction of 125 C (runs:
+Merged supply grid). Current density is checked by the project's own script on
+every strap and via, at 1.25 times the currents of each level's own grid and
+of the merged grid, each solved with one contact per cell supply pin, against
+60% of the DCCURRENTDENSITY of the technology LEF:
 
 =============  ===========  ===========
 layer          LEF limit    60%

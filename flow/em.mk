@@ -1,4 +1,4 @@
-# supply current density on the sign-off IR run's currents
+# supply grid: power at the rated junction, drop and current density
 
 EM_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 EM_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -8,31 +8,43 @@ EM_BAR ?= 60
 
 EM_LEFS_cep_quad := $(EM_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 EM_LEFS_cep_top := $(EM_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
-  build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad.lef
+  $(abspath build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad.lef)
 
-# the DEF is the one that the same sign-off run wrote, so widths and currents match
-em_run = mkdir -p build/em/$(1) && \
-  $(PYTHON) scripts/em_check.py build/signoff/$(1)/ir \
-    --def build/signoff/$(1)/layout/final.def \
-    --tech-lef $(EM_TECH_LEF) --macro-lef $(EM_CELL_LEF) \
-    $(foreach lef,$(EM_LEFS_$(1)),--macro-lef $(lef)) \
-    --net VDD --net VSS --scale $(EM_SCALE) --bar $(EM_BAR) \
-  | tee build/em/$(1)/em.rpt
+# power at the rated junction
+# Each cell's leakage is bounded at 125 C and 1.20 V from the kit's slow views,
+# times the typical over slow process ratio of the kit's device models; internal
+# and switching power stay those of the sign-off power run (typical corner).
+HOT_DIR := build/hot
+HOT_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HOT_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+HOT_LIBS := $(HOT_CELL_LIB)/sg13g2_stdcell_slow_1p35V_125C.lib $(HOT_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(HOT_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(HOT_SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+HOT_LEVELS := cep_quad cep_top
 
-.PHONY: em em-quad em-top
-em: em-quad em-top
+.PHONY: hot-power
+hot-power: $(foreach level,$(HOT_LEVELS),$(HOT_DIR)/$(level)/instances.tsv)
 
-em-quad:
-	set -o pipefail; $(call em_run,cep_quad)
+$(foreach level,$(HOT_LEVELS),$(HOT_DIR)/$(level)/instances.tsv) &: \
+    $(foreach level,$(HOT_LEVELS),build/signoff/$(level)/power/instances.tsv) $(HOT_LIBS) scripts/hot_leakage.py
+	mkdir -p $(HOT_DIR)
+	set -o pipefail; $(PYTHON) scripts/hot_leakage.py --cells $(word 1,$(HOT_LIBS)) --cells-low $(word 2,$(HOT_LIBS)) \
+	  $(foreach lib,$(wordlist 3,$(words $(HOT_LIBS)),$(HOT_LIBS)),--macro $(lib)) --spice $(HOT_DIR)/spice \
+	  $(foreach level,$(HOT_LEVELS),--level $(level)=build/signoff/$(level)/power/instances.tsv,$(HOT_DIR)/$(level)/instances.tsv) \
+	  | tee $(HOT_DIR)/leakage.rpt.tmp
+	mv $(HOT_DIR)/leakage.rpt.tmp $(HOT_DIR)/leakage.rpt
 
-em-top:
-	set -o pipefail; $(call em_run,cep_top)
+# The grid runs read these power tables, % standing for the level.
+# EM_POWER=build/signoff/%/power/instances.tsv gives the typical corner's.
+EM_POWER ?= $(HOT_DIR)/%/instances.tsv
+em_power = $(subst %,$(1),$(EM_POWER))
 
 # merged grid of both levels, fed only at the top's ten TopMetal2 taps
-# The top's and the partition's DEF and instance powers come from their sign-off
-# runs; the feed points are those of the top's sign-off configuration. The
-# merged grid is solved twice, by the place-and-route tool's solver (router)
-# and by OpenROAD's (openroad), whose meshes differ; each result is judged.
+# The top's and the partition's DEF come from their sign-off runs, the instance
+# powers from EM_POWER and the feed points from the top's sign-off
+# configuration. The merged grid is solved twice, by the place-and-route tool's
+# solver (router) and by OpenROAD's (openroad), whose meshes differ; each result
+# is judged.
 # Both solve at the peak workload's power. The grid is linear, so drop and
 # current density are judged at MERGED_SCALE times those of the solution.
 MERGED_DIR := build/merged
@@ -60,12 +72,12 @@ merged-grid: $(foreach solver,$(MERGED_SOLVERS),$(MERGED_DIR)/$(solver)/drop.rpt
   $(MERGED_DIR)/handoff.rpt
 
 $(MERGED_DIR)/merged.def: build/signoff/cep_top/layout/final.def build/signoff/cep_quad/layout/final.def \
-    build/signoff/cep_top/power/instances.tsv build/signoff/cep_quad/power/instances.tsv scripts/merge_grid.py
+    $(call em_power,cep_top) $(call em_power,cep_quad) scripts/merge_grid.py
 	mkdir -p $(MERGED_DIR)
 	set -o pipefail; $(PYTHON) scripts/merge_grid.py --top build/signoff/cep_top/layout/final.def \
 	  --block cep_quad=build/signoff/cep_quad/layout/final.def \
-	  --top-power build/signoff/cep_top/power/instances.tsv \
-	  --block-power cep_quad=build/signoff/cep_quad/power/instances.tsv \
+	  --top-power $(call em_power,cep_top) \
+	  --block-power cep_quad=$(call em_power,cep_quad) \
 	  --out $@.tmp --map $(MERGED_DIR)/map.tsv --powers $(MERGED_DIR)/powers.tsv \
 	  --regions $(MERGED_DIR)/regions.txt | tee $(MERGED_DIR)/merge.log
 	mv $@.tmp $@
@@ -125,3 +137,82 @@ picture-drop: $(MERGED_DIR)/$(MERGED_MAP_SOLVER)/drop.rpt scripts/drop_map.py
 	  --tap "VDD=$(call merged_sources,VDD)" --tap "VSS=$(call merged_sources,VSS)" \
 	  --scale $(MERGED_SCALE) --supply $(MERGED_SUPPLY) --limit $(MERGED_LIMIT) --solver $(MERGED_MAP_SOLVER) \
 	  --out doc/images/merged_drop.png
+
+# Each level's grid is solved alone, as sign-off's IR run feeds it: the
+# partition over its TopMetal1 pins, the top at its ten taps with each partition
+# drawing its own level's power at its pins. Sign-off's own solution joins a
+# cell's supply terminal to every rail node under the cell, so the levels are
+# solved again here with the one-contact cell LEF of the merged grid
+# (scripts/cell_contacts.py), by both solvers of the merged grid, and each
+# solution is judged. The drop is judged at the peak workload's power against
+# the level's share in its sign-off limits.
+EM_DIR := build/em
+EM_LEVELS := cep_quad cep_top
+EM_SOURCES_cep_quad = pins
+EM_SOURCES_cep_top = $(call merged_sources,$(1))
+EM_POWERS_cep_quad = --label cep_quad
+EM_POWERS_cep_top = --block cep_quad=$(call em_power,cep_quad)
+EM_POWER_FILES_cep_quad = $(call em_power,cep_quad)
+EM_POWER_FILES_cep_top = $(call em_power,cep_top) $(call em_power,cep_quad)
+em_share = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/$(1).limits.toml", "rb"))["limits"]["ir_drop_pct"])')
+
+.PHONY: em em-quad em-top em-signoff-quad em-signoff-top
+em: em-quad em-top
+
+em-quad: $(foreach solver,$(MERGED_SOLVERS),$(EM_DIR)/cep_quad/$(solver)/em.rpt $(EM_DIR)/cep_quad/$(solver)/drop.rpt)
+
+em-top: $(foreach solver,$(MERGED_SOLVERS),$(EM_DIR)/cep_top/$(solver)/em.rpt $(EM_DIR)/cep_top/$(solver)/drop.rpt)
+
+define em_level
+$(EM_DIR)/$(1)/powers.tsv: $$(EM_POWER_FILES_$(1)) scripts/level_powers.py scripts/merge_grid.py
+	mkdir -p $$(@D)
+	$$(PYTHON) scripts/level_powers.py --power $$(call em_power,$(1)) $$(EM_POWERS_$(1)) \
+	  --powers $$@.tmp --map $(EM_DIR)/$(1)/map.tsv
+	mv $$@.tmp $$@
+endef
+$(foreach level,$(EM_LEVELS),$(eval $(call em_level,$(level))))
+
+define em_solver
+$(EM_DIR)/$(1)/$(2)/%.current.csv: $(EM_DIR)/$(1)/powers.tsv build/signoff/$(1)/layout/final.def $(MERGED_CELL_LEF) \
+    scripts/merged_ir.tcl
+	test -x "$$(MERGED_EXE_$(2))" || { echo "em: no solver for $(2)"; exit 1; }
+	mkdir -p $$(@D)
+	rm -f $$@ $(EM_DIR)/$(1)/$(2)/$$*.voltage.csv
+	cd $(EM_DIR)/$(1)/$(2) && \
+	  MERGED_LEFS="$$(EM_TECH_LEF) $$(abspath $$(MERGED_CELL_LEF)) $$(EM_LEFS_$(1))" \
+	  MERGED_DEF=$$(abspath build/signoff/$(1)/layout/final.def) MERGED_POWERS=$$(abspath $(EM_DIR)/$(1)/powers.tsv) \
+	  MERGED_NET=$$* MERGED_VOLTS=$$(MERGED_SUPPLY) MERGED_SOURCES="$$(call EM_SOURCES_$(1),$$*)" MERGED_OUT=$$* \
+	  timeout $$(MERGED_TIMEOUT) $$(MERGED_EXE_$(2)) -no_splash -no_init -threads $$(MERGED_THREADS) -exit \
+	  $$(abspath scripts/merged_ir.tcl) > $$*.log 2>&1 || { tail -5 $$*.log; exit 1; }
+	grep -q '^merged_ir: finished' $(EM_DIR)/$(1)/$(2)/$$*.log
+	test -s $$@ && test -s $(EM_DIR)/$(1)/$(2)/$$*.voltage.csv
+
+$(EM_DIR)/$(1)/$(2)/em.rpt: $(EM_DIR)/$(1)/$(2)/VDD.current.csv $(EM_DIR)/$(1)/$(2)/VSS.current.csv scripts/em_check.py
+	set -o pipefail; $$(PYTHON) scripts/em_check.py $(EM_DIR)/$(1)/$(2) --def build/signoff/$(1)/layout/final.def \
+	  --tech-lef $$(EM_TECH_LEF) --macro-lef $$(MERGED_CELL_LEF) $$(foreach lef,$$(EM_LEFS_$(1)),--macro-lef $$(lef)) \
+	  --net VDD --net VSS --scale $$(EM_SCALE) --bar $$(EM_BAR) | tee $$@.tmp
+	mv $$@.tmp $$@
+
+$(EM_DIR)/$(1)/$(2)/drop.rpt: $(EM_DIR)/$(1)/$(2)/VDD.current.csv $(EM_DIR)/$(1)/$(2)/VSS.current.csv \
+    signoff/$(1).limits.toml scripts/merged_drop.py
+	set -o pipefail; $$(PYTHON) scripts/merged_drop.py $(EM_DIR)/$(1)/$(2) --map $(EM_DIR)/$(1)/map.tsv \
+	  --net VDD=$$(MERGED_SUPPLY) --net VSS=0 --supply $$(MERGED_SUPPLY) --scale 1 \
+	  --limit $$(call em_share,$(1)) | tee $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(foreach level,$(EM_LEVELS),$(foreach solver,$(MERGED_SOLVERS),$(eval $(call em_solver,$(level),$(solver)))))
+
+# the check on sign-off's own IR currents, whose mesh links each cell to every rail node under it
+em_signoff = mkdir -p $(EM_DIR)/$(1)/signoff && \
+  $(PYTHON) scripts/em_check.py build/signoff/$(1)/ir \
+    --def build/signoff/$(1)/layout/final.def \
+    --tech-lef $(EM_TECH_LEF) --macro-lef $(EM_CELL_LEF) \
+    $(foreach lef,$(EM_LEFS_$(1)),--macro-lef $(lef)) \
+    --net VDD --net VSS --scale $(EM_SCALE) --bar $(EM_BAR) \
+  | tee $(EM_DIR)/$(1)/signoff/em.rpt
+
+em-signoff-quad:
+	set -o pipefail; $(call em_signoff,cep_quad)
+
+em-signoff-top:
+	set -o pipefail; $(call em_signoff,cep_top)

@@ -1,20 +1,56 @@
 Electromigration
 ================
 
-The supply grid of ``cep_quad`` was checked for current density on the
-currents of its sign-off IR run. The rule is the specification's (IR drop and
-electromigration): every strap and via stays under 60% of the technology
-LEF's DCCURRENTDENSITY at 1.25 times the sign-off currents.
+The supply grids of ``cep_quad`` and ``cep_top`` are checked for current
+density on every strap and via. The rule is the specification's (IR drop and
+electromigration): every element stays under 60% of the technology LEF's
+DCCURRENTDENSITY at 1.25 times the peak workload's currents. The currents are
+those of each level's own grid, solved again with one contact for each cell's
+supply pin at the peak workload's power with leakage at 125 C. Up to release
+1.0 they were those of the level's sign-off IR run, at 25 C.
 
 Method
 ------
 
-Sign-off's IR run writes, for each supply net, every resistor of the grid
-with its current in amperes (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``).
-The file gives the two end nodes and their layers, but no width. The check
-(``scripts/em_check.py``, run by ``make em-quad``, ``make em-top`` and
-``make merged-grid`` from ``flow/em.mk``) takes the rest from the DEF that the same sign-off run wrote
-(``layout/final.def``):
+Currents
+~~~~~~~~
+
+``make em-quad`` and ``make em-top`` (``flow/em.mk``) solve each level's grid
+alone, with the DEF that the level's sign-off run wrote
+(``layout/final.def``), fed as sign-off's IR run feeds it:
+
+* The partition is fed over every shape of its own supply pins, the
+  TopMetal1 straps over their whole length (``MERGED_SOURCES=pins``).
+* The top is fed at the ten TopMetal2 taps of its sign-off configuration
+  alone, and each partition draws its level's total power at its TopMetal1
+  pins through the partition's LEF abstract.
+
+Every cell draws its power at 125 C from ``build/hot/LEVEL/instances.tsv``
+(Merged supply grid record, Power at 125 C). ``scripts/level_powers.py``
+writes the power of each instance and the level of each instance, and gives
+each partition placement of the top the total of the partition's table. The
+solver script is the merged grid's (``scripts/merged_ir.tcl``), which reads
+the one-contact copy of the cell LEF (``scripts/cell_contacts.py``). Sign-off's
+own solution joins each cell's supply terminal to every rail node under the
+cell with 1 mOhm links, which short the rail under the cells, and the
+one-contact copy removes them (Merged supply grid record, Metal1 rails). The
+grid is solved by both solvers of the merged grid, the place-and-route tool's
+and OpenROAD 26Q2, and each solution is checked on its own. The solver script
+stops on a macro without a power, so a partition missing from the top's table
+cannot drop out.
+
+Each level's drop is judged too, at the peak workload's power, against the
+level's share in its sign-off limits (``ir_drop_pct``, 0.6% for the
+partition and 1.0% for the top), by ``scripts/merged_drop.py``.
+
+The check
+~~~~~~~~~
+
+Each solution writes, for each supply net, every resistor of the grid with
+its current in amperes (``VDD.current.csv`` and ``VSS.current.csv``). The
+file gives the two end nodes and their layers, but no width. The check
+(``scripts/em_check.py``, run by ``make em-quad``, ``make em-top`` and ``make
+merged-grid``) takes the rest from the level's DEF and the LEFs:
 
 * A segment's width is that of the special-net wire that holds both of its
   ends. Where shapes overlap, the narrowest is taken. Segments in the SRAM's
@@ -36,11 +72,15 @@ The check fails on any element at or over 60%, on a layer that the LEF gives
 no limit, on a segment or via that it cannot place in the DEF, and on a
 missing file or a line that it cannot parse.
 
-The solver also meshes the standard cells' own Metal1 supply pins together
-with the rails, often with diagonal segments. Those segments (4,960 on VDD and
-5,519 on VSS in runs Q9 and Q11) lie inside the library's pin metal, carry no
-width of their own and are counted but not judged. Every other segment was
-found on a rail, stripe, strap or SRAM pin.
+The solver meshed the standard cells' own Metal1 supply pins together with
+the rails in sign-off's solution, often with diagonal segments (4,960 on VDD
+and 5,519 on VSS in Q11). Those segments lie inside the library's pin metal
+and were counted but not judged. With one contact for each cell there are
+none in any solution, and every segment was found on a rail, stripe, strap,
+via pad or SRAM pin.
+
+``make em-signoff-quad`` and ``make em-signoff-top`` still run the check on
+sign-off's own currents, as release 1.0 did.
 
 Limits
 ------
@@ -62,107 +102,112 @@ TopMetal2      16 mA/um             9.6 mA/um
 
 Cut-layer values are read per cut, as the sign-off command's notes and the
 comments of the sky130 technology LEF read them. The LEF language itself
-defines a cut layer's value per square micron of cut. Under that reading the limits of Via1 to Via4
-(0.19 um cuts) are 27.7 times lower and that of TopVia1 (0.42 um cuts) 5.7
-times lower. The partition's vias would still pass (see below).
+defines a cut layer's value per square micron of cut. Under that reading the
+limits of Via1 to Via4 (0.19 um cuts) are 27.7 times lower and that of
+TopVia1 (0.42 um cuts) 5.7 times lower. Each level's own vias would still pass
+(see below), and the merged grid's would not (Merged supply grid record).
 
 Partition results
 -----------------
 
-The figures come from the partition's sign-off run of ``signoff run
-signoff/cep_quad.toml`` that ended in ``SIGNOFF PASS cep_quad`` (peak
-workload, 14.855 mW, static drop 0.383 mV on VDD and 0.525 mV on VSS). Its
-``ir`` folder and DEF were copied before any later run could clear them.
+The final run is ``make -j 1 em-quad em-top merged-grid`` on the outputs of
+the partition's sign-off run Q11 and the top's run R12 (release 1.0, commit
+7b6c73d) with the power at 125 C, in 163 s for all three (Merged supply grid
+record, Results). Both solutions of the partition pass. OpenROAD's reports
+(``build/em/cep_quad/openroad``) end::
 
-==================  ===============  =========  =========  ========================
-layer               elements         VDD worst  VSS worst  worst place (um)
-==================  ===============  =========  =========  ========================
-Metal1              38,977 / 38,301  11.60%     17.18%     459.47, 309.96 (VSS)
-Via1 to Via3        722 / 695        1.30%      1.45%      466.80, 309.96 (VSS)
-Metal4 (SRAM pins)  320 / 360        1.15%      1.58%      16.09, 414.63 (VSS)
-Via4                1,046 / 1,055    1.30%      1.45%      466.80, 309.96 (VSS)
-Metal5              446 / 478        2.32%      1.64%      241.80, 333.96 (VDD)
-TopVia1             794 / 813        2.04%      1.50%      391.80, 333.96 (VDD)
-TopMetal1           868 / 861        0.00%      0.00%      fed along its length
-==================  ===============  =========  =========  ========================
+   PASS  em  worst 12.00% of the LEF limit (VDD Metal1)
+   PASS  drop VDD 0.046% (0.550 mV) at clkbuf_2_1__f__00046_, limit 0.6%
+   PASS  drop VSS 0.041% (0.491 mV) at load_slew1922, limit 0.6%
 
-Use is the current at 1.25 times the run's, in percent of the LEF limit for
-that element. The worst Metal1 segment carries 0.0756 mA against 0.44 mA
-(0.44 um rail), and the worst via 0.0578 mA against 4.0 mA (10 cuts).
+The first solver's reports end in ``PASS  em  worst 7.17% of the LEF limit (VDD
+Metal5)`` and a VDD drop of 0.045%.
 
-The grid has no Metal2 or Metal3 wires, only the via stacks through them.
-The worst element is a Metal1 rail segment beside a via stack, at 17.18% of
-the LEF limit against the bar of 60%. The result line was::
+Worst use of each layer over both nets, in percent of the LEF limit at 1.25
+times. Before is release 1.0's ``make em-quad`` on sign-off's currents of Q11
+(``build/r10_em_before``). The second column is the one-contact solve at
+25 C, run once by hand with ``EM_POWER=build/signoff/%/power/instances.tsv``
+into ``build/em_typical``, which parts the two causes.
 
-   PASS  em  worst 17.18% of the LEF limit (VSS Metal1)
+==================  ==================  ==================  ==================  ==================
+layer               before, sign-off's  one contact, 25 C   one contact,        one contact,
+                    currents, 25 C      (OpenROAD)          125 C (OpenROAD)    125 C (first
+                                                                                solver)
+==================  ==================  ==================  ==================  ==================
+Metal1              11.50% (VDD)        11.94% (VDD)        12.00% (VDD)        5.39% (VDD)
+Via1 to Via3        1.40%               1.42%               1.43%               1.43%
+Metal4 (SRAM pins)  1.58% (VSS)         1.58%               1.60%               0.17%
+Via4                1.40%               1.42%               1.43%               1.43%
+Metal5              2.32% (VDD)         2.32%               2.34%               7.17%
+TopVia1             2.04% (VDD)         2.04%               2.07%               2.02%
+TopMetal1           0.00%               0.00%               0.00%               0.00%
+drop VDD at peak    0.036% (0.436 mV)   0.045% (0.546 mV)   0.046% (0.550 mV)   0.045% (0.546 mV)
+drop VSS at peak    0.026% (0.311 mV)   0.041% (0.487 mV)   0.041% (0.491 mV)   0.041% (0.486 mV)
+==================  ==================  ==================  ==================  ==================
 
-The partition of runs Q8 and Q9 (rebuilt on the final RTL; Q9 is the same
-layout rebuilt on another machine) gave 11.50%, with the 10 off-cut VSS vias
-now placed at their wires' crossing. The final run, Q11, rebuilt the same
-netlist from a clean checkout of commit 7b6c73d, and ``make em-quad`` in its
-``make signoff`` (stage ``grid``) gives the same figures::
+The drop before is the worst drop of each net in the log of sign-off's IR
+check of Q11. The worst element is a VDD Metal1 rail segment beside the via
+stack at (291.80, 283.50) um, 0.0528 mA at 1.25 times on the 0.44 um rail
+(12.00%). With the rail no longer shorted under the cells, the drop rose by a
+quarter on VDD and by half on VSS, and the worst Metal1 segment by 0.4% of the
+limit. The heat added under 1% of each figure. The first solver has no rail
+node between two via stacks, so its Metal1 figure is low (Merged supply grid
+record). Its Metal5 worst is a 0.19 um piece that the check measures at the
+0.2 um extent of a via's landing pad, the narrowest shape that holds it. The
+grid has no Metal2 or Metal3 wires, only the via stacks through them, which
+only the first solver meshes (at most 0.27%).
 
-   PASS  em  worst 11.50% of the LEF limit (VDD Metal1)
+Release 1.0's partition (Q11) gave 11.50% on sign-off's currents. The
+partition of runs Q8 and Q9, before its 10 off-cut VSS vias were placed at
+their wires' crossing, gave 17.18% (VSS Metal1).
 
 Read per square micron of cut, the worst Via1 to Via4 use would be 40% and the
 worst TopVia1 use 12%.
 
-Failing input
--------------
-
-The check was run on a copy of the run's currents in ``build/em/bad/ir``, in
-which the current of the worst VSS Metal1 segment was raised from 6.048e-05 A
-to 3.000e-04 A with ``sed`` on that one line. It exited with 1::
-
-   over: VSS Metal1 85.23% (0.3750 mA on 0.440 um) at (459.470, 309.960) to (461.355, 309.960)
-   FAIL  em  1 elements at or over 60%, 0 errors
-
-It also failed, with exit 1, on a copy whose current on line 100 was made
-unreadable, on a copy of the technology LEF without the TopVia1 limit, and on
-a folder with no current files.
-
-Not checked
------------
-
-* The current along the partition's TopMetal1 straps in the partition's own
-  run: that run feeds every strap over its whole length, so the strap
-  segments carry no current (0.00% above). The merged grid judges them (see
-  `Merged grid`_).
-* The standard cells' own supply pin metal, as above.
-* The cell-pin segments above are the solver's 1 mOhm links from each cell's
-  terminal to every rail node under its pin, which short the rail under the
-  cell (see the Merged supply grid record, Metal1 rails). The Metal1 figures
-  of both levels' own checks rest on sign-off's solution with those links and
-  were not corrected; the merged grid, solved with one contact for each cell,
-  gives the partitions' rails at most 15.57% and the top's 12.59% (R12 and
-  Q11).
-
 Top
 ---
 
-``make em-top`` on the currents of the top's whole sign-off run R12 (static
-IR at the peak workload, fed only at the ten TopMetal2 taps, 0.63% drop on
-both nets), in the stage ``grid`` of the final ``make signoff``, passes::
+Both solutions of the top pass. OpenROAD's reports
+(``build/em/cep_top/openroad``) end::
 
-   PASS  em  worst 24.67% of the LEF limit (VSS TopMetal2)
+   PASS  em  worst 25.12% of the LEF limit (VSS TopMetal2)
+   PASS  drop VDD 0.644% (7.722 mV) at u_quad2, limit 1%
+   PASS  drop VSS 0.640% (7.674 mV) at u_quad1, limit 1%
 
-=========  =========  =========  ==================================================
-net        layer      worst use  place
-=========  =========  =========  ==================================================
-VDD        Metal1     14.47%     standard-cell rail
-VDD        TopMetal1  11.13%     u_quad0's TopMetal1 pin at x 71.56 um
-VDD        TopMetal2  16.82%     west tap at y 370.24 um
-VDD        TopVia2    7.15%      east edge, 25 cuts
-VSS        Metal1     17.77%     standard-cell rail
-VSS        TopMetal1  18.42%     u_quad3's TopMetal1 pin at x 2,915.60 um
-VSS        TopMetal2  24.67%     east tap at y 310.24 um
-VSS        TopVia2    10.53%     over u_quad3's pin at x 2,915.60 um, 10 cuts
-=========  =========  =========  ==================================================
+The first solver's reports end in ``PASS  em  worst 21.73% of the LEF limit (VSS
+TopMetal2)``, ``PASS  drop VDD 0.867% (10.408 mV) at u_quad2, limit 1%`` and
+0.845% on VSS.
 
-Against R10 the worst VDD Metal1 rail segment fell from 16.01% to 14.47%,
-and the VSS one from 18.56% to 17.77%. Both are single rail segments of the
-top, and the report does not show the cause. The other figures moved by
-under 1%.
+=========  =========  ================  ===============  ===============  ===============  ==================================================
+net        layer      before, sign-off  one contact,     one contact,     one contact,     place (OpenROAD, 125 C)
+                      currents, 25 C    25 C (OpenROAD)  125 C            125 C (first
+                                                         (OpenROAD)       solver)
+=========  =========  ================  ===============  ===============  ===============  ==================================================
+VDD        Metal1     14.47%            12.55%           12.63%           7.83%            standard-cell rail at (2,228.88, 1,168.02) um
+VDD        TopMetal1  11.13%            11.14%           11.33%           12.22%           u_quad0's TopMetal1 pin at x 71.56 um
+VDD        TopMetal2  16.82%            16.83%           17.12%           17.70%           west tap at y 370.24 um
+VDD        TopVia1    9.36%             9.38%            9.59%            5.80%            east edge at (2,905.98, 612.24) um, 4 cuts
+VDD        TopVia2    7.15%             7.16%            7.29%            8.00%            east edge, 25 cuts
+VSS        Metal1     17.77%            10.98%           11.05%           7.74%            standard-cell rail at (1,778.64, 1,081.08) um
+VSS        Metal4     7.67%             7.70%            7.90%            1.58%            bank SRAM pin at x 54.14 um
+VSS        TopMetal1  18.42%            18.43%           18.75%           12.65%           u_quad3's TopMetal1 pin at x 2,915.60 um
+VSS        TopMetal2  24.67%            24.70%           **25.12%**       21.73%           east tap at y 310.24 um
+VSS        TopVia2    10.53%            10.54%           10.72%           7.78%            over u_quad3's pin at x 2,915.60 um, 10 cuts
+both       drop       0.63%             0.633% (VDD)     0.644% (VDD)     0.867% (VDD)     VDD at ``u_quad2``'s pins
+=========  =========  ================  ===============  ===============  ===============  ==================================================
+
+Every other layer stays under 8% in every solution. The worst element is the
+VSS TopMetal2 strap beside the east tap at y 310.24 um, 40.19 mA at 1.25 times
+on 10 um, where the partitions' VSS current leaves for the east taps. The one
+contact brought the top's Metal1 rails down from 14.47% and 17.77% to 12.55%
+and 10.98%, since the links had sent the rails' current through the gaps
+between cells. The straps moved by under 0.05% of the limit with it and the
+vias by under 0.3%, and the heat added up to 2% of each figure. The top's drop
+is the partitions' pins on VDD (``u_quad2``) and on VSS (``u_quad1``, 0.640%
+OpenROAD, 0.845% first solver), against the top's share of 1.0%. The first
+solver's drop is a third above OpenROAD's, as it was on R10 (Merged supply
+grid record). Read per square micron of cut, the top's worst Via1 to Via4
+(Via4 1.69%) would be 47% and its worst TopVia1 (9.59%) 54%.
 
 Of the TopVia2 resistors, 312 (VDD) and 401 (VSS) have their nodes off the
 cuts; each was placed at the crossing of the wires that hold its nodes. With
@@ -176,9 +221,58 @@ Merged grid
 -----------
 
 The merged grid of both levels, fed only at the ten taps, is the Merged
-supply grid record. On R12 and Q11 its worst element is 21.81% of the LEF
-limit (the VSS TopMetal2 strap at the east tap, OpenROAD's solution). The
-partitions' Metal1 rails reach 15.57% and their TopMetal1 straps 5.55%. The
-47.27% on a Metal1 rail of ``u_quad3`` in that record's first run was a
-fault of OpenROAD's mesh, which joined each cell's supply terminal to every
-rail node under the cell.
+supply grid record. At 125 C its worst element is 22.20% of the LEF limit
+(the VSS TopMetal2 strap at the east tap, OpenROAD's solution). The
+partitions' Metal1 rails reach 15.70% and their TopMetal1 straps 5.65%.
+
+Failing inputs
+--------------
+
+On release 1.0, the check was run on a copy of Q11's currents in
+``build/em/bad/ir``, in which the current of the worst VSS Metal1 segment was
+raised from 6.048e-05 A to 3.000e-04 A with ``sed`` on that one line. It
+exited with 1::
+
+   over: VSS Metal1 85.23% (0.3750 mA on 0.440 um) at (459.470, 309.960) to (461.355, 309.960)
+   FAIL  em  1 elements at or over 60%, 0 errors
+
+It also failed, with exit 1, on a copy whose current on line 100 was made
+unreadable, on a copy of the technology LEF without the TopVia1 limit, and on
+a folder with no current files.
+
+The level targets were each run once by hand on a bad input into
+``build/em_bad``, and make exited with 2 each time. ``em_share=0.04`` sets the
+partition's drop share to 0.04% in place of its limit, and
+``EM_POWERS_cep_top=`` leaves out the partitions' power from the top's table.
+The top's solve was the OpenROAD one of VDD alone. The merged DEF has no
+block pins, so ``MERGED_SOURCES=pins`` on it was run with the solver alone,
+which exited with 1.
+
+====================================  =============================================================================
+input                                 result
+====================================  =============================================================================
+``make em-quad EM_BAR=5``             ``over: VDD Metal5 7.17% (0.0287 mA on 0.200 um) at (290.775, 283.500) ...``,
+                                      ``FAIL  em  42 elements at or over 5%, 0 errors`` (first solver)
+``make em-quad em_share=0.04``        ``FAIL  drop VDD 0.045% (0.546 mV) at clkbuf_2_1__f__00046_, limit 0.04%``,
+                                      ``FAIL  merged drop  0 errors``
+the top's VDD solve, no block power   ``4 macros have no power, first u_quad0 u_quad1 u_quad2 u_quad3``
+the merged DEF fed at its own pins    ``VDD has no block pin to feed it`` (``merged_ir.tcl``, exit 1)
+====================================  =============================================================================
+
+Not checked
+-----------
+
+* The current along the partition's TopMetal1 straps in the partition's own
+  solve: it feeds every strap over its whole length, as sign-off does, so the
+  strap segments carry no current (0.00% above). The merged grid judges them.
+* In the top's own solve, each partition's and each bank SRAM's current
+  enters through the solver's links from the macro's terminal to every node
+  on its pins, the same as in sign-off's run. The figures on the partitions'
+  TopMetal1 pins (18.75% at most) therefore rest on that arrangement. The
+  merged grid, which has the partitions' own grid in place, gives those
+  straps at most 5.65%.
+* The level drop above is this check's, not sign-off's. Sign-off's own IR
+  check still runs with the links at 25 C (partition 0.036%, top 0.63% in Q11
+  and R12).
+* Internal and switching power are at 25 C, and the leakage bound holds for
+  the typical process (Merged supply grid record, Not checked).

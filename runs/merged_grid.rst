@@ -34,9 +34,12 @@ final databases of both levels.
    levels. The partition's vias keep their definitions under a prefix. It
    also writes the map of each merged cell to its instance path, and each
    partition's outline (``regions.txt``).
-#. Each merged cell gets the power of its own level's sign-off power run
-   (``power/instances.tsv``, total power of each instance at the peak
-   workload). A cell without a row stops the merge.
+#. Each merged cell gets the power of its own level at the peak workload
+   and the rated junction, from ``build/hot/LEVEL/instances.tsv`` (see
+   `Power at 125 C`_). A cell without a row stops the merge. The make
+   variable ``EM_POWER`` names other tables, where ``%`` stands for the level
+   (``EM_POWER=build/signoff/%/power/instances.tsv`` takes the sign-off power
+   runs' own, at 25 C).
 #. ``scripts/cell_contacts.py`` writes a copy of the standard-cell LEF
    (``build/merged/cells.lef``) in which every supply pin is one 0.26 um
    contact in the middle of the cell's rail strip. Both solvers read this
@@ -88,102 +91,216 @@ own, and the worse figure of the two stands for the block.
 As a check of the feeding, the top's sign-off DEF of run R10 alone was solved
 the same way (its partitions as macros drawing the power of their own run):
 OpenROAD gave 0.63% on VDD at the peak workload, the figure of the top's own
-sign-off IR check, and the first solver gave 0.85%. This check was not
-repeated on R12, whose own sign-off IR check gives 0.63% again.
+sign-off IR check, and the first solver gave 0.85%. ``make em-top`` now
+solves the top's own grid so on every run (Electromigration record). On R12
+at 25 C (``EM_POWER=build/signoff/%/power/instances.tsv``, by hand) OpenROAD
+gave 0.633% on VDD, as sign-off's 0.63%, and the first solver 0.853%.
 
 Workload and power
 ------------------
 
 =========  ===================================  ===========================================  ==================
-level      power                                activity                                     at peak workload
+level      internal and switching power         activity                                     at peak workload,
+                                                                                             125 C
 =========  ===================================  ===========================================  ==================
-cep_top    top's sign-off run R12, power run    test ``peak_workload`` of the top-level      45.975 mW (cells)
+cep_top    top's sign-off run R12, power run    test ``peak_workload`` of the top-level      47.211 mW (cells)
            at the typical corner, 1.20 V, 25 C  testbench, busy window 22,681 to 161,886 ns
-cep_quad   partition's sign-off run Q11, same   the same test and window, in a partition of  14.253 mW each
+cep_quad   partition's sign-off run Q11, same   the same test and window, in a partition of  14.484 mW each
            corner                               the top-level testbench
-all                                                                                          102.987 mW
+all                                                                                          105.148 mW
 =========  ===================================  ===========================================  ==================
 
 The busy window is the stretch over which the test measures 4.000 events a
 cycle, one for each quadrant in every cycle, so the four partitions work
 alike and each merged partition draws the partition run's power. At 1.25
-times the grid carries 128.734 mW.
+times the grid carries 131.435 mW.
+
+Power at 125 C
+~~~~~~~~~~~~~~
+
+The sign-off power runs give each instance's leakage at the typical corner
+(1.20 V, 25 C), but the die runs at a junction of 125 C (Glockner-CEP block
+implementation specification, Interfaces and floorplan). ``make hot-power``
+(``flow/em.mk``, ``scripts/hot_leakage.py``) therefore copies each level's
+``power/instances.tsv`` into ``build/hot/LEVEL/instances.tsv`` with the same
+columns. Internal and switching power are kept, each leakage is replaced by a
+bound at 125 C and 1.20 V, and the total is summed again. Every grid run of
+``flow/em.mk`` reads these copies.
+
+The kit's only standard-cell views at 125 C are ``slow_1p08V_125C`` and
+``slow_1p35V_125C``, and its SRAM views at 125 C are ``slow_1p08V_125C``
+alone. The bound is built from them in three steps.
+
+#. A standard cell takes the largest leakage that the flow platform's
+   ``sg13g2_stdcell_slow_1p35V_125C.lib`` gives it, over its state-dependent
+   ``leakage_power`` values and its ``cell_leakage_power``. Leakage grows with
+   the supply, so the value at 1.35 V bounds the one at 1.20 V. The platform's
+   copy is the one that the layout flow and sign-off read (revision 0.1.3).
+#. An SRAM (``RM_IHPSG13_1P_512x32_c2_bm_bist`` in each partition,
+   ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the banks) has no view above
+   1.08 V, so its ``cell_leakage_power`` in the kit's ``slow_1p08V_125C`` view
+   (``libs.ref/sg13g2_sram/lib``) is multiplied by the largest ratio of the
+   1.35 V to the 1.08 V value (each the cell's largest) over the standard
+   cells of the platform's views. That ratio is 4.558 (``sg13g2_tielo``). The
+   tie and decap cells lie between 3.8 and 4.6, and every other cell between
+   1.41 and 1.64. The SRAMs become 5.956 uW (single port) and 8.690 uW (two
+   port), against 1.307 uW and 1.906 uW at 1.08 V.
+#. The ``slow`` views are characterized at the slow process corner. The kit's
+   models for ngspice were solved at 125 C on the inverter ``sg13g2_inv_1``
+   with the ``mos_ss`` section of ``cornerMOSlv.lib``, at 1.35 V, and gave
+   202.2 pW and 731.1 pW for its two input states, against 205.9 pW and
+   760.9 pW in ``slow_1p35V_125C``. The typical process leaks more, so every
+   bound is multiplied by the ratio of the off current at the ``mos_tt``
+   section to that at ``mos_ss``, for the low-voltage nmos (0.74/0.13 um) and
+   pmos (1.12/0.13 um) at 125 C, 1.20 V and zero gate voltage. The ratio is
+   8.67 for the nmos and 6.03 for the pmos, and the larger, 8.67, is used.
+   The typical inverter solved at 1.20 V leaks 3.47 nW at most, against its
+   bound of 6.60 nW.
+
+``make hot-power`` printed (``build/hot/leakage.rpt``)::
+
+   level                     leakage 25 C  bound 125 C  total before  total after
+   cep_quad                     0.0022 mW    0.2333 mW     14.253 mW    14.484 mW
+     cep_quad SRAMs             0.0002 mW    0.0517 mW             -            -
+   cep_top                      0.0098 mW    1.2462 mW     45.975 mW    47.211 mW
+     cep_top SRAMs              0.0026 mW    0.6029 mW             -            -
+   block (4 blocks)             0.0187 mW    2.1793 mW    102.987 mW   105.148 mW
+
+The block's leakage goes up from 0.019 mW to a bound of 2.18 mW, and its
+power at the peak workload from 102.99 mW to 105.15 mW (2.1%). The rows of
+``cep_top`` hold its own cells and SRAMs, and the block adds four
+partitions. The script stops on a cell that the views do not hold, on a
+view at another temperature or supply, on a row that it cannot read, when
+ngspice is missing or fails, when the slow inverter lies more than 10% from
+the view, and when the bound of the inverter falls below its typical
+solution.
+
+The fast process corner is not bounded by these figures. Its off current at
+125 C and 1.20 V is 37.62 times the slow one (nmos), 4.34 times the typical
+factor, and gives 9.45 mW of leakage and 112.42 mW in all. A merged grid of
+that power was run once by hand: ``scripts/hot_leakage.py`` with
+``--process-factor 37.62`` wrote its tables into ``build/hot_fast``, and
+``make merged-grid EM_POWER=build/hot_fast/%/instances.tsv
+MERGED_DIR=build/merged_fast`` gave 1.154% drop (VDD ``u_quad2``, first
+solver) and 23.47% current density (VSS TopMetal2 at the east tap, OpenROAD)
+at 1.25 times, both within their limits.
 
 Results
 -------
 
-The final run is the stage ``grid`` of the final ``make signoff`` (commit
-7b6c73d), which ran ``make em-quad em-top merged-grid`` one job at a time on
-the outputs of the top's sign-off run R12 and the partition's run Q11, with
-the cell contacts above, in 116 s. ``build/merged/handoff.rpt`` ends::
+The final run is ``make -j 1 em-quad em-top merged-grid``, as the grid stage
+of ``make signoff`` runs it, on the outputs of the top's sign-off run R12 and
+the partition's run Q11 (release 1.0, commit 7b6c73d), with the power at
+125 C above and the cell contacts. It built the power copies, both levels'
+own grids (Electromigration record) and the merged grid in 163 s, one job at
+a time, where the grid stage of the release took 116 s. An earlier run of the
+same step, with the same figures, took 217 s while other work shared the
+machine. ``build/merged/handoff.rpt`` ends::
 
-   PASS  drop 1.076% (12.911 mV) VDD u_quad2 (router), limit 2%
-   PASS  current density 21.81% VSS TopMetal2 outside (openroad), bar 60%
+   PASS  drop 1.094% (13.126 mV) VDD u_quad2 (router), limit 2%
+   PASS  current density 22.20% VSS TopMetal2 outside (openroad), bar 60%
    PASS  merged hand-off
 
-Against R10 and Q9, where this record was first run, the drops fell by about
-0.3% with the top's power (45.975 mW against 46.438 mW), and no current
-density moved by more than 1.5%.
+The release's merged grid, at 25 C, is kept in ``build/r10_merged_before``.
+Every drop and current density rose by at most 2% of itself, as the power did.
 
-Drop at 1.25 times the peak workload, worst cell pin of each level:
+==========================================  =================  =================
+figure at 1.25 times the peak workload      release 1.0, 25 C  125 C
+==========================================  =================  =================
+power of the block (1.25 times)             128.734 mW         131.435 mW
+worst VDD drop (first solver, ``u_quad2``)  12.911 mV, 1.076%  13.126 mV, 1.094%
+worst VDD drop (OpenROAD, ``u_quad2``)      12.066 mV, 1.006%  12.266 mV, 1.022%
+worst VSS rise (first solver, ``u_quad1``)  12.521 mV, 1.043%  12.730 mV, 1.061%
+worst VSS rise (OpenROAD, ``u_quad1``)      12.635 mV, 1.053%  12.842 mV, 1.070%
+worst current density (OpenROAD)            21.81%, 34.90 mA   22.20%, 35.51 mA
+worst current density (first solver)        21.59%             21.96%
+partitions' Metal1 rails (OpenROAD)         15.57%             15.70%
+partitions' TopMetal1 straps (OpenROAD)     5.55%, 3.33 mA     5.65%, 3.39 mA
+==========================================  =================  =================
+
+Drop at 1.25 times the peak workload and 125 C, worst cell pin of each level:
 
 =====  =========  ===================  ===================  ===========================
 net    level      first solver         OpenROAD             limit
 =====  =========  ===================  ===================  ===========================
-VDD    top        11.934 mV, 0.994%    11.044 mV, 0.920%
-VDD    u_quad0    8.955 mV, 0.746%     8.314 mV, 0.693%
-VDD    u_quad1    12.250 mV, 1.021%    11.366 mV, 0.947%
-VDD    u_quad2    12.911 mV, 1.076%    12.066 mV, 1.006%
-VDD    u_quad3    11.746 mV, 0.979%    10.992 mV, 0.916%
-VDD    worst      **1.076%**           1.006%               2% (24 mV), PASS
-VSS    top        11.678 mV, 0.973%    11.751 mV, 0.979%
-VSS    u_quad0    12.175 mV, 1.015%    12.252 mV, 1.021%
-VSS    u_quad1    12.521 mV, 1.043%    12.635 mV, 1.053%
-VSS    u_quad2    11.582 mV, 0.965%    11.736 mV, 0.978%
-VSS    u_quad3    8.783 mV, 0.732%     8.980 mV, 0.748%
-VSS    worst      1.043%               **1.053%**           2% (24 mV), PASS
+VDD    top        12.139 mV, 1.012%    11.235 mV, 0.936%
+VDD    u_quad0    9.109 mV, 0.759%     8.456 mV, 0.705%
+VDD    u_quad1    12.456 mV, 1.038%    11.557 mV, 0.963%
+VDD    u_quad2    13.126 mV, 1.094%    12.266 mV, 1.022%
+VDD    u_quad3    11.947 mV, 0.996%    11.180 mV, 0.932%
+VDD    worst      **1.094%**           1.022%               2% (24 mV), PASS
+VSS    top        11.876 mV, 0.990%    11.949 mV, 0.996%
+VSS    u_quad0    12.379 mV, 1.032%    12.456 mV, 1.038%
+VSS    u_quad1    12.730 mV, 1.061%    12.842 mV, 1.070%
+VSS    u_quad2    11.779 mV, 0.982%    11.934 mV, 0.994%
+VSS    u_quad3    8.931 mV, 0.744%     9.131 mV, 0.761%
+VSS    worst      1.061%               **1.070%**           2% (24 mV), PASS
 =====  =========  ===================  ===================  ===========================
 
 The worst pins are those of the clock buffer
 ``u_quad2/clkbuf_2_1__f__00046_`` at (1,774.80, 343.98) um on VDD and of the
-cell ``u_quad1/u_map_sram.u_macro_52`` at (1,051.20, 362.88) um on VSS. Both
-lie in the row of partitions, which the TopMetal2 straps above feed only where
-they cross the partitions' TopMetal1 straps. The top's worst pins are those of
-antenna diodes in the channels between the partitions (``partition_diode_791``
-on VDD, ``partition_diode_395`` on VSS). Fed at the partitions' pins, the top
-alone gave 0.63% on VDD at peak in its sign-off IR check (R12), that is 0.79%
-at 1.25 times.
+cell ``u_quad1/u_map_sram.u_macro_52`` at (1,051.20, 362.88) um on VSS, the
+same as at 25 C. Both lie in the row of partitions, which the TopMetal2
+straps above feed only where they cross the partitions' TopMetal1 straps. The
+top's worst pins are those of antenna diodes in the channels between the
+partitions (``partition_diode_791`` on VDD, ``partition_diode_395`` on VSS).
+Fed at the partitions' pins, the top's own grid gives 0.644% on VDD at peak
+(OpenROAD, 0.867% with the first solver), that is 0.81% at 1.25 times
+(Electromigration record).
 
-Current density at 1.25 times, worst element of each layer over both nets
-and both solvers, in percent of the LEF limit. Inside means inside a
-partition's outline, which also holds the top's TopMetal2 straps over it.
+Current density at 1.25 times and 125 C, worst element of each layer over
+both nets and both solvers, in percent of the LEF limit. Inside means inside
+a partition's outline, which also holds the top's TopMetal2 straps over it.
 
 ==========  ============================  ==============================  ============================  ==============================
 layer       inside, figure that stands    where (solution)                outside                       where (solution)
 ==========  ============================  ==============================  ============================  ==============================
-Metal1      15.57% (first solver 12.23%)  VDD rail, u_quad0 (OpenROAD)    12.59% (7.77%)                VDD rail of the top (OpenROAD)
-Via1-Via3   1.52% (1.51%)                 VSS, u_quad3 (OpenROAD)         1.39% (1.38%)                 VDD (OpenROAD)
-Metal4      11.48% (2.20%)                VSS map SRAM pin, u_quad0       8.04% (1.53%)                 VSS bank SRAM pin (OpenROAD)
-Via4        3.45% (1.51%)                 VDD, u_quad0 (OpenROAD)         1.71% (1.38%)                 VSS (OpenROAD)
-Metal5      16.24% (7.55%)                VDD over the map SRAM, u_quad0  7.98% (6.89%)                 VDD, east edge (OpenROAD)
-TopVia1     17.32% (5.98%)                VDD over the map SRAM, u_quad0  10.15% (5.58%)                VDD, east edge (OpenROAD)
-TopMetal1   5.55% (4.38%)                 VDD strap, u_quad0 (OpenROAD)   12.80% (12.36%)               VSS west ring (OpenROAD)
-TopVia2     5.34% (4.92%)                 VDD, u_quad0 (OpenROAD)         7.79% (7.71%)                 VSS west ring (OpenROAD)
-TopMetal2   12.91% (12.73%)               VSS strap, u_quad3 (OpenROAD)   **21.81%** (21.59%)           VSS east tap (OpenROAD)
+Metal1      15.70% (first solver 12.36%)  VDD rail, u_quad0 (OpenROAD)    12.66% (7.83%)                VDD rail of the top (OpenROAD)
+Via1-Via3   1.54% (1.53%)                 VSS, u_quad3 (OpenROAD)         1.40% (1.39%)                 VDD (OpenROAD)
+Metal4      11.67% (2.24%)                VSS map SRAM pin, u_quad0       8.25% (1.57%)                 VSS bank SRAM pin (OpenROAD)
+Via4        3.51% (1.53%)                 VDD, u_quad0 (OpenROAD)         1.76% (1.39%)                 VSS (OpenROAD)
+Metal5      16.51% (7.64%)                VDD over the map SRAM, u_quad0  8.16% (6.95%)                 VDD, east edge (OpenROAD)
+TopVia1     17.61% (6.08%)                VDD over the map SRAM, u_quad0  10.38% (5.71%)                VDD, east edge (OpenROAD)
+TopMetal1   5.65% (4.45%)                 VDD strap, u_quad0 (OpenROAD)   13.01% (12.56%)               VSS west ring (OpenROAD)
+TopVia2     5.43% (5.01%)                 VDD, u_quad0 (OpenROAD)         7.93% (7.85%)                 VSS west ring (OpenROAD)
+TopMetal2   13.12% (12.95%)               VSS strap, u_quad3 (OpenROAD)   **22.20%** (21.96%)           VSS east tap (OpenROAD)
 ==========  ============================  ==============================  ============================  ==============================
 
 The figure in parentheses is the first solver's on the same side. The worst
 element of the block is the VSS TopMetal2 strap beside the east tap at y
-310.24 um, 34.9 mA at 1.25 times on 10 um (21.81%), where the partitions'
-VSS current leaves for the east taps. The partitions' TopMetal1 straps, which
-neither level's own run judged, carry at most 3.33 mA at 1.25 times on their
-4 um width (5.55%).
+310.24 um, 35.51 mA at 1.25 times on 10 um (22.20%), where the partitions'
+VSS current leaves for the east taps. The partitions' TopMetal1 straps carry
+at most 3.39 mA at 1.25 times on their 4 um width (5.65%).
+
+Current of each tap at the peak workload, in mA, before and after (the same
+feed squares as the integration notes' tap table):
+
+===  ====  ========  ==============  ==============  ==============  ==============
+net  edge  y (um)    first solver,   first solver,   OpenROAD,       OpenROAD,
+                     25 C            125 C           25 C            125 C
+===  ====  ========  ==============  ==============  ==============  ==============
+VDD  west  370.24    27.58           28.07           27.16           27.64
+VDD  west  970.24    12.77           13.07           12.50           12.78
+VDD  west  1,570.24  9.02            9.26            9.82            10.08
+VDD  east  610.24    22.65           23.10           23.01           23.47
+VDD  east  1,210.24  13.79           14.12           13.34           13.66
+VSS  west  670.24    21.41           21.84           22.29           22.74
+VSS  west  1,270.24  13.27           13.60           12.46           12.76
+VSS  east  310.24    27.63           28.11           27.92           28.41
+VSS  east  910.24    13.82           14.13           12.95           13.24
+VSS  east  1,510.24  9.69            9.94            10.20           10.47
+===  ====  ========  ==============  ==============  ==============  ==============
+
+Each net's taps carry 85.82 mA at 25 C and 87.62 mA at 125 C in both
+solutions. The top's own grid at 125 C puts up to 32.15 mA on the VSS tap at
+310.24 um.
 
 The drop map was drawn from OpenROAD's solution on R10 and Q9 and was not
-drawn again for R12, whose worst pin drops lie within 0.04 mV of R10's. In
-that map the partitions lie between 3.5 and 12.7 mV at 1.25 times and the
-bank band mostly between 3 and 6 mV. ``u_quad0`` is the lowest on VDD and
-``u_quad3`` on VSS, each nearest the side with three taps of its net.
+drawn again for R12 or for 125 C, whose worst pin drops lie within 0.2 mV of
+R10's. In that map the partitions lie between 3.5 and 12.7 mV at 1.25 times
+and the bank band mostly between 3 and 6 mV. ``u_quad0`` is the lowest on
+VDD and ``u_quad3`` on VSS, each nearest the side with three taps of its
+net.
 
 Metal1 rails
 ------------
@@ -320,25 +437,50 @@ first solver's VDD drop of ``u_quad2`` set to 25 mV           ``FAIL  drop 2.083
 one VSS voltage made unreadable, for the drop map             ``VSS.voltage.csv:100: cannot parse '...,nan?'``, no picture
 ============================================================  ==========================================================================
 
-The EM check's own failing inputs are in the Electromigration record.
+The power at 125 C and the tap table were each run once by hand on a bad
+input, into ``build/hot_bad`` and ``build/em_bad``. Each exited with 1, but
+for the Python session, which called the script's check and caught its
+error:
+
+============================================================  ==========================================================================
+input                                                         result
+============================================================  ==========================================================================
+``slow_1p35V_125C`` with ``sg13g2_inv_1`` ``A&!Y`` doubled    ``sg13g2_inv_1 A&!Y: the ss devices give 731.1 pW against 1521.7 pW in
+                                                              ...inv_doubled.lib, over 10% apart``
+no ngspice on the path                                        ``no ngspice on PATH``
+a power row of the unknown cell ``sg13g2_nand2_9``            ``...slow_1p35V_125C.lib: no cell sg13g2_nand2_9``
+a power row whose total reads ``nan?``                        ``nan.tsv:100: cannot parse 'FILLER_0_334 ... nan?'``
+the typical inverter set to 10 nW in a Python session         ``sg13g2_inv_1: the bound 6598.7 pW is below the tt devices' 10000.0 pW``
+the top's currents at 125 C with its powers at 25 C           ``top alone, OpenROAD, VDD: the taps carry 87.63 mA in all, the cells draw
+                                                              85.82 mA`` (``integration_tables.py --section taps``)
+============================================================  ==========================================================================
+
+The EM check's own failing inputs, and those of each level's own grid, are in
+the Electromigration record.
 
 Not checked
 -----------
 
 * On the SRAMs' supply (Metal4 pins, Via4, Metal5 and TopVia1 over the map
   SRAM of ``u_quad0``) and on the top's Metal1 rails, OpenROAD's figures are
-  1.6 to 5 times the first solver's (TopVia1 17.35% against 5.99%, Metal4
-  11.51% against 2.21%). No hand calculation decides there, and the worse
-  figure stands.
+  1.6 to 5 times the first solver's (TopVia1 17.61% against 6.08%, Metal4
+  11.67% against 2.24% at 125 C). No hand calculation decides there, and the
+  worse figure stands.
 * Sign-off's own IR runs use OpenROAD on each level's grid with the cells'
-  supply pins as drawn, so they carry the same links. Their drop (partition
-  0.036%, top 0.63% at peak in Q11 and R12) and the levels' own EM checks,
-  which read their currents (Metal1 11.50% and 17.77%), were not rerun with
-  cut contacts. In the merged grid the cut raised OpenROAD's drop by 3% to
-  4% (R10).
-* The power is the sign-off power run's, at the typical corner (1.20 V,
-  25 C). Leakage at the rated 125 C junction is higher and is not in these
-  figures.
+  supply pins as drawn, so they carry the same links, at 25 C. Their drop
+  (partition 0.036%, top 0.63% at peak in Q11 and R12) stays as sign-off
+  measured it. Each level's own grid was solved again with cut contacts at
+  125 C, and the levels' EM checks now read those currents (Electromigration
+  record).
+* Internal and switching power are the sign-off power runs', at the typical
+  corner of 1.20 V and 25 C. Only the leakage is taken at 125 C, and the
+  change of internal power with temperature was not computed.
+* The leakage bound holds for the typical process. The fast process corner
+  was run once by hand, as above, and is not part of ``make merged-grid``.
+* The SRAMs' growth from 1.08 V to 1.20 V is taken from the standard cells,
+  since the kit gives no SRAM view at 125 C above 1.08 V. The process factor
+  comes from one nmos and one pmos size at the minimum length, and other
+  sizes, stacks and the SRAMs' own devices were not solved.
 * Currents are static, at the peak workload's average power; no dynamic drop
   or peak current is computed.
 * A cell's current enters its rail at the middle of the cell, not along its

@@ -17,6 +17,7 @@ TOP_GDS = "build/cep_top/results/ihp-sg13g2/cep_top/base/6_final.gds"
 LAYER_PROPERTIES = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
 TOP_SIGNOFF = "build/signoff/cep_top"
 MERGED = "build/merged"
+TOP_GRID = "build/em/cep_top"
 SCAN = "build/sim/scan_final"
 CONFIG = "signoff/cep_top.toml"
 SECTIONS = ["outline", "pins", "budgets", "clocks", "taps", "scan", "edges"]
@@ -24,6 +25,7 @@ CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ["func", "capture", "mbist", "shift"]
 SHAPES = {"STRIPE": "strap", "RING": "ring", "FOLLOWPIN": "rail", "DRCFILL": "grid fill"}
 SOLVERS = [("merged, P&R solver", "router"), ("merged, OpenROAD", "openroad")]
+TOP_SOLVER = ("top alone, OpenROAD", "openroad")
 
 
 class TableError(Exception):
@@ -377,14 +379,18 @@ def tap_currents(path, squares, net, units):
     return totals
 
 
-def taps(top, config, signoff, merged, supply):
+def grid_power(folder):
+    try:
+        with open(Path(folder) / "powers.tsv", newline="") as handle:
+            return sum(float(row["watts"]) for row in csv.DictReader(handle, delimiter="\t"))
+    except (OSError, KeyError, ValueError) as error:
+        raise TableError(f"cannot read {Path(folder) / 'powers.tsv'}: {error}")
+
+
+def taps(top, config, merged, top_grid, supply):
     squares = source_squares(config, top)
-    report = json.loads(read_text(Path(signoff) / "report.json"))
-    merged_power = 0.0
-    for row in csv.DictReader(open(Path(merged) / "powers.tsv"), delimiter="\t"):
-        merged_power += float(row["watts"])
-    solutions = [(label, Path(merged) / solver, merged_power) for label, solver in SOLVERS]
-    solutions.append(("top alone, sign-off", Path(signoff) / "ir", report["figures"]["power_mw"] / 1000))
+    solutions = [(label, Path(merged) / solver, grid_power(merged)) for label, solver in SOLVERS]
+    solutions.append((TOP_SOLVER[0], Path(top_grid) / TOP_SOLVER[1], grid_power(top_grid)))
     currents = {}
     checks = []
     for label, folder, watts in solutions:
@@ -530,6 +536,7 @@ def main():
     parser.add_argument("--quad-def", default=QUAD_DEF)
     parser.add_argument("--signoff", default=TOP_SIGNOFF)
     parser.add_argument("--merged", default=MERGED)
+    parser.add_argument("--top-grid", default=TOP_GRID, help="the top's own grid solve of make em-top")
     parser.add_argument("--scan", default=SCAN)
     parser.add_argument("--config", default=CONFIG)
     parser.add_argument("--supply", type=float, default=1.2)
@@ -544,7 +551,7 @@ def main():
             "pins": lambda: pins(top),
             "budgets": lambda: budgets(top, args.signoff),
             "clocks": lambda: clocks(args.signoff),
-            "taps": lambda: taps(top, args.config, args.signoff, args.merged, args.supply),
+            "taps": lambda: taps(top, args.config, args.merged, args.top_grid, args.supply),
             "scan": lambda: scan(top, args.scan),
             "edges": lambda: edges(top),
             "fill": lambda: fill(args.gds, args.layer_properties),

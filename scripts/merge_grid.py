@@ -11,9 +11,9 @@ orientation stops the merge. Signal nets are left out; the IR solver needs the
 supply nets, the cells and their powers only. Filler and tap cells are left
 out (--drop), since they draw no current.
 
-With the power options, each merged component gets the power of the sign-off
-power run of its own level (power/instances.tsv); a component with no row
-stops the merge.
+With the power options, each merged component gets the power of its own
+level's table (the sign-off power run's power/instances.tsv, or its copy with
+leakage at the rated junction); a component with no row stops the merge.
 
 The map lists each merged component with the top-level instance path that its
 power comes from: for a component of a block, the block instance's name, a '/'
