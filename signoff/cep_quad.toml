@@ -98,3 +98,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL declares the scan ports and ties scan_out low"
+
+# the memory test against stuck read bits, forced into the SRAM models by a
+# bound module, since the main testbench may not reach inside the design
+[[extra_bench]]
+top = "cep_tb"
+files = [
+  "rtl/cep_bank_map.sv",
+  "rtl/cep_bank_sram.sv",
+  "rtl/cep_queue.sv",
+  "rtl/cep_bank.sv",
+  "rtl/cep_source.sv",
+  "rtl/cep_accum.sv",
+  "rtl/cep_reset_ctrl.sv",
+  "rtl/cep_host.sv",
+  "rtl/cep_counters.sv",
+  "rtl/cep_readout.sv",
+  "rtl/cep_async_fifo.sv",
+  "rtl/cep_ro_port.sv",
+  "rtl/cep_mbist_ctrl.sv",
+  "rtl/cep_top.sv",
+  "tb/cep_tb.sv",
+  "tb/sram_fault.sv"
+]
+plusargs = [
+  "+test=mbist_fault +fault_value=0",
+  "+test=mbist_fault +fault_value=1",
+  "+test=mbist_fault +fault_sram=0 +fault_value=1",
+  "+test=mbist_fault +fault_sram=10 +fault_value=0"
+]

@@ -107,3 +107,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL declares the scan ports and ties the scan outputs low"
+
+# the memory test against stuck read bits, forced into the SRAM models by a
+# bound module, since the main testbench may not reach inside the design
+[[extra_bench]]
+top = "cep_tb"
+files = [
+  "tb/cep_tb.sv",
+  "tb/sram_fault.sv"
+]
+plusargs = [
+  "+test=mbist_fault +fault_value=0",
+  "+test=mbist_fault +fault_value=1",
+  "+test=mbist_fault +fault_sram=0 +fault_value=1",
+  "+test=mbist_fault +fault_sram=10 +fault_value=0"
+]

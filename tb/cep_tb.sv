@@ -36,6 +36,9 @@ module cep_tb;
   // March C- makes ten accesses to every word, one a cycle on the map SRAM's single port
   localparam int MARCH_CYCLES = 10 * 512;
 
+  // clk cycles from mbist_start to mbist_done, the accesses and eight register stages
+  localparam int MBIST_CYCLES = 5128;
+
   localparam int OUT_DROPPED = -1;
   localparam int OUT_GONE = -2;
 
@@ -204,6 +207,7 @@ module cep_tb;
 
   longint mbist_mode_cycles;
   longint mbist_off_cycles;
+  logic [4+N_BANKS-1:0] fault_bits;
 
   // model state
   logic [31:0] map_now [4][512];
@@ -681,7 +685,7 @@ module cep_tb;
       mbist_mode_cycles = 0;
       mbist_off_cycles++;
     end
-    if (checks_on && rst_n && mbist_fail !== '0)
+    if (checks_on && rst_n && (mbist_fail & ~fault_bits) !== '0)
       fail($sformatf("mbist_fail is %b", mbist_fail));
     if (checks_on && mbist_off_cycles > 8 && mbist_done !== 1'b0)
       fail($sformatf("mbist_done is %b out of memory test mode", mbist_done));
@@ -899,12 +903,28 @@ module cep_tb;
     end
   end
 
-  // readout reset drops ro_valid at once
+  // readout reset clears the output register at once
   always @(negedge ro_rst_n) begin
     if (checks_on) begin
       #0.05;
       if (ro_valid !== 1'b0)
         fail("ro_valid still 1 after ro_rst_n fell");
+      if (ro_last !== 1'b0 || ro_data !== 32'h0)
+        fail($sformatf("ro_data %08h, ro_last %b just after ro_rst_n fell", ro_data, ro_last));
+    end
+  end
+
+  // core reset acts at once, with no clk edge
+  always @(negedge rst_n) begin
+    if (checks_on) begin
+      #0.05;
+      for (int q = 0; q < 4; q++)
+        if (ev_ready[q] !== 1'b0)
+          fail($sformatf("ev%0d_ready still %b after rst_n fell", q, ev_ready[q]));
+      if (host_ready !== 1'b0)
+        fail($sformatf("host_ready still %b after rst_n fell", host_ready));
+      if (mbist_done !== 1'b0 || mbist_fail !== '0)
+        fail($sformatf("mbist_done %b, mbist_fail %b just after rst_n fell", mbist_done, mbist_fail));
     end
   end
 
@@ -1287,7 +1307,7 @@ module cep_tb;
   // map entries 320 to 327 (bin_x 20) hold the offsets at the ends of the range
   localparam int EDGE_BASE = 320;
 
-  task automatic bring_up(int variant);
+  task automatic release_resets();
     rst_n = 0;
     ro_rst_n = 0;
     cycles(6);
@@ -1298,6 +1318,10 @@ module cep_tb;
     ro_rst_n = 1;
     ready_after_core_reset();
     cycles(RO_SETTLE);
+  endtask
+
+  task automatic bring_up(int variant);
+    release_resets();
     for (int q = 0; q < 4; q++)
       load_map(q, variant);
     host_wait();
@@ -1955,7 +1979,7 @@ module cep_tb;
   endtask
 
   // a start of 0 cycles is held until the test has finished
-  task automatic run_mbist(int start_cycles, bit check_done_falls);
+  task automatic run_mbist(int start_cycles, bit check_done_falls, logic [4+N_BANKS-1:0] expected = '0);
     int waited;
     longint started;
     @(negedge clk);
@@ -1984,12 +2008,14 @@ module cep_tb;
     $display("FIGURE mbist_cycles %0d", cycle - started);
     if (cycle - started < MARCH_CYCLES)
       fail($sformatf("mbist_done rose %0d cycles after the start, before March C- could end", cycle - started));
+    if (cycle - started > MBIST_CYCLES)
+      fail($sformatf("mbist_done rose %0d cycles after the start, %0d expected", cycle - started, MBIST_CYCLES));
     for (int i = 0; i < 20; i++) begin
       @(posedge clk);
       if (mbist_done !== 1'b1)
         fail("mbist_done did not hold");
-      if (mbist_fail !== '0)
-        fail($sformatf("mbist_fail is %b", mbist_fail));
+      if (mbist_fail !== expected)
+        fail($sformatf("mbist_fail is %b, %b expected", mbist_fail, expected));
     end
 
     // the level of mbist_start after its rise starts nothing
@@ -2002,6 +2028,109 @@ module cep_tb;
           fail("mbist_done fell when mbist_start fell");
       end
     end
+  endtask
+
+  // Word a after the first n accesses of March C-: 0 or 1 for all zeros or
+  // all ones, -1 before element 0 has written it. Word a is written at access
+  // a, then in each element of two operations by its second one.
+  function automatic int march_word(int a, int n);
+    /*verilator no_inline_task*/
+    int value;
+    value = -1;
+    if (n > a)
+      value = 0;
+    if (n > 512 + 2 * a + 1)
+      value = 1;
+    if (n > 1536 + 2 * a + 1)
+      value = 0;
+    if (n > 2560 + 2 * (511 - a) + 1)
+      value = 1;
+    if (n > 3584 + 2 * (511 - a) + 1)
+      value = 0;
+    return value;
+  endfunction
+
+  // Word a of a test cut after the given cycles, -1 unless certain. Of the
+  // stages around the accesses, any number may come before the first one.
+  function automatic int march_cut(int a, int length);
+    /*verilator no_inline_task*/
+    int value;
+    value = march_word(a, length);
+    for (int n = length - (MBIST_CYCLES - MARCH_CYCLES); n < length; n++)
+      if (march_word(a, n) != value)
+        return -1;
+    return value;
+  endfunction
+
+  // the map entries and bank counts that a cut test leaves
+  function automatic void model_cut_test(int length);
+    int value;
+    int x;
+    int y;
+    forget_maps();
+    for (int q = 0; q < 4; q++)
+      for (int a = 0; a < 512; a++) begin
+        value = march_cut(a, length);
+        if (value >= 0)
+          write_map(q, a, value ? 32'hffff_ffff : 32'h0);
+      end
+    for (int b = 0; b < BINS; b++) begin
+      x = b % WIDTH;
+      y = b / WIDTH;
+      value = march_cut(8 * y + x / 2 / N_BANKS, length);
+      lo[b] = value == 1 ? SATURATED : 0;
+      hi[b] = value == 0 ? 0 : SATURATED;
+    end
+    histogram_exact = 0;
+  endfunction
+
+  // core reset in the middle of a cycle in memory test mode, which is left
+  // while the reset holds
+  task automatic reset_memory_test();
+    #(clk_period / 4.0);
+    rst_n = 0;
+    core_reset_seen();
+    cycles(2);
+    @(negedge clk);
+    mbist_start = 0;
+    mbist_mode = 0;
+    cycles(2);
+    @(negedge clk);
+    rst_n = 1;
+    ready_after_core_reset();
+    cycles(RO_SETTLE);
+  endtask
+
+  // March C- cut by a core reset after the given cycles. The SRAMs keep what
+  // it wrote: the bank words are read in a frame, and every map entry that
+  // is certain is read by one event, whose bin shows an offset of 0 or -1.
+  task automatic cut_mbist(int length);
+    longint started;
+    int entries;
+    @(negedge clk);
+    mbist_mode = 1;
+    cycles(4);
+    @(negedge clk);
+    mbist_start = 1;
+    started = cycle;
+    while (cycle < started + length)
+      @(negedge clk);
+    reset_memory_test();
+    model_cut_test(length);
+    check_readout();
+
+    clear();
+    set_window(CENTRE_OX, CENTRE_OY);
+    set_run(1);
+    entries = 0;
+    for (int q = 0; q < 4; q++)
+      foreach (known_list[q][i]) begin
+        push_entry(q, known_list[q][i], 1);
+        entries++;
+      end
+    $display("test cut after %0d cycles: %0d map entries read", length, entries);
+    drain();
+    check_readout();
   endtask
 
   task automatic test_mbist();
@@ -2057,6 +2186,45 @@ module cep_tb;
       push_random(q, 300, 0, 0);
     drain();
     check_readout();
+
+    // a core reset after the test has ended clears its results at once
+    @(negedge clk);
+    mbist_mode = 1;
+    cycles(4);
+    run_mbist(1, 0);
+    @(negedge clk);
+    reset_memory_test();
+
+    // tests cut in element 2 (up r1 w0) and in element 4 (down r1 w0)
+    cut_mbist(1880);
+    cut_mbist(4400);
+  endtask
+
+  // Read data bits forced in the SRAM models by the fault bench's bind module,
+  // in every SRAM or in the one that +fault_sram names. The main bench cannot
+  // force them, so run alone this test fails with the fault unseen.
+  task automatic test_mbist_fault();
+    int sram;
+    int value;
+    sram = -1;
+    void'($value$plusargs("fault_sram=%d", sram));
+    if (!$value$plusargs("fault_value=%d", value) || value < 0 || value > 1)
+      bench_error("the run needs +fault_value=0 or +fault_value=1");
+    if (sram < -1 || sram >= 4 + N_BANKS)
+      bench_error($sformatf("+fault_sram=%0d names no SRAM", sram));
+    fault_bits = sram < 0 ? '1 : (4 + N_BANKS)'(1) << sram;
+    release_resets();
+
+    // each faulty SRAM, and only those, fails, and a second start fails again
+    @(negedge clk);
+    mbist_mode = 1;
+    cycles(4);
+    run_mbist(1, 0, fault_bits);
+    run_mbist(0, 1, fault_bits);
+
+    // a core reset clears the fail bits at once
+    @(negedge clk);
+    reset_memory_test();
   endtask
 
   task automatic test_host_errors();
@@ -2351,6 +2519,7 @@ module cep_tb;
     measure_mask = 0;
     mbist_mode_cycles = 0;
     mbist_off_cycles = 0;
+    fault_bits = '0;
     for (int q = 0; q < 4; q++) begin
       ev_valid[q] = 0;
       ev_patch[q] = '0;
@@ -2405,6 +2574,7 @@ module cep_tb;
       "readout_reset": test_readout_reset();
       "mbist": test_mbist();
       "host_errors": test_host_errors();
+      "mbist_fault": test_mbist_fault();
       "subpixel": test_subpixel();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
