@@ -805,7 +805,10 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The top-level testbench checks the ports against a reference model written
-from Glockner-CEP interface. Its runs are:
+from Glockner-CEP interface. In every run it also checks the outputs 0.05 ns
+after each reset is asserted, before any clock edge: the ready outputs,
+``mbist_done`` and ``mbist_fail`` at 0 after ``rst_n`` falls, and ``ro_valid``,
+``ro_data`` and ``ro_last`` at 0 after ``ro_rst_n`` falls. Its runs are:
 
 .. list-table::
    :header-rows: 1
@@ -848,8 +851,15 @@ from Glockner-CEP interface. Its runs are:
        cut, accumulation goes on, a READOUT during the reset ends without a
        frame, and the next READOUT gives a whole frame.
    * - ``mbist``
-     - March C- on every SRAM: ``mbist_done`` and clear fail bits, and the
-       fail bit of an SRAM with a fault forced into its model.
+     - March C- on every SRAM: ``mbist_done`` 5,120 to 5,128 cycles after
+       the start with clear fail bits, results cleared at once by a core
+       reset, and two tests cut by a core reset at cycles 1,880 and 4,400
+       whose SRAM contents, read back through the banks and the maps, show
+       the march's order and length.
+   * - ``mbist_fault``
+     - Second bench only (``tb/sram_fault.sv`` forces a read data bit of one
+       SRAM model or of all twelve): the fail bits of exactly the faulted
+       SRAMs, stuck at 0 and at 1.
    * - ``host_errors``
      - Bad opcodes, a missing ``host_last``, short and long MAP packets, each
        followed by valid commands. One error each, and the commands after

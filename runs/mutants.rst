@@ -74,23 +74,12 @@ bits. Run without the bind file it fails, as it must::
    ERROR 44879000 ns cycle 5158: mbist_fail is 000000000000, 111111111111 expected
 
 The two files form a second bench of the same top, which sign-off counts for
-coverage and mutants but not at a release. Its four runs fault every SRAM
-stuck at 0, every SRAM stuck at 1, map 0 alone stuck at 1 and bank 6 alone
-stuck at 0. The sign-off configurations do not list this bench yet. The
-figures with it come from a copy of the project whose configurations add this
-table to ``signoff/cep_quad.toml`` (the same files as ``bench.files`` of
-``designs/cep_quad.json``, then ``tb/sram_fault.sv``), and the same table to
-``signoff/cep_top.toml`` with the files ``tb/cep_tb.sv`` and
-``tb/sram_fault.sv``::
-
-   [[extra_bench]]
-   top = "cep_tb"
-   files = ["rtl/cep_bank_map.sv", "rtl/cep_bank_sram.sv", "rtl/cep_queue.sv", "rtl/cep_bank.sv",
-            "rtl/cep_source.sv", "rtl/cep_accum.sv", "rtl/cep_reset_ctrl.sv", "rtl/cep_host.sv",
-            "rtl/cep_counters.sv", "rtl/cep_readout.sv", "rtl/cep_async_fifo.sv", "rtl/cep_ro_port.sv",
-            "rtl/cep_mbist_ctrl.sv", "rtl/cep_top.sv", "tb/cep_tb.sv", "tb/sram_fault.sv"]
-   plusargs = ["+test=mbist_fault +fault_value=0", "+test=mbist_fault +fault_value=1",
-               "+test=mbist_fault +fault_sram=0 +fault_value=1", "+test=mbist_fault +fault_sram=10 +fault_value=0"]
+coverage and mutants but not at a release. Both sign-off configurations list
+it as an ``[[extra_bench]]``, whose four runs fault every SRAM stuck at 0,
+every SRAM stuck at 1, map 0 alone stuck at 1 and bank 6 alone stuck at 0.
+Its figures below were first taken in a copy of the project with the same
+tables, before they were added to the configurations, and then again in this
+tree with the same result.
 
 Survivors of the release draw
 -----------------------------
@@ -202,8 +191,8 @@ Counts
 
 Caught mutants of the default draw. Release 1.0 is sign-off run Q11 (partition)
 and R12 (top). The other columns come from ``signoff run signoff/NAME.toml
---only mutants`` on the testbench of this record, in this tree and in the copy
-with the fault bench.
+--only mutants`` on the testbench of this record, without and with the fault
+bench.
 
 ========  =======  ========  ===========  ==============  ======================
 level     draw     bar       release 1.0  main testbench  with the fault bench
@@ -223,24 +212,48 @@ The twelve runs of the main testbench took 30.2 s together at the top and
 against the 40 s rule), the run ``mbist`` 3.5 s of them, up from 1.2 s. The
 fault bench's four runs took 2.9 s together. ``--only design,bench,coverage``
 passed at both levels. Line and branch coverage stayed at 99.5% and 99.3% in
-the partition and 99.2% and 98.7% at the top. With the fault bench the
-partition reaches 100% of both, and the fail branch of ``cep_mbist.sv``
-(line 169) is covered at both levels.
+the partition and 99.2% and 98.7% at the top. With the fault bench they reach
+100% and 100% in the partition and 99.4% and 99.0% at the top, where the
+fail branch of ``cep_mbist.sv`` (line 169) is then covered too.
+
+Wall times of the runs, on a machine shared with other work. Runs with the
+fault bench ran in the copy of the project, except the two marked for this
+tree. The others ran in this tree.
+
+==========================================  =============================================  ===========
+run                                         options                                        wall time
+==========================================  =============================================  ===========
+default draw, ``cep_quad``                  ``--only mutants -j 3``                        10 min 36 s
+default draw, ``cep_top``                   ``--only mutants -j 3``                        8 min 53 s
+default draw and fault bench, ``cep_quad``  ``--only design,bench,coverage,mutants -j 2``  18 min 26 s
+default draw and fault bench, ``cep_top``   ``--only design,bench,coverage,mutants -j 2``  17 min 49 s
+the same in this tree, ``cep_quad``         ``--only design,mutants -j 2``                 16 min 33 s
+the same in this tree, ``cep_top``          ``--only design,mutants -j 2``                 15 min 43 s
+``--seed 2``, ``cep_quad``                  ``--only mutants -j 2``                        10 min 48 s
+``--seed 2``, ``cep_top``                   ``--only mutants -j 2``                        15 min 8 s
+``--seed 2`` and fault bench, ``cep_quad``  ``--only mutants -j 2``                        12 min 9 s
+``--seed 2`` and fault bench, ``cep_top``   ``--only mutants -j 1``                        29 min 50 s
+testbench and coverage, ``cep_quad``        ``--only design,bench,coverage -j 2``          2 min 29 s
+testbench and coverage, ``cep_top``         ``--only design,bench,coverage -j 2``          2 min 36 s
+gate-level simulation, ``cep_quad``         ``--only gatesim -j 2``                        5 min 22 s
+gate-level simulation, ``cep_top``          ``--only gatesim -j 2``                        7 min 42 s
+==========================================  =============================================  ===========
 
 Another draw
 ------------
 
 After the tests above were final, the check ran once more with ``--seed 2``
 on both levels. The tests were not changed after it. With the main testbench
-alone both levels fall below the bar of the whole draw:
+alone both levels fall below the bar of the whole draw, and with the fault
+bench the partition still does:
 
 ========  =======  ========  ==============  ======================
 level     draw     bar       main testbench  with the fault bench
 ========  =======  ========  ==============  ======================
-cep_quad  all      26 of 30  25 (fails)      SEED2_FQ_ALL
-cep_quad  control  14 of 20  19              SEED2_FQ_CTL
-cep_top   all      26 of 30  25 (fails)      SEED2_FT_ALL
-cep_top   control  14 of 20  18              SEED2_FT_CTL
+cep_quad  all      26 of 30  25 (fails)      25 (fails)
+cep_quad  control  14 of 20  19              19
+cep_top   all      26 of 30  25 (fails)      26
+cep_top   control  14 of 20  18              18
 ========  =======  ========  ==============  ======================
 
 The partition's survivors are 15 (``bist_read`` always set while active,
@@ -254,8 +267,8 @@ partition 0's position skid buffer), 19 (``ro_rst_n`` inverted at the
 ``test_mode`` bypass of the store reset), 21 (the clock gate of the counted
 counter always enabled), 32 and 93 (the updates of ``bist_read`` and
 ``bist_write`` of bank 5 while active) and 101 (``d_update`` of bank 3 loses
-its reset). They are listed as found, not
-analysed.
+its reset). The fault bench catches 32 and nothing else of this draw. The
+survivors are listed as found, not analysed.
 
 Checks seen to fail
 -------------------
@@ -287,16 +300,15 @@ them, and three changes to a copy of the RTL (never to ``rtl/``) the rest.
      - ``mbist_fail is 000000000010``
    * - test ``mbist_fault`` without ``tb/sram_fault.sv``
      - ``mbist_fail is 000000000000, 111111111111 expected``
-   * - a force inside the design in ``tb/cep_tb.sv``
+   * - a force inside the design in a copy of ``tb/cep_tb.sv``
      - sign-off's design check, ``bench/inside``
 
 Not covered
 -----------
 
-* The fault bench is not in the sign-off configurations, so sign-off's own
-  runs still leave 6 and 107 of the default draw. Adding the two
-  ``[[extra_bench]]`` tables above closes them. A release does not count that
-  bench.
+* A release does not count the fault bench. At a release, 6 and 107 of the
+  default draw survive again, and the partition's bars are met with 29 of 30
+  and 18 of 20.
 * ``host_ready`` and ``ro_data`` in the checks at reset assertion were not
   seen to fail on their own. The value 0 of ``ro_data`` and ``ro_last`` in
   readout reset is the testbench's reading of the specification, which names
@@ -305,7 +317,10 @@ Not covered
   A controller that visits the words in another order but leaves the same
   pattern at 1,880 and 4,400 cycles passes them, as does one whose reads
   alone are wrong.
-* Mutants 92, 12 and 27 were not proved equivalent by sign-off, whose proof
-  did not finish. The reasons in the table are read from the RTL.
-* Gate-level simulation of the changed testbench: see the record of the
-  sign-off run that first includes it.
+* Sign-off did not prove 92, 12 and 27 equivalent. Its proof starts from
+  zeros with the instances cut out and gives up after about a minute. The
+  reasons in the table are read from the RTL and were not proved by a tool.
+* ``signoff run signoff/NAME.toml --only gatesim`` passed at both levels
+  with the changed testbench, on release 1.0's synthesized and final netlists
+  (24 of 24 items each). The fault bench is not simulated on netlists, which
+  sign-off does not ask of a second bench.
