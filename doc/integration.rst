@@ -31,22 +31,22 @@ constraints    ``sdc/LEVEL_MODE_CORNER.sdc``                     func, shift, ca
 model check    ``lib/model_check.txt``                           slow and fast
 =============  ================================================  ===============================
 
-Every figure names the run that made it. Run R12 is the routed ``cep_top``
-and its whole sign-off run, and run Q11 the routed ``cep_quad`` and its own.
-Both come from one ``make signoff`` in a clean checkout of commit 7b6c73d,
+Every figure names the run that made it. Run R14 is the routed ``cep_top``
+and its whole sign-off run, and run Q12 the routed ``cep_quad`` and its own.
+Both come from one ``make signoff`` in a clean checkout of commit a69cad5,
 which also ran flat timing across the hierarchy, the merged supply grid,
 electromigration, the scan flush, the memory test on the final netlists and
-the hand-off build on the same outputs. Both levels are signed off: Q11
-ended in SIGNOFF PASS cep_quad (29 checks) and R12 in SIGNOFF PASS cep_top
-(30 checks). R12's DRC ended in every part of the kit's decks, each part in
-5 to 14 minutes, with no marker. The hand-off manifest names Q11 and R12 as
-the source runs.
+the hand-off build on the same outputs. Both levels are signed off: Q12
+ended in SIGNOFF PASS cep_quad (29 checks) and R14 in SIGNOFF PASS cep_top
+(30 checks), and R14's DRC found no marker. The top was built and signed off
+on the partition's hand-off models. The hand-off manifest names Q12 and R14
+as the source runs.
 
 The generated tables are printed by ``scripts/integration_tables.py``, which
 reads the routed DEFs, the last sign-off outputs of the top, the outputs of
 the merged grid and of the top's own grid, and the scan flush outputs in the
-build folder. The tables below were printed from the build of runs R12 and
-Q11. After a later run, ``python3 scripts/integration_tables.py --section
+build folder. The tables below were printed from the build of runs R14 and
+Q12. After a later run, ``python3 scripts/integration_tables.py --section
 NAME`` prints the table named below each one again. The section ``fill``
 reads the GDS and needs KLayout's Python module (``$PYTHON_EXE``).
 
@@ -54,7 +54,7 @@ Outline
 -------
 
 The block is a rectangle with its origin at the lower left corner of the
-die. The core is inset by 29.76 um on the east and west and by 30.24 um on
+die. The core is inset by 34.56 um on the west, 29.76 um on the east and 30.24 um on
 the north and south, and the supply rings lie in that margin.
 
 ========  ===================  ======  ===================  ================
@@ -73,7 +73,7 @@ u_quad2    1,509.12, 60.48  N
 u_quad3    2,248.80, 60.48  N
 =========  ===============  ===========
 
-Generated, ``--section outline``, from the routed DEFs of runs R12 and Q11.
+Generated, ``--section outline``, from the routed DEFs of runs R14 and Q12.
 
 The script measures the core over the placement rows. From run R11 on, the
 top keeps a row only where cells stand, and its westmost row starts
@@ -88,9 +88,9 @@ south edge and 96 on its north edge, all on Metal4, and only the top's own
 wiring reaches them.
 
 The block holds metal on every layer from Metal1 to TopMetal2. Signals are
-routed on Metal2 to TopMetal1, and the top's own signal wiring in run R12
-holds 399.6 mm of Metal2, 636.9 mm of Metal3, 419.7 mm of Metal4, 617.5 mm of
-Metal5 and 78.9 mm of TopMetal1. TopMetal2 carries only the supply.
+routed on Metal2 to TopMetal1, and the top's own signal wiring in run R14
+holds 399.7 mm of Metal2, 638.6 mm of Metal3, 418.4 mm of Metal4, 607.1 mm of
+Metal5 and 79.4 mm of TopMetal1. TopMetal2 carries only the supply.
 
 Pins
 ----
@@ -114,13 +114,13 @@ patch stream 2           274   273   1    south  Metal4  1,577.76 to 2,189.28  e
 scan, partition 2        8     4     4    south  Metal4  1,600.80 to 2,178.72  scan_in, scan_out
 patch stream 3           274   273   1    south  Metal4  2,317.44 to 2,928.96  ev3_patch, ev3_col, ev3_row, ev3_ready, ev3_valid
 scan, partition 3        8     4     4    south  Metal4  2,340.48 to 2,918.40  scan_in, scan_out
-host stream              35    34    1    north  Metal4  1,353.12 to 1,408.80  host_data, host_last, host_ready, host_valid
+host stream              35    34    1    north  Metal4  1,357.92 to 1,408.80  host_data, host_ready, host_last, host_valid
 core clock and reset     2     2     0    north  Metal4  1,490.40 to 1,491.36  clk, rst_n
-readout stream           35    1     34   north  Metal4  1,570.08 to 1,649.76  ro_data, ro_last, ro_valid, ro_ready
-readout clock and reset  2     2     0    north  Metal4  1,636.32 to 1,677.60  ro_rst_n, ro_clk
-memory test              15    2     13   north  Metal4  2,254.56 to 2,612.64  mbist_done, mbist_fail, mbist_mode, mbist_start
-scan, top clk chains     24    12    12   north  Metal4  2,262.24 to 2,595.36  scan_out, scan_in
-scan, ro_clk chain       2     1     1    north  Metal4  2,275.68 to 2,286.24  scan_in, scan_out
+readout stream           35    1     34   north  Metal4  1,570.08 to 1,694.88  ro_data, ro_ready, ro_valid, ro_last
+readout clock and reset  2     2     0    north  Metal4  1,584.48 to 1,644.96  ro_clk, ro_rst_n
+memory test              15    2     13   north  Metal4  2,254.56 to 2,608.80  mbist_done, mbist_fail, mbist_mode, mbist_start
+scan, top clk chains     24    12    12   north  Metal4  2,256.48 to 2,595.36  scan_out, scan_in
+scan, ro_clk chain       2     1     1    north  Metal4  2,274.72 to 2,286.24  scan_in, scan_out
 test controls            2     2     0    north  Metal4  2,287.20 to 2,352.48  scan_en, test_mode
 all                      1245  1164  81
 =======================  ====  ====  ===  =====  ======  ====================  =================================================
@@ -130,19 +130,21 @@ port         edge   x (um)
 ===========  =====  ========
 clk          north  1,490.40
 rst_n        north  1,491.36
-ro_rst_n     north  1,636.32
-ro_clk       north  1,677.60
+ro_clk       north  1,584.48
+ro_rst_n     north  1,644.96
 mbist_done   north  2,254.56
-mbist_mode   north  2,264.16
 scan_en      north  2,287.20
+mbist_mode   north  2,297.76
+mbist_start  north  2,335.20
 test_mode    north  2,352.48
-mbist_start  north  2,381.28
 ===========  =====  ========
 
-Generated, ``--section pins``, from the routed DEF of run R12.
+Generated, ``--section pins``, from the routed DEF of run R14. The top's pins
+moved along the north edge against release 1.0 (run R12), because the top was
+placed again on the partition's hand-off models.
 
 Every signal port meets exactly one buffer inside the block, and sign-off's
-electrical check found no port that meets logic without one (run R12). The
+electrical check found no port that meets logic without one (run R14). The
 block is timed with every input driven by sg13g2_buf_2 and every output
 loaded with 15 fF. A heavier load on an output slows the block's own path to
 that port, which the chip must then time itself.
@@ -165,20 +167,20 @@ only feed points of the block's IR drop and current density analyses.
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
 net  edge  y (um)    width (um)  layer      merged, P&R solver (mA)  merged, OpenROAD (mA)  top alone, OpenROAD (mA)  1.25 x worst (% of limit)
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
-VDD  west  370.24    10.00       TopMetal2  28.07                    27.64                  29.89                     23.4
-VDD  west  970.24    10.00       TopMetal2  13.07                    12.78                  12.35                     10.2
-VDD  west  1,570.24  10.00       TopMetal2  9.26                     10.08                  9.93                      7.9
-VDD  east  610.24    10.00       TopMetal2  23.10                    23.47                  22.14                     18.3
-VDD  east  1,210.24  10.00       TopMetal2  14.12                    13.66                  13.31                     11.0
-VSS  west  670.24    10.00       TopMetal2  21.84                    22.74                  20.03                     17.8
-VSS  west  1,270.24  10.00       TopMetal2  13.60                    12.76                  12.35                     10.6
-VSS  east  310.24    10.00       TopMetal2  28.11                    28.41                  32.15                     25.1
-VSS  east  910.24    10.00       TopMetal2  14.13                    13.24                  12.81                     11.0
-VSS  east  1,510.24  10.00       TopMetal2  9.94                     10.47                  10.28                     8.2
+VDD  west  370.24    10.00       TopMetal2  28.07                    27.65                  29.89                     23.4
+VDD  west  970.24    10.00       TopMetal2  13.08                    12.79                  12.36                     10.2
+VDD  west  1,570.24  10.00       TopMetal2  9.26                     10.08                  9.92                      7.9
+VDD  east  610.24    10.00       TopMetal2  23.07                    23.43                  22.12                     18.3
+VDD  east  1,210.24  10.00       TopMetal2  13.96                    13.50                  13.16                     10.9
+VSS  west  670.24    10.00       TopMetal2  21.84                    22.73                  20.03                     17.8
+VSS  west  1,270.24  10.00       TopMetal2  13.64                    12.80                  12.39                     10.7
+VSS  east  310.24    10.00       TopMetal2  28.10                    28.40                  32.14                     25.1
+VSS  east  910.24    10.00       TopMetal2  14.00                    13.12                  12.69                     10.9
+VSS  east  1,510.24  10.00       TopMetal2  9.86                     10.39                  10.20                     8.1
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
 
 Generated, ``--section taps``, from the merged grid and the top's own grid
-of ``make merged-grid em-top`` on the outputs of sign-off runs R12 and Q11,
+of ``make merged-grid em-top`` on the outputs of sign-off runs R14 and Q12,
 with each cell's leakage bounded at the rated 125 C junction (run records
 Merged supply grid and Electromigration).
 
@@ -186,11 +188,11 @@ The y figure is the centre of the strap. The west edge is at x = 0 and the
 east edge at x = 2,978.40 um. A tap's current is the sum of the currents in
 the solver's resistors that leave its feed square, a square of the strap's
 width at the edge. The currents are static, at the peak workload's power of
-105.15 mW, which draws 87.62 mA from each rail at 1.2 V. That power is the
-internal and switching power of sign-off's power runs (R12 and Q11, typical
+104.93 mW, which draws 87.44 mA from each rail at 1.2 V. That power is the
+internal and switching power of sign-off's power runs (R14 and Q12, typical
 corner of 1.20 V and 25 C, activity of the testbench run ``peak_workload``
 over its busy stretch) with every cell's leakage replaced by its bound at
-125 C and 1.20 V for the typical process (2.18 mW in all, against 0.02 mW at
+125 C and 1.20 V for the typical process (2.17 mW in all, against 0.02 mW at
 25 C). In every solution the five taps of a net add up to that current within
 0.01 mA, and the script stops if they are more than 1% off.
 
@@ -211,8 +213,8 @@ where OpenROAD gives 0.818%, and VSS from OpenROAD, where the P&R solver gives
 (Glockner-CEP specification, IR drop and electromigration). The merged grid's
 report gives them at 1.25 times the power (1.094% and 1.070% at worst). The
 top's own grid, which feeds each partition at its pins, gives 0.644% of VDD
-and 0.640% of VSS (OpenROAD) and 0.867% and 0.845% (P&R solver), where
-sign-off's IR check of the top gave 0.63% at 25 C (run R12). The taps were
+and 0.639% of VSS (OpenROAD) and 0.867% and 0.845% (P&R solver), where
+sign-off's IR check of the top gave 0.63% at 25 C (run R14). The taps were
 held at exactly 1.2 V and 0 V, so the chip's drop up to the taps adds to these
 figures.
 
@@ -230,7 +232,7 @@ clk     clk     8.70 ns  sg13g2_buf_16 (trunk root)  everything but the readout 
 ro_clk  ro_clk  12.5 ns  sg13g2_buf_4                readout FIFO read side and ``ro_*``
 ======  ======  =======  ==========================  ====================================
 
-The first cells are those of the netlist of run R12. In scan shift both ports
+The first cells are those of the netlist of run R14. In scan shift both ports
 carry the tester's 40 ns clock. The uncertainties are those of Glockner-CEP
 specification, Clocks and resets. No clock is generated or divided inside
 the block.
@@ -245,32 +247,34 @@ one that sees it later loses setup margin.
 ======  ======  =========  =========  =======================  ==============  ==============
 clock   corner  registers  mean (ns)  earliest to latest (ns)  port registers  port skew (ns)
 ======  ======  =========  =========  =======================  ==============  ==============
-clk     slow    5762       2.323      2.122 to 2.532           126             0.175
-ro_clk  slow    78         1.032      1.000 to 1.064           49              0.032
-clk     fast    5762       0.990      0.909 to 1.147           126             0.127
-ro_clk  fast    78         0.420      0.401 to 0.439           49              0.020
+clk     slow    5762       2.340      2.142 to 2.595           127             0.218
+ro_clk  slow    78         0.691      0.671 to 0.714           48              0.023
+clk     fast    5762       0.992      0.913 to 1.144           127             0.117
+ro_clk  fast    78         0.287      0.278 to 0.297           48              0.010
 ======  ======  =========  =========  =======================  ==============  ==============
 
-Generated, ``--section clocks``, from the functional mode of sign-off run R12.
+Generated, ``--section clocks``, from the functional mode of sign-off run R14.
 
 The mean is the insertion delay from the clock port, driven by sg13g2_buf_2
 like every input, over every register of the top on that clock, each taken
 midway between its early and late arrival with 5% OCV. The next column gives
 the earliest and the latest register. Strictly, the budgets count from one
 reference register, which sign-off picks nearest the mean. Its clock arrives
-at 2.323 ns (slow) and 0.990 ns (fast) for ``clk``, and at 1.049 ns and
-0.428 ns for ``ro_clk``.
+at 2.340 ns (slow) and 0.992 ns (fast) for ``clk``, and at 0.677 ns and
+0.281 ns for ``ro_clk``.
 
 The port registers are the top's own registers on port paths, and the port
 skew is the largest distance of one of them from the mean, as sign-off's
 clocks check measures it (at most 0.5 ns in the functional modes). The port
-skew of ``clk`` rose from 0.155 ns in run R10 to 0.175 ns (slow) and from
-0.115 to 0.127 ns (fast). The top's clock tree was built again for runs R11
-and R12, and the cause of the rise was not traced. The patch
+skew of ``clk`` was 0.155 ns in run R10, 0.175 ns in R12 and is 0.218 ns in
+R14 at the slow corner (0.115, 0.127 and 0.117 ns at the fast one). The
+top's clock tree was built again for each of these runs, and the cause of the
+changes was not traced. The ``ro_clk`` tree of R14 reaches its registers
+0.34 ns earlier at the slow corner than that of R12 (0.691 against 1.032 ns). The patch
 streams end in the partitions' input registers, which these columns do not
 count. Those paths are timed through the partition's timing view at sign-off
 and through both netlists in flat timing across the hierarchy (run record of
-that name, on R12 and Q11), which passes in every mode and corner.
+that name, on R14 and Q12), which passes in every mode and corner.
 
 The readout clock ``ro_clk`` has no phase or frequency relation to ``clk``.
 Data crosses only through the 16-word readout FIFO, whose Gray-coded
@@ -323,7 +327,7 @@ edges of its own clock and the handshake between the domains needs edges of
 both. No minimum pulse width of the reset ports is timed. The testbench
 applied core resets from an eighth of a ``clk`` period up and readout resets
 of three ``ro_clk`` cycles and more, on the RTL and on the final netlist
-without delays (sign-off run R12, runs ``core_reset`` and
+without delays (sign-off run R14, runs ``core_reset`` and
 ``readout_reset``).
 
 After power-up the block is brought up in this order, as the testbench does
@@ -387,16 +391,17 @@ scan_en     0     0        0      1
 test_mode   0     1        0      1
 ==========  ====  =======  =====  =====
 
-Generated, ``--section budgets``, from the constraints as sign-off run R12
+Generated, ``--section budgets``, from the constraints as sign-off run R14
 read them at the slow corner.
 
 Capture keeps the functional budgets, although the tester holds the inputs
-and masks the outputs. In run R12 the worst setup slack is +1.622 ns in the
-functional, capture and memory test modes and +1.807 ns in shift, both at the
-slow corner, and the worst hold slack +0.080 ns at the fast corner in every
-mode. Against run R10 (+1.135 ns and +0.139 ns) setup gained 0.487 ns and
-hold lost 0.059 ns. The top's hold repair keeps 0.1 ns in hand where R10 kept
-0.2 ns, which accounts for the lower hold slack. The worst setup path starts
+and masks the outputs. In run R14 the worst setup slack is +1.691 ns in the
+functional, capture and memory test modes and +2.449 ns in shift, both at the
+slow corner, and the worst hold slack +0.064 ns at the fast corner in every
+mode. Against run R10 (+1.135 ns and +0.139 ns) setup gained 0.556 ns and
+hold lost 0.075 ns. The top's hold repair keeps 0.1 ns in hand where R10 kept
+0.2 ns, and the late repair aims at 0.02 ns on its own extraction, which
+accounts for the lower hold slack. The worst setup path starts
 at a host input (``host_valid``), where the hold repair adds delay, and the
 gain was not traced further.
 
@@ -416,13 +421,13 @@ chains    clock   level    flops               edge   x (um)
 4 to 7    clk     u_quad1  377, 377, 377, 375  south  861.12 to 1,439.04
 8 to 11   clk     u_quad2  377, 377, 377, 375  south  1,600.80 to 2,178.72
 12 to 15  clk     u_quad3  377, 377, 377, 375  south  2,340.48 to 2,918.40
-16 to 26  clk     top      481 each            north  2,262.24 to 2,353.44
-27        clk     top      471                 north  2,380.32 to 2,595.36
-28        ro_clk  top      78                  north  2,275.68 to 2,286.24
+16 to 26  clk     top      481 each            north  2,256.48 to 2,284.32
+27        clk     top      471                 north  2,296.80 to 2,595.36
+28        ro_clk  top      78                  north  2,274.72 to 2,286.24
 ========  ======  =======  ==================  =====  ====================
 
 Generated, ``--section scan``, from the chain trace of the scan flush of the
-routed databases of runs R12 and Q11 and the pins of R12.
+routed databases of runs R14 and Q12 and the pins of R14.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Shift runs at 25 MHz
 (40 ns) from the tester on both clock ports, with ``test_mode`` and
@@ -433,9 +438,9 @@ shifted by ``ro_clk`` alone. With ``scan_en`` held at 1 the flops take only
 their scan inputs, so no path crosses between the two clocks in shift, and
 the two shift clocks need no relation to each other.
 
-Sign-off times shift at 40 ns. The top's setup slack is +1.807 ns at the
-slow corner and its hold slack +0.080 ns at the fast corner (run R12), and
-the partition's +3.407 ns and +0.090 ns (run Q11). Capture is
+Sign-off times shift at 40 ns. The top's setup slack is +2.449 ns at the
+slow corner and its hold slack +0.064 ns at the fast corner (run R14), and
+the partition's +3.407 ns and +0.090 ns (run Q12). Capture is
 launch-on-capture at the functional clocks with ``scan_en`` at 0, and the
 launch and capture pulses come from the chip's clock controller. In capture
 the paths between ``clk`` and ``ro_clk`` are timed only as asynchronous
@@ -443,10 +448,8 @@ crossings, so a pattern must not capture through them in a cycle that pulses
 both clocks.
 
 The scan flush ran in the simulator without delays on the routed netlists of
-runs R12 and Q11, clock trees, hold buffers and the late repair's buffers
-included (``make scan-sim SCAN_STAGE=6_final`` in the checkout of the final
-run; that run's own ``make signoff`` had flushed the placed netlists, and now
-flushes the routed ones). It shifted a marked stream through every chain at
+runs R14 and Q12, clock trees, hold buffers and the late repair's buffers
+included (``make scan-sim SCAN_STAGE=6_final``, a step of ``make signoff``). It shifted a marked stream through every chain at
 40 ns, the ``clk`` chains first (977 shift cycles) and then the ``ro_clk``
 chain (171 cycles), one clock at a time, and passed on all 29 chains.
 
@@ -482,9 +485,9 @@ A test runs in this order:
 
 A core reset ends a test in progress and clears both outputs. The cycle count
 is the testbench's figure, the same on the RTL and on the final netlists of
-both levels (sign-off runs R12 and Q11, bench and gate-level simulation of the
+both levels (sign-off runs R14 and Q12, bench and gate-level simulation of the
 run ``mbist``). ``make mbist-gate`` ran the memory test on the final netlists
-of R12 and Q11, those of the top after its late repair, and saw each SRAM's
+of R14 and Q12, those of the top after its late repair, and saw each SRAM's
 fail bit, and only that bit, rise when a fault was forced into that SRAM's
 model (Memory BIST on the final netlists). Sign-off times the memory test
 mode at speed.
@@ -531,12 +534,13 @@ edge   layer      nearest (um)  what
 =====  =========  ============  =======================
 east   TopMetal2  0.00          VDD strap, VSS strap
 east   TopMetal1  3.76          VDD ring
-east   Metal5     9.60          signal wire centre line
-east   Metal3     9.60          signal wire centre line
-east   Metal4     9.60          signal wire centre line
+east   Metal5     7.68          signal wire centre line
+east   Metal4     7.68          signal wire centre line
+east   Metal3     11.52         signal wire centre line
+east   Metal2     28.32         signal wire centre line
+north  Metal5     0.42          signal wire centre line
 north  Metal3     0.42          signal wire centre line
 north  Metal4     0.42          signal wire centre line
-north  Metal5     0.84          signal wire centre line
 north  Metal2     0.84          signal wire centre line
 north  TopMetal1  1.68          signal wire centre line
 north  TopMetal2  4.24          VDD ring
@@ -546,20 +550,20 @@ south  Metal2     0.84          signal wire centre line
 south  Metal3     0.84          signal wire centre line
 south  TopMetal1  4.24          VDD ring
 south  TopMetal2  4.24          VDD ring
-south  Metal5     15.12         signal wire centre line
+south  Metal5     29.40         signal wire centre line
 south  Metal1     30.02         VSS rail
 west   TopMetal2  0.00          VDD strap, VSS strap
 west   TopMetal1  3.76          VDD ring
 west   Metal1     29.76         VDD rail, VSS rail
 =====  =========  ============  =======================
 
-Generated, ``--section edges``, from the routed DEF of run R12. Pins are left
+Generated, ``--section edges``, from the routed DEF of run R14. Pins are left
 out, and a shape is listed where it lies nearer the edge than the outermost
 row (34.56 um on the west, 29.76 um on the east and 30.24 um on the north and
 south). A signal wire is given by its centre line, so its metal lies up to
-half its width nearer the edge. Against run R10 the nearest signal wires at
-the east edge moved by up to 7.7 um (Metal3 from 17.28 to 9.60 um), because
-the top was routed again.
+half its width nearer the edge. Against run R12 the nearest signal wires at
+the east edge moved by up to 1.9 um (Metal4 and Metal5 from 9.60 to
+7.68 um), because the top was placed and routed again.
 
 The chip must therefore hold each layer's spacing rule to the block's
 boundary everywhere except where its own wire joins a pin or a tap. No chip
@@ -569,7 +573,7 @@ ends of VDD and VSS straps in turn.
 Open items and estimates
 ------------------------
 
-Both levels are signed off (runs Q11 and R12), and ``signoff/pending`` is
+Both levels are signed off (runs Q12 and R14), and ``signoff/pending`` is
 empty. What the block's figures leave out or only estimate is listed here.
 
 .. list-table::
@@ -582,22 +586,20 @@ empty. What the block's figures leave out or only estimate is listed here.
    * - DRC of the merged GDS
      - not run with the kit's whole deck
      - The top's DRC holds the partitions as black boxes, and the partition
-       passed its own DRC (run Q11). R12's DRC ended in every part of the kit's
-       decks, each in 5 to 14 minutes, with no marker. Only the antenna
-       rules ran on the merged GDS (0 markers in 31 rules, layer by layer, on
-       R12).
+       passed its own DRC (run Q12). R14's DRC ended in every part of the
+       kit's decks with no marker. Only the antenna rules ran on the merged
+       GDS (0 markers in 31 rules, layer by layer, on R14).
    * - hand-off models
      - checked on two ports of each level at the slow and fast corners
-     - Each model agreed with its routed database within 1.1 ps on those
-       ports (R12 and Q11, limit 25 ps). Other ports, the typical models,
+     - Each model agreed with its routed database within 1.3 ps on those
+       ports (R14 and Q12, limit 25 ps). Other ports, the typical models,
        periods, pulse widths and the clock-tree arcs were not compared. The
        models leave out the clock crossings' set_max_delay, which makes them
-       tighter there. The top's sign-off read the partition's views from the
-       layout flow, which differ from the hand-off models by up to 86 ps
-       (measured on Q9, whose netlist Q11 repeats).
+       tighter there. The top's layout and sign-off read the partition's
+       hand-off models (run record Partition timing models at the top).
    * - scan flush of the routed netlists
      - without delays
-     - The flush of the routed netlists of R12 and Q11 passed on all 29
+     - The flush of the routed netlists of R14 and Q12 passed on all 29
        chains without cell or wire delays. Shift timing rests on static
        timing, which passes at sign-off and in flat timing.
    * - tap currents
@@ -606,10 +608,10 @@ empty. What the block's figures leave out or only estimate is listed here.
        switching power are those of the typical corner at 25 C, and only the
        leakage is taken at the rated junction, bounded for the typical
        process. A die of the fast process corner would leak 4.34 times that
-       bound (112.42 mW in all), which gave 1.154% drop and 23.47% current
-       density at 1.25 times in a merged grid run of its own. The three
-       solutions differ by up to 14% at one tap (28.11 to 32.15 mA at the VSS
-       tap at 310.24 um).
+       bound (112.18 mW in all on R14 and Q12; on release 1.0's outputs,
+       112.42 mW gave 1.154% drop and 23.47% current density at 1.25 times in
+       a merged grid run of its own). The three solutions differ by up to 14%
+       at one tap (28.10 to 32.14 mA at the VSS tap at 310.24 um).
    * - Metal1 rails of the merged grid
      - worst 15.70% of the LEF limit (OpenROAD), 12.36% (P&R solver), at
        1.25 times the currents
@@ -630,12 +632,17 @@ empty. What the block's figures leave out or only estimate is listed here.
    * - cell Liberty revision
      - flat timing and sign-off read the flow platform's revision 0.1.3
      - The kit's revision 0.1.4 differs from it by up to 0.08 ns of hold on
-       some top paths, and the top's worst hold slack in R12 is +0.080 ns.
+       some top paths, and the top's worst hold slack in R14 is +0.064 ns.
        A chip that times the block with revision 0.1.4 can therefore see
        its hold near zero on those paths.
    * - crosstalk
-     - not modelled in flat timing
-     - Flat timing grounds the coupling capacitance.
+     - bounded, not computed
+     - No timer here computes crosstalk's delta delay. Flat timing with the
+       coupling capacitance at twice its value on the late side and none on
+       the early side keeps +0.884 ns of setup (shift, the reset's path into
+       a partition) and +0.058 ns of hold at the fast corner (R14 and Q12,
+       run record Flat timing across the hierarchy, Crosstalk bound). These
+       are estimates.
    * - fill and chip wires over the block
      - not in the block's extraction
      - See `What the block leaves to the chip`_.

@@ -217,6 +217,24 @@ a copy of the partition's currents in which one TopVia1 resistor was moved
 10 um east, off every TopMetal1 strap (``no TopVia1 via of VSS at (26.085,
 323.96) or (26.8, 321.93)``, exit 1).
 
+Release 1.1
+-----------
+
+The grid stage of release 1.1's ``make signoff`` (runs Q12 and R14, commit
+a69cad5) gave, at 1.25 times the power at 125 C:
+
+=========  ==============================  ==============================  ==============================
+level      worst element, OpenROAD         worst element, first solver     drop at peak, OpenROAD and first
+=========  ==============================  ==============================  ==============================
+cep_quad   12.00% (VDD Metal1)             7.17% (VDD Metal5)              VDD 0.046% and 0.045%,
+                                                                           VSS 0.041% and 0.041%
+cep_top    25.11% (VSS TopMetal2)          21.72% (VSS TopMetal2)          VDD 0.644% and 0.867%,
+                                                                           VSS 0.639% and 0.845%
+=========  ==============================  ==============================  ==============================
+
+Every figure passes its bar (60%) and its level's share of the drop (0.6% and
+1.0%).
+
 Merged grid
 -----------
 

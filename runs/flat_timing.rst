@@ -131,6 +131,19 @@ views (see `Cell views`_, +1.193 and +0.877 ns of setup on R10 with revision
 in hand where R10 kept 0.2 ns. The ``rst_n`` path into ``u_quad3`` was not
 compared with R10's path by path.
 
+Release 1.1
+~~~~~~~~~~~
+
+The flat-timing stage of release 1.1's ``make signoff`` (runs Q12 and R14,
+commit a69cad5) ran flat timing and the crosstalk bound in 60 s. Flat timing
+passes in every mode: setup +1.756 ns in func and mbist and +1.159 ns in shift
+and capture (``rst_n`` into a partition), hold +0.237 ns at the slow corner
+and +0.064 ns at the fast one, with every driver annotated. Under the
+crosstalk bound (section Crosstalk bound) setup keeps +1.536 ns and +0.884 ns,
+and hold +0.195 ns and +0.058 ns. The bound's worst hold path at the fast
+corner is a scan hop between two banks' queue registers (+0.071 ns at
+factor 1).
+
 Cell views
 ~~~~~~~~~~
 

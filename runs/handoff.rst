@@ -119,7 +119,10 @@ session that stops or a figure file that is cut short or unparsed. The
 figures below come from the hand-off stage of the final ``make signoff``, on
 the databases of runs Q11 and R12 (``build/handoff/lib/model_check.txt``).
 The largest difference is 1.1 ps. The negative hold slacks belong to the
-ideal input edge and are no timing result.
+ideal input edge and are no timing result. In release 1.1's ``make signoff``
+(runs Q12 and R14, commit a69cad5) the stage built the same 43 files, and the
+largest difference was 1.3 ps. There the partition's three models were built
+first, from Q12's parasitics, for the top's layout and sign-off.
 
 ========  ======  ==========  =====  =============  ==========  ===============
 level     corner  port        check  database (ns)  model (ns)  difference (ps)

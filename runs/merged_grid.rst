@@ -302,6 +302,22 @@ and the bank band mostly between 3 and 6 mV. ``u_quad0`` is the lowest on
 VDD and ``u_quad3`` on VSS, each nearest the side with three taps of its
 net.
 
+Release 1.1
+~~~~~~~~~~~
+
+The grid stage of release 1.1's ``make signoff`` (runs R14 and Q12, commit
+a69cad5) ran the same steps in 197 s. The power at 125 C is 46.995 mW for
+the top and 14.484 mW for each partition, 104.931 mW in all (131.164 mW at
+1.25 times), where R12 had given 105.148 mW. ``build/merged/handoff.rpt``
+ends::
+
+   PASS  drop 1.094% (13.125 mV) VDD u_quad2 (router), limit 2%
+   PASS  current density 22.19% VSS TopMetal2 outside (openroad), bar 60%
+   PASS  merged hand-off
+
+The partitions' Metal1 rails stay at 15.70% (OpenROAD) and the worst VSS
+rise at 1.070% (OpenROAD, ``u_quad1``).
+
 Metal1 rails
 ------------
 

@@ -203,6 +203,11 @@ cep_top   all      26 of 30  26           28              28
 cep_top   control  14 of 20  19           20              20
 ========  =======  ========  ===========  ==============  ======================
 
+Release 1.1's ``make signoff`` (runs Q12 and R14, commit a69cad5, both
+benches) gave the same counts: 30 of 30 and 19 of 20 in the partition, whose
+own bench alone caught 29 and 18, and 28 of 30 and 20 of 20 at the top. Its
+survivors are 92 in the partition and 12 and 27 at the top.
+
 What survives the main testbench is 6 and 107, which need the fault bench,
 and 92, 12 and 27, which no port can show. With the fault bench only 92, 12
 and 27 are left.

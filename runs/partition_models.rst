@@ -68,6 +68,11 @@ R13      flow         +1.691      +0.064
 R13      hand-off     +1.691      +0.064
 =======  ===========  ==========  ==========
 
+Release 1.1's ``make signoff`` (runs Q12 and R14, commit a69cad5) built the
+partition's models from Q12's parasitics and then the top. R14's routed DEF is
+byte for byte that of R13, and its sign-off gave the R13 figures above with
+the hand-off models.
+
 The layout itself does change with the model. In R13 the late repair stage
 found hold at -0.102 ns on its own extraction (R12: -0.008 ns), all on scan
 hops between the banks' queue registers, and inserted 63 hold buffers for

@@ -39,6 +39,9 @@ Q10    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   69
 R11    cep_top   sign-off    +1.634     0         +0.080     6         0, 20  2,978.40 x 1,863.54   Sign-off of cep_top
 Q11    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Sign-off of cep_quad
 R12    cep_top   sign-off    +1.622     0         +0.080     6         0, 0   2,978.40 x 1,863.54   Sign-off of cep_top
+R13    cep_top   sign-off    +1.691     0         +0.064     1         0, 0   2,978.40 x 1,863.54   Sign-off of cep_top
+Q12    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Sign-off of cep_quad
+R14    cep_top   sign-off    +1.691     0         +0.064     1         0, 0   2,978.40 x 1,863.54   Sign-off of cep_top
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -67,6 +70,13 @@ judged again with its GDS written anew. Q11 and R12 are the final run, one
 ``make signoff`` from a clean checkout of commit 7b6c73d: both ended in
 SIGNOFF PASS, and the release runs of the same checkout too. The overflow
 of R11 and R12 counts tracks on six gcell edges over the derated capacity,
-none short of tracks. The records are
+none short of tracks. R13 is the top rebuilt from its placement on the
+partition's hand-off models, with Q11 as the partition (see Partition timing
+models at the top); its late repair added 63 hold buffers, and one gcell edge
+stayed one track over the derated capacity after global routing. Q12 and R14
+are the final run of release 1.1, one ``make signoff`` from a clean checkout of
+commit a69cad5. Q12 repeats Q11 and R14 repeats R13, each with the same
+routed DEF, and both ended in SIGNOFF PASS, as did the release runs of the
+same checkout. The records are
 Floorplan and placement runs, and Partition clock tree, routing and
 sign-off.

@@ -30,16 +30,16 @@ cep_top,bench_peak_busy_to_ns,161886
 cep_top,bench_peak_events_per_cycle,4
 cep_top,bench_shared_bank_events_per_cycle,1
 cep_top,bench_sustained_events_per_cycle,4
-cep_top,cell_area_um2,581764
+cep_top,cell_area_um2,576096
 cep_top,core_area_um2,5.25426e+06
 cep_top,die_area_um2,5.55037e+06
 cep_top,excepted_endpoints,23852
 cep_top,exceptions,16
-cep_top,hold_slack_ns,0.079502
+cep_top,hold_slack_ns,0.063667
 cep_top,max_delays_ns,8
 cep_top,period_ns,8.7
-cep_top,power_mw,102.987
-cep_top,setup_slack_ns,1.62174
+cep_top,power_mw,102.779
+cep_top,setup_slack_ns,1.6907
 cep_top,synth_cells,16849
 cep_top,timed_endpoints,80260
-cep_top,wire_length_um,2.15267e+06
+cep_top,wire_length_um,2.14318e+06

@@ -94,3 +94,24 @@ faults, record``, with setup +1.891 ns, hold +0.090 ns, 14.25 mW and 0.036%
 of IR drop, as before. The release run of the same checkout, ``signoff run
 signoff/cep_quad.toml --release``, ended in ``SIGNOFF PASS cep_quad: 30
 passed``.
+
+Run Q12
+-------
+
+Q12 is the partition's run in the ``make signoff`` of release 1.1, from a
+clean checkout of commit a69cad5 with an empty build folder, with
+``--record``. The layout is Q11's (the same routed DEF), and the testbench now
+holds the checks and the second bench of the Mutants record. It ended in
+``SIGNOFF PASS cep_quad: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`` in 795 s, against Q11's 662 s, most of the difference being
+the mutants check with the second bench (793 s into the run, 15 of 15 bench
+items). Setup +1.891 ns, hold +0.090 ns, 14.25 mW and 0.036% of IR drop are
+Q11's. Mutants: 30 of 30 and 19 of 20 with both benches (29 of 30 and 18 of
+20 with the design's own bench, which binds at a release), and line and
+branch coverage 100%.
+
+Its parasitics then gave the partition's hand-off models (stage
+``models-quad``, 7 s), which the top's layout and sign-off read (Partition
+timing models at the top). The release run of the same checkout,
+``signoff run signoff/cep_quad.toml --release``, ended in
+``SIGNOFF PASS cep_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults``.

@@ -1,6 +1,118 @@
 Sign-off of cep_top
 ===================
 
+Run R14
+-------
+
+The final run of release 1.1: one ``make signoff`` in a clean checkout of
+commit a69cad5, with an empty build folder. It built both levels from the
+RTL, signed off the partition (Q12), wrote the partition's hand-off models
+from Q12's parasitics, built the top on those models and ran the top's
+sign-off with ``--record``. The top's routed DEF is byte for byte that of R13
+below. The check lines, copied from the stage's log with the notes left
+out::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 5 s
+   PASS  structure    6 of 6 items passed, 30 s
+   PASS  placement    3 of 3 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  grid         7 of 7 items passed, 151 s
+   PASS  antenna      1 of 1 items passed, 177 s
+   PASS  crossings    13 of 13 items passed, 194 s
+   PASS  bench        16 of 16 items passed, 349 s
+   PASS  parasitics   3 of 3 items passed, 418 s
+   PASS  electrical   37 of 37 items passed, 440 s
+   PASS  corners      18 of 18 items passed, 441 s
+   PASS  macros       11 of 11 items passed, 509 s
+   PASS  slack        90 of 90 items passed, 536 s
+   PASS  power        4 of 4 items passed, 537 s
+   PASS  coverage     3 of 3 items passed, 594 s
+   PASS  routing      6 of 6 items passed, 621 s
+   PASS  ir           2 of 2 items passed, 688 s
+   PASS  gatesim      24 of 24 items passed, 727 s
+   PASS  rtl          6 of 6 items passed, 842 s
+   PASS  lvs          11 of 11 items passed, 946 s
+   PASS  exceptions   3 of 3 items passed, 1396 s
+   PASS  clocks       32 of 32 items passed, 1396 s
+   PASS  constrained  33 of 33 items passed, 1397 s
+   PASS  sdc          43 of 43 items passed, 1400 s
+   PASS  mutants      2 of 2 items passed, 1465 s
+   PASS  drc          3 of 3 items passed, 2302 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+
+   SIGNOFF PASS cep_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+===========================  ==============================================
+figure                       value
+===========================  ==============================================
+setup slack, slow corner     +1.691 ns (shift +2.449 ns)
+hold slack, fast corner      +0.064 ns (every mode; slow corner +0.237 ns)
+static IR drop               0.63% (limit 1.0%), fed only at the ten
+                             TopMetal2 taps, typical corner at 25 C
+power, peak workload         102.78 mW at 25 C (sign-off's power check);
+                             104.93 mW with leakage bounded at 125 C
+                             (Merged supply grid)
+placed standard cells        27,418 in the top and 4 x 8,517 in the
+                             partitions, 61,486 in all, with 12 SRAMs
+mutants                      28 of 30 and 20 of 20 (survivors 12 and 27,
+                             see Mutants)
+die                          2,978.40 x 1,863.54 um, 5,550,368 um2 (goal at
+                             most 5,551,000)
+===========================  ==============================================
+
+The whole ``make signoff`` took 59 minutes. The partition's sign-off now
+comes before the top's layout, which reads its models. Its stages, from
+``build/signoff/stages.txt`` (three at a time where their inputs allowed)::
+
+   layout-quad 84 s exit 0
+   signoff-quad 795 s exit 0
+   models-quad 7 s exit 0
+   layout-top 161 s exit 0
+   simulation 83 s exit 0
+   antenna-strict 839 s exit 0
+   signoff-top 2308 s exit 0
+   min-area-recheck 4 s exit 0
+   handoff 25 s exit 0
+   flat-timing 60 s exit 0
+   grid 197 s exit 0
+
+Release 1.1
+~~~~~~~~~~~
+
+After the ``make signoff`` above, the same checkout of commit a69cad5 ran
+``signoff run signoff/NAME.toml --release`` at both levels, each with its own
+output folder::
+
+   SIGNOFF PASS cep_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cep_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's release run took 29 minutes and the top's 33, side by side
+and beside a run of the continuous integration. At a release the second bench
+of the Mutants record does not count: the partition's mutants check passed
+with 29 of 30 and 18 of 20 (survivors 6, 92 and 107), the top's with 28 of 30
+and 20 of 20 (survivors 12 and 27). Each ``record`` compared the run's
+figures with those that Q12 and R14 had written to ``runs/signoff.csv``.
+Commit a69cad5 is release 1.1.
+
+Run R13
+-------
+
+The top rebuilt from its placement on the partition's hand-off models, with
+Q11 as the partition, in a working build (Partition timing models at the
+top). The late repair stage found hold at -0.102 ns on its own extraction,
+inserted 63 hold buffers and rerouted 120 nets, for +0.086 ns. Its whole
+sign-off run, without ``--record`` and with the testbench of release 1.0,
+ended in ``SIGNOFF PASS cep_top: 31 passed; not applicable: frozen, rebuilt,
+faults`` (``record`` passed 24 of 24 items against release 1.0's ``runs/signoff.csv``), with setup
++1.691 ns and hold +0.064 ns.
+
 Run R12
 -------
 
