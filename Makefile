@@ -5,6 +5,11 @@ JOBS ?= 4
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
+# outline: compact (release 1.2) or base (release 1.1)
+VARIANT ?= compact
+export VARIANT
+VARIANT_FLAG = -D variant=$(VARIANT)
+
 export FLOW_HOME PDK_ROOT
 
 -include tools/synth.mk
@@ -28,32 +33,32 @@ rate:
 	$(PYTHON) -m model.cep_rate
 
 bench-quad:
-	$(SIGNOFF) run signoff/cep_quad.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_quad
+	$(SIGNOFF) run signoff/cep_quad.toml $(VARIANT_FLAG) --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_quad
 
 bench-top:
-	$(SIGNOFF) run signoff/cep_top.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_top
+	$(SIGNOFF) run signoff/cep_top.toml $(VARIANT_FLAG) --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_top
 
 mutants: mutants-quad mutants-top
 
 # early sign-off: the partition on its placed DEF, the top on its netlist
-QUAD_PLACED_DEF := build/cep_quad/results/ihp-sg13g2/cep_quad/base/3_place.odb.def
+QUAD_PLACED_DEF := build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/3_place.odb.def
 
 .PHONY: early-quad early-top
 early-quad:
-	$(SIGNOFF) run signoff/cep_quad.toml --early $(QUAD_PLACED_DEF) -j $(JOBS) --out build/signoff/early_quad
+	$(SIGNOFF) run signoff/cep_quad.toml $(VARIANT_FLAG) --early $(QUAD_PLACED_DEF) -j $(JOBS) --out build/signoff/early_quad
 
 early-top:
-	$(SIGNOFF) run signoff/cep_top.toml --early build/synth/cep_top/cep_top.v -j $(JOBS) --out build/signoff/early_top
+	$(SIGNOFF) run signoff/cep_top.toml $(VARIANT_FLAG) --early build/synth/cep_top/cep_top.v -j $(JOBS) --out build/signoff/early_top
 
 # continuous integration, in three groups that .ci/run starts side by side
 MUTANT_JOBS ?= 5
 
 .PHONY: mutants-quad mutants-top ci-layout
 mutants-quad:
-	$(SIGNOFF) run signoff/cep_quad.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants_quad
+	$(SIGNOFF) run signoff/cep_quad.toml $(VARIANT_FLAG) --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants_quad
 
 mutants-top:
-	$(SIGNOFF) run signoff/cep_top.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants_top
+	$(SIGNOFF) run signoff/cep_top.toml $(VARIANT_FLAG) --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants_top
 
 ci-layout:
 	$(MAKE) synth-quad
@@ -95,7 +100,7 @@ stage-layout-quad:
 	$(call stage_run,layout-quad,$(STAGE_MAKE) synth-quad && $(STAGE_MAKE) place-quad && $(STAGE_MAKE) views-quad)
 
 stage-signoff-quad: stage-layout-quad
-	$(call stage_run,signoff-quad,$(SIGNOFF) run signoff/cep_quad.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_quad)
+	$(call stage_run,signoff-quad,$(SIGNOFF) run signoff/cep_quad.toml $(VARIANT_FLAG) -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_quad)
 
 stage-models-quad: stage-signoff-quad
 	$(call stage_run,models-quad,$(STAGE_MAKE) models-quad)
@@ -105,7 +110,7 @@ stage-layout-top: stage-models-quad
 	  $(STAGE_MAKE) cts-top global-route-top route-top final-top eco-top gds-top)
 
 stage-signoff-top: stage-layout-top stage-signoff-quad
-	$(call stage_run,signoff-top,$(SIGNOFF) run signoff/cep_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_top)
+	$(call stage_run,signoff-top,$(SIGNOFF) run signoff/cep_top.toml $(VARIANT_FLAG) -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_top)
 
 stage-flat: stage-signoff-quad stage-signoff-top
 	$(call stage_run,flat-timing,$(STAGE_MAKE) flat-timing-clean flat-crosstalk-clean && $(MAKE) -j 4 -k flat-timing flat-crosstalk)

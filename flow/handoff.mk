@@ -31,7 +31,7 @@ handoff_sram_corner_typ := typ_1p20V_25C
 handoff_sram_corner_fast := fast_1p32V_m55C
 
 # levels
-handoff_results = build/$(1)/results/ihp-sg13g2/$(1)/base
+handoff_results = build/$(1)/results/ihp-sg13g2/$(1)/$(VARIANT)
 handoff_sram_cep_quad := RM_IHPSG13_1P_512x32_c2_bm_bist
 handoff_sram_cep_top := RM_IHPSG13_2P_512x32_c2_bm_bist
 handoff_supply_cep_quad := TopMetal1

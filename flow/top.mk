@@ -3,7 +3,7 @@
 # they are called in order (make cts-top global-route-top route-top final-top).
 
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
-TOP_REPORTS := build/cep_top/reports/ihp-sg13g2/cep_top/base
+TOP_REPORTS := build/cep_top/reports/ihp-sg13g2/cep_top/$(VARIANT)
 TOP_QUAD_GDS ?= $(QUAD_VIEWS)/6_final.gds
 
 .PHONY: cts-top global-route-top route-top final-top eco-top gds-top check-trunk-top

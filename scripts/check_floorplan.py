@@ -8,6 +8,8 @@ import tomllib
 from fnmatch import fnmatchcase
 from pathlib import Path
 
+VARIANT = os.environ.get("VARIANT", "compact")
+
 ROOT = Path(__file__).resolve().parent.parent
 SCAN_PIN = "SCD"
 THROUGH_CELLS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
@@ -97,7 +99,7 @@ def macro_sizes(level):
              sram / "RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
              sram / "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"]
     if level == "cep_top":
-        files.append(ROOT / "build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad.lef")
+        files.append(ROOT / f"build/cep_quad/results/ihp-sg13g2/cep_quad/{VARIANT}/cep_quad.lef")
     sizes = {}
     for path in files:
         for block in path.read_text().split("\nMACRO ")[1:]:

@@ -13,9 +13,12 @@ commit cannot be read.
 import argparse
 import hashlib
 import json
+import os
 import subprocess
 import sys
 from pathlib import Path
+
+VARIANT = os.environ.get("VARIANT", "compact")
 
 LEVELS = ("cep_quad", "cep_top")
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
@@ -28,7 +31,7 @@ COLUMNS = ("file", "level", "kind", "corner or mode", "source file", "source run
 
 
 def results(level):
-    return f"build/{level}/results/ihp-sg13g2/{level}/base"
+    return f"build/{level}/results/ihp-sg13g2/{level}/{VARIANT}"
 
 
 def expected(signoff):

@@ -11,9 +11,10 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
-TOP_DEF = "build/cep_top/results/ihp-sg13g2/cep_top/base/6_final.def"
-QUAD_DEF = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/6_final.def"
-TOP_GDS = "build/cep_top/results/ihp-sg13g2/cep_top/base/6_final.gds"
+VARIANT = os.environ.get("VARIANT", "compact")
+TOP_DEF = f"build/cep_top/results/ihp-sg13g2/cep_top/{VARIANT}/6_final.def"
+QUAD_DEF = f"build/cep_quad/results/ihp-sg13g2/cep_quad/{VARIANT}/6_final.def"
+TOP_GDS = f"build/cep_top/results/ihp-sg13g2/cep_top/{VARIANT}/6_final.gds"
 LAYER_PROPERTIES = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
 TOP_SIGNOFF = "build/signoff/cep_top"
 MERGED = "build/merged"

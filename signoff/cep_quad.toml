@@ -1,10 +1,15 @@
-include = "signoff/cep_quad.limits.toml"
+include = ["signoff/cep_quad.limits.toml", "signoff/variant/cep_quad.$variant.toml"]
+name = "cep_quad-$variant"
 design = "designs/cep_quad.json"
+
+[vars]
+# outline: compact or base (-D variant=base)
+variant = "compact"
 
 [files]
 synth = "build/synth/cep_quad/cep_quad.v"
-def = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/6_final.def"
-gds = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/6_final.gds"
+def = "build/cep_quad/results/ihp-sg13g2/cep_quad/$variant/6_final.def"
+gds = "build/cep_quad/results/ihp-sg13g2/cep_quad/$variant/6_final.gds"
 
 # the first mode is the main one
 [[mode]]

@@ -1,4 +1,5 @@
-include = "signoff/cep_top.limits.toml"
+include = ["signoff/cep_top.limits.toml", "signoff/variant/cep_top.$variant.toml"]
+name = "cep_top-$variant"
 design = "designs/cep_top.json"
 # Every tool's time-out is multiplied by this. At 3, in run R10, the latch-up
 # part of the kit's extra DRC rules had not ended after 180 minutes on one
@@ -8,12 +9,14 @@ patience = 6
 # The partition is timed by its hand-off models, written on its own sign-off
 # parasitics (make signoff builds them between the two levels).
 [vars]
+# outline: compact or base (-D variant=base)
+variant = "compact"
 quad_models = "build/handoff/lib"
 
 [files]
 synth = "build/synth/cep_top/cep_top.v"
-def = "build/cep_top/results/ihp-sg13g2/cep_top/base/6_final.def"
-gds = "build/cep_top/results/ihp-sg13g2/cep_top/base/6_final.gds"
+def = "build/cep_top/results/ihp-sg13g2/cep_top/$variant/6_final.def"
+gds = "build/cep_top/results/ihp-sg13g2/cep_top/$variant/6_final.gds"
 
 # the first mode is the main one
 [[mode]]
@@ -41,8 +44,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # the hardened partition, placed four times
 [[macro]]
 name = "cep_quad"
-lef = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/cep_quad.lef"
-gds = "build/cep_quad/results/ihp-sg13g2/cep_quad/base/6_final.gds"
+lef = "build/cep_quad/results/ihp-sg13g2/cep_quad/$variant/cep_quad.lef"
+gds = "build/cep_quad/results/ihp-sg13g2/cep_quad/$variant/6_final.gds"
 lib = { slow = "$quad_models/cep_quad_slow.lib", typical = "$quad_models/cep_quad_typ.lib", fast = "$quad_models/cep_quad_fast.lib" }
 
 [power]

@@ -51,6 +51,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# outline of the variant
+include $(FLOW_DIR)/cep_quad/$(FLOW_VARIANT).mk
+
 # finishing
 # Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows are
 # filled with plain fill cells only.

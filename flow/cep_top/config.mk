@@ -12,7 +12,7 @@ export SDC_FILE = $(abspath $(TOP_SDC))
 # The outline and GDS come from the partition's layout. Its timing models are
 # the hand-off models, written on the partition's sign-off parasitics, so the
 # top is built and signed off on the views that chip integration receives.
-export QUAD_VIEWS = $(PROJECT)/build/cep_quad/results/ihp-sg13g2/cep_quad/base
+export QUAD_VIEWS = $(PROJECT)/build/cep_quad/results/ihp-sg13g2/cep_quad/$(FLOW_VARIANT)
 export QUAD_MODELS ?= $(PROJECT)/build/handoff/lib
 export ADDITIONAL_LEFS += $(QUAD_VIEWS)/cep_quad.lef
 export ADDITIONAL_SLOW_LIBS += $(QUAD_MODELS)/cep_quad_slow.lib
@@ -83,6 +83,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cep_top/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cep_top/release_ports.tcl
 export PARTITION_DIODE = sg13g2_antennanp
+
+# outline of the variant
+include $(FLOW_DIR)/cep_top/$(FLOW_VARIANT).mk
 
 # fill
 # Decap cells break the Metal1 spacing rule M1.b, so fill takes fill cells alone.
