@@ -41,7 +41,7 @@ $(FLAT_INPUTS)/%:
 # top inputs
 # placed: the placed database's netlist, no top parasitics
 # routed: the layout flow's final netlist and its one extraction, for both corners
-FLAT_TOP_RESULTS := build/cep_top/results/ihp-sg13g2/cep_top/base
+FLAT_TOP_RESULTS := build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)
 FLAT_TRIAL_DIR := $(FLAT_DIR)/trial
 ifeq ($(FLAT_TRIAL),)
 FLAT_RUN_DIR ?= $(FLAT_DIR)

@@ -27,10 +27,10 @@ sim_design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.l
 # scan flush of the placed netlists
 SCAN_STAGE ?= 3_place
 SCAN_DIR ?= $(SIM_DIR)/scan
-SCAN_QUAD_DB ?= build/cep_quad/results/ihp-sg13g2/cep_quad/base/$(SCAN_STAGE).odb
-SCAN_QUAD_LOG ?= build/cep_quad/logs/ihp-sg13g2/cep_quad/base/3_1_place_gp_skip_io.log
-SCAN_TOP_DB ?= build/cep_top/results/ihp-sg13g2/cep_top/base/$(SCAN_STAGE).odb
-SCAN_TOP_LOG ?= build/cep_top/logs/ihp-sg13g2/cep_top/base/3_1_place_gp_skip_io.log
+SCAN_QUAD_DB ?= build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/$(SCAN_STAGE).odb
+SCAN_QUAD_LOG ?= build/cep_quad/logs/ihp-sg13g2/cep_quad/$(VARIANT)/3_1_place_gp_skip_io.log
+SCAN_TOP_DB ?= build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)/$(SCAN_STAGE).odb
+SCAN_TOP_LOG ?= build/cep_top/logs/ihp-sg13g2/cep_top/$(VARIANT)/3_1_place_gp_skip_io.log
 
 scan-sim: scan-sim-quad scan-sim-top
 
@@ -119,8 +119,8 @@ xprop-top-placed: $(SCAN_DIR)/cep_quad/cep_quad.v $(SCAN_DIR)/cep_top/cep_top.v 
 # stuck at value), each of which must raise exactly that SRAM's fail bit
 MBIST_DIR ?= build/mbist
 MBIST_THREADS ?= 2
-MBIST_QUAD_NETLIST ?= build/cep_quad/results/ihp-sg13g2/cep_quad/base/6_final.v
-MBIST_TOP_NETLIST ?= build/cep_top/results/ihp-sg13g2/cep_top/base/6_final.v
+MBIST_QUAD_NETLIST ?= build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/6_final.v
+MBIST_TOP_NETLIST ?= build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)/6_final.v
 MBIST_FAULTS ?= 0:0:1 1:9:0 2:17:1 3:31:0 4:4:1 5:13:0 6:22:1 7:30:0 8:7:1 9:16:0 10:25:1 11:2:0
 MBIST_ARGS ?=
 MBIST_BENCH := tests/mbist/mbist_probe.sv tests/mbist/mbist_tb.sv
