@@ -64,7 +64,7 @@ MERGED_LEF_LIST := $(EM_TECH_LEF) $(abspath $(MERGED_CELL_LEF)) $(MERGED_SRAM_LE
 MERGED_LAYERS := Metal1,Via1,Via2,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
 MERGED_ACTIVITY := cep_top cep_quad
 MERGED_MAP_SOLVER ?= openroad
-merged_sources = $(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/cep_top.toml", "rb")); \
+merged_sources = $(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/variant/cep_top.$(VARIANT).toml", "rb")); \
   print(";".join(" ".join(str(v) for v in p) for p in c["power"]["sources"]["$(1)"]))')
 
 .PHONY: merged-grid picture-drop

@@ -53,11 +53,6 @@ workload = "test=peak_workload"
 # the busy stretch of the peak workload, between the figures that the run prints
 from_ns = "peak_busy_from_ns"
 to_ns = "peak_busy_to_ns"
-# the ring's ten TopMetal2 taps, the only feed points: three VDD west and two
-# east, two VSS west and three east (copied from the grid script's output,
-# build/cep_top/power_sources.toml, which flow/cep_top/taps.tcl writes)
-sources.VDD = [["TopMetal2", 1.000, 370.240], ["TopMetal2", 1.000, 970.240], ["TopMetal2", 1.000, 1570.240], ["TopMetal2", 2977.400, 610.240], ["TopMetal2", 2977.400, 1210.240]]
-sources.VSS = [["TopMetal2", 1.000, 670.240], ["TopMetal2", 1.000, 1270.240], ["TopMetal2", 2977.400, 310.240], ["TopMetal2", 2977.400, 910.240], ["TopMetal2", 2977.400, 1510.240]]
 
 # resets
 # Each partition releases its reset through a synchronizer of its own, which the
