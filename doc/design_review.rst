@@ -175,3 +175,75 @@ Later findings
      - MAP entries take effect as they arrive, and the short packet counts one
        error.
      - ``host_errors``
+
+Compact outline
+---------------
+
+The compact outline (Glockner-CEP specification, section Compact outline) was
+checked the same way against release 1.1's run records before its layout
+began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR12
+     - The first outline, 2,680 x 1,660 um, left 10 um of its height for a
+       core inset that is 30 um on each side, and the bank strip at its real
+       size (DR14) made the die 1,757 um tall, under 1.55:1. A die of
+       4,500,000 um² could not be met.
+     - high
+     - The die is derived from the sum of the bands plus the inset, and the
+       partition row is widened until the outline reaches 1.55:1. The target
+       is at most 4,900,000 um² at 1.55:1 to 1.65:1.
+     - Trial floorplan and placement of both levels (Compact outline record);
+       the die goals of the compact top's sign-off
+   * - DR13
+     - A spare scan flop with its clock tied off and no scan connection fails
+       the chain check, breaks full scan, is an unclocked register for timing,
+       and would come into use later without a balanced clock.
+     - high
+     - Each spare flop has D tied low, its clock on the nearest local clock
+       net, its reset on the level's reset and its scan enable on
+       ``scan_en``, and is stitched into the nearest chain by location before
+       the clock tree.
+     - Floorplan and scan check in CI, the scan flush of every chain of both
+       routed levels, sign-off's timing and structure checks (Spare cells
+       record)
+   * - DR14
+     - A bank strip of 140 um between rows A and B holds the cells of two
+       banks' pipelines and queues (about 96,000 um² a 705 um column, from
+       release 1.1's top) only at about 97% density.
+     - high
+     - The strip between rows A and B is about 240 um (57%), and the north
+       strip about 120 um for row C's two banks.
+     - Placement density and congestion map of each strip in the trial
+       placement (Compact outline record)
+   * - DR15
+     - Queues up to 2.9 mm from their bank put about 4.4 mm of wire and the
+       pick into one cycle, and a register on the way would lengthen the
+       credit loop past the six queue entries.
+     - high
+     - Each bank's queues and pick logic stand in its own column of the
+       strip in front of the bank. Only the source stages and lanes cross the
+       die. The RTL is unchanged.
+     - Placed and signed-off timing of the lane and queue paths at the slow
+       corner
+   * - DR16
+     - Minor points. The spare count was given both as 1.5% and as a 150 um
+       grid, which gives about 2%. A module has about 23 inputs to tie. The
+       spares serve no function of the release. The derivative changes the
+       grid and adds spares as well as the outlines.
+     - low
+     - The grid is kept, without the port strip, the channels and the SRAM
+       delay rows. Inputs are tied by several tie cells within their fanout
+       limit. The specification states the spares' reason. ``base`` keeps its
+       grid and its per-area via figure stays listed. Both levels get new
+       views.
+     - Spare table of the hand-off; hand-off views and model check of the
+       compact release
