@@ -6,6 +6,18 @@ EM_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 EM_SCALE ?= 1.25
 EM_BAR ?= 60
 
+# A cut layer's limit is judged per cut and per square micron of cut, except in
+# the base outline, which keeps release 1.1's grid and only reports the second.
+EM_CUT_READING ?= $(if $(filter base,$(VARIANT)),cut,both)
+
+# The file changes only with the reading, so a report of the other reading is
+# never reused.
+EM_READING := build/em/cut_reading
+.PHONY: em-reading
+$(EM_READING): em-reading
+	@mkdir -p $(@D)
+	@echo $(EM_CUT_READING) | cmp -s - $@ || echo $(EM_CUT_READING) > $@
+
 EM_LEFS_cep_quad := $(EM_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 EM_LEFS_cep_top := $(EM_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(abspath build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/cep_quad.lef)
@@ -108,12 +120,15 @@ $(MERGED_DIR)/$(1)/drop.rpt: $(MERGED_DIR)/$(1)/VDD.current.csv $(MERGED_DIR)/$(
 	mv $(MERGED_DIR)/$(1)/drop.tsv.tmp $(MERGED_DIR)/$(1)/drop.tsv
 	mv $$@.tmp $$@
 
-$(MERGED_DIR)/$(1)/em.rpt: $(MERGED_DIR)/$(1)/VDD.current.csv $(MERGED_DIR)/$(1)/VSS.current.csv scripts/em_check.py
+$(MERGED_DIR)/$(1)/em.rpt: $(MERGED_DIR)/$(1)/VDD.current.csv $(MERGED_DIR)/$(1)/VSS.current.csv scripts/em_check.py \
+    $(EM_READING)
 	set -o pipefail; $$(PYTHON) scripts/em_check.py $(MERGED_DIR)/$(1) --def $(MERGED_DIR)/merged.def \
 	  --tech-lef $$(EM_TECH_LEF) $$(foreach lef,$$(filter-out $$(EM_TECH_LEF),$$(MERGED_LEF_LIST)),--macro-lef $$(lef)) \
-	  --net VDD --net VSS --scale $$(MERGED_SCALE) --bar $$(EM_BAR) \
-	  $$$$(sed 's/^/--region /' $(MERGED_DIR)/regions.txt) --figures $(MERGED_DIR)/$(1)/em.tsv.tmp | tee $$@.tmp
+	  --net VDD --net VSS --scale $$(MERGED_SCALE) --bar $$(EM_BAR) --cut-reading $$(EM_CUT_READING) \
+	  $$$$(sed 's/^/--region /' $(MERGED_DIR)/regions.txt) --figures $(MERGED_DIR)/$(1)/em.tsv.tmp \
+	  --vias $(MERGED_DIR)/$(1)/vias.tsv.tmp | tee $$@.tmp
 	mv $(MERGED_DIR)/$(1)/em.tsv.tmp $(MERGED_DIR)/$(1)/em.tsv
+	mv $(MERGED_DIR)/$(1)/vias.tsv.tmp $(MERGED_DIR)/$(1)/vias.tsv
 	mv $$@.tmp $$@
 endef
 $(foreach solver,$(MERGED_SOLVERS),$(eval $(call merged_solver,$(solver))))
@@ -126,7 +141,8 @@ $(MERGED_DIR)/handoff.rpt: $(foreach solver,$(MERGED_SOLVERS),$(MERGED_DIR)/$(so
 	  --regions $(MERGED_DIR)/regions.txt --layers $(MERGED_LAYERS) \
 	  --powers $(MERGED_DIR)/powers.tsv --map $(MERGED_DIR)/map.tsv \
 	  $(foreach level,$(MERGED_ACTIVITY),--activity $(level)=signoff/$(level).toml,build/signoff/$(level)/activity/run.log) \
-	  --scale $(MERGED_SCALE) --supply $(MERGED_SUPPLY) --drop-limit $(MERGED_LIMIT) --bar $(EM_BAR) | tee $@.tmp
+	  --scale $(MERGED_SCALE) --supply $(MERGED_SUPPLY) --drop-limit $(MERGED_LIMIT) --bar $(EM_BAR) \
+	  --cut-reading $(EM_CUT_READING) | tee $@.tmp
 	mv $@.tmp $@
 
 # drop map of one solution beside the routed pictures
@@ -187,10 +203,14 @@ $(EM_DIR)/$(1)/$(2)/%.current.csv: $(EM_DIR)/$(1)/powers.tsv build/signoff/$(1)/
 	grep -q '^merged_ir: finished' $(EM_DIR)/$(1)/$(2)/$$*.log
 	test -s $$@ && test -s $(EM_DIR)/$(1)/$(2)/$$*.voltage.csv
 
-$(EM_DIR)/$(1)/$(2)/em.rpt: $(EM_DIR)/$(1)/$(2)/VDD.current.csv $(EM_DIR)/$(1)/$(2)/VSS.current.csv scripts/em_check.py
+$(EM_DIR)/$(1)/$(2)/em.rpt: $(EM_DIR)/$(1)/$(2)/VDD.current.csv $(EM_DIR)/$(1)/$(2)/VSS.current.csv scripts/em_check.py \
+    $(EM_READING)
 	set -o pipefail; $$(PYTHON) scripts/em_check.py $(EM_DIR)/$(1)/$(2) --def build/signoff/$(1)/layout/final.def \
 	  --tech-lef $$(EM_TECH_LEF) --macro-lef $$(MERGED_CELL_LEF) $$(foreach lef,$$(EM_LEFS_$(1)),--macro-lef $$(lef)) \
-	  --net VDD --net VSS --scale $$(EM_SCALE) --bar $$(EM_BAR) | tee $$@.tmp
+	  --net VDD --net VSS --scale $$(EM_SCALE) --bar $$(EM_BAR) --cut-reading $$(EM_CUT_READING) \
+	  --figures $(EM_DIR)/$(1)/$(2)/em.tsv.tmp --vias $(EM_DIR)/$(1)/$(2)/vias.tsv.tmp | tee $$@.tmp
+	mv $(EM_DIR)/$(1)/$(2)/em.tsv.tmp $(EM_DIR)/$(1)/$(2)/em.tsv
+	mv $(EM_DIR)/$(1)/$(2)/vias.tsv.tmp $(EM_DIR)/$(1)/$(2)/vias.tsv
 	mv $$@.tmp $$@
 
 $(EM_DIR)/$(1)/$(2)/drop.rpt: $(EM_DIR)/$(1)/$(2)/VDD.current.csv $(EM_DIR)/$(1)/$(2)/VSS.current.csv \
@@ -208,7 +228,7 @@ em_signoff = mkdir -p $(EM_DIR)/$(1)/signoff && \
     --def build/signoff/$(1)/layout/final.def \
     --tech-lef $(EM_TECH_LEF) --macro-lef $(EM_CELL_LEF) \
     $(foreach lef,$(EM_LEFS_$(1)),--macro-lef $(lef)) \
-    --net VDD --net VSS --scale $(EM_SCALE) --bar $(EM_BAR) \
+    --net VDD --net VSS --scale $(EM_SCALE) --bar $(EM_BAR) --cut-reading $(EM_CUT_READING) \
   | tee $(EM_DIR)/$(1)/signoff/em.rpt
 
 em-signoff-quad:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""usage: em_check.py IR_DIR --def ROUTED.def --tech-lef TECH.lef [--macro-lef LEF ...] [--net NET ...]"""
+"""usage: em_check.py IR_DIR --def ROUTED.def --tech-lef TECH.lef [--macro-lef LEF ...] [--net NET ...]
+                   [--cut-reading cut|both]"""
 
 import argparse
 import csv
@@ -35,7 +36,7 @@ def lef_statements(path):
         tokens = line.split("#", 1)[0].replace(";", " ; ").split()
         if not tokens:
             continue
-        if not pending and tokens[0] in BLOCKS and ";" not in tokens and len(tokens) <= 3:
+        if not pending and tokens[0].upper() in BLOCKS and ";" not in tokens and len(tokens) <= 3:
             yield tokens
             continue
         for token in tokens:
@@ -112,14 +113,17 @@ def read_tech_lef(path):
             elif head == "LAYER":
                 via["layer"] = tokens[1]
             elif head == "RECT":
-                via["rects"].append((via["layer"], [number(t, f"{path}: VIA {via['name']}") for t in tokens[1:5]]))
+                values = tokens[3:] if tokens[1] == "MASK" else tokens[1:]
+                via["rects"].append((via["layer"], [number(t, f"{path}: VIA {via['name']}") for t in values[:4]]))
+            elif head in ("POLYGON", "VIARULE", "CUTSIZE"):
+                via["unread"] = head
             continue
 
         if head == "LAYER":
             current = {"name": tokens[1], "type": None, "limit": None, "keys": None, "values": None}
-        elif head == "VIA":
-            via = {"name": tokens[1], "layer": None, "rects": []}
-        elif head in ("VIARULE", "SITE", "NONDEFAULTRULE", "MACRO"):
+        elif head.upper() == "VIA":
+            via = {"name": tokens[1], "layer": None, "rects": [], "unread": None}
+        elif head.upper() == "VIARULE" or head in ("SITE", "NONDEFAULTRULE", "MACRO"):
             skip = tokens[1]
         elif head in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
             skip = head
@@ -130,6 +134,14 @@ def read_tech_lef(path):
         cut_layers = {layer for layer, box in cuts}
         via["cut_layer"] = cut_layers.pop() if len(cut_layers) == 1 else None
         via["cuts"] = [box for layer, box in cuts]
+        if via["unread"]:
+            via["problem"] = f"its {via['unread']} form is not read"
+        elif not cuts:
+            via["problem"] = "no cut shape"
+        elif via["cut_layer"] is None:
+            via["problem"] = f"cut shapes on {len(cut_layers)} layers"
+        else:
+            via["problem"] = None
     return layers, order, vias
 
 
@@ -193,10 +205,13 @@ def def_sections(path):
 def def_vias(section, layers, lef_vias, units):
     vias = {}
     for name, via in lef_vias.items():
-        if via["cut_layer"] and via["cuts"]:
-            boxes = [[v * units for v in box] for box in via["cuts"]]
-            pads = [(layer, [v * units for v in box]) for layer, box in via["pads"]]
-            vias[name] = {"cut_layer": via["cut_layer"], "cuts": len(boxes), "box": bounding(boxes), "pads": pads}
+        if via["problem"]:
+            vias[name] = {"problem": f"via {name} of the technology LEF: {via['problem']}, so its cut area is unknown"}
+            continue
+        boxes = [[v * units for v in box] for box in via["cuts"]]
+        pads = [(layer, [v * units for v in box]) for layer, box in via["pads"]]
+        vias[name] = {"cut_layer": via["cut_layer"], "cuts": len(boxes), "box": bounding(boxes), "pads": pads,
+                      "area": sum(box_area(box) for box in via["cuts"]), "problem": None}
     for statement in section.split(";"):
         tokens = statement.split()
         if not tokens:
@@ -211,7 +226,9 @@ def def_vias(section, layers, lef_vias, units):
             spacing = re.search(r"\+ CUTSPACING (\d+) (\d+)", fields)
             rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", fields)
             origin = re.search(r"\+ ORIGIN (-?\d+) (-?\d+)", fields)
-            if not (size and stack and spacing):
+            if not size:
+                raise CheckError(f"VIAS {name}: no CUTSIZE, so its cut area is unknown")
+            if not (stack and spacing):
                 raise CheckError(f"VIAS {name}: cannot parse '{fields}'")
             if "+ PATTERN" in fields:
                 raise CheckError(f"VIAS {name}: cut patterns are not read")
@@ -232,7 +249,9 @@ def def_vias(section, layers, lef_vias, units):
                 gx, gy = grow[2 * index], grow[2 * index + 1]
                 sx, sy = shift[2 * index], shift[2 * index + 1]
                 pads.append((layer, [box[0] - gx + sx, box[1] - gy + sy, box[2] + gx + sx, box[3] + gy + sy]))
-            vias[name] = {"cut_layer": stack.group(2), "cuts": rows * columns, "box": box, "pads": pads}
+            cut_area = int(size.group(1)) * int(size.group(2)) / units ** 2
+            vias[name] = {"cut_layer": stack.group(2), "cuts": rows * columns, "box": box, "pads": pads,
+                          "area": rows * columns * cut_area, "problem": None}
         else:
             cuts = []
             for layer, points in re.findall(r"\+ RECT (\S+)\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*){2})", fields):
@@ -240,14 +259,19 @@ def def_vias(section, layers, lef_vias, units):
                     values = [int(v) for v in re.findall(r"-?\d+", points)]
                     cuts.append((layer, values))
             if "+ POLYGON" in fields or not cuts or len({layer for layer, box in cuts}) != 1:
-                raise CheckError(f"VIAS {name}: cannot find its cuts")
+                raise CheckError(f"VIAS {name}: cannot find its cut shapes, so its cut area is unknown")
             pads = []
             for layer, points in re.findall(r"\+ RECT (\S+)\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*){2})", fields):
                 if layers.get(layer, {}).get("type") == "ROUTING":
                     pads.append((layer, bounding([[int(v) for v in re.findall(r"-?\d+", points)]])))
             vias[name] = {"cut_layer": cuts[0][0], "cuts": len(cuts), "box": bounding([box for layer, box in cuts]),
-                          "pads": pads}
+                          "pads": pads, "area": sum(box_area(box) for layer, box in cuts) / units ** 2,
+                          "problem": None}
     return vias
+
+
+def box_area(box):
+    return abs(box[2] - box[0]) * abs(box[3] - box[1])
 
 
 def bounding(boxes):
@@ -448,8 +472,10 @@ def check_net(net, current_file, layers, order, def_data, macros, units, scale, 
     vias = Index(units)
     for serial, (name, x, y) in enumerate(via_places):
         via = def_data["via_defs"][name]
+        if via["problem"]:
+            raise CheckError(f"SPECIALNETS {net}: {via['problem']}")
         box = [x + via["box"][0], y + via["box"][1], x + via["box"][2], y + via["box"][3]]
-        vias.add(via["cut_layer"], box, (serial, box, x, y, via["cuts"]))
+        vias.add(via["cut_layer"], box, (serial, box, x, y, via["cuts"], via["area"], name))
         for layer, pad in via["pads"]:
             placed = [x + pad[0], y + pad[1], x + pad[2], y + pad[3]]
             wires.add(layer, placed, (placed, 0, f"via {name}"))
@@ -542,13 +568,17 @@ def check_net(net, current_file, layers, order, def_data, macros, units, scale, 
         via_current[match[0]] += abs(amps)
         resistors[match[0]] += 1
         via_info[match[0]] = (cut_layer, match[4], f"({match[2] / units:.3f}, {match[3] / units:.3f})", where,
-                              (match[2] / units, match[3] / units))
+                              (match[2] / units, match[3] / units), match[5], match[6])
 
     shared = sum(1 for key in via_current if resistors[key] > 1)
+    via_rows = []
     for key, amps in via_current.items():
-        cut_layer, cuts, place, where, point = via_info[key]
-        judge(layers[cut_layer], cut_layer, amps, cuts, place, scale, bar, worst, over, errors, where, point, regional)
-    return worst, over, errors, (cell_segments, shared, crossed), regional
+        cut_layer, cuts, place, where, point, area, name = via_info[key]
+        judged = judge(layers[cut_layer], cut_layer, amps, cuts, place, scale, bar, worst, over, errors, where, point,
+                       regional, area)
+        if judged:
+            via_rows.append((cut_layer, point, name, cuts, area, resistors[key], scale * amps * 1000.0) + judged)
+    return worst, over, errors, (cell_segments, shared, crossed), regional, via_rows
 
 
 # named regions (x1, y1, x2, y2 in um) whose worst elements are reported apart, with those outside
@@ -556,11 +586,17 @@ def check_net(net, current_file, layers, order, def_data, macros, units, scale, 
 REGIONS = {}
 OUTSIDE = "outside"
 
+# readings of a cut layer's DCCURRENTDENSITY
+CUT = "per cut"
+AREA = "per square micron of cut"
 
-def judge(layer, name, amps, size, place, scale, bar, worst, over, errors, where, point=None, regional=None):
+
+def judge(layer, name, amps, size, place, scale, bar, worst, over, errors, where, point=None, regional=None,
+          area=None):
     if layer["limit"] is None and layer["values"] is None:
         errors.append(f"{where}: the technology LEF gives {name} no DCCURRENTDENSITY")
-        return
+        return None
+    area_record = None
     if layer["type"] == "ROUTING":
         if layer["values"] is not None:
             density = table_lookup(layer["keys"], layer["values"], size)
@@ -571,40 +607,82 @@ def judge(layer, name, amps, size, place, scale, bar, worst, over, errors, where
     else:
         if layer["values"] is not None:
             errors.append(f"{where}: {name} has a CUTAREA table, which is not read")
-            return
+            return None
+        if not area or area <= 0:
+            errors.append(f"{where}: {name} via with no cut area")
+            return None
         limit_ma = layer["limit"] * size
         unit = f"{size} cuts"
+
+        # the LEF language's own reading: the figure is per square micron of cut
+        area_limit_ma = layer["limit"] * area
+        area_use = 100.0 * scale * amps * 1000.0 / area_limit_ma
+        area_record = (area_use, scale * amps * 1000.0, area_limit_ma, f"{area:.4f} um2", place)
     if limit_ma <= 0:
         errors.append(f"{where}: {name} has no width")
-        return
+        return None
     use = 100.0 * scale * amps * 1000.0 / limit_ma
     record = (use, scale * amps * 1000.0, limit_ma, unit, place)
-    entry = worst.setdefault(name, [0, record])
-    entry[0] += 1
-    if use > entry[1][0]:
-        entry[1] = record
+    tally(worst.setdefault(name, [0, record, area_record]), record, area_record)
     if use >= bar:
-        over.append((name,) + record)
+        over.append((CUT, name) + record)
+    if area_record and area_record[0] >= bar:
+        over.append((AREA, name) + area_record)
     if point is not None and regional is not None and REGIONS:
         found = [region for region, (x1, y1, x2, y2) in REGIONS.items()
                  if x1 <= point[0] <= x2 and y1 <= point[1] <= y2]
         for region in found or [OUTSIDE]:
-            entry = regional.setdefault((region, name), [0, record])
-            entry[0] += 1
-            if use > entry[1][0]:
-                entry[1] = record
+            tally(regional.setdefault((region, name), [0, record, area_record]), record, area_record)
+    return use, area_record[0] if area_record else None
+
+
+def tally(entry, record, area_record):
+    entry[0] += 1
+    if record[0] > entry[1][0]:
+        entry[1] = record
+    if area_record and area_record[0] > entry[2][0]:
+        entry[2] = area_record
 
 
 def write_figures(path, results, order):
     with open(path, "w") as out:
-        out.write("net\tlayer\tregion\telements\tuse_pct\tma\tlimit_ma\tsize\tplace\n")
+        out.write("net\tlayer\tregion\telements\tuse_pct\tma\tlimit_ma\tsize\tplace\t"
+                  "area_use_pct\tarea_ma\tarea_limit_ma\tcut_area\tarea_place\n")
         for net, result in results.items():
             worst, regional = result[0], result[4]
             entries = [(("all", name), item) for name, item in worst.items()] + list(regional.items())
-            for (region, name), (elements, (use, milliamps, limit_ma, size, place)) in sorted(
+            for (region, name), (elements, (use, milliamps, limit_ma, size, place), area_record) in sorted(
                     entries, key=lambda entry: (order.index(entry[0][1]), entry[0][0])):
                 out.write(f"{net}\t{name}\t{region}\t{elements}\t{use:.2f}\t{milliamps:.4f}\t{limit_ma:.3f}\t"
-                          f"{size}\t{place}\n")
+                          f"{size}\t{place}\t")
+                if area_record:
+                    area_use, area_ma, area_limit, area, area_place = area_record
+                    out.write(f"{area_use:.2f}\t{area_ma:.4f}\t{area_limit:.4f}\t{area}\t{area_place}\n")
+                else:
+                    out.write("-\t-\t-\t-\t-\n")
+
+
+def write_vias(path, results):
+    with open(path, "w") as out:
+        out.write("net\tlayer\tx\ty\tvia\tcuts\tcut_area\tresistors\tma\tuse_pct\tarea_use_pct\n")
+        for net, result in results.items():
+            for layer, (x, y), name, cuts, area, resistors, milliamps, use, area_use in sorted(
+                    result[5], key=lambda row: -row[-1]):
+                out.write(f"{net}\t{layer}\t{x:.3f}\t{y:.3f}\t{name}\t{cuts}\t{area:.4f}\t{resistors}\t"
+                          f"{milliamps:.4f}\t{use:.2f}\t{area_use:.2f}\n")
+
+
+def layer_line(net, name, item, suffix=""):
+    elements, (use, milliamps, limit_ma, size, place), area_record = item
+    line = f"{net:<5} {name:<10} {elements:>8} {use:>8.2f}% {milliamps:>9.4f} {limit_ma:>9.3f} {size:>10}"
+    if area_record:
+        area_use, area_ma, area_limit, area, area_place = area_record
+        line += f" {area_use:>8.2f}% {area_ma:>9.4f} {area_limit:>9.4f} {area:>11}  {place}"
+        if area_place != place:
+            line += f", per area {area_place}"
+    else:
+        line += f" {'-':>9} {'-':>9} {'-':>9} {'-':>11}  {place}"
+    return line + suffix
 
 
 def main():
@@ -616,10 +694,15 @@ def main():
     parser.add_argument("--net", action="append", default=[])
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--bar", type=float, default=60.0, help="percent of the LEF limit")
+    parser.add_argument("--cut-reading", choices=("cut", "both"), default="both",
+                        help="judge a cut layer's limit per cut only (the per-area figure is then only reported), "
+                             "or per cut and per square micron of cut")
     parser.add_argument("--region", action="append", default=[],
                         help="NAME=X1,Y1,X2,Y2 in um: report the worst element of each layer inside it as well")
     parser.add_argument("--figures", help="write the worst element of each net, layer and region to this file")
+    parser.add_argument("--vias", help="write every via array with its current and both readings to this file")
     args = parser.parse_args()
+    readings = (CUT, AREA) if args.cut_reading == "both" else (CUT,)
 
     errors = []
     results = {}
@@ -656,26 +739,32 @@ def main():
 
     print(f"em: {args.ir_dir} at {args.scale:g} times its currents, bar {args.bar:g}% of the LEF limit")
     print("em: segment widths from the DEF's special nets, its vias' landing pads and the macro LEFs' pins, "
-          "via cuts from the DEF's vias")
-    print(f"{'net':<5} {'layer':<10} {'elements':>8} {'worst use':>9} {'mA':>9} {'limit mA':>9} {'size':>10}  place")
+          "via cuts and cut areas from the cut shapes of the DEF's and the technology LEF's vias")
+    if args.cut_reading == "both":
+        print(f"em: cut layers judged {CUT} and {AREA}")
+    else:
+        print(f"em: cut layers judged {CUT}; {AREA} reported, not judged")
+    print(f"{'net':<5} {'layer':<10} {'elements':>8} {'worst use':>9} {'mA':>9} {'limit mA':>9} {'size':>10} "
+          f"{'per area':>9} {'mA':>9} {'limit mA':>9} {'cut area':>11}  place")
     over = []
-    for net, (worst, net_over, net_errors, (cell_segments, shared, crossed), regional) in results.items():
+    for net, (worst, net_over, net_errors, (cell_segments, shared, crossed), regional, via_rows) in results.items():
         for name in sorted(worst, key=lambda n: order.index(n)):
-            elements, (use, milliamps, limit_ma, size, place) = worst[name]
-            print(f"{net:<5} {name:<10} {elements:>8} {use:>8.2f}% {milliamps:>9.4f} {limit_ma:>9.3f} {size:>10}  {place}")
+            print(layer_line(net, name, worst[name]))
         print(f"{net:<5} {'cell pins':<10} {cell_segments:>8}  not judged (inside standard-cell supply pins)")
         print(f"{net:<5} vias found at the crossing of the wires that hold their nodes: {crossed}, "
               f"met by more than one resistor: {shared}")
         for region in list(REGIONS) + ([OUTSIDE] if REGIONS else []):
             for name in sorted((n for r, n in regional if r == region), key=lambda n: order.index(n)):
-                elements, (use, milliamps, limit_ma, size, place) = regional[(region, name)]
-                print(f"{net:<5} {name:<10} {elements:>8} {use:>8.2f}% {milliamps:>9.4f} {limit_ma:>9.3f} {size:>10}  "
-                      f"{place}  in {region}")
+                print(layer_line(net, name, regional[(region, name)], f"  in {region}"))
         over += [(net,) + item for item in net_over]
         errors += net_errors
 
-    for net, name, use, milliamps, limit_ma, size, place in sorted(over, key=lambda item: -item[2])[:20]:
-        print(f"over: {net} {name} {use:.2f}% ({milliamps:.4f} mA on {size}) at {place}")
+    judged = [item for item in over if item[1] in readings]
+    reported = [item for item in over if item[1] not in readings]
+    for net, reading, name, use, milliamps, limit_ma, size, place in sorted(judged, key=lambda item: -item[3])[:20]:
+        print(f"over: {net} {name} {use:.2f}% {reading} ({milliamps:.4f} mA on {size}) at {place}")
+    for net, reading, name, use, milliamps, limit_ma, size, place in sorted(reported, key=lambda item: -item[3])[:20]:
+        print(f"above the bar, not judged: {net} {name} {use:.2f}% {reading} ({milliamps:.4f} mA on {size}) at {place}")
     for error in errors[:50]:
         print(f"error: {error}")
     if len(errors) > 50:
@@ -683,16 +772,35 @@ def main():
 
     if not errors and not any(result[0] for result in results.values()):
         errors.append(f"{args.ir_dir}: no element was judged")
-    if args.figures:
-        try:
+    try:
+        if args.figures:
             write_figures(args.figures, results, order)
-        except OSError as error:
-            errors.append(f"cannot write {args.figures}: {error.strerror}")
-    if errors or over:
-        print(f"FAIL  em  {len(over)} elements at or over {args.bar:g}%, {len(errors)} errors")
+        if args.vias:
+            write_vias(args.vias, results)
+    except OSError as error:
+        errors.append(f"cannot write {error.filename}: {error.strerror}")
+
+    # worst element under each reading; a wire counts under both
+    worst_of = {}
+    for net, result in results.items():
+        for name, (elements, record, area_record) in result[0].items():
+            for reading, figure in ((CUT, record), (AREA, area_record or record)):
+                if figure[0] > worst_of.get(reading, (-1.0,))[0]:
+                    worst_of[reading] = (figure[0], net, name)
+    binding = max(readings, key=lambda reading: worst_of.get(reading, (-1.0,))[0])
+    if len(readings) == 2 and worst_of.get(CUT) == worst_of.get(AREA):
+        binding = f"{CUT} and {AREA} alike"
+    if errors or judged:
+        counts = ", ".join(f"{sum(1 for item in judged if item[1] == reading)} {reading}" for reading in readings)
+        print(f"FAIL  em  {len(judged)} elements at or over {args.bar:g}% ({counts}), {len(errors)} errors; "
+              f"reading {binding} binds")
         return 1
-    top = max(((item[1][0], net, name) for net, result in results.items() for name, item in result[0].items()))
-    print(f"PASS  em  worst {top[0]:.2f}% of the LEF limit ({top[1]} {top[2]})")
+    use, net, name = worst_of[binding]
+    line = f"PASS  em  worst {use:.2f}% of the LEF limit ({net} {name}); reading {binding} binds"
+    if AREA not in readings:
+        use, net, name = worst_of[AREA]
+        line += f"; {AREA} {use:.2f}% ({net} {name}), not judged"
+    print(line)
     return 0
 
 

@@ -3,12 +3,14 @@
 
 usage: merged_handoff.py --solver NAME=DIR ... --regions REGIONS.txt --layers Metal1,Via1,...
                          --powers POWERS.tsv --map MAP.tsv --activity LEVEL=CONFIG.toml,RUN.log ...
-                         --scale 1.25 --supply 1.2 --drop-limit 2 --bar 60
+                         --scale 1.25 --supply 1.2 --drop-limit 2 --bar 60 --cut-reading cut|both
 
 Each DIR holds drop.tsv (scripts/merged_drop.py) and em.tsv (scripts/em_check.py)
 of one solver. Every net, level and required layer must have a figure from
 every solver, inside the partitions and outside them; a missing figure fails.
-The figure that stands is the worse of the solvers.
+The figure that stands is the worse of the solvers. A cut layer's figure per
+square micron of cut is judged with --cut-reading both and only listed with
+--cut-reading cut.
 """
 
 import argparse
@@ -103,6 +105,22 @@ def activity(item, errors):
     return name, test, window
 
 
+def density_line(net, layer, figures, names):
+    line = f"{net:<5} {layer:<10}"
+    found = []
+    for side in (INSIDE, OUTSIDE):
+        for name in names:
+            figure = figures.get((name, net, layer, side))
+            line += f" {figure[0]:>16.2f}%" if figure else f" {'-':>17}"
+            if figure:
+                found.append((figure, side, name))
+    if not found:
+        return line, None
+    (use, milliamps, size, place, region), side, name = max(found, key=lambda item: item[0][0])
+    line += f"  {milliamps} mA on {size} at {place} ({region}, {name})"
+    return line, (use, net, layer, region, name)
+
+
 def main():
     parser = argparse.ArgumentParser(description="hand-off figures of the merged grid")
     parser.add_argument("--solver", action="append", default=[], help="NAME=DIR")
@@ -115,6 +133,7 @@ def main():
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--drop-limit", type=float, required=True, help="percent of the supply")
     parser.add_argument("--bar", type=float, required=True, help="percent of the LEF limit")
+    parser.add_argument("--cut-reading", choices=("cut", "both"), required=True)
     args = parser.parse_args()
 
     errors = []
@@ -151,6 +170,7 @@ def main():
     # figures of each solver
     drop = {}
     density = {}
+    area_density = {}
     for solver, folder in solvers:
         for row in read_table(folder / "drop.tsv", ["net", "level", "pins", "drop_mv", "drop_pct",
                                                   "instance", "x", "y"], errors):
@@ -158,9 +178,11 @@ def main():
                       for key in ("drop_mv", "drop_pct")]
             if None not in values:
                 drop[(solver, row["net"], row["level"])] = (*values, row["instance"], row["x"], row["y"])
-        columns = ["net", "layer", "region", "elements", "use_pct", "ma", "limit_ma", "size", "place"]
+        columns = ["net", "layer", "region", "elements", "use_pct", "ma", "limit_ma", "size", "place",
+                   "area_use_pct", "area_ma", "area_limit_ma", "cut_area", "area_place"]
         for row in read_table(folder / "em.tsv", columns, errors):
-            use = number(row["use_pct"], f"{folder / 'em.tsv'}: {row['net']} {row['layer']}", errors)
+            where = f"{folder / 'em.tsv'}: {row['net']} {row['layer']}"
+            use = number(row["use_pct"], where, errors)
             if use is None or row["region"] == "all":
                 continue
             side = OUTSIDE if row["region"] == OUTSIDE else INSIDE
@@ -170,7 +192,13 @@ def main():
             key = (solver, row["net"], row["layer"], side)
             if use >= density.get(key, (-1.0,))[0]:
                 density[key] = (use, row["ma"], row["size"], row["place"], row["region"])
+            if row["area_use_pct"] == "-":
+                continue
+            area_use = number(row["area_use_pct"], where, errors)
+            if area_use is not None and area_use >= area_density.get(key, (-1.0,))[0]:
+                area_density[key] = (area_use, row["area_ma"], row["cut_area"], row["area_place"], row["region"])
 
+    cut_layers = {key[2] for key in area_density}
     for solver, folder in solvers:
         for net in NETS:
             for level in levels:
@@ -180,6 +208,9 @@ def main():
                 for side in (INSIDE, OUTSIDE):
                     if (solver, net, layer, side) not in density:
                         errors.append(f"missing figure: current density {net} {layer} {side} the partitions ({solver})")
+                    elif layer in cut_layers and (solver, net, layer, side) not in area_density:
+                        errors.append(f"missing figure: current density per square micron of cut {net} {layer} "
+                                      f"{side} the partitions ({solver})")
 
     names = [solver for solver, folder in solvers]
     print(f"merged grid at {args.scale:g} times the peak workload's power, solvers {', '.join(names)}")
@@ -220,19 +251,21 @@ def main():
         present = sorted({key[2] for key in density if key[1] == net} | set(layers),
                          key=lambda layer: (layer not in layers, layers.index(layer) if layer in layers else 0, layer))
         for layer in present:
-            line = f"{net:<5} {layer:<10}"
-            found = []
-            for side in (INSIDE, OUTSIDE):
-                for name in names:
-                    figure = density.get((name, net, layer, side))
-                    line += f" {figure[0]:>16.2f}%" if figure else f" {'-':>17}"
-                    if figure:
-                        found.append((figure, side, name))
-            if found:
-                (use, milliamps, size, place, region), side, name = max(found, key=lambda item: item[0][0])
-                line += f"  {milliamps} mA on {size} at {place} ({region}, {name})"
-                if worst_density is None or use > worst_density[0]:
-                    worst_density = (use, net, layer, region, name)
+            line, worst = density_line(net, layer, density, names)
+            if worst and (worst_density is None or worst[0] > worst_density[0]):
+                worst_density = worst
+            print(line)
+
+    reading = "judged" if args.cut_reading == "both" else "listed, not judged"
+    print()
+    print(f"current density of the cut layers per square micron of cut, as above ({reading})")
+    worst_area = None
+    for net in NETS:
+        for layer in sorted({key[2] for key in area_density if key[1] == net},
+                            key=lambda layer: (layer not in layers, layers.index(layer) if layer in layers else 0)):
+            line, worst = density_line(net, layer, area_density, names)
+            if worst and (worst_area is None or worst[0] > worst_area[0]):
+                worst_area = worst
             print(line)
 
     print()
@@ -249,8 +282,19 @@ def main():
         use, net, layer, region, name = worst_density
         verdict = "PASS" if use < args.bar else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict}  current density {use:.2f}% {net} {layer} {region} ({name}), bar {args.bar:g}%")
-    if failed or not worst_drop or not worst_density:
+        print(f"{verdict}  current density {use:.2f}% {net} {layer} {region} ({name}), bar {args.bar:g}%, "
+              f"reading per cut")
+    if worst_area and args.cut_reading == "both":
+        use, net, layer, region, name = worst_area
+        verdict = "PASS" if use < args.bar else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict}  current density {use:.2f}% {net} {layer} {region} ({name}), bar {args.bar:g}%, "
+              f"reading per square micron of cut")
+    elif worst_area:
+        use, net, layer, region, name = worst_area
+        print(f"listed  current density {use:.2f}% {net} {layer} {region} ({name}) per square micron of cut, "
+              f"not judged")
+    if failed or not worst_drop or not worst_density or (args.cut_reading == "both" and not worst_area):
         print(f"FAIL  merged hand-off  {len(errors)} errors")
         return 1
     print("PASS  merged hand-off")
