@@ -100,12 +100,12 @@ TopVia2        10 mA per cut        6 mA
 TopMetal2      16 mA/um             9.6 mA/um
 =============  ===================  ==========
 
-Cut-layer values are read per cut, as the sign-off command's notes and the
-comments of the sky130 technology LEF read them. The LEF language itself
-defines a cut layer's value per square micron of cut. Under that reading the
-limits of Via1 to Via4 (0.19 um cuts) are 27.7 times lower and that of
-TopVia1 (0.42 um cuts) 5.7 times lower. Each level's own vias would still pass
-(see below), and the merged grid's would not (Merged supply grid record).
+Up to release 1.1, cut-layer values were read per cut, as the sign-off
+command's notes and the comments of the sky130 technology LEF read them. The
+LEF language itself defines a cut layer's value per square micron of cut.
+Under that reading the limits of Via1 to Via4 (0.19 um cuts) are 27.7 times
+lower and that of TopVia1 (0.42 um cuts) 5.7 times lower. The check now reads
+both (`Per-area reading`_).
 
 Partition results
 -----------------
@@ -243,6 +243,152 @@ supply grid record. At 125 C its worst element is 22.20% of the LEF limit
 (the VSS TopMetal2 strap at the east tap, OpenROAD's solution). The
 partitions' Metal1 rails reach 15.70% and their TopMetal1 straps 5.65%.
 
+Per-area reading
+----------------
+
+The check reads every cut layer's DCCURRENTDENSITY per cut and, as the LEF
+language defines it, per square micron of cut. The cut area of a via array is
+the sum of its cuts, taken from the cut shapes of its definition: CUTSIZE
+times ROWCOL for a DEF via made from a via rule, the cut rectangles of a DEF
+via that lists its shapes, and the cut rectangles of a technology LEF via. A
+supply via whose definition gives no cut shape that the check can read stops
+the check. The vias of both levels give these limits:
+
+============  =========  ===========  ===================  =====
+layer         cut (um)   60%, per     60%, per square      ratio
+                         cut          micron, for one cut
+============  =========  ===========  ===================  =====
+Via1 to Via4  0.19       0.24 mA      0.00866 mA           27.7
+TopVia1       0.42       0.84 mA      0.148 mA             5.67
+TopVia2       0.90       6 mA         4.86 mA              1.23
+============  =========  ===========  ===================  =====
+
+``--cut-reading both`` judges a cut layer under both readings, and
+``--cut-reading cut`` judges it per cut and lists the per-area figure.
+``flow/em.mk`` takes the reading from ``EM_CUT_READING``, which is ``both``
+unless ``VARIANT`` is ``base``. The base outline keeps release 1.1's grid, so
+its per-area figures are listed and not judged. Every call of the check
+(``make em-quad``, ``make em-top``, ``make merged-grid`` and the checks on
+sign-off's own currents) and the merged hand-off take this reading, and the
+reports are made again when it changes. Each layer line of the report and of
+``em.tsv`` carries the per-area figure beside the per-cut one, the PASS or
+FAIL line names the reading that binds, and ``vias.tsv`` lists every via
+array with its current, cuts, cut area and both figures.
+
+Release 1.1 under both readings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j 1 em-quad em-top merged-grid VARIANT=base`` was run on the outputs
+of release 1.1's ``make signoff`` (Q12 and R14, commit a69cad5). Make was
+told to take every input but the check as up to date (``-o``), so the grid
+solutions of that run were reused and only the checks ran, in 65 s. Every
+report passed with the release's per-cut figures, which are identical to the
+release's in every report and in the per-cut columns of both solvers' merged
+``em.tsv``.
+
+Worst array of each cut layer per square micron of cut, over both nets, at
+1.25 times the peak workload and 125 C:
+
+=========================  ============  ==========  ==========  =======
+grid (solver)              Via1 to Via3  Via4        TopVia1     TopVia2
+=========================  ============  ==========  ==========  =======
+cep_quad (first solver)    39.70%        39.70%      11.46%      none
+cep_quad (OpenROAD)        39.64%        39.64%      11.73%      none
+cep_top (first solver)     41.71%        41.71%      32.81%      9.87%
+cep_top (OpenROAD)         41.86%        46.80%      54.35%      13.23%
+merged (first solver)      42.32%        42.31%      34.44%      9.68%
+merged (OpenROAD)          42.63%        **97.17%**  **99.81%**  9.79%
+=========================  ============  ==========  ==========  =======
+
+Via1 to Via3 peak in the 10-cut stacks on a Metal1 rail under a TopMetal1
+strap, each carrying up to 0.062 mA at 1.25 times (VSS at the east end of
+``u_quad3`` in the merged grid). The top's Via4 and TopVia1 figures are the
+bank SRAMs' arrays nearest a tap: 0.243 mA on 36 cuts at bank 0's west end
+(VSS) and 0.537 mA on 4 cuts at bank 3's east end (VDD). The merged grid's
+worst arrays in OpenROAD's solution are the map SRAM's in ``u_quad0``, where
+its first VDD TopMetal1 strap meets the lowest VDD stripe over the SRAM:
+0.3367 mA on 24 Via4 cuts (0.8664 um2) at (73.945, 394.44) um and 0.9860 mA
+on 4 TopVia1 cuts (0.7056 um2) at (71.56, 394.44) um. In that solution 26
+arrays reach 45% and 9 reach 60%, eight over the map SRAM of ``u_quad0`` and
+one over that of ``u_quad3``.
+
+These arrays carry more than their SRAM draws. Each partition's own solve
+puts 4.38 mA (at 1.25 times) through the Via4 arrays of its map SRAM on VDD,
+the SRAM's own current. In the merged grid the first solver puts 4.57 mA
+through those of ``u_quad0`` and OpenROAD 15.12 mA, while ``u_quad2`` has
+4.38 mA in both. The rest is partition current that crosses the SRAM between
+TopMetal1 straps through its supply pins, which OpenROAD joins to the macro's
+terminal (see Not checked).
+
+With both readings judged, ``make -k -j 1 em-quad em-top merged-grid
+VARIANT=compact`` on the same outputs (66 s) exited with 2. The check of
+OpenROAD's merged solution ended::
+
+   over: VDD TopVia1 99.81% per square micron of cut (0.9860 mA on 0.7056 um2) at (71.560, 394.440)
+   over: VDD Via4 97.17% per square micron of cut (0.3367 mA on 0.8664 um2) at (73.945, 394.440)
+   over: VDD TopVia1 77.19% per square micron of cut (0.7625 mA on 0.7056 um2) at (71.560, 414.440)
+   ...
+   FAIL  em  9 elements at or over 60% (0 per cut, 9 per square micron of cut), 0 errors; reading per square micron of cut binds
+
+The other five reports passed, the per-area reading binding in each, the
+worst being the top's own grid at 54.35% (VDD TopVia1, OpenROAD).
+
+Map SRAM arrays, trial
+~~~~~~~~~~~~~~~~~~~~~~
+
+The map SRAM's arrays were tried wider on copies of the partition's DEF and
+grid script in ``build/grid_trial``, not on the flow's scripts. OpenROAD's
+grid generator rebuilt the supply nets from each copy (the unchanged script
+gave the release's special nets exactly), the result was merged with release
+1.1's top and solved by both solvers, and the check judged both readings.
+Worst map SRAM array of either net, per square micron of cut:
+
+=============================================  ============  ==========  ==========  ==========  ==========
+SRAM grid (Metal5 stripes, TopVia1 rows)       cuts, Via4    OpenROAD    OpenROAD    first       first
+                                               and TopVia1   Via4        TopVia1     solver      solver
+                                                                                     Via4        TopVia1
+=============================================  ============  ==========  ==========  ==========  ==========
+1.8 um at 20 um (release 1.1)                  24, 4         97.17%      99.81%      18.24%      34.44%
+4.2 um at 20 um                                54, 16        63.67%      35.66%      12.20%      17.11%
+4.2 um at 20 um, ``-max_rows 3`` on TopVia1    54, 12        52.63%      41.73%      11.45%      21.44%
+4.2 um at 20 um, ``-max_rows 2`` on TopVia1    54, 8         47.00%      52.92%      10.31%      29.21%
+3.0 um at 10 um                                36, 12        74.90%      42.77%      27.76%      17.89%
+=============================================  ============  ==========  ==========  ==========  ==========
+
+The generator kept the stripes' centre lines at every width. Wider arrays
+lower every figure of the first solver. In OpenROAD's solution the VDD
+current through the Via4 arrays of ``u_quad0``'s map SRAM is 15.12 mA in the
+release, 12.86 to 13.99 mA with 4.2 um stripes and 21.82 mA at 10 um pitch,
+and with 4.2 um stripes it gathers where a TopMetal2 VDD strap of the top
+feeds the partition's strap over the SRAM (y 494.44 um). More TopVia1 cuts
+there pass more current into the Via4 array below, so no trial brought both
+layers under 45% in that solution. These are figures of release 1.1's
+floorplan, and the compact grid is judged on its own run.
+
+Failing inputs of the per-area reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each was run once by hand into ``build/em_bad_cut`` on the partition's
+currents of release 1.1 (first solver), or on the merged grid's tables for
+the hand-off. For the second and third, one VDD via of the partition's DEF was
+renamed to the technology LEF's single-cut ``Via1_XX``. Each exited with 1.
+
+========================================================  ==================================================================
+input                                                     result
+========================================================  ==================================================================
+the SRAM pin via of the partition's DEF without CUTSIZE   ``VIAS via4_5_2810_1800_4_6_480_480: no CUTSIZE, so its cut area``
+                                                          ``is unknown``
+the technology LEF's ``Via1_XX`` without its cut shape    ``SPECIALNETS VDD: via Via1_XX of the technology LEF: no cut``
+                                                          ``shape, so its cut area is unknown``
+the same ``Via1_XX`` with its cut shape                   read as one cut of 0.0361 um2:
+                                                          ``over: VDD Via1 125.16% per square micron of cut``
+                                                          ``(0.0181 mA on 0.0361 um2) at (691.800, 510.300)``, ``FAIL  em``
+the merged hand-off of release 1.1, reading ``both``      ``FAIL  current density 99.81% VDD TopVia1 u_quad0 (openroad),``
+                                                          ``bar 60%, reading per square micron of cut``
+OpenROAD's merged ``em.tsv``, one per-area figure gone    ``missing figure: current density per square micron of cut VDD``
+                                                          ``TopVia1 outside the partitions (openroad)``
+========================================================  ==================================================================
+
 Failing inputs
 --------------
 
@@ -294,3 +440,16 @@ Not checked
   and R12).
 * Internal and switching power are at 25 C, and the leakage bound holds for
   the typical process (Merged supply grid record, Not checked).
+* In the merged grid, OpenROAD joins each SRAM's supply pins to the macro's
+  terminal, so partition current crosses the map SRAM of ``u_quad0`` through
+  its pins (15.12 mA on VDD against the SRAM's own 4.38 mA, first solver
+  4.57 mA). How much of that the SRAM's own metal would carry is not known
+  from its LEF, and the worse figure stands.
+* A technology LEF via given by a via rule or by polygons is not read; a
+  supply net that uses one fails the check. No such via is used.
+* The per-area figures of the base outline are listed, not judged.
+* The bank SRAMs' arrays were not tried wider. OpenROAD's grid generator had
+  not finished the top's grid from its DEF after 15 minutes, and the trial
+  was stopped.
+* ``make em-signoff-quad`` and ``make em-signoff-top`` take the reading but
+  were not run again.
