@@ -2,6 +2,11 @@
 # index; the ports below SCAN_FIRST_PORT belong to the partitions. The flops
 # of SCAN_OWN_CLOCK, if given, take the last port, so no chain changes clock.
 
+# spare flops, where the level has them, are stitched with the rest
+if { [info exists ::env(SPARE_PITCH)] } {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set first_port $::env(SCAN_FIRST_PORT)

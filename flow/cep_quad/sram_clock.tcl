@@ -3,6 +3,11 @@
 # held back until the SRAM sees the clock SRAM_CLOCK_LEAD before the registers'
 # mean at the slow corner.
 
+# spares fixed once the tree stands
+if { [info exists ::env(SPARE_PITCH)] } {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
