@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 # refuses a dont_touch sink.
 if { [llength $spares] } {
   foreach inst $spares {
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus LOCKED
     $inst setDoNotTouch 1
   }
   puts "spares: [llength $spares] cells fixed"
