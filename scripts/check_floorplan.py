@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """usage: check_floorplan.py cep_quad|cep_top PLACED.def"""
 
+import math
 import os
 import re
 import sys
@@ -33,19 +34,23 @@ class Design:
             r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
         self.die = [v / self.unit for v in die]
         self.rows = []
+        self.steps = {}
         for match in re.finditer(
                 r"ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text):
             x, y, count, step = (int(v) for v in match.groups())
             self.rows.append((x / self.unit, y / self.unit, (x + count * step) / self.unit))
+            self.steps[self.rows[-1]] = (x, step)
         self.components = {}
+        self.status = {}
         for body in section(text, "COMPONENTS").split(";"):
             match = re.search(
-                r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
                 body, re.S)
             if match:
-                name, master, x, y, orient = match.groups()
+                name, master, status, x, y, orient = match.groups()
                 self.components[unescape(name)] = (
                     master, int(x) / self.unit, int(y) / self.unit, orient)
+                self.status[unescape(name)] = status
             elif re.search(r"-\s+\S+\s+\S+", body):
                 name = re.search(r"-\s+(\S+)", body).group(1)
                 self.components[unescape(name)] = (None, None, None, None)
@@ -83,12 +88,17 @@ def unescape(name):
 
 
 def settings(level):
+    """The level's exported make settings; the variant's file takes precedence."""
     values = {"PROJECT": str(ROOT), "FLOW_DIR": str(ROOT / "flow")}
-    for path in (ROOT / "flow" / level / "config.mk", ROOT / "flow" / "common.mk"):
-        for line in path.read_text().splitlines():
+    for path in (ROOT / "flow" / level / f"{VARIANT}.mk", ROOT / "flow" / level / "config.mk",
+                 ROOT / "flow" / "common.mk"):
+        text = path.read_text().replace("\\\n", " ")
+        for line in text.splitlines():
             match = re.match(r"export\s+(\w+)\s*[:?+]?=\s*(.*)", line)
             if match and match.group(1) not in values:
-                values[match.group(1)] = match.group(2).strip()
+                values[match.group(1)] = " ".join(match.group(2).split())
+    for name, value in values.items():
+        values[name] = re.sub(r"\$\((\w+)\)", lambda m: values.get(m.group(1), m.group(0)), value)
     return values
 
 
@@ -247,6 +257,11 @@ def check(level, def_path):
     chain_faults, chain_report = chains(level, design, config)
     faults += chain_faults
     report += chain_report
+
+    # spare cells
+    spare_faults, spare_report = spares(design, config, sizes, macros, halo)
+    faults += spare_faults
+    report += spare_report
     return faults, report
 
 
@@ -408,6 +423,241 @@ def chains(level, design, config):
         faults.append(f"a scan enable net drives {widest} pins, so it has no buffer tree")
     report.append(f"scan enable tree of {len(tree)} nets, widest fanout {widest}")
     return faults, report
+
+
+def liberty_limits(cells, tie):
+    """Input pin capacitances of the given cells, and the tie output's fanout
+    and capacitance limits, from the slow Liberty view the flow reads."""
+    flow = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    text = (flow / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib").read_text()
+    fanout = float(re.search(r"default_max_fanout\s*:\s*([\d.]+)", text).group(1))
+    capacitance = float(re.search(r"default_max_capacitance\s*:\s*([\d.]+)", text).group(1))
+    pins = {}
+    for cell in set(cells) | {tie}:
+        start = re.search(rf"\n\s*cell\s*\(\"?{cell}\"?\)", text)
+        if not start:
+            raise ValueError(f"no cell {cell} in the Liberty view")
+        end = re.search(r"\n\s*cell\s*\(", text[start.end():])
+        body = text[start.end():start.end() + end.start()] if end else text[start.end():]
+        for pin, pin_body in re.findall(r"pin\s*\(\"?(\w+)\"?\)\s*\{(.*?)\n\s{4}\}", body, re.S):
+            cap = re.search(r"\n\s*capacitance\s*:\s*([\d.]+)", pin_body)
+            limit = re.search(r"max_capacitance\s*:\s*([\d.]+)", pin_body)
+            pins[(cell, pin)] = float(cap.group(1)) if cap else 0.0
+            if cell == tie and limit:
+                capacitance = float(limit.group(1))
+    return pins, fanout, capacitance
+
+
+def pin_edges(masters):
+    """The side of each macro master that its signal pins face, from its LEF."""
+    sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+    edges = {}
+    for path in sram.glob("*.lef"):
+        for block in path.read_text().split("\nMACRO ")[1:]:
+            name = block.split()[0]
+            if name not in masters:
+                continue
+            width, height = (float(v) for v in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", block).groups())
+            xs, ys = [], []
+            for pin in re.findall(r"\n\s*PIN (.*?)\n\s*END ", block, re.S):
+                if "USE SIGNAL" not in pin:
+                    continue
+                for rect in re.findall(r"RECT ([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", pin):
+                    x0, y0, x1, y1 = (float(v) for v in rect)
+                    xs.append((x0 + x1) / 2)
+                    ys.append((y0 + y1) / 2)
+            mean_x, mean_y = sum(xs) / len(xs), sum(ys) / len(ys)
+            gaps = {"south": mean_y, "north": height - mean_y, "west": mean_x, "east": width - mean_x}
+            edges[name] = min(gaps, key=gaps.get)
+    return edges
+
+
+TURNED = {"N": {}, "FS": {"south": "north", "north": "south"},
+          "FN": {"west": "east", "east": "west"},
+          "S": {"south": "north", "north": "south", "west": "east", "east": "west"}}
+
+
+def spare_tiles(design, config, sizes, macros, halo):
+    """Standard-cell area of each tile, by the rules of flow/spares.tcl."""
+    pitch = float(config["SPARE_PITCH"])
+    band = float(config.get("SPARE_PIN_EDGE_BAND", 0))
+    band_masters = config.get("SPARE_PIN_EDGE_MACROS", "")
+    min_stretch = float(config.get("SPARE_MIN_STRETCH", 0))
+    west_core = min(r[0] for r in design.rows)
+    south_core = min(r[1] for r in design.rows)
+    east_core = max(r[2] for r in design.rows)
+    north_core = max(r[1] for r in design.rows) + ROW_HEIGHT_UM
+    blocked = []
+    edges = pin_edges({design.components[m][0] for m in macros})
+    for name in macros:
+        west, south, east, north = box(design, sizes, name)
+        west, south, east, north = west - halo, south - halo, east + halo, north + halo
+        blocked.append((west, south, east, north))
+        master, _, _, orient = design.components[name]
+        if not band or not fnmatchcase(master, band_masters) or master not in edges:
+            continue
+        edge = TURNED.get(orient, {}).get(edges[master], edges[master])
+        blocked.append({"south": (west, south - band, east, south),
+                        "north": (west, north, east, north + band),
+                        "west": (west - band, south, west, north),
+                        "east": (east, south, east + band, north)}[edge])
+    strips = config.get("SPARE_EDGE_STRIPS", "").split()
+    for edge, width in zip(strips[::2], strips[1::2]):
+        width = float(width)
+        blocked.append({"south": (west_core, south_core, east_core, south_core + width),
+                        "north": (west_core, north_core - width, east_core, north_core),
+                        "west": (west_core, south_core, west_core + width, north_core),
+                        "east": (east_core - width, south_core, east_core, north_core)}[edge])
+    stretches = []
+    for west, south, east in design.rows:
+        north = south + ROW_HEIGHT_UM
+        pieces = [(west, east)]
+        for block_west, block_south, block_east, block_north in blocked:
+            if block_south >= north or block_north <= south:
+                continue
+            cut = []
+            for a, b in pieces:
+                if block_east <= a or block_west >= b:
+                    cut.append((a, b))
+                    continue
+                if block_west > a:
+                    cut.append((a, block_west))
+                if block_east < b:
+                    cut.append((block_east, b))
+            pieces = cut
+        stretches += [(a, b, south) for a, b in pieces if b > a and b - a >= min_stretch]
+    areas = {}
+    columns = math.ceil((east_core - west_core) / pitch - 1e-9)
+    tile_rows = math.ceil((north_core - south_core) / pitch - 1e-9)
+    for r in range(tile_rows):
+        for c in range(columns):
+            west, south = west_core + c * pitch, south_core + r * pitch
+            east, north = min(west + pitch, east_core), min(south + pitch, north_core)
+            area = sum((min(b, east) - max(a, west)) * ROW_HEIGHT_UM
+                       for a, b, y in stretches if south <= y < north and min(b, east) > max(a, west))
+            areas[(c, r)] = (area, (west, south, east, north))
+    return areas, blocked
+
+
+def spares(design, config, sizes, macros, halo):
+    """Spare modules: one in each tile with enough standard-cell area, each
+    with the module's kinds and counts, inputs on tie cells within their
+    limits, outputs open, the flop clocked, reset and on a chain."""
+    faults, report = [], []
+    found = {n: c for n, c in design.components.items() if n.startswith("spare_")}
+    if "SPARE_PITCH" not in config:
+        if found:
+            faults.append(f"{len(found)} spare cells, but the level has no SPARE_PITCH")
+        return faults, report
+    prefix = f"spare_{config['SPARE_LEVEL']}_"
+    module = config["SPARE_MODULE"].split()
+    kinds = {kind: (master, int(count)) for kind, master, count in
+             zip(module[::3], module[1::3], module[2::3])}
+    tie, tie_pin = config["SPARE_TIE"].split()
+    pitch = float(config["SPARE_PITCH"])
+    share = float(config.get("SPARE_MIN_SHARE", 0.5))
+    areas, blocked = spare_tiles(design, config, sizes, macros, halo)
+    expected = {tile for tile, (area, _) in areas.items() if area >= share * pitch * pitch}
+    pins, fanout_limit, cap_limit = liberty_limits({m for m, _ in kinds.values()}, tie)
+
+    tiles = {}
+    for name, (master, x, y, orient) in found.items():
+        match = re.fullmatch(rf"{prefix}c(\d+)_r(\d+)_(\w+)_(\d+)", name)
+        if not match:
+            faults.append(f"spare cell {name} does not name its level, tile and kind")
+            continue
+        tile = (int(match.group(1)), int(match.group(2)))
+        kind = match.group(3)
+        tiles.setdefault(tile, {}).setdefault(kind, []).append(name)
+        wanted = tie if kind == "tielo" else kinds.get(kind, (None,))[0]
+        if master != wanted:
+            faults.append(f"spare cell {name} is {master}, not {wanted}")
+        if design.status.get(name) not in ("FIXED", "FIRM"):
+            faults.append(f"spare cell {name} is not fixed")
+        width, height = sizes.get(master, (0.0, 0.0))
+        if tile in areas:
+            west, south, east, north = areas[tile][1]
+            if not (west <= x and x + width <= east + 1e-6 and south <= y < north):
+                faults.append(f"spare cell {name} lies outside its tile")
+        for block_west, block_south, block_east, block_north in blocked:
+            if x < block_east and x + width > block_west and y < block_north and y + height > block_south:
+                faults.append(f"spare cell {name} lies in a keep-out, port strip or delay-cell band")
+                break
+        row = [r for r in design.rows if abs(r[1] - y) < 1e-6 and r[0] <= x < r[2]]
+        if not row:
+            faults.append(f"spare cell {name} is on no row")
+        else:
+            origin, step = design.steps[row[0]]
+            if (round(x * design.unit) - origin) % step:
+                faults.append(f"spare cell {name} is off its row's sites")
+
+    for tile in sorted(expected - set(tiles)):
+        faults.append(f"tile c{tile[0]:02d} r{tile[1]:02d} has no spare module")
+    for tile in sorted(set(tiles) - expected):
+        faults.append(f"tile c{tile[0]:02d} r{tile[1]:02d} holds spares but too little cell area")
+    for tile, held in sorted(tiles.items()):
+        counts = {kind: len(names) for kind, names in held.items() if kind != "tielo"}
+        if counts != {kind: count for kind, (_, count) in kinds.items()}:
+            faults.append(f"tile c{tile[0]:02d} r{tile[1]:02d} holds {counts}, not the module")
+
+    # connections
+    domain = clock_domains(design, [config["SPARE_CLOCK_PORT"]])
+    roots = {}
+    for name, (master, *_rest) in design.components.items():
+        net = design.net_of.get((name, "RESET_B"))
+        if net and not name.startswith("spare_") and design.net_of.get((name, "CLK")) is not None:
+            roots.setdefault(reset_root(design, net), []).append(name)
+    main_root = max(roots, key=lambda r: len(roots[r])) if roots else None
+    flops = 0
+    for name, (master, *_rest) in found.items():
+        if master == tie:
+            net = design.net_of.get((name, tie_pin))
+            loads = [end for end in design.nets.get(net, []) if end != (name, tie_pin)]
+            load_cap = sum(pins.get((found.get(inst, (None,))[0], pin), 0.0) for inst, pin in loads)
+            if not loads:
+                faults.append(f"spare tie {name} drives nothing")
+            if len(loads) > fanout_limit:
+                faults.append(f"spare tie {name} drives {len(loads)} pins, over {fanout_limit:.0f}")
+            if load_cap > cap_limit:
+                faults.append(f"spare tie {name} drives {load_cap:.4f} pF, over {cap_limit} pF")
+            if any(not inst.startswith(name.rsplit("_", 2)[0]) for inst, _ in loads):
+                faults.append(f"spare tie {name} drives a cell outside its module")
+            continue
+        inputs = [pin for (cell, pin) in pins if cell == master and pin not in ("Q", "X", "Y")]
+        for pin in inputs:
+            net = design.net_of.get((name, pin))
+            if pin in ("CLK", "RESET_B", "SCE", "SCD"):
+                continue
+            driver = [inst for inst, _ in design.nets.get(net, [])
+                      if design.components.get(inst, (None,))[0] == tie]
+            if not driver:
+                faults.append(f"spare input {name}/{pin} is not on a tie cell")
+        for out in ("Q", "X", "Y"):
+            if out == "Q" and master.startswith("sg13g2_sdf"):
+                continue
+            if (name, out) in design.net_of:
+                faults.append(f"spare output {name}/{out} is connected")
+        if master.startswith("sg13g2_sdf"):
+            flops += 1
+            if config["SPARE_CLOCK_PORT"] not in domain.get(name, set()):
+                faults.append(f"spare flop {name} is not clocked from {config['SPARE_CLOCK_PORT']}")
+            reset = design.net_of.get((name, "RESET_B"))
+            if reset is None or reset_root(design, reset) != main_root:
+                faults.append(f"spare flop {name} is not on the level's main reset")
+    report.append(f"spares: {len(tiles)} modules in {len(expected)} tiles of {pitch:.0f} um, "
+                  f"{len(found)} cells, {flops} flops")
+    return faults, report
+
+
+def reset_root(design, net):
+    """The net that drives a reset net through buffers only."""
+    for _ in range(32):
+        drivers = [inst for inst, pin in design.nets.get(net, []) if pin == "X"
+                   and (design.components.get(inst, (None,))[0] or "").startswith("sg13g2_buf_")]
+        if not drivers:
+            return net
+        net = design.net_of.get((drivers[0], "A"))
+    return net
 
 
 def main():
