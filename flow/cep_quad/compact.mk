@@ -18,3 +18,10 @@ export SPARE_PIN_EDGE_BAND = 20
 export SPARE_TIE = sg13g2_tielo L_LO
 export SPARE_TIE_FANOUT = 8
 export SPARE_TIE_MAX_CAP = 0.3
+
+# supply grid
+# The straps and the SRAM's stripes are widened for the cuts under them,
+# because a cut layer's limit also holds per square micron of cut, 27.7 times
+# stricter than per cut on Via1 to Via4 and 5.7 times on TopVia1.
+export PDN_STRAP_WIDTH = 6.0
+export PDN_SRAM_STRIPE_WIDTH = 8.0
