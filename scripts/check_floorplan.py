@@ -72,7 +72,9 @@ class Design:
             if not name:
                 continue
             net = unescape(name.group(1))
-            ends = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+            # a routed net's wiring, after the first '+', holds points, not pins
+            connections = body.split("\n      +")[0].split(" + ")[0]
+            ends = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
             self.nets[net] = ends
             for end in ends:
                 self.net_of[end] = net
