@@ -21,6 +21,29 @@ cep_quad-base,setup_slack_ns,1.89071
 cep_quad-base,synth_cells,6758
 cep_quad-base,timed_endpoints,20216
 cep_quad-base,wire_length_um,361626
+cep_quad-compact,aspect,1.15487
+cep_quad-compact,bench_column_events_per_cycle,2
+cep_quad-compact,bench_cycles,24946
+cep_quad-compact,bench_mbist_cycles,5128
+cep_quad-compact,bench_one_bank_events_per_cycle,1
+cep_quad-compact,bench_peak_busy_from_ns,22681
+cep_quad-compact,bench_peak_busy_to_ns,161886
+cep_quad-compact,bench_peak_events_per_cycle,4
+cep_quad-compact,bench_shared_bank_events_per_cycle,1
+cep_quad-compact,bench_sustained_events_per_cycle,4
+cep_quad-compact,cell_area_um2,163940
+cep_quad-compact,core_area_um2,346449
+cep_quad-compact,die_area_um2,361443
+cep_quad-compact,excepted_endpoints,6076
+cep_quad-compact,exceptions,11
+cep_quad-compact,hold_slack_ns,0.084326
+cep_quad-compact,max_delays_ns,8
+cep_quad-compact,period_ns,8.7
+cep_quad-compact,power_mw,14.2942
+cep_quad-compact,setup_slack_ns,1.90665
+cep_quad-compact,synth_cells,6758
+cep_quad-compact,timed_endpoints,20306
+cep_quad-compact,wire_length_um,350890
 cep_top-base,bench_column_events_per_cycle,2
 cep_top-base,bench_cycles,24946
 cep_top-base,bench_mbist_cycles,5128
