@@ -45,8 +45,9 @@ set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
 # annotation
-# A driver without a load (a spare tie cell, an unused SRAM output) has no net
-# to extract, so it is counted apart.
+# A driver without a load (a spare tie cell, an unused SRAM output) or without
+# a net (a spare cell's open output) has nothing to extract, so it is counted
+# apart.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set section ""
 set loaded {}
@@ -67,6 +68,10 @@ foreach line [split $annotation "\n"] {
   }
   if { $section eq "partial" } {
     lappend partial $pin
+    continue
+  }
+  if { [[get_pins $pin] net] eq "NULL" } {
+    incr unloaded
     continue
   }
   with_output_to_variable net { report_net $pin }
