@@ -72,9 +72,9 @@ $(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
 	mv $@.tmp $@
 
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
-  handoff-check handoff-manifest handoff-clean
+  handoff-spares handoff-check handoff-manifest handoff-clean
 
-handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-check
+handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-spares handoff-check
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
 	  --run cep_quad=$(HANDOFF_RUN_QUAD) --run cep_top=$(HANDOFF_RUN_TOP)
 
@@ -162,6 +162,18 @@ $(HANDOFF_DIR)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(han
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
+
+# spare cells of the levels that have them, from the routed DEFs
+HANDOFF_SPARE_LEVELS := $(strip $(foreach level,$(HANDOFF_LEVELS),$(if $(shell grep -s -l '^export SPARE_PITCH' flow/$(level)/$(VARIANT).mk),$(level))))
+
+handoff-spares: $(if $(HANDOFF_SPARE_LEVELS),$(HANDOFF_DIR)/spares.tsv)
+
+$(HANDOFF_DIR)/spares.tsv: $(foreach level,$(HANDOFF_SPARE_LEVELS),$(call handoff_results,$(level))/6_final.def) \
+  scripts/spare_table.py
+	@mkdir -p $(@D)
+	$(HANDOFF_PYTHON) scripts/spare_table.py --out $@.tmp \
+	  $(foreach level,$(HANDOFF_SPARE_LEVELS),$(level)=$(call handoff_results,$(level))/6_final.def)
+	mv $@.tmp $@
 
 # model check
 # Each level's model is compared with its routed database on an input and an

@@ -3,7 +3,8 @@
 
 Writes DIR/MANIFEST, a tab-separated table of every hand-off view: file, level,
 kind, corner or mode, source file, source run, commit, sha256. The table of
-expected files is kept here. The script fails, and leaves no manifest, if a
+expected files is kept here, with the table of spare cells where a level has
+them. The script fails, and leaves no manifest, if a
 file is missing or empty, if the folder holds a file that the table does not
 name, if a copy differs from its source, if a level's sign-off report did not
 read the routed database that stands in the results folder now, or if the
@@ -14,6 +15,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -58,7 +60,17 @@ def expected(signoff):
                              [f"{signoff}/{level}/timing/{mode}/{name}/effective.sdc"], True))
     rows.append(("lib/model_check.txt", "both", "model check", f"{CORNERS['slow']} {CORNERS['fast']}",
                  [f"{results(level)}/6_final.odb" for level in LEVELS], False))
+    spared = spare_levels()
+    if spared:
+        rows.append(("spares.tsv", spared[0] if len(spared) == 1 else "both", "spare cells", "-",
+                     [f"{results(level)}/6_final.def" for level in spared], False))
     return rows
+
+
+def spare_levels():
+    """The levels whose settings in this variant place spare cells."""
+    return [level for level in LEVELS
+            if re.search(r"^export\s+SPARE_PITCH\b", Path(f"flow/{level}/{VARIANT}.mk").read_text(), re.M)]
 
 
 def sha256(path):
