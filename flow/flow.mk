@@ -15,6 +15,9 @@ TOP_SDC ?= constraints/cep_top.sdc
 N_BANKS ?= 8
 export QUAD_NETLIST QUAD_SDC TOP_NETLIST TOP_SDC N_BANKS
 
+# pictures carry the variant in their names, except those of base
+picture_name = doc/images/$(1)$(if $(filter base,$(VARIANT)),,_$(VARIANT))_$(2).png
+
 PDK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
@@ -39,7 +42,7 @@ $$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC)
 	mkdir -p $$(@D)
 	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*; cp $$< $$@; }
 
-.PHONY: floorplan-$(3) gpl-$(3) place-$(3) report-$(3) grt-$(3) check-$(3) picture-$(3)
+.PHONY: floorplan-$(3) gpl-$(3) place-$(3) report-$(3) grt-$(3) check-$(3) picture-$(3) congestion-$(3)
 
 floorplan-$(3): $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_FLOW) floorplan
@@ -68,8 +71,15 @@ check-$(3):
 
 picture-$(3):
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$$(PDK_LEFS) $(4)" PICTURE_LAYER=$(5) \
-	  PICTURE_DEF=$$($(1)_RESULTS)/3_place.odb.def PICTURE_PNG=doc/images/$(2)_placed.png \
+	  PICTURE_DEF=$$($(1)_RESULTS)/3_place.odb.def PICTURE_PNG=$$(call picture_name,$(2),placed) \
 	  openroad -exit -no_init -no_splash $(PROJECT)/flow/picture.tcl
+
+# Metal5 congestion of the open global router on the placed DEF
+congestion-$(3):
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$$(PDK_LEFS) $(4)" PICTURE_LAYER=Metal5 \
+	  FLOW_DIR=$(PROJECT)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  PICTURE_DEF=$$($(1)_RESULTS)/3_place.odb.def PICTURE_PNG=$$(call picture_name,$(2),congestion) \
+	  openroad -gui -exit -no_init -no_splash $(PROJECT)/flow/picture_congestion.tcl
 endef
 
 $(eval $(call level,QUAD,cep_quad,quad,,TopMetal1))
@@ -150,9 +160,11 @@ $(QUAD_VIEWS)/cep_quad.lef:
 	$(MAKE) --no-print-directory abstract-quad
 
 # pictures of the routed levels, from the layout flow's final DEFs
-.PHONY: picture-routed
-picture-routed:
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PDK_LEFS)" PICTURE_DEF=$(QUAD_RESULTS)/6_final.def \
-	  PICTURE_PNG=doc/images/cep_quad_routed.png openroad -exit -no_init -no_splash $(PROJECT)/flow/picture_routed.tcl
+.PHONY: picture-routed picture-routed-quad
+picture-routed: picture-routed-quad
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PDK_LEFS) $(QUAD_VIEWS)/cep_quad.lef" PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
-	  PICTURE_PNG=doc/images/cep_top_routed.png openroad -exit -no_init -no_splash $(PROJECT)/flow/picture_routed.tcl
+	  PICTURE_PNG=$(call picture_name,cep_top,routed) openroad -exit -no_init -no_splash $(PROJECT)/flow/picture_routed.tcl
+
+picture-routed-quad:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PDK_LEFS)" PICTURE_DEF=$(QUAD_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(call picture_name,cep_quad,routed) openroad -exit -no_init -no_splash $(PROJECT)/flow/picture_routed.tcl
