@@ -178,3 +178,197 @@ Not checked
   GDS.
 * Timing across the partition's edge is judged at the top from these views.
   Flat timing of both levels was not run.
+
+Compact outline
+---------------
+
+Run Q13 is the partition of the compact outline, from the netlist of release
+1.1 (commit a69cad5's synthesis) with its spare cells (Spare cells record)
+and its widened supply grid, built by ``make place-quad`` and ``make
+views-quad`` with four threads and signed off by ``signoff run
+signoff/cep_quad.toml -j 4 --record`` (26 minutes). The outline is 646.08 x
+559.44 um, 144 rows of 1,326 sites, 361,443 um2 against the limit of
+362,500 um2, with the map SRAM in the north-west corner in R0.
+
+Placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make place-quad`` placed 8,050 cells (1,516 scan flops, 140 spare cells) at
+a placement density of 59.8% (``make check-quad``), and the placed timing at
+the slow corner, with ideal clocks, scan flops, clock gates, 5% OCV and the
+specification's uncertainty, is +1.260 ns in both the layout and the func
+mode, far inside the plan's bar of 5% of the period (-0.435 ns). The same
+outline without spares and with release 1.1's grid had placed 7,931 cells at
+59.1% and +1.254 ns.
+
+The global route of Q13 had 1,593 tracks over on 882 gcell edges after its
+first routes, 1 after five rounds, and none in its final report. Its tightest
+area, (388.8, 331.2) to (417.6, 360.0) um, is filled to 79% of what detailed
+routing can fill, and lies where the SRAM's pin edge meets the logic east of
+it. The map ``doc/images/cep_quad_compact_congestion.png`` (``make
+congestion-quad``) is Metal5 after a global route of the placed DEF by
+OpenROAD's router, not the flow's: the area over the SRAM is full because its
+Metal5 is taken out of the router's capacity, and the band along the SRAM's
+pin edge comes near full. Outside the SRAM the gcells of 7.2 um have a median
+use of 24%, 95% of them stay under 59%, and 40 exceed 80%, all but two of
+them in that band or just below it.
+
+=======  ==========  ==========  =========
+layer    resource    demand      usage
+=======  ==========  ==========  =========
+Metal2   19,689      8,642       43.9%
+Metal3   42,408      15,371      36.2%
+Metal4   48,634      13,105      26.9%
+Metal5   63,453      10,875      17.1%
+=======  ==========  ==========  =========
+
+Slack at each stage
+~~~~~~~~~~~~~~~~~~~
+
+=====================================  ===========  ===========  ======================================
+stage of Q13                           setup (ns)   hold (ns)    source
+=====================================  ===========  ===========  ======================================
+placement                              +1.260       --           placement estimate, ideal clocks
+clock tree, after the lead and repair  +1.75        +0.10        placement estimate, built tree
+global route                           +1.92        --           flow report
+final                                  +1.99        --           flow report
+late repair                            +1.927       +0.079       one extraction, nothing to repair
+sign-off                               +1.907       +0.084       slow and fast corners, worst mode
+=====================================  ===========  ===========  ======================================
+
+The tree has 257 buffers in 7 levels over 1,516 sinks (the ten spare flops
+among them), 1.17 to 1.25 ns and 76 ps of skew. The SRAM branch of 5 cells
+gives a lead of 0.824 ns at the slow corner. Hold repair after the tree
+added 319 buffers for 320 endpoints. Detailed routing ended with no
+violation, after two antenna diodes from the global route.
+
+Sign-off
+~~~~~~~~
+
+``SIGNOFF PASS cep_quad-compact: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``, its figures written to ``runs/signoff.csv``.
+
+============================  =====================  ===================
+figure                        Q13 (compact)          Q12 (base)
+============================  =====================  ===================
+setup slack, slow corner      +1.907 ns              +1.891 ns
+hold slack, fast corner       +0.084 ns              +0.090 ns
+clock latency, slow           1.337 ns               1.437 ns
+clock skew                    0.118 ns               0.111 ns
+port skew                     0.062 ns               0.060 ns
+power, peak workload          14.29 mW               14.25 mW
+static IR drop                0.027%                 0.036%
+placed cells                  8,599                  8,517
+cell area                     163,940 um2            163,093 um2
+wire                          351 mm, 64,795 vias    362 mm
+router violations, DRC        0, 0                   0, 0
+die                           361,443 um2            362,419 um2
+============================  =====================  ===================
+
+Mutants reached 100% of all and 95% of the control mutants with both
+benches (96.7% and 90.0% with the design's own bench). ``make models-quad``
+then wrote the hand-off models at slow, typical and fast from Q13's
+parasitics, ``make scan-sim-quad SCAN_STAGE=6_final`` flushed all four
+chains, and ``make equiv-quad`` proved the partition's netlist equal to its
+RTL.
+
+Supply grid
+~~~~~~~~~~~
+
+The technology LEF gives each cut layer one DCCURRENTDENSITY. Read per cut,
+as the project's EM check reads it, Via1 to Via4 allow 0.4 mA and TopVia1
+1.4 mA a cut. Read per square micron of cut, as the LEF language defines
+it, they allow 0.4 mA x 0.0361 um2 and 1.4 mA x 0.1764 um2, 27.70 and 5.669
+times less. Release 1.1's merged grid would put the Via4 and TopVia1 arrays
+over the map SRAM of ``u_quad0`` at 97% and 100% of the figure per square
+micron. The top's current runs from one TopMetal2 strap to the next through
+the partition's TopMetal1 straps, and over the SRAM part of it goes down
+through the SRAM's Metal4 pins, in and out through the few cuts at the
+ends of that path.
+
+The compact grid widens the TopMetal1 straps from 4 to 6 um
+(``PDN_STRAP_WIDTH``) and the SRAM's Metal5 stripes from 1.8 to 8 um
+(``PDN_SRAM_STRIPE_WIDTH``), at the same pitches. ``base`` keeps 4 and
+1.8 um, and its floorplan grid was drawn again with the changed script and
+came out the same.
+
+=====================================  =========  ==========
+via array                              base       compact
+=====================================  =========  ==========
+Via1 to Via4 under each strap          1 x 10     1 x 14
+TopVia1, logic Metal5 stripes          1 x 4      1 x 6
+Via4, SRAM stripes on its Metal4 pins  4 x 6      17 x 6
+TopVia1, SRAM stripes                  1 x 4      9 x 6
+=====================================  =========  ==========
+
+The straps now cover 12 of every 50 um of TopMetal1 instead of 8, which the
+partition does not route but the top may cross. Their via stacks stand on
+every rail, and the global route of the compact outline with each grid (Q13,
+and a trial with release 1.1's grid, placed and routed the same way) gives
+the tracks that the wider stacks take:
+
+=======  ====================  ====================  ========
+layer    release 1.1's grid    compact grid          change
+=======  ====================  ====================  ========
+Metal2   21,320                19,689                -7.7%
+Metal3   42,452                42,408                -0.1%
+Metal4   52,417                48,634                -7.2%
+Metal5   65,286                63,453                -2.8%
+=======  ====================  ====================  ========
+
+The SRAM's stripes take 16 of every 20 um of Metal5 over the SRAM alone,
+where no signal crosses and the router has no capacity. Metal5 over the
+logic keeps its stripes of 1.8 um every 75.6 um.
+
+``make em-quad`` on Q13 (power at 125 C from ``make hot-power``, fed over
+the TopMetal1 pins) passes in both solvers: worst element 13.44% (VDD
+Metal1, OpenROAD) and 8.92% (first solver), drop 0.050% on VDD and 0.024%
+on VSS against the share of 0.6%. The check reads a cut layer per cut, so
+the figure per square micron of cut was taken by hand from each solution's
+current and cut count (per cut figure times 27.70 or 5.669):
+
+========  ============  =================  ===================  ===========================
+layer     per cut       per square micron  current at 1.25 x    place (OpenROAD)
+========  ============  =================  ===================  ===========================
+Via1-4    1.02%         28.3%              0.0573 mA, 14 cuts   VDD stack at (591.80, 351.54)
+TopVia1   0.68%         3.9%               0.0573 mA, 6 cuts    the same stack
+========  ============  =================  ===================  ===========================
+
+Both solvers give the same cut figures. Release 1.1's partition gave 1.43%
+and 2.07% per cut (39.6% and 11.7% per square micron) in the same check.
+
+The merged grid of the compact outline needs the compact top, which was not
+built here. As a stand-in, release 1.1's merged grid was solved again by
+hand with the partition of Q12 (release 1.1's placement) carrying the
+compact grid, drawn by the changed script on that outline, and its top of
+R14 unchanged, by both solvers at 1.25 times the peak power at 125 C. Worst
+cut figure in the four partitions:
+
+===========================  =========================  =========================  =========================
+cut layer                    release 1.1's grid,        compact grid, OpenROAD     compact grid, first
+                             OpenROAD                                              solver
+===========================  =========================  =========================  =========================
+Via1 to Via3                 1.54% / 42.7% (10 cuts)    1.16% / 32.1% (14 cuts)    1.13% / 31.3%
+Via4                         3.51% / 97.2% (SRAM)       1.46% / 40.4% (SRAM,       1.13% / 31.3%
+                                                        102 cuts, 0.598 mA)
+TopVia1                      17.61% / 99.8% (SRAM)      3.13% / 17.7% (stack)      2.38% / 13.5%
+===========================  =========================  =========================  =========================
+
+Each cell gives the figure per cut, then per square micron of cut. With 8 um
+stripes the SRAM's Via4 arrays carry more current than with 1.8 um (0.598
+against 0.337 mA), since the path through the SRAM's pins has fewer ohms,
+but over four times the cuts. A first trial with 5 um stripes gave 57.6% per
+square micron there (60 cuts, 0.500 mA), too near the bar.
+
+Not checked in the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The merged grid of the compact top with this partition: the stand-in above
+  keeps release 1.1's top and partition outline. The compact top's TopMetal2
+  straps set how much of its current crosses the partition, so the SRAM's
+  figure must be read again in ``make merged-grid`` once the compact top is
+  signed off.
+* The figures per square micron of cut are taken by hand from ``em.tsv``,
+  because the project's EM check still judges the per-cut reading alone.
+* The congestion map is OpenROAD's global route, not the flow's, whose
+  figures are those of the table.

@@ -42,6 +42,7 @@ R12    cep_top   sign-off    +1.622     0         +0.080     6         0, 0   2,
 R13    cep_top   sign-off    +1.691     0         +0.064     1         0, 0   2,978.40 x 1,863.54   Sign-off of cep_top
 Q12    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Sign-off of cep_quad
 R14    cep_top   sign-off    +1.691     0         +0.064     1         0, 0   2,978.40 x 1,863.54   Sign-off of cep_top
+Q13    cep_quad  sign-off    +1.907     0         +0.084     0         0, 0   646.08 x 559.44       Partition clock tree
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -77,6 +78,8 @@ stayed one track over the derated capacity after global routing. Q12 and R14
 are the final run of release 1.1, one ``make signoff`` from a clean checkout of
 commit a69cad5. Q12 repeats Q11 and R14 repeats R13, each with the same
 routed DEF, and both ended in SIGNOFF PASS, as did the release runs of the
-same checkout. The records are
+same checkout. Q13 is the partition of the compact outline, with its spare
+cells and widened supply grid (Partition clock tree, routing and sign-off,
+Compact outline, and Spare cells). The records are
 Floorplan and placement runs, and Partition clock tree, routing and
 sign-off.

@@ -115,3 +115,51 @@ Its parasitics then gave the partition's hand-off models (stage
 timing models at the top). The release run of the same checkout,
 ``signoff run signoff/cep_quad.toml --release``, ended in
 ``SIGNOFF PASS cep_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
+
+Run Q13
+-------
+
+Q13 judged the compact outline (``cep_quad-compact``, the configuration's
+default variant) on its first layout, with the spare cells and the widened
+grid, by ``signoff run signoff/cep_quad.toml -j 4 --record`` in 26 minutes.
+Its check lines and verdict::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  structure    6 of 6 items passed, 7 s
+   PASS  placement    3 of 3 items passed, 8 s
+   PASS  design       14 of 14 items passed, 28 s
+   PASS  lvs          10 of 10 items passed, 342 s
+   PASS  crossings    10 of 10 items passed, 345 s
+   PASS  equiv        6 of 6 items passed, 434 s
+   PASS  grid         7 of 7 items passed, 498 s
+   PASS  routing      6 of 6 items passed, 558 s
+   PASS  macros       7 of 7 items passed, 632 s
+   PASS  rtl          6 of 6 items passed, 744 s
+   PASS  antenna      1 of 1 items passed, 755 s
+   PASS  coverage     3 of 3 items passed, 784 s
+   PASS  drc          3 of 3 items passed, 867 s
+   PASS  bench        15 of 15 items passed, 869 s
+   PASS  power        3 of 3 items passed, 876 s
+   PASS  parasitics   3 of 3 items passed, 950 s
+   PASS  corners      18 of 18 items passed, 950 s
+   PASS  electrical   37 of 37 items passed, 950 s
+   PASS  slack        78 of 78 items passed, 950 s
+   PASS  ir           2 of 2 items passed, 982 s
+   PASS  exceptions   3 of 3 items passed, 1073 s
+   PASS  clocks       20 of 20 items passed, 1074 s
+   PASS  constrained  33 of 33 items passed, 1074 s
+   PASS  sdc          42 of 42 items passed, 1075 s
+   PASS  gatesim      24 of 24 items passed, 1118 s
+   PASS  mutants      2 of 2 items passed, 1581 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cep_quad-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals item holds the die of 361,443 um2 to the limit of 362,500 um2, and
+the aspect (1.155) is recorded. The figures are in the Partition clock tree,
+routing and sign-off record, Compact outline.

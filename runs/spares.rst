@@ -1,0 +1,149 @@
+Spare cells
+===========
+
+The compact partition carries spare cells for a later metal-only change. They
+serve no function of this release: every input is tied low and every output
+is open, so a change that takes one into use needs new metal only. The spare
+flop is clocked, reset and on a scan chain already, so it stays part of full
+scan and of the chain checks, and a flop taken into use later is already
+clocked from the balanced tree and tested by the scan flush.
+
+``flow/spares.tcl`` inserts them. It takes its settings from the level's
+``compact.mk`` (``SPARE_*``), so the top can use the same script, and
+``base`` has none. These figures are from run Q13, the compact partition
+built by ``make place-quad`` and ``make views-quad`` and signed off by
+``signoff run signoff/cep_quad.toml -j 4 --record``.
+
+Placement
+---------
+
+The core is cut into tiles of 150 um from its south-west corner. A tile gets
+one module if its standard-cell rows hold at least half a tile (11,250 um2)
+once these are taken out:
+
+* the map SRAM with its 10 um keep-out,
+* a band of 20 um of rows along the SRAM's pin edge, kept for the hold delay
+  cells in front of its pins,
+* the south port strip of 40 um (``SCAN_STRIP_WIDTH``),
+* at the top, also the channels between partitions (row stretches narrower
+  than ``SPARE_MIN_STRETCH``).
+
+The module's cells stand side by side in one row, in the free stretch nearest
+the middle of the tile, on the row's sites and in its orientation. They are
+placed after the first global placement, before the scan chains are stitched,
+and marked FIRM, so that global and detailed placement work round them. After
+the clock tree they are fixed (LOCKED in the database, FIXED in DEF).
+
+The partition's core of 636.48 x 544.32 um gives five columns (the last
+36 um wide) and four rows of tiles. Ten tiles qualify: the four columns of
+whole tiles in the two southern rows, and the tiles of column 3 in the two
+northern rows, east of the SRAM.
+
+Module
+------
+
+=======  ==================  =====  =========================================
+kind     cell                count  inputs tied low
+=======  ==================  =====  =========================================
+nand2    sg13g2_nand2_1      2      A, B
+nor2     sg13g2_nor2_1       2      A, B
+inv      sg13g2_inv_1        2      A
+a21o     sg13g2_a21o_1       1      A1, A2, B1
+mux2     sg13g2_mux2_1       1      A0, A1, S
+xor2     sg13g2_xor2_1       1      A, B
+buf4     sg13g2_buf_4        1      A
+flop     sg13g2_sdfrbpq_1    1      D
+tielo    sg13g2_tielo        3      (drivers)
+=======  ==================  =====  =========================================
+
+The 20 inputs share three tie cells, with 8, 8 and 4 loads, within the
+Liberty's default fanout limit of 8 and far under the tie's default maximum
+capacitance of 0.3 pF (about 0.02 pF each). A module is 48.96 um of one row.
+
+The spare flop's clock is the partition's ``clk`` net, so the tree builder
+hangs it on the nearest leaf (``spare_quad_c00_r00_flop_1`` on
+``clknet_leaf_10_clk``). Its reset is the net of the nearest flop on ``clk``
+whose reset comes, through buffers only, from the reset the most flops share,
+the output of ``u_reset_sync.u_bypass``. Its scan enable is ``scan_en``, and
+the stitch step puts it into the chain of its place. Logic spares and ties
+are dont_touch from insertion, so repair neither uses, moves nor removes
+them. The flops become dont_touch only after the tree is built, because the
+tree builder does not take a dont_touch sink.
+
+Names give the level, the tile and the kind, for example
+``spare_quad_c03_r02_nand2_1`` (column 3, row 2, the first NAND2) and its tie
+net ``spare_quad_c03_r02_tie_1``.
+
+Count
+-----
+
+=========================================  =============================
+figure (Q13)                               value
+=========================================  =============================
+modules                                    10
+spare cells                                140 (100 logic, 10 flops, 30 ties)
+share of the placed cells                  1.63% of 8,599 (1.74% of 8,050 at placement)
+share of the cell area                     1,851 um2 of 163,940 um2 (1.13%)
+placement density with the spares          59.8% (59.1% without)
+=========================================  =============================
+
+``make handoff`` writes the table of every spare cell, with its cell, level,
+place and orientation, into ``spares.tsv`` beside the other hand-off views
+(``scripts/spare_table.py``, from the routed DEF). The places in the routed
+DEF of Q13 equal those of its placed DEF.
+
+What the checks made of them
+----------------------------
+
+=========================================  ==========================================================
+check (Q13)                                result for the spares
+=========================================  ==========================================================
+floorplan and scan (``make check-quad``)   PASS: 10 modules in 10 tiles, 140 cells, 10 flops; chains
+                                           of 379, 379, 379 and 379 flops; the same on the routed DEF
+sign-off ``equiv`` and ``rtl``             PASS, 1,506 of 1,506 registers, the synthesized netlist's.
+                                           With ``scan_en`` at 0 the spare flops reach only scan
+                                           inputs and the scan outputs, which are not compared, so
+                                           the proofs leave the ten spare flops out, and the logic
+                                           spares drive nothing
+sign-off ``structure``                     PASS: 0 unlisted constant outputs, unread inputs or
+                                           undriven nets; the open outputs have no net
+sign-off ``lvs``                           PASS: 19,054 instances, spares included, 0 opens and shorts
+sign-off ``electrical``                    PASS (37 items), the tie nets among them
+sign-off ``gatesim``                       PASS (24 items) on the final netlist with the spares
+sign-off ``clocks``                        PASS: 1,516 sinks, skew 0.118 ns
+scan flush of the routed partition         passed on 4 chains of 379 flops, 394 checked bits each
+(``make scan-sim-quad``)                   (``build/sim/scan_final``)
+hand-off models (``make models-quad``)     104 drivers without a load, 100 of them spare outputs
+=========================================  ==========================================================
+
+Failing inputs
+--------------
+
+The floorplan and scan check was run once by hand on three copies of Q13's
+placed DEF in ``build/check_bad``. Each ended in exit 1:
+
+==============================================  ==================================================================
+input                                           result
+==============================================  ==================================================================
+``spare_quad_c01_r01_flop_1`` taken off its     ``FAIL 1 scan flops on no chain, such as spare_quad_c01_r01_flop_1``
+chain, its neighbours joined
+the module of tile c02 r01 removed              ``FAIL tile c02 r01 has no spare module``, with the broken chain
+                                                and its balance (``[379, 325, 379, 379]``)
+a ninth load on ``spare_quad_c00_r00_tielo_1``  ``FAIL spare tie spare_quad_c00_r00_tielo_1 drives 9 pins, over 8``
+==============================================  ==================================================================
+
+``scripts/spare_table.py`` stops without a table on a level whose DEF holds
+no spare cell (the routed DEF of ``base``: ``holds no spare cell``, exit 1).
+
+The first clock tree of Q13 stopped in the spare script, which marked the
+cells FIXED, a status the database does not know (``Unknown placement
+status``). The script now marks them LOCKED, which the DEF writes as FIXED.
+
+Not checked
+-----------
+
+* No metal-only change was tried on a spare cell, so the use of the spares
+  rests on their connections as listed here.
+* The equivalence proofs do not reach the spare flops (see above). Their
+  scan path is covered by the scan flush alone.
+* The top's spare cells are the top's own record.
