@@ -184,7 +184,7 @@ Compact outline
 
 Run Q13 is the partition of the compact outline, from the netlist of release
 1.1 (commit a69cad5's synthesis) with its spare cells (Spare cells record)
-and its widened supply grid, built by ``make place-quad`` and ``make
+and its widened supply grid, built at commit 718297e by ``make place-quad`` and ``make
 views-quad`` with four threads and signed off by ``signoff run
 signoff/cep_quad.toml -j 4 --record`` (26 minutes). The outline is 646.08 x
 559.44 um, 144 rows of 1,326 sites, 361,443 um2 against the limit of
