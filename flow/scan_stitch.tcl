@@ -76,8 +76,16 @@ proc serpentine { insts strips } {
 
 proc stitch { block chain index } {
   set sync_pattern $::env(SCAN_SYNC_FIRST_STAGE)
+  # A chain must not end on a synchronizer's first stage: the nearest flop
+  # before the end that is none moves to the end.
   if { [string match $sync_pattern [[lindex $chain end] getName]] } {
-    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    set last [expr { [llength $chain] - 2 }]
+    while { $last >= 0 && [string match $sync_pattern [[lindex $chain $last] getName]] } {
+      incr last -1
+    }
+    if { $last >= 0 } {
+      set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+    }
   }
   if { [string match $sync_pattern [[lindex $chain end] getName]] } {
     error "scan: chain $index ends on a synchronizer's first stage"

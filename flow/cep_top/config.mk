@@ -34,9 +34,13 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cep_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cep_top/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/cep_top/pins.tcl
+export CLOCK_PORT_SHARE = 0.5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cep_top/pins.tcl
 export MACRO_ORIENTATION = cep_quad R0 RM_IHPSG13_2P_512x32_c2_bm_bist {R0 MX}
 export PDN_TCL = $(FLOW_DIR)/cep_top/pdn.tcl
+export GRID_METAL5_WIDTH = 1.8
+export GRID_BANK_METAL5_WIDTH = 1.8
+export GRID_TOPMETAL1_WIDTH = 4.0
 export POST_PDN_TCL = $(FLOW_DIR)/cep_top/taps.tcl
 export TAPS_FILE = $(PROJECT)/build/cep_top/power_sources.toml
 

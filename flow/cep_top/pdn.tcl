@@ -12,8 +12,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {10.0 10.0} -spacings {2.0 2.0} \
   -core_offsets {4.0 4.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 1.8 -pitch 75.6 -offset 17.0
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0
+add_pdn_stripe -grid core -layer Metal5 -width $::env(GRID_METAL5_WIDTH) -pitch 75.6 -offset 17.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(GRID_TOPMETAL1_WIDTH) -pitch 60.0 -offset 20.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 120.0 -offset 40.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -26,8 +26,8 @@ add_pdn_connect -grid quad -layers {TopMetal1 TopMetal2}
 
 # bank SRAMs: Metal5 stripes across the Metal4 supply pins, as in the partition
 define_pdn_grid -name bank -macro -cells {RM_IHPSG13_2P_.*} -halo 2.0 -grid_over_boundary
-add_pdn_stripe -grid bank -layer Metal5 -width 1.8 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid bank -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0
+add_pdn_stripe -grid bank -layer Metal5 -width $::env(GRID_BANK_METAL5_WIDTH) -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid bank -layer TopMetal1 -width $::env(GRID_TOPMETAL1_WIDTH) -pitch 60.0 -offset 20.0
 add_pdn_connect -grid bank -layers {Metal4 Metal5}
 add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
 add_pdn_connect -grid bank -layers {TopMetal1 TopMetal2}

@@ -1,8 +1,8 @@
 # Patch and scan ports of quadrant q stand on the south edge exactly in front
-# of partition q's own pins. The other ports share the north edge: the host
-# stream west of the centre, clk and rst_n at the centre, where the trunk
-# starts, the readout stream with ro_clk and ro_rst_n east of it, and the
-# test ports further east.
+# of partition q's own pins. The other ports share the north edge: clk and
+# rst_n where the trunk starts (CLOCK_PORT_SHARE of the width), the host
+# stream west of them, the readout stream with ro_clk and ro_rst_n east of
+# them, and the test ports further east.
 
 source $::env(FLOW_DIR)/cep_top/bands.tcl
 
@@ -38,7 +38,7 @@ for { set q 0 } { $q < 4 } { incr q } {
   }
 }
 
-set centre [expr { $die_width / 2 }]
+set centre [expr { $::env(CLOCK_PORT_SHARE) * $die_width }]
 set_io_pin_constraint -region top:[expr { $centre - 60 }]-[expr { $centre + 60 }] \
   -pin_names [get_ports {clk rst_n}]
 set_io_pin_constraint -region top:[expr { 0.25 * $die_width }]-[expr { $centre - 80 }] \
