@@ -62,6 +62,7 @@ report-$(3):
 	  $$($(1)_FLOW) run REPORT_MODE=$$$$mode RUN_SCRIPT=$(PROJECT)/flow/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_report_$$$$mode || exit 1; \
 	done
+	$$(PLACE_REPORT_$(3))
 
 grt-$(3): place-$(3)
 	$$($(1)_FLOW) 5_1_grt

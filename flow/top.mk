@@ -6,6 +6,11 @@ TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 TOP_REPORTS := build/cep_top/reports/ihp-sg13g2/cep_top/$(VARIANT)
 TOP_QUAD_GDS ?= $(QUAD_VIEWS)/6_final.gds
 
+# placement density of the bands and strips, and each bank's registers in
+# its own column
+PLACE_REPORT_top = set -o pipefail; $(PYTHON) scripts/strip_density.py $(TOP_PLACED).def $(PDK_LEFS) $(QUAD_VIEWS)/cep_quad.lef \
+  | tee $(TOP_REPORTS)/3_strips.rpt
+
 .PHONY: cts-top global-route-top route-top final-top eco-top gds-top check-trunk-top
 
 $(TOP_PLACED):
