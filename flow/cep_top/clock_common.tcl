@@ -249,11 +249,13 @@ proc pin_mid { pin scene } {
   mid [clock_arrival [get_pins $pin] $scene]
 }
 
+# The group tap nearest to an instance. In the base outline every tap stands
+# at one height, so this is the nearest by x.
 proc nearest_tap { inst } {
-  set x [inst_um $inst x]
   set best ""
   for { set g 0 } { $g < 4 } { incr g } {
-    set distance [expr { abs($x - [inst_um [[ord::get_db_block] findInst clk_trunk_tap${g}_buf] x]) }]
+    set tap [[ord::get_db_block] findInst clk_trunk_tap${g}_buf]
+    set distance [expr { hypot([inst_um $inst x] - [inst_um $tap x], [inst_um $inst y] - [inst_um $tap y]) }]
     if { $best eq "" || $distance < [lindex $best 1] } {
       set best [list $g $distance]
     }

@@ -18,6 +18,9 @@ export CLOCK_PORT_SHARE = 0.457
 export GRID_METAL5_WIDTH = 2.8
 export GRID_BANK_METAL5_WIDTH = 2.4
 
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cep_top/compact/clock_trunk.tcl
+
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/cep_top/compact/strips.tcl
 export BANK_QUEUE_DENSITY = 0.6
