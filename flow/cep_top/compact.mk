@@ -4,15 +4,17 @@
 
 # floorplan
 export OUTLINE_ASPECT = 1.56
-export BANK_GAP = 39.84
-export BANK_BAND = 260
+export BANK_GAP = 69.84
+export BANK_BAND = 250
 export BANK_PAIR_GAP = 20
-export BANK_COLUMN_GAP = 39.84
+# gaps after bank columns 0, 1 and 2: the first carries the trunk and the
+# wires between strip S1 and the area beside bank row C
+export BANK_COLUMN_GAPS = 99.84 39.84 39.84
 export NORTH_BAND = 120
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cep_top/compact/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cep_top/compact/macros.tcl
 # clk enters over the gap of bank row B between columns 0 and 1
-export CLOCK_PORT_SHARE = 0.457
+export CLOCK_PORT_SHARE = 0.446
 
 # power grid
 export GRID_METAL5_WIDTH = 2.8

@@ -2,8 +2,9 @@
 # south edge: the port strip, the partitions, their pin channel, bank row A
 # (pins north), the strip S1, bank row B (pins south) back to back with bank
 # row C (pins north), and the strip S2, which takes the rest of the height.
-# Columns run west to east: the side area, then three bank columns with a gap
-# after each, so the east gap lies over the last partition's clk pin.
+# Columns run west to east: the side area, then three bank columns with the
+# gap after each (BANK_COLUMN_GAPS), so the east gap lies over the last
+# partition's clk pin.
 proc compact_bands { core_bottom core_top core_west core_east } {
   set db [ord::get_db]
   set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -26,10 +27,10 @@ proc compact_bands { core_bottom core_top core_west core_east } {
   dict set bands fixed [expr { $y - $core_bottom }]
 
   set columns {}
-  set x [expr { $core_east - $::env(BANK_COLUMN_GAP) - $bank_width }]
-  for { set column 0 } { $column < 3 } { incr column } {
+  set x $core_east
+  foreach gap [lreverse $::env(BANK_COLUMN_GAPS)] {
+    set x [expr { $x - $gap - $bank_width }]
     set columns [linsert $columns 0 [expr { round($x / 0.01) * 0.01 }]]
-    set x [expr { $x - $::env(BANK_COLUMN_GAP) - $bank_width }]
   }
   dict set bands columns $columns
   dict set bands side [expr { [lindex $columns 0] - $core_west }]

@@ -46,6 +46,27 @@ foreach blockage [$block getBlockages] {
 }
 puts "strips: $removed soft blockages outside the keep-outs removed"
 
+# The gaps between the banks of a row, and between a row's last bank and the
+# core's edge, carry the clock drops and the wires between the strips. Cells
+# placed there take the vertical tracks of Metal2 for their pins, so the gaps
+# are kept free of cells.
+set gaps 0
+foreach bank $banks {
+  set box [$bank getBBox]
+  set next [$core xMax]
+  foreach other $banks {
+    if { [[$other getBBox] yMin] == [$box yMin] && [[$other getBBox] xMin] > [$box xMin] } {
+      set next [expr { min($next, [[$other getBBox] xMin]) }]
+    }
+  }
+  if { $next - [$box xMax] < 2 * $halo || $next - [$box xMax] > round([tcl::mathfunc::max {*}$::env(BANK_COLUMN_GAPS)] * $dbu) } {
+    continue
+  }
+  odb::dbBlockage_create $block [$box xMax] [$box yMin] $next [$box yMax]
+  incr gaps
+}
+puts "strips: $gaps gaps between banks kept free of cells"
+
 # A cell belongs to a bank's queues when every register, clock gate, macro
 # or output port that it feeds, through other logic, is a register of those
 # queues. Marks spread backwards from the inputs of those ends; a cell reached
