@@ -312,6 +312,9 @@ def top_rules(design, sizes, macros, config, core):
         match = re.search(r"g_bank\[(\d+)\]", name)
         if match:
             banks[int(match.group(1))] = name
+    if "BANK_COLUMN_GAPS" in config:
+        faults += compact_banks(design, sizes, banks, boxes, config, core)
+        banks = {}
     groups = min(4, len(banks) // 2)
     row_y = {}
     for index, name in sorted(banks.items()):
@@ -347,6 +350,56 @@ def top_rules(design, sizes, macros, config, core):
             faults.append(f"pin {pin} is not on the south edge")
         elif not boxes[q][0] <= x <= boxes[q][2]:
             faults.append(f"pin {pin} is not in front of u_quad{q}")
+    return faults
+
+
+# compact outline: bank, row (A, B or C, south to north), column, orientation
+COMPACT_BANKS = {0: ("A", 0, "MX"), 1: ("B", 0, "R0"), 2: ("A", 1, "MX"), 3: ("B", 1, "R0"),
+                 4: ("A", 2, "MX"), 5: ("B", 2, "R0"), 6: ("C", 1, "MX"), 7: ("C", 2, "MX")}
+
+
+def compact_banks(design, sizes, banks, boxes, config, core):
+    """Three bank rows over the partitions: A and B face strip S1, C stands
+    back to back on B and faces strip S2; each column is one x in every row,
+    and the last column ends its gap short of the core's east edge."""
+    faults = []
+    if sorted(banks) != sorted(COMPACT_BANKS):
+        return [f"banks {sorted(banks)}, the compact outline holds {sorted(COMPACT_BANKS)}"]
+    rows, columns = {}, {}
+    for index, name in sorted(banks.items()):
+        row, column, orient = COMPACT_BANKS[index]
+        west, south, east, north = box(design, sizes, name)
+        if design.components[name][3] != ORIENTATION[orient]:
+            faults.append(f"bank {index} is {design.components[name][3]}, not {ORIENTATION[orient]}")
+        rows.setdefault(row, set()).add((south, north))
+        columns.setdefault(column, set()).add(round(west, 3))
+    for row, spans in rows.items():
+        if len(spans) != 1:
+            faults.append(f"bank row {row} is not straight")
+    for column, wests in columns.items():
+        if len(wests) != 1:
+            faults.append(f"bank column {column} is not one x in every row")
+    if faults:
+        return faults
+    (a_south, a_north), = rows["A"]
+    (b_south, b_north), = rows["B"]
+    (c_south, c_north), = rows["C"]
+    if a_south < max(q[3] for q in boxes):
+        faults.append("bank row A is not north of the partitions")
+    if not a_north < b_south < c_south:
+        faults.append("bank rows are not A, B and C from south to north")
+    if c_south - b_north > float(config["BANK_PAIR_GAP"]) + SIDE_TOLERANCE_UM:
+        faults.append(f"bank rows B and C stand {c_south - b_north:.2f} um apart, not back to back")
+    gaps = [float(gap) for gap in config["BANK_COLUMN_GAPS"].split()]
+    width = sizes[design.components[banks[0]][0]][0]
+    east = next(iter(columns[2])) + width
+    if abs(core[2] - east - gaps[-1]) > SIDE_TOLERANCE_UM:
+        faults.append(f"the last bank column ends {core[2] - east:.2f} um short of the core's east edge, "
+                      f"not {gaps[-1]:.2f} um")
+    for column in (1, 2):
+        gap = next(iter(columns[column])) - next(iter(columns[column - 1])) - width
+        if abs(gap - gaps[column - 1]) > SIDE_TOLERANCE_UM:
+            faults.append(f"the gap after bank column {column - 1} is {gap:.2f} um, not {gaps[column - 1]:.2f} um")
     return faults
 
 

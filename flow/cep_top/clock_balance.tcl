@@ -162,6 +162,11 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
+# spares fixed once the tree stands, before the repair
+if { [info exists ::env(SPARE_PITCH)] } {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 # port budgets against the built tree, then repair
 detailed_placement
 estimate_parasitics -placement

@@ -26,3 +26,22 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cep_top/compact/clock_trunk.tcl
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/cep_top/compact/strips.tcl
 export BANK_QUEUE_DENSITY = 0.6
+
+# spare cells (flow/spares.tcl), one module in every 150 um tile of
+# standard-cell area, none in the port strip, in the gaps and channels between
+# macros (stretches of row under 100 um) or in the delay-cell rows along the
+# banks' pin edges
+export SPARE_PITCH = 150
+export SPARE_LEVEL = top
+export SPARE_MODULE = nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 inv sg13g2_inv_1 2 \
+  a21o sg13g2_a21o_1 1 mux2 sg13g2_mux2_1 1 xor2 sg13g2_xor2_1 1 buf4 sg13g2_buf_4 1 \
+  flop sg13g2_sdfrbpq_1 1
+export SPARE_CLOCK_PORT = clk
+export SPARE_EDGE_STRIPS = south $(SOUTH_STRIP)
+export SPARE_MIN_STRETCH = 100
+export SPARE_PIN_EDGE_MACROS = RM_IHPSG13_*
+export SPARE_PIN_EDGE_BAND = 20
+# the Liberty's default fanout and capacitance limits, which the tie cell takes
+export SPARE_TIE = sg13g2_tielo L_LO
+export SPARE_TIE_FANOUT = 8
+export SPARE_TIE_MAX_CAP = 0.3
