@@ -24,6 +24,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export ROW_MIN_WIDTH = 0
 export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4

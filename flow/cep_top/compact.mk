@@ -13,12 +13,27 @@ export BANK_COLUMN_GAPS = 99.84 39.84 39.84
 export NORTH_BAND = 120
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cep_top/compact/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cep_top/compact/macros.tcl
+# Rows between the partitions and in the gaps of 40 um between banks are
+# removed: no TopMetal1 strap of both nets reaches them, and a cell there
+# would stand on a rail cut off from the grid.
+export ROW_MIN_WIDTH = 40
 # clk enters over the gap of bank row B between columns 0 and 1
 export CLOCK_PORT_SHARE = 0.446
+# The readout engine and its FIFO stand beside bank row C, west of the clk
+# port, so the readout stream leaves there and the host stream further west;
+# east of clk the readout wires crossed strip S2 in front of bank 6.
+export HOST_PORT_SPAN = 0.03 0.22
+export READOUT_PORT_SPAN = 0.25 0.42
 
 # power grid
-export GRID_METAL5_WIDTH = 2.8
-export GRID_BANK_METAL5_WIDTH = 2.4
+# Metal5 stripes of 2.6 um keep 0.27 um from the Metal5 pads of the rail via
+# stacks on either side; 2.8 um came within 0.17 um of them.
+export GRID_METAL5_WIDTH = 2.6
+export GRID_BANK_METAL5_WIDTH = 2.8
+# TopMetal2 straps in VSS and VDD pairs 2 um apart, so that a pair runs
+# through the pin channel, whose rows no other VDD strap reaches
+export GRID_TOPMETAL2_OFFSET = 15.0
+export GRID_TOPMETAL2_SPACING = 2.0
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cep_top/compact/clock_trunk.tcl

@@ -41,6 +41,9 @@ export PDN_TCL = $(FLOW_DIR)/cep_top/pdn.tcl
 export GRID_METAL5_WIDTH = 1.8
 export GRID_BANK_METAL5_WIDTH = 1.8
 export GRID_TOPMETAL1_WIDTH = 4.0
+# TopMetal2 straps of VSS and VDD alternate every 60 um
+export GRID_TOPMETAL2_OFFSET = 40.0
+export GRID_TOPMETAL2_SPACING = 50.0
 export POST_PDN_TCL = $(FLOW_DIR)/cep_top/taps.tcl
 export TAPS_FILE = $(PROJECT)/build/cep_top/power_sources.toml
 

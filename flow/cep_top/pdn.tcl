@@ -14,8 +14,8 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {10.0 10.0} -spaci
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $::env(GRID_METAL5_WIDTH) -pitch 75.6 -offset 17.0
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(GRID_TOPMETAL1_WIDTH) -pitch 60.0 -offset 20.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 120.0 -offset 40.0 \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 120.0 -offset $::env(GRID_TOPMETAL2_OFFSET) \
+  -spacing $::env(GRID_TOPMETAL2_SPACING) -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

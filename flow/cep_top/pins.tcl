@@ -41,10 +41,18 @@ for { set q 0 } { $q < 4 } { incr q } {
 set centre [expr { $::env(CLOCK_PORT_SHARE) * $die_width }]
 set_io_pin_constraint -region top:[expr { $centre - 60 }]-[expr { $centre + 60 }] \
   -pin_names [get_ports {clk rst_n}]
-set_io_pin_constraint -region top:[expr { 0.25 * $die_width }]-[expr { $centre - 80 }] \
-  -pin_names [get_ports {host_*}]
-set_io_pin_constraint -region top:[expr { $centre + 80 }]-[expr { 0.75 * $die_width }] \
-  -pin_names [get_ports {ro_*}]
+# HOST_PORT_SPAN and READOUT_PORT_SPAN, where given, place those streams
+# between two shares of the width instead.
+set host_span [list [expr { 0.25 * $die_width }] [expr { $centre - 80 }]]
+set readout_span [list [expr { $centre + 80 }] [expr { 0.75 * $die_width }]]
+if { [info exists ::env(HOST_PORT_SPAN)] } {
+  set host_span [lmap share $::env(HOST_PORT_SPAN) { expr { $share * $die_width } }]
+}
+if { [info exists ::env(READOUT_PORT_SPAN)] } {
+  set readout_span [lmap share $::env(READOUT_PORT_SPAN) { expr { $share * $die_width } }]
+}
+set_io_pin_constraint -region top:[join $host_span -] -pin_names [get_ports {host_*}]
+set_io_pin_constraint -region top:[join $readout_span -] -pin_names [get_ports {ro_*}]
 set top_chains {}
 foreach port [get_ports {scan_in* scan_out*}] {
   regexp {\[(\d+)\]} [get_full_name $port] -> index

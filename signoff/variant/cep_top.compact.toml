@@ -1,4 +1,6 @@
-# die of the compact derivative (specification, section Compact outline)
+# outline of the compact derivative: die goals (specification, section
+# Compact outline) and the feed points of its grid
+
 [[goal]]
 figure = "die_area_um2"
 max = 4900000
@@ -8,3 +10,10 @@ figure = "aspect"
 value = "die_width_um / die_height_um"
 min = 1.55
 max = 1.65
+
+[power]
+# the ring's ten TopMetal2 taps, the only feed points: three VDD west and two
+# east, two VSS west and three east (copied from the grid script's output,
+# build/cep_top/power_sources.toml, which flow/cep_top/taps.tcl writes)
+sources.VDD = [["TopMetal2", 1.000, 297.240], ["TopMetal2", 1.000, 897.240], ["TopMetal2", 1.000, 1497.240], ["TopMetal2", 2762.360, 537.240], ["TopMetal2", 2762.360, 1137.240]]
+sources.VSS = [["TopMetal2", 1.000, 645.240], ["TopMetal2", 1.000, 1125.240], ["TopMetal2", 2762.360, 285.240], ["TopMetal2", 2762.360, 885.240], ["TopMetal2", 2762.360, 1485.240]]

@@ -1,12 +1,15 @@
 # The trunk of clk in the compact outline, built before the tree builder
 # runs. A root buffer under the clk port feeds a centre buffer on the spine in
 # strip S1, down the area beside bank row C and the gap of bank row B below
-# the port, and a north buffer in strip S2 in front of bank row C. The spine
-# feeds a west buffer over bank column 0 and an east buffer over the gap
-# between columns 1 and 2, and these feed the taps of groups 0 to 2 in the
-# middle of S1; the north buffer feeds the tap of group 3 (row C). The
+# the port, and a north buffer in strip S2 halfway to bank row C. The spine
+# feeds a west buffer halfway to the tap of group 0 and an east buffer over
+# the gap between columns 1 and 2, and these feed the taps of groups 0 to 2 in
+# the middle of S1; the north buffer feeds the tap of group 3 (row C). The
 # partition drops and the SRAM buffers hang on the same nets as the taps.
-# Groups and partitions are balanced afterwards, as in the base outline.
+# Groups and partitions are balanced afterwards, as in the base outline, by
+# stages that step at most 40 um towards the feeding buffer, so every tap
+# stands well away from the buffer that feeds it: stages that abut leave nets
+# too short for the router to keep on the trunk's layers.
 
 source $::env(FLOW_DIR)/cep_top/clock_common.tcl
 
@@ -85,15 +88,15 @@ set strong [$db findMaster $::env(TRUNK_BUFFER)]
 set small [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
 set root [trunk_cell $block $strong clk_trunk_root $port_x [expr { $core_top - 2 * $row_height }]]
 set centre [trunk_cell $block $strong clk_trunk_centre $trunk_x $spine_y]
-set north [trunk_cell $block $strong clk_trunk_north [lindex $group_x 3] $north_y]
-set west [trunk_cell $block $strong clk_trunk_west [lindex $group_x 0] $spine_y]
+set north [trunk_cell $block $strong clk_trunk_north [expr { ($port_x + [lindex $group_x 3]) / 2.0 }] $north_y]
+set west [trunk_cell $block $strong clk_trunk_west [expr { ([lindex $group_x 0] + $trunk_x) / 2.0 }] $spine_y]
 set east [trunk_cell $block $strong clk_trunk_east \
   [expr { ([lindex $group_x 1] + [lindex $group_x 2]) / 2.0 }] $spine_y]
 set taps {}
 for { set g 0 } { $g < 3 } { incr g } {
   lappend taps [trunk_cell $block $strong clk_trunk_tap$g [lindex $group_x $g] $tap_y]
 }
-lappend taps [trunk_cell $block $strong clk_trunk_tap3 [lindex $group_x 3] [expr { $north_y - 2 * $row_height }]]
+lappend taps [trunk_cell $block $strong clk_trunk_tap3 [lindex $group_x 3] $north_y]
 
 # An SRAM buffer stands outside the keep-out in front of its bank's clock pins.
 set sram_buffers {}
