@@ -249,9 +249,17 @@ proc pin_mid { pin scene } {
   mid [clock_arrival [get_pins $pin] $scene]
 }
 
-# The group tap nearest to an instance. In the base outline every tap stands
-# at one height, so this is the nearest by x.
+# The group tap nearest to an instance, or for a bank to its SRAM clock
+# buffer, which stands in front of the bank's pin edge. In the base outline
+# every tap stands at one height and within half a column of its banks'
+# buffers, so this is the nearest by x.
 proc nearest_tap { inst } {
+  if { [[$inst getMaster] isBlock] && [regexp {g_bank} [$inst getName]] } {
+    set buffer [[ord::get_db_block] findInst clk_trunk_sram[bank_index $inst]_buf]
+    if { $buffer ne "NULL" } {
+      set inst $buffer
+    }
+  }
   set best ""
   for { set g 0 } { $g < 4 } { incr g } {
     set tap [[ord::get_db_block] findInst clk_trunk_tap${g}_buf]

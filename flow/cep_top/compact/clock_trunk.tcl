@@ -1,10 +1,11 @@
 # The trunk of clk in the compact outline, built before the tree builder
 # runs. A root buffer under the clk port feeds a centre buffer on the spine in
 # strip S1, down the area beside bank row C and the gap of bank row B below
-# the port, and a north buffer in strip S2 halfway to bank row C. The spine
-# feeds a west buffer halfway to the tap of group 0 and an east buffer over
+# the port, and a north buffer in strip S2 a quarter of the way to bank row C.
+# The spine feeds a west buffer a quarter of the way to the tap of group 0 and
+# an east buffer over
 # the gap between columns 1 and 2, and these feed the taps of groups 0 to 2 in
-# the middle of S1; the north buffer feeds the tap of group 3 (row C). The
+# S1; the north buffer feeds the tap of group 3 (row C). The
 # partition drops and the SRAM buffers hang on the same nets as the taps.
 # Groups and partitions are balanced afterwards, as in the base outline, by
 # stages that step at most 40 um towards the feeding buffer, so every tap
@@ -42,9 +43,30 @@ set row_c [lsort -command west_first_inst [lrange $banks 6 7]]
 set row_a_top [tcl::mathfunc::max {*}[lmap bank $row_a { box_um [$bank getBBox] y_max }]]
 set row_b_bottom [tcl::mathfunc::min {*}[lmap bank $row_b { box_um [$bank getBBox] y_min }]]
 set row_c_top [tcl::mathfunc::max {*}[lmap bank $row_c { box_um [$bank getBBox] y_max }]]
-set tap_y [expr { ($row_a_top + $row_b_bottom) / 2.0 }]
+# The taps and the spine stand just north of the queue boxes of their strip,
+# whose cells the placer packs close: balancing stages inside a box were
+# routed off the trunk's layers.
+proc above_boxes { bottom top row_height } {
+  set edge ""
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      set box_top [dbu_um [$box yMax]]
+      if { [dbu_um [$box yMin]] >= $bottom && $box_top <= $top && ($edge eq "" || $box_top > $edge) } {
+        set edge $box_top
+      }
+    }
+  }
+  if { $edge eq "" } {
+    return [expr { ($bottom + $top) / 2.0 }]
+  }
+  expr { $edge + 3 * $row_height }
+}
+set tap_y [above_boxes $row_a_top $row_b_bottom $row_height]
 set spine_y [expr { $tap_y + $::env(TRUNK_SPINE_ROWS) * $row_height }]
-set north_y [expr { ($row_c_top + $halo + $core_top) / 2.0 }]
+if { $spine_y > $row_b_bottom - $halo - 2 * $row_height } {
+  error [format "trunk: the spine at y %.2f um runs into the keep-out of bank row B" $spine_y]
+}
+set north_y [above_boxes [expr { $row_c_top + $halo }] $core_top $row_height]
 set group_x {}
 for { set g 0 } { $g < 3 } { incr g } {
   lappend group_x [expr { ([inst_um [lindex $row_a $g] x] + [inst_um [lindex $row_b $g] x]) / 2.0 }]
@@ -88,8 +110,8 @@ set strong [$db findMaster $::env(TRUNK_BUFFER)]
 set small [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
 set root [trunk_cell $block $strong clk_trunk_root $port_x [expr { $core_top - 2 * $row_height }]]
 set centre [trunk_cell $block $strong clk_trunk_centre $trunk_x $spine_y]
-set north [trunk_cell $block $strong clk_trunk_north [expr { ($port_x + [lindex $group_x 3]) / 2.0 }] $north_y]
-set west [trunk_cell $block $strong clk_trunk_west [expr { ([lindex $group_x 0] + $trunk_x) / 2.0 }] $spine_y]
+set north [trunk_cell $block $strong clk_trunk_north [expr { $port_x + ([lindex $group_x 3] - $port_x) / 4.0 }] $north_y]
+set west [trunk_cell $block $strong clk_trunk_west [expr { $trunk_x + ([lindex $group_x 0] - $trunk_x) / 4.0 }] $spine_y]
 set east [trunk_cell $block $strong clk_trunk_east \
   [expr { ([lindex $group_x 1] + [lindex $group_x 2]) / 2.0 }] $spine_y]
 set taps {}
