@@ -30,6 +30,7 @@ export READOUT_PORT_SPAN = 0.25 0.42
 # stacks on either side; 2.8 um came within 0.17 um of them.
 export GRID_METAL5_WIDTH = 2.6
 export GRID_BANK_METAL5_WIDTH = 2.8
+export GRID_TOPMETAL1_WIDTH = 6.0
 # TopMetal2 straps in VSS and VDD pairs 2 um apart, so that a pair runs
 # through the pin channel, whose rows no other VDD strap reaches
 export GRID_TOPMETAL2_OFFSET = 15.0
