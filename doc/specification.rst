@@ -528,6 +528,113 @@ Top density. The top's own cells (23,452 after placement, 529,600 um²) take
 22.3% of the core less the macros and keep-outs (run T6). The bank band is
 taller than its cells need because the die is set by the rows and the outline.
 
+Compact outline
+---------------
+
+The compact outline (variant ``compact``, the default of make and of the
+sign-off configurations) keeps the RTL, the SRAMs, the edges of the ports, the
+clocks and every target, and stands the eight banks in three rows over a
+narrower partition row. The partition is 646.08 x 559.44 um, so the partition
+row with its three channels of 39.84 um is 2,703.84 um wide, and the top's die
+is 2,763.36 x 1,772.82 um (4,898,940 um², 1.559:1) with 453 rows of 5,633
+sites. The outline of release 1.1 stays buildable as variant ``base``. From
+south to north, in core coordinates (run K16 of the compact top records):
+
+=============  ===========  =====================================================
+band           height (um)  contents
+=============  ===========  =====================================================
+south strip    30.24        port buffers for the patch streams and scan ports
+partitions     559.44       ``u_quad0`` to ``u_quad3``, west to east
+pin channel    69.84        the partitions' north pins, the clock drops, repeaters
+                            of the links
+bank row A     219.77       banks 0, 2 and 4 (MX, pins north)
+strip S1       250.00       queues and pipelines of rows A and B, the ends of the
+                            lanes, the spine and taps of groups 0 to 2
+bank row B     219.77       banks 1, 3 and 5 (R0, pins south)
+gap            20.00        the keep-outs of rows B and C
+bank row C     219.77       banks 6 and 7 (MX, pins north) over columns 1 and 2
+strip S2       123.51       queues and pipelines of row C, the tap of group 3,
+                            the clock ports and the north-edge logic
+=============  ===========  =====================================================
+
+Across the die the bank rows share three columns, each of one bank width,
+at 467.85, 1,253.18 and 1,978.51 um. The gap after column 0 is 99.84 um, and
+the gaps after columns 1 and 2 are 39.84 um, the last one up to the core's
+east edge. West of the columns lies the side area, 467.85 um wide beside rows
+A and B and 1,253.18 um beside row C, which holds the source stages, the host
+decoder, the readout engine, its FIFO and the memory test sequencer. Bank
+group g (g = 0 to 2) holds banks 2g and 2g + 1 in column g. Group 3 is
+row C.
+
+Derived sizes. The width is the partition row's. The area goal (at most
+4,900,000 um²) allows a core of at most 1,712.71 um, so the core has 453 rows
+(1,712.34 um), and the aspect ratio is then 1.559:1 (the goal is 1.55 to
+1.65:1). The bands other than the strips take 1,338.83 um of it, and strips
+S1 and S2 share the remaining 373.51 um. A column of S1 serves two banks and
+holds about 90,000 um² of cells (86,400 to 98,100 um² in run K16), so at
+strip S1's 250 um (240 um of rows between the keep-outs) its columns are
+placed at 50% to 58%. A column of S2 serves one bank and the north-edge logic
+(38,600 and 42,700 um²) at 46% and 53%. The pin channel was first 40 um. The
+links of partitions 1 to 3 run along it to the source stages in the side
+area, and at 40 um they overfilled the router's capacity there, so it was
+widened until they fitted. The gap after column 0 carries the trunk and the
+wires between strip S1 and the area beside row C, and was widened for them.
+The side area is what the partition row leaves beside three bank columns,
+and its cells take 7% to 26% of its rows.
+
+The four queues of each bank, with the logic that only they feed, are held
+in a box in the middle of the strip in front of the bank's pin edge, at 60%
+of the box's area, so each bank picks among its queue heads and registers its
+compares beside its own SRAM. Every queue register stands in its own column
+(run K16). The gaps between the banks of a row hold no cells, and rows
+narrower than 40 um, between the partitions and in the gaps of 39.84 um, are
+removed, because no strap of both supply nets reaches them.
+
+The clock trunk enters at the ``clk`` port on the north edge, over the gap
+after column 0. Its root buffer feeds a centre buffer on the spine in strip
+S1, down the area beside row C and that gap of row B, and a north buffer in
+strip S2. The spine feeds a west buffer towards group 0 and an east buffer
+over the gap after column 1, which feed the taps of groups 0 to 2 just north
+of the queue boxes of S1. The north buffer feeds the tap of group 3 just north
+of the queue boxes of S2. The drops come down the gaps of row A (the side
+area for ``u_quad0``) and turn along the pin channel to each partition's
+``clk`` pin. Groups, partitions and SRAM leads are balanced as in the base
+outline.
+
+The grid has the structure of the base outline with wider via arrays, so
+that every via stays under 60% of the technology LEF's DCCURRENTDENSITY read
+per square micron of cut as well as per cut:
+
+=====================================  ==========  ==========
+grid element                           base        compact
+=====================================  ==========  ==========
+Metal5 stripes over the top's rows     1.8 um      2.6 um
+Metal5 stripes over the banks          1.8 um      2.8 um
+TopMetal1 straps (rows and banks)      4.0 um      6.0 um
+TopMetal2 straps                       VSS and     VSS and
+                                       VDD 60 um   VDD 2 um
+                                       apart       apart
+rail via stack, Via1 to Via4           1 x 10      1 x 14
+rail via stack, TopVia1                1 x 4       1 x 6
+Via4 at a bank's Metal4 pin            4 x 9       6 x 9
+TopVia1, Metal5 stripe to TopMetal1    2 x 4       2 x 6
+=====================================  ==========  ==========
+
+The TopMetal2 straps stand in pairs so that a strap of each net runs through
+the pin channel, whose rows another VDD strap would not reach. The Metal5
+stripes of 2.6 um keep 0.27 um from the Metal5 pads of the rail stacks on
+either side. The ring is fed through its ten TopMetal2 taps, VDD at 297.24,
+897.24 and 1,497.24 um on the west edge and 537.24 and 1,137.24 um on the
+east, VSS at 645.24 and 1,125.24 um west and 285.24, 885.24 and 1,485.24 um
+east, which signoff/variant/cep_top.compact.toml gives to IR analysis.
+
+Spare cells stand in both levels for a later metal-only change. They serve no
+function of this release. At the top they fill one module in each tile of
+150 um that holds standard-cell rows outside the port strip, the gaps and the
+delay-cell rows along the banks' pin edges: 46 modules of 14 cells, whose
+46 flops are stitched into the ``clk`` chains (12 chains of 484 flops and the
+``ro_clk`` chain of 78).
+
 Clock tree
 ----------
 

@@ -43,6 +43,21 @@ R13    cep_top   sign-off    +1.691     0         +0.064     1         0, 0   2,
 Q12    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Sign-off of cep_quad
 R14    cep_top   sign-off    +1.691     0         +0.064     1         0, 0   2,978.40 x 1,863.54   Sign-off of cep_top
 Q13    cep_quad  sign-off    +1.907     0         +0.084     0         0, 0   646.08 x 559.44       Partition clock tree
+K1     cep_top   placement   +0.352     0         --         --        --     2,763.36 x 1,772.82   Compact top
+K2     cep_top   placement   -5.557     -1,534.5  --         --        --     2,763.36 x 1,772.82   Compact top
+K3     cep_top   placement   -2.299     -47.85    --         --        --     2,763.36 x 1,772.82   Compact top
+K4     cep_top   global      +1.54      0         --         67        --     2,763.36 x 1,772.82   Compact top
+                 route
+K5     cep_top   global      +1.18      0         --         15        --     2,763.36 x 1,772.82   Compact top
+                 route
+K8     cep_top   global      +0.98      0         --         7         --     2,763.36 x 1,772.82   Compact top
+                 route
+K10    cep_top   routing     +1.19      0         --         3         1,420  2,763.36 x 1,772.82   Compact top
+K13    cep_top   routing     +1.68      0         --         10        0      2,763.36 x 1,772.82   Compact top
+K15    cep_top   late        +0.997     0         +0.010     7         0      2,763.36 x 1,772.82   Compact top
+                 repair
+K16    cep_top   late        +0.990     0         +0.078     30        0      2,763.36 x 1,772.82   Compact top
+                 repair
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -83,3 +98,10 @@ cells and widened supply grid (Partition clock tree, routing and sign-off,
 Compact outline, and Spare cells). The records are
 Floorplan and placement runs, and Partition clock tree, routing and
 sign-off.
+
+K1 to K16 are trials of the compact top on the compact partition's placed
+abstract and release 1.1's partition models, so their figures are estimates
+(see Compact top: floorplan, grid and clock trunk). K1 to K8 give the placed
+slack or the global route's, K10 and K13 the global route's slack and the
+router's count, K15 and K16 the late repair's figures on its scaled
+extraction. K16 is the present compact top; none of them was signed off.
