@@ -294,8 +294,12 @@ Checks and their failures
 ``scripts/strip_density.py`` fails on a DEF that it cannot read whole (a
 missing section, an unplaced component, a cell outside every region) and,
 with ``--own-column-min``, on a bank whose registers stand outside its column.
-It failed on K10's placement while the narrow gap between rows B and C had
-no region of its own (101 cells outside every region); rows standing back to
+On a copy of K16's placement with bank 3's ``r_half`` register unplaced it
+failed (``unplaced component``), and on K16 itself with
+``--own-column-min 0.9`` it failed on banks 0, 1, 3, 4, 6 and 7
+(``bank 6 keeps 66.0% of its registers in S2 column 0, under 90%``). It also
+failed on K10's placement while the narrow gap between rows B and C had no
+region of its own (101 cells outside every region); rows standing back to
 back now share that gap.
 
 ``scripts/check_floorplan.py`` holds the compact bank rows (orientation,
