@@ -47,6 +47,7 @@ K12  rows under 40 um removed                         --          --          +1
 K13  readout and host ports west of clk               58/50/52    53/46       +0.739    10        +1.68
 K15  trunk taps north of the queue boxes              58/50/52    53/46       +0.739    7         +1.56
 K16  TopMetal1 straps of 6 um (final)                 58/50/52    53/46       +0.735    30        +1.58
+K17  K16 with TopMetal1 straps every 40 um            58/50/52    53/46       +0.741    22        +1.64
 ===  ===============================================  ==========  ==========  ========  ========  =========
 
 The columns of S1 are those of bank columns 0, 1 and 2, and those of S2 of
@@ -54,7 +55,8 @@ banks 6 and 7 (columns 1 and 2). K14 changed only the trunk (below), and
 K15 and K16 kept K13's placement settings, K16 with its new grid.
 
 K16 is the present state, which ``make place-top cts-top global-route-top
-route-top final-top eco-top`` rebuilds:
+route-top final-top eco-top`` rebuilds (it was built twice, with equal
+results):
 
 ======================================  ============================================
 figure                                  K16
@@ -205,6 +207,12 @@ the flow's report, hold +0.010 ns in the late repair's scaled extraction,
 nothing repaired). Its grid read 51.8% per square micron of cut on the rail
 stacks (Via1 to Via4, 10 cuts) and 48.7% on TopVia1. K16 widens the TopMetal1
 straps to 6 um, so a rail stack holds 14 cuts and a TopVia1 array 2 x 6.
+K17 set those straps 40 um apart instead of 30 um (a pitch of 80 um), to leave
+fewer via stacks across Metal2 to Metal4. It left 22 edges instead of 30 and
+read 38.8% per square micron of cut on the rail stacks, but its tree left the
+buffer of the free ``ro_clk`` registers driving nine loads against the limit
+of eight, which the late repair may not touch, so K16 was built again and is
+kept (its rebuild gave the same clock report).
 
 Supply grid of K16
 ------------------
