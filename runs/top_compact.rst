@@ -317,6 +317,12 @@ not FS``), and with bank 7 moved 20 um west it failed (``bank column 2 is not
 one x in every row``). On release 1.1's placement with ``VARIANT=base`` it
 passes.
 
+Sign-off's placement, macros and goals checks were run on K16's routed DEF
+(``signoff run signoff/cep_top.toml --only placement,macros,goals``): placement
+3 of 3 and macros 11 of 11 passed, and of the goals the die area (4,898,940
+um²) and the aspect ratio (1.5587) passed, while the two rate goals failed for
+want of the bench, which that run left out.
+
 The base outline was rebuilt through placement and the clock tree with the
 changed shared scripts, and its placed DEF and its DEF after the clock tree
 are byte for byte release 1.1's.
