@@ -71,11 +71,14 @@ hold WNS, flow's final report           +0.09 ns (fast)
 late repair, scaled extraction          hold -0.042 to +0.078 ns, 139 nets rerouted,
                                         setup +0.990 ns
 queue head to pick (DR15 paths)         +1.38 to +2.58 ns (slow, routed)
+collision loop into ``w_data``          +2.42 to +3.51 ns (slow, routed)
 lane, source stage to queue             +2.77 to +5.80 ns (slow, routed)
 floorplan and scan check                PASS
 ======================================  ============================================
 
-The strips of K16 (``3_strips.rpt``)::
+The three path rows were read by a timing session on K16's final database
+with its extracted parasitics, bank by bank. The strips of K16
+(``3_strips.rpt``)::
 
    S1 column 0              487.61  1233.02   909.53  1159.53     169960   4430      98050    57.7%
    S1 column 1             1233.02  1988.35   909.53  1159.53     172204   3789      86418    50.2%
@@ -343,5 +346,9 @@ Open
   partitions up to 0.20 ns early at the slow corner). Balancing runs on
   placement estimates only.
 * Placement of each bank's other registers is not held: 64.7% to 94.1% of
-  each bank's registers stand in its own column, the rest in the side area
-  next to it. Only the queues are held.
+  each bank's registers stand in its own column. The write-back registers
+  (``w_data``, ``w2_data``, ``w3_data``), the word registers and most of the
+  memory test of banks 0, 1 and 6 stand west of their columns, drawn towards
+  the readout engine and the memory test sequencer, and bank 7's write-back
+  registers in bank 6's column. Their paths meet timing (collision loop
+  +2.42 ns at worst), but only the queues are held.
