@@ -611,9 +611,9 @@ grid element                           base        compact
 Metal5 stripes over the top's rows     1.8 um      2.6 um
 Metal5 stripes over the banks          1.8 um      2.8 um
 TopMetal1 straps (rows and banks)      4.0 um      6.0 um
-TopMetal2 straps                       VSS and     VSS and
-                                       VDD 60 um   VDD 2 um
-                                       apart       apart
+TopMetal2 straps of VSS and VDD        alternate   in pairs,
+                                       every       2 um
+                                       60 um       between
 rail via stack, Via1 to Via4           1 x 10      1 x 14
 rail via stack, TopVia1                1 x 4       1 x 6
 Via4 at a bank's Metal4 pin            4 x 9       6 x 9
