@@ -557,6 +557,18 @@ strip S2       123.51       queues and pipelines of row C, the tap of group 3,
                             the clock ports and the north-edge logic
 =============  ===========  =====================================================
 
+The partition keeps its area and its starting density of 56% and takes a
+lower aspect ratio. Its cells with scan flops (145,834 um²) at 56% and the map
+SRAM with its keep-out (85,900 um²) need 346,318 um² of core. At 1,326 sites
+(636.48 um) that is 144 rows (544.32 um), and the die is 646.08 x 559.44 um,
+361,443 um² against the partition's limit of 362,500 um². At 1,323 sites
+(the plan's 645 um) it would need 145 rows and 363,068 um², over the limit.
+The map SRAM stays in the north-west corner in R0 with its pin edge facing the
+logic, the link pins lie on the north edge east of its keep-out, and the 280
+patch pins and four scan pins spread over the 646 um south edge, about 2.3 um
+a pin. Placed with its spare cells, the partition's density is 59.8%
+(run Q13).
+
 Across the die the bank rows share three columns, each of one bank width,
 at 467.85, 1,253.18 and 1,978.51 um. The gap after column 0 is 99.84 um, and
 the gaps after columns 1 and 2 are 39.84 um, the last one up to the core's
@@ -620,6 +632,15 @@ Via4 at a bank's Metal4 pin            4 x 9       6 x 9
 TopVia1, Metal5 stripe to TopMetal1    2 x 4       2 x 6
 =====================================  ==========  ==========
 
+In the partition the TopMetal1 straps are 6 um wide (4 um in the base
+outline), which gives its rail stacks 1 x 14 cuts, and the Metal5 stripes over
+the map SRAM are 8 um wide (1.8 um), which gives 17 x 6 cuts of Via4 at the
+SRAM's Metal4 pins and 9 x 6 cuts of TopVia1 under each strap. The SRAM's vias
+carry part of the partition's own current in the merged grid, because its
+supply pins join the grid across the macro, so they take the widest arrays.
+The wider straps and stripes cost about 3% of Metal5's and 7% of Metal2's and
+Metal4's routing capacity in the partition (run Q13).
+
 The TopMetal2 straps stand in pairs so that a strap of each net runs through
 the pin channel, whose rows another VDD strap would not reach. The Metal5
 stripes of 2.6 um keep 0.27 um from the Metal5 pads of the rail stacks on
@@ -629,7 +650,13 @@ east, VSS at 645.24 and 1,125.24 um west and 285.24, 885.24 and 1,485.24 um
 east, which signoff/variant/cep_top.compact.toml gives to IR analysis.
 
 Spare cells stand in both levels for a later metal-only change. They serve no
-function of this release. At the top they fill one module in each tile of
+function of this release. A fix found after tape-out then needs new metal masks
+only, with gates, a buffer and a clocked, reset and scanned flop near any
+point of the logic. In the partition they fill one module in each 150 um tile
+with enough standard-cell rows outside the south port strip, the SRAM's
+keep-out and the delay-cell rows along its pin edge: 10 modules of 14 cells
+(140 cells, 1.6% of the placed cells), whose flops join the four chains
+(run Q13). At the top they fill one module in each tile of
 150 um that holds standard-cell rows outside the port strip, the gaps and the
 delay-cell rows along the banks' pin edges: 46 modules of 14 cells, whose
 46 flops are stitched into the ``clk`` chains (12 chains of 484 flops and the
