@@ -77,6 +77,9 @@ ci-layout:
 # top's layout and sign-off read the partition's hand-off models, which are
 # written on the partition's sign-off parasitics, so the levels run in turn.
 SIGNOFF_JOBS ?= 8
+# Each level's sign-off records its figures in runs/signoff.csv. With
+# SIGNOFF_RECORD empty it holds them to the committed ones instead.
+SIGNOFF_RECORD ?= --record
 SIGNOFF_STAGES := build/signoff/stages.txt
 # The layout flow's own makefile builds some files as side effects, so a stage
 # runs it one job at a time.
@@ -100,7 +103,7 @@ stage-layout-quad:
 	$(call stage_run,layout-quad,$(STAGE_MAKE) synth-quad && $(STAGE_MAKE) place-quad && $(STAGE_MAKE) views-quad)
 
 stage-signoff-quad: stage-layout-quad
-	$(call stage_run,signoff-quad,$(SIGNOFF) run signoff/cep_quad.toml $(VARIANT_FLAG) -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_quad)
+	$(call stage_run,signoff-quad,$(SIGNOFF) run signoff/cep_quad.toml $(VARIANT_FLAG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/cep_quad)
 
 stage-models-quad: stage-signoff-quad
 	$(call stage_run,models-quad,$(STAGE_MAKE) models-quad)
@@ -110,7 +113,7 @@ stage-layout-top: stage-models-quad
 	  $(STAGE_MAKE) cts-top global-route-top route-top final-top eco-top gds-top)
 
 stage-signoff-top: stage-layout-top stage-signoff-quad
-	$(call stage_run,signoff-top,$(SIGNOFF) run signoff/cep_top.toml $(VARIANT_FLAG) -j $(SIGNOFF_JOBS) --record --out build/signoff/cep_top)
+	$(call stage_run,signoff-top,$(SIGNOFF) run signoff/cep_top.toml $(VARIANT_FLAG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/cep_top)
 
 stage-flat: stage-signoff-quad stage-signoff-top
 	$(call stage_run,flat-timing,$(STAGE_MAKE) flat-timing-clean flat-crosstalk-clean && $(MAKE) -j 4 -k flat-timing flat-crosstalk)
