@@ -66,6 +66,13 @@ foreach quad [$block getInsts] {
       $net setDoNotTouch 0
     }
     if { [$iterm isInputSignal] } {
+      # A clk pin fed by a landing buffer of the trunk a few rows away has
+      # that buffer's drain beside it, and a diode pushed further off by
+      # legalisation took the trunk net off its layers (run R16).
+      set driver [$net getFirstOutput]
+      if { $driver ne "NULL" && [string match clk_trunk_land*_buf [[$driver getInst] getName]] } {
+        continue
+      }
       lassign [$iterm getAvgXY] found x y
       add_diode $block $diode $net $x $y
     } else {

@@ -136,9 +136,16 @@ foreach bank $banks {
 # A drop comes down the gap of bank row A nearest to its partition's clk pin,
 # at the x within 40 um of the pin farthest from the TopMetal1 straps, and
 # turns along the pin channel. Its buffer stands above the row.
+# It ends on a landing buffer in the pin channel over the clk pin. A net that
+# reaches the partition's clock pin is left off the trunk's layer range, and
+# in run R15 the router took such a drop onto Metal3 beside a strap's via
+# stacks, so only the landing net, a few rows long, reaches the pin.
 set drops {}
+set landings {}
 foreach quad $quads {
   set pin_x [iterm_um [$quad findITerm clk] x]
+  dict set landings $quad [trunk_cell $block $strong clk_trunk_land[quad_index $quad] $pin_x \
+    [expr { [box_um [$quad getBBox] y_max] + 2 * $row_height }]]
   set gap [lindex [lsort -command [list gap_nearer_to $pin_x] [row_gaps $row_a $core_west $core_east]] 0]
   lassign $gap left right
   set near [list [expr { max($left, min($pin_x, $right) - 40.0) }] [expr { min($right, max($pin_x, $left) + 40.0) }]]
@@ -189,7 +196,9 @@ lappend trunk_nets [trunk_net $block clk_trunk_west $west $west_loads]
 lappend trunk_nets [trunk_net $block clk_trunk_east $east $east_loads]
 
 dict for {quad drop} $drops {
-  lappend trunk_nets [trunk_net $block clk_trunk_drop[quad_index $quad] $drop [list [$quad findITerm clk]]]
+  set landing [dict get $landings $quad]
+  lappend trunk_nets [trunk_net $block clk_trunk_drop[quad_index $quad] $drop [list [$landing findITerm A]]]
+  lappend trunk_nets [trunk_net $block clk_trunk_land[quad_index $quad] $landing [list [$quad findITerm clk]]]
 }
 dict for {bank buffer} $sram_buffers {
   lappend trunk_nets [trunk_net $block clk_trunk_sram[bank_index $bank] $buffer [bank_clock_pins $bank]]
