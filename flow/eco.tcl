@@ -6,8 +6,11 @@ set report [open $::env(REPORTS_DIR)/7_eco.rpt w]
 
 # parasitics of each corner
 # One extraction, with its capacitance scaled for each corner as sign-off
-# scales its own (ECO_CAP_SCALE: corner and factor pairs).
+# scales its own (ECO_CAP_SCALE: corner and factor pairs). A corner named in
+# ECO_COUPLING (corner, late and early factor) takes the crosstalk bound's
+# coupling, so that setup is repaired where the bound would miss it.
 proc read_corner_parasitics { name } {
+  set coupling [expr { [info exists ::env(ECO_COUPLING)] ? $::env(ECO_COUPLING) : "" }]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/7_eco_$name.spef
@@ -28,7 +31,14 @@ proc read_corner_parasitics { name } {
     if { $scaled != 1 } {
       error "eco: no capacitance unit of 1 PF in $spef"
     }
-    read_spef -corner $corner $spef.$corner
+    set factors [lsearch -inline -index 0 -exact [lmap {c late early} $coupling { list $c $late $early }] $corner]
+    if { $factors eq "" } {
+      read_spef -corner $corner $spef.$corner
+    } else {
+      read_spef -corner $corner -max -coupling_reduction_factor [lindex $factors 1] $spef.$corner
+      read_spef -corner $corner -min -coupling_reduction_factor [lindex $factors 2] $spef.$corner
+      puts "eco: $corner coupling late [lindex $factors 1] early [lindex $factors 2]"
+    }
   }
 }
 

@@ -104,8 +104,9 @@ if {$coupling ne ""} {
 }
 
 # annotation
-# A driver with no load (an unused SRAM output, a spare tie cell) has no
-# parasitics to read, so it is counted apart and fails nothing.
+# A driver with no load (an unused SRAM output, a spare tie cell) or with no
+# net (a spare cell's open output) has no parasitics to read, so it is counted
+# apart and fails nothing.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set loaded 0
 set unloaded 0
@@ -125,6 +126,10 @@ foreach line [split $annotation "\n"] {
     if {$section eq "partial"} {
         incr partial
         puts "flat: partially annotated $pin"
+        continue
+    }
+    if {[[get_pins $pin] net] eq "NULL"} {
+        incr unloaded
         continue
     }
     with_output_to_variable net_report { report_net $pin }

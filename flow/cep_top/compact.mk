@@ -61,3 +61,9 @@ export SPARE_PIN_EDGE_BAND = 20
 export SPARE_TIE = sg13g2_tielo L_LO
 export SPARE_TIE_FANOUT = 8
 export SPARE_TIE_MAX_CAP = 0.3
+
+# late repair
+# Long links of the compact top missed the flat crosstalk bound by 0.605 ns
+# in run R17 (bank 7's read data, weak drivers on long wires), so the late
+# repair times the slow corner with the bound's coupling.
+export ECO_COUPLING = slow 2 0
