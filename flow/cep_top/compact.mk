@@ -65,5 +65,7 @@ export SPARE_TIE_MAX_CAP = 0.3
 # late repair
 # Long links of the compact top missed the flat crosstalk bound by 0.605 ns
 # in run R17 (bank 7's read data, weak drivers on long wires), so the late
-# repair times the slow corner with the bound's coupling.
-export ECO_COUPLING = slow 2 0
+# repair times setup at the slow corner with the bound's late coupling. The
+# early side keeps its coupling: with none, hold at the slow corner read
+# -0.48 ns on the repair's own extraction and its repair did not converge.
+export ECO_COUPLING = slow 2 1
