@@ -609,9 +609,13 @@ strip S2. The spine feeds a west buffer towards group 0 and an east buffer
 over the gap after column 1, which feed the taps of groups 0 to 2 just north
 of the queue boxes of S1. The north buffer feeds the tap of group 3 just north
 of the queue boxes of S2. The drops come down the gaps of row A (the side
-area for ``u_quad0``) and turn along the pin channel to each partition's
-``clk`` pin. Groups, partitions and SRAM leads are balanced as in the base
-outline.
+area for ``u_quad0``) and turn along the pin channel to a landing buffer two
+rows above each partition's ``clk`` pin, which drives the pin. The router keeps
+a clock net to the trunk's layers only if it reaches no register or macro
+clock pin, so the landing buffer keeps the long drop on Metal4 and Metal5 and
+leaves only a few rows of wire at the pin. That pin gets no antenna diode,
+since the landing buffer's drain stands beside it. Groups, partitions and
+SRAM leads are balanced as in the base outline.
 
 The grid has the structure of the base outline with wider via arrays, so
 that every via stays under 60% of the technology LEF's DCCURRENTDENSITY read
