@@ -58,6 +58,14 @@ K15    cep_top   late        +0.997     0         +0.010     7         0      2,
                  repair
 K16    cep_top   late        +0.990     0         +0.078     30        0      2,763.36 x 1,772.82   Compact top
                  repair
+Q14    cep_quad  sign-off    +1.907     0         +0.084     0         0, 0   646.08 x 559.44       Sign-off of cep_quad
+R15    cep_top   routing     --         --        --         --        0      2,763.36 x 1,772.82   Sign-off of cep_top
+R16    cep_top   late        +1.579     0         +0.088     --        0      2,763.36 x 1,772.82   Sign-off of cep_top
+                 repair
+Q15    cep_quad  sign-off    +1.907     0         +0.084     0         0, 0   646.08 x 559.44       Sign-off of cep_quad
+R17    cep_top   sign-off    +1.613     0         +0.066     24        0, 0   2,763.36 x 1,772.82   Sign-off of cep_top
+Q16    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Sign-off of cep_quad
+R18    cep_top   sign-off    +1.691     0         +0.064     1         0, 0   2,978.40 x 1,863.54   Sign-off of cep_top
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -98,6 +106,22 @@ cells and widened supply grid (Partition clock tree, routing and sign-off,
 Compact outline, and Spare cells). The records are
 Floorplan and placement runs, and Partition clock tree, routing and
 sign-off.
+
+Q14 and R15 were the first ``make signoff`` of the compact outline from a
+clean checkout (commit 1dc0f1d). The partition passed its sign-off, and the
+top's layout stopped at the routed trunk check: the drop to ``u_quad0`` ran
+4.32 um on Metal3 beside a strap's via stacks. R16 is R15's top routed again
+in the same build with a landing buffer at the end of each drop; its
+diode at the clk pin first pulled the landing net onto Metal2, and without
+it the trunk check passed, with the late repair's figures given. Q15 and R17
+are the second ``make signoff`` (commit 99648d6): both levels ended in SIGNOFF
+PASS, the grid passed under both readings of the cut layers, and flat timing
+passed, but the crosstalk bound missed by 0.605 ns on bank 7's read data
+(Flat timing across the hierarchy). R17's overflow counts 25 tracks on 24
+gcell edges, none short of tracks. Q16 and R18 are ``make signoff
+VARIANT=base SIGNOFF_RECORD=`` from a clean checkout of commit 1785115: both
+layouts are byte for byte those of Q12 and R14, and both sign-off runs ended
+in SIGNOFF PASS with every figure held to release 1.1's records.
 
 K1 to K16 are trials of the compact top on the compact partition's placed
 abstract and release 1.1's partition models, so their figures are estimates

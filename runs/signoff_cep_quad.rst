@@ -116,6 +116,25 @@ timing models at the top). The release run of the same checkout,
 ``signoff run signoff/cep_quad.toml --release``, ended in
 ``SIGNOFF PASS cep_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
 
+Runs Q14 to Q16
+---------------
+
+Q14 and Q15 are the partition of the first two ``make signoff`` runs of the
+compact outline from clean checkouts (commits 1dc0f1d and 99648d6). Both ended
+in ``SIGNOFF PASS cep_quad-compact: 29 passed`` with Q13's figures (setup
++1.907 ns, hold +0.084 ns, 14.29 mW), and each wrote the same figures to
+``runs/signoff.csv``. After Q15 the same checkout ran the release bars,
+``signoff run signoff/cep_quad.toml --release``, which ended in
+``SIGNOFF PASS cep_quad-compact: 30 passed`` (33 minutes), its record check
+comparing 25 figures.
+
+Q16 is the base outline rebuilt by ``make signoff VARIANT=base
+SIGNOFF_RECORD=`` from a clean checkout of commit 1785115. Its routed DEF is
+byte for byte Q12's, and the record check held every figure to release 1.1's::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS cep_quad-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Run Q13
 -------
 

@@ -1,6 +1,52 @@
 Sign-off of cep_top
 ===================
 
+Run R18
+-------
+
+The base outline rebuilt: one ``make signoff VARIANT=base SIGNOFF_RECORD=``
+in a clean checkout of commit 1785115, with an empty build folder, so that
+each level's sign-off held its figures to release 1.1's records instead of
+writing them. The partition (Q16) and the top are byte for byte the routed
+DEFs of Q12 and R14, and the top's check lines end::
+
+   PASS  drc          3 of 3 items passed, 2881 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS cep_top-base: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +1.691 ns, hold +0.064 ns and 102.78 mW are release 1.1's figures.
+Every later stage passed too (flat timing, the grid with the per-cut reading,
+antenna-strict, the memory test, the scan flush and the hand-off). The merged
+grid lists its worst via per square micron of cut at 99.81% (VDD TopVia1 over
+the map SRAM of ``u_quad0``), which the base outline does not judge. The run
+took 77 minutes beside other runs.
+
+Run R17
+-------
+
+The second ``make signoff`` of the compact outline, in a clean checkout of
+commit 99648d6. The top was built on the hand-off models of Q15 and its
+sign-off ended in SIGNOFF PASS::
+
+   PASS  mutants      2 of 2 items passed, 1817 s
+   PASS  drc          3 of 3 items passed, 2990 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cep_top-compact: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup was +1.613 ns and hold +0.066 ns at the fast corner, power 106.09 mW at
+25 C. The goals item holds the compact die (4,898,940 um2, at most
+4,900,000) and its aspect ratio (1.559:1). Flat timing stopped first on the
+spare cells' open outputs (STA-0231) and, once it read them, passed, but the
+crosstalk bound missed by 0.605 ns on bank 7's read data (Flat timing across
+the hierarchy). The late repair now times setup at the slow corner with the
+bound's late coupling, and R19 is the run with that repair.
+
 Run R14
 -------
 
