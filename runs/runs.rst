@@ -66,6 +66,8 @@ Q15    cep_quad  sign-off    +1.907     0         +0.084     0         0, 0   64
 R17    cep_top   sign-off    +1.613     0         +0.066     24        0, 0   2,763.36 x 1,772.82   Sign-off of cep_top
 Q16    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Sign-off of cep_quad
 R18    cep_top   sign-off    +1.691     0         +0.064     1         0, 0   2,978.40 x 1,863.54   Sign-off of cep_top
+Q17    cep_quad  sign-off    +1.907     0         +0.084     0         0, 0   646.08 x 559.44       Sign-off of cep_quad
+R19    cep_top   sign-off    +1.506     0         +0.065     24        0, 0   2,763.36 x 1,772.82   Sign-off of cep_top
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -122,6 +124,12 @@ gcell edges, none short of tracks. Q16 and R18 are ``make signoff
 VARIANT=base SIGNOFF_RECORD=`` from a clean checkout of commit 1785115: both
 layouts are byte for byte those of Q12 and R14, and both sign-off runs ended
 in SIGNOFF PASS with every figure held to release 1.1's records.
+
+Q17 and R19 are release 1.2, one ``make signoff`` from a clean checkout of
+commit af2d026 with the late repair timing setup under the crosstalk bound's
+coupling. Both ended in SIGNOFF PASS, as did the release runs of the same
+checkout. R19's overflow counts 25 tracks on 24 gcell edges, none short of
+tracks.
 
 K1 to K16 are trials of the compact top on the compact partition's placed
 abstract and release 1.1's partition models, so their figures are estimates

@@ -66,3 +66,26 @@ cep_top-base,setup_slack_ns,1.6907
 cep_top-base,synth_cells,16849
 cep_top-base,timed_endpoints,80260
 cep_top-base,wire_length_um,2.14318e+06
+cep_top-compact,aspect,1.55874
+cep_top-compact,bench_column_events_per_cycle,2
+cep_top-compact,bench_cycles,24946
+cep_top-compact,bench_mbist_cycles,5128
+cep_top-compact,bench_one_bank_events_per_cycle,1
+cep_top-compact,bench_peak_busy_from_ns,22681
+cep_top-compact,bench_peak_busy_to_ns,161886
+cep_top-compact,bench_peak_events_per_cycle,4
+cep_top-compact,bench_shared_bank_events_per_cycle,1
+cep_top-compact,bench_sustained_events_per_cycle,4
+cep_top-compact,cell_area_um2,601660
+cep_top-compact,core_area_um2,4.60277e+06
+cep_top-compact,die_area_um2,4.89894e+06
+cep_top-compact,excepted_endpoints,24036
+cep_top-compact,exceptions,16
+cep_top-compact,hold_slack_ns,0.065138
+cep_top-compact,max_delays_ns,8
+cep_top-compact,period_ns,8.7
+cep_top-compact,power_mw,106.249
+cep_top-compact,setup_slack_ns,1.50637
+cep_top-compact,synth_cells,16849
+cep_top-compact,timed_endpoints,80628
+cep_top-compact,wire_length_um,2.70323e+06

@@ -116,6 +116,20 @@ timing models at the top). The release run of the same checkout,
 ``signoff run signoff/cep_quad.toml --release``, ended in
 ``SIGNOFF PASS cep_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
 
+Run Q17
+-------
+
+The partition of release 1.2's ``make signoff`` (commit af2d026, with run R19
+at the top), in 835 seconds::
+
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cep_quad-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its routed partition and figures are Q13's: setup +1.907 ns, hold +0.084 ns,
+14.29 mW, die 646.08 x 559.44 um (361,443 um2). The release run of the same
+checkout ended in ``SIGNOFF PASS cep_quad-compact: 30 passed`` (32 minutes,
+beside the top's sign-off), its record check comparing Q17's figures.
+
 Runs Q14 to Q16
 ---------------
 

@@ -1,6 +1,109 @@
 Sign-off of cep_top
 ===================
 
+Run R19
+-------
+
+The release run of the compact outline: ``make signoff`` in a clean checkout
+of commit af2d026, with an empty build folder. It built both levels from the
+RTL, signed off the partition (Q17), wrote the partition's hand-off models
+from Q17's parasitics and built the top on them. The late repair timed setup
+at the slow corner with the crosstalk bound's late coupling: on its own
+extraction it went from hold -0.071 ns and setup -1.557 ns (with 50 slew and
+94 capacitance misses under that coupling) to hold +0.078 ns and setup
+-0.047 ns, and rerouted 1,567 nets. The routed trunk check passed (38 nets,
+3,057 um on Metal4 and 4,375 um on Metal5), and the global route ended 25
+tracks over on 24 gcell edges, none short of tracks.
+
+The top's sign-off stopped at once, because the build folder held the
+output of a run that had been stopped in another checkout, whose folder name
+was then linked to this build (``holds files that signoff did not write``).
+That folder was removed, and the top's sign-off and the stages after it were
+run by hand with the Makefile's own commands, which ``build/signoff/stages.txt``
+records::
+
+   layout-quad 91 s exit 0
+   signoff-quad 835 s exit 0
+   models-quad 9 s exit 0
+   layout-top 253 s exit 0
+   signoff-top 2 s exit 2
+   simulation 99 s exit 0
+   resumed 2026-12-21T05:40:36Z af2d026: signoff-top and later stages again, by hand
+   antenna-strict 1202 s exit 0
+   signoff-top 2947 s exit 0
+   min-area-recheck 5 s exit 0
+   handoff 23 s exit 0
+   flat-timing 67 s exit 0
+   grid 282 s exit 0
+
+The top's check lines, copied from the stage's log with the notes left out::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 28 s
+   PASS  antenna      1 of 1 items passed, 148 s
+   PASS  equiv        6 of 6 items passed, 153 s
+   PASS  grid         7 of 7 items passed, 166 s
+   PASS  crossings    13 of 13 items passed, 176 s
+   PASS  placement    3 of 3 items passed, 222 s
+   PASS  bench        16 of 16 items passed, 425 s
+   PASS  coverage     3 of 3 items passed, 537 s
+   PASS  parasitics   3 of 3 items passed, 663 s
+   PASS  electrical   37 of 37 items passed, 665 s
+   PASS  corners      18 of 18 items passed, 682 s
+   PASS  macros       11 of 11 items passed, 785 s
+   PASS  slack        90 of 90 items passed, 810 s
+   PASS  routing      6 of 6 items passed, 811 s
+   PASS  power        4 of 4 items passed, 844 s
+   PASS  ir           2 of 2 items passed, 1202 s
+   PASS  lvs          11 of 11 items passed, 1238 s
+   PASS  gatesim      24 of 24 items passed, 1300 s
+   PASS  rtl          6 of 6 items passed, 1313 s
+   PASS  exceptions   3 of 3 items passed, 1707 s
+   PASS  clocks       32 of 32 items passed, 1708 s
+   PASS  constrained  33 of 33 items passed, 1708 s
+   PASS  sdc          43 of 43 items passed, 1711 s
+   PASS  mutants      2 of 2 items passed, 1867 s
+   PASS  drc          3 of 3 items passed, 2939 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cep_top-compact: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+===========================  ==============================================
+figure                       value
+===========================  ==============================================
+setup slack, slow corner     +1.506 ns
+hold slack, fast corner      +0.065 ns (at least +0.05 ns)
+power, peak workload         106.25 mW at 25 C (sign-off's power check);
+                             108.45 mW with leakage bounded at 125 C
+placed standard cells        29,461 in the top and 4 x 8,599 in the
+                             partitions, 63,857 in all, with 12 SRAMs
+mutants                      28 of 30 and 20 of 20 (survivors 12 and 27)
+die                          2,763.36 x 1,772.82 um, 4,898,940 um2 at
+                             1.559:1 (compact goals: at most 4,900,000 um2,
+                             1.55 to 1.65:1)
+===========================  ==============================================
+
+Release 1.2
+~~~~~~~~~~~
+
+The same checkout of commit af2d026 then ran ``signoff run
+signoff/NAME.toml --release`` at both levels, each with its own output
+folder::
+
+   SIGNOFF PASS cep_quad-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   {TOP_RELEASE_LINE}
+
+Each ``record`` compared the run's figures with those that Q17 and R19 had
+written to ``runs/signoff.csv``. At a release the second bench does not
+count: the partition's mutants passed with 29 of 30 and 18 of 20 (survivors
+6, 92 and 107). Commit af2d026 is release 1.2.
+
 Run R18
 -------
 

@@ -146,4 +146,40 @@ Not checked
   rests on their connections as listed here.
 * The equivalence proofs do not reach the spare flops (see above). Their
   scan path is covered by the scan flush alone.
-* The top's spare cells are the top's own record.
+* The top's figures below come from the release run's layout; no failing
+  input was tried on the top's copy of the check beyond the partition's.
+
+Top
+---
+
+The compact top carries the same module, placed by the same script with its
+own settings (``flow/cep_top/compact.mk``): tiles of 150 um over the core,
+leaving out the south port strip, the gaps and channels between macros (row
+stretches under 100 um) and a band of 20 um along every SRAM's pin edge. The
+spare flops take ``clk`` and the top's core reset, and the stitch step puts
+them into the ``clk`` chains, so the ``ro_clk`` chain keeps its own clock.
+These figures are from run R19.
+
+=========================================  =============================
+figure (R19)                               value
+=========================================  =============================
+modules                                    46 in tiles of 12 x 19
+spare cells                                644 (460 logic, 46 flops, 138 ties)
+share of the top's placed cells            2.19% of 29,461
+chains                                     12 of 484 flops on ``clk``,
+                                           ``ro_clk`` chain of 78
+=========================================  =============================
+
+=========================================  ==========================================================
+check (R19)                                result for the spares
+=========================================  ==========================================================
+floorplan and scan (``make check-top``)    PASS: 46 modules in 46 tiles, 644 cells, 46 flops, chains
+                                           balanced
+sign-off ``equiv``, ``rtl``                PASS; as in the partition, the spare flops reach only scan
+                                           paths and are left out of the proofs
+sign-off ``structure``                     PASS
+sign-off ``lvs``                           PASS, spares included
+scan flush of the routed top               passed on every chain, spare flops included
+(``make scan-sim``)
+hand-off table (``make handoff``)          644 rows for the top beside the partition's 140
+=========================================  ==========================================================
