@@ -389,6 +389,136 @@ OpenROAD's merged ``em.tsv``, one per-area figure gone    ``missing figure: curr
                                                           ``TopVia1 outside the partitions (openroad)``
 ========================================================  ==================================================================
 
+Compact outline
+---------------
+
+Release 1.2 builds the compact outline by default (``VARIANT=compact``), so
+``flow/em.mk`` judges every cut layer under both readings there
+(``build/em/cut_reading`` holds ``both``). The compact grid widens its straps
+and stripes so that the via arrays under them hold more cuts (specification,
+Compact outline). The wider arrays are what the per-area reading needs. An
+array of 14 Via1 cuts may carry 3.36 mA at the bar when read per cut, but
+only 0.121 mA when read per square micron of cut:
+
+==========================  =====  =======  ==========  =======  =============
+array                       cuts,  cuts,    cut area,   60%,     60%, per
+                            base   compact  compact     per cut  square micron
+==========================  =====  =======  ==========  =======  =============
+rail stack, Via1 to Via4    10     14       0.5054 um2  3.36 mA  0.121 mA
+rail stack, TopVia1         4      6        1.0584 um2  5.04 mA  0.889 mA
+map SRAM pin, Via4          24     102      3.6822 um2  24.5 mA  0.884 mA
+map SRAM stripe, TopVia1    4      54       9.5256 um2  45.4 mA  8.00 mA
+bank SRAM pin, Via4         36     54       1.9494 um2  13.0 mA  0.468 mA
+top Metal5 stripe, TopVia1  8      12       2.1168 um2  10.1 mA  1.78 mA
+partition pin, TopVia2      10     15       12.15 um2   90 mA    72.9 mA
+ring at a tap, TopVia2      25     25       20.25 um2   150 mA   121.5 mA
+==========================  =====  =======  ==========  =======  =============
+
+The rail stacks are alike in both levels. The partition's arrays come from
+``PDN_STRAP_WIDTH`` (6 um) and ``PDN_SRAM_STRIPE_WIDTH`` (8 um) in
+``flow/cep_quad/compact.mk``, the top's from the ``GRID_*`` widths in
+``flow/cep_top/compact.mk`` (Metal5 stripes of 2.6 um over the rows and
+2.8 um over the banks, TopMetal1 straps of 6 um). TopVia2 gains cuts only
+where the wider TopMetal1 straps meet it, since the two readings differ there
+by a factor of 1.23 alone.
+
+Results
+~~~~~~~
+
+The grid stage of ``make signoff`` at commit 99648d6 (runs Q15 and R17) ran
+``make -j 1 em-quad em-top merged-grid`` in 202 s. All six reports passed,
+and the per-area reading binds in each. OpenROAD's reports end::
+
+   PASS  em  worst 28.36% of the LEF limit (VDD Via1); reading per square micron of cut binds
+   PASS  drop VDD 0.050% (0.595 mV) at u_map_read.out_row\[8\]$_DFF_PN0_, limit 0.6%
+   PASS  drop VSS 0.024% (0.289 mV) at u_map_read.out_entry\[29\]$_DFF_PN0_, limit 0.6%
+
+for the partition (Q15), and for the top (R17)::
+
+   PASS  em  worst 42.05% of the LEF limit (VSS Via4); reading per square micron of cut binds
+   PASS  drop VDD 0.465% (5.577 mV) at u_quad2, limit 1%
+   PASS  drop VSS 0.619% (7.424 mV) at u_quad1, limit 1%
+
+Worst use of each layer over both nets at 1.25 times the peak workload and
+125 C, per cut (per unit width for a wire) and per square micron of cut, in
+percent of the LEF limit. The places are OpenROAD's.
+
+Partition, run Q15:
+
+============  ========  ========  =========  =========  ================================================
+layer         per cut,  per cut,  per area,  per area,  place
+              OpenROAD  first     OpenROAD   first
+                        solver               solver
+============  ========  ========  =========  =========  ================================================
+Metal1        13.44%    8.92%                           VDD rail beside the stack at (591.80, 351.54) um
+Via1 to Via3  1.02%     1.02%     28.36%     28.23%     VDD rail stack at (591.80, 351.54) um, 0.0573 mA
+Metal4        1.41%     0.16%                           VSS pin of the map SRAM
+Via4          1.02%     1.02%     28.36%     28.23%     the same rail stack
+Metal5        2.00%     5.38%                           VSS stripe over the map SRAM
+TopVia1       0.68%     0.68%     3.87%      3.85%      the same rail stack
+TopMetal1     0.00%     0.00%                           fed over its whole length
+============  ========  ========  =========  =========  ================================================
+
+Top, run R17 (partitions drawing their power at their pins):
+
+============  ==========  ========  ==========  =========  ==========================================
+layer         per cut,    per cut,  per area,   per area,  place
+              OpenROAD    first     OpenROAD    first
+                          solver                solver
+============  ==========  ========  ==========  =========  ==========================================
+Metal1        13.59%      11.22%                           VDD rail at (1,634.64, 1,092.42) um
+Via1 to Via3  1.44%       1.44%     39.90%      39.77%     VSS rail stack in strip S1 at
+                                                           (1,369.76, 1,088.64) um, 0.0807 mA
+Metal4        8.83%       1.65%                            VSS pin of bank 7, east end
+Via4          1.52%       1.44%     **42.05%**  39.76%     that pin's array, 54 cuts, 0.3279 mA at
+                                                           (2,676.57, 1,504.30) um
+Metal5        8.69%       7.58%                            VSS stripe over bank 7's pin
+TopVia1       4.29%       3.47%     24.30%      19.70%     VSS, Metal5 stripe to the west ring at
+                                                           (49.76, 652.04) um, 12 cuts, 0.7202 mA
+TopMetal1     10.79%      12.49%                           VSS west ring below the tap at y 645.24 um
+TopVia2       6.46%       7.48%     7.97%       9.24%      VSS west tap, 25 cuts
+TopMetal2     **23.66%**  21.30%                           VSS strap at the east tap, y 285.24 um,
+                                                           37.85 mA
+============  ==========  ========  ==========  =========  ==========================================
+
+Metal2 and Metal3 carry only the via stacks and stay under 1% in every
+solution. The worst via per square micron of cut is 42.05% in the top and
+28.36% in the partition, against 54.35% and 39.64% in the base outline (R18).
+The first solver's worst per-area array in the top is a rail stack, because
+it puts less current through the banks' pins than OpenROAD does (1.65%
+against 8.83% on Metal4).
+
+Drop of each level's own grid at the peak workload, against its share:
+
+=========  ====  ====================  ====================  ======
+level      net   OpenROAD              first solver          share
+=========  ====  ====================  ====================  ======
+cep_quad   VDD   0.050% (0.595 mV)     0.049% (0.594 mV)     0.6%
+cep_quad   VSS   0.024% (0.289 mV)     0.025% (0.295 mV)     0.6%
+cep_top    VDD   0.465% (``u_quad2``)  0.646% (``u_quad1``)  1.0%
+cep_top    VSS   0.619% (``u_quad1``)  0.819% (``u_quad1``)  1.0%
+=========  ====  ====================  ====================  ======
+
+The top's drop is that of the partitions' pins, as in the base outline. The
+merged grid (Merged supply grid record, Compact outline) reads 48.04% per
+square micron of cut at worst, on the Via4 array of ``u_quad3``'s map SRAM,
+and 21.53% per cut.
+
+Base outline
+~~~~~~~~~~~~
+
+``make signoff VARIANT=base`` at commit 1785115 (runs Q16 and R18) rebuilt
+release 1.1's outline and gave its figures again, per cut and per square
+micron of cut alike. Every report of its grid stage passed on the per-cut
+reading, which binds in the base outline, with the per-area figure listed
+beside it and not judged. In OpenROAD's solutions the partition reads 12.00%
+(VDD Metal1) and 39.64% per square micron of cut (VDD Via1), and the top
+25.11% (VSS TopMetal2) and 54.35% per square micron of cut (VDD TopVia1). The
+drops at peak are those of release 1.1 (partition 0.046% on VDD, top 0.644%
+on VDD in OpenROAD and 0.867% in the first solver). The merged grid of the
+base outline still reads 99.81% per square micron of cut (Merged supply grid
+record), so the base outline does not meet the per-area reading.
+
 Failing inputs
 --------------
 
