@@ -578,3 +578,125 @@ Not run and open
 * The sessions ran on one timer only. A partition session on OpenSTA stopped
   in the annotation count, whose ``report_net`` prints no load count, so no
   figure was compared with a second timer.
+
+Compact outline
+---------------
+
+Release 1.2 builds the compact outline by default (``VARIANT=compact``).
+Flat timing and the crosstalk bound run on it unchanged, from the compact
+levels' sign-off outputs, in the stage ``flat-timing`` of ``make signoff``.
+
+Run R17
+~~~~~~~
+
+In the ``make signoff`` of commit 99648d6 (runs Q15 and R17) all sixteen
+sessions of the stage, eight of flat timing and eight of the bound, stopped
+in the annotation count, after 38 s. The compact top holds
+spare cells whose outputs are left open, so those output pins have no net,
+and the count asked for the net of such a pin. The count now takes a driver
+without a net as one without a load (``scripts/flat_timing.tcl``, commit
+2ecf5cb). Run again by hand with that script on R17's and Q15's sign-off
+outputs, flat timing passed and the crosstalk bound failed:
+
+=======  ======  =====  ==========  ===========  ==========  ===========
+mode     corner  check  flat (ns)   edge (ns)    bound (ns)  result
+=======  ======  =====  ==========  ===========  ==========  ===========
+func     slow    setup  +1.613      +2.131       -0.605      bound fails
+func     slow    hold   +0.257      +0.354       +0.165      pass
+func     fast    hold   +0.066      +0.081       +0.040      pass
+shift    slow    setup  +0.983      +0.983       +0.739      pass
+capture  slow    setup  +0.983      +0.983       -0.605      bound fails
+mbist    slow    setup  +1.609      +2.131       -0.605      bound fails
+=======  ======  =====  ==========  ===========  ==========  ===========
+
+Hold in shift, capture and mbist reads as in func. Every loaded driver was
+annotated. Under the bound the three worst setup paths of func, capture and
+mbist all carry bank 7's read data to the readout's read register::
+
+   func     slow_1p08V_125C  setup     1   -0.605    1.850  u_accum.g_bank[7].u_bank.d_data[24]$_DFF_PN0_/Q -> u_accum.rd_data[24]$_DFF_PN0_/D
+   func     slow_1p08V_125C  setup     2   -0.307    2.061  u_accum.g_bank[7].u_bank.d_data[20]$_DFF_PN0_/Q -> u_accum.rd_data[20]$_DFF_PN0_/D
+   func     slow_1p08V_125C  setup     3   -0.086    2.053  u_accum.g_bank[7].u_bank.d_data[26]$_DFF_PN0_/Q -> u_accum.rd_data[26]$_DFF_PN0_/D
+
+The worst path has +1.850 ns at factor 1 and loses 2.455 ns under the bound,
+2.442 ns of it in the data path (launch clock +0.007, capture clock -0.008,
+reconvergence credit +0.005, setup time -0.003 ns). In the compact floorplan
+bank 7 stands in row C at column 2, the north-east corner of the banks, and
+the read register beside row C far to the west. In R17's routed database
+before its late repair the path runs from the data register
+(``sg13g2_sdfrbpq_1`` at (2,538.72, 1,632.96) um) through a ``sg13g2_buf_1``
+at x 2,108 um, an AND-OR at x 1,250 um, a NAND4 of the read select down in
+strip S1 (y 1,126 um) and a ``sg13g2_buf_1`` to the read register at
+(1,179.84, 1,447.74) um, about 2.2 mm between cells, every one of drive 1.
+Weak drivers on wires that long are slowed most by the coupling of their
+neighbours. In the base outline the banks stand in two rows closer to the
+read register, and the worst path under the bound kept +1.536 ns.
+
+Late repair against the bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late repair (``flow/eco.tcl``) now reads the slow corner's parasitics
+with the bound's coupling when ``ECO_COUPLING`` names that corner with a late
+and an early factor, so that it repairs setup where the bound would miss.
+The compact top sets ``ECO_COUPLING = slow 2 1`` in
+``flow/cep_top/compact.mk``. The repair's own extraction is scaled for each
+corner as before, so its figures are not sign-off's.
+
+Both pairs of factors (late, early) were tried by hand at the slow corner,
+one after the other, on R17's database:
+
+=======  =======  ==============  ==============  ========
+factors  commit   setup (ns),     hold (ns),      nets
+                  before, after   before, after   rerouted
+=======  =======  ==============  ==============  ========
+2, 0     2ecf5cb  -1.831, -0.856  -0.483, -0.404  4,591
+2, 1     af2d026  -0.604, +0.013  +0.080, +0.078  76
+=======  =======  ==============  ==============  ========
+
+With no coupling on the early side, hold at the slow corner read -0.48 ns on
+the repair's extraction. Its repair added 117 buffers for slew and
+capacitance, 886 for setup and 1,489 for hold, and ended with both checks
+still negative. Factor 1 on the early side keeps hold where sign-off reads
+it. The second try added 5 buffers and resized 30 cells, and met the bound
+on its own extraction (its worst endpoint before was bank 6's ``r_word[5]``).
+
+Note that the second try did not start from R17's database. The first try
+had written its result into the same database, and the second read it
+(30,710 extracted nets against R17's 28,218). Sign-off's parasitics and
+slack items, run again on the result, gave setup +0.814 ns (``host_valid``
+to ``u_host.entries_left[7]``, an input) and hold +0.069 ns, against R17's
++1.613 and +0.066 ns. Flat timing and the bound on the same outputs:
+
+=======  ======  =====  ==========  ==========  ==========
+mode     corner  check  flat (ns)   bound (ns)  result
+=======  ======  =====  ==========  ==========  ==========
+func     slow    setup  +0.937      +0.673      pass
+func     slow    hold   +0.289      +0.188      pass
+func     fast    hold   +0.068      +0.036      pass
+shift    slow    setup  +0.901      +0.539      pass
+=======  ======  =====  ==========  ==========  ==========
+
+Capture reads as shift for setup, mbist as func, and hold is alike in every
+mode. The worst setup path under the bound is now inside bank 7
+(``d_forward[0]`` to ``w_data[22]``, +0.673 ns), and bank 7's read data no
+longer stands among the ten worst. The worst flat setup path, from
+``host_valid`` at +0.937 ns, passes through the delay cells ``hold12126`` and
+``hold12776`` (0.69 ns together). Neither is in R17's netlist, which holds
+907 hold buffers against 2,396 after both tries, so they are the first try's.
+Without them that path would keep about +1.63 ns, near R17's worst
+(+1.613 ns), so the setup lost since R17 comes from the first try's hold
+repair and says nothing of the committed factors. These figures are a
+trial. The release candidate below builds its layout with ``slow 2 1`` from
+the start.
+
+Not run and open in the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* R17's flat reports and the repair's report of the first try were written
+  over by the trial. R17's figures above are the summaries that its run
+  printed, and the count of 4,591 rerouted nets is the first try's report as
+  it was read before.
+* ``scripts/check_crosstalk.py`` gives a session's result on both of its
+  rows, so R17's summary marks the slow hold rows of func, capture and mbist
+  with ``setup negative slack`` although their hold passed (+0.165 ns).
+* The limits of the bound (`Crosstalk bound`_, Method) hold for the compact
+  outline too.
