@@ -425,25 +425,26 @@ by a factor of 1.23 alone.
 Results
 ~~~~~~~
 
-The grid stage of ``make signoff`` at commit 99648d6 (runs Q15 and R17) ran
-``make -j 1 em-quad em-top merged-grid`` in 202 s. All six reports passed,
-and the per-area reading binds in each. OpenROAD's reports end::
+The grid stage of the release candidate's ``make signoff`` at commit af2d026
+(runs Q17 and R19) ran ``make -j 1 em-quad em-top merged-grid`` in 282 s.
+All six reports passed, and the per-area reading binds in each. OpenROAD's
+reports end::
 
    PASS  em  worst 28.36% of the LEF limit (VDD Via1); reading per square micron of cut binds
    PASS  drop VDD 0.050% (0.595 mV) at u_map_read.out_row\[8\]$_DFF_PN0_, limit 0.6%
    PASS  drop VSS 0.024% (0.289 mV) at u_map_read.out_entry\[29\]$_DFF_PN0_, limit 0.6%
 
-for the partition (Q15), and for the top (R17)::
+for the partition (Q17), and for the top (R19)::
 
-   PASS  em  worst 42.05% of the LEF limit (VSS Via4); reading per square micron of cut binds
-   PASS  drop VDD 0.465% (5.577 mV) at u_quad2, limit 1%
-   PASS  drop VSS 0.619% (7.424 mV) at u_quad1, limit 1%
+   PASS  em  worst 42.17% of the LEF limit (VSS Via4); reading per square micron of cut binds
+   PASS  drop VDD 0.465% (5.579 mV) at u_quad2, limit 1%
+   PASS  drop VSS 0.619% (7.426 mV) at u_quad1, limit 1%
 
 Worst use of each layer over both nets at 1.25 times the peak workload and
 125 C, per cut (per unit width for a wire) and per square micron of cut, in
 percent of the LEF limit. The places are OpenROAD's.
 
-Partition, run Q15:
+Partition, run Q17:
 
 ============  ========  ========  =========  =========  ================================================
 layer         per cut,  per cut,  per area,  per area,  place
@@ -459,36 +460,39 @@ TopVia1       0.68%     0.68%     3.87%      3.85%      the same rail stack
 TopMetal1     0.00%     0.00%                           fed over its whole length
 ============  ========  ========  =========  =========  ================================================
 
-Top, run R17 (partitions drawing their power at their pins):
+Top, run R19 (partitions drawing their power at their pins):
 
 ============  ==========  ========  ==========  =========  ==========================================
 layer         per cut,    per cut,  per area,   per area,  place
               OpenROAD    first     OpenROAD    first
                           solver                solver
 ============  ==========  ========  ==========  =========  ==========================================
-Metal1        13.59%      11.22%                           VDD rail at (1,634.64, 1,092.42) um
-Via1 to Via3  1.44%       1.44%     39.90%      39.77%     VSS rail stack in strip S1 at
-                                                           (1,369.76, 1,088.64) um, 0.0807 mA
-Metal4        8.83%       1.65%                            VSS pin of bank 7, east end
-Via4          1.52%       1.44%     **42.05%**  39.76%     that pin's array, 54 cuts, 0.3279 mA at
+Metal1        13.58%      11.26%                           VDD rail at (1,634.64, 1,092.42) um
+Via1 to Via3  1.44%       1.44%     39.97%      39.84%     VSS rail stack in strip S1 at
+                                                           (1,369.76, 1,088.64) um, 0.0808 mA
+Metal4        8.86%       1.65%                            VSS pin of bank 7, east end
+Via4          1.52%       1.44%     **42.17%**  39.84%     that pin's array, 54 cuts, 0.3288 mA at
                                                            (2,676.57, 1,504.30) um
-Metal5        8.69%       7.58%                            VSS stripe over bank 7's pin
-TopVia1       4.29%       3.47%     24.30%      19.70%     VSS, Metal5 stripe to the west ring at
-                                                           (49.76, 652.04) um, 12 cuts, 0.7202 mA
-TopMetal1     10.79%      12.49%                           VSS west ring below the tap at y 645.24 um
-TopVia2       6.46%       7.48%     7.97%       9.24%      VSS west tap, 25 cuts
+Metal5        8.71%       7.59%                            VSS stripe over bank 7's pin
+TopVia1       4.30%       3.47%     24.37%      19.67%     VSS, Metal5 stripe to the west ring at
+                                                           (49.76, 652.04) um, 12 cuts, 0.7223 mA
+TopMetal1     10.79%      12.50%                           VSS west ring below the tap at y 645.24 um
+TopVia2       6.46%       7.49%     7.98%       9.24%      VSS west tap, 25 cuts
 TopMetal2     **23.66%**  21.30%                           VSS strap at the east tap, y 285.24 um,
-                                                           37.85 mA
+                                                           37.86 mA
 ============  ==========  ========  ==========  =========  ==========================================
 
 Metal2 and Metal3 carry only the via stacks and stay under 1% in every
-solution. The worst via per square micron of cut is 42.05% in the top and
+solution. The worst via per square micron of cut is 42.17% in the top and
 28.36% in the partition, against 54.35% and 39.64% in the base outline (R18).
 The first solver's worst per-area array in the top is a rail stack, because
 it puts less current through the banks' pins than OpenROAD does (1.65%
-against 8.83% on Metal4).
+against 8.86% on Metal4). The grid stage of R17 (commit 99648d6, Q15 and
+R17) had passed as well, and no figure here differs from it by more than
+0.12% of the limit.
 
-Drop of each level's own grid at the peak workload, against its share:
+Drop of each level's own grid at the peak workload (Q17 and R19), against
+its share:
 
 =========  ====  ====================  ====================  ======
 level      net   OpenROAD              first solver          share
@@ -500,9 +504,9 @@ cep_top    VSS   0.619% (``u_quad1``)  0.819% (``u_quad1``)  1.0%
 =========  ====  ====================  ====================  ======
 
 The top's drop is that of the partitions' pins, as in the base outline. The
-merged grid (Merged supply grid record, Compact outline) reads 48.04% per
+merged grid (Merged supply grid record, Compact outline) reads 48.05% per
 square micron of cut at worst, on the Via4 array of ``u_quad3``'s map SRAM,
-and 21.53% per cut.
+and 21.54% per cut.
 
 Base outline
 ~~~~~~~~~~~~
@@ -518,6 +522,18 @@ drops at peak are those of release 1.1 (partition 0.046% on VDD, top 0.644%
 on VDD in OpenROAD and 0.867% in the first solver). The merged grid of the
 base outline still reads 99.81% per square micron of cut (Merged supply grid
 record), so the base outline does not meet the per-area reading.
+
+Not checked in the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make em-signoff-quad`` and ``make em-signoff-top``, the check on
+  sign-off's own currents, were not run on the compact outline.
+* In the top's own solve each bank SRAM's current enters through the
+  solver's links to every node on its pins, as in the base outline, and
+  OpenROAD puts about five times the first solver's current on bank 7's
+  Metal4 pin (8.86% against 1.65%). No hand calculation decides between
+  them, and the worse figure stands.
+* What is listed under `Not checked`_ for the base outline holds here too.
 
 Failing inputs
 --------------
