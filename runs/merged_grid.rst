@@ -329,54 +329,79 @@ cut and per square micron of cut (Electromigration record, Compact outline,
 which also gives the via arrays). The hand-off report fails when either
 reading reaches 60%.
 
-The grid stage of ``make signoff`` at commit 99648d6 (runs Q15 and R17) ran
-in 202 s, one job at a time. ``build/merged/handoff.rpt`` ends::
+The grid stage of the release candidate's ``make signoff`` at commit af2d026
+(runs Q17 and R19) ran in 282 s, one job at a time. That ``make signoff``
+first stopped at the top's sign-off, whose output folder held files that
+sign-off had not written, and the top's sign-off and every later stage were
+started again by hand in the same build. ``build/merged/handoff.rpt`` ends::
 
-   PASS  drop 0.984% (11.811 mV) VSS u_quad1 (router), limit 2%
-   PASS  current density 21.53% VSS TopMetal2 outside (router), bar 60%, reading per cut
-   PASS  current density 48.04% VDD Via4 u_quad3 (openroad), bar 60%, reading per square micron of cut
+   PASS  drop 0.984% (11.814 mV) VSS u_quad1 (router), limit 2%
+   PASS  current density 21.54% VSS TopMetal2 outside (router), bar 60%, reading per cut
+   PASS  current density 48.05% VDD Via4 u_quad3 (openroad), bar 60%, reading per square micron of cut
    PASS  merged hand-off
+
+The grid stage of R17 (commit 99648d6, Q15 and R17) had passed too, and no
+figure of it differs from these by more than 0.1% of the limit.
+
+Against the base outline, as its rebuild R18 gives it (see `Base outline`_),
+at 1.25 times the peak workload and 125 C:
+
+====================================  =====================  =====================
+figure                                base outline, R18      compact outline, R19
+====================================  =====================  =====================
+power of the block (1.25 times)       131.164 mW             135.561 mW
+worst VDD drop                        1.094% (``u_quad2``)   0.793% (``u_quad1``)
+worst VSS rise                        1.070% (``u_quad1``)   0.984% (``u_quad1``)
+worst element per cut                 22.19% (TopMetal2)     21.54% (TopMetal2)
+Via1 to Via3 per square micron        42.63%                 42.62%
+Via4 per square micron                97.17% (not judged)    48.05%
+TopVia1 per square micron             99.81% (not judged)    25.64%
+TopVia2 per square micron             9.79%                  9.26%
+partitions' Metal1 rails              15.70%                 13.98%
+====================================  =====================  =====================
+
+Each figure is the worse of the two solvers.
 
 Power of the compact levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The activity is the same test and busy window as in the base outline
 (``peak_workload``, 22,681 to 161,886 ns, 4.000 events a cycle), from the
-sign-off runs Q15 and R17. ``build/hot/leakage.rpt`` of that run::
+sign-off runs Q17 and R19. ``build/hot/leakage.rpt`` of that build::
 
    level                     leakage 25 C  bound 125 C  total before  total after
    cep_quad                     0.0022 mW    0.2343 mW     14.294 mW    14.526 mW
      cep_quad SRAMs             0.0002 mW    0.0517 mW             -            -
-   cep_top                      0.0101 mW    1.2673 mW     48.912 mW    50.169 mW
+   cep_top                      0.0102 mW    1.2815 mW     49.072 mW    50.343 mW
      cep_top SRAMs              0.0026 mW    0.6029 mW             -            -
-   block (4 blocks)             0.0190 mW    2.2047 mW    106.089 mW   108.274 mW
+   block (4 blocks)             0.0191 mW    2.2189 mW    106.249 mW   108.448 mW
 
-The grid carries 135.343 mW at 1.25 times. Against release 1.1 (and its
-rebuild R18) the top draws 3.17 mW more at 125 C and each partition
+The grid carries 135.561 mW at 1.25 times. Against release 1.1 (and its
+rebuild R18) the top draws 3.35 mW more at 125 C and each partition
 0.042 mW more. The SRAMs' bounds are the same, and a fast-process die would
-leak 9.56 mW in the block.
+leak 9.63 mW in the block.
 
 Drop
 ~~~~
 
 Drop at 1.25 times the peak workload and 125 C, worst cell pin of each level:
 
-=====  =========  ===================  ===================  ================
-net    level      first solver         OpenROAD             limit
-=====  =========  ===================  ===================  ================
-VDD    top        6.037 mV, 0.503%     5.970 mV, 0.497%
-VDD    u_quad0    7.425 mV, 0.619%     7.266 mV, 0.606%
-VDD    u_quad1    9.518 mV, 0.793%     9.222 mV, 0.769%
-VDD    u_quad2    9.261 mV, 0.772%     8.946 mV, 0.746%
-VDD    u_quad3    7.350 mV, 0.612%     7.154 mV, 0.596%
-VDD    worst      **0.793%**           0.769%               2% (24 mV), PASS
-VSS    top        9.317 mV, 0.776%     9.110 mV, 0.759%
-VSS    u_quad0    11.456 mV, 0.955%    11.050 mV, 0.921%
-VSS    u_quad1    11.811 mV, 0.984%    11.402 mV, 0.950%
-VSS    u_quad2    10.898 mV, 0.908%    10.520 mV, 0.877%
-VSS    u_quad3    8.194 mV, 0.683%     8.013 mV, 0.668%
-VSS    worst      **0.984%**           0.950%               2% (24 mV), PASS
-=====  =========  ===================  ===================  ================
+===  =======  =================  =================  ================
+net  level    first solver       OpenROAD           limit
+===  =======  =================  =================  ================
+VDD  top      6.067 mV, 0.506%   6.001 mV, 0.500%
+VDD  u_quad0  7.426 mV, 0.619%   7.267 mV, 0.606%
+VDD  u_quad1  9.519 mV, 0.793%   9.224 mV, 0.769%
+VDD  u_quad2  9.264 mV, 0.772%   8.947 mV, 0.746%
+VDD  u_quad3  7.351 mV, 0.613%   7.156 mV, 0.596%
+VDD  worst    **0.793%**         0.769%             2% (24 mV), PASS
+VSS  top      9.320 mV, 0.777%   9.112 mV, 0.759%
+VSS  u_quad0  11.459 mV, 0.955%  11.053 mV, 0.921%
+VSS  u_quad1  11.814 mV, 0.984%  11.405 mV, 0.950%
+VSS  u_quad2  10.901 mV, 0.908%  10.523 mV, 0.877%
+VSS  u_quad3  8.196 mV, 0.683%   8.014 mV, 0.668%
+VSS  worst    **0.984%**         0.950%             2% (24 mV), PASS
+===  =======  =================  =================  ================
 
 The worst pins are the flop ``u_quad1/u_sums.out_col_sum[39]`` at (810.72,
 226.80) um on VSS and ``u_quad1/u_map_read.out_row[8]`` at (1,346.16,
@@ -392,35 +417,34 @@ percent of the LEF limit, inside the partitions' outlines and outside them.
 Each cell gives the worse solver's figure and, in parentheses, the other's.
 A cut layer has a second column read per square micron of cut.
 
-============  ================  ================  ================  ================
-layer         inside, per cut   inside, per area  outside, per cut  outside, per area
-============  ================  ================  ================  ================
-Metal1        13.98% (10.04%)                     14.85% (11.21%)
-Via1 to Via3  1.39% (1.34%)     38.41% (37.12%)   1.54% (1.44%)     42.65% (39.77%)
-Metal4        11.83% (2.11%)                      8.93% (1.64%)
-Via4          1.73% (1.39%)     **48.04%**        1.54% (1.44%)     42.65% (39.77%)
-                                (38.41%)
-Metal5        15.17% (7.32%)                      8.78% (7.58%)
-TopVia1       2.91% (2.32%)     16.48% (13.15%)   4.51% (3.12%)     25.57% (17.67%)
-TopMetal1     3.94% (3.29%)                       12.60% (12.56%)
-TopVia2       3.99% (3.90%)     4.93% (4.82%)     7.50% (7.40%)     9.25% (9.13%)
-TopMetal2     13.45% (13.18%)                     **21.53%**
-                                                  (21.16%)
-============  ================  ================  ================  ================
+============  ===============  ================  ================  =================
+layer         inside, per cut  inside, per area  outside, per cut  outside, per area
+============  ===============  ================  ================  =================
+Metal1        13.98% (10.04%)                    14.85% (11.24%)
+Via1 to Via3  1.39% (1.34%)    38.41% (37.12%)   1.54% (1.44%)     42.62% (39.84%)
+Metal4        11.84% (2.11%)                     8.96% (1.64%)
+Via4          1.73% (1.39%)    **48.05%**        1.54% (1.44%)     42.62% (39.84%)
+                               (38.41%)
+Metal5        15.17% (7.32%)                     8.80% (7.59%)
+TopVia1       2.91% (2.32%)    16.49% (13.16%)   4.52% (3.11%)     25.64% (17.64%)
+TopMetal1     3.94% (3.29%)                      12.60% (12.56%)
+TopVia2       3.99% (3.91%)    4.93% (4.82%)     7.50% (7.40%)     9.26% (9.14%)
+TopMetal2     13.46% (13.18%)                    **21.54%**
+                                                 (21.17%)
+============  ===============  ================  ================  =================
 
 Metal2 and Metal3 stay under 1%. The worst element per cut is the VSS
-TopMetal2 strap beside the east tap at y 285.24 um (34.45 mA at 1.25 times on
+TopMetal2 strap beside the east tap at y 285.24 um (34.46 mA at 1.25 times on
 10 um, first solver), where the partitions' VSS current leaves for the east
 taps, as in the base outline. The worst array per square micron of cut is
 the Via4 array of ``u_quad3``'s map SRAM at (2,480.82, 536.02) um, under
-the VDD TopMetal2 strap at y 537.24 um, 0.7075 mA on 102 cuts (3.682 um²) in
-OpenROAD's solution, and its VSS array in
-``u_quad0`` at (45.85, 526.02) um reads 45.17%. The first solver puts
-0.085 mA on that array (5.74%) and gives its worst per-area figure (39.77%) on a
-rail stack of the top in strip S1. Outside the partitions the worst arrays
-are the rail stacks (42.65%, VSS at (1,249.76, 672.84) um, OpenROAD) and
-the VSS TopVia1 array from a Metal5 stripe to the west ring at (49.76,
-652.04) um (25.57%).
+the VDD TopMetal2 strap at y 537.24 um, 0.7077 mA on 102 cuts (3.682 um2) in
+OpenROAD's solution, and the VSS array of ``u_quad0``'s map SRAM at (45.85,
+526.02) um reads 45.17%. The first solver puts 0.085 mA on the first of
+these (5.74%) and gives its worst per-area figure (39.84%) on a rail stack of
+the top. Outside the partitions the worst arrays are the rail stacks
+(42.62%, VSS at (1,249.76, 672.84) um, OpenROAD) and the VSS TopVia1 array
+from a Metal5 stripe to the west ring at (49.76, 652.04) um (25.64%).
 
 As in the base outline, OpenROAD joins the map SRAM's supply pins to the
 macro's terminal, so partition current crosses the SRAM through its pins and
