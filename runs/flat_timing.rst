@@ -628,8 +628,8 @@ at x 2,108 um, an AND-OR at x 1,250 um, a NAND4 of the read select down in
 strip S1 (y 1,126 um) and a ``sg13g2_buf_1`` to the read register at
 (1,179.84, 1,447.74) um, about 2.2 mm between cells, every one of drive 1.
 Weak drivers on wires that long are slowed most by the coupling of their
-neighbours. In the base outline the banks stand in two rows closer to the
-read register, and the worst path under the bound kept +1.536 ns.
+neighbours. In the base outline (R18, as in release 1.1) the worst setup path
+under the bound keeps +1.536 ns.
 
 Late repair against the bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,15 +688,87 @@ repair and says nothing of the committed factors. These figures are a
 trial. The release candidate below builds its layout with ``slow 2 1`` from
 the start.
 
+Release candidate R19
+~~~~~~~~~~~~~~~~~~~~~
+
+The release candidate's ``make signoff`` at commit af2d026 (runs Q17 and
+R19) builds the top with ``ECO_COUPLING = slow 2 1`` from the start. That
+``make signoff`` first stopped at the top's sign-off, whose output folder
+held files that sign-off had not written, and the top's sign-off and every
+later stage were started again by hand in the same build. On the repair's
+own extraction under those factors the routed top read setup -1.557 ns and
+hold -0.071 ns. The repair added 117 buffers for slew and capacitance, 585
+for setup and 131 for hold, rerouted 1,567 nets, and ended at setup
+-0.047 ns and hold +0.078 ns with three capacitance violations left
+(``7_eco.rpt``)::
+
+   eco: before hold -0.071 setup -1.557 slew 50 capacitance 94 fanout 0
+   eco: 1567 nets rerouted
+   eco: after hold 0.078 setup -0.047 slew 0 capacitance 3 fanout 0
+
+The repair thus stopped 47 ps short of the bound on its own extraction, and
+the trial's +0.013 ns in 76 nets did not carry over to a layout repaired
+from the start. Sign-off of the top passed (``SIGNOFF PASS cep_top-compact``,
+30 checks, electrical included) with setup +1.506 ns and hold +0.065 ns.
+
+The stage ``flat-timing`` ran flat timing and the bound in 67 s, and both
+passed (``flat timing: pass``, ``flat crosstalk: pass``). Every loaded driver
+was annotated, and 1,145 drivers have no load or no net.
+
+=======  ======  =====  =========  =========  ==========  ======
+mode     corner  check  flat (ns)  edge (ns)  bound (ns)  result
+=======  ======  =====  =========  =========  ==========  ======
+func     slow    setup  +1.629     +2.130     +0.689      pass
+func     slow    hold   +0.255     +0.356     +0.158      pass
+func     fast    hold   +0.065     +0.082     +0.039      pass
+shift    slow    setup  +0.910     +0.910     +0.556      pass
+capture  slow    setup  +0.910     +0.910     +0.556      pass
+mbist    slow    setup  +1.629     +2.130     +0.684      pass
+=======  ======  =====  =========  =========  ==========  ======
+
+Hold in shift, capture and mbist reads as in func within 1 ps. Under
+the bound the worst setup path is a bank's pick, from bank 0's queue count
+``g_queue[1].count[0]`` to ``r_word[4]`` (+0.689 ns, +1.843 ns at factor 1,
+1.112 ns of the cost in the data path). Bank 7's read data no longer stands
+among the ten worst. In shift and capture the worst path is still ``rst_n``
+into ``u_quad3`` (+0.556 ns), the worst slow hold path is bank 0's
+``r_word[3]`` into its SRAM (+0.158 ns) and the worst fast hold path a scan
+hop between bank 0's queue registers (+0.039 ns). At factor 1 the worst
+setup path is ``host_valid`` to ``u_host.run`` (+1.629 ns).
+
+Before and after, in ns:
+
+=========================  ======  ==========  ========  ======
+figure                     base,   R17         trial on  R19
+                           R18                 R17
+=========================  ======  ==========  ========  ======
+sign-off setup of the top  +1.691  +1.613      +0.814    +1.506
+sign-off hold of the top   +0.064  +0.066      +0.069    +0.065
+flat setup, func           +1.756  +1.613      +0.937    +1.629
+flat setup, shift          +1.159  +0.983      +0.901    +0.910
+flat hold, slow            +0.237  +0.257      +0.289    +0.255
+flat hold, fast            +0.064  +0.066      +0.068    +0.065
+bound, setup, func         +1.536  **-0.605**  +0.673    +0.689
+bound, setup, shift        +0.884  +0.739      +0.539    +0.556
+bound, hold, slow          +0.195  +0.165      +0.188    +0.158
+bound, hold, fast          +0.058  +0.040      +0.036    +0.039
+=========================  ======  ==========  ========  ======
+
+The trial's figures carry the first try's hold buffers (see above).
+
 Not run and open in the compact outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * R17's flat reports and the repair's report of the first try were written
   over by the trial. R17's figures above are the summaries that its run
-  printed, and the count of 4,591 rerouted nets is the first try's report as
-  it was read before.
+  printed. The count of 4,591 rerouted nets was taken from the first try's
+  report before it was written over, and could not be read again.
 * ``scripts/check_crosstalk.py`` gives a session's result on both of its
   rows, so R17's summary marks the slow hold rows of func, capture and mbist
   with ``setup negative slack`` although their hold passed (+0.165 ns).
+* R19's late repair ended 47 ps short of the bound on its own extraction,
+  which is not sign-off's. The bound on sign-off's parasitics passes with
+  +0.556 ns, so R19 has no negative figure, but the repair did not meet its
+  own aim.
 * The limits of the bound (`Crosstalk bound`_, Method) hold for the compact
   outline too.
