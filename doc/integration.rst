@@ -5,10 +5,16 @@ Glockner-CEP integration notes
 hard block in IHP SG13G2 with a 115 MHz core clock. It takes the four patch
 streams of the sensor's quadrants on its south edge and the host and readout
 streams on its north edge. Inside it stand four placements of the hardened
-partition ``cep_quad``, eight bank SRAMs and the top's own logic. Its
-function is given in Glockner-CEP specification and what is seen at its
-ports in Glockner-CEP interface. These notes give what the chip needs to
-place the block, feed it, clock it, reset it and test it.
+partition ``cep_quad``, eight bank SRAMs in three rows and the top's own
+logic. Its function is given in Glockner-CEP specification and what is seen
+at its ports in Glockner-CEP interface. These notes give what the chip needs
+to place the block, feed it, clock it, reset it and test it.
+
+The block is delivered in its compact outline, the variant ``compact`` that
+make and the sign-off configurations build by default. Its die is
+2,763.36 x 1,772.82 um and its partition 646.08 x 559.44 um. The outline's
+bands, columns and grid are derived in Glockner-CEP specification, Compact
+outline.
 
 The chip team receives the views that ``make handoff`` builds into
 ``build/handoff`` from the routed databases and the sign-off outputs of both
@@ -28,123 +34,139 @@ netlist        ``verilog/LEVEL.v``, and ``verilog/LEVEL.pg.v``
 parasitics     ``spef/LEVEL_max.spef``, ``spef/LEVEL_min.spef``  max RC (slow), min RC (fast)
 constraints    ``sdc/LEVEL_MODE_CORNER.sdc``                     func, shift, capture and mbist,
                                                                  each at slow, typ and fast
+spare cells    ``spares.tsv``, both levels in one table
 model check    ``lib/model_check.txt``                           slow and fast
 =============  ================================================  ===============================
 
-Every figure names the run that made it. Run R14 is the routed ``cep_top``
-and its whole sign-off run, and run Q12 the routed ``cep_quad`` and its own.
-Both come from one ``make signoff`` in a clean checkout of commit a69cad5,
-which also ran flat timing across the hierarchy, the merged supply grid,
-electromigration, the scan flush, the memory test on the final netlists and
-the hand-off build on the same outputs. Both levels are signed off: Q12
-ended in SIGNOFF PASS cep_quad (29 checks) and R14 in SIGNOFF PASS cep_top
-(30 checks), and R14's DRC found no marker. The top was built and signed off
-on the partition's hand-off models. The hand-off manifest names Q12 and R14
-as the source runs.
+Every figure names the run that made it. Run R19 is the routed ``cep_top`` and
+its whole sign-off run, and run Q17 the routed ``cep_quad`` and its own. Both
+come from one ``make signoff`` of commit af2d026, the release candidate of
+release 1.2, which also ran flat timing across the hierarchy, the merged
+supply grid, electromigration, the scan flush, the memory test on the final
+netlists and the hand-off build on the same outputs. Both levels are signed
+off. Q17 ended in SIGNOFF PASS cep_quad-compact (29 checks) and R19 in
+SIGNOFF PASS cep_top-compact (30 checks). The top's sign-off run stopped at
+its first start on an output folder left by an earlier run, and was started
+again by hand with the stages that follow it, on the same routed databases.
+The top was built and signed off on the partition's hand-off models.
 
 The generated tables are printed by ``scripts/integration_tables.py``, which
 reads the routed DEFs, the last sign-off outputs of the top, the outputs of
-the merged grid and of the top's own grid, and the scan flush outputs in the
-build folder. The tables below were printed from the build of runs R14 and
-Q12. After a later run, ``python3 scripts/integration_tables.py --section
-NAME`` prints the table named below each one again. The section ``fill``
-reads the GDS and needs KLayout's Python module (``$PYTHON_EXE``).
+the merged grid and of the top's own grid, the scan flush outputs in the
+build folder and the taps of ``signoff/variant/cep_top.compact.toml``. The
+tables below were printed from the build of runs R19 and Q17. After a later
+run, ``python3 scripts/integration_tables.py --section NAME`` prints the
+table named below each one again (``VARIANT=base`` reads the base outline's
+databases and taps instead). The section ``fill`` reads the GDS and needs
+KLayout's Python module (``$PYTHON_EXE``).
 
 Outline
 -------
 
 The block is a rectangle with its origin at the lower left corner of the
-die. The core is inset by 34.56 um on the west, 29.76 um on the east and 30.24 um on
-the north and south, and the supply rings lie in that margin.
+die. The floorplan's core is inset by 29.76 um on the west and east and by
+30.24 um on the north and south, and the supply rings lie in that margin.
 
 ========  ===================  ======  ===================  ================
 level     die (um)             aspect  core (um)            core origin (um)
 ========  ===================  ======  ===================  ================
-cep_top   2,978.40 x 1,863.54  1.60    2,914.08 x 1,803.06  34.56, 30.24
-cep_quad  699.84 x 517.86      1.35    690.24 x 502.74      4.80, 7.56
+cep_top   2,763.36 x 1,772.82  1.56    2,688.00 x 1,712.34  29.76, 30.24
+cep_quad  646.08 x 559.44      1.15    636.48 x 544.32      4.80, 7.56
 ========  ===================  ======  ===================  ================
 
 =========  ===============  ===========
 partition  origin (um)      orientation
 =========  ===============  ===========
 u_quad0    29.76, 60.48     N
-u_quad1    769.44, 60.48    N
-u_quad2    1,509.12, 60.48  N
-u_quad3    2,248.80, 60.48  N
+u_quad1    715.68, 60.48    N
+u_quad2    1,401.60, 60.48  N
+u_quad3    2,087.52, 60.48  N
 =========  ===============  ===========
 
-Generated, ``--section outline``, from the routed DEFs of runs R14 and Q12.
+=============  ======  ====
+cep_quad edge  layer   pins
+=============  ======  ====
+north          Metal4  96
+south          Metal4  282
+=============  ======  ====
 
-The script measures the core over the placement rows. From run R11 on, the
-top keeps a row only where cells stand, and its westmost row starts
-34.56 um from the west edge, so the table gives a core 4.80 um narrower than
-the floorplan's. The floorplan's core and its Metal1 rails still start
-29.76 um from the west edge.
+Generated, ``--section outline``, from the routed DEFs of runs R19 and Q17.
+
+The script measures the core over the placement rows. The top keeps a row
+only where cells stand, and no row in a gap narrower than 40 um, so its
+eastmost row ends 45.60 um from the east edge and the table gives a core
+15.84 um narrower than the floorplan's. The floorplan's core and its Metal1
+rails still end 29.76 um from the east edge.
 
 The partitions stand in a row along the south edge, each behind its own
-patch stream, with the bank rows and the top's logic north of them
-(Glockner-CEP specification, Floorplan). Each partition has 282 pins on its
-south edge and 96 on its north edge, all on Metal4, and only the top's own
-wiring reaches them.
+patch stream, at a pitch of 685.92 um (the partition and a channel of
+39.84 um). North of them lies a pin channel of 69.84 um, and above it three
+bank rows. Row A holds banks 0, 2 and 4 and row B banks 1, 3 and 5, in three
+columns that face strip S1 between the two rows. Row C holds banks 6 and 7
+over columns 1 and 2, back to back with row B, and faces strip S2 along the
+north edge. The side area west of the columns holds the source stages, the
+host decoder, the readout engine with its FIFO and the memory test
+sequencer (Glockner-CEP specification, Compact outline). Each partition has
+282 pins on its south edge and 96 on its north edge, all on Metal4, and only
+the top's own wiring reaches them.
 
 The block holds metal on every layer from Metal1 to TopMetal2. Signals are
-routed on Metal2 to TopMetal1, and the top's own signal wiring in run R14
-holds 399.7 mm of Metal2, 638.6 mm of Metal3, 418.4 mm of Metal4, 607.1 mm of
-Metal5 and 79.4 mm of TopMetal1. TopMetal2 carries only the supply.
+routed on Metal2 to TopMetal1, and the top's own signal wiring in run R19
+holds 403.3 mm of Metal2, 887.6 mm of Metal3, 455.3 mm of Metal4, 842.4 mm of
+Metal5 and 114.6 mm of TopMetal1. TopMetal2 carries only the supply.
 
 Pins
 ----
 
 All 1,245 signal pins are Metal4 rectangles of 0.20 x 0.72 um that touch the
 die edge. Each patch stream and the four scan chains of its partition enter
-on the south edge in front of that partition. The north edge holds the host
-stream west of the centre, ``clk`` and ``rst_n`` at the centre, where the
-clock trunk starts, the readout stream with its clock and reset east of
-them, and the memory test, scan and test controls further east. The position
-of every pin is in the LEF abstract.
+on the south edge in front of that partition. On the north edge the host
+stream and then the readout stream with its clock and reset stand at the
+west end, above the side area that holds their logic. ``clk`` and ``rst_n``
+stand over the gap after bank column 0, where the clock trunk starts, and
+the memory test, scan and test controls at the east end. The position of
+every pin is in the LEF abstract.
 
 =======================  ====  ====  ===  =====  ======  ====================  =================================================
 interface                pins  in    out  edge   layer   x (um)                ports
 =======================  ====  ====  ===  =====  ======  ====================  =================================================
-patch stream 0           274   273   1    south  Metal4  98.40 to 709.92       ev0_patch, ev0_col, ev0_row, ev0_ready, ev0_valid
-scan, partition 0        8     4     4    south  Metal4  121.44 to 699.36      scan_in, scan_out
-patch stream 1           274   273   1    south  Metal4  838.08 to 1,449.60    ev1_patch, ev1_col, ev1_row, ev1_ready, ev1_valid
-scan, partition 1        8     4     4    south  Metal4  861.12 to 1,439.04    scan_in, scan_out
-patch stream 2           274   273   1    south  Metal4  1,577.76 to 2,189.28  ev2_patch, ev2_col, ev2_row, ev2_ready, ev2_valid
-scan, partition 2        8     4     4    south  Metal4  1,600.80 to 2,178.72  scan_in, scan_out
-patch stream 3           274   273   1    south  Metal4  2,317.44 to 2,928.96  ev3_patch, ev3_col, ev3_row, ev3_ready, ev3_valid
-scan, partition 3        8     4     4    south  Metal4  2,340.48 to 2,918.40  scan_in, scan_out
-host stream              35    34    1    north  Metal4  1,357.92 to 1,408.80  host_data, host_ready, host_last, host_valid
-core clock and reset     2     2     0    north  Metal4  1,490.40 to 1,491.36  clk, rst_n
-readout stream           35    1     34   north  Metal4  1,570.08 to 1,694.88  ro_data, ro_ready, ro_valid, ro_last
-readout clock and reset  2     2     0    north  Metal4  1,584.48 to 1,644.96  ro_clk, ro_rst_n
-memory test              15    2     13   north  Metal4  2,254.56 to 2,608.80  mbist_done, mbist_fail, mbist_mode, mbist_start
-scan, top clk chains     24    12    12   north  Metal4  2,256.48 to 2,595.36  scan_out, scan_in
-scan, ro_clk chain       2     1     1    north  Metal4  2,274.72 to 2,286.24  scan_in, scan_out
-test controls            2     2     0    north  Metal4  2,287.20 to 2,352.48  scan_en, test_mode
+patch stream 0           274   273   1    south  Metal4  36.96 to 645.60       ev0_patch, ev0_row, ev0_col, ev0_ready, ev0_valid
+scan, partition 0        8     4     4    south  Metal4  66.72 to 646.56       scan_in, scan_out
+patch stream 1           274   273   1    south  Metal4  722.88 to 1,331.52    ev1_patch, ev1_row, ev1_col, ev1_ready, ev1_valid
+scan, partition 1        8     4     4    south  Metal4  752.64 to 1,332.48    scan_in, scan_out
+patch stream 2           274   273   1    south  Metal4  1,408.80 to 2,017.44  ev2_patch, ev2_row, ev2_col, ev2_ready, ev2_valid
+scan, partition 2        8     4     4    south  Metal4  1,438.56 to 2,018.40  scan_in, scan_out
+patch stream 3           274   273   1    south  Metal4  2,094.72 to 2,703.36  ev3_patch, ev3_row, ev3_col, ev3_ready, ev3_valid
+scan, partition 3        8     4     4    south  Metal4  2,124.48 to 2,704.32  scan_in, scan_out
+host stream              35    34    1    north  Metal4  471.84 to 607.20      host_ready, host_valid, host_last, host_data
+readout stream           35    1     34   north  Metal4  691.68 to 903.84      ro_ready, ro_data, ro_valid, ro_last
+readout clock and reset  2     2     0    north  Metal4  692.64 to 693.60      ro_rst_n, ro_clk
+core clock and reset     2     2     0    north  Metal4  1,244.64 to 1,245.60  clk, rst_n
+memory test              15    2     13   north  Metal4  2,093.28 to 2,580.96  mbist_done, mbist_fail, mbist_mode, mbist_start
+scan, top clk chains     24    12    12   north  Metal4  2,102.88 to 2,591.52  scan_in, scan_out
+scan, ro_clk chain       2     1     1    north  Metal4  2,112.48 to 2,121.12  scan_in, scan_out
+test controls            2     2     0    north  Metal4  2,229.60 to 2,230.56  test_mode, scan_en
 all                      1245  1164  81
 =======================  ====  ====  ===  =====  ======  ====================  =================================================
 
 ===========  =====  ========
 port         edge   x (um)
 ===========  =====  ========
-clk          north  1,490.40
-rst_n        north  1,491.36
-ro_clk       north  1,584.48
-ro_rst_n     north  1,644.96
-mbist_done   north  2,254.56
-scan_en      north  2,287.20
-mbist_mode   north  2,297.76
-mbist_start  north  2,335.20
-test_mode    north  2,352.48
+ro_rst_n     north  692.64
+ro_clk       north  693.60
+clk          north  1,244.64
+rst_n        north  1,245.60
+mbist_done   north  2,093.28
+mbist_mode   north  2,101.92
+mbist_start  north  2,158.56
+test_mode    north  2,229.60
+scan_en      north  2,230.56
 ===========  =====  ========
 
-Generated, ``--section pins``, from the routed DEF of run R14. The top's pins
-moved along the north edge against release 1.0 (run R12), because the top was
-placed again on the partition's hand-off models.
+Generated, ``--section pins``, from the routed DEF of run R19.
 
 Every signal port meets exactly one buffer inside the block, and sign-off's
-electrical check found no port that meets logic without one (run R14). The
+electrical check found no port that meets logic without one (run R19). The
 block is timed with every input driven by sg13g2_buf_2 and every output
 loaded with 15 fF. A heavier load on an output slows the block's own path to
 that port, which the chip must then time itself.
@@ -157,42 +179,45 @@ array supply is joined to VDD inside the block. The core ring lies in the
 core margin with VDD outside and VSS inside it. The VDD ring is on TopMetal1
 3.76 um from the east and west edges and on TopMetal2 4.24 um from the north
 and south edges. TopMetal2 straps 10 um wide cross the die from the west edge
-to the east edge, VSS and VDD in turn every 60 um (VSS at y = 70.24 um, VDD
-at 130.24 um and so on), 15 of each net, and every strap ends flush with both
-edges.
+to the east edge in pairs, a VSS strap and a VDD strap 2 um apart, one pair
+every 120 um (the first VSS strap centred at y = 45.24 um and its VDD strap
+at 57.24 um), 15 straps of each net. Every strap ends flush with both edges.
+The straps stand in pairs so that a strap of each net crosses the pin
+channel north of the partitions and feeds its rows.
 
 The chip feeds the block at ten of these strap ends, the taps. They are the
-only feed points of the block's IR drop and current density analyses.
+only feed points of the block's IR drop and current density analyses, and
+``signoff/variant/cep_top.compact.toml`` gives them to sign-off's IR check.
 
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
 net  edge  y (um)    width (um)  layer      merged, P&R solver (mA)  merged, OpenROAD (mA)  top alone, OpenROAD (mA)  1.25 x worst (% of limit)
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
-VDD  west  370.24    10.00       TopMetal2  28.07                    27.65                  29.89                     23.4
-VDD  west  970.24    10.00       TopMetal2  13.08                    12.79                  12.36                     10.2
-VDD  west  1,570.24  10.00       TopMetal2  9.26                     10.08                  9.92                      7.9
-VDD  east  610.24    10.00       TopMetal2  23.07                    23.43                  22.12                     18.3
-VDD  east  1,210.24  10.00       TopMetal2  13.96                    13.50                  13.16                     10.9
-VSS  west  670.24    10.00       TopMetal2  21.84                    22.73                  20.03                     17.8
-VSS  west  1,270.24  10.00       TopMetal2  13.64                    12.80                  12.39                     10.7
-VSS  east  310.24    10.00       TopMetal2  28.10                    28.40                  32.14                     25.1
-VSS  east  910.24    10.00       TopMetal2  14.00                    13.12                  12.69                     10.9
-VSS  east  1,510.24  10.00       TopMetal2  9.86                     10.39                  10.20                     8.1
+VDD  west  297.24    10.00       TopMetal2  23.81                    23.47                  25.16                     19.7
+VDD  west  897.24    10.00       TopMetal2  13.50                    13.58                  13.06                     10.6
+VDD  west  1,497.24  10.00       TopMetal2  11.76                    11.83                  11.68                     9.2
+VDD  east  537.24    10.00       TopMetal2  23.79                    23.84                  23.04                     18.6
+VDD  east  1,137.24  10.00       TopMetal2  17.51                    17.65                  17.42                     13.8
+VSS  west  645.24    10.00       TopMetal2  21.77                    21.14                  18.98                     17.0
+VSS  west  1,125.24  10.00       TopMetal2  14.85                    13.86                  13.38                     11.6
+VSS  east  285.24    10.00       TopMetal2  27.57                    27.10                  30.29                     23.7
+VSS  east  885.24    10.00       TopMetal2  13.99                    14.96                  14.56                     11.7
+VSS  east  1,485.24  10.00       TopMetal2  12.18                    13.31                  13.16                     10.4
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
 
 Generated, ``--section taps``, from the merged grid and the top's own grid
-of ``make merged-grid em-top`` on the outputs of sign-off runs R14 and Q12,
+of ``make merged-grid em-top`` on the outputs of sign-off runs R19 and Q17,
 with each cell's leakage bounded at the rated 125 C junction (run records
 Merged supply grid and Electromigration).
 
 The y figure is the centre of the strap. The west edge is at x = 0 and the
-east edge at x = 2,978.40 um. A tap's current is the sum of the currents in
+east edge at x = 2,763.36 um. A tap's current is the sum of the currents in
 the solver's resistors that leave its feed square, a square of the strap's
 width at the edge. The currents are static, at the peak workload's power of
-104.93 mW, which draws 87.44 mA from each rail at 1.2 V. That power is the
-internal and switching power of sign-off's power runs (R14 and Q12, typical
+108.45 mW, which draws 90.37 mA from each rail at 1.2 V. That power is the
+internal and switching power of sign-off's power runs (R19 and Q17, typical
 corner of 1.20 V and 25 C, activity of the testbench run ``peak_workload``
 over its busy stretch) with every cell's leakage replaced by its bound at
-125 C and 1.20 V for the typical process (2.17 mW in all, against 0.02 mW at
+125 C and 1.20 V for the typical process (2.22 mW in all, against 0.02 mW at
 25 C). In every solution the five taps of a net add up to that current within
 0.01 mA, and the script stops if they are more than 1% off.
 
@@ -207,20 +232,44 @@ TopMetal2, so 160 mA). It bounds the strap at the tap from above, and the
 chip's own feed to each tap carries the same current.
 
 From the taps, the drop to the worst cell pin at the peak workload's power is
-0.875% of VDD and 0.856% of VSS on the merged grid (VDD from the P&R solver,
-where OpenROAD gives 0.818%, and VSS from OpenROAD, where the P&R solver gives
-0.849%), against the block's share of 1.6% at the peak workload's power
-(Glockner-CEP specification, IR drop and electromigration). The merged grid's
-report gives them at 1.25 times the power (1.094% and 1.070% at worst). The
-top's own grid, which feeds each partition at its pins, gives 0.644% of VDD
-and 0.639% of VSS (OpenROAD) and 0.867% and 0.845% (P&R solver), where
-sign-off's IR check of the top gave 0.63% at 25 C (run R14). The taps were
-held at exactly 1.2 V and 0 V, so the chip's drop up to the taps adds to these
-figures.
+0.634% of VDD and 0.787% of VSS on the merged grid (both from the P&R solver,
+where OpenROAD gives 0.615% and 0.760%), against the block's share of 1.6% at
+the peak workload's power (Glockner-CEP specification, IR drop and
+electromigration). The merged grid's report gives them at 1.25 times the power
+(0.793% and 0.984% at worst). The top's own grid, which feeds each partition
+at its pins, gives 0.465% of VDD and 0.619% of VSS (OpenROAD) and 0.646% and
+0.819% (P&R solver), where sign-off's IR check of the top gave 0.61% at 25 C
+(run R19). The taps were held at exactly 1.2 V and 0 V, so the chip's drop up
+to the taps adds to these figures.
 
 The supply pins of the routed DEF hold every TopMetal2 strap with both of its
 ends, not only the ten taps. A chip that also feeds other strap ends changes
 each tap's share of the current, and that case was not analysed.
+
+Every via stack from Metal1 to the straps is an array, since Via1 to Via4
+are 20 ohm a cut. The arrays of the compact grid are sized so that every via
+stays under 60% of the technology LEF's DC limit whether that limit is read
+per cut or per square micron of cut (Glockner-CEP specification, Compact
+outline):
+
+==========  =============================================  ========
+level       via                                            cuts
+==========  =============================================  ========
+top         rail stack, Via1 to Via4                       1 x 14
+top         rail stack, TopVia1                            1 x 6
+top         Via4 at a bank's Metal4 supply pin             6 x 9
+top         TopVia1, Metal5 stripe to TopMetal1 strap      2 x 6
+partition   rail stack, Via1 to Via4                       1 x 14
+partition   Via4 at the map SRAM's Metal4 supply pin       17 x 6
+partition   TopVia1 under each TopMetal1 strap, over the   9 x 6
+            map SRAM
+==========  =============================================  ========
+
+On the merged grid at 1.25 times the peak workload's power (runs R19 and Q17)
+the worst via reads 48.05% of the limit per square micron of cut (VDD Via4 at
+the map SRAM's Metal4 pin in ``u_quad3``, OpenROAD), and the worst wire or via
+per cut 21.54% (the VSS TopMetal2 strap at the east tap at y = 285.24 um, P&R
+solver), both under the bar of 60% (run record Merged supply grid).
 
 Clocks
 ------
@@ -229,13 +278,22 @@ Clocks
 clock   port    period   first cell behind the port  registers
 ======  ======  =======  ==========================  ====================================
 clk     clk     8.70 ns  sg13g2_buf_16 (trunk root)  everything but the readout side
-ro_clk  ro_clk  12.5 ns  sg13g2_buf_4                readout FIFO read side and ``ro_*``
+ro_clk  ro_clk  12.5 ns  sg13g2_buf_2                readout FIFO read side and ``ro_*``
 ======  ======  =======  ==========================  ====================================
 
-The first cells are those of the netlist of run R14. In scan shift both ports
+The first cells are those of the netlist of run R19. In scan shift both ports
 carry the tester's 40 ns clock. The uncertainties are those of Glockner-CEP
 specification, Clocks and resets. No clock is generated or divided inside
 the block.
+
+The ``clk`` trunk starts at its root buffer under the port and runs at
+double width on Metal4 and Metal5. It goes down the area beside bank row C
+and the gap after bank column 0 to a spine in strip S1, which feeds the taps
+of bank groups 0 to 2, and to a north buffer in strip S2, which feeds the tap
+of group 3 (banks 6 and 7). Its drops come down the gaps of bank row A and
+along the pin channel to a landing buffer over each partition's ``clk`` pin
+(Glockner-CEP specification, Compact outline). ``ro_clk`` has a small tree
+of its own beside the readout engine.
 
 The port budgets count from the mean clock arrival at the block's own
 registers, not from the clock port. A chip register on a path to or from a
@@ -247,34 +305,29 @@ one that sees it later loses setup margin.
 ======  ======  =========  =========  =======================  ==============  ==============
 clock   corner  registers  mean (ns)  earliest to latest (ns)  port registers  port skew (ns)
 ======  ======  =========  =========  =======================  ==============  ==============
-clk     slow    5762       2.340      2.142 to 2.595           127             0.218
-ro_clk  slow    78         0.691      0.671 to 0.714           48              0.023
-clk     fast    5762       0.992      0.913 to 1.144           127             0.117
-ro_clk  fast    78         0.287      0.278 to 0.297           48              0.010
+clk     slow    5808       2.392      2.179 to 2.760           130             0.227
+ro_clk  slow    78         0.697      0.692 to 0.703           49              0.006
+clk     fast    5808       1.015      0.915 to 1.199           130             0.142
+ro_clk  fast    78         0.287      0.282 to 0.292           49              0.006
 ======  ======  =========  =========  =======================  ==============  ==============
 
-Generated, ``--section clocks``, from the functional mode of sign-off run R14.
+Generated, ``--section clocks``, from the functional mode of sign-off run R19.
 
 The mean is the insertion delay from the clock port, driven by sg13g2_buf_2
 like every input, over every register of the top on that clock, each taken
 midway between its early and late arrival with 5% OCV. The next column gives
 the earliest and the latest register. Strictly, the budgets count from one
 reference register, which sign-off picks nearest the mean. Its clock arrives
-at 2.340 ns (slow) and 0.992 ns (fast) for ``clk``, and at 0.677 ns and
-0.281 ns for ``ro_clk``.
+at 2.392 ns (slow) and 1.015 ns (fast) for ``clk``, and at 0.696 ns and
+0.289 ns for ``ro_clk``.
 
 The port registers are the top's own registers on port paths, and the port
 skew is the largest distance of one of them from the mean, as sign-off's
-clocks check measures it (at most 0.5 ns in the functional modes). The port
-skew of ``clk`` was 0.155 ns in run R10, 0.175 ns in R12 and is 0.218 ns in
-R14 at the slow corner (0.115, 0.127 and 0.117 ns at the fast one). The
-top's clock tree was built again for each of these runs, and the cause of the
-changes was not traced. The ``ro_clk`` tree of R14 reaches its registers
-0.34 ns earlier at the slow corner than that of R12 (0.691 against 1.032 ns). The patch
+clocks check measures it (at most 0.5 ns in the functional modes). The patch
 streams end in the partitions' input registers, which these columns do not
 count. Those paths are timed through the partition's timing view at sign-off
 and through both netlists in flat timing across the hierarchy (run record of
-that name, on R14 and Q12), which passes in every mode and corner.
+that name, on R19 and Q17), which passes in every mode and corner.
 
 The readout clock ``ro_clk`` has no phase or frequency relation to ``clk``.
 Data crosses only through the 16-word readout FIFO, whose Gray-coded
@@ -327,7 +380,7 @@ edges of its own clock and the handshake between the domains needs edges of
 both. No minimum pulse width of the reset ports is timed. The testbench
 applied core resets from an eighth of a ``clk`` period up and readout resets
 of three ``ro_clk`` cycles and more, on the RTL and on the final netlist
-without delays (sign-off run R14, runs ``core_reset`` and
+without delays (sign-off run R19, runs ``core_reset`` and
 ``readout_reset``).
 
 After power-up the block is brought up in this order, as the testbench does
@@ -391,67 +444,63 @@ scan_en     0     0        0      1
 test_mode   0     1        0      1
 ==========  ====  =======  =====  =====
 
-Generated, ``--section budgets``, from the constraints as sign-off run R14
+Generated, ``--section budgets``, from the constraints as sign-off run R19
 read them at the slow corner.
 
-Capture keeps the functional budgets, although the tester holds the inputs
-and masks the outputs. In run R14 the worst setup slack is +1.691 ns in the
-functional, capture and memory test modes and +2.449 ns in shift, both at the
-slow corner, and the worst hold slack +0.064 ns at the fast corner in every
-mode. Against run R10 (+1.135 ns and +0.139 ns) setup gained 0.556 ns and
-hold lost 0.075 ns. The top's hold repair keeps 0.1 ns in hand where R10 kept
-0.2 ns, and the late repair aims at 0.02 ns on its own extraction, which
-accounts for the lower hold slack. The worst setup path starts
-at a host input (``host_valid``), where the hold repair adds delay, and the
-gain was not traced further.
+Capture keeps the functional budgets, although the tester holds the inputs and
+masks the outputs. In run R19 the worst setup slack is +1.506 ns in the
+functional, capture and memory test modes and +2.055 ns in shift, both at the
+slow corner, and the worst hold slack +0.065 ns at the fast corner in every
+mode. The worst setup path runs from ``host_valid`` to
+``u_host.run$_DFFE_PN0P_``.
 
 Scan
 ----
 
 The block has 29 scan chains. Each partition holds four, and the top holds
 thirteen of its own, of which chain 28 holds every ``ro_clk`` flop and the
-others only ``clk`` flops. No chain changes clock. The chain trace found an
-even number of inversions on every chain, so each passes its data
-uninverted.
+others only ``clk`` flops. Every spare flop is on a chain, ten in the four
+chains of each partition and 46 in the top's ``clk`` chains. No chain changes
+clock. The chain trace found an even number of inversions on every chain, so
+each passes its data uninverted.
 
-========  ======  =======  ==================  =====  ====================
-chains    clock   level    flops               edge   x (um)
-========  ======  =======  ==================  =====  ====================
-0 to 3    clk     u_quad0  377, 377, 377, 375  south  121.44 to 699.36
-4 to 7    clk     u_quad1  377, 377, 377, 375  south  861.12 to 1,439.04
-8 to 11   clk     u_quad2  377, 377, 377, 375  south  1,600.80 to 2,178.72
-12 to 15  clk     u_quad3  377, 377, 377, 375  south  2,340.48 to 2,918.40
-16 to 26  clk     top      481 each            north  2,256.48 to 2,284.32
-27        clk     top      471                 north  2,296.80 to 2,595.36
-28        ro_clk  top      78                  north  2,274.72 to 2,286.24
-========  ======  =======  ==================  =====  ====================
+========  ======  =======  ========  =====  ====================
+chains    clock   level    flops     edge   x (um)
+========  ======  =======  ========  =====  ====================
+0 to 3    clk     u_quad0  379 each  south  66.72 to 646.56
+4 to 7    clk     u_quad1  379 each  south  752.64 to 1,332.48
+8 to 11   clk     u_quad2  379 each  south  1,438.56 to 2,018.40
+12 to 15  clk     u_quad3  379 each  south  2,124.48 to 2,704.32
+16 to 27  clk     top      484 each  north  2,102.88 to 2,591.52
+28        ro_clk  top      78        north  2,112.48 to 2,121.12
+========  ======  =======  ========  =====  ====================
 
 Generated, ``--section scan``, from the chain trace of the scan flush of the
-routed databases of runs R14 and Q12 and the pins of R14.
+routed databases of runs R19 and Q17 and the pins of R19.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Shift runs at 25 MHz
 (40 ns) from the tester on both clock ports, with ``test_mode`` and
 ``scan_en`` at 1 and ``rst_n`` and ``ro_rst_n`` held at 1, because with the
 synchronizers bypassed a reset would clear the flops at once. A full load of
-the longest chain takes 481 shift cycles (19.24 us). The ``ro_clk`` chain is
+the longest chain takes 484 shift cycles (19.36 us). The ``ro_clk`` chain is
 shifted by ``ro_clk`` alone. With ``scan_en`` held at 1 the flops take only
 their scan inputs, so no path crosses between the two clocks in shift, and
 the two shift clocks need no relation to each other.
 
-Sign-off times shift at 40 ns. The top's setup slack is +2.449 ns at the
-slow corner and its hold slack +0.064 ns at the fast corner (run R14), and
-the partition's +3.407 ns and +0.090 ns (run Q12). Capture is
-launch-on-capture at the functional clocks with ``scan_en`` at 0, and the
-launch and capture pulses come from the chip's clock controller. In capture
-the paths between ``clk`` and ``ro_clk`` are timed only as asynchronous
-crossings, so a pattern must not capture through them in a cycle that pulses
-both clocks.
+Sign-off times shift at 40 ns. The top's setup slack is +2.055 ns at the slow
+corner and its hold slack +0.065 ns at the fast corner (run R19), and the
+partition's +2.487 ns and +0.084 ns (run Q17). Capture is launch-on-capture at
+the functional clocks with ``scan_en`` at 0, and the launch and capture pulses
+come from the chip's clock controller. In capture the paths between ``clk``
+and ``ro_clk`` are timed only as asynchronous crossings, so a pattern must not
+capture through them in a cycle that pulses both clocks.
 
 The scan flush ran in the simulator without delays on the routed netlists of
-runs R14 and Q12, clock trees, hold buffers and the late repair's buffers
-included (``make scan-sim SCAN_STAGE=6_final``, a step of ``make signoff``). It shifted a marked stream through every chain at
-40 ns, the ``clk`` chains first (977 shift cycles) and then the ``ro_clk``
-chain (171 cycles), one clock at a time, and passed on all 29 chains.
+runs R19 and Q17, clock trees, hold buffers, spare flops and the late repair's
+buffers included (``make scan-sim SCAN_STAGE=6_final``, a step of
+``make signoff``). It shifted a marked stream through every chain at 40 ns,
+the ``clk`` chains first (983 shift cycles) and then the ``ro_clk`` chain
+(171 cycles), one clock at a time, and passed on all 29 chains.
 
 Memory BIST
 -----------
@@ -485,12 +534,69 @@ A test runs in this order:
 
 A core reset ends a test in progress and clears both outputs. The cycle count
 is the testbench's figure, the same on the RTL and on the final netlists of
-both levels (sign-off runs R14 and Q12, bench and gate-level simulation of the
+both levels (sign-off runs R19 and Q17, bench and gate-level simulation of the
 run ``mbist``). ``make mbist-gate`` ran the memory test on the final netlists
-of R14 and Q12, those of the top after its late repair, and saw each SRAM's
+of R19 and Q17, those of the top after its late repair, and saw each SRAM's
 fail bit, and only that bit, rise when a fault was forced into that SRAM's
 model (Memory BIST on the final netlists). Sign-off times the memory test
 mode at speed.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a later metal-only change. They serve no
+function of this release. A fix found after tape-out can then be made with
+new metal masks only, from gates, a buffer and a clocked, reset and scanned
+flop near any point of the logic. Each level holds one module in every tile
+of 150 x 150 um whose standard-cell rows are large enough, outside the south
+port strip, the channels and the gaps between macros, the SRAM keep-outs and
+the delay-cell rows along the SRAMs' pin edges.
+
+=========  ================  =================
+kind       cell              cells in a module
+=========  ================  =================
+nand2      sg13g2_nand2_1    2
+nor2       sg13g2_nor2_1     2
+inv        sg13g2_inv_1      2
+a21o       sg13g2_a21o_1     1
+mux2       sg13g2_mux2_1     1
+xor2       sg13g2_xor2_1     1
+buf4       sg13g2_buf_4      1
+flop       sg13g2_sdfrbpq_1  1
+tielo      sg13g2_tielo      3
+=========  ================  =================
+
+Every logic input of a module is tied low through its three tie cells, each
+with at most eight loads, and every output is left open. The flop's D input
+is tied low, its clock hangs on the nearest leaf of the level's ``clk`` tree,
+its reset is the level's core reset and its scan enable ``scan_en``. It is
+stitched into the scan chain of its place, so it is shifted and checked with
+the other flops, and a flop taken into use is already clocked from the
+balanced tree. The spares were placed before the clock tree and are fixed
+(FIXED in the DEF).
+
+========  =======  =====  =====  ========================
+level     modules  cells  flops  cells in the block
+========  =======  =====  =====  ========================
+cep_quad  10       140    10     560, in four placements
+cep_top   46       644    46     644
+========  =======  =====  =====  ========================
+
+The counts are those of ``spares.tsv`` of runs Q17 and R19. The block holds
+1,204 spare cells in all, 86 of them flops.
+
+``spares.tsv`` in the hand-off lists every spare cell, one row each, with
+its name, cell, level, the x and y of its placement in um and its DEF
+orientation. The places are in the level's own coordinates, so the
+partition's spares are listed once. In the block each of them stands four
+times, at the origin of each partition (see `Outline`_) plus its x and y,
+since every partition is placed N. A name gives the level, the tile's column
+and row and the kind, for example ``spare_quad_c03_r02_nand2_1`` (partition,
+column 3, row 2, the first NAND2) and ``spare_top_c00_r04_flop_1``.
+
+A change that takes a spare into use connects it in metal and needs the
+block's timing, extraction and checks to be run again. No such change was
+tried on this release.
 
 What the block leaves to the chip
 ---------------------------------
@@ -498,30 +604,30 @@ What the block leaves to the chip
 Density fill
 ~~~~~~~~~~~~
 
-The block's GDS holds no density fill on any layer. In the GDS of run R12
+The block's GDS holds no density fill on any layer. In the GDS of run R19
 every fill layer of the kit's layer table, Metal1 to TopMetal2 among them,
 holds no shape (generated, ``--section fill``). Within the rows, the gaps
 between cells are filled with filler cells (sg13g2_fill_1 to sg13g2_fill_8).
-From run R11 on, the top's rows stop where its cells stop: a gap of more than
-10 um between cells in a row holds no row and no filler, so the north band,
-the ends of the bank band and the wider gaps in the logic carry no Activ or
-poly of the block at all (the Metal1 supply rails still run there).
-Sign-off does not judge density for a block, and the block's density was not
-measured. The chip's fill must therefore cover the whole area of the block,
-partitions included, Activ and poly as well as metal, and bring every layer
-within the kit's density rules. The block's timing and IR figures were
-extracted without fill, so the chip's own extraction must include the fill's
-capacitance.
+The top's rows stop where its cells stop. A gap of more than 10 um between
+cells in a row holds no row and no filler, and the gaps between the banks and
+between the partitions hold no row at all. The side area, the ends of the
+strips and the wider gaps in the logic therefore carry no Activ or poly of the
+block (the Metal1 supply rails still run along the floorplan's rows). Sign-off
+does not judge density for a block, and the block's density was not measured.
+The chip's fill must therefore cover the whole area of the block, partitions
+included, Activ and poly as well as metal, and bring every layer within the
+kit's density rules. The block's timing and IR figures were extracted without
+fill, so the chip's own extraction must include the fill's capacitance.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The block's router used Metal2 to TopMetal1 over the whole area and kept no
 tracks for the chip, so chip wires must keep off Metal1 to TopMetal1 over the
-block. On TopMetal2 the straps leave gaps of 50 um, in which chip wires can
-run east and west. The block was extracted with nothing above it, so such
-wires and their coupling to the block's TopMetal1 wires below must be
-extracted and timed at the chip. That was not done here.
+block. On TopMetal2 the pairs of straps leave gaps of 98 um, in which chip
+wires can run east and west. The block was extracted with nothing above it,
+so such wires and their coupling to the block's TopMetal1 wires below must
+be extracted and timed at the chip. That was not done here.
 
 Keep-outs at the edge
 ~~~~~~~~~~~~~~~~~~~~~
@@ -534,13 +640,11 @@ edge   layer      nearest (um)  what
 =====  =========  ============  =======================
 east   TopMetal2  0.00          VDD strap, VSS strap
 east   TopMetal1  3.76          VDD ring
-east   Metal5     7.68          signal wire centre line
-east   Metal4     7.68          signal wire centre line
-east   Metal3     11.52         signal wire centre line
-east   Metal2     28.32         signal wire centre line
+east   Metal1     29.76         VDD rail, VSS rail
+east   Metal5     40.60         VDD strap
 north  Metal5     0.42          signal wire centre line
-north  Metal3     0.42          signal wire centre line
 north  Metal4     0.42          signal wire centre line
+north  Metal3     0.42          signal wire centre line
 north  Metal2     0.84          signal wire centre line
 north  TopMetal1  1.68          signal wire centre line
 north  TopMetal2  4.24          VDD ring
@@ -550,30 +654,27 @@ south  Metal2     0.84          signal wire centre line
 south  Metal3     0.84          signal wire centre line
 south  TopMetal1  4.24          VDD ring
 south  TopMetal2  4.24          VDD ring
-south  Metal5     29.40         signal wire centre line
+south  Metal5     11.34         signal wire centre line
 south  Metal1     30.02         VSS rail
 west   TopMetal2  0.00          VDD strap, VSS strap
 west   TopMetal1  3.76          VDD ring
-west   Metal1     29.76         VDD rail, VSS rail
 =====  =========  ============  =======================
 
-Generated, ``--section edges``, from the routed DEF of run R14. Pins are left
+Generated, ``--section edges``, from the routed DEF of run R19. Pins are left
 out, and a shape is listed where it lies nearer the edge than the outermost
-row (34.56 um on the west, 29.76 um on the east and 30.24 um on the north and
-south). A signal wire is given by its centre line, so its metal lies up to
-half its width nearer the edge. Against run R12 the nearest signal wires at
-the east edge moved by up to 1.9 um (Metal4 and Metal5 from 9.60 to
-7.68 um), because the top was placed and routed again.
+row (29.76 um on the west, 45.60 um on the east, 30.24 um on the south and
+30.24 um on the north). A signal wire is given by its centre line, so its
+metal lies up to half its width nearer the edge.
 
 The chip must therefore hold each layer's spacing rule to the block's
 boundary everywhere except where its own wire joins a pin or a tap. No chip
 TopMetal2 shape may run along the east or west edge, where it would join the
-ends of VDD and VSS straps in turn.
+ends of VDD and VSS straps.
 
 Open items and estimates
 ------------------------
 
-Both levels are signed off (runs Q12 and R14), and ``signoff/pending`` is
+Both levels are signed off (runs Q17 and R19), and ``signoff/pending`` is
 empty. What the block's figures leave out or only estimate is listed here.
 
 .. list-table::
@@ -586,62 +687,67 @@ empty. What the block's figures leave out or only estimate is listed here.
    * - DRC of the merged GDS
      - not run with the kit's whole deck
      - The top's DRC holds the partitions as black boxes, and the partition
-       passed its own DRC (run Q12). R14's DRC ended in every part of the
-       kit's decks with no marker. Only the antenna rules ran on the merged
-       GDS (0 markers in 31 rules, layer by layer, on R14).
+       passed its own DRC (run Q17). R19's DRC ended in every part of the kit's
+       decks. Its extra rules marked two minimum-area faults (M3.d) on Metal3
+       at the south edge of ``u_quad1`` and ``u_quad3``, where the shapes
+       continue inside the black box, and in the merged GDS each whole shape
+       holds 0.1449 um² against the minimum of 0.144 um²
+       (``make min-area-recheck``). Only the antenna rules ran on the whole
+       merged GDS (0 markers in 31 rules, layer by layer, on R19).
    * - hand-off models
      - checked on two ports of each level at the slow and fast corners
-     - Each model agreed with its routed database within 1.3 ps on those
-       ports (R14 and Q12, limit 25 ps). Other ports, the typical models,
-       periods, pulse widths and the clock-tree arcs were not compared. The
-       models leave out the clock crossings' set_max_delay, which makes them
-       tighter there. The top's layout and sign-off read the partition's
-       hand-off models (run record Partition timing models at the top).
+     - Each model agreed with its routed database within 2.2 ps on those ports
+       (R19 and Q17, limit 25 ps). Other ports, the typical models, periods,
+       pulse widths and the clock-tree arcs were not compared. The models leave
+       out the clock crossings' set_max_delay, which makes them tighter there.
+       The top's layout and sign-off read the partition's hand-off models (run
+       record Partition timing models at the top).
+   * - spare cells
+     - connected and checked, never used
+     - No metal-only change was tried on a spare cell. The equivalence proofs
+       leave the spare flops out, because with ``scan_en`` at 0 they reach only
+       scan inputs and the scan outputs, which are not compared. Their scan
+       path is covered by the scan flush alone.
    * - scan flush of the routed netlists
      - without delays
-     - The flush of the routed netlists of R14 and Q12 passed on all 29
-       chains without cell or wire delays. Shift timing rests on static
-       timing, which passes at sign-off and in flat timing.
+     - The flush of the routed netlists of R19 and Q17 passed on all 29 chains
+       without cell or wire delays. Shift timing rests on static timing, which
+       passes at sign-off and in flat timing.
    * - tap currents
      - static, at the average power of the peak workload, leakage at 125 C
      - No dynamic drop and no peak current were computed. Internal and
        switching power are those of the typical corner at 25 C, and only the
-       leakage is taken at the rated junction, bounded for the typical
-       process. A die of the fast process corner would leak 4.34 times that
-       bound (112.18 mW in all on R14 and Q12; on release 1.0's outputs,
-       112.42 mW gave 1.154% drop and 23.47% current density at 1.25 times in
-       a merged grid run of its own). The three solutions differ by up to 14%
-       at one tap (28.10 to 32.14 mA at the VSS tap at 310.24 um).
+       leakage is taken at the rated junction, bounded for the typical process.
+       A die of the fast process corner would leak 4.34 times that bound
+       (115.86 mW in all on R19 and Q17), which was not solved on the grid. The
+       three solutions differ by up to 15% at one tap (18.98 to 21.77 mA at the
+       VSS tap at 645.24 um on the west edge).
    * - Metal1 rails of the merged grid
-     - worst 15.70% of the LEF limit (OpenROAD), 12.36% (P&R solver), at
-       1.25 times the currents
-     - The P&R solver has no rail node between two via stacks, so it leaves
-       out the cells' own current along the rail, and OpenROAD's figure
-       stands (run record Merged supply grid).
-   * - via current density
-     - read per cut, as sign-off's notes read the LEF
-     - Read per square micron of cut, as the LEF language defines it, the
-       merged grid's worst Via1 to Via4 (3.51%) and TopVia1 (17.61%) would
-       come to about 97% and 100% of the limit, over the 60% bar. These two
-       are the merged grid's figures at 125 C times 27.7 and 5.67 (cuts of
-       0.19 and 0.42 um square), not a run of their own.
+     - worst 14.85% of the LEF limit (OpenROAD), 11.24% (P&R solver), at 1.25
+       times the currents
+     - The P&R solver has no rail node between two via stacks, so it leaves out
+       the cells' own current along the rail, and OpenROAD's figure stands (run
+       record Merged supply grid).
    * - fast corner
      - every fast-corner timing figure uses the SRAMs' fast views
-     - The kit characterizes the SRAMs' fast views at -55 C, and the
-       cells' at -40 C.
+     - The kit characterizes the SRAMs' fast views at -55 C, and the cells' at
+       -40 C.
    * - cell Liberty revision
      - flat timing and sign-off read the flow platform's revision 0.1.3
      - The kit's revision 0.1.4 differs from it by up to 0.08 ns of hold on
-       some top paths, and the top's worst hold slack in R14 is +0.064 ns.
-       A chip that times the block with revision 0.1.4 can therefore see
-       its hold near zero on those paths.
+       some paths of release 1.1's top (run R14), which was not measured again
+       on R19. The top's worst hold slack in R19 is +0.065 ns, so a chip that
+       times the block with revision 0.1.4 can see its hold near zero on such
+       paths.
    * - crosstalk
      - bounded, not computed
-     - No timer here computes crosstalk's delta delay. Flat timing with the
-       coupling capacitance at twice its value on the late side and none on
-       the early side keeps +0.884 ns of setup (shift, the reset's path into
-       a partition) and +0.058 ns of hold at the fast corner (R14 and Q12,
-       run record Flat timing across the hierarchy, Crosstalk bound). These
+     - No timer here computes crosstalk's delta delay. The top's late repair
+       times the slow corner with the coupling capacitance at twice its value
+       on the late side and once on the early side. Flat timing with the
+       coupling at twice its value on the late side and none on the early side
+       keeps +0.556 ns of setup (shift and capture, the reset's path into a
+       partition) and +0.039 ns of hold at the fast corner (R19 and Q17, run
+       record Flat timing across the hierarchy, Crosstalk bound). These figures
        are estimates.
    * - fill and chip wires over the block
      - not in the block's extraction
@@ -652,15 +758,30 @@ empty. What the block's figures leave out or only estimate is listed here.
        alone.
    * - test patterns
      - none
-     - No test patterns were generated and no fault coverage is known. The
-       scan flush ran without delays.
+     - No test patterns were generated and no fault coverage is known. The scan
+       flush ran without delays.
    * - clock ratio
      - only ``ro_clk`` at 12.5 ns against ``clk`` at 8.70 ns simulated
      - Other ratios, and a stopped clock, were not simulated.
    * - reset pulse width
      - not timed
-     - Short resets were simulated on the RTL and on the final netlist
-       without delays only.
+     - Short resets were simulated on the RTL and on the final netlist without
+       delays only.
    * - ``mbist_mode`` ahead of ``mbist_start``
      - four cycles before ``mbist_start`` simulated
      - A shorter interval was not simulated.
+
+Base outline
+------------
+
+The outline of release 1.1 stays buildable as the variant ``base``
+(``make signoff VARIANT=base``, and ``-D variant=base`` for a sign-off run of
+its own). It has two bank rows over four partitions of 699.84 x 517.86 um in
+a die of 2,978.40 x 1,863.54 um, no spare cells, and the grid of release 1.1,
+whose via arrays were sized for the limit read per cut. Its figures are those
+of release 1.1, runs Q12 and R14 (commit a69cad5), and are kept in the run
+records. Read per square micron of cut, its merged grid's worst Via1 to Via4
+and TopVia1 would come to about 97% and 100% of the LEF limit. A
+``make signoff VARIANT=base`` of commit 1785115 (runs Q16 and R18) ended in
+SIGNOFF PASS at both levels with sign-off's figures held to release 1.1's
+records. These notes describe the compact outline alone.
