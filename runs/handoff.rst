@@ -20,6 +20,8 @@ Liberty model  ``lib/LEVEL_slow.lib``, ``_typ``, ``_fast``         a router sess
 netlist        ``verilog/LEVEL.v``, ``verilog/LEVEL.pg.v``         sign-off's ``layout/final.v`` and ``final.pg.v``
 parasitics     ``spef/LEVEL_max.spef``, ``spef/LEVEL_min.spef``    sign-off's slow and fast corner SPEF
 constraints    ``sdc/LEVEL_MODE_CORNER.sdc``                       sign-off's ``timing/MODE/CORNER/effective.sdc``
+spare cells    ``spares.tsv``                                      the routed ``6_final.def`` of each level whose
+                                                                   variant places spares
 model check    ``lib/model_check.txt``                             ``make handoff-check``
 =============  ==================================================  ====================================================
 
@@ -184,6 +186,98 @@ partition's odb read against its placed DEF (19,220 against 7,896
 components), and on the top read with the partition's SPEF (26,745 loaded
 drivers without parasitics).
 
+Release 1.2
+-----------
+
+Release 1.2 hands off the compact outline (variant ``compact``). In the
+``make signoff`` of commit af2d026, whose sign-off runs are Q17 and R19, the
+stage ``handoff`` first stopped after 6 s for want of the top's sign-off
+outputs, because the top's sign-off run had stopped at its start on an output
+folder left by an earlier run. By then it had written both LEF abstracts and
+the partition's GDS, and the LEF check had passed (the partition's Liberty
+models come from the earlier stage ``models-quad``)::
+
+   lef: cep_top 2763.36 x 1772.82 um, 1247 pins, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2; the DEF wires Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+   lef: pass
+
+The top's sign-off and the stages after it were then started again by hand on
+the same routed databases, and the stage built the rest in 23 s on four jobs.
+Every check passed::
+
+   spares: build/handoff/spares.tsv.tmp, 784 cells
+   gds: cep_quad placed 4 times, 212 cells under it against 212 in build/handoff/gds/cep_quad.gds
+   gds: 103 library cells under cep_quad hold more than their shapes in build/handoff/gds/cep_quad.gds, such as RSC_IHPSG13_AND2X2
+   gds: pass
+   model check: pass (16 figures)
+   manifest: build/handoff/MANIFEST, 44 files, commit af2d026e9ff036e1413176d0de9db8f4b108599a
+
+The target now also writes ``spares.tsv``, the table of every spare cell of
+the levels whose variant places spares (``scripts/spare_table.py``, from
+their routed DEFs). The manifest therefore lists 44 files, one more than the
+43 of release 1.1:
+
+========  =====  ==========================================================
+level     files  views
+========  =====  ==========================================================
+cep_quad  21     GDS, LEF, three Liberty models, two netlists, two SPEF,
+                 twelve SDC
+cep_top   21     the same
+both      2      model check, spare cells
+========  =====  ==========================================================
+
+Both routed databases were last written before the first attempt, and the
+manifest's generator found the SHA-256 of each level's routed DEF and GDS
+equal to the one its sign-off report lists, so the views of both attempts
+come from the same databases. Every row names commit af2d026 without
+``-dirty``. The source run of every row is ``unrecorded``, because
+``make signoff`` builds the hand-off without ``HANDOFF_RUN``, so the runs Q17
+and R19 are named here and not in the manifest.
+
+``spares.tsv`` holds one row for each spare cell of a level, in that level's
+own coordinates, so the partition's spares are listed once although the block
+holds them four times:
+
+========  ====  =======  =====  =====  ==========
+level     rows  modules  flops  ties   other cells
+========  ====  =======  =====  =====  ==========
+cep_quad  140   10       10     30     100
+cep_top   644   46       46     138    460
+========  ====  =======  =====  =====  ==========
+
+Every spare cell of both routed DEFs is fixed, which the script requires, and
+each stands where it stood in its level's placed DEF (``3_place.odb.def``),
+140 of 140 in the partition and 644 of 644 at the top, with the same
+orientation.
+
+The model check compared the same ports as before on the databases of Q17 and
+R19 (``build/handoff/lib/model_check.txt``). The largest difference is
+2.2 ps (``host_ready`` hold at the top's slow corner), against 1.3 ps in
+release 1.1, and every figure is within the limit of 25 ps:
+
+========  ======  ==========  =====  =============  ==========  ===============
+level     corner  port        check  database (ns)  model (ns)  difference (ps)
+========  ======  ==========  =====  =============  ==========  ===============
+cep_quad  slow    pos_ready   hold   -0.5884        -0.5884     +0.0
+cep_quad  slow    pos_ready   setup  7.9075         7.9075      +0.0
+cep_quad  slow    pos_valid   hold   1.7025         1.7025      +0.0
+cep_quad  slow    pos_valid   setup  6.4851         6.4844      -0.7
+cep_quad  fast    pos_ready   hold   -0.2841        -0.2841     +0.0
+cep_quad  fast    pos_ready   setup  8.2414         8.2414      +0.0
+cep_quad  fast    pos_valid   hold   0.6756         0.6756      +0.0
+cep_quad  fast    pos_valid   setup  7.6302         7.6297      -0.5
+cep_top   slow    host_ready  hold   3.4387         3.4365      -2.2
+cep_top   slow    host_ready  setup  4.5722         4.5711      -1.1
+cep_top   slow    host_valid  hold   -1.3288        -1.3288     +0.0
+cep_top   slow    host_valid  setup  8.2604         8.2604      +0.0
+cep_top   fast    host_ready  hold   1.3728         1.3727      -0.1
+cep_top   fast    host_ready  setup  6.8654         6.8648      -0.6
+cep_top   fast    host_valid  hold   -0.6114        -0.6114     +0.0
+cep_top   fast    host_valid  setup  8.4014         8.4014      +0.0
+========  ======  ==========  =====  =============  ==========  ===============
+
+The partition's figures equal those of Q15 to the last digit, since Q17's
+routed DEF and netlist have Q15's SHA-256.
+
 Not provided and open
 ---------------------
 
@@ -211,3 +305,6 @@ Not provided and open
   the folder, so the hand-off must be built before then. Sign-off records no
   commit, so the manifest's commit is that of the tree that built the
   hand-off.
+* ``make signoff`` builds the hand-off with ``HANDOFF_RUN`` unset, so the
+  manifest of a release build names no run (``unrecorded``). The runs are
+  named in this record.
