@@ -94,10 +94,11 @@ Release 1.2
 
 The same checkout of commit af2d026 then ran ``signoff run
 signoff/NAME.toml --release`` at both levels, each with its own output
-folder::
+folder, the top's beside the partition's and then beside a run of the
+continuous integration (32 and 28 minutes)::
 
    SIGNOFF PASS cep_quad-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   {TOP_RELEASE_LINE}
+   SIGNOFF PASS cep_top-compact: 31 passed; not applicable: frozen, rebuilt, faults
 
 Each ``record`` compared the run's figures with those that Q17 and R19 had
 written to ``runs/signoff.csv``. At a release the second bench does not

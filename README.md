@@ -9,116 +9,145 @@ accumulator banks that histogram a region-of-interest window, takes its
 configuration from a 32-bit host stream and sends the counts out on an 80 MHz
 readout stream.
 
-<img src="doc/images/cep_top_routed.png" width="520" alt="cep_top routed: the four partitions along the south edge, two bank rows and the bank band between them, the TopMetal2 straps across the die">
+<img src="doc/images/cep_top_compact_routed.png" width="560" alt="cep_top, compact outline, routed: the four partitions along the south edge, bank rows A and B facing the strip between them, row C back to back with row B, the side area to the west, the TopMetal2 straps across the die">
 
-Both levels are signed off. Release 1.1 is commit `a69cad5`: one
-`make signoff` in a clean checkout of it, with an empty build folder, built
-both levels from the RTL and ended in `SIGNOFF PASS cep_quad` (run Q12, 29
-checks) and `SIGNOFF PASS cep_top` (run R14, 30 checks), with every one of
-the project's own checks passing on the same outputs; it took 59 minutes.
-The release runs of that checkout (`signoff run signoff/NAME.toml
---release`) ended in `SIGNOFF PASS cep_quad: 30 passed` and
-`SIGNOFF PASS cep_top: 31 passed` (a release of over 10,000 cells leaves out
-the kit's extra DRC rules, which R14 ran and passed). Release 1.1
-holds no open sign-off item, and `signoff/pending` is empty. The records are
-`runs/signoff_cep_quad.rst` and `runs/signoff_cep_top.rst`. Release 1.0
-(commit `7b6c73d`, runs Q11 and R12) is kept in the same records.
+The block comes in two outlines built from the same RTL, constraints and
+scripts. `compact` (release 1.2, the default) stands the eight banks in three
+rows over a narrower partition row, carries spare cells in both levels for a
+later metal-only change, and sizes its supply vias for both readings of a cut
+layer's current limit. `base` is release 1.1's outline, kept buildable
+unchanged (`make signoff VARIANT=base`).
 
-Release 1.1 changes no RTL and no partition layout. The top now reads the
-partition's hand-off timing models in its layout flow and sign-off, so
-`make signoff` signs the partition off before it builds the top; power, drop
-and current density include the leakage of the rated 125 C junction; flat
-timing gains a crosstalk bound; and the testbench answers the mutants that
-survived release 1.0.
+Both levels of `compact` are signed off. Release 1.2 is commit `af2d026`: one
+`make signoff` in a clean checkout of it built both levels from the RTL and
+ended in `SIGNOFF PASS cep_quad-compact` (run Q17, 29 checks) and
+`SIGNOFF PASS cep_top-compact` (run R19, 30 checks), with every one of the
+project's own checks passing on the same outputs. The release runs of that
+checkout (`signoff run signoff/NAME.toml --release`) ended in
+`SIGNOFF PASS cep_quad-compact: 30 passed` and
+`SIGNOFF PASS cep_top-compact: 31 passed`. `signoff/pending` is empty.
+The `make signoff` was stopped once, after both layouts and the partition's sign-off, by a stray output folder of a stopped run in its build folder, and its remaining stages were run again by hand with the same commands (Sign-off of cep_top, Run R19). The records are `runs/signoff_cep_quad.rst` and
+`runs/signoff_cep_top.rst`, and the outline's own records are
+`runs/top_compact.rst`, `runs/partition_backend.rst` (Compact outline) and
+`runs/spares.rst`.
+
+`base` was rebuilt by `make signoff VARIANT=base SIGNOFF_RECORD=` from a clean
+checkout (commit `1785115`, runs Q16 and R18): both routed layouts are byte for
+byte those of release 1.1, and both levels ended in SIGNOFF PASS with every
+recorded figure held to release 1.1's (`record`, 24 of 24 at each level).
 
 ## Targets and results
 
-Every figure comes from the final run of commit `a69cad5` (Q12 for the
-partition, R14 for the top, and the project's own checks of the same
-`make signoff`) unless the row names another run; the run records are in
-`runs/` and the table of runs is `runs/runs.rst`.
+Every figure is that of `compact` from release 1.2's `make signoff` (Q17 for
+the partition, R19 for the top, and the project's own checks of the same run)
+unless the row names another run; the run records are in `runs/` and the
+table of runs is `runs/runs.rst`.
 
-| target | required | measured | run |
+| target | required | `compact` (release 1.2) | run |
 |---|---|---|---|
-| peak workload | 4.0 events a cycle | 4.000 | bench `peak_workload` (sign-off bench, R14) |
-| sustained uniform rate | 3.5 events a cycle | 4.000 | bench `uniform` (R14) |
-| setup at slow corner, 5% OCV | met | partition +1.891 ns, top +1.691 ns (sign-off); flat +1.159 ns; flat with coupling counted twice +0.884 ns (estimate) | Q12, R14; flat timing and crosstalk bound (`runs/flat_timing.rst`) |
-| hold at slow and fast corners | met | partition +0.090 ns, top +0.064 ns (sign-off); flat +0.064 ns; flat with no coupling on the early side +0.058 ns (estimate) | Q12, R14; flat timing and crosstalk bound |
-| placed size | about 62,000 cells, 12 SRAMs | placed 61,486 standard cells (4 x 8,517 + 27,418, antenna diodes and hold buffers included), 12 SRAMs at 8 banks | Q12, R14 |
-| outline | about 1.6:1; die at most 362,500 um2 (partition) and 5,551,000 um2 (top) | partition 699.84 x 517.86 um, 362,419 um2; top 2,978.40 x 1,863.54 um, 1.60:1, 5,550,368 um2 | Q12, R14 (`goals`) |
-| partition placement density | 56% at the floorplan | 58.9% after placement | Q12 (`make check-quad`) |
-| memory BIST on all SRAMs | passes in the final netlist | passes on the final netlists of both levels, 5,128 cycles, and each of 12 injected SRAM faults raises exactly its own fail bit | `make mbist-gate` (`runs/mbist.rst`); sign-off gatesim |
-| power at the peak workload | (input to IR and EM) | 104.93 mW with every cell's and SRAM's leakage bounded at 125 C and 1.20 V (2.17 mW of it; 102.78 mW at 25 C in sign-off's power check) | `make hot-power` (`runs/merged_grid.rst`) |
-| static IR drop | 2% at 1.25 x peak power (1.6% at peak; 0.6% partition, 1.0% top) | each level's own grid at peak and 125 C: partition 0.046%, top 0.644% (OpenROAD; 0.867% from the first solver); merged grid of both levels from the ten taps 1.094% at 1.25 x peak (VDD, `u_quad2`); sign-off's own IR check at 25 C: 0.036% and 0.63% | `make em-quad em-top merged-grid` (`runs/electromigration.rst`, `runs/merged_grid.rst`); Q12, R14 |
-| supply current density | under 60% of the LEF DC limit at 1.25 x peak | each level's own grid at 125 C, one contact per cell supply pin: partition 12.00%, top 25.11%; merged grid 22.19% (VSS TopMetal2 at an east tap), the partitions' Metal1 rails at most 15.70% | `make em-quad em-top merged-grid` |
-| clock trunks | double width on Metal4 and Metal5 | built and held by `scripts/check_trunk.py` (PASS) | R14 |
-| partition netlist equal to RTL | proved | equivalent | `make equiv-quad`; sign-off equiv and rtl |
-| mutants and coverage | sign-off bars | top 28/30 and 20/20, partition 30/30 and 19/20 (29/30 and 18/20 with the design's own bench, which binds at a release); lines 99.4%, branches 99.0% (top) | Q12, R14 (`runs/mutants.rst`) |
+| die of the top | at most 4,900,000 um2 at 1.55:1 to 1.65:1 | 2,763.36 x 1,772.82 um, 4,898,940 um2, 1.559:1; 651,428 um2 (11.7%) under `base` | R19 (`goals`) |
+| die of the partition | at most 362,500 um2, 56% starting density | 646.08 x 559.44 um, 361,443 um2; 59.8% placed with its spares | Q17 (`goals`), `make check-quad` |
+| peak workload | 4.0 events a cycle | 4.000 | bench `peak_workload` (R19) |
+| sustained uniform rate | 3.5 events a cycle | 4.000 | bench `uniform` (R19) |
+| setup at slow corner, 5% OCV | met | partition +1.907 ns, top +1.506 ns (sign-off); flat +0.910 (shift; func +1.629) ns; flat with coupling counted twice +0.556 (shift; func +0.689) ns (estimate) | Q17, R19; `runs/flat_timing.rst` |
+| hold at slow and fast corners | met; top at least +0.05 ns at the fast corner | partition +0.084 ns, top +0.065 ns (sign-off); flat +0.065 ns; flat with no coupling on the early side +0.039 ns (estimate) | Q17, R19 |
+| placed size | about 62,000 cells, 12 SRAMs | placed 63,857 standard cells (4 x 8,599 + 29,461, spare cells, antenna diodes and hold buffers included), 12 SRAMs at 8 banks | Q17, R19 |
+| spare cells | one module per 150 x 150 um of cell area | partition 10 modules (140 cells, 1.6%), top 46 modules (644 cells, 2.2%), all flops on chains, listed in the hand-off's `spares.tsv` | `make check-quad check-top`, `runs/spares.rst` |
+| memory BIST on all SRAMs | passes in the final netlist | passes on the final netlists of both levels, and each of 12 injected SRAM faults raises exactly its own fail bit | `make mbist-gate` |
+| power at the peak workload | (input to IR and EM) | 108.45 mW with leakage bounded at 125 C (106.25 mW at 25 C in sign-off) | `make hot-power` |
+| static IR drop | 2% at 1.25 x peak (0.6% partition, 1.0% top) | merged grid from the ten taps 0.984% (VSS, `u_quad1`) at 1.25 x peak; each level's own grid at peak: partition 0.050%, top 0.619% (OpenROAD; 0.819% from the first solver) | `make em-quad em-top merged-grid` |
+| supply current density | under 60% of the LEF DC limit at 1.25 x peak, per cut and per square micron of cut | merged grid 21.54% per cut (VSS TopMetal2 at an east tap) and 48.05% per square micron of cut (VDD Via4 at the map SRAM of `u_quad3`); level grids partition 28.36%, top 42.17% (VSS Via4 at a bank), both per square micron of cut, which binds | `make em-quad em-top merged-grid` |
+| clock trunks | double width on Metal4 and Metal5 | held by `scripts/check_trunk.py` (PASS) | R19 |
+| mutants and coverage | sign-off bars | partition 29/30 and 18/20, top 28/30 and 20/20 (design's own bench, as at a release) | Q17, R19 |
 
-`N_BANKS` is 8. At 10 banks the placed count would come nearer to 62,000, but
-the third bank row takes the outline to 1.27:1; `runs/synthesis.rst` has the
-figures and the decision. Nothing was added to reach a size.
+Release 1.1's figures of `base`, which the rebuild R18 and Q16 repeated: top
+2,978.40 x 1,863.54 um (5,550,368 um2, 1.60:1), partition 699.84 x 517.86 um;
+setup +1.891 ns (partition) and +1.691 ns (top), hold +0.090 ns and +0.064 ns;
+102.78 mW at 25 C and 104.93 mW at 125 C; merged-grid drop 1.094% and current
+density 22.19% per cut (99.81% per square micron of cut, listed and not judged
+for `base`). The runs are Q12 and R14, and Q16 and R18.
 
-RTL freeze: the RTL is frozen at commit `3f7db6e`. A later change to `rtl/`
-needs a reason from a report, a review or a failing test, named in its commit.
-No RTL change was made after it.
+`N_BANKS` is 8. RTL freeze: the RTL is frozen at commit `3f7db6e`, and no RTL
+change was made after it. The testbench is locked.
 
 ## Closed and open
 
-Closed: the specification (`doc/specification.rst`), the interface
-(`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
-integration notes for the chip team (`doc/integration.rst`), the reference and
-rate models, the full RTL of both levels (frozen), the self-checking testbench
-(twelve runs, with checks at the instant of each reset and cut memory tests)
-and its second bench of forced SRAM faults, constraints for the modes `func`,
-`shift`, `capture` and `mbist`, synthesis, the partition's equivalence proof,
-floorplan, power grid, scan, placement, clock tree, routing, the late repair
-stage, GDS and views of both levels, the whole sign-off of both levels (Q12,
-R14) and their release runs, the top built and signed off on the partition's
-hand-off models (`runs/partition_models.rst`), flat timing across the
-hierarchy and its crosstalk bound (`runs/flat_timing.rst`), power with the
-leakage of the rated junction, the merged supply grid with its hand-off
-figures at 1.25 x peak and its drop map (`runs/merged_grid.rst`,
-`doc/images/merged_drop.png`), electromigration of both levels on grids with
-one contact per cell supply pin (`runs/electromigration.rst`), the memory test
-on the final netlists (`runs/mbist.rst`), the scan flush of every chain of
-both routed levels (29 chains), the reset check of RTL, synthesized and placed
-netlists, the layer-by-layer antenna rules on the top's merged GDS (0
-markers), the surviving mutants of release 1.0, each answered by a test or by
-a reason from the RTL (`runs/mutants.rst`), and the hand-off views
-(`make handoff`, `runs/handoff.rst`).
+Closed: the specification (`doc/specification.rst`, with the compact outline
+derived in its section Compact outline), the interface (`doc/interface.rst`),
+the design review table with the compact outline's findings
+(`doc/design_review.rst`), the integration notes for the chip team
+(`doc/integration.rst`), the reference and rate models, the full RTL of both
+levels (frozen), the self-checking testbench and its second bench of forced
+SRAM faults (both locked), constraints for the modes `func`, `shift`,
+`capture` and `mbist`, synthesis, the partition's equivalence proof, both
+outlines selected by one variable, floorplan, power grid, scan, spare cells,
+placement, clock trunk and tree, routing, the late repair stage, GDS and views
+of both levels, the whole sign-off of both levels of `compact` (Q17, R19) and
+their release runs, the top built and signed off on the partition's hand-off
+models, flat timing across the hierarchy and its crosstalk bound
+(`runs/flat_timing.rst`), power with the leakage of the rated junction, the
+merged supply grid and each level's own grid with current density judged per
+cut and per square micron of cut (`runs/merged_grid.rst`,
+`runs/electromigration.rst`), the memory test on the final netlists with
+injected faults (`runs/mbist.rst`), the scan flush of every chain of both
+routed levels, spare flops included, the reset check, the layer-by-layer
+antenna rules on the top's merged GDS, the hand-off views with the table of
+spare cells (`make handoff`, `runs/handoff.rst`), and the rebuild of `base`
+with its sign-off held to release 1.1's records (Q16, R18).
 
 Open, and left to the chip: density fill. Sign-off does not judge density for
 a block, the block's GDS holds no fill on any layer, and the top's rows stop
-where its cells stop, so its empty areas hold no Activ or poly either
-(`doc/integration.rst`, What the block leaves to the chip).
+where its cells stop (`doc/integration.rst`, What the block leaves to the
+chip).
 
 Weaknesses found and listed in the records:
 
-- Crosstalk is bounded, not computed. No timer here computes its delta delay;
-  the bound scales the coupling capacitance by 2 on the late side and 0 on the
-  early side, which holds only for aggressors with slews like the victim's,
-  and leaves out coupling across the partitions' edges.
-- Power at 125 C bounds only the leakage, for the typical process, from the
-  kit's slow-process views at 1.35 V times a device ratio from the kit's
-  models (the SRAMs' voltage factor is borrowed from the standard cells).
-  Internal and switching power stay at 25 C, and no dynamic drop was
-  computed. A fast-process die would leak 4.34 times the bound.
-- Via current density is read per cut. Read per square micron of cut, as the
-  LEF language defines it, the merged grid's worst Via1 to Via4 and TopVia1
-  would come to about 97% and 100% of the limit (`doc/integration.rst`, Open
-  items).
-- On the SRAMs' grid and the Metal1 rails the two grid solvers still differ
-  by up to five times, and the worse figure stands.
-- Mutants: the second bench of forced SRAM faults does not count at a
-  release, where partition mutants 6 and 107 survive again (29/30 and 18/20,
-  above the bars). Three survivors (partition 92, top 12 and 27) can't be
-  shown at a port, as read from the RTL, not proved. At one other seed
-  (`--seed 2`, run once and not tuned on) both levels missed the bar of the
-  whole draw with the design's own bench (25/30 each, bar 26), and the
-  partition still did with both benches.
-- The top's hold slack is +0.064 ns at the fast corner, 16 ps below release
-  1.0, since the top was rebuilt on the hand-off models.
+- Crosstalk is bounded, not computed. The bound scales the coupling
+  capacitance by 2 on the late side and 0 on the early side, which holds only
+  for aggressors with slews like the victim's, and leaves out coupling across
+  the partitions' edges. In `compact` the late repair of the top times setup at
+  the slow corner with the bound's late coupling, because run R17 missed the
+  bound by 0.605 ns on bank 7's long read-data links.
+- The late repair's own view under the bound's coupling ended 47 ps short in
+  R19 (-0.047 ns on its extraction, 1,567 nets rerouted), while the bound on
+  sign-off's parasitics passes by +0.556 ns. The trial quoted in the commit
+  that set the repair's coupling started from a database that the first try
+  had already changed, so its figures are those of that trial only
+  (`runs/flat_timing.rst`). The crosstalk check labels the passing hold rows
+  of a mode whose setup fails with the setup's result.
+- The compact top's global route ends with a few gcell edges one track over
+  the router's derated capacity (25 tracks on 24 edges in R17), none short of
+  tracks; detailed routing ends clean. The wider via arrays of the grid cost
+  about 8% of TopMetal1 and 3 to 5% of Metal2 to Metal5 at the top
+  (`runs/top_compact.rst`).
+- The compact top's clock skew at the slow corner is larger than `base`'s
+  (0.93 ns against 0.61 ns in trial K16), because its groups are balanced on
+  placement estimates; sign-off's clock checks pass.
+- Only each bank's queues are held in its own column. The write-back and
+  memory-test registers of banks 0, 1 and 6 stand west of their columns; their
+  paths meet timing.
+- The partitions' clk pins get no antenna diode in `compact`, since each is
+  driven by a landing buffer of the trunk a few rows away; antenna-strict on
+  the merged GDS passes.
+- Power at 125 C bounds only the leakage, for the typical process. Internal and
+  switching power stay at 25 C, and no dynamic drop was computed.
+- On the SRAMs' grid and the Metal1 rails the two grid solvers differ by up to
+  five times, and the worse figure stands. In OpenROAD's solution part of the
+  partition's current crosses the map SRAM's supply pins, which is why that
+  SRAM takes the widest via arrays.
+- No metal-only change was tried on a spare cell. The equivalence proofs do
+  not reach the spare flops; their scan path is covered by the scan flush.
+- Mutants: the second bench of forced SRAM faults does not count at a release,
+  where partition mutants 6, 92 and 107 survive (29/30 and 18/20, above the
+  bars). Three survivors (partition 92, top 12 and 27) can't be shown at a
+  port, as read from the RTL, not proved. At one other seed (run once) both
+  levels missed the bar of the whole draw with the design's own bench.
+- `base` keeps its grid, so its merged grid reads 99.81% of the limit per
+  square micron of cut over the map SRAM (listed, not judged for `base`).
+- The compact release's `make signoff` (R19) was stopped after its layout by a
+  stray output folder of a stopped run in the build folder; the top's sign-off
+  and the later stages were run again by hand with the same commands
+  (`runs/signoff_cep_top.rst`, Run R19).
 
 ## Hand-off
 
@@ -129,13 +158,22 @@ run, commit and SHA-256: the top's GDS with the partitions merged and the
 partition's own, LEF abstracts with pins, obstructions and supply pins (the
 top's ten TopMetal2 taps), Liberty models at the slow, typical and fast
 corners written one corner a session, netlists with and without supply pins,
-SPEF at the maximum and minimum RC corners, and the SDC of each mode as
-sign-off reads it. `make handoff-check` holds each model to its routed
+SPEF at the maximum and minimum RC corners, the SDC of each mode as sign-off
+reads it, and `spares.tsv`, the table of every spare cell (name, cell, level,
+place and orientation) from the routed DEFs. `make handoff-check` holds each model to its routed
 database on one input and one output port at slow and fast (within 25 ps; the
-final run's largest difference is 1.3 ps). `make signoff` runs it last,
+largest difference of R19 is 2.2 ps). `make signoff` runs it last,
 after the partition's models, which it builds first for the top.
 
 ## Using it
+
+Every target builds the outline named by `VARIANT` (`compact` unless given),
+whose layout databases stand in `build/LEVEL/results/ihp-sg13g2/LEVEL/VARIANT`
+and whose sign-off configurations take the same name as `[vars] variant`
+(`signoff run signoff/cep_top.toml -D variant=base`). Release 1.1's outline is
+rebuilt and judged against its records by
+
+    make signoff VARIANT=base SIGNOFF_RECORD=
 
 The test command is
 
@@ -153,8 +191,8 @@ levels.
 | `make signoff` | every level from a clean checkout to GDS, both whole sign-off runs and the project's own checks, side by side where they can run so; stage times in `build/signoff/stages.txt` |
 | `make synth-quad synth-top` | synthesis of each level |
 | `make place-quad abstract-quad place-top` | floorplan to placement, the partition's views, then the top (which needs the partition's sign-off and models) |
-| `make check-quad check-top` | floorplan and scan targets of the placed design |
-| `make picture-quad picture-top` | the placed pictures in `doc/images` |
+| `make check-quad check-top` | floorplan and scan targets of the placed design, spare cells included |
+| `make picture-quad picture-top congestion-quad` | the placed pictures and the partition's Metal5 congestion map in `doc/images` (names carry the variant, except `base`'s) |
 | `make equiv-quad` | equivalence of the partition's netlist and RTL |
 | `make early-quad early-top` | early sign-off on the placed partition and the top's netlist |
 | `make cts-quad route-quad final-quad eco-quad views-quad` | the partition's clock tree, routing, GDS, late repair and views |
@@ -167,8 +205,8 @@ levels.
 | `make merged-grid picture-drop` | drop and current density on the merged grid of both levels (two solvers) at 125 C with the hand-off figures at 1.25 x peak, and the drop map |
 | `make antenna-strict` | layer-by-layer antenna rules on the top's merged GDS |
 | `make min-area-recheck` | the metal under each minimum-area marker of the top's drc, measured in the merged GDS |
-| `make handoff handoff-check` | the hand-off views and their manifest, and the models against the routed databases |
-| `make picture-routed` | the routed pictures in `doc/images` |
+| `make handoff handoff-check` | the hand-off views, the spare cell table and their manifest, and the models against the routed databases |
+| `make picture-routed picture-routed-quad` | the routed pictures in `doc/images` |
 | `make rate` | the crossbar rate table of the cycle model |
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -190,6 +228,6 @@ names a particular tool is kept in `tools/`.
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions of each level |
 | `runs/` | run records |
-| `scripts/` | the project's own checks and generators: floorplan, trunk, flat timing, electromigration, merged grid and drop map, minimum area, antenna test input, hand-off manifest and model check, integration tables |
+| `scripts/` | the project's own checks and generators: floorplan and spare cells, strip density, spare table, trunk, flat timing, electromigration, merged grid and drop map, minimum area, antenna test input, hand-off manifest and model check, integration tables |
 | `tools/` | tool-specific scripts, make includes and versions |
 | `doc/` | specification, interface, integration notes, design review, pictures |
