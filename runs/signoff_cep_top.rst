@@ -94,8 +94,8 @@ Release 1.2
 
 The same checkout of commit af2d026 then ran ``signoff run
 signoff/NAME.toml --release`` at both levels, each with its own output
-folder, the top's beside the partition's and then beside a run of the
-continuous integration (32 and 28 minutes)::
+folder, the partition's beside the top's sign-off (32 minutes) and the top's
+beside a run of the continuous integration (28 minutes)::
 
    SIGNOFF PASS cep_quad-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS cep_top-compact: 31 passed; not applicable: frozen, rebuilt, faults
