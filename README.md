@@ -25,9 +25,13 @@ ended in `SIGNOFF PASS cep_quad-compact` (run Q17, 29 checks) and
 project's own checks passing on the same outputs. The release runs of that
 checkout (`signoff run signoff/NAME.toml --release`) ended in
 `SIGNOFF PASS cep_quad-compact: 30 passed` and
-`SIGNOFF PASS cep_top-compact: 31 passed`. `signoff/pending` is empty.
-The `make signoff` was stopped once, after both layouts and the partition's sign-off, by a stray output folder of a stopped run in its build folder, and its remaining stages were run again by hand with the same commands (Sign-off of cep_top, Run R19). The records are `runs/signoff_cep_quad.rst` and
-`runs/signoff_cep_top.rst`, and the outline's own records are
+`SIGNOFF PASS cep_top-compact: 31 passed`. `signoff/pending` is empty. The
+`make signoff` was stopped once, after both layouts and the partition's
+sign-off, by a stray output folder of a stopped run in its build folder, and
+its remaining stages were run again by hand with the same commands (Sign-off
+of cep_top, Run R19). The continuous integration (`.ci/run` in a clean clone
+of commit `b14917e` with an empty HOME) passed its three groups in 953 s. The
+records are `runs/signoff_cep_quad.rst` and `runs/signoff_cep_top.rst`, and the outline's own records are
 `runs/top_compact.rst`, `runs/partition_backend.rst` (Compact outline) and
 `runs/spares.rst`.
 
