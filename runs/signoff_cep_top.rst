@@ -128,6 +128,13 @@ grid lists its worst via per square micron of cut at 99.81% (VDD TopVia1 over
 the map SRAM of ``u_quad0``), which the base outline does not judge. The run
 took 77 minutes beside other runs.
 
+The shared layout scripts changed after commit 1785115 (the partition
+diodes, the late repair and flat timing), each behind a setting or a cell
+that only the compact outline has. On commit d890e9e the base top was built
+again from its placement through the late repair
+(``make VARIANT=base cts-top global-route-top route-top final-top eco-top``),
+and its final DEF and netlist are byte for byte R14's.
+
 Run R17
 -------
 
