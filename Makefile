@@ -10,6 +10,9 @@ VARIANT ?= compact
 export VARIANT
 VARIANT_FLAG = -D variant=$(VARIANT)
 
+# patched copy of the sources for release 1.3's change
+ECO_SOURCE := build/eco/source
+
 export FLOW_HOME PDK_ROOT
 
 -include tools/synth.mk
@@ -39,6 +42,25 @@ bench-top:
 	$(SIGNOFF) run signoff/cep_top.toml $(VARIANT_FLAG) --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_top
 
 mutants: mutants-quad mutants-top
+
+# release 1.3: the map error flag, a metal-only change of the compact top
+# The frozen sources stay as they are: the patches in eco/ are applied to a
+# copy in the build folder, which the change's synthesis, bench and sign-off
+# read. A patch that does not apply exactly stops the build.
+ECO_PATCHES := eco/rtl.patch
+
+.PHONY: eco-source bench-eco
+eco-source: $(ECO_SOURCE)/patched
+
+$(ECO_SOURCE)/patched: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+bench-eco: eco-source
+	$(SIGNOFF) run signoff/cep_top-eco.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_eco
 
 # early sign-off: the partition on its placed DEF, the top on its netlist
 QUAD_PLACED_DEF := build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/3_place.odb.def
