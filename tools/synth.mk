@@ -31,6 +31,17 @@ $(SYNTH_DIR)/cep_top/cep_top.v: $(TOP_RTL) designs/cep_top.json constraints/cep_
 	$(GATESYN) tools/synth.tcl cep_top $(@D) -blackbox cep_quad $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
 	grep -h "FLOW-040" $(@D)/synth.log || true
 
+# top with the map error flag, from the patched copy (make eco-source)
+ECO_TOP_RTL = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+
+.PHONY: synth-eco
+synth-eco: $(SYNTH_DIR)/cep_top_eco/cep_top.v
+
+$(SYNTH_DIR)/cep_top_eco/cep_top.v: $(ECO_SOURCE)/patched designs/cep_top_eco.json constraints/cep_top.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl cep_top $(@D) -blackbox cep_quad $(ECO_TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040" $(@D)/synth.log || true
+
 # equivalence of the partition's netlist with its RTL
 # The checker refuses paths through links and inputs in its working folder, so it
 # runs in the real folder with its inputs one level below.
