@@ -133,3 +133,36 @@ figure = "aspect"
 value = "die_width_um / die_height_um"
 min = 1.55
 max = 1.65
+
+# the change is metal-only on release 1.2's routed top
+[frozen]
+start = "$results/compact/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+# Metal1 is not held: every pin that the change joins is reached by a Via1,
+# whose landing is Metal1 (21 such vias in the trial on release 1.2's
+# database). The changed nets are routed on Metal2 to Metal5 and never reach
+# TopMetal1, so it is held with the supply straps above it.
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "release 1.3 changes the top's wiring only, from the spare cells of release 1.2"
+
+# the change's own goals: no cell added, removed, moved or resized, and no
+# net rerouted beyond the stage's own list (map_error_nets.txt, 26 nets)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 26

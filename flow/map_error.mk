@@ -1,0 +1,25 @@
+# Release 1.3: the map error flag as a metal-only change of the compact top.
+# The change is a stage of its own (flow variant compact_eco), which starts
+# from a copy of the compact top's final database and never writes into the
+# compact folders. The partition stays release 1.2's.
+
+ECO_VARIANT := compact_eco
+ECO_START := build/cep_top/results/ihp-sg13g2/cep_top/compact
+ECO_RESULTS := build/cep_top/results/ihp-sg13g2/cep_top/$(ECO_VARIANT)
+ECO_REPORTS := build/cep_top/reports/ihp-sg13g2/cep_top/$(ECO_VARIANT)
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/cep_top/config.mk FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(PROJECT)/build/cep_top \
+  -o $(PROJECT)/$(ECO_RESULTS)/1_2_yosys.v -o $(PROJECT)/$(ECO_RESULTS)/1_2_yosys.sdc
+
+.PHONY: eco-top eco-timing-top
+
+# the change, then the final report, DEF and merged GDS of the changed top
+eco-top:
+	test -e $(ECO_START)/6_final.odb || { echo "eco-top: build the compact top first (make VARIANT=compact ... gds-top)"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) build/cep_top/logs/ihp-sg13g2/cep_top/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/cep_top/map_error_eco.tcl RUN_LOG_NAME_STEM=7_map_error
+	$(ECO_FLOW) do-6_report
+	$(ECO_FLOW) do-gds
