@@ -23,3 +23,16 @@ eco-top:
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/cep_top/map_error_eco.tcl RUN_LOG_NAME_STEM=7_map_error
 	$(ECO_FLOW) do-6_report
 	$(ECO_FLOW) do-gds
+
+# the change's paths in every mode at the slow and fast corners, on the start
+# database (before) and on the changed one (after)
+MAP_ERROR_MODES := func shift capture mbist
+eco-timing-top:
+	for mode in $(MAP_ERROR_MODES); do \
+	  (echo "set ::SIGNOFF_MODE $$mode"; cat $(TOP_SDC)) > $(ECO_RESULTS)/7_$$mode.sdc || exit 1; \
+	  for state in before:6_eco_start.odb after:6_final.odb; do \
+	    $(ECO_FLOW) run MAP_ERROR_MODE=$$mode MAP_ERROR_LABEL=$${state%%:*} MAP_ERROR_DB=$${state##*:} \
+	      RUN_SCRIPT=$(PROJECT)/flow/cep_top/map_error_timing.tcl RUN_LOG_NAME_STEM=7_map_error_timing_$${state%%:*}_$$mode || exit 1; \
+	  done; \
+	done
+	cat $(ECO_REPORTS)/7_map_error_timing_*.rpt
