@@ -159,7 +159,10 @@ Errors. A packet is discarded and counted as one packet error when
   written, the rest up to ``host_last`` are dropped).
 
 MAP entries take effect as they arrive, so after an error in a MAP packet the
-map holds a mix of new and old entries, and the host must load it again.
+map holds a mix of new and old entries, and the host must load it again. From
+release 1.3 on, such an error also sets the map error flag, which the next
+frame reports in its trailer (see `Readout frame`_). Every packet error, MAP
+errors included, still counts once in errors.
 
 ``host_ready`` is 0 during reset, in memory test mode, while a MAP entry waits
 for its partition, while a READOUT runs and while a CLEAR runs.
@@ -176,9 +179,12 @@ ox, oy          0, 0        WINDOW
 counted         0           +1 per accumulated event, 32 bits
 dropped         0           +1 per dropped position, 32 bits
 errors          0           +1 per packet error, 16 bits
+map error       0           MAP packet error, 1 bit (release 1.3)
 ==============  ==========  ========================================
 
-The counters saturate and are cleared by CLEAR and by a core reset. MODE,
+The counters saturate and are cleared by CLEAR and by a core reset. The map
+error flag is set and cleared as given with the frame's trailer (see
+`Readout frame`_). MODE,
 WINDOW and START take effect in the cycle after their header moves. MODE then
 applies to events that reach a partition's sums after the change; events
 already past that point may be taken in either mode. WINDOW applies to
@@ -238,16 +244,53 @@ A frame has 512 N data words in raster order, then three trailer words. Data
 word i (i = 0 to 512 N - 1) holds bins (2p, y) in bits 15:0 and (2p + 1, y)
 in bits 31:16, with y = i div 8N and p = i mod 8N.
 
-=======  ==========================================================  ===========
-word     contents                                                    ``ro_last``
-=======  ==========================================================  ===========
-T0       counted                                                     0
-T1       dropped                                                     0
-T2       abort flag [31], errors [15:0], other bits 0                1
-=======  ==========================================================  ===========
+=======  ===============================================================  ===========
+word     contents                                                         ``ro_last``
+=======  ===============================================================  ===========
+T0       counted                                                          0
+T1       dropped                                                          0
+T2       abort flag [31], map error [30], errors [15:0], other bits 0     1
+=======  ===============================================================  ===========
 
 Counted, dropped and errors are the values when the last data word was read.
 Frames follow each other in the order of their READOUT packets.
+
+Map error flag. T2 bit 30 tells the host that a MAP packet failed since the
+previous frame's trailer, so that it knows a map must be loaded again, which
+the error count alone cannot show. The bit exists in release 1.3, the
+metal-only change of the compact outline. Releases 1.1 and 1.2 give 0 there.
+Bits 29:16 of T2 are 0 in every release. The flag changes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - map error flag
+   * - A MAP packet is counted as a packet error: its header carries
+       ``host_last``, it ends before its count, or it has more words than its
+       count.
+     - set to 1
+   * - T2 of a frame is loaded towards the readout FIFO, after the frame's
+       last data word was read.
+     - T2 bit 30 takes the flag's value, and the flag is cleared
+   * - core reset
+     - cleared
+   * - any other packet error (opcode 0 or 7 to 15, a one-word packet
+       without ``host_last``)
+     - unchanged
+   * - CLEAR, memory test, readout reset, a READOUT that ends without a frame
+     - unchanged
+
+Because the host stream takes nothing while a READOUT runs, a frame's bit 30
+is 1 exactly when a MAP packet failed after the previous frame's READOUT and
+the last core reset, and before its own READOUT. A READOUT that ends without a
+frame leaves the flag for the next frame. For the same reason a set and a
+clear never fall in one cycle. If they did, the set would win.
+
+CLEAR leaves the flag alone because it does not touch the map. The usual
+start of a run (START 0, CLEAR, WINDOW, START 1) therefore does not hide a
+MAP error from the next frame.
 
 Resets
 ------
@@ -258,11 +301,16 @@ acts from its port at once; the function is otherwise unchanged.
 
 Core reset. The partitions, the host decoder, the configuration, the
 counters and the accumulation pipeline go to their reset state; ``ev<q>_ready``
-and ``host_ready`` are 0. The SRAM contents stay. A frame is open on the
-readout side from its first word on ``ro_*`` until the word with ``ro_last``
-moves. If a frame is open, the readout side keeps the word on its outputs until
-it moves, then ends the frame with three aborted trailer words: T0 and T1 are 0,
-T2 has the abort flag and errors 0, and the last carries ``ro_last``. This
+and ``host_ready`` are 0. The SRAM contents stay. The map error flag is
+cleared, so a core reset in the middle of a MAP packet leaves a mix of new and
+old entries that no trailer reports. A host that resets the core must load the
+maps again.
+
+A frame is open on the readout side from its first word on ``ro_*`` until the
+word with ``ro_last`` moves. If a frame is open, the readout side keeps the
+word on its outputs until it moves, then ends the frame with three aborted
+trailer words: T0 and T1 are 0, T2 has the abort flag and 0 in every other
+bit (map error and errors included), and the last carries ``ro_last``. This
 holds also when the word on the outputs was the frame's own T0 or T1, so such a
 frame is three words longer. If the word on the outputs was the frame's own T2,
 the frame ends normally. Words that had not reached the outputs are discarded.
@@ -273,6 +321,14 @@ Readout reset. ``ro_valid`` falls at once and the frame is cut without a
 trailer. The core side abandons a READOUT in progress, discards what it had not
 sent, and accumulation goes on. ``ro_valid`` stays 0 until both domains are out
 of reset; the next READOUT gives a whole frame.
+
+A readout reset does not change the map error flag, but a frame that it cuts
+after the frame's T2 was loaded towards the readout FIFO loses that report,
+because the load cleared the flag. If the frame is cut before that load, the
+flag is kept for the next frame. The two cases cannot be told apart at the
+ports. After a cut frame, the next frame's bit 30 is therefore 1 if a MAP
+packet failed after the cut frame's READOUT. If MAP packets failed only
+between the previous frame's READOUT and the cut frame's, it may be 0 or 1.
 
 The ready outputs of a domain rise within four clock edges after its reset
 port is released, and a transfer is accepted in the first cycle in which they
@@ -288,7 +344,9 @@ words of all zeros and all ones. ``mbist_done`` rises when every SRAM has
 finished and holds, with the fail bits, until ``mbist_mode`` falls or the next
 start. ``mbist_fail`` bit q is the map SRAM of partition q and bit 4 + b bank
 b. A core reset ends a test in progress and clears ``mbist_done`` and
-``mbist_fail``. The test destroys the map and the counts. In memory test mode the event and
-host streams take nothing. A frame in progress pauses: a word already on the
-readout outputs stays until it moves, and no further word is offered until
-``mbist_mode`` falls.
+``mbist_fail``. The test destroys the map and the counts. It does not set the
+map error flag, because it destroys every map by design and is started from
+the ports, so the maps must be loaded after it in any case. In memory test
+mode the event and host streams take nothing. A frame in progress pauses: a
+word already on the readout outputs stays until it moves, and no further word
+is offered until ``mbist_mode`` falls.
