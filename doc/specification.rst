@@ -666,6 +666,98 @@ delay-cell rows along the banks' pin edges: 46 modules of 14 cells, whose
 46 flops are stitched into the ``clk`` chains (12 chains of 484 flops and the
 ``ro_clk`` chain of 78).
 
+Functional ECO: map error flag
+------------------------------
+
+Release 1.3 adds one function to the compact top, the map error flag, as a
+metal-only change of release 1.2's routed top (run R19) built from its spare
+cells. A packet error in a MAP packet leaves the map with a mix of new and old
+entries, but the error count does not tell it from any other packet error. The
+flag is set by such an error and read out in bit 30 of the next frame's T2,
+which clears it. The host then knows when a map must be loaded again. Its full
+definition, with the events that set and clear it, is given in Glockner-CEP
+interface, section Readout frame. The partition does not change, and its
+release 1.2 layout, views and sign-off stand for release 1.3. ``base`` has no
+spare cells and gets no ECO.
+
+The frozen RTL, testbench, reference model and scripts stay as they are, so
+that make still builds release 1.2 byte for byte and signs it off as before.
+The change to the RTL (host decoder, top wiring and readout stage), to the
+model and to the testbench stands as patches in ``eco/``. ``make eco-source``
+copies ``rtl/``, ``tb/`` and ``model/`` into the build folder and applies the
+patches to the copy with no fuzz, and a patch that does not apply exactly
+stops the build. ``make synth-eco`` synthesizes the patched top with the
+top's own synthesis script. That netlist is the reference for equivalence, and
+the fan-in cones of its new register and of T2 bit 30 give the logic to build.
+No tool computes the patch, and the ECO builds it by hand from spare cells.
+
+The ECO is a layout stage of its own, the flow variant ``compact_eco`` with its
+own result folder. It starts from a copy of release 1.2's final top database
+and never writes into the folder of ``compact``. It finds every net it needs by
+query and stops with an error when one is missing. It disconnects the inputs
+of the spare cells that it takes into use from their tie cells, connects them,
+and cuts the one readout net that the mux takes over. It then routes only the
+changed nets, with the wiring of every other net held, repairs antennas with
+layer jumpers only, and writes the database, the DEF and the merged GDS. No
+antenna diode is used, because it would add a cell and change the base
+layers. The tie cells stay placed.
+
+The logic is taken from the synthesized patched RTL and written from register
+pins and ports only, never from generated net names. "D of" a register means
+the net on that register's D pin in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - term
+     - logic
+   * - MAP opcode
+     - NOT ``host_data[31]`` AND NOT ``host_data[30]`` AND NOT
+       ``host_data[29]`` AND ``host_data[28]``
+   * - set
+     - D of ``u_host.packet_error`` AND (``u_host.state[0]`` OR MAP opcode)
+   * - select
+     - D of ``u_readout.fifo_wr_data[32]``
+   * - clear
+     - select AND D of ``u_readout.fifo_wr_en``
+   * - flag D
+     - set OR (flag AND NOT clear), in one a21o
+   * - T2 bit 30
+     - mux2 of the old D of ``u_readout.fifo_wr_data[30]`` (select 0) and the
+       flag (select 1), driving that D pin
+
+No register holds the opcode, so a failing MAP header is decoded from the
+host port. The host decoder's state is encoded HEADER 0, ENTRIES 1, DISCARD 2
+and COMMAND 3. A packet error is raised only in the header and entries
+states, where ``state[0]`` is 1 exactly in the entries state, and
+``state[0]`` stands for that state in the set term. The select is the last
+flag of the stage word, which is 1 exactly for T2. The stage register is
+behind a clock gate, and its D input also shows T2's form in cycles in which
+nothing is loaded (while T2 waits to be loaded, and just after it).
+The clear therefore also takes the stage's load enable, which is the D input
+of ``fifo_wr_en``. The flag's clock is not gated, and the a21o holds its
+value. Set wins over clear there, as in the patched RTL, although the two
+never meet.
+
+The gates are inverters, NOR2, NAND2, an a21o and a mux2 of the spare modules.
+The flag register is a spare module's scan flop, which is already clocked from
+the tree, reset by the core reset and on a scan chain. Only its D input is
+rewired, and its clock, reset, scan enable and chain stay as in release 1.2.
+It becomes a register behind the host input ports. It is therefore chosen by
+its clock arrival in release 1.2, within the port registers' skew window, and
+the new paths are timed on a copy of release 1.2's database in every mode at
+both corners before the choice is fixed. A module's buffer may serve as a hold
+delay.
+
+The change has its own sign-off configuration, ``cep_top-eco``, which takes
+the top's locked limits unchanged and reads the patched copy. Equivalence
+compares the ECO netlist with the synthesized patched RTL, and the RTL check
+compares it with the patched RTL. The spare flop in use now reaches functional
+logic, so it is in the proofs, unlike the unused ones. The testbench, coverage
+and mutants run on the patched RTL with the patched testbench at the locked
+bars. Release 1.2's own sign-off of ``compact`` runs unchanged beside it.
+
 Clock tree
 ----------
 
