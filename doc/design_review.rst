@@ -247,3 +247,104 @@ began.
        views.
      - Spare table of the hand-off; hand-off views and model check of the
        compact release
+
+Map error flag
+--------------
+
+The functional change of release 1.3 (Glockner-CEP specification, section
+Functional ECO: map error flag) was checked the same way against release
+1.2's RTL, interface, spare cells, late repair stage and sign-off
+configuration before the change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR17
+     - A MAP packet to quadrant 0 with a count of 512 ends after 100 entries
+       and sets the flag. The host then starts a run as the interface
+       advises (START 0, CLEAR, WINDOW, START 1), the CLEAR clears the flag
+       with the counters, and the next frame's T2 bit 30 reads 0 while 412
+       entries of map 0 are still old.
+     - high
+     - CLEAR leaves the flag alone, since it does not touch the map. The
+       flag reports MAP errors since the previous frame's trailer and is
+       cleared when T2 is loaded towards the readout FIFO and by a core
+       reset. A frame that a readout reset cuts after its T2 was loaded
+       loses that report, and the interface says so.
+     - Bench test ``map_error`` of the patched testbench: a MAP error
+       followed by CLEAR and READOUT (bit 30 is 1), two frames in a row (1,
+       then 0), and a MAP error on each of its three paths. Not yet run.
+   * - DR18
+     - No register holds the MAP opcode, so a failing MAP header can only be
+       told from the opcode bits at the port. The flag on the ungated clock
+       needs a hold term. A readout select taken from the trailer counter
+       alone puts the flag in place of read data bit 30 when a bank read
+       completes in the trailer state, where equivalence fails. The logic
+       needs about fifteen cells and 35 to 40 nets, more than the gates of
+       one spare module.
+     - high
+     - The logic is written from register pins and ports only. The select
+       is the D input of the stage's last-flag register, which is 1 exactly
+       for T2. Three spare modules are budgeted, and the goal on rerouted
+       nets is the ECO's own list of changed nets.
+     - Equivalence of the ECO netlist with the synthesized patched RTL and
+       the RTL check with the patched RTL, in the sign-off of
+       ``cep_top-eco``, with its frozen figures against their goals. Not
+       yet run.
+   * - DR19
+     - The set term runs from ``host_data[31:28]`` through about five spare
+       gates into the spare flop, which becomes a register behind the host
+       ports. The host inputs already needed hold repair, routing alone has
+       moved hold by up to 0.16 ns, release 1.2's top has +0.065 ns of hold
+       at the fast corner, and the skew check holds port registers near the
+       mean clock arrival. A spare flop on a late leaf fails hold or skew,
+       and the ECO may neither add a cell nor change the tree.
+     - high
+     - The spare flop is chosen by its clock arrival in release 1.2, within
+       the port registers' skew window. The new paths are timed on a copy
+       of release 1.2's database in every mode at both corners before the
+       choice is fixed, and a module's buffer may serve as a hold delay.
+     - The timing trial on a copy of release 1.2's database (ECO record),
+       and the timing and clocks checks of the ECO's sign-off. Not yet run.
+   * - DR20
+     - Built like the late repair stage, which writes its result in place,
+       the ECO would overwrite the compact top's final database. Release
+       1.2's own sign-off would then judge the layout of 1.3 against the RTL
+       and bench of 1.2 (the RTL check fails at the stage's bit 30, the gate
+       simulation at a trailer that follows a MAP error), and the frozen
+       start would be the file that the ECO had changed.
+     - high
+     - The ECO has its own flow variant (``compact_eco``) and result folder,
+       started from a copy of release 1.2's final database, and its own
+       sign-off configuration ``cep_top-eco``, which the lock takes as a
+       variant of ``cep_top``. Release 1.2's merged GDS gets a checksum per
+       layer in its record, so that a rebuilt start is shown equal to the
+       released masks.
+     - Release 1.2's sign-off and the ECO's sign-off in the same
+       ``make signoff``, and the layer-by-layer comparison of the merged GDS
+       before and after the ECO. Not yet run.
+   * - DR21
+     - Minor points. A core reset in a MAP packet leaves a mixed map with
+       the flag at 0, and the memory test does not set the flag. Neither was
+       stated. The usual ECO round destroys and reroutes every touched net,
+       port nets included, and may route on TopMetal1. Antenna repair with
+       diodes adds cells and changes base layers. Using the NAND2 and NOR2
+       gates of a module can leave a tie cell without a load, while the
+       spare check reads only the placed DEF. "Metal1 if the router allows"
+       cannot be written as a frozen layer.
+     - low
+     - The interface states both outcomes with their reason. The held
+       layers are decided by the timing trial and written into the frozen
+       table, with the reason, before the first sign-off run. Antennas are
+       fixed with layer jumpers only. The spare check reads the ECO's DEF
+       with the list of spares that the ECO took into use.
+     - Glockner-CEP interface, sections Resets and Memory test. Not yet
+       run: the timing trial (ECO record), the spare check on the ECO's DEF
+       with the list of used spares, and the layer comparison of the merged
+       GDS.
