@@ -48,20 +48,32 @@ mutants: mutants-quad mutants-top
 # The frozen sources stay as they are: the patches in eco/ are applied to a
 # copy in the build folder, which the change's synthesis, bench and sign-off
 # read. A patch that does not apply exactly stops the build.
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch
+ECO_INPUTS := $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
 
-.PHONY: eco-source bench-eco
+# The model's case files are generated from the model, so they are copied and
+# patched with it.
+# $(1) folder, $(2) patches
+define eco_copy
+	rm -rf $(1)
+	mkdir -p $(1)/tests
+	cp -r rtl tb model $(1)/
+	cp -r tests/cases $(1)/tests/
+	for patch in $(2); do patch -d $(1) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $(1)/patched
+endef
+
+.PHONY: eco-source bench-eco model-test-eco
 eco-source: $(ECO_SOURCE)/patched
 
-$(ECO_SOURCE)/patched: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -F 0 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+$(ECO_SOURCE)/patched: $(ECO_PATCHES) $(ECO_INPUTS)
+	$(call eco_copy,$(ECO_SOURCE),$(ECO_PATCHES))
 
 bench-eco: eco-source
 	$(SIGNOFF) run signoff/cep_top-eco.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_eco
+
+model-test-eco: eco-source
+	$(PYTHON) -m pytest -q $(ECO_SOURCE)/model
 
 # early sign-off: the partition on its placed DEF, the top on its netlist
 QUAD_PLACED_DEF := build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/3_place.odb.def
