@@ -48,7 +48,7 @@ mutants: mutants-quad mutants-top
 # The frozen sources stay as they are: the patches in eco/ are applied to a
 # copy in the build folder, which the change's synthesis, bench and sign-off
 # read. A patch that does not apply exactly stops the build.
-ECO_PATCHES := eco/rtl.patch eco/model.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_INPUTS := $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
 
 # The model's case files are generated from the model, so they are copied and
@@ -63,7 +63,7 @@ define eco_copy
 	touch $(1)/patched
 endef
 
-.PHONY: eco-source bench-eco model-test-eco
+.PHONY: eco-source eco-unpatched bench-eco model-test-eco
 eco-source: $(ECO_SOURCE)/patched
 
 $(ECO_SOURCE)/patched: $(ECO_PATCHES) $(ECO_INPUTS)
@@ -74,6 +74,14 @@ bench-eco: eco-source
 
 model-test-eco: eco-source
 	$(PYTHON) -m pytest -q $(ECO_SOURCE)/model
+
+# the change's testbench and model on the frozen RTL, where the map error
+# cases must fail (make bench-eco-unpatched)
+ECO_UNPATCHED := build/eco/unpatched
+eco-unpatched: $(ECO_UNPATCHED)/patched
+
+$(ECO_UNPATCHED)/patched: $(ECO_PATCHES) $(ECO_INPUTS)
+	$(call eco_copy,$(ECO_UNPATCHED),$(filter-out eco/rtl.patch,$(ECO_PATCHES)))
 
 # early sign-off: the partition on its placed DEF, the top on its netlist
 QUAD_PLACED_DEF := build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/3_place.odb.def

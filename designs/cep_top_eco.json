@@ -73,7 +73,7 @@
       "+test=core_reset",
       "+test=readout_reset",
       "+test=mbist",
-      "+test=host_errors",
+      "+test=host_errors,map_error",
       "+test=subpixel"
     ]
   },
