@@ -174,3 +174,25 @@ mbist-rtl: $(call sim_design_files,cep_top) $(MBIST_BENCH)
 	@set -u; status=0; \
 	$(call mbist_run,$(MBIST_DIR)/rtl,$(call sim_design_files,cep_top),-D MBIST_RTL); \
 	echo "mbist-rtl: exit $$status"; exit $$status
+
+# The change's testbench on the frozen RTL, from the copy that make
+# eco-unpatched patches without the RTL change. The map error cases must fail
+# there on T2 alone, so the target passes only when the run fails and every
+# ERROR line is a T2 that expected bit 30 and saw it clear, the rest equal.
+# ECO_BENCH_RTL=build/eco/source runs the same bench on the changed RTL.
+ECO_BENCH_DIR ?= $(SIM_DIR)/eco_unpatched
+ECO_BENCH_RTL ?= $(ECO_UNPATCHED)
+ECO_BENCH_FILES = $(subst $(ECO_SOURCE)/,$(ECO_BENCH_RTL)/,$(call sim_design_files,cep_top_eco))
+
+.PHONY: bench-eco-unpatched
+bench-eco-unpatched: eco-unpatched
+	@set -u; dir=$(ECO_BENCH_DIR); status=0; mkdir -p $$dir; \
+	$(SIM_RUN) --top cep_tb $(KIT_MODELS) $(ECO_BENCH_FILES) $(ECO_UNPATCHED)/tb/cep_tb.sv \
+	  +test=map_error > $$dir/sim.log 2>&1; \
+	grep -E "^(map error case|ERROR|BENCH)" $$dir/sim.log || tail -n 8 $$dir/sim.log; \
+	flag_misses=$$(grep -cE "^ERROR .*T2: expected 4([0-9a-f]{7}), seen 0\1$$" $$dir/sim.log); \
+	other_errors=$$(grep -E "^ERROR" $$dir/sim.log | grep -cvE "T2: expected 4([0-9a-f]{7}), seen 0\1$$"); \
+	grep -q "^BENCH FAIL" $$dir/sim.log || status=1; \
+	test $$flag_misses -gt 0 -a $$other_errors -eq 0 || status=1; \
+	echo "bench-eco-unpatched: $$flag_misses T2 without bit 30, $$other_errors other errors, exit $$status, log in $$dir"; \
+	exit $$status
