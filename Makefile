@@ -28,7 +28,7 @@ export FLOW_HOME PDK_ROOT
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
 # test command of the README
-test: model-test bench-quad bench-top
+test: model-test model-test-eco bench-quad bench-top bench-eco
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -70,7 +70,7 @@ $(ECO_SOURCE)/patched: $(ECO_PATCHES) $(ECO_INPUTS)
 	$(call eco_copy,$(ECO_SOURCE),$(ECO_PATCHES))
 
 bench-eco: eco-source
-	$(SIGNOFF) run signoff/cep_top-eco.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_eco
+	$(SIGNOFF) run signoff/cep_top-eco.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_eco
 
 model-test-eco: eco-source
 	$(PYTHON) -m pytest -q $(ECO_SOURCE)/model
@@ -140,7 +140,7 @@ signoff:
 	$(MAKE) --no-print-directory -j 3 signoff-stages
 	@cat $(SIGNOFF_STAGES); ! grep -v "exit 0$$" $(SIGNOFF_STAGES) | grep -q " exit "
 
-signoff-stages: stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
+signoff-stages: stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff $(ECO_STAGES)
 
 stage-layout-quad:
 	$(call stage_run,layout-quad,$(STAGE_MAKE) synth-quad && $(STAGE_MAKE) place-quad && $(STAGE_MAKE) views-quad)
@@ -176,3 +176,22 @@ stage-simulation: stage-layout-top
 
 stage-handoff: stage-signoff-quad stage-signoff-top
 	$(call stage_run,handoff,$(MAKE) -j 4 handoff)
+
+# release 1.3 on the compact top: the patched sources, the change on the
+# routed top, its sign-off and the project's own checks of its layout. Its
+# sign-off runs beside the compact top's, so it takes fewer jobs.
+ECO_STAGES := $(if $(filter compact,$(VARIANT)),stage-eco-checks)
+ECO_SIGNOFF_JOBS ?= 6
+
+.PHONY: stage-eco-source stage-layout-eco stage-signoff-eco stage-eco-checks
+stage-eco-source:
+	$(call stage_run,eco-source,$(STAGE_MAKE) eco-source synth-eco)
+
+stage-layout-eco: stage-layout-top
+	$(call stage_run,layout-eco,$(STAGE_MAKE) eco-top && $(STAGE_MAKE) eco-timing-top)
+
+stage-signoff-eco: stage-layout-eco stage-eco-source stage-signoff-quad
+	$(call stage_run,signoff-eco,$(SIGNOFF) run signoff/cep_top-eco.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/cep_top_eco)
+
+stage-eco-checks: stage-signoff-eco
+	$(call stage_run,eco-checks,$(STAGE_MAKE) eco-checks)

@@ -36,3 +36,10 @@ eco-timing-top:
 	  done; \
 	done
 	cat $(ECO_REPORTS)/7_map_error_timing_*.rpt
+
+# picture of the change, with the changed nets and the used spare modules
+.PHONY: picture-eco
+picture-eco:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PDK_LEFS) $(QUAD_VIEWS)/cep_quad.lef" PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
+	  PICTURE_SPARES=$(ECO_RESULTS)/map_error_spares.txt PICTURE_NETS=$(ECO_RESULTS)/map_error_nets.txt \
+	  PICTURE_PNG=doc/images/cep_top_eco_change.png openroad -gui -exit -no_init -no_splash $(PROJECT)/flow/picture_eco.tcl
