@@ -750,6 +750,45 @@ the new paths are timed on a copy of release 1.2's database in every mode at
 both corners before the choice is fixed. A module's buffer may serve as a hold
 delay.
 
+Three spare modules are used, the nearest to the logic that each part
+reads. The opcode decode lies beside the host decoder's state register, the
+set term and the flag beside the packet error register, and the clear term
+and the T2 bit beside the readout stage:
+
+=====================  ================  =========================================================
+module                 place (um)        cells used
+=====================  ================  =========================================================
+``spare_top_c02_r05``  (412.8, 854.3)    ``inv_1`` (NOT ``host_data[28]``), ``nor2_1`` (``host_data[31]``,
+                                         ``host_data[30]``), ``nor2_2`` (``host_data[29]``, NOT
+                                         ``host_data[28]``), ``a21o_1`` (MAP opcode OR ``state[0]``)
+``spare_top_c02_r07``  (412.8, 1156.7)   ``nand2_1`` and ``inv_1`` (set), ``a21o_1`` (flag D),
+                                         ``flop_1`` (the flag)
+``spare_top_c06_r09``  (1012.8, 1455.3)  ``nand2_1`` (NOT clear), ``mux2_1`` (T2 bit 30)
+=====================  ================  =========================================================
+
+The opcode bits are taken behind the input buffers of their ports, which are
+the only loads of the port nets. The ten cells are joined by 26 changed nets:
+eleven new ones, the eight tie nets of the three modules, the flag's Q net
+(the flop's scan chain net), the six register and port nets that the logic
+reads and the old D net of ``u_readout.fifo_wr_data[30]``. The stage lists
+them in ``map_error_nets.txt`` and the used spares in ``map_error_spares.txt``
+of its result folder. The mux2 of ``spare_top_c05_r09``, nearer the load
+register, was tried first. The router then moved two neighbouring nets, so
+the module beside the stage registers was taken instead (runs: Functional
+ECO).
+
+Every other net is held: the stage marks it dont_touch, routes the changed
+nets alone and stops with an error if any other net's wiring, or any cell,
+differs from the start. The router's top layer stays TopMetal1, because a
+lower one makes it route again every net with wire above it. The changed nets'
+global routes are limited to Metal2 to Metal4, but Metal5 still changes where
+the detailed routes use it and where old wires of the changed nets are
+removed, so Metal1 to Metal5 and Via1 to Via4 change. Metal1 changes where each joined
+pin is reached by a Via1, whose landing is Metal1. TopMetal1, TopVia1,
+TopMetal2 and TopVia2 are held, and the frozen table of ``cep_top-eco`` lists
+them with the ports, pins, pin order, outline, placement, base layers and
+clock tree.
+
 The change has its own sign-off configuration, ``cep_top-eco``, which takes
 the top's locked limits unchanged and reads the patched copy. Equivalence
 compares the ECO netlist with the synthesized patched RTL, and the RTL check
