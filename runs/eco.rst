@@ -96,7 +96,11 @@ changed layout (``signoff run signoff/cep_top-eco.toml --only slack,clocks``,
 run E3) passed 90 of 90 items in every mode and corner with R19's figures:
 setup +1.505 ns (``host_valid`` to ``u_host.run``), hold +0.065 ns at the
 fast corner, and +0.255 ns at the slow corner into the flag register's scan
-input, as in R19.
+input, as in R19. Its clocks check passed 32 of 32 items: the flag register
+is now one of 131 port registers of ``clk`` in the func mode (R19: 130), and
+the port skew is 0.227, 0.167 and 0.142 ns at the slow, typical and fast
+corners (R19: 0.227, 0.167, 0.142; at most 0.5 ns), still set by
+``u_accum.g_bank[6].u_bank.r_update``.
 
 Held layers
 -----------
