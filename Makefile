@@ -23,6 +23,7 @@ export FLOW_HOME PDK_ROOT
 -include flow/top.mk
 -include flow/em.mk
 -include flow/handoff.mk
+-include flow/layers.mk
 -include flow/map_error.mk
 
 .PHONY: test model-test rate bench-top bench-quad mutants ci

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: check_floorplan.py cep_quad|cep_top PLACED.def"""
+"""usage: check_floorplan.py cep_quad|cep_top PLACED.def [--used USED_SPARES]"""
 
 import math
 import os
@@ -186,7 +186,7 @@ def clock_domains(design, ports):
     return domain
 
 
-def check(level, def_path):
+def check(level, def_path, used=None):
     faults = []
     config = settings(level)
     limits = tomllib.loads((ROOT / "signoff" / f"{level}.limits.toml").read_text())
@@ -261,7 +261,7 @@ def check(level, def_path):
     report += chain_report
 
     # spare cells
-    spare_faults, spare_report = spares(design, config, sizes, macros, halo)
+    spare_faults, spare_report = spares(design, config, sizes, macros, halo, used)
     faults += spare_faults
     report += spare_report
     return faults, report
@@ -594,12 +594,21 @@ def spare_tiles(design, config, sizes, macros, halo):
     return areas, blocked
 
 
-def spares(design, config, sizes, macros, halo):
+def spares(design, config, sizes, macros, halo, used=None):
     """Spare modules: one in each tile with enough standard-cell area, each
     with the module's kinds and counts, inputs on tie cells within their
-    limits, outputs open, the flop clocked, reset and on a chain."""
+    limits, outputs open, the flop clocked, reset and on a chain. A spare on
+    the used list has its inputs and outputs on logic instead."""
     faults, report = [], []
     found = {n: c for n, c in design.components.items() if n.startswith("spare_")}
+    in_use = set(used or [])
+    for name in sorted(in_use):
+        if name not in design.components:
+            faults.append(f"used spare {name} is not in the DEF")
+        elif name not in found:
+            faults.append(f"used spare {name} is not a spare cell")
+    for name in sorted({n for n in used or [] if used.count(n) > 1}):
+        faults.append(f"used spare {name} is listed more than once")
     if "SPARE_PITCH" not in config:
         if found:
             faults.append(f"{len(found)} spare cells, but the level has no SPARE_PITCH")
@@ -669,13 +678,15 @@ def spares(design, config, sizes, macros, halo):
             net = design.net_of.get((name, tie_pin))
             loads = [end for end in design.nets.get(net, []) if end != (name, tie_pin)]
             load_cap = sum(pins.get((found.get(inst, (None,))[0], pin), 0.0) for inst, pin in loads)
-            if not loads:
+            # a tie whose loads were all taken into use is left without one
+            module = name.rsplit("_", 2)[0]
+            if not loads and not any(cell.startswith(module + "_") for cell in in_use):
                 faults.append(f"spare tie {name} drives nothing")
             if len(loads) > fanout_limit:
                 faults.append(f"spare tie {name} drives {len(loads)} pins, over {fanout_limit:.0f}")
             if load_cap > cap_limit:
                 faults.append(f"spare tie {name} drives {load_cap:.4f} pF, over {cap_limit} pF")
-            if any(not inst.startswith(name.rsplit("_", 2)[0]) for inst, _ in loads):
+            if name not in in_use and any(not inst.startswith(module) for inst, _ in loads):
                 faults.append(f"spare tie {name} drives a cell outside its module")
             continue
         inputs = [pin for (cell, pin) in pins if cell == master and pin not in ("Q", "X", "Y")]
@@ -685,13 +696,23 @@ def spares(design, config, sizes, macros, halo):
                 continue
             driver = [inst for inst, _ in design.nets.get(net, [])
                       if design.components.get(inst, (None,))[0] == tie]
-            if not driver:
+            if name in in_use:
+                if len(design.nets.get(net, [])) < 2:
+                    faults.append(f"used spare input {name}/{pin} is open")
+                elif driver and master.startswith("sg13g2_sdf"):
+                    faults.append(f"used spare flop {name} still has {pin} on a tie cell")
+            elif not driver:
                 faults.append(f"spare input {name}/{pin} is not on a tie cell")
+        loaded = []
         for out in ("Q", "X", "Y"):
             if out == "Q" and master.startswith("sg13g2_sdf"):
                 continue
-            if (name, out) in design.net_of:
+            if len(design.nets.get(design.net_of.get((name, out)), [])) > 1:
+                loaded.append(out)
+            if (name, out) in design.net_of and name not in in_use:
                 faults.append(f"spare output {name}/{out} is connected")
+        if name in in_use and not loaded and not master.startswith("sg13g2_sdf"):
+            faults.append(f"used spare {name} has no load on its output")
         if master.startswith("sg13g2_sdf"):
             flops += 1
             if config["SPARE_CLOCK_PORT"] not in domain.get(name, set()):
@@ -701,6 +722,14 @@ def spares(design, config, sizes, macros, halo):
                 faults.append(f"spare flop {name} is not on the level's main reset")
     report.append(f"spares: {len(tiles)} modules in {len(expected)} tiles of {pitch:.0f} um, "
                   f"{len(found)} cells, {flops} flops")
+    if used is not None:
+        free = {}
+        for name, (master, *_rest) in sorted(found.items()):
+            match = re.fullmatch(rf"{prefix}c\d+_r\d+_(\w+)_\d+", name)
+            if match and master != tie and name not in in_use:
+                free[match.group(1)] = free.get(match.group(1), 0) + 1
+        report.append(f"spares: {len(in_use & set(found))} used, free "
+                      + ", ".join(f"{kind} {free.get(kind, 0)}" for kind in kinds))
     return faults, report
 
 
@@ -715,15 +744,31 @@ def reset_root(design, net):
     return net
 
 
+def read_used(level, path):
+    """Names of the spares taken into use, one a line; blank lines and lines
+    starting with # are skipped."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        print(f"{level}: FAIL cannot read the used spares {path}: {error}")
+        sys.exit(1)
+    return [line.strip() for line in lines if line.strip() and not line.lstrip().startswith("#")]
+
+
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("cep_quad", "cep_top"):
+    arguments = sys.argv[1:]
+    used = None
+    if len(arguments) == 4 and arguments[2] == "--used":
+        used = read_used(arguments[0], arguments[3])
+        arguments = arguments[:2]
+    if len(arguments) != 2 or arguments[0] not in ("cep_quad", "cep_top"):
         sys.exit(__doc__)
-    faults, report = check(sys.argv[1], sys.argv[2])
+    faults, report = check(arguments[0], arguments[1], used)
     for line in report:
-        print(f"{sys.argv[1]}: {line}")
+        print(f"{arguments[0]}: {line}")
     for fault in faults:
-        print(f"{sys.argv[1]}: FAIL {fault}")
-    print(f"{sys.argv[1]}: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
+        print(f"{arguments[0]}: FAIL {fault}")
+    print(f"{arguments[0]}: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
     sys.exit(1 if faults else 0)
 
 

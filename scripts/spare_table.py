@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""usage: spare_table.py --out spares.tsv LEVEL=ROUTED.def [LEVEL=ROUTED.def ...]
+"""usage: spare_table.py --out spares.tsv [--used USED_SPARES] LEVEL=ROUTED.def [LEVEL=ROUTED.def ...]
 
 Writes the spare cells of each level's routed DEF, one row each: name, cell,
 level, x and y of the placement in um in the level's own coordinates, and the
-DEF orientation. A level without spare cells, or a spare cell that is not
-fixed, stops the script and no table is written.
+DEF orientation. With a list of the spares taken into use (one name a line),
+a last column says whether each one is used. A level without spare cells, a
+spare cell that is not fixed, or a listed name that is no spare of the given
+levels stops the script and no table is written.
 """
 
 import argparse
@@ -40,6 +42,7 @@ def spares(level, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used")
     parser.add_argument("levels", nargs="+", metavar="LEVEL=DEF")
     arguments = parser.parse_args()
 
@@ -52,16 +55,30 @@ def main():
             rows, found = [], [f"{level}: cannot read {path} ({error})"]
         table += sorted(rows)
         problems += found
+    columns, used = COLUMNS, None
+    if arguments.used is not None:
+        columns = COLUMNS + ("used",)
+        try:
+            lines = Path(arguments.used).read_text().splitlines()
+        except (OSError, UnicodeDecodeError) as error:
+            lines = []
+            problems.append(f"cannot read {arguments.used} ({error})")
+        used = [line.strip() for line in lines if line.strip() and not line.lstrip().startswith("#")]
+        names = {row[0] for row in table}
+        problems += [f"{name} is not a spare cell of {', '.join(entry.split('=')[0] for entry in arguments.levels)}"
+                     for name in sorted(set(used) - names)]
+        problems += [f"{name} is listed more than once" for name in sorted({n for n in used if used.count(n) > 1})]
+        table = [row + ("yes" if row[0] in used else "no",) for row in table]
     for problem in problems:
         print(f"spares: {problem}")
     if problems:
         print(f"spares: FAIL, {len(problems)} problems; no table written")
         return 1
     with open(arguments.out, "w") as handle:
-        handle.write("\t".join(COLUMNS) + "\n")
+        handle.write("\t".join(columns) + "\n")
         for row in table:
             handle.write("\t".join(row) + "\n")
-    print(f"spares: {arguments.out}, {len(table)} cells")
+    print(f"spares: {arguments.out}, {len(table)} cells" + (f", {len(set(used))} used" if used is not None else ""))
     return 0
 
 

@@ -1,0 +1,32 @@
+# layer table and layer comparison of the top's merged GDS
+
+LAYERS_DIR := build/layers
+LAYERS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+LAYERS_THREADS ?= 4
+LAYERS_GDS ?= build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)/6_final.gds
+LAYERS_TABLE := $(LAYERS_DIR)/cep_top_$(VARIANT).tsv
+LAYERS_RELEASE := runs/release_1.2_layers.tsv
+
+.PHONY: layers-top layers-release layers-eco
+
+layers-top: $(LAYERS_TABLE)
+
+$(LAYERS_TABLE): $(LAYERS_GDS) scripts/gds_layers.py
+	@mkdir -p $(@D)
+	$(LAYERS_PYTHON) scripts/gds_layers.py checksum $(LAYERS_GDS) cep_top --threads $(LAYERS_THREADS) > $@.tmp
+	mv $@.tmp $@
+
+# A rebuild of release 1.2 must give its committed table exactly, metal
+# layers included.
+layers-release: $(LAYERS_TABLE)
+	$(LAYERS_PYTHON) scripts/gds_layers.py compare --identical $(LAYERS_RELEASE) $(LAYERS_TABLE) cep_top
+
+# release 1.3's change against release 1.2, which may differ on metal and via
+# layers only
+LAYERS_BEFORE ?= build/cep_top/results/ihp-sg13g2/cep_top/compact/6_final.gds
+LAYERS_AFTER ?= build/cep_top/results/ihp-sg13g2/cep_top/compact_eco/6_final.gds
+
+layers-eco:
+	@mkdir -p $(LAYERS_DIR)
+	set -o pipefail; $(LAYERS_PYTHON) scripts/gds_layers.py compare $(LAYERS_BEFORE) $(LAYERS_AFTER) cep_top \
+	  --threads $(LAYERS_THREADS) | tee $(LAYERS_DIR)/eco_compare.txt
