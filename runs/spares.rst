@@ -183,3 +183,87 @@ scan flush of the routed top               passed on every chain, spare flops in
 (``make scan-sim``)
 hand-off table (``make handoff``)          644 rows for the top beside the partition's 140
 =========================================  ==========================================================
+
+Used spares
+-----------
+
+A metal-only change takes some spares into use, and from then on they must
+neither be required to stay tied nor be counted as free. Both the floorplan
+check and the spare table take a list of the used spares, one instance name a
+line (blank lines and lines starting with ``#`` are skipped)::
+
+   python3 scripts/check_floorplan.py cep_top DEF --used USED_SPARES
+   python3 scripts/spare_table.py --out spares.tsv --used USED_SPARES cep_quad=DEF cep_top=DEF
+
+With the list, the check applies these rules, and every other rule stays as
+before. A spare that is not on the list must still be tied with its outputs
+open.
+
+===========================  ===========================================================
+cell on the list             rule
+===========================  ===========================================================
+any name                     must be a spare cell of the DEF and be listed once
+logic spare                  every input on a net with another pin, at least one
+                             output with a load, inputs may stay on their tie
+spare flop                   ``D`` on a net and off its tie cell, clock, reset, scan
+                             enable and chain as for every spare flop
+tie cell                     may drive cells outside its module
+tie cell of a module that    may be left without a load
+holds a used spare
+===========================  ===========================================================
+
+The check adds a line with the number of used spares and the free ones of
+each kind. The spare table gets a last column ``used`` (``yes`` or ``no``),
+and a listed name that is no spare of the given levels stops it with no table
+written.
+
+Without the list both scripts behave as before. On release 1.2's placed and
+routed DEFs of both levels (runs Q17 and R19) the check printed the same
+lines with the same exit status as the previous version, and the spare table
+of the two routed DEFs is byte for byte the hand-off's ``spares.tsv`` of the
+release (SHA-256 ``d8a2bfde2769465e...``, 784 rows).
+
+Failing used lists
+~~~~~~~~~~~~~~~~~~
+
+The check was run once by hand with used lists on R19's placed DEF of the
+top, where every spare is still tied, and on a copy of that DEF in
+``build/spares/bad`` in which ``spare_top_c10_r06_xor2_1`` takes two queue
+register outputs, drives the module's ``buf4_1`` and that drives the ``D`` of
+the module's flop. The copy's tie ``spare_top_c10_r06_tielo_3`` is left
+without a load.
+
+==========================================  ====  ===========================================================================
+input                                       exit  result
+==========================================  ====  ===========================================================================
+placed DEF, list of ``xor2_1`` and          1     ``FAIL used spare flop spare_top_c10_r06_flop_1 still has D on a tie cell``,
+``flop_1`` of tile c10 r06                        ``FAIL used spare spare_top_c10_r06_xor2_1 has no load on its output``
+placed DEF, list with a register, a         1     ``FAIL used spare spare_top_c99_r99_nand2_1 is not in the DEF``,
+missing name and a name twice                     ``FAIL used spare u_accum.g_bank[2]...entry[9]$_DFF_PN0_ is not a spare
+                                                  cell``, ``FAIL used spare spare_top_c10_r06_flop_1 is listed more than
+                                                  once``, and the tied spares as above (6 faults)
+placed DEF, missing list file               1     ``FAIL cannot read the used spares ...: No such file or directory``
+placed DEF, empty list                      0     ``spares: 0 used, free nand2 92, nor2 92, inv 92, a21o 46, mux2 46,
+                                                  xor2 46, buf4 46, flop 46``
+copy, no list                               1     the three cells' inputs not on a tie cell, their outputs connected and
+                                                  ``FAIL spare tie spare_top_c10_r06_tielo_3 drives nothing`` (7 faults)
+copy, list of the three cells               0     ``spares: 3 used, free ... xor2 45, buf4 45, flop 45``, PASS
+copy, list of ``xor2_1`` alone              1     ``buf4_1/A`` and ``flop_1/D`` not on a tie cell, ``buf4_1/X`` connected
+spare table, list with a register, a        1     ``spares: FAIL, 3 problems; no table written``
+missing name and a name twice
+spare table, list of the three cells        0     784 rows, 3 of them ``yes``
+==========================================  ====  ===========================================================================
+
+Not checked for used spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The floorplan check reads a placed DEF. On R19's routed DEF of the top it
+  fails (run without a list) with 47 faults, the last bank column's gap and
+  46 tiles with too little cell area, because the routed DEF's rows are cut
+  and trimmed to the cells. No spare connection fault was reported there, but
+  the check cannot yet judge a routed layout of the ECO as a whole. The
+  partition's routed DEF fails only its placement density (62.9%).
+* A used flop's ``Q`` is not required to reach logic beside its chain.
+* A tie's load capacitance counts only spare cells, so a tie on the list that
+  drives other cells is judged by its fanout alone.
+* The spare table checks names only. It does not look at the cells' nets.
