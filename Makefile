@@ -189,7 +189,7 @@ stage-eco-source:
 	$(call stage_run,eco-source,$(STAGE_MAKE) eco-source synth-eco)
 
 stage-layout-eco: stage-layout-top
-	$(call stage_run,layout-eco,$(STAGE_MAKE) eco-top && $(STAGE_MAKE) eco-timing-top)
+	$(call stage_run,layout-eco,$(STAGE_MAKE) map-error-top && $(STAGE_MAKE) map-error-timing)
 
 stage-signoff-eco: stage-layout-eco stage-eco-source stage-signoff-quad
 	$(call stage_run,signoff-eco,$(SIGNOFF) run signoff/cep_top-eco.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/cep_top_eco)

@@ -11,11 +11,11 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/cep_top/config.mk FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(PROJECT)/build/cep_top \
   -o $(PROJECT)/$(ECO_RESULTS)/1_2_yosys.v -o $(PROJECT)/$(ECO_RESULTS)/1_2_yosys.sdc
 
-.PHONY: eco-top eco-timing-top
+.PHONY: map-error-top map-error-timing
 
 # the change, then the final report, DEF and merged GDS of the changed top
-eco-top:
-	test -e $(ECO_START)/6_final.odb || { echo "eco-top: build the compact top first (make VARIANT=compact ... gds-top)"; exit 1; }
+map-error-top:
+	test -e $(ECO_START)/6_final.odb || { echo "map-error-top: build the compact top first (make VARIANT=compact ... gds-top)"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) build/cep_top/logs/ihp-sg13g2/cep_top/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
@@ -27,7 +27,7 @@ eco-top:
 # the change's paths in every mode at the slow and fast corners, on the start
 # database (before) and on the changed one (after)
 MAP_ERROR_MODES := func shift capture mbist
-eco-timing-top:
+map-error-timing:
 	for mode in $(MAP_ERROR_MODES); do \
 	  (echo "set ::SIGNOFF_MODE $$mode"; cat $(TOP_SDC)) > $(ECO_RESULTS)/7_$$mode.sdc || exit 1; \
 	  for state in before:6_eco_start.odb after:6_final.odb; do \
@@ -38,8 +38,8 @@ eco-timing-top:
 	cat $(ECO_REPORTS)/7_map_error_timing_*.rpt
 
 # picture of the change, with the changed nets and the used spare modules
-.PHONY: picture-eco
-picture-eco:
+.PHONY: picture-map-error
+picture-map-error:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PDK_LEFS) $(QUAD_VIEWS)/cep_quad.lef" PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
 	  PICTURE_SPARES=$(ECO_RESULTS)/map_error_spares.txt PICTURE_NETS=$(ECO_RESULTS)/map_error_nets.txt \
 	  PICTURE_PNG=doc/images/cep_top_eco_change.png openroad -gui -exit -no_init -no_splash $(PROJECT)/flow/picture_eco.tcl

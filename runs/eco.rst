@@ -4,7 +4,7 @@ Functional ECO: map error flag
 The map error flag of release 1.3 is wired from spare cells of release 1.2's
 routed top (run R19). These runs chose the spare modules and the flag register
 and decided which layers the change can leave unchanged. Each started from a
-copy of R19's final database (``make eco-top``, flow variant ``compact_eco``),
+copy of R19's final database (``make map-error-top``, flow variant ``compact_eco``),
 with the netlist edit and routing of ``flow/cep_top/map_error_eco.tcl`` and
 the settings of ``flow/cep_top/compact_eco.mk``. The edit itself took 2 s and
 the whole stage, with the final report and the merged GDS, 34 s.
@@ -59,7 +59,7 @@ The sign-off check of the changed layout (below) holds it there.
 Trial E2: timing of the new paths
 ---------------------------------
 
-``make eco-timing-top`` times the changed database and R19's in every mode at
+``make map-error-timing`` times the changed database and R19's in every mode at
 the slow and fast corners, with the late repair's extraction and its
 capacitance scales (1.12 slow, 0.88 fast) and the constraints read once the
 parasitics are in, so that the port budgets count from the routed tree's mean
