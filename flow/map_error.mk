@@ -43,3 +43,10 @@ picture-map-error:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PDK_LEFS) $(QUAD_VIEWS)/cep_quad.lef" PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
 	  PICTURE_SPARES=$(ECO_RESULTS)/map_error_spares.txt PICTURE_NETS=$(ECO_RESULTS)/map_error_nets.txt \
 	  PICTURE_PNG=doc/images/cep_top_eco_change.png openroad -gui -exit -no_init -no_splash $(PROJECT)/flow/picture_eco.tcl
+
+# spare cells of the changed top, with the used ones listed, on the tiles of
+# the compact top's placement (the fill cut the routed rows into pieces)
+.PHONY: map-error-spares
+map-error-spares:
+	$(PYTHON) scripts/check_floorplan.py cep_top --spares $(ECO_RESULTS)/6_final.def $(ECO_START)/3_place.odb.def \
+	  --used $(ECO_RESULTS)/map_error_spares.txt

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""usage: check_floorplan.py cep_quad|cep_top PLACED.def [--used USED_SPARES]"""
+"""usage: check_floorplan.py cep_quad|cep_top PLACED.def [--used USED_SPARES]
+       check_floorplan.py cep_quad|cep_top --spares ROUTED.def PLACED.def [--used USED_SPARES]"""
 
 import math
 import os
@@ -184,6 +185,20 @@ def clock_domains(design, ports):
                 elif master.startswith(CLOCK_GATES) and term == "CLK":
                     queue.append(design.net_of.get((inst, "GCLK")))
     return domain
+
+
+def check_spares(level, def_path, placed_path, used=None):
+    """The spare cells alone, in a routed DEF whose rows the fill cut into
+    pieces: the rows, and so the tiles, are those of the placed DEF."""
+    config = settings(level)
+    design = Design(def_path)
+    placed = Design(placed_path)
+    design.rows, design.steps = placed.rows, placed.steps
+    sizes = macro_sizes(level)
+    halo = float(config["MACRO_HALO"])
+    macros = {n: c for n, c in design.components.items()
+              if c[0] and (c[0].startswith("RM_IHPSG13") or c[0] == "cep_quad")}
+    return spares(design, config, sizes, macros, halo, used)
 
 
 def check(level, def_path, used=None):
@@ -758,12 +773,15 @@ def read_used(level, path):
 def main():
     arguments = sys.argv[1:]
     used = None
-    if len(arguments) == 4 and arguments[2] == "--used":
-        used = read_used(arguments[0], arguments[3])
-        arguments = arguments[:2]
-    if len(arguments) != 2 or arguments[0] not in ("cep_quad", "cep_top"):
+    if len(arguments) >= 2 and arguments[-2] == "--used":
+        used = read_used(arguments[0], arguments[-1])
+        arguments = arguments[:-2]
+    if len(arguments) == 4 and arguments[1] == "--spares" and arguments[0] in ("cep_quad", "cep_top"):
+        faults, report = check_spares(arguments[0], arguments[2], arguments[3], used)
+    elif len(arguments) == 2 and arguments[0] in ("cep_quad", "cep_top"):
+        faults, report = check(arguments[0], arguments[1], used)
+    else:
         sys.exit(__doc__)
-    faults, report = check(arguments[0], arguments[1], used)
     for line in report:
         print(f"{arguments[0]}: {line}")
     for fault in faults:
