@@ -269,8 +269,9 @@ set antennas [check_antennas -report_file $::env(REPORTS_DIR)/7_map_error_antenn
 say "antenna violations: $antennas"
 close $report
 
-if { [llength $moved] || [llength $held_changed] || $antennas || ![design_is_routed] } {
-  error "map_error: the change moved cells or held wires, or left antennas or opens"
+set violations [file size $::env(REPORTS_DIR)/7_map_error_drc.rpt]
+if { [llength $moved] || [llength $held_changed] || $antennas || $violations || ![design_is_routed] } {
+  error "map_error: the change moved cells or held wires, or left antennas, rule violations or opens"
 }
 
 # results
