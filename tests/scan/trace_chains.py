@@ -203,6 +203,7 @@ def trace(level, output_bit, levels, path):
     inversions = 0
     clocks = set()
     partitions = []
+    flops = []
     bit = output_bit
     seen = set()
     while True:
@@ -215,7 +216,8 @@ def trace(level, output_bit, levels, path):
         if kind is None:
             return dict(error=f"{path}: net {bit} has no driver after {length} flops")
         if kind == "port":
-            return dict(length=length, inversions=inversions, start=name, clocks=clocks, partitions=partitions)
+            return dict(length=length, inversions=inversions, start=name, clocks=clocks, partitions=partitions,
+                        flops=flops)
         if kind == "assign":
             bit = name
             continue
@@ -225,6 +227,7 @@ def trace(level, output_bit, levels, path):
             if "error" in inner:
                 return inner
             partitions.append((name, pin, inner["start"], inner["length"]))
+            flops += [f"{name}/{flop}" for flop in inner["flops"]]
             length += inner["length"]
             inversions += inner["inversions"]
             for root in inner["clocks"]:
@@ -240,6 +243,7 @@ def trace(level, output_bit, levels, path):
             bit = level.net_of(name, "A")
         elif "SCD" in level.instances[name][1] and pin == "Q":
             length += 1
+            flops.append(name)
             root = level.clock_root(level.net_of(name, "CLK"))
             clocks.add(root)
             bit = level.net_of(name, "SCD")
@@ -267,6 +271,8 @@ def main():
     parser.add_argument("--partition-stitch-log", help="the same for the partition")
     parser.add_argument("--lengths", required=True, help="output: index, stitched length and clock a line")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--flop", action="append", default=[],
+                        help="a flop that must be on a traced chain; its chain and place are reported")
     options = parser.parse_args()
     if options.partition_chains and not options.partition_stitch_log:
         parser.error("--partition-chains needs --partition-stitch-log")
@@ -287,6 +293,7 @@ def main():
 
     errors = []
     rows = []
+    places = {}
     for output_bit in sorted(top.module.expand("scan_out"), key=lambda b: int(re.search(r"\[(\d+)\]", b).group(1))):
         chain = int(re.search(r"\[(\d+)\]", output_bit).group(1))
         result = trace(top, output_bit, levels, output_bit)
@@ -316,6 +323,9 @@ def main():
             problems.append(f"{result['length']} flops, stitched {stitched.get(chain)}")
         for problem in problems:
             errors.append(f"chain {chain}: {problem}")
+        # flops are met from scan_out backwards, so the last one met is first from scan_in
+        for index, flop in enumerate(result["flops"]):
+            places.setdefault(flop, []).append((chain, result["length"] - index, result["length"]))
         via = ",".join(f"{name}.{out}" for name, out, _, _ in result["partitions"]) or "-"
         rows.append((chain, result["length"], stitched.get(chain, 0), result["inversions"], want,
                      via if not problems else "; ".join(problems)))
@@ -327,6 +337,12 @@ def main():
         handle.write(f"{'chain':>5}  {'traced':>6}  {'stitched':>8}  {'inverters':>9}  {'clock':<7}  through\n")
         for chain, traced, length, inverters, clock, note in rows:
             handle.write(f"{chain:>5}  {traced:>6}  {length:>8}  {inverters:>9}  {clock:<7}  {note}\n")
+        for flop in options.flop:
+            found = places.get(flop, [])
+            if len(found) != 1:
+                errors.append(f"flop {flop} is on {len(found)} traced chains")
+            for chain, place, length in found:
+                handle.write(f"flop {flop}: chain {chain}, place {place} of {length} from scan_in\n")
         for error in errors:
             handle.write(f"error: {error}\n")
     print(Path(options.report).read_text(), end="")

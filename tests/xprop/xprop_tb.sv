@@ -117,6 +117,21 @@ module xprop_tb;
   endtask
 `endif
 
+`ifdef XPROP_FLAG
+  // the map error flag register, by its name in the design under test
+  int flag_samples = 0;
+  int flag_wrong = 0;
+
+  always @(negedge clk) if (checking) begin
+    flag_samples++;
+    if (dut.`XPROP_FLAG !== 1'b0) begin
+      if (flag_wrong < 20)
+        $display("%0t: map error flag is %b", $time, dut.`XPROP_FLAG);
+      flag_wrong++;
+    end
+  end
+`endif
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
 
@@ -139,6 +154,12 @@ module xprop_tb;
       $error("%0d unknown control outputs in %0d cycles", failures, samples);
     else
       $display("no unknown control output in %0d cycles, up to %0t", samples, $time);
+`ifdef XPROP_FLAG
+    if (flag_samples < RUN_CYCLES || flag_wrong != 0)
+      $error("map error flag not 0 in %0d of %0d cycles", flag_wrong, flag_samples);
+    else
+      $display("map error flag 0 in %0d cycles, up to %0t", flag_samples, $time);
+`endif
     $finish;
   end
 
