@@ -31,6 +31,7 @@ SCAN_QUAD_DB ?= build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/$(SCAN_STA
 SCAN_QUAD_LOG ?= build/cep_quad/logs/ihp-sg13g2/cep_quad/$(VARIANT)/3_1_place_gp_skip_io.log
 SCAN_TOP_DB ?= build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)/$(SCAN_STAGE).odb
 SCAN_TOP_LOG ?= build/cep_top/logs/ihp-sg13g2/cep_top/$(VARIANT)/3_1_place_gp_skip_io.log
+SCAN_TRACE_OPTIONS ?=
 
 scan-sim: scan-sim-quad scan-sim-top
 
@@ -68,7 +69,7 @@ scan-sim-top: $(SCAN_DIR)/cep_top/cep_top.v $(SCAN_DIR)/cep_quad/cep_quad.v test
 	$(PYTHON) tests/scan/trace_chains.py --top cep_top --partition-chains 16 --clock 28=ro_clk \
 	  --netlist $$dir/cep_top.v --netlist $(SCAN_DIR)/cep_quad/cep_quad.v --models $(KIT_MODELS) \
 	  --stitch-log $$dir/stitch.log --partition-stitch-log $(SCAN_DIR)/cep_quad/stitch.log \
-	  --lengths $$dir/chains.txt --report $$dir/trace.txt || status=1; \
+	  $(strip --lengths $$dir/chains.txt --report $$dir/trace.txt $(SCAN_TRACE_OPTIONS)) || status=1; \
 	$(SIM_RUN) --top scan_tb -D SCAN_TOP $(KIT_MODELS) $(SCAN_DIR)/cep_quad/cep_quad.v $$dir/cep_top.v \
 	  tests/scan/scan_tb.sv +chains=$$dir/chains.txt > $$dir/sim.log 2>&1 || status=1; \
 	grep -q "^scan flush passed" $$dir/sim.log || status=1; \
@@ -79,6 +80,8 @@ scan-sim-top: $(SCAN_DIR)/cep_top/cep_top.v $(SCAN_DIR)/cep_quad/cep_quad.v test
 XPROP_DIR ?= $(SIM_DIR)/xprop
 XPROP_QUAD_NETLIST ?= build/synth/cep_quad/cep_quad.v
 XPROP_TOP_NETLIST ?= build/synth/cep_top/cep_top.v
+XPROP_TOP_DESIGN ?= cep_top
+XPROP_DEFINES ?=
 
 xprop: xprop-quad-rtl xprop-top-rtl xprop-quad-gate xprop-top-gate
 
@@ -94,14 +97,14 @@ endef
 xprop-quad-rtl: $(call sim_design_files,cep_quad) tests/xprop/xprop_tb.sv
 	$(call xprop_run,cep_quad_rtl,,$(call sim_design_files,cep_quad))
 
-xprop-top-rtl: $(call sim_design_files,cep_top) tests/xprop/xprop_tb.sv
-	$(call xprop_run,cep_top_rtl,-D XPROP_TOP,$(call sim_design_files,cep_top))
+xprop-top-rtl: $(call sim_design_files,$(XPROP_TOP_DESIGN)) tests/xprop/xprop_tb.sv
+	$(call xprop_run,cep_top_rtl,$(strip -D XPROP_TOP $(XPROP_DEFINES)),$(call sim_design_files,$(XPROP_TOP_DESIGN)))
 
 xprop-quad-gate: $(XPROP_QUAD_NETLIST) tests/xprop/xprop_tb.sv
 	$(call xprop_run,cep_quad_gate,,$(XPROP_QUAD_NETLIST))
 
 xprop-top-gate: $(XPROP_QUAD_NETLIST) $(XPROP_TOP_NETLIST) tests/xprop/xprop_tb.sv
-	$(call xprop_run,cep_top_gate,-D XPROP_TOP,$(XPROP_QUAD_NETLIST) $(XPROP_TOP_NETLIST))
+	$(call xprop_run,cep_top_gate,$(strip -D XPROP_TOP $(XPROP_DEFINES)),$(XPROP_QUAD_NETLIST) $(XPROP_TOP_NETLIST))
 
 # the placed netlists, where scan_out comes from the last flop of each chain
 .PHONY: xprop-placed xprop-quad-placed xprop-top-placed
