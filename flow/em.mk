@@ -12,11 +12,17 @@ EM_CUT_READING ?= $(if $(filter base,$(VARIANT)),cut,both)
 
 # The file changes only with the reading, so a report of the other reading is
 # never reused.
-EM_READING := build/em/cut_reading
+EM_READING ?= build/em/cut_reading
 .PHONY: em-reading
 $(EM_READING): em-reading
 	@mkdir -p $(@D)
 	@echo $(EM_CUT_READING) | cmp -s - $@ || echo $(EM_CUT_READING) > $@
+
+# each level's sign-off folder and configuration
+EM_SIGNOFF_cep_quad ?= build/signoff/cep_quad
+EM_SIGNOFF_cep_top ?= build/signoff/cep_top
+EM_CONFIG_cep_quad ?= signoff/cep_quad.toml
+EM_CONFIG_cep_top ?= signoff/cep_top.toml
 
 EM_LEFS_cep_quad := $(EM_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 EM_LEFS_cep_top := $(EM_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
@@ -26,7 +32,7 @@ EM_LEFS_cep_top := $(EM_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 # Each cell's leakage is bounded at 125 C and 1.20 V from the kit's slow views,
 # times the typical over slow process ratio of the kit's device models; internal
 # and switching power stay those of the sign-off power run (typical corner).
-HOT_DIR := build/hot
+HOT_DIR ?= build/hot
 HOT_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HOT_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 HOT_LIBS := $(HOT_CELL_LIB)/sg13g2_stdcell_slow_1p35V_125C.lib $(HOT_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -38,11 +44,11 @@ HOT_LEVELS := cep_quad cep_top
 hot-power: $(foreach level,$(HOT_LEVELS),$(HOT_DIR)/$(level)/instances.tsv)
 
 $(foreach level,$(HOT_LEVELS),$(HOT_DIR)/$(level)/instances.tsv) &: \
-    $(foreach level,$(HOT_LEVELS),build/signoff/$(level)/power/instances.tsv) $(HOT_LIBS) scripts/hot_leakage.py
+    $(foreach level,$(HOT_LEVELS),$(EM_SIGNOFF_$(level))/power/instances.tsv) $(HOT_LIBS) scripts/hot_leakage.py
 	mkdir -p $(HOT_DIR)
 	set -o pipefail; $(PYTHON) scripts/hot_leakage.py --cells $(word 1,$(HOT_LIBS)) --cells-low $(word 2,$(HOT_LIBS)) \
 	  $(foreach lib,$(wordlist 3,$(words $(HOT_LIBS)),$(HOT_LIBS)),--macro $(lib)) --spice $(HOT_DIR)/spice \
-	  $(foreach level,$(HOT_LEVELS),--level $(level)=build/signoff/$(level)/power/instances.tsv,$(HOT_DIR)/$(level)/instances.tsv) \
+	  $(foreach level,$(HOT_LEVELS),--level $(level)=$(EM_SIGNOFF_$(level))/power/instances.tsv,$(HOT_DIR)/$(level)/instances.tsv) \
 	  | tee $(HOT_DIR)/leakage.rpt.tmp
 	mv $(HOT_DIR)/leakage.rpt.tmp $(HOT_DIR)/leakage.rpt
 
@@ -59,7 +65,7 @@ em_power = $(subst %,$(1),$(EM_POWER))
 # is judged.
 # Both solve at the peak workload's power. The grid is linear, so drop and
 # current density are judged at MERGED_SCALE times those of the solution.
-MERGED_DIR := build/merged
+MERGED_DIR ?= build/merged
 MERGED_SUPPLY := 1.2
 MERGED_SCALE := $(EM_SCALE)
 MERGED_LIMIT ?= 2
@@ -76,18 +82,19 @@ MERGED_LEF_LIST := $(EM_TECH_LEF) $(abspath $(MERGED_CELL_LEF)) $(MERGED_SRAM_LE
 MERGED_LAYERS := Metal1,Via1,Via2,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
 MERGED_ACTIVITY := cep_top cep_quad
 MERGED_MAP_SOLVER ?= openroad
-merged_sources = $(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/variant/cep_top.$(VARIANT).toml", "rb")); \
+MERGED_SOURCES_CONFIG ?= signoff/variant/cep_top.$(VARIANT).toml
+merged_sources = $(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("$(MERGED_SOURCES_CONFIG)", "rb")); \
   print(";".join(" ".join(str(v) for v in p) for p in c["power"]["sources"]["$(1)"]))')
 
 .PHONY: merged-grid picture-drop
 merged-grid: $(foreach solver,$(MERGED_SOLVERS),$(MERGED_DIR)/$(solver)/drop.rpt $(MERGED_DIR)/$(solver)/em.rpt) \
   $(MERGED_DIR)/handoff.rpt
 
-$(MERGED_DIR)/merged.def: build/signoff/cep_top/layout/final.def build/signoff/cep_quad/layout/final.def \
+$(MERGED_DIR)/merged.def: $(EM_SIGNOFF_cep_top)/layout/final.def $(EM_SIGNOFF_cep_quad)/layout/final.def \
     $(call em_power,cep_top) $(call em_power,cep_quad) scripts/merge_grid.py
 	mkdir -p $(MERGED_DIR)
-	set -o pipefail; $(PYTHON) scripts/merge_grid.py --top build/signoff/cep_top/layout/final.def \
-	  --block cep_quad=build/signoff/cep_quad/layout/final.def \
+	set -o pipefail; $(PYTHON) scripts/merge_grid.py --top $(EM_SIGNOFF_cep_top)/layout/final.def \
+	  --block cep_quad=$(EM_SIGNOFF_cep_quad)/layout/final.def \
 	  --top-power $(call em_power,cep_top) \
 	  --block-power cep_quad=$(call em_power,cep_quad) \
 	  --out $@.tmp --map $(MERGED_DIR)/map.tsv --powers $(MERGED_DIR)/powers.tsv \
@@ -135,12 +142,12 @@ $(foreach solver,$(MERGED_SOLVERS),$(eval $(call merged_solver,$(solver))))
 
 # hand-off figures at 1.25 times the peak workload, with the workload's run named
 $(MERGED_DIR)/handoff.rpt: $(foreach solver,$(MERGED_SOLVERS),$(MERGED_DIR)/$(solver)/drop.rpt $(MERGED_DIR)/$(solver)/em.rpt) \
-    $(foreach level,$(MERGED_ACTIVITY),build/signoff/$(level)/activity/run.log) scripts/merged_handoff.py
+    $(foreach level,$(MERGED_ACTIVITY),$(EM_SIGNOFF_$(level))/activity/run.log) scripts/merged_handoff.py
 	set -o pipefail; $(PYTHON) scripts/merged_handoff.py \
 	  $(foreach solver,$(MERGED_SOLVERS),--solver $(solver)=$(MERGED_DIR)/$(solver)) \
 	  --regions $(MERGED_DIR)/regions.txt --layers $(MERGED_LAYERS) \
 	  --powers $(MERGED_DIR)/powers.tsv --map $(MERGED_DIR)/map.tsv \
-	  $(foreach level,$(MERGED_ACTIVITY),--activity $(level)=signoff/$(level).toml,build/signoff/$(level)/activity/run.log) \
+	  $(foreach level,$(MERGED_ACTIVITY),--activity $(level)=$(EM_CONFIG_$(level)),$(EM_SIGNOFF_$(level))/activity/run.log) \
 	  --scale $(MERGED_SCALE) --supply $(MERGED_SUPPLY) --drop-limit $(MERGED_LIMIT) --bar $(EM_BAR) \
 	  --cut-reading $(EM_CUT_READING) | tee $@.tmp
 	mv $@.tmp $@
@@ -162,7 +169,7 @@ picture-drop: $(MERGED_DIR)/$(MERGED_MAP_SOLVER)/drop.rpt scripts/drop_map.py
 # (scripts/cell_contacts.py), by both solvers of the merged grid, and each
 # solution is judged. The drop is judged at the peak workload's power against
 # the level's share in its sign-off limits.
-EM_DIR := build/em
+EM_DIR ?= build/em
 EM_LEVELS := cep_quad cep_top
 EM_SOURCES_cep_quad = pins
 EM_SOURCES_cep_top = $(call merged_sources,$(1))
@@ -189,14 +196,14 @@ endef
 $(foreach level,$(EM_LEVELS),$(eval $(call em_level,$(level))))
 
 define em_solver
-$(EM_DIR)/$(1)/$(2)/%.current.csv: $(EM_DIR)/$(1)/powers.tsv build/signoff/$(1)/layout/final.def $(MERGED_CELL_LEF) \
+$(EM_DIR)/$(1)/$(2)/%.current.csv: $(EM_DIR)/$(1)/powers.tsv $(EM_SIGNOFF_$(1))/layout/final.def $(MERGED_CELL_LEF) \
     scripts/merged_ir.tcl
 	test -x "$$(MERGED_EXE_$(2))" || { echo "em: no solver for $(2)"; exit 1; }
 	mkdir -p $$(@D)
 	rm -f $$@ $(EM_DIR)/$(1)/$(2)/$$*.voltage.csv
 	cd $(EM_DIR)/$(1)/$(2) && \
 	  MERGED_LEFS="$$(EM_TECH_LEF) $$(abspath $$(MERGED_CELL_LEF)) $$(EM_LEFS_$(1))" \
-	  MERGED_DEF=$$(abspath build/signoff/$(1)/layout/final.def) MERGED_POWERS=$$(abspath $(EM_DIR)/$(1)/powers.tsv) \
+	  MERGED_DEF=$$(abspath $(EM_SIGNOFF_$(1))/layout/final.def) MERGED_POWERS=$$(abspath $(EM_DIR)/$(1)/powers.tsv) \
 	  MERGED_NET=$$* MERGED_VOLTS=$$(MERGED_SUPPLY) MERGED_SOURCES="$$(call EM_SOURCES_$(1),$$*)" MERGED_OUT=$$* \
 	  timeout $$(MERGED_TIMEOUT) $$(MERGED_EXE_$(2)) -no_splash -no_init -threads $$(MERGED_THREADS) -exit \
 	  $$(abspath scripts/merged_ir.tcl) > $$*.log 2>&1 || { tail -5 $$*.log; exit 1; }
@@ -205,7 +212,7 @@ $(EM_DIR)/$(1)/$(2)/%.current.csv: $(EM_DIR)/$(1)/powers.tsv build/signoff/$(1)/
 
 $(EM_DIR)/$(1)/$(2)/em.rpt: $(EM_DIR)/$(1)/$(2)/VDD.current.csv $(EM_DIR)/$(1)/$(2)/VSS.current.csv scripts/em_check.py \
     $(EM_READING)
-	set -o pipefail; $$(PYTHON) scripts/em_check.py $(EM_DIR)/$(1)/$(2) --def build/signoff/$(1)/layout/final.def \
+	set -o pipefail; $$(PYTHON) scripts/em_check.py $(EM_DIR)/$(1)/$(2) --def $(EM_SIGNOFF_$(1))/layout/final.def \
 	  --tech-lef $$(EM_TECH_LEF) --macro-lef $$(MERGED_CELL_LEF) $$(foreach lef,$$(EM_LEFS_$(1)),--macro-lef $$(lef)) \
 	  --net VDD --net VSS --scale $$(EM_SCALE) --bar $$(EM_BAR) --cut-reading $$(EM_CUT_READING) \
 	  --figures $(EM_DIR)/$(1)/$(2)/em.tsv.tmp --vias $(EM_DIR)/$(1)/$(2)/vias.tsv.tmp | tee $$@.tmp
@@ -224,8 +231,8 @@ $(foreach level,$(EM_LEVELS),$(foreach solver,$(MERGED_SOLVERS),$(eval $(call em
 
 # the check on sign-off's own IR currents, whose mesh links each cell to every rail node under it
 em_signoff = mkdir -p $(EM_DIR)/$(1)/signoff && \
-  $(PYTHON) scripts/em_check.py build/signoff/$(1)/ir \
-    --def build/signoff/$(1)/layout/final.def \
+  $(PYTHON) scripts/em_check.py $(EM_SIGNOFF_$(1))/ir \
+    --def $(EM_SIGNOFF_$(1))/layout/final.def \
     --tech-lef $(EM_TECH_LEF) --macro-lef $(EM_CELL_LEF) \
     $(foreach lef,$(EM_LEFS_$(1)),--macro-lef $(lef)) \
     --net VDD --net VSS --scale $(EM_SCALE) --bar $(EM_BAR) --cut-reading $(EM_CUT_READING) \

@@ -16,7 +16,9 @@ HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
-HANDOFF_LEVELS := cep_quad cep_top
+# the levels whose views are written here; a level left out must have its
+# views in the folder already
+HANDOFF_LEVELS ?= cep_quad cep_top
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture mbist
 
@@ -31,7 +33,11 @@ handoff_sram_corner_typ := typ_1p20V_25C
 handoff_sram_corner_fast := fast_1p32V_m55C
 
 # levels
-handoff_results = build/$(1)/results/ihp-sg13g2/$(1)/$(VARIANT)
+HANDOFF_RESULTS_cep_quad ?= build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)
+HANDOFF_RESULTS_cep_top ?= build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)
+HANDOFF_SIGNOFF_cep_quad ?= $(HANDOFF_SIGNOFF)/cep_quad
+HANDOFF_SIGNOFF_cep_top ?= $(HANDOFF_SIGNOFF)/cep_top
+handoff_results = $(HANDOFF_RESULTS_$(1))
 handoff_sram_cep_quad := RM_IHPSG13_1P_512x32_c2_bm_bist
 handoff_sram_cep_top := RM_IHPSG13_2P_512x32_c2_bm_bist
 handoff_supply_cep_quad := TopMetal1
@@ -43,7 +49,7 @@ handoff_partition_cep_top = $(HANDOFF_LIB_DIR)/cep_quad_$(1).lib
 handoff_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(handoff_corner_$(2)).lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(handoff_sram_$(1))_$(handoff_sram_corner_$(2)).lib \
   $(call handoff_partition_$(1),$(2))
-handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(handoff_corner_$(2)).spef
+handoff_spef = $(HANDOFF_SIGNOFF_$(1))/parasitics/$(handoff_corner_$(2)).spef
 
 # the port paths that the model check compares, an input and an output of each level
 HANDOFF_PORTS_cep_quad ?= pos_ready pos_valid
@@ -74,13 +80,17 @@ $(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
   handoff-spares handoff-check handoff-manifest handoff-clean
 
+# HANDOFF_MANIFEST_OPTIONS names the folders of a level that are not the
+# default ones, and the levels whose views were copied from another hand-off
+HANDOFF_MANIFEST_OPTIONS ?=
+
 handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-spares handoff-check
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
-	  --run cep_quad=$(HANDOFF_RUN_QUAD) --run cep_top=$(HANDOFF_RUN_TOP)
+	  $(strip --run cep_quad=$(HANDOFF_RUN_QUAD) --run cep_top=$(HANDOFF_RUN_TOP) $(HANDOFF_MANIFEST_OPTIONS))
 
 handoff-manifest:
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
-	  --run cep_quad=$(HANDOFF_RUN_QUAD) --run cep_top=$(HANDOFF_RUN_TOP)
+	  $(strip --run cep_quad=$(HANDOFF_RUN_QUAD) --run cep_top=$(HANDOFF_RUN_TOP) $(HANDOFF_MANIFEST_OPTIONS))
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
@@ -88,7 +98,7 @@ handoff-clean:
 # GDS
 # The top's GDS is the flow's merge with the partition's; the check holds it to
 # the partition's own.
-handoff-gds: $(HANDOFF_DIR)/gds/cep_quad.gds $(HANDOFF_DIR)/gds/cep_top.gds
+handoff-gds: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/gds/$(level).gds)
 
 $(HANDOFF_DIR)/gds/cep_quad.gds: $(call handoff_results,cep_quad)/6_final.gds scripts/check_handoff_views.py
 	@mkdir -p $(@D)
@@ -144,34 +154,39 @@ handoff-spef: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/spef/$(level)_max
 handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_DIR)/sdc/$(level)_$(mode)_$(corner).sdc)))
 
-$(HANDOFF_DIR)/verilog/%.pg.v: $(HANDOFF_SIGNOFF)/%/layout/final.pg.v
-	$(handoff_copy)
+define handoff_copies
+$(HANDOFF_DIR)/verilog/$(1).pg.v: $(HANDOFF_SIGNOFF_$(1))/layout/final.pg.v
+	$$(handoff_copy)
 
-$(HANDOFF_DIR)/verilog/%.v: $(HANDOFF_SIGNOFF)/%/layout/final.v
-	$(handoff_copy)
+$(HANDOFF_DIR)/verilog/$(1).v: $(HANDOFF_SIGNOFF_$(1))/layout/final.v
+	$$(handoff_copy)
 
-$(HANDOFF_DIR)/spef/%_max.spef: $(HANDOFF_SIGNOFF)/%/parasitics/$(handoff_corner_slow).spef
-	$(handoff_copy)
+$(HANDOFF_DIR)/spef/$(1)_max.spef: $(HANDOFF_SIGNOFF_$(1))/parasitics/$(handoff_corner_slow).spef
+	$$(handoff_copy)
 
-$(HANDOFF_DIR)/spef/%_min.spef: $(HANDOFF_SIGNOFF)/%/parasitics/$(handoff_corner_fast).spef
-	$(handoff_copy)
+$(HANDOFF_DIR)/spef/$(1)_min.spef: $(HANDOFF_SIGNOFF_$(1))/parasitics/$(handoff_corner_fast).spef
+	$$(handoff_copy)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 
 define handoff_constraints
-$(HANDOFF_DIR)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(handoff_corner_$(3))/effective.sdc
+$(HANDOFF_DIR)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(handoff_corner_$(3))/effective.sdc
 	$$(handoff_copy)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
 
 # spare cells of the levels that have them, from the routed DEFs
-HANDOFF_SPARE_LEVELS := $(strip $(foreach level,$(HANDOFF_LEVELS),$(if $(shell grep -s -l '^export SPARE_PITCH' flow/$(level)/$(VARIANT).mk),$(level))))
+# The table covers both levels whatever HANDOFF_LEVELS holds.
+HANDOFF_SPARE_LEVELS := $(strip $(foreach level,cep_quad cep_top,$(if $(shell grep -s -l '^export SPARE_PITCH' flow/$(level)/$(VARIANT).mk),$(level))))
+HANDOFF_SPARE_OPTIONS ?=
 
 handoff-spares: $(if $(HANDOFF_SPARE_LEVELS),$(HANDOFF_DIR)/spares.tsv)
 
 $(HANDOFF_DIR)/spares.tsv: $(foreach level,$(HANDOFF_SPARE_LEVELS),$(call handoff_results,$(level))/6_final.def) \
   scripts/spare_table.py
 	@mkdir -p $(@D)
-	$(HANDOFF_PYTHON) scripts/spare_table.py --out $@.tmp \
+	$(HANDOFF_PYTHON) scripts/spare_table.py $(strip --out $@.tmp $(HANDOFF_SPARE_OPTIONS)) \
 	  $(foreach level,$(HANDOFF_SPARE_LEVELS),$(level)=$(call handoff_results,$(level))/6_final.def)
 	mv $@.tmp $@
 

@@ -85,9 +85,11 @@ antenna-strict:
 # measures the metal under each such marker in the top's merged GDS, where the
 # partition's via pads join it, and fails if any stands there too.
 MIN_AREA_RULES ?= M3.d:30/0,30/2:0.144
+MIN_AREA_GDS ?= $(TOP_RESULTS)/6_final.gds
+MIN_AREA_DRC ?= build/signoff/cep_top/drc
 .PHONY: min-area-recheck
 min-area-recheck:
 	set -e; for rule in $(MIN_AREA_RULES); do \
 	  IFS=: read name layers minimum <<< "$$rule"; \
-	  $${PYTHON_EXE:-python3} scripts/min_area_recheck.py --gds $(TOP_RESULTS)/6_final.gds --top cep_top \
-	    --rule $$name --layers $$layers --min $$minimum build/signoff/cep_top/drc/*.lyrdb; done
+	  $${PYTHON_EXE:-python3} scripts/min_area_recheck.py --gds $(MIN_AREA_GDS) --top cep_top \
+	    --rule $$name --layers $$layers --min $$minimum $(MIN_AREA_DRC)/*.lyrdb; done
