@@ -25,6 +25,7 @@ export FLOW_HOME PDK_ROOT
 -include flow/handoff.mk
 -include flow/layers.mk
 -include flow/map_error.mk
+-include flow/map_error_checks.mk
 
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
