@@ -177,8 +177,10 @@ def main():
                 problems.append(f"{path} is not the file that sign-off read in {report}")
 
     rows = []
+    copied_names = set()
     for level, other in copied.items():
         for row in copied_rows(level, other, problems):
+            copied_names.add(row[0])
             path = folder / row[0]
             if not path.is_file() or sha256(path) != row[7]:
                 problems.append(f"{path} is not the copy of {other}/{row[0]}")
@@ -198,7 +200,7 @@ def main():
         shown = [f"{arguments.dir}/{source}" if source.startswith("lib/") else source for source in sources]
         rows.append((name, level, kind, corner, " ".join(shown), run, revision, digest))
 
-    named = {row[0] for row in table} | {row[0] for row in rows} | {"MANIFEST"}
+    named = {row[0] for row in table} | copied_names | {"MANIFEST"}
     for path in sorted(folder.rglob("*")):
         if path.is_file() and str(path.relative_to(folder)) not in named:
             problems.append(f"{path} is not a hand-off view")
