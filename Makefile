@@ -195,5 +195,5 @@ stage-layout-eco: stage-layout-top
 stage-signoff-eco: stage-layout-eco stage-eco-source stage-signoff-quad
 	$(call stage_run,signoff-eco,$(SIGNOFF) run signoff/cep_top-eco.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/cep_top_eco)
 
-stage-eco-checks: stage-signoff-eco
+stage-eco-checks: stage-signoff-eco stage-handoff
 	$(call stage_run,eco-checks,$(STAGE_MAKE) eco-checks)

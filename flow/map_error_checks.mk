@@ -10,9 +10,22 @@ ECO_START_LOGS := build/cep_top/logs/ihp-sg13g2/cep_top/compact
 ECO_FLAG_FLOP := spare_top_c02_r07_flop_1
 ECO_CHECK_FLAGS := --no-print-directory VARIANT=compact
 
-.PHONY: eco-checks eco-scan-sim eco-xprop eco-mbist eco-flat eco-grid eco-antenna eco-min-area eco-handoff
+.PHONY: eco-checks eco-scan-sim eco-xprop eco-mbist eco-flat eco-grid eco-antenna eco-min-area eco-handoff \
+  eco-spares eco-layers
 
-eco-checks: eco-scan-sim eco-xprop eco-mbist eco-flat eco-grid eco-antenna eco-min-area eco-handoff
+eco-checks: eco-spares eco-layers eco-scan-sim eco-xprop eco-mbist eco-flat eco-grid eco-antenna eco-min-area eco-handoff
+
+# spare check of the changed top's DEF, with the used spares listed
+eco-spares:
+	mkdir -p $(ECO_CHECKS_DIR)/spares
+	set -o pipefail; $(MAKE) $(ECO_CHECK_FLAGS) map-error-spares | tee $(ECO_CHECKS_DIR)/spares/check.rpt
+
+# layer by layer: the rebuilt start equals release 1.2's masks, and the change
+# differs from it on metal and via layers only
+eco-layers:
+	mkdir -p $(ECO_CHECKS_DIR)/layers
+	set -o pipefail; $(MAKE) $(ECO_CHECK_FLAGS) layers-release | tee $(ECO_CHECKS_DIR)/layers/release.rpt
+	set -o pipefail; $(MAKE) $(ECO_CHECK_FLAGS) layers-eco | tee $(ECO_CHECKS_DIR)/layers/eco.rpt
 
 # scan flush of every chain
 # The change keeps release 1.2's chains, so the trace holds them to release
@@ -83,7 +96,7 @@ ECO_HANDOFF_DIR := $(ECO_CHECKS_DIR)/handoff
 ECO_PARTITION_VIEWS := gds/cep_quad.gds lef/cep_quad.lef $(foreach corner,slow typ fast,lib/cep_quad_$(corner).lib) \
   verilog/cep_quad.v verilog/cep_quad.pg.v spef/cep_quad_max.spef spef/cep_quad_min.spef \
   $(foreach mode,func shift capture mbist,$(foreach corner,slow typ fast,sdc/cep_quad_$(mode)_$(corner).sdc))
-ECO_SPARE_TABLE_OPTIONS :=
+ECO_SPARE_TABLE_OPTIONS := --used $(ECO_RESULTS)/map_error_spares.txt
 
 eco-handoff:
 	rm -rf $(ECO_HANDOFF_DIR) $(ECO_CHECKS_DIR)/handoff_work
