@@ -126,6 +126,11 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_RECORD empty it holds them to the committed ones instead.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_STAGES := build/signoff/stages.txt
+# Release 1.3's stages (the change of the compact top, below) run only for
+# compact. They come first among the stages, since theirs is the longest
+# chain, and must be set before the rule that lists them.
+ECO_STAGES := $(if $(filter compact,$(VARIANT)),stage-eco-checks)
+ECO_SIGNOFF_JOBS ?= 6
 # The layout flow's own makefile builds some files as side effects, so a stage
 # runs it one job at a time.
 STAGE_MAKE = $(MAKE) -j 1
@@ -142,7 +147,7 @@ signoff:
 	$(MAKE) --no-print-directory -j 3 signoff-stages
 	@cat $(SIGNOFF_STAGES); ! grep -v "exit 0$$" $(SIGNOFF_STAGES) | grep -q " exit "
 
-signoff-stages: stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff $(ECO_STAGES)
+signoff-stages: $(ECO_STAGES) stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
 
 stage-layout-quad:
 	$(call stage_run,layout-quad,$(STAGE_MAKE) synth-quad && $(STAGE_MAKE) place-quad && $(STAGE_MAKE) views-quad)
@@ -182,8 +187,6 @@ stage-handoff: stage-signoff-quad stage-signoff-top
 # release 1.3 on the compact top: the patched sources, the change on the
 # routed top, its sign-off and the project's own checks of its layout. Its
 # sign-off runs beside the compact top's, so it takes fewer jobs.
-ECO_STAGES := $(if $(filter compact,$(VARIANT)),stage-eco-checks)
-ECO_SIGNOFF_JOBS ?= 6
 
 .PHONY: stage-eco-source stage-layout-eco stage-signoff-eco stage-eco-checks
 stage-eco-source:
