@@ -127,3 +127,184 @@ TopMetal2 and TopVia2 with the ports, pins, pin order, outline, placement,
 base layers and clock tree. ``signoff run ... --only frozen`` on the trial's
 layout: every kept item passes, 0 cells added, removed, resized or moved, 26
 nets rerouted, which the stage's list also counts.
+
+Run E4: release 1.3's make signoff
+----------------------------------
+
+One ``make signoff`` in a clean checkout of commit 323d966 with an empty build
+folder that no other run had used. It built release 1.2's levels from the RTL
+(partition run Q18, top run R20), then the patched copy and its synthesis, the
+change on a copy of R20's final database and its path timing, the sign-off of
+``cep_top-eco`` beside R20's, release 1.2's own checks and the change's own
+checks (``runs/eco_checks.rst``). ``build/signoff/stages.txt``::
+
+   start 2026-12-21T10:27:57Z 323d966
+   eco-source 8 s exit 0
+   layout-quad 91 s exit 0
+   signoff-quad 830 s exit 0
+   models-quad 11 s exit 0
+   layout-top 248 s exit 0
+   layout-eco 91 s exit 0
+   simulation 79 s exit 0
+   antenna-strict 1117 s exit 0
+   signoff-top 2848 s exit 0
+   handoff 19 s exit 0
+   flat-timing 51 s exit 0
+   min-area-recheck 4 s exit 0
+   signoff-eco 2854 s exit 0
+   grid 244 s exit 0
+   eco-checks 1944 s exit 0
+
+The run ended at 12:10 UTC with exit status 0, 102 minutes after its start.
+The three release runs below were started at 11:49, while its last stage
+(the change's own checks) was still running, each with its own output
+folder; they read the run's outputs and write nothing that the checks read.
+
+The first start of this run, on commit 1709305, was stopped by hand 27
+minutes in: its list of stages read empty for the change, because the
+variable that names the change's stages was set below the rule that lists
+them, so that run would have signed off release 1.2 alone. Commit 323d966
+moved the variable above the rule, and the run above started again in a new
+empty folder.
+
+The change's stage gave the trial's layout exactly: the DEF of E4 has the
+SHA-256 ``91e62ce3d3f0281c...`` of the trial of the change's own checks, the
+same ten spares and 26 changed nets, no router violation and no antenna.
+R20's merged GDS equals release 1.2's committed layer table on all 39 layers
+(``make layers-release``), so the start of the change is release 1.2's
+masks.
+
+The sign-off lines of ``cep_top-eco``, from the stage's log with its notes
+left out::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    6 of 6 items passed, 36 s
+   PASS  placement    3 of 3 items passed, 137 s
+   PASS  antenna      1 of 1 items passed, 157 s
+   PASS  grid         7 of 7 items passed, 160 s
+   PASS  crossings    13 of 13 items passed, 351 s
+   PASS  frozen       11 of 11 items passed, 363 s
+   PASS  equiv        6 of 6 items passed, 448 s
+   PASS  bench        16 of 16 items passed, 594 s
+   PASS  parasitics   3 of 3 items passed, 611 s
+   PASS  electrical   37 of 37 items passed, 612 s
+   PASS  corners      18 of 18 items passed, 615 s
+   PASS  slack        90 of 90 items passed, 618 s
+   PASS  macros       11 of 11 items passed, 720 s
+   PASS  power        4 of 4 items passed, 721 s
+   PASS  routing      6 of 6 items passed, 840 s
+   PASS  coverage     3 of 3 items passed, 898 s
+   PASS  ir           2 of 2 items passed, 1179 s
+   PASS  lvs          11 of 11 items passed, 1478 s
+   PASS  exceptions   3 of 3 items passed, 2032 s
+   PASS  clocks       32 of 32 items passed, 2032 s
+   PASS  constrained  33 of 33 items passed, 2032 s
+   PASS  sdc          43 of 43 items passed, 2038 s
+   PASS  rtl          6 of 6 items passed, 2157 s
+   PASS  gatesim      24 of 24 items passed, 2269 s
+   PASS  mutants      2 of 2 items passed, 2683 s
+   PASS  drc          3 of 3 items passed, 2847 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cep_top-eco: 31 passed; not applicable: rebuilt, faults, record
+
+Release 1.2's levels of the same run ended in ``SIGNOFF PASS
+cep_quad-compact: 29 passed`` (Q18) and ``SIGNOFF PASS cep_top-compact: 30
+passed`` (R20), with every figure that they wrote to ``runs/signoff.csv``
+equal to Q17's and R19's.
+
+Excerpt of the frozen check (``report.json`` of E4, check ``frozen``)::
+
+   ports            pass  0 changes
+   pins             pass  0 changes
+   pin_order        pass  0 changes
+   outline          pass  0 changes
+   placement        pass  0 changes
+   base_layers      pass  0 changes
+   clock_tree       pass  0 changes
+   layer/TopMetal1  pass  0 changes
+   layer/TopVia1    pass  0 changes
+   layer/TopMetal2  pass  0 changes
+   layer/TopVia2    pass  0 changes
+   figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 26
+
+and of the goals check::
+
+   cells_added     pass  0 (at most 0)
+   cells_removed   pass  0 (at most 0)
+   cells_moved     pass  0 (at most 0)
+   cells_resized   pass  0 (at most 0)
+   nets_rerouted   pass  26 (at most 26)
+
+Excerpt of the timing checks (``slack`` and ``clocks``, mode func)::
+
+   setup/func/slow_1p08V_125C   pass  1.5051 ns, host_valid to u_host.run$_DFFE_PN0P_/D
+   hold/func/slow_1p08V_125C    pass  0.25546 ns, u_accum.g_bank[1].u_bank.w3_data[9]$_DFF_PN0_/Q
+                                      to spare_top_c02_r07_flop_1/SCD
+   hold/func/fast_1p32V_m40C    pass  0.065138 ns, u_accum.g_bank[0].u_bank.g_queue[1].u_queue.g_entry[0].entry[2]$_DFF_PN0_/Q
+                                      to u_accum.g_bank[0].u_bank.g_queue[1].u_queue.read_pointer[2]$_DFFE_PN0P_/SCD
+   port_skew/func/slow_1p08V_125C/clk  pass  0.22713 ns (at most 0.5), u_accum.g_bank[6].u_bank.r_update$_DFF_PN0_/CLK
+                                       at 2.619, mean 2.392; 0 of 131 port registers over
+   port_skew/func/fast_1p32V_m40C/clk  pass  0.14218 ns (at most 0.5); 0 of 131 port registers over
+
+The change's own path timing in E4 (``make map-error-timing``, the stage's
+log) repeated trial E2's table to the picosecond: flag D setup +1.620 ns
+(slow) and hold +0.284 ns (fast), T2 bit 30 setup +4.800 ns against +5.014 ns
+before.
+
+Run E5: release runs
+--------------------
+
+From the checkout of E4, after its sign-off stages, each with its own output
+folder and thread count::
+
+   signoff run signoff/cep_quad.toml -D variant=compact --release -j 4 --out build/signoff/release_cep_quad
+   signoff run signoff/cep_top.toml -D variant=compact --release -j 5 --out build/signoff/release_cep_top
+   signoff run signoff/cep_top-eco.toml --release -j 5 --out build/signoff/release_cep_top_eco
+
+They ended in::
+
+   SIGNOFF PASS cep_quad-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cep_top-compact: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS cep_top-eco: 32 passed; not applicable: rebuilt, faults
+
+in 1,384 s, 2,142 s and 2,386 s. The run of ``cep_top-eco`` (E5)
+passed the same checks as E4 with the same figures, and its ``record`` check
+held 25 of 25 figures to those that E4 had written into ``runs/signoff.csv``
+of the same checkout (the rows committed with this record).
+
+Before and after
+----------------
+
+R20 is release 1.2's top of the same run, E4 the changed top; both are
+sign-off figures of that run unless the row says otherwise.
+
+====================================  ========================  ========================
+figure                                R20 (release 1.2)         E4 (release 1.3)
+====================================  ========================  ========================
+verdict                               PASS, 30 checks           PASS, 31 checks (frozen)
+setup, slow corner                    +1.506 ns                 +1.505 ns
+hold, fast corner                     +0.065 ns                 +0.065 ns
+hold, slow corner                     +0.255 ns                 +0.255 ns
+port skew of clk, slow corner         0.227 ns, 130 registers   0.227 ns, 131 registers
+clock skew                            0.581 ns                  0.581 ns
+placed cells                          29,461                    29,461
+spare cells in use                    0                         10 of 644
+synthesized cells                     16,849                    16,819 (patched RTL)
+timed endpoints                       80,628                    80,632
+wire length                           2,703,231 um              2,706,168 um (+2,937)
+vias                                  246,743                   246,847 (+104)
+power at 25 C                         106.249 mW                106.250 mW
+static drop of the top's grid         0.608%                    0.608%
+drc, router violations                0, 0                      0, 0
+coverage, lines and branches          99.4%, 99.0%              99.4%, 99.0%
+mutants                               28 of 30                  28 of 30 (survivors 12, 27)
+flag D setup and hold (own timing)    --                        +1.620 ns, +0.284 ns
+T2 bit 30 setup (own timing)          +5.014 ns                 +4.800 ns
+masks differing from release 1.2      none (39 layers equal)    8: Metal2 to Metal5, Via1 to Via4
+====================================  ========================  ========================

@@ -206,11 +206,14 @@ Not run or weak
 ---------------
 
 * Gate-level simulation of the change's netlist and every sign-off check
-  past mutants were not run here.
+  past mutants were not run in these bench runs. They ran later in run E4
+  (record Functional ECO: map error flag), where gatesim passed 24 of 24
+  and the whole sign-off of ``cep_top-eco`` passed.
 * The mutants ran on the default draw only.
 * The case of a readout reset within 32 words of T2 with the flag set, where
   either value is allowed, is not run. The bench meets that window only in
   ``readout_reset``, with the flag at 0.
 * Frames 5 and 6 each stand for several cases, so a failure there does not
   say which step lost or set the flag.
-* ``model-test-eco`` is not part of ``make test``.
+* ``model-test-eco`` was not part of ``make test`` when these runs were
+  made; it is now, and the continuous integration at commit 894bcae ran it.

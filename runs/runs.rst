@@ -68,6 +68,13 @@ Q16    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   69
 R18    cep_top   sign-off    +1.691     0         +0.064     1         0, 0   2,978.40 x 1,863.54   Sign-off of cep_top
 Q17    cep_quad  sign-off    +1.907     0         +0.084     0         0, 0   646.08 x 559.44       Sign-off of cep_quad
 R19    cep_top   sign-off    +1.506     0         +0.065     24        0, 0   2,763.36 x 1,772.82   Sign-off of cep_top
+E1     cep_top   change      --         --        --         --        0, --  2,763.36 x 1,772.82   Functional ECO
+E2     cep_top   change      +1.620     0         +0.284     --        0, --  2,763.36 x 1,772.82   Functional ECO
+E3     cep_top   change      +1.505     0         +0.065     --        0, --  2,763.36 x 1,772.82   Functional ECO
+Q18    cep_quad  sign-off    +1.907     0         +0.084     0         0, 0   646.08 x 559.44       Functional ECO
+R20    cep_top   sign-off    +1.506     0         +0.065     24        0, 0   2,763.36 x 1,772.82   Functional ECO
+E4     cep_top   sign-off    +1.505     0         +0.065     --        0, 0   2,763.36 x 1,772.82   Functional ECO
+E5     cep_top   release     +1.505     0         +0.065     --        0, 0   2,763.36 x 1,772.82   Functional ECO
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -130,6 +137,20 @@ commit af2d026 with the late repair timing setup under the crosstalk bound's
 coupling. Both ended in SIGNOFF PASS, as did the release runs of the same
 checkout. R19's overflow counts 25 tracks on 24 gcell edges, none short of
 tracks.
+
+E1 to E4 are release 1.3's change of the compact top, the map error flag,
+made from spare cells on a copy of the final database of release 1.2's top
+(record Functional ECO: map error flag). The change routes only its own 26
+nets, so no run of it has a global route of the whole top to count. E1 chose
+the spare modules, with the router's count only. E2 gives the flag's own
+paths (its D pin's setup at the slow corner and hold at the fast corner) on
+the trial's extraction, E3 the sign-off slack check of the trial's layout.
+Q18, R20 and E4 are release 1.3, one ``make signoff`` from a clean checkout
+of commit 323d966: release 1.2's levels, built again and equal to Q17 and
+R19 in every recorded figure and, for the top, in every layer of its GDS,
+and the changed top, all three ending in SIGNOFF PASS. E5 is the release run
+(``signoff run --release``) of the changed top from the same checkout, which
+passed as well, as did those of Q18 and R20.
 
 K1 to K16 are trials of the compact top on the compact partition's placed
 abstract and release 1.1's partition models, so their figures are estimates

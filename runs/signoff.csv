@@ -89,3 +89,26 @@ cep_top-compact,setup_slack_ns,1.50637
 cep_top-compact,synth_cells,16849
 cep_top-compact,timed_endpoints,80628
 cep_top-compact,wire_length_um,2.70323e+06
+cep_top-eco,aspect,1.55874
+cep_top-eco,bench_column_events_per_cycle,2
+cep_top-eco,bench_cycles,24946
+cep_top-eco,bench_mbist_cycles,5128
+cep_top-eco,bench_one_bank_events_per_cycle,1
+cep_top-eco,bench_peak_busy_from_ns,22681
+cep_top-eco,bench_peak_busy_to_ns,161886
+cep_top-eco,bench_peak_events_per_cycle,4
+cep_top-eco,bench_shared_bank_events_per_cycle,1
+cep_top-eco,bench_sustained_events_per_cycle,4
+cep_top-eco,cell_area_um2,601660
+cep_top-eco,core_area_um2,4.60277e+06
+cep_top-eco,die_area_um2,4.89894e+06
+cep_top-eco,excepted_endpoints,24036
+cep_top-eco,exceptions,16
+cep_top-eco,hold_slack_ns,0.065138
+cep_top-eco,max_delays_ns,8
+cep_top-eco,period_ns,8.7
+cep_top-eco,power_mw,106.25
+cep_top-eco,setup_slack_ns,1.50511
+cep_top-eco,synth_cells,16819
+cep_top-eco,timed_endpoints,80632
+cep_top-eco,wire_length_um,2.70617e+06
