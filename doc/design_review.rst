@@ -279,7 +279,10 @@ configuration before the change was built.
        loses that report, and the interface says so.
      - Bench test ``map_error`` of the patched testbench: a MAP error
        followed by CLEAR and READOUT (bit 30 is 1), two frames in a row (1,
-       then 0), and a MAP error on each of its three paths. Not yet run.
+       then 0), and a MAP error on each of its three paths. Passed in the
+       sign-off of ``cep_top-eco`` in run E4 (bench 16 of 16) and in its
+       release run E5; on the frozen RTL the same test fails on T2 bit 30
+       alone (record of the change's testbench).
    * - DR18
      - No register holds the MAP opcode, so a failing MAP header can only be
        told from the opcode bits at the port. The flag on the ungated clock
@@ -295,8 +298,10 @@ configuration before the change was built.
        nets is the ECO's own list of changed nets.
      - Equivalence of the ECO netlist with the synthesized patched RTL and
        the RTL check with the patched RTL, in the sign-off of
-       ``cep_top-eco``, with its frozen figures against their goals. Not
-       yet run.
+       ``cep_top-eco``, with its frozen figures against their goals: run E4
+       passed equivalence 6 of 6, the RTL check 6 of 6 and frozen 11 of 11,
+       with 0 cells added, removed, moved or resized and 26 nets rerouted
+       against a goal of 26; so did release run E5.
    * - DR19
      - The set term runs from ``host_data[31:28]`` through about five spare
        gates into the spare flop, which becomes a register behind the host
@@ -311,7 +316,12 @@ configuration before the change was built.
        of release 1.2's database in every mode at both corners before the
        choice is fixed, and a module's buffer may serve as a hold delay.
      - The timing trial on a copy of release 1.2's database (ECO record),
-       and the timing and clocks checks of the ECO's sign-off. Not yet run.
+       and the timing and clocks checks of the ECO's sign-off. Trial E2 and
+       run E4 gave the flag's D +1.620 ns of setup (slow) and +0.284 ns of
+       hold (fast), its clock at 2.651 ns against the port registers' 1.952
+       to 2.652 ns (slow); E4's sign-off passed slack 90 of 90 (hold +0.065
+       ns at the fast corner) and clocks 32 of 32, with the flag one of 131
+       port registers of ``clk`` and the port skew 0.227 ns.
    * - DR20
      - Built like the late repair stage, which writes its result in place,
        the ECO would overwrite the compact top's final database. Release
@@ -328,7 +338,10 @@ configuration before the change was built.
        released masks.
      - Release 1.2's sign-off and the ECO's sign-off in the same
        ``make signoff``, and the layer-by-layer comparison of the merged GDS
-       before and after the ECO. Not yet run.
+       before and after the ECO. Run E4: release 1.2's levels (Q18, R20)
+       and the ECO passed sign-off in one ``make signoff``; R20's merged GDS
+       equals release 1.2's committed layer table on all 39 layers, and the
+       ECO differs from it on Metal2 to Metal5 and Via1 to Via4 only.
    * - DR21
      - Minor points. A core reset in a MAP packet leaves a mixed map with
        the flag at 0, and the memory test does not set the flag. Neither was
@@ -344,7 +357,9 @@ configuration before the change was built.
        table, with the reason, before the first sign-off run. Antennas are
        fixed with layer jumpers only. The spare check reads the ECO's DEF
        with the list of spares that the ECO took into use.
-     - Glockner-CEP interface, sections Resets and Memory test. Not yet
-       run: the timing trial (ECO record), the spare check on the ECO's DEF
-       with the list of used spares, and the layer comparison of the merged
-       GDS.
+     - Glockner-CEP interface, sections Resets and Memory test; the timing
+       trial E2 and the held layers of trial E3 (record Functional ECO: map
+       error flag); in run E4 the change's stage with 0 antenna violations
+       and no diode, the spare check of the ECO's DEF with its 10 used
+       spares (pass), and the layer comparison of the merged GDS (no base
+       layer differs).

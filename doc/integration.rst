@@ -595,8 +595,14 @@ and row and the kind, for example ``spare_quad_c03_r02_nand2_1`` (partition,
 column 3, row 2, the first NAND2) and ``spare_top_c00_r04_flop_1``.
 
 A change that takes a spare into use connects it in metal and needs the
-block's timing, extraction and checks to be run again. No such change was
-tried on this release.
+block's timing, extraction and checks to be run again. Release 1.3 is such a
+change: the map error flag takes ten spare cells of three top modules into use
+(``spare_top_c02_r05``, ``spare_top_c02_r07`` and ``spare_top_c06_r09``; see
+the specification, Functional ECO: map error flag). The hand-off of the
+changed top (``make eco-checks``, in ``build/eco/handoff``) gives
+``spares.tsv`` a last column ``used``, which is ``yes`` for those ten cells
+and ``no`` for every other, and carries the partition's views unchanged from
+release 1.2's hand-off.
 
 What the block leaves to the chip
 ---------------------------------

@@ -783,8 +783,10 @@ differs from the start. The router's top layer stays TopMetal1, because a
 lower one makes it route again every net with wire above it. The changed nets'
 global routes are limited to Metal2 to Metal4, but Metal5 still changes where
 the detailed routes use it and where old wires of the changed nets are
-removed, so Metal1 to Metal5 and Via1 to Via4 change. Metal1 changes where each joined
-pin is reached by a Via1, whose landing is Metal1. TopMetal1, TopVia1,
+removed, so the wiring of Metal1 to Metal5 and Via1 to Via4 changes. Each
+joined pin is reached by a Via1, whose landing is Metal1, so Metal1 can't be
+held in the frozen table; the landings lie within the cells' own Metal1 pins,
+and the Metal1 mask of the merged GDS does not change. TopMetal1, TopVia1,
 TopMetal2 and TopVia2 are held, and the frozen table of ``cep_top-eco`` lists
 them with the ports, pins, pin order, outline, placement, base layers and
 clock tree.
@@ -796,6 +798,45 @@ compares it with the patched RTL. The spare flop in use now reaches functional
 logic, so it is in the proofs, unlike the unused ones. The testbench, coverage
 and mutants run on the patched RTL with the patched testbench at the locked
 bars. Release 1.2's own sign-off of ``compact`` runs unchanged beside it.
+
+The masks that change are those of the merged GDS compared layer by layer with
+release 1.2's (``make layers-eco``, run E4). Eight layers differ, all of them
+metal or via layers; Metal1, TopMetal1, TopVia1, TopMetal2, TopVia2 and every
+base layer are equal. The rebuilt start equals release 1.2's committed layer
+table on all 39 layers (``make layers-release``), so the comparison is made
+against the released masks.
+
+=========  ==================  ============================
+layer      area changed (um2)  exclusive-or area (um2)
+=========  ==================  ============================
+Metal2     +0.078              47.087
+Via1       +0.325              0.971
+Via2       +0.975              3.430
+Metal3     +40.693             178.850
+Via3       +0.975              1.625
+Metal4     +212.765            604.153
+Via4       +1.480              2.780
+Metal5     +340.508            383.884
+=========  ==================  ============================
+
+The figures of the change, from run E4 (``make signoff`` of release 1.3) and
+the change's own timing in the same run:
+
+=======================================  ==========================================
+figure                                   release 1.3 (E4)
+=======================================  ==========================================
+spare cells used                         10 of 644 in the top, in 3 modules
+cells added, removed, moved, resized     0, 0, 0, 0
+nets rerouted                            26 (the change's list)
+masks changed                            8: Metal2 to Metal5, Via1 to Via4
+setup, slow corner (sign-off)            +1.505 ns (release 1.2: +1.506 ns)
+hold, fast corner (sign-off)             +0.065 ns (release 1.2: +0.065 ns)
+flag D, setup (slow) and hold (fast)     +1.620 ns, +0.284 ns
+T2 bit 30, setup (slow)                  +4.800 ns (release 1.2: +5.014 ns)
+port skew of ``clk``, slow corner        0.227 ns over 131 port registers
+wire length                              2,706,168 um (+2,937 um)
+power at 25 C                            106.250 mW (+0.001 mW)
+=======================================  ==========================================
 
 Clock tree
 ----------

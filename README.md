@@ -40,6 +40,49 @@ checkout (commit `1785115`, runs Q16 and R18): both routed layouts are byte for
 byte those of release 1.1, and both levels ended in SIGNOFF PASS with every
 recorded figure held to release 1.1's (`record`, 24 of 24 at each level).
 
+## Release 1.3
+
+Release 1.3 is commit `323d966` (tag `v1.3`). It adds the map error flag in
+bit 30 of trailer word T2 (`doc/interface.rst`, Readout frame) as a
+metal-only change of release 1.2's routed compact top, built from ten of its
+spare cells with every other wire held (`doc/specification.rst`, Functional
+ECO: map error flag). The RTL, model and testbench changes stand as patches in
+`eco/`, which make applies to a copy in the build folder, so the frozen RTL,
+the locked testbench and release 1.2's scripts are unchanged. One `make
+signoff` in a clean checkout of `323d966` with an empty build folder rebuilt
+release 1.2's levels (runs Q18 and R20: every recorded figure equal to Q17's
+and R19's, and the top's merged GDS equal to release 1.2's on all 39 layers),
+made the change on a copy of R20's final database and ended in
+`SIGNOFF PASS cep_top-eco: 31 passed` (run E4) beside
+`SIGNOFF PASS cep_quad-compact: 29 passed` and
+`SIGNOFF PASS cep_top-compact: 30 passed`, with release 1.2's own checks and
+the change's own checks (`make eco-checks`: spare check, layer comparison,
+scan flush, reset check, memory test, flat timing and its crosstalk bound,
+both grids, antenna rules, minimum area and hand-off) passing on the same
+outputs. The release runs of that checkout (`signoff run signoff/NAME.toml --release`)
+ended in `SIGNOFF PASS cep_quad-compact: 30 passed`,
+`SIGNOFF PASS cep_top-compact: 31 passed` and
+`SIGNOFF PASS cep_top-eco: 32 passed` (run E5). `signoff/pending` is
+empty. The continuous integration (`.ci/run` in a clean clone
+of commit `894bcae` with an empty HOME), whose `make test` now also runs the
+patched model's tests and the lock, design and bench of `cep_top-eco`, passed
+in 969 s. The records are `runs/eco.rst`, `runs/eco_checks.rst` and
+`runs/eco_bench.rst`.
+
+| figure of the change | goal | release 1.3 | run |
+|---|---|---|---|
+| spare cells used | from the spare modules only | 10 of the top's 644, in 3 modules: `spare_top_c02_r05` (412.8, 854.3), `spare_top_c02_r07` (412.8, 1156.7), `spare_top_c06_r09` (1012.8, 1455.3) um | E4, `make map-error-spares` |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | E4 (`frozen`, `goals`) |
+| nets rerouted | at most the change's list | 26, the list's count; every other net's wiring held | E4 |
+| masks changed | no base layer | 8 metal and via layers: Metal2 to Metal5, Via1 to Via4 (exclusive-or 47.1, 0.97, 3.43, 178.8, 1.62, 604.2, 2.78 and 383.9 um2 in the order Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5); Metal1, TopMetal1, TopVia1, TopMetal2, TopVia2 and every base layer equal | E4, `make layers-eco` |
+| held layers | TopMetal2 and TopVia2 at least | TopMetal1, TopVia1, TopMetal2, TopVia2, with ports, pins, outline, placement, base layers and clock tree | E4 (`frozen`, 11 of 11) |
+| setup at the slow corner | met | +1.505 ns (release 1.2: +1.506 ns) | E4 |
+| hold at the fast corner | at least +0.05 ns | +0.065 ns (release 1.2: +0.065 ns) | E4 |
+| the flag's own paths | met | D setup +1.620 ns (slow), hold +0.284 ns (fast); T2 bit 30 setup +4.800 ns (was +5.014 ns) | E4, `make map-error-timing` |
+| port skew of `clk` | at most 0.5 ns | 0.227 ns over 131 port registers, the flag among them | E4 |
+| new bench cases | pass on the patched RTL, fail on the frozen one | bench 16 of 16 with `map_error`; on the frozen RTL the map error cases fail on T2 bit 30 alone | E4, `make bench-eco-unpatched` (`runs/eco_bench.rst`) |
+| coverage and mutants | sign-off bars | lines 99.4%, branches 99.0%; mutants 28 of 30 (survivors 12 and 27, as release 1.2's) | E4 |
+
 ## Targets and results
 
 Every figure is that of `compact` from release 1.2's `make signoff` (Q17 for
@@ -96,8 +139,12 @@ cut and per square micron of cut (`runs/merged_grid.rst`,
 injected faults (`runs/mbist.rst`), the scan flush of every chain of both
 routed levels, spare flops included, the reset check, the layer-by-layer
 antenna rules on the top's merged GDS, the hand-off views with the table of
-spare cells (`make handoff`, `runs/handoff.rst`), and the rebuild of `base`
-with its sign-off held to release 1.1's records (Q16, R18).
+spare cells (`make handoff`, `runs/handoff.rst`), the rebuild of `base`
+with its sign-off held to release 1.1's records (Q16, R18), and release 1.3:
+the map error flag as patches of the RTL, model and testbench with their
+tests, the metal-only change of the compact top from spare cells as a
+scripted stage, its sign-off (E4) and release run, and the project's own
+checks on the changed top (`make eco-checks`).
 
 Open, and left to the chip: density fill. Sign-off does not judge density for
 a block, the block's GDS holds no fill on any layer, and the top's rows stop
@@ -139,8 +186,22 @@ Weaknesses found and listed in the records:
   five times, and the worse figure stands. In OpenROAD's solution part of the
   partition's current crosses the map SRAM's supply pins, which is why that
   SRAM takes the widest via arrays.
-- No metal-only change was tried on a spare cell. The equivalence proofs do
-  not reach the spare flops; their scan path is covered by the scan flush.
+- The equivalence proofs do not reach the unused spare flops; their scan path
+  is covered by the scan flush. The flag register of release 1.3 is in them.
+- Release 1.3's change: with the stage module first chosen (trial E1,
+  `spare_top_c05_r09`) the router moved two held nets beside its pins,
+  although every other net was held. The module beside it was taken instead;
+  the cause was not found, and the stage stops on any change outside its
+  list. Metal1 can't be held in the frozen table, because each joined pin's
+  Via1 lands on Metal1 in the DEF, although the Metal1 mask does not change.
+  Flat timing reports the worst paths only, and the flag's paths are not
+  among them, so their flat slack was not read; their own timing (E2 and
+  E4's `make map-error-timing`) reads the stage's extraction, not
+  sign-off's.
+- Release 1.3's first `make signoff` (commit `1709305`) left out the change's
+  stages, whose list was set below the rule that names it, and was stopped by
+  hand 27 minutes in; the run of record started again from a new clean
+  checkout and an empty folder (`runs/eco.rst`, Run E4).
 - Mutants: the second bench of forced SRAM faults does not count at a release,
   where partition mutants 6, 92 and 107 survive (29/30 and 18/20, above the
   bars). Three survivors (partition 92, top 12 and 27) can't be shown at a
@@ -184,7 +245,8 @@ The test command is
     make test
 
 which runs the reference model's tests and `signoff run --only
-lock,design,bench,coverage` at both levels. `.ci/run` calls it, then runs the mutants,
+lock,design,bench,coverage` at both levels, and release 1.3's patched model
+tests and the lock, design and bench of `cep_top-eco`. `.ci/run` calls it, then runs the mutants,
 synthesizes and places the partition through placement, checks the placed
 floorplan and scan chains (`scripts/check_floorplan.py`), proves the
 partition's netlist equal to its RTL, and runs `signoff run --early` on both
@@ -192,7 +254,7 @@ levels.
 
 | target | does |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS, both whole sign-off runs and the project's own checks, side by side where they can run so; stage times in `build/signoff/stages.txt` |
+| `make signoff` | every level from a clean checkout to GDS, both whole sign-off runs and the project's own checks, and for `compact` release 1.3's change, its sign-off (`cep_top-eco`) and its own checks, side by side where they can run so; stage times in `build/signoff/stages.txt` |
 | `make synth-quad synth-top` | synthesis of each level |
 | `make place-quad abstract-quad place-top` | floorplan to placement, the partition's views, then the top (which needs the partition's sign-off and models) |
 | `make check-quad check-top` | floorplan and scan targets of the placed design, spare cells included |
@@ -212,6 +274,12 @@ levels.
 | `make handoff handoff-check` | the hand-off views, the spare cell table and their manifest, and the models against the routed databases |
 | `make picture-routed picture-routed-quad` | the routed pictures in `doc/images` |
 | `make rate` | the crossbar rate table of the cycle model |
+| `make eco-source synth-eco` | release 1.3's RTL, model and testbench patches of `eco/` applied to a copy in `build/eco/source`, and synthesis of the patched top with the top's own script |
+| `make model-test-eco bench-eco eco-unpatched` | the patched model's tests, the patched bench of `cep_top-eco` (lock, design and bench), and a second copy with the model and bench patches alone, on which the new cases must fail |
+| `make map-error-top map-error-timing` | the metal-only change of the compact top (flow variant `compact_eco`, from a copy of the compact top's final database), then the flag's paths before and after it in every mode at the slow and fast corners |
+| `make map-error-spares picture-map-error` | the spare check of the changed top with its used spares listed, and the picture of the change |
+| `make layers-top layers-release layers-eco` | the per-layer table of the top's merged GDS, its comparison with release 1.2's committed table, and the layer comparison of the change against its start |
+| `make eco-checks` | the project's own checks on the changed top, in `build/eco` |
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at every level signs the design off. It also needs the
@@ -224,6 +292,7 @@ names a particular tool is kept in `tools/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | release 1.3's change as patches of the frozen RTL, model and testbench |
 | `tb/` | the self-checking testbench |
 | `tests/` | generated directed cases, the scan flush, the reset check and the memory test benches |
 | `model/` | reference model, rate model and their tests |
