@@ -167,7 +167,26 @@ them, so that run would have signed off release 1.2 alone. Commit 323d966
 moved the variable above the rule, and the run above started again in a new
 empty folder.
 
-The change's stage gave the trial's layout exactly: the DEF of E4 has the
+The change's stage wrote these summary lines (its log in E4's build)::
+
+   map_error: 10 spare cells used: spare_top_c02_r05_a21o_1 spare_top_c02_r05_inv_1
+     spare_top_c02_r05_nor2_1 spare_top_c02_r05_nor2_2 spare_top_c02_r07_a21o_1
+     spare_top_c02_r07_flop_1 spare_top_c02_r07_inv_1 spare_top_c02_r07_nand2_1
+     spare_top_c06_r09_mux2_1 spare_top_c06_r09_nand2_1
+   map_error: 26 nets changed: _01158_ _02344_ map_error_clear_n map_error_context
+     map_error_next map_error_opcode_28_n map_error_opcode_29_28
+     map_error_opcode_31_30_zero map_error_set map_error_set_n map_error_stage_30
+     net1653 net3074 net3075 net3077 net3078 net5238 spare_top_c02_r05_tie_1
+     spare_top_c02_r05_tie_2 spare_top_c02_r07_flop_1_scan spare_top_c02_r07_tie_1
+     spare_top_c02_r07_tie_2 spare_top_c02_r07_tie_3 spare_top_c06_r09_tie_1
+     spare_top_c06_r09_tie_2 {u_host.state\[0\]}
+   map_error: cells added, removed, moved or resized: 0
+   map_error: nets rerouted: 26, of which outside the list: 0
+   map_error: shapes removed or added by layer or via: Metal3 119 Metal2 150 Via2_YX 101
+     Metal4 162 Via3_XY 45 Via1_YY 42 Metal5 53 Via4_YX 75 Via4_YY 4 Via1_XY 33
+   map_error: antenna violations: 0
+
+(long lines wrapped here). It gave the trial's layout exactly: the DEF of E4 has the
 SHA-256 ``91e62ce3d3f0281c...`` of the trial of the change's own checks, the
 same ten spares and 26 changed nets, no router violation and no antenna.
 R20's merged GDS equals release 1.2's committed layer table on all 39 layers
