@@ -75,6 +75,8 @@ Q18    cep_quad  sign-off    +1.907     0         +0.084     0         0, 0   64
 R20    cep_top   sign-off    +1.506     0         +0.065     24        0, 0   2,763.36 x 1,772.82   Functional ECO
 E4     cep_top   sign-off    +1.505     0         +0.065     --        0, 0   2,763.36 x 1,772.82   Functional ECO
 E5     cep_top   release     +1.505     0         +0.065     --        0, 0   2,763.36 x 1,772.82   Functional ECO
+Q19    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Functional ECO
+R21    cep_top   sign-off    +1.691     0         +0.064     1         0, 0   2,978.40 x 1,863.54   Functional ECO
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -150,7 +152,11 @@ of commit 323d966: release 1.2's levels, built again and equal to Q17 and
 R19 in every recorded figure and, for the top, in every layer of its GDS,
 and the changed top, all three ending in SIGNOFF PASS. E5 is the release run
 (``signoff run --release``) of the changed top from the same checkout, which
-passed as well, as did those of Q18 and R20.
+passed as well, as did those of Q18 and R20. Q19 and R21 are ``make signoff
+VARIANT=base SIGNOFF_RECORD=`` from a clean checkout of commit deaca60 (the
+release's code, with records and documents added): both levels ended in
+SIGNOFF PASS with every recorded figure held to release 1.1's (``record``, 24
+of 24 at each level).
 
 K1 to K16 are trials of the compact top on the compact partition's placed
 abstract and release 1.1's partition models, so their figures are estimates

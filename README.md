@@ -38,7 +38,10 @@ records are `runs/signoff_cep_quad.rst` and `runs/signoff_cep_top.rst`, and the 
 `base` was rebuilt by `make signoff VARIANT=base SIGNOFF_RECORD=` from a clean
 checkout (commit `1785115`, runs Q16 and R18): both routed layouts are byte for
 byte those of release 1.1, and both levels ended in SIGNOFF PASS with every
-recorded figure held to release 1.1's (`record`, 24 of 24 at each level).
+recorded figure held to release 1.1's (`record`, 24 of 24 at each level). At
+release 1.3 the same command in a clean checkout of commit `deaca60` ended
+the same way (runs Q19 and R21, `runs/eco.rst`); its layouts were not compared
+byte for byte.
 
 ## Release 1.3
 
