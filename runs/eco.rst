@@ -305,7 +305,7 @@ SIGNOFF_RECORD=`` in a clean checkout of commit deaca60 with an empty build
 folder (12:30 to 13:37 UTC) ran no stage of the change and ended in
 ``SIGNOFF PASS cep_quad-base: 30 passed`` (Q19) and ``SIGNOFF PASS
 cep_top-base: 31 passed`` (R21), each with ``record`` 24 of 24, that is with
-every recorded figure equal to release 1.1's (setup +1.891 and +1.691 ns,
+every recorded figure held to release 1.1's records (setup +1.891 and +1.691 ns,
 hold +0.090 and +0.064 ns). Every stage ended with exit status 0. Whether
 its layouts are byte for byte release 1.1's was not compared in this run,
 since no layer table of release 1.1 is committed.
