@@ -72,6 +72,12 @@ patched model's tests and the lock, design and bench of `cep_top-eco`, passed
 in 969 s. The records are `runs/eco.rst`, `runs/eco_checks.rst` and
 `runs/eco_bench.rst`.
 
+<img src="doc/images/cep_top_eco_change.png" width="420" alt="cep_top, release 1.3: the west part of the top around the host decoder and the readout stage, with the 26 changed nets highlighted and the three used spare modules spare_top_c02_r05, spare_top_c02_r07 and spare_top_c06_r09 labelled">
+
+The picture (`make picture-map-error`, drawn again from E4's DEF and equal
+byte for byte to the committed file) shows the changed nets and the three
+spare modules used.
+
 | figure of the change | goal | release 1.3 | run |
 |---|---|---|---|
 | spare cells used | from the spare modules only | 10 of the top's 644, in 3 modules: `spare_top_c02_r05` (412.8, 854.3), `spare_top_c02_r07` (412.8, 1156.7), `spare_top_c06_r09` (1012.8, 1455.3) um | E4, `make map-error-spares` |
