@@ -10,6 +10,63 @@ VARIANT ?= compact
 export VARIANT
 VARIANT_FLAG = -D variant=$(VARIANT)
 
+# speed grade g125 (specification, section Speed grade: 125 MHz): the compact
+# design with release 1.3's function and the core clock at 8.00 ns. Its
+# partition is compact's routed partition, signed off again at 8.00 ns; its top
+# is synthesized from the patched RTL and laid out anew (flow variant g125).
+# The grade's period and bounds reach the constraints through the environment,
+# which no other variant passes on, so compact's and base's constraints read
+# 8.70 ns and 8.0 ns as before.
+GRADES := g125
+GRADE := $(filter $(GRADES),$(VARIANT))
+ifneq ($(GRADE),)
+export CEP_CLK_PERIOD := 8.00
+export CEP_CROSSING_NS := 7.0
+export CEP_RESET_NS := 7.9
+else
+unexport CEP_CLK_PERIOD CEP_CROSSING_NS CEP_RESET_NS
+endif
+# The partition's layout is compact's in a grade, built as compact builds it.
+QUAD_VARIANT := $(if $(GRADE),compact,$(VARIANT))
+QUAD_ENV := $(if $(GRADE),env -u CEP_CLK_PERIOD -u CEP_CROSSING_NS -u CEP_RESET_NS)
+export QUAD_VARIANT
+
+# each level's sign-off configuration and output folder
+QUAD_CONFIG := $(if $(GRADE),signoff/cep_quad-$(GRADE).toml,signoff/cep_quad.toml $(VARIANT_FLAG))
+TOP_CONFIG := $(if $(GRADE),signoff/cep_top-$(GRADE).toml,signoff/cep_top.toml $(VARIANT_FLAG))
+QUAD_SIGNOFF_DIR := build/signoff/cep_quad$(if $(GRADE),_$(GRADE))
+TOP_SIGNOFF_DIR := build/signoff/cep_top$(if $(GRADE),_$(GRADE))
+
+# A grade's own outputs stand in a folder of their own, beside compact's.
+ifneq ($(GRADE),)
+GRADE_DIR := build/$(GRADE)
+TOP_NETLIST := build/synth/cep_top_$(GRADE)/cep_top.v
+HANDOFF_DIR ?= $(GRADE_DIR)/handoff
+HANDOFF_WORK ?= $(GRADE_DIR)/handoff_work
+HANDOFF_SIGNOFF_cep_quad ?= $(QUAD_SIGNOFF_DIR)
+HANDOFF_SIGNOFF_cep_top ?= $(TOP_SIGNOFF_DIR)
+HANDOFF_MANIFEST_OPTIONS ?= --level-signoff cep_quad=$(QUAD_SIGNOFF_DIR) --level-signoff cep_top=$(TOP_SIGNOFF_DIR)
+EM_SIGNOFF_cep_quad ?= $(QUAD_SIGNOFF_DIR)
+EM_SIGNOFF_cep_top ?= $(TOP_SIGNOFF_DIR)
+EM_CONFIG_cep_quad ?= signoff/cep_quad-$(GRADE).toml
+EM_CONFIG_cep_top ?= signoff/cep_top-$(GRADE).toml
+EM_READING ?= $(GRADE_DIR)/em/cut_reading
+EM_DIR ?= $(GRADE_DIR)/em
+HOT_DIR ?= $(GRADE_DIR)/hot
+MERGED_DIR ?= $(GRADE_DIR)/merged
+MERGED_SOURCES_CONFIG ?= signoff/cep_top-$(GRADE).toml
+# flat timing finds each level's sign-off outputs under its level's name
+FLAT_DIR ?= $(GRADE_DIR)/flat
+FLAT_SIGNOFF_DIR ?= $(GRADE_DIR)/signoff
+SIM_DIR ?= $(GRADE_DIR)/sim
+XPROP_TOP_NETLIST ?= $(TOP_NETLIST)
+XPROP_TOP_DESIGN ?= cep_top_$(GRADE)
+MBIST_DIR ?= $(GRADE_DIR)/mbist
+ANTENNA_DIR ?= $(GRADE_DIR)/antenna
+MIN_AREA_DRC ?= $(TOP_SIGNOFF_DIR)/drc
+LAYERS_DIR ?= $(GRADE_DIR)/layers
+endif
+
 # patched copy of the sources for release 1.3's change
 ECO_SOURCE := build/eco/source
 
@@ -26,6 +83,7 @@ export FLOW_HOME PDK_ROOT
 -include flow/layers.mk
 -include flow/map_error.mk
 -include flow/map_error_checks.mk
+-include flow/grade.mk
 
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
@@ -39,10 +97,10 @@ rate:
 	$(PYTHON) -m model.cep_rate
 
 bench-quad:
-	$(SIGNOFF) run signoff/cep_quad.toml $(VARIANT_FLAG) --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_quad
+	$(SIGNOFF) run $(QUAD_CONFIG) --only lock,design,bench,coverage -j $(JOBS) --out $(QUAD_SIGNOFF_DIR:build/signoff/cep_%=build/signoff/bench_%)
 
 bench-top:
-	$(SIGNOFF) run signoff/cep_top.toml $(VARIANT_FLAG) --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/bench_top
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage -j $(JOBS) --out $(TOP_SIGNOFF_DIR:build/signoff/cep_%=build/signoff/bench_%)
 
 mutants: mutants-quad mutants-top
 
@@ -130,6 +188,8 @@ SIGNOFF_STAGES := build/signoff/stages.txt
 # compact. They come first among the stages, since theirs is the longest
 # chain, and must be set before the rule that lists them.
 ECO_STAGES := $(if $(filter compact,$(VARIANT)),stage-eco-checks)
+# A speed grade's own checks (flow/grade.mk) come after both sign-off runs.
+GRADE_STAGES := $(if $(GRADE),stage-grade-checks)
 ECO_SIGNOFF_JOBS ?= 6
 # The layout flow's own makefile builds some files as side effects, so a stage
 # runs it one job at a time.
@@ -147,13 +207,13 @@ signoff:
 	$(MAKE) --no-print-directory -j 3 signoff-stages
 	@cat $(SIGNOFF_STAGES); ! grep -v "exit 0$$" $(SIGNOFF_STAGES) | grep -q " exit "
 
-signoff-stages: $(ECO_STAGES) stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
+signoff-stages: $(ECO_STAGES) $(GRADE_STAGES) stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
 
 stage-layout-quad:
 	$(call stage_run,layout-quad,$(STAGE_MAKE) synth-quad && $(STAGE_MAKE) place-quad && $(STAGE_MAKE) views-quad)
 
 stage-signoff-quad: stage-layout-quad
-	$(call stage_run,signoff-quad,$(SIGNOFF) run signoff/cep_quad.toml $(VARIANT_FLAG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/cep_quad)
+	$(call stage_run,signoff-quad,$(SIGNOFF) run $(QUAD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(QUAD_SIGNOFF_DIR))
 
 stage-models-quad: stage-signoff-quad
 	$(call stage_run,models-quad,$(STAGE_MAKE) models-quad)
@@ -163,10 +223,13 @@ stage-layout-top: stage-models-quad
 	  $(STAGE_MAKE) cts-top global-route-top route-top final-top eco-top gds-top)
 
 stage-signoff-top: stage-layout-top stage-signoff-quad
-	$(call stage_run,signoff-top,$(SIGNOFF) run signoff/cep_top.toml $(VARIANT_FLAG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/cep_top)
+	$(call stage_run,signoff-top,$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF_DIR))
 
+# A grade's flat timing reads its levels' sign-off outputs through links, and
+# its partition is also timed alone under the crosstalk bound.
 stage-flat: stage-signoff-quad stage-signoff-top
-	$(call stage_run,flat-timing,$(STAGE_MAKE) flat-timing-clean flat-crosstalk-clean && $(MAKE) -j 4 -k flat-timing flat-crosstalk)
+	$(call stage_run,flat-timing,$(if $(GRADE),$(STAGE_MAKE) grade-links && )$(STAGE_MAKE) flat-timing-clean flat-crosstalk-clean && \
+	  $(MAKE) -j 4 -k flat-timing flat-crosstalk$(if $(GRADE), && $(MAKE) -j 4 flat-crosstalk FLAT_CROSSTALK_SCOPE=partition))
 
 stage-grid: stage-signoff-quad stage-signoff-top
 	$(call stage_run,grid,$(STAGE_MAKE) em-quad em-top merged-grid)
@@ -178,11 +241,18 @@ stage-area: stage-signoff-top
 	$(call stage_run,min-area-recheck,$(STAGE_MAKE) min-area-recheck)
 
 stage-simulation: stage-layout-top
-	$(call stage_run,simulation,$(STAGE_MAKE) scan-sim SCAN_STAGE=6_final SCAN_DIR=build/sim/scan_final && \
-	  $(STAGE_MAKE) xprop xprop-placed && $(STAGE_MAKE) mbist-gate)
+	$(call stage_run,simulation,$(STAGE_MAKE) scan-sim SCAN_STAGE=6_final SCAN_DIR=$(SIM_DIR)/scan_final && \
+	  $(STAGE_MAKE) xprop xprop-placed && $(STAGE_MAKE) mbist-gate$(if $(GRADE), && $(STAGE_MAKE) grade-xprop))
 
 stage-handoff: stage-signoff-quad stage-signoff-top
 	$(call stage_run,handoff,$(MAKE) -j 4 handoff)
+
+# a speed grade's own checks: the periods and bounds of every mode as read,
+# the FIFO pointers' launch skew, the placed floorplan, scan and spare cells,
+# each bank's own column and the routed clock's skew
+.PHONY: stage-grade-checks
+stage-grade-checks: stage-signoff-quad stage-signoff-top
+	$(call stage_run,grade-checks,$(STAGE_MAKE) grade-checks)
 
 # release 1.3 on the compact top: the patched sources, the change on the
 # routed top, its sign-off and the project's own checks of its layout. Its

@@ -10,11 +10,32 @@ if {$cep_mode ni {layout func shift capture mbist}} {
     error "constraints/cep_quad.sdc: unknown mode $cep_mode"
 }
 
+# core period and reset bound of the speed grade
+# CEP_CLK_PERIOD, as a Tcl or environment variable, sets the functional period
+# of clk; without it the period is the specification's 8.70 ns. The speed grade
+# g125 sets 8.00 ns, and with it CEP_RESET_NS, the bound of the reset input,
+# whose default is 8.0 ns (specification, section Speed grade: 125 MHz).
+foreach {cep_name cep_default} {CEP_CLK_PERIOD 8.70 CEP_RESET_NS 8.0} {
+    if {[info exists ::$cep_name]} {
+        set cep_value [set ::$cep_name]
+    } elseif {[info exists ::env($cep_name)]} {
+        set cep_value $::env($cep_name)
+    } else {
+        set cep_value $cep_default
+    }
+    if {![string is double -strict $cep_value] || $cep_value <= 0} {
+        error "constraints/cep_quad.sdc: $cep_name is not a positive number: $cep_value"
+    }
+    set cep_setting($cep_name) $cep_value
+}
+set core_period $cep_setting(CEP_CLK_PERIOD)
+set reset_bound $cep_setting(CEP_RESET_NS)
+
 # clocks
 if {$cep_mode eq "shift"} {
     set clk_period 40.0
 } else {
-    set clk_period 8.70
+    set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
@@ -102,8 +123,9 @@ set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 
 # asynchronous reset
 # rst_n is asserted asynchronously and released through the reset synchronizer,
-# so it is bounded below one core period and has no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# so it is bounded below one core period (8.0 ns, 7.9 ns in the speed grade)
+# and has no hold check.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # static test pins in the layout flow

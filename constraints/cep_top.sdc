@@ -10,6 +10,29 @@ if {$cep_mode ni {layout func shift capture mbist}} {
     error "constraints/cep_top.sdc: unknown mode $cep_mode"
 }
 
+# core period and bounds of the speed grade
+# CEP_CLK_PERIOD, as a Tcl or environment variable, sets the functional period
+# of clk; without it the period is the specification's 8.70 ns. The speed grade
+# g125 sets 8.00 ns, and with it CEP_CROSSING_NS and CEP_RESET_NS, the bounds of
+# the crossings between clk and ro_clk and of the reset inputs, whose defaults
+# are 8.0 ns (specification, section Speed grade: 125 MHz).
+foreach {cep_name cep_default} {CEP_CLK_PERIOD 8.70 CEP_CROSSING_NS 8.0 CEP_RESET_NS 8.0} {
+    if {[info exists ::$cep_name]} {
+        set cep_value [set ::$cep_name]
+    } elseif {[info exists ::env($cep_name)]} {
+        set cep_value $::env($cep_name)
+    } else {
+        set cep_value $cep_default
+    }
+    if {![string is double -strict $cep_value] || $cep_value <= 0} {
+        error "constraints/cep_top.sdc: $cep_name is not a positive number: $cep_value"
+    }
+    set cep_setting($cep_name) $cep_value
+}
+set core_period $cep_setting(CEP_CLK_PERIOD)
+set crossing_bound $cep_setting(CEP_CROSSING_NS)
+set reset_bound $cep_setting(CEP_RESET_NS)
+
 # clocks
 # In shift the tester drives both clock ports at 40 ns.
 if {$cep_mode eq "shift"} {
@@ -17,7 +40,7 @@ if {$cep_mode eq "shift"} {
     set ro_period 40.0
     set ro_setup 0.26
 } else {
-    set clk_period 8.70
+    set clk_period $core_period
     set ro_period 12.5
     set ro_setup 0.38
 }
@@ -141,17 +164,20 @@ set_output_delay {*}$readout -min 0.0 [get_ports "scan_out\[$ro_chain\]"]
 # clock domain crossings
 # clk and ro_clk are asynchronous. The readout FIFO crosses with Gray pointers and
 # start and abort with a request and acknowledge pair, so both directions are
-# bounded below one core period and have no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ro_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ro_clk] -to [get_clocks clk]
+# bounded below one core period and have no hold check. The bound leaves room for
+# the launch skew of the pointer registers, which -ignore_clock_latency does not
+# count: 8.0 ns leaves 0.70 ns of it at 8.70 ns, and the speed grade's 7.0 ns
+# leaves 1.0 ns at 8.00 ns.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ro_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ro_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ro_clk]
 set_false_path -hold -from [get_clocks ro_clk] -to [get_clocks clk]
 
 # asynchronous resets
 # rst_n and ro_rst_n are asserted asynchronously and released through reset
-# synchronizers in both domains, so they are bounded below one core period and
-# have no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ro_rst_n}]
+# synchronizers in both domains, so they are bounded below one core period
+# (8.0 ns, 7.9 ns in the speed grade) and have no hold check.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ro_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ro_rst_n}]
 
 # static test pins in the layout flow

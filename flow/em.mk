@@ -26,7 +26,7 @@ EM_CONFIG_cep_top ?= signoff/cep_top.toml
 
 EM_LEFS_cep_quad := $(EM_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 EM_LEFS_cep_top := $(EM_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
-  $(abspath build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/cep_quad.lef)
+  $(abspath build/cep_quad/results/ihp-sg13g2/cep_quad/$(QUAD_VARIANT)/cep_quad.lef)
 
 # power at the rated junction
 # Each cell's leakage is bounded at 125 C and 1.20 V from the kit's slow views,

@@ -25,11 +25,15 @@ PDK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 
 # The netlist and SDC come from synthesis and the constraints, so the flow's
 # own synthesis steps are taken as done (-o) and never run.
+# A level's layout variant is $(1)_VARIANT, and $(1)_ENV runs its flow (a
+# grade's partition is compact's, laid out without the grade's settings).
+QUAD_VARIANT ?= $(VARIANT)
+TOP_VARIANT ?= $(VARIANT)
 define level
 $(1)_WORK := $(PROJECT)/build/$(2)
-$(1)_RESULTS := $(PROJECT)/build/$(2)/results/ihp-sg13g2/$(2)/$(VARIANT)
-$(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT)/flow/$(2)/config.mk FLOW_VARIANT=$(VARIANT) WORK_HOME=$$($(1)_WORK) \
+$(1)_RESULTS := $(PROJECT)/build/$(2)/results/ihp-sg13g2/$(2)/$$($(1)_VARIANT)
+$(1)_FLOW = $$($(1)_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/$(2)/config.mk FLOW_VARIANT=$$($(1)_VARIANT) WORK_HOME=$$($(1)_WORK) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 # A new netlist or SDC whose content differs throws away every later stage,
@@ -90,7 +94,7 @@ $(eval $(call level,TOP,cep_top,top,$(QUAD_VIEWS)/cep_quad.lef,TopMetal2))
 # Stages of the partition after placement. A stage whose scripts or settings
 # differ in content from those it was last run with is redone, and so is every
 # stage after it. The sums of its inputs stand beside its database.
-QUAD_CTS_INPUTS := $(QUAD_SDC) flow/common.mk flow/cep_quad/config.mk flow/cep_quad/$(VARIANT).mk \
+QUAD_CTS_INPUTS := $(QUAD_SDC) flow/common.mk flow/cep_quad/config.mk flow/cep_quad/$(QUAD_VARIANT).mk \
   flow/cep_quad/detach_sram_clock.tcl flow/cep_quad/sram_clock.tcl
 QUAD_ROUTE_INPUTS := flow/global_route.tcl flow/routing_layers.tcl
 
@@ -119,7 +123,7 @@ final-quad: route-quad
 
 # late repair on the routed database, then the final report again if it
 # changed anything
-QUAD_REPORTS := build/cep_quad/reports/ihp-sg13g2/cep_quad/$(VARIANT)
+QUAD_REPORTS := build/cep_quad/reports/ihp-sg13g2/cep_quad/$(QUAD_VARIANT)
 eco-quad: final-quad
 	$(QUAD_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	grep -q "nothing to repair" $(QUAD_REPORTS)/7_eco.rpt || { $(QUAD_FLOW) do-6_report && $(QUAD_FLOW) do-gds; }
@@ -142,7 +146,7 @@ views-quad: eco-quad
 	$(MAKE) --no-print-directory abstract-quad QUAD_ABSTRACT_STAGE=6_final
 
 signoff-quad: views-quad
-	$(SIGNOFF) run signoff/cep_quad.toml $(VARIANT_FLAG) -j $(NUM_CORES) --out build/signoff/cep_quad
+	$(SIGNOFF) run $(QUAD_CONFIG) -j $(NUM_CORES) --out $(QUAD_SIGNOFF_DIR)
 
 # The top times the partition by its hand-off models, which are written on the
 # partition's sign-off parasitics, so the partition is signed off first.

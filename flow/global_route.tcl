@@ -1,5 +1,6 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
+set adjust_metal2 [expr { [info exists ::env(GRT_ADJUST_METAL2)] ? $::env(GRT_ADJUST_METAL2) : 0.65 }]
+set_global_routing_layer_adjustment Metal2 $adjust_metal2
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 

@@ -33,7 +33,7 @@ handoff_sram_corner_typ := typ_1p20V_25C
 handoff_sram_corner_fast := fast_1p32V_m55C
 
 # levels
-HANDOFF_RESULTS_cep_quad ?= build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)
+HANDOFF_RESULTS_cep_quad ?= build/cep_quad/results/ihp-sg13g2/cep_quad/$(QUAD_VARIANT)
 HANDOFF_RESULTS_cep_top ?= build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)
 HANDOFF_SIGNOFF_cep_quad ?= $(HANDOFF_SIGNOFF)/cep_quad
 HANDOFF_SIGNOFF_cep_top ?= $(HANDOFF_SIGNOFF)/cep_top
@@ -178,7 +178,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 # spare cells of the levels that have them, from the routed DEFs
 # The table covers both levels whatever HANDOFF_LEVELS holds.
-HANDOFF_SPARE_LEVELS := $(strip $(foreach level,cep_quad cep_top,$(if $(shell grep -s -l '^export SPARE_PITCH' flow/$(level)/$(VARIANT).mk),$(level))))
+HANDOFF_SPARE_LEVELS := $(strip $(foreach level,cep_quad cep_top,$(if $(shell grep -s -l '^export SPARE_PITCH' flow/$(level)/$(if $(filter cep_quad,$(level)),$(QUAD_VARIANT),$(VARIANT)).mk),$(level))))
 HANDOFF_SPARE_OPTIONS ?=
 
 handoff-spares: $(if $(HANDOFF_SPARE_LEVELS),$(HANDOFF_DIR)/spares.tsv)

@@ -8,8 +8,11 @@ TOP_QUAD_GDS ?= $(QUAD_VIEWS)/6_final.gds
 
 # placement density of the bands and strips, and each bank's registers in
 # its own column
+# A grade's own-column test also holds the read stage and the boxes' cells.
+STRIP_READ_STAGE := $(shell sed -n 's/^export BANK_READ_STAGE = //p' flow/cep_top/$(VARIANT).mk 2>/dev/null)
+STRIP_DENSITY_OPTIONS ?= $(if $(STRIP_READ_STAGE),--read-stage $(STRIP_READ_STAGE) --held-min 1.0)
 PLACE_REPORT_top = set -o pipefail; $(PYTHON) scripts/strip_density.py $(TOP_PLACED).def $(PDK_LEFS) $(QUAD_VIEWS)/cep_quad.lef \
-  | tee $(TOP_REPORTS)/3_strips.rpt
+  $(STRIP_DENSITY_OPTIONS) | tee $(TOP_REPORTS)/3_strips.rpt
 
 .PHONY: cts-top global-route-top route-top final-top eco-top gds-top check-trunk-top
 

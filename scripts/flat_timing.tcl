@@ -178,6 +178,27 @@ foreach check $checks {
         -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields $fields -digits 3
 }
 
+# every endpoint below FLAT_LIST_BELOW ns, when it is set (the speed grade's
+# map of short paths); under the crosstalk bound in its sessions
+if {[info exists ::env(FLAT_LIST_BELOW)] && [string trim $::env(FLAT_LIST_BELOW)] ne ""} {
+    set below [string trim $::env(FLAT_LIST_BELOW)]
+    foreach check $checks {
+        set side [dict get {setup max hold min} $check]
+        set listed 0
+        foreach path [find_timing_paths -path_delay $side -slack_max $below -group_path_count 100000 \
+                -endpoint_path_count 1 -sort_by_slack] {
+            set start [get_property $path startpoint]
+            set end [get_property $path endpoint]
+            puts [format "flat: below %s %.4f %s %s %s %s" $check [get_property $path slack] \
+                [get_full_name $start] [get_full_name $end] \
+                [get_property [get_property $path startpoint_clock] full_name] \
+                [get_property [get_property $path endpoint_clock] full_name]]
+            incr listed
+        }
+        puts "flat: below $check listed $listed under $below"
+    }
+}
+
 # crosstalk bound
 proc worst_ends {side count} {
     set ends {}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: strip_density.py PLACED.def LEF... [--halo UM] [--own-column-min SHARE]
+"""usage: strip_density.py PLACED.def LEF... [--halo UM] [--own-column-min SHARE] [--read-stage NAME...] [--held-min SHARE]
 
 Placement density of the top's bands and strips, and where each bank's own
 registers stand. The bands are read from the placed macros: the port strip
@@ -8,6 +8,11 @@ beside it and its gaps, and the strips between bank rows and above the last,
 each split into the columns of the banks that face it. Density is the cell
 area over the area of the rows in the region, which the floorplan has already
 cut at every macro and its keep-out.
+
+The own-column test counts, for each bank, its queue registers, the registers
+of its read stage named by --read-stage, and the cells of the placement box
+that holds its queues (the pick logic among them), and fails with --held-min
+where any of them stands outside the bank's own column.
 """
 
 import argparse
@@ -74,7 +79,9 @@ def read_def(path, sizes):
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         x, y = int(x) / unit, int(y) / unit
-        item = (name.replace("\\", ""), master, (x, y, x + width, y + height), orient)
+        region = re.search(r"\+\s+REGION\s+(\S+)", body)
+        item = (name.replace("\\", ""), master, (x, y, x + width, y + height), orient,
+                region.group(1) if region else None)
         (macros if master in (PARTITION, BANK) else cells).append(item)
     return rows, row_height, cells, macros
 
@@ -127,6 +134,8 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--halo", type=float, default=10.0)
     parser.add_argument("--own-column-min", type=float)
+    parser.add_argument("--read-stage", nargs="+", default=[])
+    parser.add_argument("--held-min", type=float)
     args = parser.parse_args()
 
     sizes = read_sizes(args.lefs)
@@ -194,8 +203,9 @@ def main():
             if ry0 <= y + row_height / 2 < ry1:
                 region.row_area += overlap(x0, x1, rx0, rx1) * row_height
     registers = {}
+    boxes = {}
     lost = 0
-    for name, master, box, orient in cells:
+    for name, master, box, orient, box_name in cells:
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
         area = (box[2] - box[0]) * (box[3] - box[1])
         home = next((r for r in regions if r.holds(x, y)), None)
@@ -204,9 +214,13 @@ def main():
             continue
         home.cell_area += area
         home.cells += 1
+        if box_name is not None:
+            boxes.setdefault(box_name, []).append(home.name)
         match = BANK_REGISTER.match(name)
         if match:
-            registers.setdefault(int(match.group(1)), []).append((home.name, match.group(2) == "g_queue"))
+            kind = "queue" if match.group(2) == "g_queue" else \
+                "read" if any(re.match(rf"{stage}(?![a-z_])", match.group(2)) for stage in args.read_stage) else "other"
+            registers.setdefault(int(match.group(1)), []).append((home.name, kind, box_name))
     if lost:
         fail(f"{lost} cells outside every region")
 
@@ -236,11 +250,27 @@ def main():
         if home is None or not found:
             faults.append(f"bank {index} faces no strip or has no registers")
             continue
-        share = sum(1 for r, _ in found if r == home) / len(found)
-        queues = [r for r, queue in found if queue]
+        share = sum(1 for r, _, _ in found if r == home) / len(found)
+        queues = [r for r, kind, _ in found if kind == "queue"]
         queue_share = sum(1 for r in queues if r == home) / len(queues) if queues else 0.0
-        print(f"bank {index}: {len(found)} registers, {100 * share:.1f}% in its own column ({home}), "
-              f"queues {100 * queue_share:.1f}% of {len(queues)}")
+        line = (f"bank {index}: {len(found)} registers, {100 * share:.1f}% in its own column ({home}), "
+                f"queues {100 * queue_share:.1f}% of {len(queues)}")
+        held = {("queues", queue_share, len(queues))}
+        if args.read_stage:
+            reads = [r for r, kind, _ in found if kind == "read"]
+            read_share = sum(1 for r in reads if r == home) / len(reads) if reads else 0.0
+            owners = {b for _, kind, b in found if kind == "queue" and b is not None}
+            members = [r for b in owners for r in boxes.get(b, [])]
+            box_share = sum(1 for r in members if r == home) / len(members) if members else 0.0
+            line += (f", read stage {100 * read_share:.1f}% of {len(reads)}, "
+                     f"its box {100 * box_share:.1f}% of {len(members)} cells")
+            held |= {("read stage", read_share, len(reads)), ("box", box_share, len(members))}
+        print(line)
+        if args.held_min is not None:
+            for label, value, count in sorted(held):
+                if count == 0 or value < args.held_min:
+                    faults.append(f"bank {index} keeps {100 * value:.1f}% of its {count} {label} cells in {home}, "
+                                  f"under {100 * args.held_min:.0f}%")
         if args.own_column_min is not None and share < args.own_column_min:
             faults.append(f"bank {index} keeps {100 * share:.1f}% of its registers in {home}, "
                           f"under {100 * args.own_column_min:.0f}%")

@@ -49,6 +49,9 @@ set row_c_top [tcl::mathfunc::max {*}[lmap bank $row_c { box_um [$bank getBBox] 
 proc above_boxes { bottom top row_height } {
   set edge ""
   foreach region [[ord::get_db_block] getRegions] {
+    if { ![string match bank_queues_* [$region getName]] } {
+      continue
+    }
     foreach box [$region getBoundaries] {
       set box_top [dbu_um [$box yMax]]
       if { [dbu_um [$box yMin]] >= $bottom && $box_top <= $top && ($edge eq "" || $box_top > $edge) } {

@@ -70,9 +70,16 @@ puts "strips: $gaps gaps between banks kept free of cells"
 # A cell belongs to a bank's queues when every register, clock gate, macro
 # or output port that it feeds, through other logic, is a register of those
 # queues. Marks spread backwards from the inputs of those ends; a cell reached
-# from two owners is shared and stays free.
+# from two owners is shared and stays free. BANK_READ_STAGE, where it is set,
+# names registers of the bank's read stage that the box holds as well, with the
+# pick logic that only they and the queues read.
+set ::own_registers {g_queue}
+if { [info exists ::env(BANK_READ_STAGE)] && [string trim $::env(BANK_READ_STAGE)] ne "" } {
+  lappend ::own_registers {*}$::env(BANK_READ_STAGE)
+}
+set ::own_regexp [format {^u_accum\.g_bank\\?\[(\d+)\\?\]\.u_bank\.(?:%s)} [join $::own_registers |]]
 proc queue_owner { inst } {
-  if { [regexp {^u_accum\.g_bank\\?\[(\d+)\\?\]\.u_bank\.g_queue} [$inst getName] -> index] } {
+  if { [regexp $::own_regexp [$inst getName] -> index] } {
     return $index
   }
   return shared

@@ -1,0 +1,152 @@
+# Speed grade g125: release 1.2's routed partition, unchanged, timed with the
+# core clock at 8.00 ns (specification, section Speed grade: 125 MHz). The
+# partition is kept if this run ends in SIGNOFF PASS and its crosstalk bound
+# passes when it is timed alone.
+include = ["signoff/cep_quad.limits.toml", "signoff/variant/cep_quad.compact.toml"]
+name = "cep_quad-g125"
+design = "designs/cep_quad_g125.json"
+
+[files]
+synth = "build/synth/cep_quad/cep_quad.v"
+def = "build/cep_quad/results/ihp-sg13g2/cep_quad/compact/6_final.def"
+gds = "build/cep_quad/results/ihp-sg13g2/cep_quad/compact/6_final.gds"
+
+# the first mode is the main one; every mode reads the grade's period and
+# reset bound (shift keeps its 40 ns)
+[[mode]]
+name = "func"
+sdc = ["constraints/cep_quad.sdc"]
+vars = { CEP_CLK_PERIOD = "8.00", CEP_RESET_NS = "7.9" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cep_quad.sdc"]
+vars = { CEP_CLK_PERIOD = "8.00", CEP_RESET_NS = "7.9" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cep_quad.sdc"]
+vars = { CEP_CLK_PERIOD = "8.00", CEP_RESET_NS = "7.9" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cep_quad.sdc"]
+vars = { CEP_CLK_PERIOD = "8.00", CEP_RESET_NS = "7.9" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# the bank SRAM is simulated in the top's bench, where the partition is tested
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# patch stream: 3.9 ns outside the top and 0.8 ns for the top's port buffer
+# and wire, in nanoseconds as at 8.70 ns
+[[timing.port]]
+name = ["ev_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+
+# scan chains on the south edge: the top's half period (4.00 ns) and 0.8 ns
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+# test controls from the north edge: the top's half period (4.00 ns) and 2.0 ns
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 6.0]
+
+# links to the top, registered on both sides: half the period each
+[[timing.port]]
+name = ["cfg_mode3x3", "map_*", "pos_*", "mbist_*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# shift: the top's quarter of 40 ns and the same wire allowances
+[[timing.port]]
+name = ["ev_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.8]
+output_ns = [0.0, 10.8]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+[power]
+workload = "test=peak_workload"
+# the busy stretch of the peak workload, between the figures that the run prints
+from_ns = "peak_busy_from_ns"
+to_ns = "peak_busy_to_ns"
+
+# the reset synchronizer is the only crossing in the partition
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives every clear from rst_n while the clock is stopped"
+
+# scan is inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL declares the scan ports and ties scan_out low"
+
+# the memory test against stuck read bits, forced into the SRAM models by a
+# bound module, since the main testbench may not reach inside the design; the
+# top's RTL and testbench are release 1.3's patched copies
+[[extra_bench]]
+top = "cep_tb"
+files = [
+  "build/eco/source/rtl/cep_bank_map.sv",
+  "build/eco/source/rtl/cep_bank_sram.sv",
+  "build/eco/source/rtl/cep_queue.sv",
+  "build/eco/source/rtl/cep_bank.sv",
+  "build/eco/source/rtl/cep_source.sv",
+  "build/eco/source/rtl/cep_accum.sv",
+  "build/eco/source/rtl/cep_reset_ctrl.sv",
+  "build/eco/source/rtl/cep_host.sv",
+  "build/eco/source/rtl/cep_counters.sv",
+  "build/eco/source/rtl/cep_readout.sv",
+  "build/eco/source/rtl/cep_async_fifo.sv",
+  "build/eco/source/rtl/cep_ro_port.sv",
+  "build/eco/source/rtl/cep_mbist_ctrl.sv",
+  "build/eco/source/rtl/cep_top.sv",
+  "build/eco/source/tb/cep_tb.sv",
+  "tb/sram_fault.sv"
+]
+plusargs = [
+  "+test=mbist_fault +fault_value=0",
+  "+test=mbist_fault +fault_value=1",
+  "+test=mbist_fault +fault_sram=0 +fault_value=1",
+  "+test=mbist_fault +fault_sram=10 +fault_value=0"
+]
+
+# the grade's core period: the first clock's and clk's, both read in the
+# main mode, func (each mode's own period is read from its effective SDC by
+# the grade's own checks)
+[[goal]]
+figure = "period_ns"
+max = 8.00
+
+[[goal]]
+figure = "period_clk_ns"
+max = 8.00
