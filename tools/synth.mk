@@ -17,12 +17,12 @@ synth: synth-quad synth-top
 
 synth-quad: $(SYNTH_DIR)/cep_quad/cep_quad.v
 
-synth-top: $(SYNTH_DIR)/cep_top/cep_top.v
+synth-top: $(if $(GRADE),$(SYNTH_DIR)/cep_top_$(GRADE)/cep_top.v,$(SYNTH_DIR)/cep_top/cep_top.v)
 
-# partition alone
+# partition alone (in a speed grade too, at the specification's period)
 $(SYNTH_DIR)/cep_quad/cep_quad.v: $(QUAD_RTL) designs/cep_quad.json constraints/cep_quad.sdc tools/synth.tcl
 	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl cep_quad $(@D) $(QUAD_RTL) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
+	$(QUAD_ENV) $(GATESYN) tools/synth.tcl cep_quad $(@D) $(QUAD_RTL) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
 	grep -h "FLOW-040" $(@D)/synth.log || true
 
 # top, with the hardened partition as a black box
@@ -38,6 +38,17 @@ ECO_TOP_RTL = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 synth-eco: $(SYNTH_DIR)/cep_top_eco/cep_top.v
 
 $(SYNTH_DIR)/cep_top_eco/cep_top.v: $(ECO_SOURCE)/patched designs/cep_top_eco.json constraints/cep_top.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl cep_top $(@D) -blackbox cep_quad $(ECO_TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040" $(@D)/synth.log || true
+
+# top of the speed grade g125, from the patched copy at the grade's period,
+# which the environment gives (make synth-top VARIANT=g125)
+.PHONY: synth-g125
+synth-g125: $(SYNTH_DIR)/cep_top_g125/cep_top.v
+
+$(SYNTH_DIR)/cep_top_g125/cep_top.v: $(ECO_SOURCE)/patched designs/cep_top_g125.json constraints/cep_top.sdc tools/synth.tcl
+	test "$$CEP_CLK_PERIOD" = 8.00 || { echo "synth-g125: the grade's period is not set; run it with VARIANT=g125"; exit 1; }
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl cep_top $(@D) -blackbox cep_quad $(ECO_TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
 	grep -h "FLOW-040" $(@D)/synth.log || true
