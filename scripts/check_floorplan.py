@@ -93,8 +93,12 @@ def unescape(name):
 def settings(level):
     """The level's exported make settings; the variant's file takes precedence."""
     values = {"PROJECT": str(ROOT), "FLOW_DIR": str(ROOT / "flow")}
-    for path in (ROOT / "flow" / level / f"{VARIANT}.mk", ROOT / "flow" / level / "config.mk",
-                 ROOT / "flow" / "common.mk"):
+    # a variant's file may include another variant's, whose settings it overrides
+    variants = [ROOT / "flow" / level / f"{VARIANT}.mk"]
+    if variants[0].exists():
+        for match in re.finditer(r"^include \$\(FLOW_DIR\)/(\S+\.mk)$", variants[0].read_text(), re.M):
+            variants.append(ROOT / "flow" / match.group(1))
+    for path in (*variants, ROOT / "flow" / level / "config.mk", ROOT / "flow" / "common.mk"):
         text = path.read_text().replace("\\\n", " ")
         for line in text.splitlines():
             match = re.match(r"export\s+(\w+)\s*[:?+]?=\s*(.*)", line)
@@ -112,7 +116,8 @@ def macro_sizes(level):
              sram / "RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
              sram / "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"]
     if level == "cep_top":
-        files.append(ROOT / f"build/cep_quad/results/ihp-sg13g2/cep_quad/{VARIANT}/cep_quad.lef")
+        quad_variant = os.environ.get("QUAD_VARIANT", VARIANT)
+        files.append(ROOT / f"build/cep_quad/results/ihp-sg13g2/cep_quad/{quad_variant}/cep_quad.lef")
     sizes = {}
     for path in files:
         for block in path.read_text().split("\nMACRO ")[1:]:

@@ -189,10 +189,13 @@ if {[info exists ::env(FLAT_LIST_BELOW)] && [string trim $::env(FLAT_LIST_BELOW)
                 -endpoint_path_count 1 -sort_by_slack] {
             set start [get_property $path startpoint]
             set end [get_property $path endpoint]
+            set clocks {}
+            foreach key {startpoint_clock endpoint_clock} {
+                set clock [get_property $path $key]
+                lappend clocks [expr { $clock eq "" ? "none" : [get_property $clock full_name] }]
+            }
             puts [format "flat: below %s %.4f %s %s %s %s" $check [get_property $path slack] \
-                [get_full_name $start] [get_full_name $end] \
-                [get_property [get_property $path startpoint_clock] full_name] \
-                [get_property [get_property $path endpoint_clock] full_name]]
+                [get_full_name $start] [get_full_name $end] {*}$clocks]
             incr listed
         }
         puts "flat: below $check listed $listed under $below"

@@ -48,7 +48,6 @@
 
 module mbist_tb;
 
-  localparam real CLK_PERIOD = 8.7;
   localparam real RO_PERIOD = 12.5;
   localparam int SRAMS = 12;
   localparam int RESET_CYCLES = 12;
@@ -76,6 +75,9 @@ module mbist_tb;
   wire mbist_done;
   wire [SRAMS-1:0] mbist_fail;
 
+  // clk period in ns, +period_ns= for a speed grade
+  real clk_period = 8.7;
+
   int errors = 0;
   longint cycle = 0;
   int cycle_limit;
@@ -88,7 +90,11 @@ module mbist_tb;
   logic [SRAMS-1:0] seen = '0;
   longint first_seen [SRAMS];
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period) && clk_period <= 0.0)
+      $fatal(1, "period_ns=%f is not a period", clk_period);
+    forever #(clk_period / 2) clk = ~clk;
+  end
   always #(RO_PERIOD / 2) ro_clk = ~ro_clk;
   always @(posedge clk) cycle++;
 
@@ -233,6 +239,7 @@ module mbist_tb;
     if (mbist_done !== 1'b1)
       error($sformatf("mbist_done did not rise in %0d cycles", finished - started));
     $display("FIGURE mbist_cycles %0d", finished - started);
+    $display("FIGURE mbist_us %.2f", (finished - started) * clk_period / 1000.0);
     if (finished - started < MARCH_CYCLES)
       error($sformatf("mbist_done rose after %0d cycles, before March C- could end", finished - started));
     if (finished - started > cycle_limit)

@@ -2,7 +2,6 @@
 
 module xprop_tb;
 
-  localparam real CLK_PERIOD = 8.7;
   localparam real RO_PERIOD = 12.5;
   localparam int RESET_CYCLES = 12;
   localparam int CHECK_IN_RESET = 4;
@@ -14,12 +13,19 @@ module xprop_tb;
   logic ro_rst_n = 0;
   logic checking = 0;
 
+  // clk period in ns, +period_ns= for a speed grade
+  real clk_period = 8.7;
+
   int failures = 0;
   int samples = 0;
   int data_samples = 0;
   int data_unknown = 0;
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period) && clk_period <= 0.0)
+      $fatal(1, "period_ns=%f is not a period", clk_period);
+    forever #(clk_period / 2) clk = ~clk;
+  end
   always #(RO_PERIOD / 2) ro_clk = ~ro_clk;
 
   task automatic check(string name, logic [63:0] value);
