@@ -20,6 +20,12 @@ KIT_MODELS := $(CELL_MODELS) $(MAP_SRAM_MODELS) $(BANK_SRAM_MODELS)
 # Registers and SRAM contents start at X.
 SIM_RUN = timeout $(SIM_TIMEOUT) $(POPPY) sim -nospecify --threads $(SIM_THREADS)
 
+# A speed grade's clk period reaches the reset and memory test benches as a
+# plusarg. A value from the environment alone is not passed on, because the
+# Makefile passes the period to no other variant.
+sim_empty :=
+SIM_PERIOD_PLUSARG = $(if $(and $(CEP_CLK_PERIOD),$(filter-out environment,$(origin CEP_CLK_PERIOD))),$(sim_empty) +period_ns=$(CEP_CLK_PERIOD))
+
 sim_design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 .PHONY: scan-sim scan-sim-quad scan-sim-top xprop xprop-quad-rtl xprop-top-rtl xprop-quad-gate xprop-top-gate
@@ -27,8 +33,8 @@ sim_design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.l
 # scan flush of the placed netlists
 SCAN_STAGE ?= 3_place
 SCAN_DIR ?= $(SIM_DIR)/scan
-SCAN_QUAD_DB ?= build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/$(SCAN_STAGE).odb
-SCAN_QUAD_LOG ?= build/cep_quad/logs/ihp-sg13g2/cep_quad/$(VARIANT)/3_1_place_gp_skip_io.log
+SCAN_QUAD_DB ?= build/cep_quad/results/ihp-sg13g2/cep_quad/$(QUAD_VARIANT)/$(SCAN_STAGE).odb
+SCAN_QUAD_LOG ?= build/cep_quad/logs/ihp-sg13g2/cep_quad/$(QUAD_VARIANT)/3_1_place_gp_skip_io.log
 SCAN_TOP_DB ?= build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)/$(SCAN_STAGE).odb
 SCAN_TOP_LOG ?= build/cep_top/logs/ihp-sg13g2/cep_top/$(VARIANT)/3_1_place_gp_skip_io.log
 SCAN_TRACE_OPTIONS ?=
@@ -88,7 +94,7 @@ xprop: xprop-quad-rtl xprop-top-rtl xprop-quad-gate xprop-top-gate
 # $(1) run name, $(2) defines, $(3) design files
 define xprop_run
 	@set -u; dir=$(XPROP_DIR)/$(1); status=0; mkdir -p $$dir; \
-	$(SIM_RUN) --top xprop_tb $(2) $(KIT_MODELS) $(3) tests/xprop/xprop_tb.sv > $$dir/sim.log 2>&1 || status=1; \
+	$(SIM_RUN) --top xprop_tb $(2) $(KIT_MODELS) $(3) tests/xprop/xprop_tb.sv$(SIM_PERIOD_PLUSARG) > $$dir/sim.log 2>&1 || status=1; \
 	grep -q "^no unknown control output" $$dir/sim.log || status=1; \
 	sed -n '/resets released/,$$p' $$dir/sim.log; \
 	echo "xprop $(1): exit $$status, log in $$dir"; exit $$status
@@ -122,7 +128,7 @@ xprop-top-placed: $(SCAN_DIR)/cep_quad/cep_quad.v $(SCAN_DIR)/cep_top/cep_top.v 
 # stuck at value), each of which must raise exactly that SRAM's fail bit
 MBIST_DIR ?= build/mbist
 MBIST_THREADS ?= 2
-MBIST_QUAD_NETLIST ?= build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/6_final.v
+MBIST_QUAD_NETLIST ?= build/cep_quad/results/ihp-sg13g2/cep_quad/$(QUAD_VARIANT)/6_final.v
 MBIST_TOP_NETLIST ?= build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)/6_final.v
 MBIST_FAULTS ?= 0:0:1 1:9:0 2:17:1 3:31:0 4:4:1 5:13:0 6:22:1 7:30:0 8:7:1 9:16:0 10:25:1 11:2:0
 MBIST_ARGS ?=
@@ -147,7 +153,7 @@ mbist-netlists:
 define mbist_run
 	mkdir -p $(1); \
 	start=$$(date +%s); \
-	if $(MBIST_RUN) $(KIT_MODELS) $(2) $(MBIST_BENCH) $(3) $(MBIST_ARGS) > $(1)/sim.log 2>&1 \
+	if $(MBIST_RUN) $(KIT_MODELS) $(2) $(MBIST_BENCH) $(3) $(MBIST_ARGS)$(SIM_PERIOD_PLUSARG) > $(1)/sim.log 2>&1 \
 	  && grep -q "^bench passed" $(1)/sim.log; then \
 	  grep -E "^(fault|FIGURE|bench passed)" $(1)/sim.log; \
 	else \
