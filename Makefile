@@ -88,7 +88,7 @@ export FLOW_HOME PDK_ROOT
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
 # test command of the README
-test: model-test model-test-eco bench-quad bench-top bench-eco
+test: model-test model-test-eco bench-quad bench-top bench-eco bench-g125
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -131,6 +131,11 @@ $(ECO_SOURCE)/patched: $(ECO_PATCHES) $(ECO_INPUTS)
 
 bench-eco: eco-source
 	$(SIGNOFF) run signoff/cep_top-eco.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_eco
+
+# the speed grade's top: lock, design description and bench at 8.00 ns
+.PHONY: bench-g125
+bench-g125: eco-source
+	$(SIGNOFF) run signoff/cep_top-g125.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_g125
 
 model-test-eco: eco-source
 	$(PYTHON) -m pytest -q $(ECO_SOURCE)/model

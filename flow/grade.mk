@@ -216,6 +216,7 @@ grade-checks:
 	$(MAKE) $(GRADE_CHECK_FLAGS) check-quad check-top || status=1; \
 	$(MAKE) $(GRADE_CHECK_FLAGS) grade-columns || status=1; \
 	$(MAKE) $(GRADE_CHECK_FLAGS) grade-clock || status=1; \
+	$(MAKE) $(GRADE_CHECK_FLAGS) layers-quad-release || status=1; \
 	echo "grade-checks: exit $$status"; exit $$status
 
 endif

@@ -7,7 +7,7 @@ LAYERS_GDS ?= build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)/6_final.gds
 LAYERS_TABLE := $(LAYERS_DIR)/cep_top_$(VARIANT).tsv
 LAYERS_RELEASE := runs/release_1.2_layers.tsv
 
-.PHONY: layers-top layers-release layers-eco
+.PHONY: layers-top layers-release layers-eco layers-release-eco layers-quad layers-quad-release
 
 layers-top: $(LAYERS_TABLE)
 
@@ -30,3 +30,31 @@ layers-eco:
 	@mkdir -p $(LAYERS_DIR)
 	set -o pipefail; $(LAYERS_PYTHON) scripts/gds_layers.py compare $(LAYERS_BEFORE) $(LAYERS_AFTER) cep_top \
 	  --threads $(LAYERS_THREADS) | tee $(LAYERS_DIR)/eco_compare.txt
+
+# A rebuild of release 1.3's change must give its committed table exactly.
+LAYERS_RELEASE_ECO := runs/release_1.3_layers.tsv
+LAYERS_ECO_TABLE := $(LAYERS_DIR)/cep_top_compact_eco.tsv
+
+$(LAYERS_ECO_TABLE): $(LAYERS_AFTER) scripts/gds_layers.py
+	@mkdir -p $(@D)
+	$(LAYERS_PYTHON) scripts/gds_layers.py checksum $(LAYERS_AFTER) cep_top --threads $(LAYERS_THREADS) > $@.tmp
+	mv $@.tmp $@
+
+layers-release-eco: $(LAYERS_ECO_TABLE)
+	$(LAYERS_PYTHON) scripts/gds_layers.py compare --identical $(LAYERS_RELEASE_ECO) $(LAYERS_ECO_TABLE) cep_top
+
+# The partition's own GDS against release 1.2's partition: a kept partition
+# (the speed grade's) keeps its masks.
+LAYERS_QUAD_GDS ?= build/cep_quad/results/ihp-sg13g2/cep_quad/$(QUAD_VARIANT)/6_final.gds
+LAYERS_QUAD_TABLE := $(LAYERS_DIR)/cep_quad_$(QUAD_VARIANT).tsv
+LAYERS_QUAD_RELEASE := runs/release_1.2_cep_quad_layers.tsv
+
+layers-quad: $(LAYERS_QUAD_TABLE)
+
+$(LAYERS_QUAD_TABLE): $(LAYERS_QUAD_GDS) scripts/gds_layers.py
+	@mkdir -p $(@D)
+	$(LAYERS_PYTHON) scripts/gds_layers.py checksum $(LAYERS_QUAD_GDS) cep_quad --threads $(LAYERS_THREADS) > $@.tmp
+	mv $@.tmp $@
+
+layers-quad-release: $(LAYERS_QUAD_TABLE)
+	$(LAYERS_PYTHON) scripts/gds_layers.py compare --identical $(LAYERS_QUAD_RELEASE) $(LAYERS_QUAD_TABLE) cep_quad

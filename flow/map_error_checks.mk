@@ -20,12 +20,14 @@ eco-spares:
 	mkdir -p $(ECO_CHECKS_DIR)/spares
 	set -o pipefail; $(MAKE) $(ECO_CHECK_FLAGS) map-error-spares | tee $(ECO_CHECKS_DIR)/spares/check.rpt
 
-# layer by layer: the rebuilt start equals release 1.2's masks, and the change
-# differs from it on metal and via layers only
+# layer by layer: the rebuilt start equals release 1.2's masks, the change
+# differs from it on metal and via layers only, and the rebuilt change equals
+# release 1.3's masks
 eco-layers:
 	mkdir -p $(ECO_CHECKS_DIR)/layers
 	set -o pipefail; $(MAKE) $(ECO_CHECK_FLAGS) layers-release | tee $(ECO_CHECKS_DIR)/layers/release.rpt
 	set -o pipefail; $(MAKE) $(ECO_CHECK_FLAGS) layers-eco | tee $(ECO_CHECKS_DIR)/layers/eco.rpt
+	set -o pipefail; $(MAKE) $(ECO_CHECK_FLAGS) layers-release-eco | tee $(ECO_CHECKS_DIR)/layers/release_eco.rpt
 
 # scan flush of every chain
 # The change keeps release 1.2's chains, so the trace holds them to release
