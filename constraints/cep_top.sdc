@@ -180,6 +180,21 @@ set_false_path -hold -from [get_clocks ro_clk] -to [get_clocks clk]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ro_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ro_rst_n}]
 
+# reset inputs in the layout flow
+# With test_mode set, rst_n runs through each partition's reset tree, whose
+# coupling the partitions' timing models leave out: in the speed grade's trial
+# G3 the crosstalk bound took 0.71 ns from rst_n to a partition's register and
+# the path missed its bound by 0.21 ns. CEP_RESET_LAYOUT_MARGIN (the speed
+# grade: 0.8 ns, else 0) times these inputs that much inside their bound in the
+# layout flow, so that repair shortens the top's share. Sign-off's modes keep
+# the bound.
+if {$cep_mode eq "layout"} {
+    set layout_margin [expr {[info exists ::env(CEP_RESET_LAYOUT_MARGIN)] ? $::env(CEP_RESET_LAYOUT_MARGIN) : 0.0}]
+    if {$layout_margin > 0} {
+        set_max_delay [expr {$reset_bound - $layout_margin}] -ignore_clock_latency -from [get_ports {rst_n ro_rst_n}]
+    }
+}
+
 # static test pins in the layout flow
 # test_mode and scan_en are held by case analysis in every mode but shift, where
 # scan_en is timed against the 40 ns tester clock. At the functional clocks their

@@ -34,3 +34,14 @@ export HOST_STAGE_DENSITY = 0.5
 # grade keeps a little more of Metal2 for the router.
 export GRT_ADJUST_METAL2 = 0.6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
+# reset inputs timed 0.8 ns inside their bound in the layout flow (see the
+# top's constraints)
+export CEP_RESET_LAYOUT_MARGIN = 0.8
+
+# late repair
+# Trial G4 met the top's hold goal at the fast corner (+0.05 ns) by 0.5 ps, so
+# the grade's late repair repairs hold below the goal on its own view, to
+# 0.06 ns.
+export ECO_HOLD_TARGET = 0.05
+export ECO_HOLD_MARGIN = 0.06
