@@ -155,6 +155,8 @@ global_connect
 read_corner_parasitics after
 misses after
 close $report
+# the worst setup paths of the repair's own view, for its log
+report_checks -path_delay max -group_path_count 10 -format end
 
 file rename -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_before_eco.odb
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

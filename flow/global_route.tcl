@@ -1,7 +1,8 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set adjust_metal2 [expr { [info exists ::env(GRT_ADJUST_METAL2)] ? $::env(GRT_ADJUST_METAL2) : 0.65 }]
 set_global_routing_layer_adjustment Metal2 $adjust_metal2
-set_global_routing_layer_adjustment Metal3 0.5
+set adjust_metal3 [expr { [info exists ::env(GRT_ADJUST_METAL3)] ? $::env(GRT_ADJUST_METAL3) : 0.5 }]
+set_global_routing_layer_adjustment Metal3 $adjust_metal3
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
 # No signal crosses an SRAM below TopMetal1. Its obstructions close Metal1 to

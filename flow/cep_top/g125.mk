@@ -30,9 +30,11 @@ export HOST_STAGE_DENSITY = 0.5
 
 # global routing
 # Release 1.2's global route ended with 24 gcell edges one track over, nearly
-# all Metal2 edges of two to five derated tracks beside the dense boxes. The
-# grade keeps a little more of Metal2 for the router.
-export GRT_ADJUST_METAL2 = 0.6
+# all Metal2 edges of two to five derated tracks beside the dense boxes and
+# Metal3 edges where the partitions' links meet the source stages in the pin
+# channel. The grade keeps a little more of Metal2 and Metal3 for the router.
+export GRT_ADJUST_METAL2 = 0.55
+export GRT_ADJUST_METAL3 = 0.4
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 # reset inputs timed 0.8 ns inside their bound in the layout flow (see the
