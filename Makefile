@@ -217,8 +217,10 @@ signoff-stages: $(ECO_STAGES) $(GRADE_STAGES) stage-flat stage-grid stage-antenn
 stage-layout-quad:
 	$(call stage_run,layout-quad,$(STAGE_MAKE) synth-quad && $(STAGE_MAKE) place-quad && $(STAGE_MAKE) views-quad)
 
+# A grade's partition is tested in the patched top's bench, so the patched
+# copy is made first.
 stage-signoff-quad: stage-layout-quad
-	$(call stage_run,signoff-quad,$(SIGNOFF) run $(QUAD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(QUAD_SIGNOFF_DIR))
+	$(call stage_run,signoff-quad,$(if $(GRADE),$(STAGE_MAKE) eco-source && )$(SIGNOFF) run $(QUAD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(QUAD_SIGNOFF_DIR))
 
 stage-models-quad: stage-signoff-quad
 	$(call stage_run,models-quad,$(STAGE_MAKE) models-quad)

@@ -94,7 +94,8 @@ def settings(level):
     """The level's exported make settings; the variant's file takes precedence."""
     values = {"PROJECT": str(ROOT), "FLOW_DIR": str(ROOT / "flow")}
     # a variant's file may include another variant's, whose settings it overrides
-    variants = [ROOT / "flow" / level / f"{VARIANT}.mk"]
+    variant = os.environ.get("QUAD_VARIANT", VARIANT) if level == "cep_quad" else VARIANT
+    variants = [ROOT / "flow" / level / f"{variant}.mk"]
     if variants[0].exists():
         for match in re.finditer(r"^include \$\(FLOW_DIR\)/(\S+\.mk)$", variants[0].read_text(), re.M):
             variants.append(ROOT / "flow" / match.group(1))
