@@ -38,8 +38,13 @@ RC_CORNERS = {"max": "slow_1p08V_125C", "min": "fast_1p32V_m40C"}
 COLUMNS = ("file", "level", "kind", "corner or mode", "source file", "source run", "commit", "sha256")
 
 
+def level_variant(level):
+    """A speed grade's partition is compact's (QUAD_VARIANT)."""
+    return os.environ.get("QUAD_VARIANT", VARIANT) if level == "cep_quad" else VARIANT
+
+
 def default_results(level):
-    return f"build/{level}/results/ihp-sg13g2/{level}/{VARIANT}"
+    return f"build/{level}/results/ihp-sg13g2/{level}/{level_variant(level)}"
 
 
 def expected(results, signoffs, built):
@@ -105,7 +110,7 @@ def copied_rows(level, other, problems):
 def spare_levels():
     """The levels whose settings in this variant place spare cells."""
     return [level for level in LEVELS
-            if re.search(r"^export\s+SPARE_PITCH\b", Path(f"flow/{level}/{VARIANT}.mk").read_text(), re.M)]
+            if re.search(r"^export\s+SPARE_PITCH\b", Path(f"flow/{level}/{level_variant(level)}.mk").read_text(), re.M)]
 
 
 def sha256(path):
