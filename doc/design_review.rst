@@ -363,3 +363,106 @@ configuration before the change was built.
        and no diode, the spare check of the ECO's DEF with its 10 used
        spares (pass), and the layer comparison of the merged GDS (no base
        layer differs).
+
+Speed grade: 125 MHz
+--------------------
+
+The speed grade of release 1.4 (Glockner-CEP specification, section Speed
+grade: 125 MHz) was checked the same way against release 1.2's run records,
+constraints, sign-off configurations, FIFO and host RTL and the kit's SRAM
+views before the grade was built. No fault was found in the margin
+arithmetic, the scaling of power and current density, the SRAMs' own timing
+at 8.00 ns (the kit's views give no minimum cycle time) or the logic that
+counts cycles (FIFO flags, credits, the reset handshake and the host stream)
+at the new clock ratio. A run that has not been made or named yet is marked
+as pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR22
+     - The first draft of the grade named bank 7's read-data links, the
+       diagnosis of run R17 before the late repair, as the path that misses
+       the crosstalk bound, so its repeaters would not touch the failing
+       path. In release 1.2
+       (R19) the worst functional path under the bound is bank 0's pick,
+       from ``g_queue[1].count[0]`` to ``r_word[4]``, at +0.689 ns with
+       1.112 ns of the bound's cost in its data path. At 8.00 ns it fails,
+       because the word registers of banks 0, 1 and 6 stand west of their
+       columns on long coupled wires.
+     - high
+     - The specification names the pick path. Each bank's pick logic and
+       read-stage registers are held in the box of its queues in its own
+       column, checked for every bank by the own-column test of the strip
+       density report at placement.
+     - The crosstalk bound of the grade in every mode. Trial G1, release
+       1.2's partition and release 1.3's top at 8.00 ns, gave -0.011 ns in
+       func and capture and -0.015 ns in mbist on that path. The grade's
+       bound passes in every mode in R22 (worst +0.067 ns, bank 6's pick),
+       and the own-column test reads 100% for every bank's queues, read
+       stage and box on R22's routed top.
+   * - DR23
+     - The readout FIFO writes a word every core cycle at the start of a
+       frame, so ``write_gray`` steps every 8.00 ns. Under an 8.0 ns bound
+       with -ignore_clock_latency, bit 0 may take 7.9 ns from a flop clocked
+       0.5 ns late while bit 1, launched a cycle later, takes 0.35 ns. An
+       ``ro_clk`` edge between them reads the Gray code of 3 while two words
+       are written, and once the writer stops the reader takes stale words
+       past the write pointer. The bound left 0.70 ns for the launch skew at
+       8.70 ns and none at 8.00 ns. Sign-off's crossings check judges only
+       the structure.
+     - high
+     - The grade bounds the crossings between ``clk`` and ``ro_clk`` at
+       7.0 ns and the reset inputs at 7.9 ns, both tighter than the
+       specification's 8.0 ns, with the reason in the constraints.
+     - The constraint checks of the grade's sign-off, its setup slack on
+       those bounds and the launch skew of the pointer registers, in
+       R22: every mode's bounds read 7.0 and 7.9 ns, and the write pointer's
+       launch skew is 0.021 ns with 0.437 ns of crossing delay, 6.19 ns of
+       slack on the bound at the slow corner.
+   * - DR24
+     - The partition, timed first and unchanged, could only be judged across
+       both levels on the existing compact top, whose crosstalk bound fails
+       at 8.00 ns in the top's own pick path. The rule would send a passing
+       partition to a new layout, or wait for the grade's top, which is built
+       on the partition's views, so that a "no" rebuilds both levels.
+     - high
+     - The partition is kept if its own sign-off at 8.00 ns passes and its
+       bound passes with the partition timed alone. Once the grade's top is
+       built on it, it stays kept if no path that starts or ends in a
+       partition fails flat timing or the bound. A path wholly in the top is
+       mended in the top.
+     - ``cep_quad-g125`` on release 1.2's partition and the bound with the
+       partition timed alone, in Q20 and trial G1 (+0.974 ns), then flat
+       timing and its bound on the grade's top, which pass in every mode, in
+       R22.
+   * - DR25
+     - Minor points. The period goal reads only the main mode's first clock.
+       The bench reads its period from the design description. The
+       partition's configuration gave scan and test-control budgets derived
+       from the half period of 8.70 ns. The top's levels check would accept
+       ``compact``'s partition run on the same GDS. A reused partition would
+       hand off its 8.70 ns constraints, and the documents quoted 115 MHz
+       figures.
+     - low
+     - The grade sets its period in every mode and in every target of its
+       own, and each mode's effective constraints are read for their period.
+       Each level of the grade has its own design description with ``clk``
+       at 8.00 ns, so the bench, power and the partition's share of the
+       top's IR run are at the grade's clock. Budgets derived from the period
+       are derived again at 8.00 ns, and only the specification's nanosecond
+       budgets stay. The grade's configuration names the grade's partition
+       report. The grade's views and documents give its own figures.
+     - The period goals and the project's period check of every mode, the
+       design descriptions ``cep_quad_g125`` and ``cep_top_g125``, the
+       partition's budgets of 4.8 and 6.0 ns in ``cep_quad-g125``, its report
+       named in ``cep_top-g125``, and the grade's hand-off constraints and
+       models, in Q20 and R22. The grade's own figures stand in
+       Glockner-CEP specification and Glockner-CEP integration notes, each
+       in its section Speed grade: 125 MHz.

@@ -14,7 +14,9 @@ The block is delivered in its compact outline, the variant ``compact`` that
 make and the sign-off configurations build by default. Its die is
 2,763.36 x 1,772.82 um and its partition 646.08 x 559.44 um. The outline's
 bands, columns and grid are derived in Glockner-CEP specification, Compact
-outline.
+outline. Release 1.4 adds the speed grade ``g125`` of the same outline, with
+the core clock at 125 MHz. Its hand-off differs from ``compact``'s as given in
+`Speed grade: 125 MHz`_, and every other section describes ``compact``.
 
 The chip team receives the views that ``make handoff`` builds into
 ``build/handoff`` from the routed databases and the sign-off outputs of both
@@ -777,6 +779,100 @@ empty. What the block's figures leave out or only estimate is listed here.
      - four cycles before ``mbist_start`` simulated
      - A shorter interval was not simulated.
 
+Speed grade: 125 MHz
+--------------------
+
+The speed grade ``g125`` of release 1.4 is the compact block with the function
+of release 1.3 and its core clock ``clk`` at 8.00 ns (125 MHz) in the
+functional, capture and memory test modes. ``ro_clk`` stays at 12.5 ns and
+scan shift at 40 ns. The outline, the pins and their places, the supply and
+its ten taps and the partition placements are those of ``compact`` given
+above. The partition is release 1.2's routed partition with its masks
+unchanged. The top is a new layout on the compact floorplan, in which the map
+error flag of T2 bit 30 is ordinary logic, so no spare cell is in use. How the
+grade is derived and judged is given in Glockner-CEP specification, Speed
+grade: 125 MHz.
+
+``make VARIANT=g125 handoff`` builds the grade's views into
+``build/g125/handoff``, with a ``MANIFEST`` of the same form as ``compact``'s.
+The files and their names are those of the table at the top of these notes.
+They differ from ``compact``'s as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - view
+     - ``compact`` (``build/handoff``)
+     - ``g125`` (``build/g125/handoff``)
+   * - top: GDS, LEF, Liberty, netlists, SPEF
+     - release 1.2's top (R19)
+     - The grade's own top, a new mask set, with the partition merged into
+       its GDS.
+   * - partition: GDS, LEF, netlists, SPEF
+     - release 1.2's partition (Q17)
+     - The same masks and routed database, with the netlists and SPEF of
+       the grade's partition sign-off.
+   * - partition: Liberty models
+     - written at 8.70 ns from the parasitics of Q17
+     - Written again at 8.00 ns from the parasitics of the grade's partition
+       sign-off. The grade's top is laid out and signed off on them.
+   * - constraints of both levels, every mode at slow, typ and fast
+     - ``clk`` at 8.70 ns, crossings and resets bounded at 8.0 ns
+     - ``clk`` at 8.00 ns in func, capture and mbist and 40 ns in shift,
+       crossings between ``clk`` and ``ro_clk`` bounded at 7.0 ns and the
+       reset inputs at 7.9 ns, as the grade's sign-off runs read them.
+   * - ``spares.tsv``
+     - both levels, from their routed DEFs
+     - The partition's 10 modules of 140 cells as in ``compact``, and the
+       spare modules of the grade's top from its routed DEF. Every spare is
+       free, so the table has no ``used`` column.
+
+``make handoff-check`` holds each model to its routed database within 25 ps,
+as for ``compact``. The grade's hand-off run, the largest difference of its
+model check and the spare count of its top are
+those of run R22: the largest difference of the model check is 0.7 ps, and
+the top holds 644 spare cells in 46 modules, all free.
+
+The port budgets of `Port budgets`_ count from the mean register clock
+arrival as before. Those that follow the period change, and every other
+budget stays, shift included.
+
+==========================  =======  ===================  ===================
+interface                   dir      ``compact`` (ns)     ``g125`` (ns)
+==========================  =======  ===================  ===================
+memory test                 in, out  4.35 (clk)           4.00 (clk)
+scan, partition 0 to 3      in, out  4.35 (clk)           4.00 (clk)
+scan, top clk chains        in, out  4.35 (clk)           4.00 (clk)
+test controls               in       4.35 (clk)           4.00 (clk)
+reset inputs                in       max delay 8.0        max delay 7.9
+crossings clk and ro_clk             max delay 8.0        max delay 7.0
+==========================  =======  ===================  ===================
+
+The patch streams keep 3.9 ns and the host stream 4.3 ns outside the block,
+so the block's own share of those paths is 4.10 ns and 3.70 ns of the
+8.00 ns period. The readout stream keeps 5 ns and the ``ro_clk`` chain and
+test controls 6.25 ns of ``ro_clk``. The crossings and the reset inputs have
+no hold check. At the chip ``clk`` is declared at 8.00 ns, the two clocks
+stay asynchronous, and the block's crossings keep their own bounds. Capture
+is launch-on-capture at 8.00 ns, so the chip's clock controller gives its
+launch and capture pulses 8.00 ns apart.
+
+A memory test takes 5,128 ``clk`` cycles, the count of the testbench in runs
+R19 and Q17, which the grade's memory test controllers keep. At 8.00 ns that
+is 41.0 us. Scan shift stays at 40 ns on both clock ports.
+
+The generated tables of these notes are those of ``compact``, from runs R19
+and Q17, and were not generated for the grade. The grade's pins, outline and
+taps are the same. Its top's ``clk`` registers have a mean insertion of
+2.444 ns at the slow corner and 1.041 ns at the fast corner, and its port
+registers lie within 0.238 ns (sign-off of run R22). Its scan chains use the
+same ports, 13 chains at the top and four in each partition, stitched anew
+by location in the top. The grade's testbench runs ``ro_clk`` at 12.5 ns against ``clk`` at 8.00 ns, and no other
+ratio is simulated for the grade. The open items of `Open items and
+estimates`_ apply to the grade too, and their figures are those of
+``compact``.
+
 Base outline
 ------------
 
@@ -790,4 +886,5 @@ records. Read per square micron of cut, its merged grid's worst Via1 to Via4
 and TopVia1 would come to about 97% and 100% of the LEF limit. A
 ``make signoff VARIANT=base`` of commit 1785115 (runs Q16 and R18) ended in
 SIGNOFF PASS at both levels with sign-off's figures held to release 1.1's
-records. These notes describe the compact outline alone.
+records. These notes describe the compact outline and its speed grade
+alone.

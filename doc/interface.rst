@@ -17,7 +17,7 @@ Ports of cep_top
 =====================  =====  =========  ===========  ==========================================
 port                   dir    width      clock        use
 =====================  =====  =========  ===========  ==========================================
-``clk``                in     1                       core clock, 115 MHz
+``clk``                in     1                       core clock, 115 MHz (125 MHz in ``g125``)
 ``rst_n``              in     1          async        core reset, active low
 ``ev<q>_valid``        in     1          ``clk``      event of quadrant q (q = 0 to 3)
 ``ev<q>_ready``        out    1          ``clk``
@@ -179,7 +179,7 @@ ox, oy          0, 0        WINDOW
 counted         0           +1 per accumulated event, 32 bits
 dropped         0           +1 per dropped position, 32 bits
 errors          0           +1 per packet error, 16 bits
-map error       0           MAP packet error, 1 bit (release 1.3)
+map error       0           MAP packet error, 1 bit (release 1.3 and ``g125``)
 ==============  ==========  ========================================
 
 The counters saturate and are cleared by CLEAR and by a core reset. The map
@@ -258,7 +258,8 @@ Frames follow each other in the order of their READOUT packets.
 Map error flag. T2 bit 30 tells the host that a MAP packet failed since the
 previous frame's trailer, so that it knows a map must be loaded again, which
 the error count alone cannot show. The bit exists in release 1.3, the
-metal-only change of the compact outline. Releases 1.1 and 1.2 give 0 there.
+metal-only change of the compact outline, and in the speed grade ``g125`` of
+release 1.4. Releases 1.1 and 1.2 give 0 there.
 Bits 29:16 of T2 are 0 in every release. The flag changes as follows.
 
 .. list-table::
@@ -350,3 +351,27 @@ the ports, so the maps must be loaded after it in any case. In memory test
 mode the event and host streams take nothing. A frame in progress pauses: a
 word already on the readout outputs stays until it moves, and no further word
 is offered until ``mbist_mode`` falls.
+
+Speed grade: 125 MHz
+--------------------
+
+The speed grade ``g125`` of release 1.4 runs ``clk`` at 125 MHz (8.00 ns)
+instead of 115 MHz. Its ports, formats and function are those of release 1.3,
+the map error flag included. ``ro_clk`` stays at 80 MHz and the scan shift
+clock at 25 MHz. Every delay and count in this manual is given in cycles of
+its clock and holds as it stands, so only rates and durations in time change.
+
+===============================  ==================  ==================
+figure                           115 MHz             125 MHz (``g125``)
+===============================  ==================  ==================
+peak, 4.0 events a cycle         460 M events/s      500 M events/s
+uniform, 3.5 events a cycle      402.5 M events/s    437.5 M events/s
+readout stream                   80 MHz              80 MHz
+CLEAR, 512 cycles                4.45 us             4.10 us
+memory test, 5,128 cycles        44.6 us             41.0 us
+===============================  ==================  ==================
+
+Because the readout clock does not change, a frame takes as long to read out
+as before. A READOUT therefore holds ``host_ready`` at 0, and can hold
+``ev<q>_ready`` at 0, for about the same time as at 115 MHz, which is more
+cycles of ``clk``.

@@ -838,6 +838,350 @@ wire length                              2,706,168 um (+2,937 um)
 power at 25 C                            106.250 mW (+0.001 mW)
 =======================================  ==========================================
 
+Speed grade: 125 MHz
+--------------------
+
+Release 1.4 adds the speed grade ``g125`` of the compact design. Its core
+clock ``clk`` runs at 8.00 ns (125 MHz) in the func, capture and mbist modes,
+while ``ro_clk`` stays at 12.5 ns and shift at 40 ns. The grade carries the
+function of release 1.3. Its top is synthesized at 8.00 ns from the RTL with
+the patches of ``eco/`` applied, in which the map error flag is ordinary
+logic, so every spare module of the grade is free. The top is laid out again
+in the flow variant ``g125`` on the compact floorplan and is a new mask set.
+The partition is release 1.2's routed compact partition, judged again at
+8.00 ns (see `Partition of the grade`_). The outline, the pins and their
+edges, the modes and every other target of Glockner-CEP block implementation
+specification are those of ``compact``, and ``compact`` and ``base`` are built
+as before.
+
+``make VARIANT=g125`` builds the grade. The constraints of both levels read
+the core period from ``CEP_CLK_PERIOD`` and the bound of the reset inputs from
+``CEP_RESET_NS``, and those of the top also read the bound of the crossings
+between ``clk`` and ``ro_clk`` from ``CEP_CROSSING_NS``. Each can be given as a
+Tcl or an environment variable, and without it the values are 8.70, 8.0 and
+8.0 ns. Make exports 8.00, 7.0 and 7.9 for the grade and passes none of them
+on for another variant, so the constraints of ``compact`` and ``base`` read as
+before.
+
+Clocks and rates
+~~~~~~~~~~~~~~~~
+
+==========  ====================  ===========  ===========  ===================
+clock       modes                 ``compact``  ``g125``     uncertainty (ns)
+                                                            setup, hold
+==========  ====================  ===========  ===========  ===================
+clk         func, capture, mbist  8.70 ns      8.00 ns      0.26, 0.05
+ro_clk      func, capture, mbist  12.5 ns      12.5 ns      0.38, 0.05
+shift       shift, both ports     40 ns        40 ns        0.26, 0.05
+==========  ====================  ===========  ===========  ===================
+
+The uncertainties do not change, because jitter and margin do not scale with
+the period. The specification's limits give 8.70 ns as the longest core
+period, which 8.00 ns meets, and the grade's sign-off adds goals of at most
+8.00 ns (see `Sign-off of the grade`_).
+
+The design counts in cycles, so every latency, credit, FIFO flag and
+handshake of this specification holds in cycles at the grade's clock. At
+125 MHz the peak of 4.0 events a cycle is 500 M events/s and the uniform rate
+of 3.5 events a cycle is 437.5 M events/s. The readout stays at 80 MHz, so a
+frame takes as long to read out as before. The core side fills the readout
+FIFO faster and waits on its full flag more often, and a READOUT pauses
+accumulation for as long as before, which is more core cycles. A memory test
+of 5,120 to 5,128 cycles takes 41.0 us, and a CLEAR of 512 cycles 4.10 us.
+
+The handshake after a readout reset, which a READOUT waits for (see
+`Readout reset alone`_), is partly counted in ``ro_clk`` cycles. After
+``ro_rst_n`` rises it ends within six ``ro_clk`` and three ``clk`` cycles, at
+most 99 ns or 12.4 ``clk`` cycles at 8.00 ns (11.6 at 8.70 ns), which is still
+shorter than that wait. This bound is read from the RTL, and the bench run
+``readout_reset`` exercises it at the grade's clock ratio.
+
+Port budgets at 8.00 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification gives the patch and host budgets in nanoseconds outside the
+block. The logic outside does not get faster, so these stay, and the block's
+own share of those paths shrinks by the whole 0.70 ns. The test ports keep
+their share of the period. The budgets that the project derived from the
+period, those of the partition's test ports and of the links between the
+levels, are derived again at 8.00 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - ports
+     - at 8.70 ns
+     - at 8.00 ns
+     - rule
+   * - ``ev*`` of the top, outside the block
+     - 3.9
+     - 3.9
+     - The specification's, in nanoseconds.
+   * - ``ev*`` of the top, the block's own share
+     - 4.80
+     - 4.10
+     - The period less 3.9 ns.
+   * - ``host_*``, outside the block
+     - 4.3
+     - 4.3
+     - The specification's, in nanoseconds.
+   * - ``host_*``, the block's own share
+     - 4.40
+     - 3.70
+     - The period less 4.3 ns.
+   * - ``ro_*`` (on ``ro_clk``)
+     - 5.0
+     - 5.0
+     - The specification's. ``ro_clk`` does not change.
+   * - ``scan_*``, ``test_mode`` and ``mbist_*`` of the top outside shift
+     - 4.35
+     - 4.00
+     - 50% of the period. The ``ro_clk`` chain keeps 6.25 ns, half of
+       12.5 ns.
+   * - ``ev*`` of the partition
+     - 4.7
+     - 4.7
+     - 3.9 ns outside the block plus 0.8 ns for the top's buffer and wire.
+   * - ``scan_in`` and ``scan_out`` of the partition
+     - 5.15
+     - 4.80
+     - The top's half period plus 0.8 ns.
+   * - ``scan_en`` and ``test_mode`` of the partition
+     - 6.35
+     - 6.00
+     - The top's half period plus 2.0 ns for the route from the north edge.
+   * - links between the levels (``map_*``, ``pos_*``, ``cfg_mode3x3``,
+       ``mbist_*``)
+     - 4.35
+     - 4.00
+     - Registered on both sides, so each side gets half the period.
+   * - every port in shift
+     - 10, at the partition 10.8 (12.0 for ``scan_en`` and ``test_mode``),
+       links 20
+     - unchanged
+     - A quarter of 40 ns with the same allowances, and half of it on the
+       links.
+   * - ``rst_n`` and ``ro_rst_n``
+     - max delay 8.0
+     - max delay 7.9
+     - See `Crossing bounds of the grade`_.
+   * - crossings between ``clk`` and ``ro_clk``
+     - max delay 8.0
+     - max delay 7.0
+     - See `Crossing bounds of the grade`_.
+
+With these budgets the partition's patch input path has 8.00 - 4.7 - 0.26 =
+3.04 ns for its buffering up to the P0 register, less the register's setup.
+The read cycle of `SRAM read`_ keeps 8.00 - 0.26 - 7.04 - 0.35 - 0.05 + 0.76 =
+1.06 ns (estimate), and the SRAMs' input paths keep 8.00 - 0.26 - 0.8 - 0.97 -
+0.3 = 5.67 ns for their wire and hold delay cells. Hold does not depend on the
+period, so `SRAM hold`_ stands as it is.
+
+Crossing bounds of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 50
+
+   * - exception
+     - reason
+   * - ``clk`` to ``ro_clk`` and back, set_max_delay 7.0 ns (data path only),
+       no hold check
+     - The readout FIFO's write pointer steps every core cycle while a frame
+       starts. The bound keeps the bits of a Gray pointer within one period
+       of the faster clock only if it leaves room for the launch skew of the
+       pointer registers, which -ignore_clock_latency does not count. The
+       8.0 ns bound left 0.70 ns for that skew at 8.70 ns and would leave none
+       at 8.00 ns. The grade's 7.0 ns leaves 1.0 ns.
+   * - ``rst_n`` and ``ro_rst_n``, set_max_delay 7.9 ns, no hold check
+     - The bound keeps the assertion within one core period, which 8.0 ns
+       would equal.
+
+Both bounds are tighter than the specification's 8.0 ns. Were the crossing
+bound left at 8.0 ns with the period at 8.00 ns, one bit of the write pointer
+could arrive 7.9 ns after a launch clocked 0.5 ns late while the next bit,
+launched a cycle later, takes 0.35 ns. An ``ro_clk`` edge between the two
+would then read a pointer ahead of its data, and the reader would take stale
+words once the writer stops (Glockner-CEP design review, Speed grade:
+125 MHz, DR23).
+
+Partition of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's partition is release 1.2's routed compact partition with its
+masks, signed off again at 8.00 ns under its own configuration
+``cep_quad-g125``. Across both levels it can only be timed on a top, and the
+existing compact top misses the crosstalk bound at 8.00 ns in a path of its
+own (see `Top layout of the grade`_). The partition is therefore judged in two
+steps:
+
+#. It is kept if its sign-off at 8.00 ns ends in SIGNOFF PASS and its
+   crosstalk bound passes with the partition timed alone.
+#. Once the grade's top is built on it, it stays kept if no path that starts
+   or ends inside a partition fails flat timing across the hierarchy or its
+   crosstalk bound. A failing path that lies wholly in the top is mended in
+   the top.
+
+A partition that fails either step is laid out again in ``g125`` from its
+frozen RTL. A kept partition's timing models and constraints are written again
+at 8.00 ns from the parasitics of its own sign-off at 8.00 ns, and the top's
+layout and sign-off read those models. The outcome is
+kept. Its sign-off at 8.00 ns ended in SIGNOFF PASS with setup +1.207 ns and
+hold +0.084 ns (run Q20), and its crosstalk bound timed alone passes at
++0.974 ns in func, capture and mbist (trial G1 and run R22). With the grade's
+top, flat timing and its bound pass in every mode (R22), so no path into or
+out of a partition fails, and its layer table equals release 1.2's partition
+on all 35 layers (R22's own checks).
+
+Top layout of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial G1 timed release 1.2's partition and release 1.3's top together at
+8.00 ns without any layout change. Flat timing passes in every mode, but the
+crosstalk bound fails in func, capture and mbist on bank 0's pick, from
+``g_queue[1].count[0]`` to ``r_word[4]``. All ten worst paths under the bound
+are picks of banks 0, 7 and 1, from a queue count to ``r_word`` or
+``r_half``, and the nine behind the failing one keep +0.094 to +0.293 ns. In
+release 1.2 only the queues were held in each bank's column, and the word
+registers of banks 0, 1 and 6 stand west of their columns on long coupled
+wires. The grade therefore closes in the layout, and the RTL is not changed.
+
+The grade's top is synthesized from the patched RTL at 8.00 ns and laid out on
+the compact floorplan with the outline, the macro places, the pins and the
+grid unchanged. Spare modules are placed as in ``compact``, one in every
+150 um tile of cell area. The layout differs from release 1.2's as follows
+(flow variant ``g125``; the trials are recorded in Glockner-CEP run records,
+Speed grade g125).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - cause
+   * - Each bank's pick logic and read-stage registers (``last``,
+       ``r_access``, ``r_update``, ``r_read``, ``r_word`` and ``r_half``) are
+       held in the box of its queues in its own column (``BANK_READ_STAGE``),
+       and the boxes are filled at 0.55 instead of 0.6.
+     - The pick path of trial G1 above (Glockner-CEP design review, Speed
+       grade: 125 MHz, DR22). At 0.5 the trunk's spine, which stands north
+       of the boxes, no longer fits below bank row B.
+   * - The host decoder's first stage, every cell from a host input to the
+       first registers and ``host_ready``, is held in a box of 180 um width
+       under the east end of the host pins' span.
+     - The host input budget binds. Release 1.2's worst sign-off path runs
+       from ``host_valid`` into the host decoder, about 1,000 um south of
+       its pins (+0.805 ns at 8.00 ns in trial G1).
+   * - The layout flow times ``rst_n`` and ``ro_rst_n`` 0.8 ns inside their
+       bound (``CEP_RESET_LAYOUT_MARGIN``), so repair shortens the top's
+       share of the reset paths into the partitions.
+     - With ``test_mode`` set, rst_n runs through each partition's reset
+       tree, whose coupling the partition's models do not show the top. The
+       bound missed such a path by 0.208 ns in trial G3.
+   * - Global routing keeps 45% of Metal2's tracks and 60% of Metal3's
+       (adjustments 0.55 and 0.4 instead of 0.65 and 0.5).
+     - Release 1.2's global route left gcell edges one track over the derated
+       capacity (25 tracks on 24 edges in R17), at Metal2 edges beside the
+       dense boxes and at Metal3 edges where the partitions' links meet the
+       source stages in the pin channel.
+   * - The late repair repairs hold wherever its own view reads less than
+       +0.05 ns, to +0.06 ns.
+     - Trial G4 met the top's hold goal by 0.5 ps.
+
+Two changes of the plan were tried and not kept. Repeaters on every wire over
+a planned length (400 um in trial G7, 1,000 um in G8) cost placement slack
+at 400 um, where the repair's own best spacing is 1,472 um, and at 1,000 um a
+balancing stage of the clock trunk was then routed off the trunk's layers.
+The clock tree is balanced on placement estimates as in ``compact``; a second
+balance on the routed tree was not built. The figures below give what each
+remaining cause came to.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade is signed off under ``cep_quad-g125`` and ``cep_top-g125``. Each
+includes its level's locked limits unchanged, whose ``clk`` period of 8.70 ns
+is read as a longest period, which 8.00 ns meets, and sets the grade's period
+and bounds in every mode. Each adds goals of at most 8.00 ns on the period of
+the first clock and of ``clk``. ``cep_quad-g125`` takes ``compact``'s recorded
+aspect ratio of the partition. ``cep_top-g125`` takes ``compact``'s goals on
+die area and aspect ratio and a goal of at least +0.05 ns on hold at the fast
+corner in each mode. For its hardened partition it names the grade's
+partition report (``build/signoff/cep_quad_g125/report.json``), so its levels
+check reads the grade's partition run and not ``compact``'s. The period goals
+read only func, the main mode, so the period of every mode is read from its
+effective constraints by the project's own period check.
+
+The bench, coverage, mutants and gate-level simulation run on the patched RTL
+and testbench, with the design descriptions ``cep_quad_g125`` and
+``cep_top_g125``, whose ``clk`` is 8.00 ns. The bench, the power workload and
+the partition's share of the top's IR run are thus at the grade's clock.
+
+Figures of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The trial G1 column is release 1.2's partition and release 1.3's top timed at
+8.00 ns without any layout change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - figure
+     - goal
+     - trial G1
+     - ``g125``
+   * - setup at the slow corner and hold at the fast corner, sign-off of both
+       levels
+     - met, hold of the top at least +0.05 ns in every mode
+     - not run
+     - partition setup +1.207 ns, hold +0.084 ns (Q20); top setup +0.598 ns,
+       hold +0.062 ns at the fast corner in every mode (R22)
+   * - flat timing across the hierarchy, setup at the slow corner (func,
+       shift, capture, mbist) and hold at the fast corner
+     - met
+     - setup +0.928, +0.810, +0.810 and +0.928 ns, hold +0.065 ns
+     - setup +0.692, +0.759, +0.692 and +0.692 ns, hold +0.062 ns (R22)
+   * - crosstalk bound (coupling x2 late, x0 early), setup at the slow corner
+       (func, shift, capture, mbist) and hold at the fast corner
+     - passes
+     - setup -0.011, +0.456, -0.011 and -0.015 ns, hold +0.039 ns
+     - setup +0.070, +0.254, +0.070 and +0.067 ns, hold +0.046 ns (R22);
+       the worst is bank 6's pick
+   * - skew of ``clk`` in the top, slow corner
+     - aim at most 0.61 ns, as ``base``
+     - release 1.2's tree (0.93 ns in trial K16)
+     - 0.791 ns (R22, the top's own clock report), aim missed: see below
+   * - bank registers in their own column, global route overflow
+     - every bank, no gcell edge over capacity
+     - release 1.2's layout (word registers of banks 0, 1 and 6 outside,
+       24 edges over in R17)
+     - queues, read stage and box 100% in their own column for every bank;
+       8 gcell edges over by 8 tracks (R22)
+   * - peak and uniform rate in the bench at 8.00 ns
+     - 4.0 and 3.5 events a cycle (500 and 437.5 M events/s)
+     - not run
+     - 4.0 and 4.0 events a cycle, 500 M events/s at both (R22)
+   * - power at the peak workload with leakage at 125 C, merged-grid drop and
+       worst via per square micron of cut at 1.25 x peak
+     - drop at most 2%, every via under 60%
+     - not run. Scaled from release 1.2's runs R19 and Q17 by the clock on
+       the dynamic part: about 118 mW, 1.07% and 52% (estimates)
+     - 118.73 mW at 125 C (116.50 mW at 25 C), merged-grid drop 1.069%,
+       worst via 52.26% per square micron of cut and 23.44% per cut (R22)
+
+Two causes remain. The routed skew of the top's ``clk`` registers is 0.791 ns
+at the slow corner: on an insertion of 2.36 ns the 5% derates alone take
+0.21 ns, the registers behind a clock gate whose loads spread along a bank's
+width (the memory-test read words of banks 1 and 2) are up to 0.35 ns later
+than their group, and the registers on group 0's free buffer, balanced to the
+gated registers on placement estimates, came out 0.23 ns later than them once
+routed. The global route ends
+8 gcell edges over by 8 tracks, every one with free tracks, and detailed
+routing ends with no violation.
+
 Clock tree
 ----------
 

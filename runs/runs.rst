@@ -77,6 +77,20 @@ E4     cep_top   sign-off    +1.505     0         +0.065     --        0, 0   2,
 E5     cep_top   release     +1.505     0         +0.065     --        0, 0   2,763.36 x 1,772.82   Functional ECO
 Q19    cep_quad  sign-off    +1.891     0         +0.090     0         0, 0   699.84 x 517.86       Functional ECO
 R21    cep_top   sign-off    +1.691     0         +0.064     1         0, 0   2,978.40 x 1,863.54   Functional ECO
+QG1    cep_quad  sign-off    +1.207     0         +0.084     0         0, 0   646.08 x 559.44       Speed grade g125
+G1     cep_top   slack       +0.805     0         --         --        --     2,763.36 x 1,772.82   Speed grade g125
+G2     cep_top   global      +0.95      0         --         20        --     2,763.36 x 1,772.82   Speed grade g125
+                 route
+G3     cep_top   late        +0.133     --        +0.016     18        0, --  2,763.36 x 1,772.82   Speed grade g125
+                 repair
+G4     cep_top   slack       +0.470     0         +0.051     32        0, --  2,763.36 x 1,772.82   Speed grade g125
+G5     cep_top   slack       +0.468     0         +0.050     32        0, --  2,763.36 x 1,772.82   Speed grade g125
+G6     cep_top   slack       +0.513     0         +0.022     14        0, --  2,763.36 x 1,772.82   Speed grade g125
+G7     cep_top   placement   -0.699     --        --         --        --     2,763.36 x 1,772.82   Speed grade g125
+G8     cep_top   routing     --         --        --         --        --     2,763.36 x 1,772.82   Speed grade g125
+G9     cep_top   slack       +0.598     0         +0.062     8         0, --  2,763.36 x 1,772.82   Speed grade g125
+Q20    cep_quad  sign-off    +1.207     0         +0.084     0         0, 0   646.08 x 559.44       Speed grade g125
+R22    cep_top   sign-off    +0.598     0         +0.062     8         0, 0   2,763.36 x 1,772.82   Speed grade g125
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -164,3 +178,14 @@ abstract and release 1.1's partition models, so their figures are estimates
 slack or the global route's, K10 and K13 the global route's slack and the
 router's count, K15 and K16 the late repair's figures on its scaled
 extraction. K16 is the present compact top; none of them was signed off.
+
+QG1 and G1 to G9 are the trials of the speed grade g125 at 8.00 ns (record
+Speed grade g125). QG1 is ``cep_quad-g125`` on release 1.2's partition,
+whose only failed check was ``record`` (no row yet); G1 times release 1.3's
+top at 8.00 ns (``--only slack``, setup only), with flat timing and the bound
+in the record. G2 gives the global route's slack estimate, G3 the late
+repair's figures on its own view, G4 to G6 and G9 sign-off's slack check of
+the trial's layout, G7 the placed slack before it was stopped and G8 a run
+whose trunk check failed after routing. Q20 and R22 are release 1.4, one
+``make signoff VARIANT=g125`` from a clean checkout of commit 9be898d; both
+ended in SIGNOFF PASS, R22's layout is G9's, and G10 is their release run.

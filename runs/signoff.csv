@@ -44,6 +44,29 @@ cep_quad-compact,setup_slack_ns,1.90665
 cep_quad-compact,synth_cells,6758
 cep_quad-compact,timed_endpoints,20306
 cep_quad-compact,wire_length_um,350890
+cep_quad-g125,aspect,1.15487
+cep_quad-g125,bench_column_events_per_cycle,2
+cep_quad-g125,bench_cycles,25462
+cep_quad-g125,bench_mbist_cycles,5128
+cep_quad-g125,bench_one_bank_events_per_cycle,1
+cep_quad-g125,bench_peak_busy_from_ns,20857
+cep_quad-g125,bench_peak_busy_to_ns,148861
+cep_quad-g125,bench_peak_events_per_cycle,4
+cep_quad-g125,bench_shared_bank_events_per_cycle,1
+cep_quad-g125,bench_sustained_events_per_cycle,4
+cep_quad-g125,cell_area_um2,163940
+cep_quad-g125,core_area_um2,346449
+cep_quad-g125,die_area_um2,361443
+cep_quad-g125,excepted_endpoints,6076
+cep_quad-g125,exceptions,11
+cep_quad-g125,hold_slack_ns,0.084326
+cep_quad-g125,max_delays_ns,7.9
+cep_quad-g125,period_ns,8
+cep_quad-g125,power_mw,15.5446
+cep_quad-g125,setup_slack_ns,1.20665
+cep_quad-g125,synth_cells,6758
+cep_quad-g125,timed_endpoints,20306
+cep_quad-g125,wire_length_um,350890
 cep_top-base,bench_column_events_per_cycle,2
 cep_top-base,bench_cycles,24946
 cep_top-base,bench_mbist_cycles,5128
@@ -112,3 +135,26 @@ cep_top-eco,setup_slack_ns,1.50511
 cep_top-eco,synth_cells,16819
 cep_top-eco,timed_endpoints,80632
 cep_top-eco,wire_length_um,2.70617e+06
+cep_top-g125,aspect,1.55874
+cep_top-g125,bench_column_events_per_cycle,2
+cep_top-g125,bench_cycles,25462
+cep_top-g125,bench_mbist_cycles,5128
+cep_top-g125,bench_one_bank_events_per_cycle,1
+cep_top-g125,bench_peak_busy_from_ns,20857
+cep_top-g125,bench_peak_busy_to_ns,148861
+cep_top-g125,bench_peak_events_per_cycle,4
+cep_top-g125,bench_shared_bank_events_per_cycle,1
+cep_top-g125,bench_sustained_events_per_cycle,4
+cep_top-g125,cell_area_um2,623032
+cep_top-g125,core_area_um2,4.62989e+06
+cep_top-g125,die_area_um2,4.89894e+06
+cep_top-g125,excepted_endpoints,24040
+cep_top-g125,exceptions,16
+cep_top-g125,hold_slack_ns,0.062095
+cep_top-g125,max_delays_ns,14.9
+cep_top-g125,period_ns,8
+cep_top-g125,power_mw,116.495
+cep_top-g125,setup_slack_ns,0.597778
+cep_top-g125,synth_cells,16985
+cep_top-g125,timed_endpoints,80640
+cep_top-g125,wire_length_um,2.86078e+06
