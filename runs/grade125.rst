@@ -244,4 +244,23 @@ Release 1.3's flat and bound figures are release 1.2's (R19), which the
 change left within a picosecond on the top's sign-off; its skew is R20's
 clock report. The release runs of the same checkout, ``signoff run
 signoff/NAME.toml --release`` on both grade configurations after the ``make
-signoff`` had ended, are run G10.
+signoff`` had ended, are run G10::
+
+   SIGNOFF PASS cep_quad-g125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cep_top-g125: 31 passed; not applicable: frozen, rebuilt, faults
+
+At the same commit, one ``make signoff`` (the default, ``compact``) in
+another clean checkout with a new empty build folder rebuilt releases 1.2 and
+1.3 (runs Q21, R23 and E6, side by side with the grade's)::
+
+   SIGNOFF PASS cep_quad-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cep_top-compact: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS cep_top-eco: 31 passed; not applicable: rebuilt, faults, record
+
+Its records left ``runs/signoff.csv`` unchanged, so every recorded figure
+equals Q17's, R19's and E4's. Its own checks compared the rebuilt top's GDS
+with release 1.2's committed layer table and the rebuilt change's with
+release 1.3's (``runs/release_1.3_layers.tsv``, written from E4's GDS)::
+
+   layers: 39 layers compared, 0 differ
+   layers: PASS, 0 faults

@@ -91,6 +91,10 @@ G8     cep_top   routing     --         --        --         --        --     2,
 G9     cep_top   slack       +0.598     0         +0.062     8         0, --  2,763.36 x 1,772.82   Speed grade g125
 Q20    cep_quad  sign-off    +1.207     0         +0.084     0         0, 0   646.08 x 559.44       Speed grade g125
 R22    cep_top   sign-off    +0.598     0         +0.062     8         0, 0   2,763.36 x 1,772.82   Speed grade g125
+G10    cep_top   release     +0.598     0         +0.062     8         0, 0   2,763.36 x 1,772.82   Speed grade g125
+Q21    cep_quad  sign-off    +1.907     0         +0.084     0         0, 0   646.08 x 559.44       Speed grade g125
+R23    cep_top   sign-off    +1.506     0         +0.065     24        0, 0   2,763.36 x 1,772.82   Speed grade g125
+E6     cep_top   sign-off    +1.505     0         +0.065     --        0, 0   2,763.36 x 1,772.82   Speed grade g125
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -188,4 +192,8 @@ repair's figures on its own view, G4 to G6 and G9 sign-off's slack check of
 the trial's layout, G7 the placed slack before it was stopped and G8 a run
 whose trunk check failed after routing. Q20 and R22 are release 1.4, one
 ``make signoff VARIANT=g125`` from a clean checkout of commit 9be898d; both
-ended in SIGNOFF PASS, R22's layout is G9's, and G10 is their release run.
+ended in SIGNOFF PASS, R22's layout is G9's, and G10 is their release run
+(the partition's passed as well). Q21, R23 and E6 are the default ``make
+signoff`` from a clean checkout of the same commit: releases 1.2 and 1.3
+built again, equal to Q17, R19 and E4 in every recorded figure and, for both
+tops, in every layer of their GDS.

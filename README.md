@@ -16,7 +16,10 @@ scripts. `compact` (release 1.2, the default) stands the eight banks in three
 rows over a narrower partition row, carries spare cells in both levels for a
 later metal-only change, and sizes its supply vias for both readings of a cut
 layer's current limit. `base` is release 1.1's outline, kept buildable
-unchanged (`make signoff VARIANT=base`).
+unchanged (`make signoff VARIANT=base`). `g125` (release 1.4) is a speed grade
+of `compact` with the core clock at 8.00 ns (125 MHz): release 1.2's
+partition, signed off again at 8.00 ns, under a new top built from release
+1.3's function (`make signoff VARIANT=g125`).
 
 Both levels of `compact` are signed off. Release 1.2 is commit `af2d026`: one
 `make signoff` in a clean checkout of it built both levels from the RTL and
@@ -42,6 +45,67 @@ recorded figure held to release 1.1's (`record`, 24 of 24 at each level). At
 release 1.3 the same command in a clean checkout of commit `deaca60` ended
 the same way (runs Q19 and R21, `runs/eco.rst`); its layouts were not compared
 byte for byte.
+
+## Release 1.4: speed grade g125
+
+Release 1.4 is commit `9be898d` (tag `v1.4`). It adds the speed grade `g125`:
+`clk` at 8.00 ns in func, capture and mbist, with `ro_clk` (12.5 ns), shift
+(40 ns), the modes, the pins, the compact outline and every other target
+unchanged (`doc/specification.rst`, Speed grade: 125 MHz). The constraints
+read the period and the grade's tighter crossing and reset bounds (7.0 and
+7.9 ns) from variables whose defaults are `compact`'s, and only
+`VARIANT=g125` sets them. The partition is release 1.2's routed partition
+with its masks: signed off at 8.00 ns and timed alone under the crosstalk
+bound, it was kept. The top is synthesized from the patched RTL of `eco/`
+at 8.00 ns and laid out anew on the compact floorplan (flow variant `g125`),
+with each bank's pick and read stage in its own column and the host
+decoder's first stage under the host pins.
+
+One `make signoff VARIANT=g125` in a clean checkout of `9be898d` with a new
+empty build folder built both grade levels from the RTL and ended in
+`SIGNOFF PASS cep_quad-g125: 29 passed` (run Q20) and
+`SIGNOFF PASS cep_top-g125: 30 passed` (run R22), with the grade's own checks
+passing on the same outputs (flat timing and its crosstalk bound in every
+mode, the partition's bound timed alone, both grids and EM at the grade's
+power, antenna rules, minimum area, scan flush, reset check with the flag,
+memory test with 12 faults, hand-off with its model check, the periods and
+bounds of every mode, the crossing skew, the floorplan and spare checks, the
+own-column test and the partition's layer table). After it had ended, the
+release runs of the same checkout (`signoff run signoff/NAME.toml --release`)
+ended in `SIGNOFF PASS cep_quad-g125: 30 passed` and
+`SIGNOFF PASS cep_top-g125: 31 passed` (run G10). At the same commit, one
+`make signoff` (the default) in another clean checkout rebuilt releases 1.2
+and 1.3 (runs Q21, R23 and E6) and ended in `SIGNOFF PASS` at all three
+(29, 30 and 31 passed) with every recorded figure equal to the committed
+ones, the top's GDS equal to release 1.2's committed layer table and the
+changed top's to release 1.3's (`runs/release_1.3_layers.tsv`), 39 of 39
+layers each. `signoff/pending` is empty. The continuous integration
+(`.ci/run` in a clean clone of commit `30d2259` with an empty HOME), whose
+`make test` now also runs the lock, design and bench of `cep_top-g125`,
+passed its three groups in 1,476 s while the release runs took the rest of
+the machine. The records are `runs/grade125.rst` (the starting map G1,
+trials G2 to G9 and the release) and `runs/runs.rst`.
+
+<img src="doc/images/cep_top_g125_routed.png" width="420" alt="cep_top, speed grade g125, routed: the compact floorplan with the four partitions along the south edge and the eight banks in three rows">
+
+| figure of the grade | goal | release 1.4 (`g125`) | run |
+|---|---|---|---|
+| core period | at most 8.00 ns in func, capture and mbist | 8.00 ns in every functional mode, 40 ns in shift, as read from each mode's constraints; `ro_clk` 12.5 ns | Q20, R22 (`goals`, `make grade-periods`) |
+| setup at the slow corner, 5% OCV | met | partition +1.207 ns, top +0.598 ns (sign-off) | Q20, R22 |
+| hold | met; top at least +0.05 ns at the fast corner | partition +0.084 ns, top +0.062 ns in every mode | Q20, R22 |
+| flat timing across the hierarchy | met | setup +0.692 (func, capture, mbist) and +0.759 ns (shift), hold +0.062 ns | R22, `make flat-timing` |
+| crosstalk bound (coupling x2 late, x0 early) | at or above 0 in every mode | setup +0.070 (func, capture), +0.067 (mbist), +0.254 ns (shift), hold +0.046 ns; partition alone +0.974 ns | R22, `make flat-crosstalk` |
+| clock skew of the top's `clk` registers, slow corner | aim at most 0.61 ns | 0.791 ns (own measurement; sign-off's `clock_skew_ns` 0.635 ns), port skew 0.238 ns; aim missed | R22 |
+| crossings of the readout FIFO | pointer skew and delay within a `clk` period | write pointer 0.021 ns of skew, 0.437 ns of delay, +6.19 ns on the 7.0 ns bound | R22, `make grade-crossing-skew` |
+| die | at most 4,900,000 um2 at 1.55:1 to 1.65:1 | 2,763.36 x 1,772.82 um, 4,898,940 um2, 1.559:1 (compact's) | R22 (`goals`) |
+| cells | | top 31,536 placed, partition 8,599 placed (each of four) | Q20, R22 |
+| throughput at peak and uniform | 4.0 and 3.5 events a cycle | 4.0 and 4.0 events a cycle: 500 M events/s | R22 (bench) |
+| power at the peak workload | (input to IR and EM) | 118.73 mW with leakage bounded at 125 C (116.50 mW at 25 C in sign-off; release 1.2: 108.45 mW) | R22, `make hot-power` |
+| static IR drop at 1.25 x peak | 2% merged | merged grid 1.069% (VSS, `u_quad1`); each level's own grid at peak: partition 0.054%, top 0.889% | R22, `make merged-grid` |
+| supply current density at 1.25 x peak | under 60% of the DC limit, per cut and per square micron of cut | merged grid 23.44% per cut (VSS TopMetal2 at an east tap), 52.26% per square micron of cut (VDD Via4 at `u_quad3`); level grids: partition 30.82%, top 45.91%, per square micron of cut | R22, `make merged-grid em-quad em-top` |
+| global route overflow | no gcell edge over capacity | 8 edges by 8 tracks, each with free tracks; detailed routing ends with no violation; not met | R22 |
+| late repair's own view under the bound's coupling | at or above 0 | -0.629 ns after repair (bank 6's pick), 3,304 nets rerouted; sign-off's bound passes on the same paths; not met | R22 (`7_eco.rpt`) |
+| own column | every bank's pick and read stage | queues, read stage and box 100% for all eight banks | R22, `make grade-columns` |
 
 ## Release 1.3
 
@@ -153,7 +217,39 @@ with its sign-off held to release 1.1's records (Q16, R18), and release 1.3:
 the map error flag as patches of the RTL, model and testbench with their
 tests, the metal-only change of the compact top from spare cells as a
 scripted stage, its sign-off (E4) and release run, and the project's own
-checks on the changed top (`make eco-checks`).
+checks on the changed top (`make eco-checks`), and release 1.4: the speed
+grade `g125` at 8.00 ns with its constraints, configurations, design
+descriptions, layout, sign-off of both levels (Q20, R22) and release runs
+(G10), and its own checks (`make grade-checks` and the grade's stages of
+`make signoff VARIANT=g125`).
+
+Open in release 1.4, each listed with its best figure in `runs/grade125.rst`:
+
+- The global route of the grade's top ends 8 gcell edges over their derated
+  capacity by one track each (R17 had 24), every one with free tracks and
+  detailed routing clean. Three attempts did not remove them: 40% of
+  Metal2's tracks for the router (G3: 18 edges), 100 congestion iterations
+  (the router stops after nine), and 45% of Metal2's and 60% of Metal3's
+  (G9: 8 edges). The rest are Metal2 edges of two to six derated tracks where
+  a TopMetal1 strap pair's via stacks fall into one gcell, and edges beside
+  the boxes' west sides.
+- The late repair's own view under the bound's coupling ends at -0.629 ns on
+  bank 6's pick (3,304 nets rerouted), while sign-off's bound reads +0.070 ns
+  on that path; the repair's scaled extraction is the more pessimistic.
+  Reading the constraints again in the repair with the layout's reset margin
+  off (G6) left its hold view apart from sign-off's (+0.022 ns at sign-off)
+  and was dropped.
+- The top's skew at the slow corner is 0.791 ns against the aim of 0.61 ns:
+  0.21 ns of it is the derates on a 2.36 ns insertion, and gated branches
+  that span a bank's width and the free branches of group 0 come out late
+  once routed. The tree is balanced on placement estimates as in `compact`;
+  a balance on the routed tree was not built.
+- Planned repeaters on long wires were tried at 400 um (G7) and 1,000 um (G8)
+  and not kept: at 400 um the repair's own best spacing is 1,472 um, and at
+  1,000 um a balancing stage of the trunk was routed off its layers.
+- The grade's top hold at the fast corner, +0.062 ns, rests on paths into
+  spare flops and host registers that the late repair's view reads higher
+  than sign-off does.
 
 Open, and left to the chip: density fill. Sign-off does not judge density for
 a block, the block's GDS holds no fill on any layer, and the top's rows stop
@@ -207,6 +303,14 @@ Weaknesses found and listed in the records:
   among them, so their flat slack was not read; their own timing (E2 and
   E4's `make map-error-timing`) reads the stage's extraction, not
   sign-off's.
+- Release 1.4's first `make signoff VARIANT=g125` (commit `ed7cc7e`) failed the
+  partition's bench checks, whose bench reads the patched copy that only the
+  top's synthesis had made by then, and its hand-off and floorplan checks
+  read a partition variant file that does not exist; with the same layouts
+  (the top's final DEF equal byte for byte), the fixes went into `75d6e2d`
+  and `9be898d`, and the run of record started again from a clean checkout.
+  The commit that set trial G5's settings (`ff87342`) quotes trial G4's
+  bound figures as G5's (`runs/grade125.rst` gives both).
 - Release 1.3's first `make signoff` (commit `1709305`) left out the change's
   stages, whose list was set below the rule that names it, and was stopped by
   hand 27 minutes in; the run of record started again from a new clean
@@ -254,8 +358,9 @@ The test command is
     make test
 
 which runs the reference model's tests and `signoff run --only
-lock,design,bench,coverage` at both levels, and release 1.3's patched model
-tests and the lock, design and bench of `cep_top-eco`. `.ci/run` calls it, then runs the mutants,
+lock,design,bench,coverage` at both levels, release 1.3's patched model
+tests and the lock, design and bench of `cep_top-eco`, and the lock, design
+and bench of the speed grade's top `cep_top-g125` at 8.00 ns. `.ci/run` calls it, then runs the mutants,
 synthesizes and places the partition through placement, checks the placed
 floorplan and scan chains (`scripts/check_floorplan.py`), proves the
 partition's netlist equal to its RTL, and runs `signoff run --early` on both
@@ -289,6 +394,10 @@ levels.
 | `make map-error-spares picture-map-error` | the spare check of the changed top with its used spares listed, and the picture of the change |
 | `make layers-top layers-release layers-eco` | the per-layer table of the top's merged GDS, its comparison with release 1.2's committed table, and the layer comparison of the change against its start |
 | `make eco-checks` | the project's own checks on the changed top, in `build/eco` |
+| `make signoff VARIANT=g125` | the speed grade: compact's partition built and signed off at 8.00 ns (`cep_quad-g125`), its models, the grade's top from the patched RTL, its sign-off (`cep_top-g125`) and the grade's own checks, in `build/g125` and `build/signoff/*_g125` |
+| `make grade-checks VARIANT=g125` | the periods and bounds of every mode as read, the crossings' launch skew, floorplan and spare checks, each bank's own column on the routed top, the routed skew against its aim, and the partition's layer table against release 1.2's |
+| `make bench-g125` | lock, design and bench of `cep_top-g125` |
+| `make layers-release-eco layers-quad-release` | release 1.3's changed top against its committed layer table, and the partition against release 1.2's |
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at every level signs the design off. It also needs the
