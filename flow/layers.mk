@@ -7,7 +7,7 @@ LAYERS_GDS ?= build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)/6_final.gds
 LAYERS_TABLE := $(LAYERS_DIR)/cep_top_$(VARIANT).tsv
 LAYERS_RELEASE := runs/release_1.2_layers.tsv
 
-.PHONY: layers-top layers-release layers-eco layers-release-eco layers-quad layers-quad-release
+.PHONY: layers-top layers-release layers-eco layers-release-eco layers-quad layers-quad-release layers-top-release
 
 layers-top: $(LAYERS_TABLE)
 
@@ -42,6 +42,17 @@ $(LAYERS_ECO_TABLE): $(LAYERS_AFTER) scripts/gds_layers.py
 
 layers-release-eco: $(LAYERS_ECO_TABLE)
 	$(LAYERS_PYTHON) scripts/gds_layers.py compare --identical $(LAYERS_RELEASE_ECO) $(LAYERS_ECO_TABLE) cep_top
+
+# A rebuild of the speed grade's top must give release 1.4's table exactly.
+LAYERS_RELEASE_GRADE := runs/release_1.4_layers.tsv
+
+ifeq ($(VARIANT),g125)
+layers-top-release: $(LAYERS_TABLE)
+	$(LAYERS_PYTHON) scripts/gds_layers.py compare --identical $(LAYERS_RELEASE_GRADE) $(LAYERS_TABLE) cep_top
+else
+layers-top-release:
+	@echo "layers-top-release: $(LAYERS_RELEASE_GRADE) is the table of g125's top; run it as make layers-top-release VARIANT=g125"; exit 1
+endif
 
 # The partition's own GDS against release 1.2's partition: a kept partition
 # (the speed grade's) keeps its masks.

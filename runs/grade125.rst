@@ -264,3 +264,24 @@ release 1.3's (``runs/release_1.3_layers.tsv``, written from E4's GDS)::
 
    layers: 39 layers compared, 0 differ
    layers: PASS, 0 faults
+
+The recorded figure max_delays_ns
+---------------------------------
+
+The figure ``max_delays_ns`` that R22 recorded for ``cep_top-g125`` (14.9)
+is not the longest ``set_max_delay``, so it is not held to the locked
+``max_delay_ns`` of 8.0 ns. In R22's report it is a figure of the
+``exceptions`` check, with no bar, beside ``exceptions`` (16) and
+``excepted_endpoints`` (24,040). The effective SDC of every mode holds three
+bounds, 7.0 ns from ``clk`` to ``ro_clk`` and back and 7.9 ns from ``rst_n``
+and ``ro_rst_n``. The report does not define the figure, but it equals the
+sum of the two distinct values (7.0 + 7.9), and the other rows of
+``runs/signoff.csv`` read the same way: 8 where both bounds are 8.0 ns, and
+7.9 for ``cep_quad-g125``, whose only bound is the reset's. The limit
+``max_delay_ns`` bounds the longest ``set_max_delay`` and is judged by the
+``sdc`` check in its items ``limits/func``, ``limits/shift``,
+``limits/capture`` and ``limits/mbist``. All four passed in R22 ("holds at 3
+corners"), with 7.9 ns as the longest bound in every mode, and again in the
+release run G10, whose report gives the same 14.9. The items do not print
+the value that they compared. This was read from R22's report and effective
+SDCs and from G10's report, and no check was run again.

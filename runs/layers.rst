@@ -137,6 +137,39 @@ of its 2 um2, and it joins two polygons into one. The window and the whole
 flat merge give the same XOR areas on GatPoly and Metal3 (an earlier version
 of the script merged both layers whole).
 
+Release 1.4's table
+-------------------
+
+``runs/release_1.4_layers.tsv`` is the table of the speed grade's merged top,
+written by ``gds_layers.py checksum`` on four threads from run R22's
+``6_final.gds``. The GDS was read through a link at the path that make uses
+for ``g125``, so the table's first line names that path. Its SHA-256
+(``362d199b4d022b4a...``) is the one that R22's hand-off manifest lists for
+``cep_top.gds`` at commit ``9be898d``. The table has 39 layers, 25 metal and
+14 base, the same layers as release 1.3's table.
+
+``make layers-top-release VARIANT=g125`` writes the table of the grade's top
+and compares it with release 1.4's table with ``--identical``. ``make
+grade-checks`` runs it beside ``layers-quad-release`` in ``g125`` alone, and
+in any other variant the target stops with a message. It was run with
+``LAYERS_GDS`` set to the link and ``LAYERS_DIR`` to a scratch folder, so it
+wrote the table again. The damaged tables were copies of the committed one
+with one value changed, given to the same target as ``LAYERS_RELEASE_GRADE``:
+
+=====================================  ====  ================================================  ======
+run on R22's GDS                       exit  result                                            wall
+=====================================  ====  ================================================  ======
+``gds_layers.py checksum``             0     the committed table, 2.8 GB of memory at most     194 s
+``make layers-top-release``            0     ``39 layers compared, 0 differ``, the same rows   214 s
+table, Metal3 polygon count +1         2     ``FAIL metal layer 30/0 (Metal3.drawing)          0.4 s
+                                             differs``
+table, last digit of GatPoly's digest  2     ``FAIL base layer 5/0 (GatPoly.drawing)           0.5 s
+                                             differs``
+=====================================  ====  ================================================  ======
+
+Exit 2 is make's status for a recipe that failed. The target has not yet run
+on a rebuild of the grade by ``make signoff VARIANT=g125``.
+
 Not checked
 -----------
 
