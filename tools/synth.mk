@@ -92,3 +92,14 @@ $(BANKS_DIR)/%/cep_top.v: $(TOP_RTL) constraints/cep_top.sdc tools/synth.tcl
 synth-counts: synth-quad synth-banks
 	$(PYTHON) tools/cell_counts.py quad=$(SYNTH_DIR)/cep_quad/cells.txt \
 	  $(foreach n,$(BANK_COUNTS),top$(n)=$(BANKS_DIR)/$(n)/cells.txt) | tee $(SYNTH_DIR)/counts.tsv
+
+# top of the power-recovered variant lp, from the patched copy at the
+# specification's period (make synth-top VARIANT=lp)
+.PHONY: synth-lp
+synth-lp: $(SYNTH_DIR)/cep_top_lp/cep_top.v
+
+$(SYNTH_DIR)/cep_top_lp/cep_top.v: $(ECO_SOURCE)/patched designs/cep_top_lp.json constraints/cep_top.sdc tools/synth.tcl
+	test -z "$$CEP_CLK_PERIOD" || { echo "synth-lp: CEP_CLK_PERIOD is set; run it with VARIANT=lp"; exit 1; }
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl cep_top $(@D) -blackbox cep_quad $(ECO_TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040" $(@D)/synth.log || true
