@@ -17,18 +17,27 @@ VARIANT_FLAG = -D variant=$(VARIANT)
 # The grade's period and bounds reach the constraints through the environment,
 # which no other variant passes on, so compact's and base's constraints read
 # 8.70 ns and 8.0 ns as before.
-GRADES := g125
+# power-recovered variant lp (specification, section Power-recovered variant):
+# release 1.3's function at the specification's clocks, with both levels laid
+# out again (flow variant lp at each level).
+# GRADE is any variant of release 1.3's function with outputs of its own
+# (g125, lp); SPEED_GRADE is one whose period differs (g125).
+GRADES := g125 lp
 GRADE := $(filter $(GRADES),$(VARIANT))
-ifneq ($(GRADE),)
+SPEED_GRADE := $(filter g125,$(VARIANT))
+ifneq ($(SPEED_GRADE),)
 export CEP_CLK_PERIOD := 8.00
 export CEP_CROSSING_NS := 7.0
 export CEP_RESET_NS := 7.9
 else
 unexport CEP_CLK_PERIOD CEP_CROSSING_NS CEP_RESET_NS
 endif
-# The partition's layout is compact's in a grade, built as compact builds it.
-QUAD_VARIANT := $(if $(GRADE),compact,$(VARIANT))
-QUAD_ENV := $(if $(GRADE),env -u CEP_CLK_PERIOD -u CEP_CROSSING_NS -u CEP_RESET_NS)
+# The partition's layout is compact's in a speed grade, built as compact
+# builds it; lp lays out its own.
+QUAD_VARIANT := $(if $(SPEED_GRADE),compact,$(VARIANT))
+# variants whose layouts recover power after the late repair (flow/power.mk)
+RECOVER_VARIANTS := lp
+QUAD_ENV := $(if $(SPEED_GRADE),env -u CEP_CLK_PERIOD -u CEP_CROSSING_NS -u CEP_RESET_NS)
 export QUAD_VARIANT
 
 # each level's sign-off configuration and output folder
@@ -84,11 +93,13 @@ export FLOW_HOME PDK_ROOT
 -include flow/map_error.mk
 -include flow/map_error_checks.mk
 -include flow/grade.mk
+-include flow/power.mk
+-include flow/clock_table.mk
 
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
 # test command of the README
-test: model-test model-test-eco bench-quad bench-top bench-eco bench-g125
+test: model-test model-test-eco bench-quad bench-top bench-eco bench-g125 lock-lp
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -136,6 +147,12 @@ bench-eco: eco-source
 .PHONY: bench-g125
 bench-g125: eco-source
 	$(SIGNOFF) run signoff/cep_top-g125.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_g125
+
+# lock of the power-recovered variant's configurations
+.PHONY: lock-lp
+lock-lp:
+	$(SIGNOFF) run signoff/cep_quad-lp.toml --only lock --out build/signoff/lock_quad_lp
+	$(SIGNOFF) run signoff/cep_top-lp.toml --only lock --out build/signoff/lock_top_lp
 
 model-test-eco: eco-source
 	$(PYTHON) -m pytest -q $(ECO_SOURCE)/model
@@ -227,7 +244,7 @@ stage-models-quad: stage-signoff-quad
 
 stage-layout-top: stage-models-quad
 	$(call stage_run,layout-top,$(STAGE_MAKE) synth-top && $(STAGE_MAKE) place-top && \
-	  $(STAGE_MAKE) cts-top global-route-top route-top final-top eco-top gds-top)
+	  $(STAGE_MAKE) cts-top global-route-top route-top final-top eco-top $(if $(filter $(RECOVER_VARIANTS),$(VARIANT)),recover-top) gds-top)
 
 stage-signoff-top: stage-layout-top stage-signoff-quad
 	$(call stage_run,signoff-top,$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF_DIR))

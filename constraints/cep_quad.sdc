@@ -128,6 +128,19 @@ set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# reset input in the layout flow
+# With test_mode set, the top's reset path runs on into this reset tree, and
+# flat timing reads the two shares as one path. CEP_RESET_LAYOUT_MARGIN (the
+# power-recovered variant: the top's share under the crosstalk bound and the
+# setup floor, else 0) times rst_n that much inside its bound in the layout
+# flow. Sign-off's modes keep the bound.
+if {$cep_mode eq "layout"} {
+    set layout_margin [expr {[info exists ::env(CEP_RESET_LAYOUT_MARGIN)] ? $::env(CEP_RESET_LAYOUT_MARGIN) : 0.0}]
+    if {$layout_margin > 0} {
+        set_max_delay [expr {$reset_bound - $layout_margin}] -ignore_clock_latency -from [get_ports rst_n]
+    }
+}
+
 # static test pins in the layout flow
 # test_mode and scan_en are held by case analysis in every mode but shift, where
 # scan_en is timed against the 40 ns tester clock. At the functional clocks their

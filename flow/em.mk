@@ -52,6 +52,32 @@ $(foreach level,$(HOT_LEVELS),$(HOT_DIR)/$(level)/instances.tsv) &: \
 	  | tee $(HOT_DIR)/leakage.rpt.tmp
 	mv $(HOT_DIR)/leakage.rpt.tmp $(HOT_DIR)/leakage.rpt
 
+# SRAMs at their table energy, in lp alone
+# Sign-off counts each bank at about half its access energy, because the
+# wrapper drives MEN with REN or WEN from one net and sign-off weighs the SRAM
+# view's when conditions as if the pins were independent (Power recovery,
+# Trial P1). The grids of lp therefore read copies of the hot tables with
+# every SRAM's internal power taken with its enables tied.
+ifneq ($(filter lp,$(VARIANT)),)
+SRAM_TABLE_LIBS := $(HOT_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(HOT_SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: sram-table
+sram-table: $(foreach level,$(HOT_LEVELS),$(HOT_DIR)/$(level)/instances_sram_table.tsv)
+
+define sram_table
+$(HOT_DIR)/$(1)/instances_sram_table.tsv: $(HOT_DIR)/$(1)/instances.tsv $(EM_SIGNOFF_$(1))/power/instances.tsv \
+    $(EM_SIGNOFF_$(1))/activity/activity.tcl $(EM_SIGNOFF_$(1))/layout/final.v $(EM_SIGNOFF_$(1))/report.json \
+    $(SRAM_TABLE_LIBS) scripts/sram_table_power.py scripts/power_map.py
+	set -o pipefail; $$(PYTHON) scripts/sram_table_power.py --hot $$< --signoff $(EM_SIGNOFF_$(1)) \
+	  $$(foreach lib,$$(SRAM_TABLE_LIBS),--liberty $$(lib)) --out $$@ | tee $(HOT_DIR)/$(1)/sram_table.rpt.tmp
+	mv $(HOT_DIR)/$(1)/sram_table.rpt.tmp $(HOT_DIR)/$(1)/sram_table.rpt
+endef
+$(foreach level,$(HOT_LEVELS),$(eval $(call sram_table,$(level))))
+
+EM_POWER ?= $(HOT_DIR)/%/instances_sram_table.tsv
+endif
+
 # The grid runs read these power tables, % standing for the level.
 # EM_POWER=build/signoff/%/power/instances.tsv gives the typical corner's.
 EM_POWER ?= $(HOT_DIR)/%/instances.tsv

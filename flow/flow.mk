@@ -142,7 +142,8 @@ abstract-quad:
 	    RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl RUN_LOG_NAME_STEM=$(QUAD_ABSTRACT_STAGE)_abstract_$$corner || exit 1; \
 	done
 
-views-quad: eco-quad
+# The power-recovered variant recovers power after the late repair.
+views-quad: $(if $(filter $(RECOVER_VARIANTS),$(QUAD_VARIANT)),recover-quad,eco-quad)
 	$(MAKE) --no-print-directory abstract-quad QUAD_ABSTRACT_STAGE=6_final
 
 signoff-quad: views-quad

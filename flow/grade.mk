@@ -1,6 +1,7 @@
-# speed grade's own checks
-# The Makefile sets the grade's period and bounds (CEP_CLK_PERIOD,
-# CEP_CROSSING_NS, CEP_RESET_NS) in a grade alone, so the checks run only there.
+# own checks of a variant with release 1.3's function (the speed grade g125
+# and the power-recovered lp)
+# The Makefile sets the speed grade's period and bounds (CEP_CLK_PERIOD,
+# CEP_CROSSING_NS, CEP_RESET_NS); lp keeps the constraints' defaults.
 
 GRADE_CHECKS := grade-links grade-periods grade-crossing-skew grade-xprop grade-columns grade-clock grade-checks
 .PHONY: $(GRADE_CHECKS)
@@ -10,6 +11,10 @@ $(GRADE_CHECKS):
 	@echo "$@: a check of the speed grade; run it as make $@ VARIANT=g125"; exit 1
 else
 
+# the constraints' periods and bounds, which only a speed grade changes
+GRADE_CLK_PERIOD := $(or $(CEP_CLK_PERIOD),8.70)
+GRADE_CROSSING_NS := $(or $(CEP_CROSSING_NS),8.0)
+GRADE_RESET_NS := $(or $(CEP_RESET_NS),8.0)
 GRADE_RO_PERIOD := 12.5
 GRADE_SHIFT_PERIOD := 40
 GRADE_SIGNOFF_cep_quad ?= $(QUAD_SIGNOFF_DIR)
@@ -17,11 +22,11 @@ GRADE_SIGNOFF_cep_top ?= $(TOP_SIGNOFF_DIR)
 
 # periods and bounds of every mode's effective SDC
 GRADE_PERIODS_DIR ?= $(GRADE_DIR)/periods
-grade_periods_cep_quad = --clock clk=$(CEP_CLK_PERIOD) --reset-port rst_n
-grade_periods_cep_top = --clock clk=$(CEP_CLK_PERIOD) --clock ro_clk=$(GRADE_RO_PERIOD) \
-  --crossing $(CEP_CROSSING_NS) --reset-port rst_n --reset-port ro_rst_n
+grade_periods_cep_quad = --clock clk=$(GRADE_CLK_PERIOD) --reset-port rst_n
+grade_periods_cep_top = --clock clk=$(GRADE_CLK_PERIOD) --clock ro_clk=$(GRADE_RO_PERIOD) \
+  --crossing $(GRADE_CROSSING_NS) --reset-port rst_n --reset-port ro_rst_n
 grade_periods = $(PYTHON) scripts/check_periods.py $(GRADE_SIGNOFF_$(1)) $(grade_periods_$(1)) \
-  --shift-period $(GRADE_SHIFT_PERIOD) --reset $(CEP_RESET_NS) --summary $(GRADE_PERIODS_DIR)/$(1).txt
+  --shift-period $(GRADE_SHIFT_PERIOD) --reset $(GRADE_RESET_NS) --summary $(GRADE_PERIODS_DIR)/$(1).txt
 
 grade-periods:
 	@status=0; \
@@ -95,8 +100,8 @@ grade-crossing-skew: $(GRADE_SKEW_REPORTS)
 	  corner bus launch bits pointer spread delay setup total period slack result > $$table; \
 	for report in $(GRADE_SKEW_REPORTS); do \
 	  [ -s $$report ] || { echo "missing report $$report: FAIL" >> $$table; status=1; continue; }; \
-	  awk -v report=$$report -v clk_period=$(CEP_CLK_PERIOD) -v ro_period=$(GRADE_RO_PERIOD) \
-	    -v bound=$(CEP_CROSSING_NS) -v pointers="$(GRADE_SKEW_POINTERS)" ' \
+	  awk -v report=$$report -v clk_period=$(GRADE_CLK_PERIOD) -v ro_period=$(GRADE_RO_PERIOD) \
+	    -v bound=$(GRADE_CROSSING_NS) -v pointers="$(GRADE_SKEW_POINTERS)" ' \
 	    function number(x) { return x ~ /^-?[0-9]+(\.[0-9]+)?$$/ } \
 	    function near(x, y) { return number(x) && x - y < 0.0001 && y - x < 0.0001 } \
 	    function row(bus, launch, bits, pointer, spread, delay, setup, total, period, slack, result) { \
@@ -209,6 +214,10 @@ grade-clock:
 # the grade's own checks that read both levels' sign-off runs and the layout;
 # flat timing, the grids, antennas, minimum area, the simulations and the
 # hand-off run in stages of their own
+# Only the speed grade has released masks to hold: release 1.2's partition and
+# release 1.4's top. lp lays out both levels anew.
+GRADE_LAYER_CHECKS := $(if $(SPEED_GRADE),layers-quad-release layers-top-release)
+
 grade-checks:
 	@status=0; \
 	$(MAKE) $(GRADE_CHECK_FLAGS) grade-periods || status=1; \
@@ -216,7 +225,7 @@ grade-checks:
 	$(MAKE) $(GRADE_CHECK_FLAGS) check-quad check-top || status=1; \
 	$(MAKE) $(GRADE_CHECK_FLAGS) grade-columns || status=1; \
 	$(MAKE) $(GRADE_CHECK_FLAGS) grade-clock || status=1; \
-	$(MAKE) $(GRADE_CHECK_FLAGS) layers-quad-release || status=1; \
+	for check in $(GRADE_LAYER_CHECKS); do $(MAKE) $(GRADE_CHECK_FLAGS) $$check || status=1; done; \
 	echo "grade-checks: exit $$status"; exit $$status
 
 endif

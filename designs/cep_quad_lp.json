@@ -1,0 +1,89 @@
+{
+  "top": "cep_quad",
+  "files": [
+    "rtl/cep_clock_gate.sv",
+    "rtl/cep_sync.sv",
+    "rtl/cep_reset_sync.sv",
+    "rtl/cep_map_sram.sv",
+    "rtl/cep_mbist.sv",
+    "rtl/cep_event_input.sv",
+    "rtl/cep_sums.sv",
+    "rtl/cep_moments.sv",
+    "rtl/cep_divider.sv",
+    "rtl/cep_map_address.sv",
+    "rtl/cep_map_read.sv",
+    "rtl/cep_position.sv",
+    "rtl/cep_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cep_tb",
+    "files": [
+      "build/eco/source/rtl/cep_bank_map.sv",
+      "build/eco/source/rtl/cep_bank_sram.sv",
+      "build/eco/source/rtl/cep_queue.sv",
+      "build/eco/source/rtl/cep_bank.sv",
+      "build/eco/source/rtl/cep_source.sv",
+      "build/eco/source/rtl/cep_accum.sv",
+      "build/eco/source/rtl/cep_reset_ctrl.sv",
+      "build/eco/source/rtl/cep_host.sv",
+      "build/eco/source/rtl/cep_counters.sv",
+      "build/eco/source/rtl/cep_readout.sv",
+      "build/eco/source/rtl/cep_async_fifo.sv",
+      "build/eco/source/rtl/cep_ro_port.sv",
+      "build/eco/source/rtl/cep_mbist_ctrl.sv",
+      "build/eco/source/rtl/cep_top.sv",
+      "build/eco/source/tb/cep_tb.sv"
+    ],
+    "instance": "dut.u_quad0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=peak_workload",
+      "+test=uniform",
+      "+test=collisions",
+      "+test=one_bank",
+      "+test=map_while_running",
+      "+test=readout_backpressure",
+      "+test=back_to_back",
+      "+test=core_reset",
+      "+test=readout_reset",
+      "+test=mbist",
+      "+test=host_errors,map_error",
+      "+test=subpixel"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/source/model/cep_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/cep_quad/config.mk",
+    "sdc": [
+      "constraints/cep_quad.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,157 @@
+# Power-recovered variant lp: the partition laid out again from its frozen
+# RTL at the specification's clocks, with power recovery (specification,
+# section Power-recovered variant), judged by the locked limits unchanged.
+include = ["signoff/cep_quad.limits.toml", "signoff/variant/cep_quad.compact.toml"]
+name = "cep_quad-lp"
+design = "designs/cep_quad_lp.json"
+
+[files]
+synth = "build/synth/cep_quad/cep_quad.v"
+def = "build/cep_quad/results/ihp-sg13g2/cep_quad/lp/6_final.def"
+gds = "build/cep_quad/results/ihp-sg13g2/cep_quad/lp/6_final.gds"
+
+# the first mode is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/cep_quad.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cep_quad.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cep_quad.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cep_quad.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# the bank SRAM is simulated in the top's bench, where the partition is tested
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# patch stream: 3.9 ns outside the top and 0.8 ns for the top's port buffer and wire
+[[timing.port]]
+name = ["ev_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+
+# scan chains on the south edge: the top's half period and 0.8 ns
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 5.15]
+output_ns = [0.0, 5.15]
+
+# test controls from the north edge: the top's half period and 2.0 ns
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 6.35]
+
+# links to the top, registered on both sides: half the period each
+[[timing.port]]
+name = ["cfg_mode3x3", "map_*", "pos_*", "mbist_*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# shift: the top's quarter of 40 ns and the same wire allowances
+[[timing.port]]
+name = ["ev_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.8]
+output_ns = [0.0, 10.8]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+[power]
+workload = "test=peak_workload"
+# the busy stretch of the peak workload, between the figures that the run prints
+from_ns = "peak_busy_from_ns"
+to_ns = "peak_busy_to_ns"
+
+# the reset synchronizer is the only crossing in the partition
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives every clear from rst_n while the clock is stopped"
+
+# scan is inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL declares the scan ports and ties scan_out low"
+
+# the memory test against stuck read bits, forced into the SRAM models by a
+# bound module, since the main testbench may not reach inside the design; the
+# top's RTL and testbench are release 1.3's patched copies
+[[extra_bench]]
+top = "cep_tb"
+files = [
+  "build/eco/source/rtl/cep_bank_map.sv",
+  "build/eco/source/rtl/cep_bank_sram.sv",
+  "build/eco/source/rtl/cep_queue.sv",
+  "build/eco/source/rtl/cep_bank.sv",
+  "build/eco/source/rtl/cep_source.sv",
+  "build/eco/source/rtl/cep_accum.sv",
+  "build/eco/source/rtl/cep_reset_ctrl.sv",
+  "build/eco/source/rtl/cep_host.sv",
+  "build/eco/source/rtl/cep_counters.sv",
+  "build/eco/source/rtl/cep_readout.sv",
+  "build/eco/source/rtl/cep_async_fifo.sv",
+  "build/eco/source/rtl/cep_ro_port.sv",
+  "build/eco/source/rtl/cep_mbist_ctrl.sv",
+  "build/eco/source/rtl/cep_top.sv",
+  "build/eco/source/tb/cep_tb.sv",
+  "tb/sram_fault.sv"
+]
+plusargs = [
+  "+test=mbist_fault +fault_value=0",
+  "+test=mbist_fault +fault_value=1",
+  "+test=mbist_fault +fault_sram=0 +fault_value=1",
+  "+test=mbist_fault +fault_sram=10 +fault_value=0"
+]
+
+# power at the peak workload (sign-off's figure, 25 C): the partition's share
+# of the block's target, release 1.3's partition (14.294 mW, run Q17) less 8%
+[[goal]]
+figure = "power_mw"
+max = 13.15
+
+# setup floor: at least +0.50 ns at the slow corner in every mode
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.50
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.50
+
+[[goal]]
+figure = "setup_slack_capture_slow_1p08V_125C_ns"
+min = 0.50
+
+[[goal]]
+figure = "setup_slack_mbist_slow_1p08V_125C_ns"
+min = 0.50
