@@ -103,8 +103,10 @@ proc cell_counts { label } {
 
 read_parasitics before 2 0
 figures "before, crosstalk bound"
+set bound_before $setup
 couple before 1 1
 figures "before, sign-off coupling"
+set signoff_before $setup
 couple before 2 0
 cell_counts before
 
@@ -202,8 +204,45 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     }
   }
 }
+# Repeaters on long wires stay: once one is taken out, the joined wire
+# couples over its whole length, which estimated wires do not show.
+set dbu [$block getDbUnitsPerMicron]
+proc net_reach { net } {
+  set first 1
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if { $first } {
+      set xmin $x; set xmax $x; set ymin $y; set ymax $y
+      set first 0
+    } else {
+      set xmin [expr { min($xmin, $x) }]; set xmax [expr { max($xmax, $x) }]
+      set ymin [expr { min($ymin, $y) }]; set ymax [expr { max($ymax, $y) }]
+    }
+  }
+  if { $first } {
+    return 0
+  }
+  expr { ($xmax - $xmin) + ($ymax - $ymin) }
+}
+set repeaters 0
+foreach inst [$block getInsts] {
+  if { [dict exists $kept [$inst getName]] || ![buffer_like $inst] } {
+    continue
+  }
+  set reach 0
+  foreach iterm [$inst getITerms] {
+    if { ([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL" } {
+      set reach [expr { $reach + [net_reach [$iterm getNet]] }]
+    }
+  }
+  if { $reach > $::env(RECOVERY_REPEATER_REACH) * $dbu } {
+    dict set kept [$inst getName] 1
+    incr repeaters
+  }
+}
+
 set_dont_touch [get_cells [dict keys $kept]]
-note "recover: [dict size $kept] cells kept: $hold_cells hold cells, [expr { $held - $hold_cells }] in reset and scan-enable trees, $protected under [format %.2f $::env(RECOVERY_PROTECT)] ns under the bound"
+note "recover: [dict size $kept] cells kept: $hold_cells hold cells, [expr { $held - $hold_cells }] in reset and scan-enable trees, $protected under [format %.2f $::env(RECOVERY_PROTECT)] ns under the bound, $repeaters repeaters on wires over $::env(RECOVERY_REPEATER_REACH) um"
 
 # pins and places before recovery
 proc net_pins { net } {
@@ -257,11 +296,12 @@ foreach inst [$block getInsts] {
 }
 note "recover: $resized cells resized, $removed removed, $added added"
 
-# nets whose pins changed or moved lose their wires
+# nets whose pins changed, moved or changed cell lose their wires
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![info exists place_before($name)] || $place_before($name) ne [$inst getLocation] } {
+  if { ![info exists place_before($name)] || $place_before($name) ne [$inst getLocation]
+       || ([info exists master_before($name)] && $master_before($name) ne [[$inst getMaster] getName]) } {
     foreach iterm [$inst getITerms] {
       if { [$iterm getNet] ne "NULL" } {
         dict set touched [[$iterm getNet] getName] 1
@@ -317,15 +357,19 @@ figures "after, sign-off coupling"
 endpoints "after, sign-off coupling"
 cell_counts after
 
-file rename -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_before_recover.odb
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
 # the floor, in the stage's own view
-if { $bound_setup < 0 || $setup < $::env(RECOVERY_SETUP_FLOOR) } {
-  note [format "recover: floor missed, setup %.3f ns under the bound, %.3f ns on sign-off's coupling (floor %.2f)" \
-    $bound_setup $setup $::env(RECOVERY_SETUP_FLOOR)]
+# Where the late repair left the bound or the floor missed, recovery may not
+# make that worse (the cells on those paths are kept).
+set bound_floor [expr { min(0.0, $bound_before) - 0.005 }]
+set signoff_floor [expr { min($::env(RECOVERY_SETUP_FLOOR), $signoff_before) - 0.005 }]
+if { $bound_setup < $bound_floor || $setup < $signoff_floor } {
+  note [format "recover: floor missed, setup %.3f ns under the bound (at least %.3f), %.3f ns on sign-off's coupling (at least %.3f)" \
+    $bound_setup $bound_floor $setup $signoff_floor]
   close $report
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill_recover_failed.odb
   exit 1
 }
 note "recover: floor held"
 close $report
+file rename -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_before_recover.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -15,6 +15,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -buf_list {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} \
   -max_slew 0.16 -sink_buffer_max_cap_derate 1.0 -apply_ndr none
 
+# SRAM clock lead
+# The map SRAM keeps at least 0.8 ns of register latency at the slow corner
+# (design review DR30); the branch aimed at 0.8 ns gave 0.792 ns in sign-off's
+# timing of trial P4S (release 1.2: 0.799 ns), so it aims at 0.85 ns.
+export SRAM_CLOCK_LEAD = 0.85
+
 # reset input
 # With test_mode set, the top's reset path runs on into this reset tree (design
 # review DR29). Release 1.2 read it at +2.488 ns in the partition alone (run
@@ -40,6 +46,10 @@ export RECOVERY_PATHS = 100
 export RECOVERY_SETUP_MARGIN = 0.55
 export RECOVERY_SETUP_FLOOR = 0.5
 export RECOVERY_PROTECT = 1.0
+export RECOVERY_REPEATER_REACH = 100
 export RECOVERY_KEEP_PINS = RESET_B SCE
 export RECOVERY_KEEP_PORTS = rst_n scan_en test_mode
 
+
+# spare cells as in compact (the hand-off lists them from this file)
+export SPARE_PITCH = 150

@@ -162,6 +162,11 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
+# a variant's own step on the balanced tree (CLOCK_AFTER_BALANCE_TCL)
+if { [info exists ::env(CLOCK_AFTER_BALANCE_TCL)] } {
+  source $::env(CLOCK_AFTER_BALANCE_TCL)
+}
+
 # spares fixed once the tree stands, before the repair
 if { [info exists ::env(SPARE_PITCH)] } {
   source $::env(FLOW_DIR)/spares.tcl

@@ -32,19 +32,42 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export CTS_LOCAL_ARGS = -sink_clustering_size 8 -max_skew $(CLOCK_MAX_SKEW) -apply_ndr none -max_slew 0.16 \
   -sink_buffer_max_cap_derate 1.0 -buf_list {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
+# After the balance, clock nets over the fanout limit are split behind
+# buffers (flow/cep_top/lp/clock_fanout.tcl).
+export CLOCK_AFTER_BALANCE_TCL = $(FLOW_DIR)/cep_top/lp/clock_fanout.tcl
+export CLOCK_FANOUT_LIMIT = 8
+export CLOCK_FANOUT_BUFFER = sg13g2_buf_8
+
 # late repair
-# Hold is repaired to 0.09 ns at both corners with the crosstalk bound's early
-# coupling, the goal and the largest gap seen between the repair's view and
-# sign-off's (design review DR28); setup at the slow corner keeps the bound's
-# late coupling.
-export ECO_COUPLING = slow 2 0 fast 1 0
+# Hold is repaired to 0.09 ns, the goal and the largest gap seen between the
+# repair's view and sign-off's (design review DR28), at the fast corner with
+# the crosstalk bound's early coupling. At the slow corner the early side
+# keeps sign-off's coupling: without it the repair's own view read -0.48 ns on
+# the source lanes' registers and did not converge (as in compact, and again
+# in trial P5), while the bound's hold in flat timing is judged on sign-off's
+# parasitics. Setup at the slow corner takes the bound's late coupling.
+export ECO_COUPLING = slow 2 1 fast 1 0
 export ECO_HOLD_TARGET = 0.09
 export ECO_HOLD_MARGIN = 0.09
 
+# SRAM clock lead
+# Each bank SRAM keeps at least 0.8 ns of register latency below its tap at the
+# slow corner (design review DR30). The balance stops within half a stage of
+# its aim, and routing took up to 0.06 ns off the lead in trial P5, so it aims
+# at 0.95 ns.
+export SRAM_CLOCK_LEAD = 0.95
+
 # power recovery after the late repair (flow/recover.tcl), as in the partition
+# The top keeps every cell under 1.5 ns of setup slack under the bound: with
+# 1.0 ns, cells beside paths that the late repair had left under the bound
+# took 0.035 ns more from them (trial P5).
 export RECOVERY_PATHS = 100
 export RECOVERY_SETUP_MARGIN = 0.55
 export RECOVERY_SETUP_FLOOR = 0.5
-export RECOVERY_PROTECT = 1.0
+export RECOVERY_PROTECT = 1.5
+export RECOVERY_REPEATER_REACH = 100
 export RECOVERY_KEEP_PINS = RESET_B SCE
 export RECOVERY_KEEP_PORTS = rst_n ro_rst_n scan_en test_mode
+
+# spare cells as in compact (the hand-off lists them from this file)
+export SPARE_PITCH = 150
