@@ -6,7 +6,7 @@
 # are sized down and repair buffers taken out while setup keeps
 # RECOVERY_SETUP_MARGIN on estimated wires. The routed result is then judged in
 # both views: at or above 0 under the bound and above RECOVERY_SETUP_FLOOR on
-# sign-off's coupling.
+# sign-off's coupling. A recovery that misses that is taken back whole.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -359,15 +359,19 @@ cell_counts after
 
 # the floor, in the stage's own view
 # Where the late repair left the bound or the floor missed, recovery may not
-# make that worse (the cells on those paths are kept).
-set bound_floor [expr { min(0.0, $bound_before) - 0.005 }]
-set signoff_floor [expr { min($::env(RECOVERY_SETUP_FLOOR), $signoff_before) - 0.005 }]
+# make that worse (the cells on those paths are kept) by more than
+# RECOVERY_REROUTE_SHIFT, which rerouting the changed nets moves their
+# neighbours' coupling by.
+set shift $::env(RECOVERY_REROUTE_SHIFT)
+set bound_floor [expr { min(0.0, $bound_before) - $shift }]
+set signoff_floor [expr { min($::env(RECOVERY_SETUP_FLOOR), $signoff_before) - $shift }]
 if { $bound_setup < $bound_floor || $setup < $signoff_floor } {
   note [format "recover: floor missed, setup %.3f ns under the bound (at least %.3f), %.3f ns on sign-off's coupling (at least %.3f)" \
     $bound_setup $bound_floor $setup $signoff_floor]
+  note "recover: recovery taken back, the database stays as the late repair left it"
   close $report
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill_recover_failed.odb
-  exit 1
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill_recover_rejected.odb
+  exit
 }
 note "recover: floor held"
 close $report

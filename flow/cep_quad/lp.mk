@@ -31,25 +31,28 @@ export CEP_RESET_LAYOUT_MARGIN = 2.45
 
 # late repair
 # Hold is repaired at both corners with the crosstalk bound's early coupling,
-# since the partition must meet hold under the bound too (release 1.2's layout
-# of this variant read -0.017 ns at the slow corner there, trial P2), and setup
+# since the partition must meet hold under the bound too (the first layout of
+# this variant read -0.017 ns at the slow corner there, trial P2), and setup
 # at the slow corner with its late coupling.
 export ECO_COUPLING = slow 2 0 fast 1 0
 
 # power recovery after the late repair (flow/recover.tcl)
-# The recovery keeps 0.55 ns of setup at the slow corner with the crosstalk
-# bound's coupling: the floor of 0.5 ns and a little for the gap between its
-# own extraction and sign-off's. Hold cells and the trees of the reset and
-# scan-enable pins and ports are left out, since they do not switch in the busy
-# window.
+# Cells are sized down and buffers taken out on estimated wires with 0.55 ns
+# of setup in hand: the floor of 0.5 ns and a little for the gap between the
+# estimate and extraction. Cells under 1.0 ns of setup slack under the
+# crosstalk bound, repeaters on wires over 100 um, hold cells and the trees of
+# the reset and scan-enable pins and ports are kept; the last two do not
+# switch in the busy window. The routed result must hold the floor on
+# sign-off's coupling and 0 under the bound, each within 0.02 ns of what the
+# late repair left where that was lower, or the recovery is taken back.
 export RECOVERY_PATHS = 100
 export RECOVERY_SETUP_MARGIN = 0.55
 export RECOVERY_SETUP_FLOOR = 0.5
 export RECOVERY_PROTECT = 1.0
 export RECOVERY_REPEATER_REACH = 100
+export RECOVERY_REROUTE_SHIFT = 0.02
 export RECOVERY_KEEP_PINS = RESET_B SCE
 export RECOVERY_KEEP_PORTS = rst_n scan_en test_mode
-
 
 # spare cells as in compact (the hand-off lists them from this file)
 export SPARE_PITCH = 150

@@ -43,7 +43,14 @@ proc delay_to { head measure targets } {
       return [list $stages $reached]
     }
     set input [$head findITerm A]
-    lassign [step_toward $head [[[$input getNet] getFirstOutput] getInst]] x y
+    set feeder [[$input getNet] getFirstOutput]
+    if { $feeder eq "NULL" } {
+      # fed straight from a port: the stage goes beside the head
+      set x [inst_um $head x]
+      set y [inst_um $head y]
+    } else {
+      lassign [step_toward $head [$feeder getInst]] x y
+    }
     set feed [get_nets [[$input getNet] getName]]
     unset_dont_touch [get_cells [$head getName]]
     unset_dont_touch $feed
@@ -161,11 +168,6 @@ puts $report "mid of early and late arrival; partition insertion delay $quad_ins
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
-
-# a variant's own step on the balanced tree (CLOCK_AFTER_BALANCE_TCL)
-if { [info exists ::env(CLOCK_AFTER_BALANCE_TCL)] } {
-  source $::env(CLOCK_AFTER_BALANCE_TCL)
-}
 
 # spares fixed once the tree stands, before the repair
 if { [info exists ::env(SPARE_PITCH)] } {

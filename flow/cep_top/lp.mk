@@ -32,9 +32,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export CTS_LOCAL_ARGS = -sink_clustering_size 8 -max_skew $(CLOCK_MAX_SKEW) -apply_ndr none -max_slew 0.16 \
   -sink_buffer_max_cap_derate 1.0 -buf_list {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
-# After the balance, clock nets over the fanout limit are split behind
-# buffers (flow/cep_top/lp/clock_fanout.tcl).
-export CLOCK_AFTER_BALANCE_TCL = $(FLOW_DIR)/cep_top/lp/clock_fanout.tcl
+# After the tree, clock nets over the fanout limit are split behind buffers,
+# then the tree is balanced (flow/cep_top/lp/clock_fanout.tcl).
+export POST_CTS_TCL = $(FLOW_DIR)/cep_top/lp/clock_fanout.tcl
 export CLOCK_FANOUT_LIMIT = 8
 export CLOCK_FANOUT_BUFFER = sg13g2_buf_8
 
@@ -58,14 +58,16 @@ export ECO_HOLD_MARGIN = 0.09
 export SRAM_CLOCK_LEAD = 0.95
 
 # power recovery after the late repair (flow/recover.tcl), as in the partition
-# The top keeps every cell under 1.5 ns of setup slack under the bound: with
-# 1.0 ns, cells beside paths that the late repair had left under the bound
-# took 0.035 ns more from them (trial P5).
+# The top keeps every cell under 2.0 ns of setup slack under the bound: with
+# 1.0 and 1.5 ns, cells beside paths that the late repair had left under the
+# bound took 0.035 and 0.031 ns more from them (trials P5 and P6), mostly by
+# the coupling of the rerouted nets, for which the stage allows 0.02 ns.
 export RECOVERY_PATHS = 100
 export RECOVERY_SETUP_MARGIN = 0.55
 export RECOVERY_SETUP_FLOOR = 0.5
-export RECOVERY_PROTECT = 1.5
+export RECOVERY_PROTECT = 2.0
 export RECOVERY_REPEATER_REACH = 100
+export RECOVERY_REROUTE_SHIFT = 0.02
 export RECOVERY_KEEP_PINS = RESET_B SCE
 export RECOVERY_KEEP_PORTS = rst_n ro_rst_n scan_en test_mode
 

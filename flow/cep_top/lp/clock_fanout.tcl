@@ -1,9 +1,8 @@
-# Once the tree is balanced, clock nets that the tree builder left over the
-# fanout limit are split into groups of CLOCK_FANOUT_LIMIT loads, each behind
-# a buffer at its loads' centre. With cells of up to four times drive, the
-# builder hangs up to 27 branches on a net that a trunk buffer drives (trial
-# P6). The split comes after the balance, which finds each register's root
-# net through the buffers that it knows.
+# Clock nets that the tree builder left over the fanout limit are split into
+# groups of CLOCK_FANOUT_LIMIT loads, each behind a buffer at its loads'
+# centre, and the tree is then balanced as in compact. With cells of up to
+# four times drive, the builder hangs up to 27 branches on a net that a trunk
+# buffer drives (trial P6).
 
 source $::env(FLOW_DIR)/cep_top/clock_common.tcl
 
@@ -53,3 +52,5 @@ if { $split > 0 } {
   detailed_placement
   estimate_parasitics -placement
 }
+
+source $::env(FLOW_DIR)/cep_top/clock_balance.tcl
