@@ -217,6 +217,8 @@ grade-clock:
 # Only the speed grade has released masks to hold: release 1.2's partition and
 # release 1.4's top. lp lays out both levels anew.
 GRADE_LAYER_CHECKS := $(if $(SPEED_GRADE),layers-quad-release layers-top-release)
+# lp's power and clock tables against the released levels (flow/power.mk)
+GRADE_TABLE_CHECKS := $(if $(SPEED_GRADE),,$(if $(filter lp,$(VARIANT)),power-table clock-table-release))
 
 grade-checks:
 	@status=0; \
@@ -225,7 +227,7 @@ grade-checks:
 	$(MAKE) $(GRADE_CHECK_FLAGS) check-quad check-top || status=1; \
 	$(MAKE) $(GRADE_CHECK_FLAGS) grade-columns || status=1; \
 	$(MAKE) $(GRADE_CHECK_FLAGS) grade-clock || status=1; \
-	for check in $(GRADE_LAYER_CHECKS); do $(MAKE) $(GRADE_CHECK_FLAGS) $$check || status=1; done; \
+	for check in $(strip $(GRADE_LAYER_CHECKS) $(GRADE_TABLE_CHECKS)); do $(MAKE) $(GRADE_CHECK_FLAGS) $$check || status=1; done; \
 	echo "grade-checks: exit $$status"; exit $$status
 
 endif

@@ -37,3 +37,37 @@ recover-$(1): eco-$(1)
 endef
 $(eval $(call recover_stage,quad,QUAD,))
 $(eval $(call recover_stage,top,TOP,$$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/cep_top/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_trunk &&))
+
+# power and clock tables of the power-recovered variant against the released
+# levels (release 1.2's partition, release 1.3's top)
+# The release runs' outputs are not in a checkout, so their tables stand in
+# runs/ as generated files.
+POWER_TABLE_DIR ?= $(if $(GRADE),$(GRADE_DIR),build)/power_table
+POWER_TABLE_LEVELS ?= cep_quad cep_top
+POWER_TABLE_BEFORE_cep_quad ?= runs/power_map_release_1.2_quad.txt
+POWER_TABLE_BEFORE_cep_top ?= runs/power_map_release_1.3_top.txt
+power_table_options_cep_quad = --signoff $(QUAD_SIGNOFF_DIR)
+power_table_options_cep_top = --signoff $(TOP_SIGNOFF_DIR) --partition $(QUAD_SIGNOFF_DIR)
+power_table = $(PYTHON) scripts/power_map.py $(power_table_options_$(1)) --before $(POWER_TABLE_BEFORE_$(1)) \
+  --out $(POWER_TABLE_DIR)/$(1).txt && sed -n '/^before: /,$$p' $(POWER_TABLE_DIR)/$(1).txt
+
+.PHONY: power-table clock-table-release
+power-table:
+	@mkdir -p $(POWER_TABLE_DIR); status=0; \
+	$(foreach level,$(POWER_TABLE_LEVELS),rm -f $(POWER_TABLE_DIR)/$(level).txt; $(call power_table,$(level)) || status=1;) \
+	exit $$status
+
+# The released levels' reports are compared as read and not judged again,
+# because their SRAM leads are partly under the 0.8 ns that clock-table holds a
+# new layout to (0.7993 ns in release 1.2's partition, 0.733 to 0.782 ns at
+# three banks of release 1.3's top).
+CLOCK_TABLE_RELEASE_cep_quad ?= runs/clock_table_release_1.2_quad.rpt
+CLOCK_TABLE_RELEASE_cep_top ?= runs/clock_table_release_1.3_top.rpt
+
+clock-table-release:
+	@status=0; \
+	$(MAKE) --no-print-directory clock-table || status=1; \
+	rm -rf $(CLOCK_TABLE_DIR)/release; mkdir -p $(CLOCK_TABLE_DIR)/release; \
+	$(foreach level,$(CLOCK_TABLE_LEVELS),cp $(CLOCK_TABLE_RELEASE_$(level)) $(CLOCK_TABLE_DIR)/release/$(level).rpt || status=1;) \
+	$(MAKE) --no-print-directory clock-table-compare CLOCK_TABLE_BEFORE=$(CLOCK_TABLE_DIR)/release || status=1; \
+	exit $$status

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Power map of one level at the peak workload, from that level's sign-off outputs.
 
-usage: power_map.py --signoff DIR [--partition DIR ...] [--out FILE]
+usage: power_map.py --signoff DIR [--partition DIR ...] [--before FILE] [--out FILE]
 """
 
 import argparse
@@ -1145,7 +1145,7 @@ def write_srams(level, out):
 REACH = ("clock", "gate", "logic", "repair", "port")
 
 
-def write_block(level, groups, out):
+def placed_groups(level):
     counts = defaultdict(int)
     for name, group in level.group_of.items():
         if group == "partition":
@@ -1158,6 +1158,11 @@ def write_block(level, groups, out):
         for key, entry in partition.group_table().items():
             for index in range(5):
                 inside[key][index] += count * entry[index]
+    return counts, inside, shortfall
+
+
+def write_block(level, groups, out):
+    counts, inside, shortfall = placed_groups(level)
     total = level.total
 
     rows = []
@@ -1189,6 +1194,127 @@ def write_block(level, groups, out):
     out.append("")
 
 
+# before and after
+
+LEVEL_LINE = re.compile(r"^(\S+): (\S+)$")
+POWER_LINE = re.compile(r"^power_mw (-?\d+(?:\.\d+)?), ")
+BLOCK_TITLE = "Power by group, whole block"
+BLOCK_HEADER = ["group", "cells", "top (mW)", "partitions (mW)", "total (mW)", "%"]
+LABELS = {label for _, label in GROUPS}
+
+
+def dashes(line):
+    return bool(line.strip()) and set(line.strip()) <= {"-", " "}
+
+
+def read_group_table(path, lines, start, header):
+    opening = lines[start + 1:start + 5]
+    if len(opening) < 4 or opening[0] != "" or not dashes(opening[1]) or not dashes(opening[3]) or \
+            re.split(r"\s{2,}", opening[2].strip()) != header:
+        raise MapError(f"{path}:{start + 1}: the table '{lines[start]}' does not open with the header "
+                       f"{', '.join(header)}")
+    position = start + 5
+    total_column = header.index("total (mW)")
+    rows = {}
+    while True:
+        if position == len(lines):
+            raise MapError(f"{path}:{start + 1}: the table '{lines[start]}' is cut off")
+        line = lines[position].rstrip()
+        position += 1
+        if dashes(line):
+            break
+        fields = re.split(r"\s{2,}", line.strip())
+        if len(fields) != len(header) or (fields[0] not in LABELS and fields[0] != "sum") or fields[0] in rows:
+            raise MapError(f"{path}:{position}: unparsed row '{line}'")
+        try:
+            rows[fields[0]] = (int(fields[1]), float(fields[total_column]))
+        except ValueError:
+            raise MapError(f"{path}:{position}: unparsed row '{line}'")
+    if list(rows)[-1:] != ["sum"]:
+        raise MapError(f"{path}:{start + 1}: the table '{lines[start]}' has no sum row")
+    total = rows.pop("sum")[1]
+    added = sum(power for _, power in rows.values())
+    if abs(added - total) > 0.0005 * len(rows) + 1e-9:
+        raise MapError(f"{path}:{start + 1}: rows add to {added:.3f} mW, the sum row reads {total:.3f} mW")
+    return rows, total
+
+
+def read_before(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise MapError(f"cannot read {path}: {error.strerror}")
+    body = 0
+    while body < len(lines) and lines[body].startswith("#"):
+        body += 1
+    match = LEVEL_LINE.match(lines[body]) if body < len(lines) else None
+    power = POWER_LINE.match(lines[body + 1]) if body + 1 < len(lines) else None
+    if not match or not power:
+        raise MapError(f"{path}: no level line and power_mw line where the map begins")
+    before = {"path": path, "line": lines[body], "name": match.group(1), "power_mw": float(power.group(1)),
+              "level": None, "block": None}
+
+    # the level's own table and the whole block's come first, the partitions' after them
+    for number in range(body, len(lines)):
+        if lines[number] == "Power by group" and before["level"] is None:
+            before["level"] = read_group_table(path, lines, number, GROUP_HEADER)
+        elif lines[number].startswith(BLOCK_TITLE + " (") and before["block"] is None:
+            before["block"] = read_group_table(path, lines, number, BLOCK_HEADER)
+    if before["level"] is None:
+        raise MapError(f"{path}: no table 'Power by group'")
+    return before
+
+
+def change_row(label, old, new):
+    change = (new or 0.0) - (old or 0.0)
+    return [label, "-" if old is None else f"{old:.3f}", "-" if new is None else f"{new:.3f}",
+            f"{round(change, 3) + 0.0:+.3f}", f"{100 * change / old:+.1f}" if old else "-"]
+
+
+# changes between the figures as printed
+def compare_rows(before, after):
+    rows = []
+    old_rows, old_total = before
+    for key, label in GROUPS:
+        if key not in after or (label not in old_rows and not after[key][0]):
+            continue
+        old = old_rows[label][1] if label in old_rows else None
+        rows.append(change_row(label, old, float(mw(after[key][1])) if after[key][0] else None))
+    new_total = sum(power for _, power in after.values())
+    rows.append(change_row("sum", old_total, float(mw(new_total))))
+    return rows
+
+
+def write_before(level, before, out):
+    name = level.report.get("name", level.top)
+    if before["name"] != level.top and not before["name"].startswith(level.top + "-"):
+        raise MapError(f"{before['path']}: a power map of {before['name']}, not of {level.top}")
+    block = bool(level.partitions)
+    if block != (before["block"] is not None):
+        raise MapError(f"{before['path']}: " + ("no table 'Power by group, whole block'" if block else
+                                                 "a whole block's table, and no partition is given here"))
+    header = ["group", "before (mW)", "after (mW)", "change (mW)", "change (%)"]
+
+    out.append("")
+    out.append(f"before: {before['line']} ({before['path']})")
+    out.append(f"after:  {name}: {level.folder}")
+    out.append("")
+    groups = level.group_table()
+    after = {key: (entry[0], entry[4]) for key, entry in groups.items()}
+    table(f"Power by group, before and after ({level.top})", header, compare_rows(before["level"], after), out)
+    if block:
+        counts, inside, _ = placed_groups(level)
+        after = {key: (groups[key][0] + inside[key][0], groups[key][4] + inside[key][4]) for key, _ in GROUPS}
+        after.pop("partition")
+        copies = ", ".join(f"{count} x {cell}" for cell, count in counts.items())
+        table(f"Power by group, whole block, before and after ({copies})", header,
+              compare_rows(before["block"], after), out)
+    old, new = before["power_mw"], level.figures["power_mw"]
+    out.append(f"report.json power_mw: before {old:.4f} mW, after {new:.4f} mW, "
+               f"change {round(new - old, 4) + 0.0:+.4f} mW ({round(100 * (new - old) / old, 2) + 0.0:+.2f}%)")
+    out.append("")
+
+
 def main():
     parser = argparse.ArgumentParser(description="power map of one level from its sign-off outputs")
     parser.add_argument("--signoff", required=True, help="sign-off output folder of the level")
@@ -1198,10 +1324,13 @@ def main():
                         help="Liberty views (default: the kit's typical standard cells and SRAMs)")
     parser.add_argument("--clock-slew", type=float, help="clock pin slew in ns for the register estimate "
                                                          "(default: report.json clock_slew_ps)")
+    parser.add_argument("--before", help="power map of the same level from an earlier run, printed against "
+                                         "this one by group")
     parser.add_argument("--out", help="output file (default: standard output)")
     args = parser.parse_args()
 
     try:
+        before = read_before(args.before) if args.before else None
         libraries = args.liberty
         if not libraries:
             root = os.environ.get("PDK_ROOT")
@@ -1229,6 +1358,8 @@ def main():
         out = []
         write_level(level, out, bool(partitions))
         out.extend(placed)
+        if before:
+            write_before(level, before, out)
         text = "\n".join(out) + "\n"
         if args.out:
             Path(args.out).write_text(text)
