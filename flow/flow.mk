@@ -168,7 +168,7 @@ $(QUAD_VIEWS)/cep_quad.lef:
 # pictures of the routed levels, from the layout flow's final DEFs
 .PHONY: picture-routed picture-routed-quad
 # A grade's partition is compact's, whose picture stands already.
-picture-routed: $(if $(GRADE),,picture-routed-quad)
+picture-routed: $(if $(SPEED_GRADE),,picture-routed-quad)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PDK_LEFS) $(QUAD_VIEWS)/cep_quad.lef" PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
 	  PICTURE_PNG=$(call picture_name,cep_top,routed) openroad -exit -no_init -no_splash $(PROJECT)/flow/picture_routed.tcl
 

@@ -197,3 +197,16 @@ ended in SIGNOFF PASS, R22's layout is G9's, and G10 is their release run
 signoff`` from a clean checkout of the same commit: releases 1.2 and 1.3
 built again, equal to Q17, R19 and E4 in every recorded figure and, for both
 tops, in every layer of their GDS.
+
+P1 to P6 are the trials of the power-recovered variant lp (record Power
+recovery): P1 maps sign-off's power of release 1.3's top (E6) and release
+1.2's partition (Q21) by group without any layout, P2 to P6 rank layouts by
+the layout flow's own power estimate, P4S is ``cep_quad-lp`` on P4's
+partition (failed only ``goals`` and ``record``), and P4F times the
+partition of P4's flow flat under E6's top. Q22 and R24 are release 1.5, one
+``make signoff VARIANT=lp`` from a clean checkout of commit 2651cb1, and P7
+is their release run. The first such run, from commit 19d37e8, failed the
+top's trunk check and was stopped. Q23, R25 and E7 are the default ``make
+signoff``, and Q24 and R26 ``make signoff VARIANT=g125``, from clean
+checkouts of the same commit, both with their records held to the committed
+figures (``SIGNOFF_RECORD=``).

@@ -67,6 +67,29 @@ cep_quad-g125,setup_slack_ns,1.20665
 cep_quad-g125,synth_cells,6758
 cep_quad-g125,timed_endpoints,20306
 cep_quad-g125,wire_length_um,350890
+cep_quad-lp,aspect,1.15487
+cep_quad-lp,bench_column_events_per_cycle,2
+cep_quad-lp,bench_cycles,24946
+cep_quad-lp,bench_mbist_cycles,5128
+cep_quad-lp,bench_one_bank_events_per_cycle,1
+cep_quad-lp,bench_peak_busy_from_ns,22681
+cep_quad-lp,bench_peak_busy_to_ns,161886
+cep_quad-lp,bench_peak_events_per_cycle,4
+cep_quad-lp,bench_shared_bank_events_per_cycle,1
+cep_quad-lp,bench_sustained_events_per_cycle,4
+cep_quad-lp,cell_area_um2,164114
+cep_quad-lp,core_area_um2,346449
+cep_quad-lp,die_area_um2,361443
+cep_quad-lp,excepted_endpoints,6076
+cep_quad-lp,exceptions,11
+cep_quad-lp,hold_slack_ns,0.085258
+cep_quad-lp,max_delays_ns,8
+cep_quad-lp,period_ns,8.7
+cep_quad-lp,power_mw,13.6073
+cep_quad-lp,setup_slack_ns,1.55072
+cep_quad-lp,synth_cells,6758
+cep_quad-lp,timed_endpoints,20306
+cep_quad-lp,wire_length_um,351660
 cep_top-base,bench_column_events_per_cycle,2
 cep_top-base,bench_cycles,24946
 cep_top-base,bench_mbist_cycles,5128
@@ -158,3 +181,26 @@ cep_top-g125,setup_slack_ns,0.597778
 cep_top-g125,synth_cells,16985
 cep_top-g125,timed_endpoints,80640
 cep_top-g125,wire_length_um,2.86078e+06
+cep_top-lp,aspect,1.55874
+cep_top-lp,bench_column_events_per_cycle,2
+cep_top-lp,bench_cycles,24946
+cep_top-lp,bench_mbist_cycles,5128
+cep_top-lp,bench_one_bank_events_per_cycle,1
+cep_top-lp,bench_peak_busy_from_ns,22681
+cep_top-lp,bench_peak_busy_to_ns,161886
+cep_top-lp,bench_peak_events_per_cycle,4
+cep_top-lp,bench_shared_bank_events_per_cycle,1
+cep_top-lp,bench_sustained_events_per_cycle,4
+cep_top-lp,cell_area_um2,635561
+cep_top-lp,core_area_um2,4.5888e+06
+cep_top-lp,die_area_um2,4.89894e+06
+cep_top-lp,excepted_endpoints,24040
+cep_top-lp,exceptions,16
+cep_top-lp,hold_slack_ns,0.113638
+cep_top-lp,max_delays_ns,8
+cep_top-lp,period_ns,8.7
+cep_top-lp,power_mw,101.684
+cep_top-lp,setup_slack_ns,0.769063
+cep_top-lp,synth_cells,16819
+cep_top-lp,timed_endpoints,80640
+cep_top-lp,wire_length_um,2.72018e+06
