@@ -15,8 +15,10 @@ make and the sign-off configurations build by default. Its die is
 2,763.36 x 1,772.82 um and its partition 646.08 x 559.44 um. The outline's
 bands, columns and grid are derived in Glockner-CEP specification, Compact
 outline. Release 1.4 adds the speed grade ``g125`` of the same outline, with
-the core clock at 125 MHz. Its hand-off differs from ``compact``'s as given in
-`Speed grade: 125 MHz`_, and every other section describes ``compact``.
+the core clock at 125 MHz, and release 1.5 the power-recovered variant
+``lp``. Their hand-offs differ from ``compact``'s as given in `Speed grade:
+125 MHz`_ and `Power-recovered variant`_, and every other section describes
+``compact``.
 
 The chip team receives the views that ``make handoff`` builds into
 ``build/handoff`` from the routed databases and the sign-off outputs of both
@@ -873,6 +875,89 @@ ratio is simulated for the grade. The open items of `Open items and
 estimates`_ apply to the grade too, and their figures are those of
 ``compact``.
 
+Power-recovered variant
+-----------------------
+
+The variant ``lp`` of release 1.5 is the compact block with the function of
+release 1.3 at the specification's clocks (``clk`` at 8.70 ns, ``ro_clk`` at
+12.5 ns, shift at 40 ns), with both levels laid out again to draw less power.
+The outline, the pins and their places, the supply and its ten taps and the
+partition placements are those of ``compact`` given above. Both the partition
+and the top are new mask sets. The map error flag of T2 bit 30 is ordinary
+logic, so no spare cell is in use. How the variant is derived and judged is
+given in Glockner-CEP specification, Power-recovered variant.
+
+``make VARIANT=lp handoff`` builds the variant's views into
+``build/lp/handoff``, with a ``MANIFEST`` of the same form as ``compact``'s.
+The files and their names are those of the table at the top of these notes.
+They differ from ``compact``'s as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - view
+     - ``compact`` (``build/handoff``)
+     - ``lp`` (``build/lp/handoff``)
+   * - top: GDS, LEF, Liberty, netlists, SPEF
+     - release 1.2's top (R19)
+     - The variant's own top, with its partition merged into its GDS.
+   * - partition: GDS, LEF, netlists, SPEF
+     - release 1.2's partition (Q17)
+     - The variant's own partition, from the sign-off of ``cep_quad-lp``.
+   * - partition: Liberty models
+     - written at 8.70 ns from the parasitics of Q17
+     - Written at 8.70 ns from the parasitics of the variant's partition
+       sign-off. The variant's top is laid out and signed off on them.
+   * - constraints of both levels, every mode at slow, typ and fast
+     - ``clk`` at 8.70 ns, crossings and resets bounded at 8.0 ns
+     - The same periods and bounds. The partition's layout flow times
+       ``rst_n`` 2.45 ns inside its bound, but sign-off and the hand-off
+       keep the bound of 8.0 ns.
+   * - ``spares.tsv``
+     - both levels, from their routed DEFs
+     - Both levels from the variant's routed DEFs, the spare modules placed
+       as in ``compact``. Every spare is free, so the table has no ``used``
+       column.
+
+``make handoff-check`` holds each model to its routed database within 25 ps,
+as for ``compact``. The largest difference of the variant's model check is
+2.8 ps (16 figures), and ``spares.tsv`` lists 784 spare cells of both levels,
+all free (run R24).
+
+The port budgets of `Port budgets`_, the memory test and the resets hold for
+``lp`` unchanged, because its periods and bounds are ``compact``'s. The scan
+chains use the same ports, four in each partition and 13 at the top, and are
+stitched anew by location. The clock trees are new at both levels, with
+smaller cells than ``compact``'s. The budgets count from the mean register
+clock arrival, which for the top's ``clk`` registers is 2.507 ns at the slow
+corner and 1.048 ns at the fast corner, with sign-off's port skew at
+0.363 ns (run R24).
+
+The chip's supply budget should take the power that the block draws, not
+sign-off's figure. Sign-off counts each bank SRAM at about half its access
+energy (Glockner-CEP specification, SRAM power in sign-off's figure).
+
+=============================================================  ==========
+power at the peak workload                                     ``lp``
+=============================================================  ==========
+sign-off's figure, 25 C                                        101.68 mW
+every SRAM at its table energy, 25 C                           119.49 mW
+every SRAM at its table energy, leakage bounded at 125 C       121.70 mW
+merged-grid drop at 1.25 x peak                                0.957%
+worst via per square micron of cut at 1.25 x peak              61.24%
+=============================================================  ==========
+
+These figures are those of run R24. The worst via, a VSS Via4 at
+(2676.6, 1504.3) um in OpenROAD's solution (35.63% in the router's), is over
+the limit of 60%: the grid is ``compact``'s, sized for sign-off's count of
+the SRAMs. The drop and current density of ``lp``
+are solved with every SRAM at its table energy, whereas ``compact``'s
+figures in `Supply`_ and `Open items and estimates`_ take sign-off's count
+of the SRAMs. The generated tables of these notes are those of ``compact``,
+from runs R19 and Q17, and were not generated for ``lp``. The other open
+items apply to ``lp`` too.
+
 Base outline
 ------------
 
@@ -886,5 +971,5 @@ records. Read per square micron of cut, its merged grid's worst Via1 to Via4
 and TopVia1 would come to about 97% and 100% of the LEF limit. A
 ``make signoff VARIANT=base`` of commit 1785115 (runs Q16 and R18) ended in
 SIGNOFF PASS at both levels with sign-off's figures held to release 1.1's
-records. These notes describe the compact outline and its speed grade
-alone.
+records. These notes describe the compact outline, its speed grade and its
+power-recovered variant alone.

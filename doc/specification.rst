@@ -1182,6 +1182,329 @@ routed. The global route ends
 8 gcell edges over by 8 tracks, every one with free tracks, and detailed
 routing ends with no violation.
 
+Power-recovered variant
+-----------------------
+
+The variant ``lp`` (release 1.5) is the compact block with the function of
+release 1.3, laid out again at both levels to draw less power at the peak
+workload. Its clocks are the specification's, ``clk`` at 8.70 ns, ``ro_clk``
+at 12.5 ns and shift at 40 ns, and its constraints read their defaults as in
+``compact``. The partition is laid out again from its frozen RTL and is a new
+mask set. The top is synthesized at 8.70 ns from the RTL with the patches of
+``eco/`` applied, so the map error flag is ordinary logic and every spare
+module is free, and is laid out again on the new partition's views. Both
+levels use the flow variant ``lp``. ``make signoff VARIANT=lp`` builds both
+levels from the RTL and signs them off under ``cep_quad-lp`` and
+``cep_top-lp``, with the variant's own outputs in ``build/lp``. ``compact``,
+``g125`` and ``base`` are built as before.
+
+Target and floor
+~~~~~~~~~~~~~~~~
+
+The target is sign-off's power figure of the top (``power_mw`` of
+``cep_top-lp``), at most 97.7 mW. That figure is the whole block at the peak
+workload: the typical corner at 25 C, the activity of the ``peak_workload``
+run over its busy stretch, and each partition counted once per copy by its
+own sign-off figure. Release 1.3 reads 106.25 mW measured the same way (run
+E4), so the target lies 8% under it. The partition's share, release 1.2's
+14.294 mW less 8%, is a goal of at most 13.15 mW in ``cep_quad-lp``. The
+activity comes from a simulation without cell delays, so neither figure holds
+glitch power.
+
+Power is recovered only above this floor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - figure
+     - floor
+     - judged by
+   * - setup at the slow corner, each level, every mode
+     - at least +0.50 ns
+     - goals of ``cep_quad-lp`` and ``cep_top-lp``
+   * - flat setup across the hierarchy at the slow corner, every mode
+     - at least +0.50 ns
+     - flat timing (``make flat-timing``)
+   * - crosstalk bound (coupling x2 late, x0 early), setup and hold, every
+       mode
+     - at or above 0
+     - ``make flat-crosstalk``
+   * - hold at the slow and fast corners, each level
+     - met
+     - sign-off
+   * - hold of the top at the fast corner, every mode
+     - at least +0.05 ns
+     - goals of ``cep_top-lp``
+
+Flat timing fails only on a negative slack, so its floor of +0.50 ns is read
+from its table and not judged by the check.
+
+The clocks and their periods, the modes, the constraints as sign-off reads
+them, the pins and their places, the die and its bands and columns (see
+`Compact outline`_), the partition's outline, the partition and SRAM places,
+the supply grid and its ten taps, the spare modules at both levels, the top's
+clock trunk and taps, the SRAM wrappers and the partition's RTL stay as in
+``compact``.
+
+Power map
+~~~~~~~~~
+
+Trial P1 sorted every instance of the sign-off runs of release 1.3's top and
+release 1.2's partition into groups, which add up to sign-off's figure
+(Glockner-CEP run records, Power recovery):
+
+=====================  ==========  ======
+group                  block (mW)  share
+=====================  ==========  ======
+clock network          17.64       16.6%
+clock gates            1.09        1.0%
+registers, clock pin   26.32       24.8%
+registers, rest        16.56       15.6%
+combinational logic    5.91        5.6%
+repair buffers         2.39        2.2%
+hold cells             0.37        0.4%
+port buffers           0.55        0.5%
+spare cells            0.44        0.4%
+SRAMs                  34.98       32.9%
+sum                    106.25      100%
+=====================  ==========  ======
+
+The target asks for a saving of 8.55 mW. Sizing and the clock tree reach the clock
+network, the clock gates, the combinational logic and the repair and port
+buffers, 27.57 mW in all, and each change in the partition counts four
+times. Most of the repair buffers' power is the switching of nets that
+remain when a buffer goes. The clock network is the largest of these groups.
+At the top its leaves draw 4.11 mW (1,188 cells, mostly eight- and
+sixteen-times inverters and eight-times buffers), the tree above them
+3.84 mW, and the trunk, taps and SRAM clock buffers 1.04 mW. The partition's
+2.158 mW is drawn by four-times leaves under eight- and sixteen-times levels.
+
+The SRAMs and the registers' clock pins, 61.30 mW, stay, and so does the RTL.
+Of the registers clocked in every cycle, 588 in each partition (3.06 mW) and
+693 at the top (3.53 mW) change their output in under 1% of the cycles. The
+RTL already gates its pipelines (``cep_clock_gate``), and these registers
+hold constant data with their enables on, so a further gate would save
+nothing. The map SRAM's address bits toggle in about a quarter of the cycles
+at random, so no repeated read can be skipped, and an SRAM's clock draws no
+power without MEN in its Liberty view, so the SRAM clocks are not gated.
+
+SRAM power in sign-off's figure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off weighs each ``when`` condition of an SRAM view as if its pins were
+independent. The bank wrapper drives ``A_MEN`` and ``A_REN`` from one net and
+``B_MEN`` and ``B_WEN`` from another, so each bank is counted at 0.508 of the
+access energy of its reads and writes. The eight banks count 18.38 mW of
+36.19 mW, and 17.81 mW is left out. The map SRAM's enables are high in
+nearly every cycle and lose nothing. With every SRAM at its table energy the
+block draws 124.06 mW at 25 C.
+
+The target stays on sign-off's figure, because release 1.3's 106.25 mW was
+counted the same way and the banks' accesses do not change with the layout.
+The grid and EM runs of ``lp`` (``make em-quad em-top merged-grid``) take
+every SRAM at its table energy instead. They read copies of the power tables
+at 125 C in which each SRAM's internal power is taken with its enables tied
+(``make sram-table``), so drop and current density are judged on the current
+that the block draws.
+
+Layout of the variant
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout differs from ``compact``'s as follows (the trials are recorded in
+Glockner-CEP run records, Power recovery).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - cause
+   * - Clock trees at both levels. The leaves aim at a slew of 0.16 ns at
+       the slow corner instead of the libraries' 83.6 ps, new tree cells may
+       drive up to their own capacitance limit, the trees take inverters and
+       buffers of one, two and four times only, and no level has a
+       non-default rule. The top's trunk keeps its own buffers, and every
+       clock net that the tree builder leaves over the fanout limit of 8 is
+       split into groups of eight behind eight-times buffers before the
+       balance.
+     - The clock network is the largest group that the layout reaches. The
+       estimate of the clock cells fell from 2.30 to 1.63 mW in the
+       partition and from 9.07 to 6.79 mW at the top (trials P2 to P6). With
+       cells of up to four times, the builder hung 10 to 27 branches on tap
+       nets that a trunk buffer drives (trial P6).
+   * - The partition's layout flow times ``rst_n`` 2.45 ns inside its bound
+       (``CEP_RESET_LAYOUT_MARGIN``). Sign-off keeps the bound of 8.0 ns.
+     - With ``test_mode`` set, the top's reset path runs on into each
+       partition's reset tree. Release 1.2 read that path at +2.488 ns in the
+       partition alone (Q17) and at +0.556 ns flat under the crosstalk bound
+       (R19), so the top's share with its coupling takes 1.93 ns, and the
+       setup floor asks for 0.5 ns more (Glockner-CEP design review,
+       Power-recovered variant, DR29).
+   * - The partition's late repair repairs hold at both corners with the
+       crosstalk bound's early coupling, and setup at the slow corner with
+       its late coupling. The top's repairs hold to +0.09 ns at the fast
+       corner with the bound's early coupling, and keeps sign-off's coupling
+       on the early side at the slow corner.
+     - The partition's hold under the bound's early coupling read -0.017 ns
+       at the slow corner (trial P2). At the top that coupling at the slow
+       corner gave -0.48 ns on the source lanes' registers in the repair's
+       own view, which did not converge (trial P5). The top's +0.09 ns is its
+       goal plus the largest gap seen between the repair's view and
+       sign-off's (DR28).
+   * - A recovery stage after the late repair (``make recover-quad
+       recover-top``) sizes cells down and takes repair buffers out on
+       estimated wires with 0.55 ns of setup margin, repairs hold again where
+       it falls under the late repair's target, and routes the changed nets
+       again. It keeps the hold cells, the buffer trees of the reset and
+       scan-enable pins and of ``rst_n``, ``ro_rst_n``, ``scan_en`` and
+       ``test_mode``, every cell with an output under 1.0 ns of setup slack
+       under the bound at the slow corner (2.0 ns at the top), and every
+       buffer or inverter whose input and output nets span more than 100 um
+       together. It then extracts the routed result. Where setup is under 0
+       under the bound or under +0.50 ns on sign-off's coupling (or, where
+       the late repair had left either figure lower, more than 0.02 ns under
+       that), the whole recovery is taken back and the layout goes on as the
+       late repair left it.
+     - On extracted wires the recovery took back every move (trial P2). On
+       estimated wires it took out repeaters of the queues' broadcast nets,
+       and the top ended 2.91 ns under the bound once routed (trial P5),
+       because a joined wire couples over its whole length, which estimated
+       wires do not show. With 1.0 and 1.5 ns at the top, the rerouted nets'
+       coupling took 0.035 and 0.031 ns from paths that the late repair had
+       left under the bound (trials P5, P6). The reset and scan-enable trees
+       do not switch in the busy window, so they hold no power to recover
+       (DR27).
+   * - The SRAM clock branches aim at a lead of 0.85 ns in the partition and
+       0.95 ns at the top.
+     - Every SRAM needs its clock at least 0.8 ns ahead of its registers at
+       the slow corner (see `SRAM hold`_). The map SRAM's branch, aimed at
+       0.8 ns, gave 0.792 ns (trial P4S). The top's balance stops within half
+       a stage of its aim, and routing took up to 0.06 ns off. With the
+       smaller tree cells the bank leads came to 0.697 to 0.882 ns (trial P5),
+       and in release 1.3 banks 2, 3 and 4 were under 0.8 ns too (DR30).
+   * - The top holds each bank's pick logic and read-stage registers in the
+       box of its queues and the host decoder's first stage under the host
+       pins, and global routing keeps Metal2's and Metal3's tracks, as in the
+       speed grade (see `Top layout of the grade`_).
+     - Release 1.3's word registers of banks 0, 1 and 6 stand west of their
+       columns on long coupled wires (Glockner-CEP design review, Speed grade:
+       125 MHz, DR22), and its global route ended 24 gcell edges over.
+
+Tried and not kept (trials P3, P4 and P6): clock-aware register placement,
+which saved clock wire but raised the clock cells' power, trees of buffers
+only, sink clusters of at most 100 um, a skew limit of 0.3 ns, leaves aimed
+at 0.20 ns, small cells at the leaves alone under larger ones above, and a
+sixteen-times root buffer for every tree. Before the top was laid out, the
+partition was timed flat under release 1.3's top and passed in every mode,
+with +0.689 ns under the bound in func and +1.906 ns in shift (trial P4F).
+
+Sign-off of the variant
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``cep_quad-lp`` and ``cep_top-lp`` include their level's locked limits
+unchanged. ``cep_quad-lp`` takes ``compact``'s settings of the partition and
+adds the power goal of 13.15 mW and the setup floor in every mode.
+``cep_top-lp`` takes ``compact``'s goals on die area and aspect ratio and adds
+the power goal of 97.7 mW, the setup floor and the top's hold goal in every
+mode. It times the partitions by models written at 8.70 ns from the
+parasitics of ``cep_quad-lp``'s own run, and its levels check reads that run's
+report. The bench, coverage, mutants and gate-level simulation run on the
+patched top's RTL and testbench, with the design descriptions ``cep_quad_lp``
+and ``cep_top_lp`` at 8.70 ns, and the partition's RTL is the frozen one.
+``make test`` runs the lock of both configurations.
+
+The variant's own checks are the speed grade's without the layer comparisons,
+because both levels are new masks: the periods and bounds of every mode, the
+crossings' launch skew, the floorplan and spare checks, each bank's own
+column and the routed skew against the aim of 0.61 ns (``make grade-checks
+VARIANT=lp``). They also compare the power map and the clock table of both
+levels with those of release 1.2's partition and release 1.3's top. The clock
+table (``make clock-table VARIANT=lp``) reads every SRAM's clock lead from the
+sign-off netlists and parasitics of both levels at the slow corner with 5%
+derates, and fails on a lead under 0.8 ns.
+
+Figures of the variant
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from one ``make signoff VARIANT=lp`` in a clean checkout of
+release 1.5 (runs Q22 and R24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 22 18
+
+   * - figure
+     - goal
+     - ``lp``
+     - run
+   * - power at the peak workload, 25 C, sign-off's figure of the top
+     - at most 97.7 mW
+     - 101.68 mW, missed
+     - R24
+   * - power of the partition, 25 C
+     - at most 13.15 mW
+     - 13.607 mW, missed
+     - Q22
+   * - clock network of the block, by the power map
+     -
+     - 12.77 mW (17.64 mW in release 1.3)
+     - Q22, R24
+   * - power of the block with every SRAM at its table energy, 25 C
+     -
+     - 119.49 mW
+     - R24
+   * - setup at the slow corner, every mode, partition and top
+     - at least +0.50 ns
+     - +1.551 ns, +0.769 ns
+     - Q22, R24
+   * - hold at the slow and fast corners, partition and top
+     - met, top at least +0.05 ns at the fast corner
+     - +0.085 ns, +0.114 ns
+     - Q22, R24
+   * - flat setup (func, shift, capture, mbist) and hold
+     - at least +0.50 ns, met
+     - +0.920, +2.102, +0.920, +0.920 ns; +0.085 ns
+     - R24
+   * - crosstalk bound, setup (func, shift, capture, mbist) and hold, and
+       the partition timed alone
+     - at or above 0
+     - +0.526, +1.607, +0.526, +0.526 ns; +0.074 ns; alone +1.339 ns
+     - R24
+   * - SRAM clock lead at the slow corner, least of the map SRAMs and of the
+       bank SRAMs
+     - at least 0.8 ns
+     - 0.750 ns (missed), 0.939 ns
+     - Q22, R24
+   * - skew of the top's ``clk`` registers at the slow corner
+     - aim at most 0.61 ns
+     - 1.193 ns, missed
+     - R24
+   * - cells placed, partition and top (fill excluded)
+     -
+     - 8,803, 33,562
+     - Q22, R24
+   * - peak and uniform rate in the bench
+     - 4.0 and 3.5 events a cycle
+     - 4.0 and 4.0
+     - R24
+   * - power with leakage at 125 C and SRAMs at table energy, merged-grid
+       drop and worst via per square micron of cut at 1.25 x peak
+     - drop at most 2%, every via under 60%
+     - 121.70 mW, 0.957%, 61.24% (missed, one VSS Via4, OpenROAD's solution;
+       35.63% in the router's)
+     - R24
+
+The power target is missed. The saving of 4.57 mW comes from the clock
+networks (4.87 mW across the block), less 0.80 mW of hold cells that the
+trees' larger skew and the hold repair under the bound's early coupling
+added; the recovery step sized 116 cells at the top and 74 in the partition.
+The map SRAM's clock lead, aimed at 0.85 ns, came to 0.750 ns once routed
+and repaired, while sign-off's hold into that SRAM passes. With every SRAM at
+its table energy, one VSS Via4 at (2676.6, 1504.3) um carries 61.24% of its
+limit per square micron of cut in OpenROAD's solution of the merged grid,
+which was sized for sign-off's count of the SRAMs.
+
 Clock tree
 ----------
 
