@@ -466,3 +466,158 @@ as pending.
        models, in Q20 and R22. The grade's own figures stand in
        Glockner-CEP specification and Glockner-CEP integration notes, each
        in its section Speed grade: 125 MHz.
+
+Power-recovered variant
+-----------------------
+
+The power-recovered variant of release 1.5 (Glockner-CEP specification,
+section Power-recovered variant) was checked the same way against the power
+map of trial P1, release 1.3's layouts, constraints and sign-off
+configurations, and the trials that followed the map. The release runs have
+since been made, and the figures below are theirs (Q22 and R24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR26
+     - Sign-off counts each bank SRAM at 0.508 of the access energy that its
+       Liberty view gives for the bench's reads and writes, because the
+       wrapper drives ``A_MEN`` and ``A_REN`` from one net and ``B_MEN`` and
+       ``B_WEN`` from another, and sign-off weighs the view's ``when``
+       conditions as if the pins were independent. The eight banks count
+       18.382 mW of 36.190 mW. Grids and EM fed with sign-off's power see
+       17.8 mW less than the block draws (124.059 mW at 25 C), and a target
+       read against the block's true power could not be compared with
+       release 1.3's 106.25 mW.
+     - medium
+     - The target stays on sign-off's figure, counted as release 1.3's was,
+       and the specification states the limit. The grid and EM runs of
+       ``lp`` read every SRAM at its table energy, from copies of the power
+       tables at 125 C with each SRAM's internal power taken with its
+       enables tied.
+     - Trial P1, whose groups add to sign-off's ``power_mw`` at both levels
+       and whose bank sum with independent pins gives sign-off's 18.382 mW
+       (Glockner-CEP run records, Power recovery). The grids of ``lp`` with
+       the SRAMs at table energy (``make sram-table em-quad em-top
+       merged-grid VARIANT=lp``) of R24: drop 0.957%, and one VSS Via4 at 61.24%
+       of its limit per square micron of cut in OpenROAD's solution (35.63%
+       in the router's), over the limit, because the grid was sized for
+       sign-off's count.
+   * - DR27
+     - A power recovery after the late repair did nothing in one form and
+       broke the crosstalk bound in the other. Run on extracted wires, it
+       took back every move in trial P2. Run on estimated wires, it took out repeaters of the
+       queues' broadcast nets, whose joined wires then coupled over their
+       whole length, and the routed top ended 2.91 ns under the bound in
+       trial P5. With cells kept only under 1.0 ns of slack, cells beside
+       paths that the late repair had left under the bound took 0.035 ns
+       more from them, and 1.5 ns 0.031 ns (trial P6). A stage that wrote
+       such a layout would leave the miss to sign-off.
+     - high
+     - Recovery runs on estimated wires with 0.55 ns of setup margin. It
+       keeps the hold cells, the reset and scan-enable trees, every cell
+       with an output under 1.0 ns of setup slack under the bound at the
+       slow corner (2.0 ns at the top) and every buffer or inverter whose
+       nets span more than 100 um. It extracts its routed result, and a
+       recovery that leaves setup under 0 under the bound or under +0.50 ns
+       on sign-off's coupling (or more than 0.02 ns under the late repair's
+       own figure where that was lower) is taken back whole.
+     - Trials P2 and P5 (Glockner-CEP run records, Power recovery). Flat
+       timing and its crosstalk bound in every mode on the release run,
+       R24: flat setup +0.920 ns, under the bound +0.526 ns (func). The
+       stage's reports of Q22 and R24: 74 and 116 cells resized, 13 and 19
+       removed, the floor held at both levels.
+   * - DR28
+     - The late repairs of ``compact`` judge hold only with sign-off's
+       coupling. The partition of trial P2 read -0.017 ns of hold at the
+       slow corner under the bound's early coupling. At the top the same coupling at the
+       slow corner gave -0.48 ns on the source lanes' registers in the
+       repair's own view, which did not converge (trial P5, as in
+       ``compact``). The partition of trial P4S held 506 hold cells against
+       release 1.2's 321, and recovery runs after the hold repair. Paths
+       that the repair's view read above +0.059 ns came to +0.022 ns in
+       sign-off in trial G6 of the speed grade, while the top's goal is
+       +0.05 ns.
+     - high
+     - The partition's late repair repairs hold at both corners with the
+       bound's early coupling. The top's repairs hold to +0.09 ns at the
+       fast corner with the bound's early coupling and keeps sign-off's
+       early coupling at the slow corner, where the bound's hold is judged
+       by flat timing on sign-off's parasitics. Recovery keeps every hold
+       cell and repairs hold again to the late repair's target.
+     - Sign-off's hold at both corners at each level and the top's hold
+       goal of +0.05 ns in every mode. Trial P4S passed hold at
+       +0.106 ns. The release run: partition +0.085 ns (Q22), top +0.114 ns at the
+       fast corner (R24), flat hold +0.085 ns and the bound's hold
+       +0.074 ns.
+   * - DR29
+     - With ``test_mode`` set, ``rst_n`` runs through the top into each
+       partition's reset tree, and flat timing reads the two shares as one
+       path. Release 1.2 read it at +2.488 ns in the partition alone (Q17,
+       shift and capture) and at +0.556 ns flat under the bound (R19), so
+       the top's share with its coupling takes 1.93 ns. A partition laid out
+       again and repaired only to its own bound would leave that path under
+       the floor of +0.50 ns, or under 0 (the speed grade missed the bound on
+       such a path by 0.208 ns in trial G3).
+     - high
+     - The partition's layout flow times ``rst_n`` 2.45 ns inside its bound,
+       the top's 1.93 ns and the floor. Sign-off's modes keep the bound of
+       8.0 ns.
+     - Flat timing and its crosstalk bound in shift and capture, and the
+       partition timed alone under the bound, on the release run, pending:
+       +2.102 ns flat and +1.607 ns under the bound in shift, +1.339 ns in the
+       partition alone (R24). Before the top was laid out, trial P4F read
+       +1.906 ns under the bound in shift with release 1.3's top.
+   * - DR30
+     - Every SRAM needs its clock at least 0.8 ns ahead of its registers at
+       the slow corner, because its input hold is up to 1.03 ns there. The
+       top's clock report printed the leads, but no check held them to
+       0.8 ns, and in release 1.3 banks 2, 3 and 4 were already under it.
+       With the smaller tree cells of trial P5 the top's register skew rose
+       to 1.045 ns at the slow corner (release 1.2's flow 0.841 ns), and the
+       bank leads came to 0.697 to 0.882 ns, group 2 the lowest at 0.697 to
+       0.733 ns. The map SRAM's branch, aimed at 0.8 ns, gave 0.792 ns in
+       trial P4S (release 1.2: 0.799 ns).
+     - high
+     - The top's balance aims at a lead of 0.95 ns, because it stops within
+       half a stage of its aim and routing took up to 0.06 ns off. The
+       partition's branch aims at 0.85 ns. The clock table reads every
+       SRAM's lead on the sign-off outputs of both levels and fails on one
+       under 0.8 ns.
+     - The clock table (``make clock-table VARIANT=lp``) on the release
+       run's sign-off outputs: bank SRAMs 0.939 to 1.118 ns (R24), the map
+       SRAM 0.750 ns (Q22), which misses the 0.8 ns once routed although its
+       branch aimed at 0.85 ns. Sign-off's hold into it passes at both
+       corners.
+   * - DR31
+     - Minor points. The target at 125 C with the leakage bound was binding
+       by 0.2 mW over sign-off's figure at 25 C. The activity comes from a
+       simulation without cell delays, so glitch power is in neither figure,
+       and arithmetic restructured for area would show a saving that is not
+       there. The registers' clock pins take about 26 mW that neither sizing
+       nor the tree changes. The partition's fanout limit of 8 needs at least
+       four levels for its 1,516 sinks, so fewer levels gain little there.
+       A new step or setting in a shared script would change ``compact`` and
+       ``g125``.
+     - low
+     - The target is sign-off's figure at 25 C alone, and the power at 125 C
+       is reported beside it. No synthesis setting changes: the top's netlist
+       is the patched RTL's at 8.70 ns, byte for byte ``cep_top-eco``'s, and
+       the partition's is ``compact``'s. The trees take smaller cells rather
+       than fewer levels. Every new step and setting is on in ``lp`` alone
+       (``flow/cep_quad/lp.mk``, ``flow/cep_top/lp.mk``, the recovery stage
+       and the variant's checks). The one change to a shared script, in the
+       top's clock balance, acts only where a free buffer is fed straight
+       from a port, which ``compact`` and ``g125`` never reach.
+     - Trial P1's register table (Glockner-CEP run records, Power recovery),
+       the clock table's levels, and ``make signoff`` and ``make signoff
+       VARIANT=g125`` at the release commit, which rebuild releases 1.2, 1.3
+       and 1.4 equal to their layer tables (runs Q23, R25, E7, Q24 and R26, all
+       SIGNOFF PASS with every recorded figure held, and their tops' GDS
+       equal to the committed tables on 39 of 39 layers).

@@ -167,8 +167,11 @@ table, last digit of GatPoly's digest  2     ``FAIL base layer 5/0 (GatPoly.draw
                                              differs``
 =====================================  ====  ================================================  ======
 
-Exit 2 is make's status for a recipe that failed. The target has not yet run
-on a rebuild of the grade by ``make signoff VARIANT=g125``.
+Exit 2 is make's status for a recipe that failed. In ``make signoff
+VARIANT=g125`` from a clean checkout of commit 2651cb1 (runs Q24 and R26),
+``grade-checks`` ran it on the rebuilt grade's top: ``39 layers compared, 0
+differ``, and the partition's table against release 1.2's partition: ``35
+layers compared, 0 differ``.
 
 Not checked
 -----------

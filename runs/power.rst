@@ -447,6 +447,18 @@ map from E6 and Q21, and the skew from R20's clock report; flat timing, the
 bound, the power at 125 C and the grid are release 1.2's (R19), which the
 change left within a picosecond on the top's sign-off and 0.001 mW of power.
 
+The sign-off reports end (pending reasons shortened)::
+
+   OPEN  goals        5 of 6 items passed
+           fail power_mw: 13.607 (at most 13.15) [open: ...]
+   SIGNOFF OPEN cep_quad-lp (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+   OPEN  levels       0 of 1 items passed
+           fail cep_quad: build/signoff/cep_quad_lp/report.json says OPEN [open: listed at the block's level]
+   OPEN  goals        14 of 15 items passed
+           fail power_mw: 101.68 (at most 97.7) [open: ...]
+   SIGNOFF OPEN cep_top-lp (not signed off): 28 passed; open: levels, goals; not applicable: frozen, rebuilt, faults, record
+
 ======================================  ==================  ==================
 figure                                  release 1.3         ``lp`` (Q22, R24)
 ======================================  ==================  ==================

@@ -204,9 +204,12 @@ recovery): P1 maps sign-off's power of release 1.3's top (E6) and release
 the layout flow's own power estimate, P4S is ``cep_quad-lp`` on P4's
 partition (failed only ``goals`` and ``record``), and P4F times the
 partition of P4's flow flat under E6's top. Q22 and R24 are release 1.5, one
-``make signoff VARIANT=lp`` from a clean checkout of commit 2651cb1, and P7
-is their release run. The first such run, from commit 19d37e8, failed the
+``make signoff VARIANT=lp`` from a clean checkout of commit 2651cb1; both
+ended OPEN on the power goals alone, and P7, their release run, failed on
+them. The first such run, from commit 19d37e8, failed the
 top's trunk check and was stopped. Q23, R25 and E7 are the default ``make
 signoff``, and Q24 and R26 ``make signoff VARIANT=g125``, from clean
 checkouts of the same commit, both with their records held to the committed
-figures (``SIGNOFF_RECORD=``).
+figures (``SIGNOFF_RECORD=``). Q24 and R26 ended in SIGNOFF PASS with 30
+and 31 checks, every recorded figure held, and both GDS equal to their
+committed layer tables (35 and 39 layers).

@@ -19,7 +19,10 @@ layer's current limit. `base` is release 1.1's outline, kept buildable
 unchanged (`make signoff VARIANT=base`). `g125` (release 1.4) is a speed grade
 of `compact` with the core clock at 8.00 ns (125 MHz): release 1.2's
 partition, signed off again at 8.00 ns, under a new top built from release
-1.3's function (`make signoff VARIANT=g125`).
+1.3's function (`make signoff VARIANT=g125`). `lp` (release 1.5) is a
+power-recovered implementation of `compact` with release 1.3's function at
+the specification's clocks, both levels laid out again
+(`make signoff VARIANT=lp`).
 
 Both levels of `compact` are signed off. Release 1.2 is commit `af2d026`: one
 `make signoff` in a clean checkout of it built both levels from the RTL and
@@ -28,7 +31,7 @@ ended in `SIGNOFF PASS cep_quad-compact` (run Q17, 29 checks) and
 project's own checks passing on the same outputs. The release runs of that
 checkout (`signoff run signoff/NAME.toml --release`) ended in
 `SIGNOFF PASS cep_quad-compact: 30 passed` and
-`SIGNOFF PASS cep_top-compact: 31 passed`. `signoff/pending` is empty. The
+`SIGNOFF PASS cep_top-compact: 31 passed`. `signoff/pending` was empty then. The
 `make signoff` was stopped once, after both layouts and the partition's
 sign-off, by a stray output folder of a stopped run in its build folder, and
 its remaining stages were run again by hand with the same commands (Sign-off
@@ -45,6 +48,100 @@ recorded figure held to release 1.1's (`record`, 24 of 24 at each level). At
 release 1.3 the same command in a clean checkout of commit `deaca60` ended
 the same way (runs Q19 and R21, `runs/eco.rst`); its layouts were not compared
 byte for byte.
+
+## Release 1.5: power-recovered variant lp
+
+Release 1.5 is commit `2651cb1` (tag `v1.5`). It adds `lp`, a new
+implementation of both levels of the compact design with release 1.3's
+function at the specification's clocks, built to draw less power at the peak
+workload (`doc/specification.rst`, Power-recovered variant). The partition is
+laid out again from its frozen RTL, the top is synthesized from the patched
+RTL of `eco/` at 8.70 ns and laid out again on the compact floorplan over the
+new partition, and every new step and setting is on in `lp` alone. Its clock
+trees take inverters and buffers of up to four times with leaves aimed at
+0.16 ns, the top's clock nets over the fanout limit are split before the
+balance, the partition times `rst_n` inside its bound by the top's share and
+the setup floor, the late repairs work under the crosstalk bound's coupling,
+and a recovery stage after the late repair sizes cells down where the floor
+and the bound allow. The power map, the trials and the release are recorded
+in `runs/power.rst`.
+
+The target is missed. Sign-off's power figure of the block at the peak
+workload is 101.68 mW (run R24), 4.57 mW (4.3%) under release 1.3's 106.25 mW
+(E4), against the target of 97.7 mW (8%). The saving is in the clock
+networks (the partition's fell from 2.158 to 1.484 mW, the top's from 9.008
+to 6.83 mW); the registers' clock pins (26.3 mW) and the SRAMs (35.0 mW)
+stay with the function and the workload, and the recovery step found little
+to size down. Three attempts are recorded: the leaves' slew aim and drive
+limit, clock-aware register placement, and trees of small cells with the
+recovery step. Both power goals stand in `signoff/pending`.
+
+Sign-off's power figure counts each bank SRAM at 0.508 of the energy that
+its Liberty view gives for the workload's reads and writes: each bank
+wrapper drives `A_MEN` and `A_REN` from one net and `B_MEN` and `B_WEN` from
+another, and sign-off weighs the view's `when` conditions as if those pins
+were independent (trial P1). The eight banks count 18.38 mW of 36.19 mW, so
+the block draws about 17.8 mW more than the figure says. The target and the
+comparison with release 1.3 stay on sign-off's figure, which counted release
+1.3 the same way; `lp`'s grid and EM runs take every SRAM at its table
+energy (`make sram-table`).
+
+One `make signoff VARIANT=lp` in a clean checkout of `2651cb1` with a new
+empty build folder built both levels from the RTL and ended in
+`SIGNOFF OPEN cep_quad-lp: 28 passed; open: goals` (run Q22, power
+13.607 mW against the partition's goal of 13.15 mW) and `SIGNOFF OPEN cep_top-lp: 28 passed; open: levels, goals` (run
+R24), with the variant's own checks passing but for three: the clock table (the map SRAM's clock lead is
+0.750 ns, under 0.8 ns), the top's level grid and the merged grid
+(one VSS Via4 at 60.81% and 61.24% of its limit per square micron of cut in
+OpenROAD's solution, with every SRAM at its table energy). After it had ended, the
+release runs of the same checkout (`signoff run signoff/NAME.toml --release`)
+ended in `SIGNOFF FAIL cep_quad-lp: 29 passed; failed: goals` and
+`SIGNOFF FAIL cep_top-lp: 29 passed; failed: levels, goals` (run P7),
+since a release allows nothing open: the power goals, and at the top the
+partition's open run. The first `make signoff VARIANT=lp`, at commit
+`19d37e8`, failed the top's trunk check on jogs of two balancing stages' nets routed on Metal2 and
+Metal3; with the stages 60 um apart instead of 40 um the same placement
+passed, and the run of record started again from a clean checkout of
+`2651cb1`. At the same commit, `make signoff` (the default) rebuilt releases
+1.2 and 1.3 (runs Q23, R25 and E7) and ended in `SIGNOFF PASS` at all
+three (30, 31 and 32 passed, every recorded figure held to the committed
+ones), the top's GDS equal to release 1.2's layer table and the changed top's
+to release 1.3's, 39 of 39 layers each, with release 1.3's own checks (`make eco-checks`)
+passing and every stage ending with exit 0, and `make signoff VARIANT=g125`
+rebuilt release 1.4 (runs Q24 and R26) and ended in
+`SIGNOFF PASS cep_quad-g125: 30 passed` and `SIGNOFF PASS cep_top-g125: 31
+passed`, every recorded figure held to the committed ones (`record`, 25 of
+25 at each level), the partition's GDS equal to release 1.2's partition on
+35 of 35 layers and the top's to release 1.4's new table on 39 of 39. The continuous integration
+(`.ci/run` in a clean clone of commit `90ee8a2`, the release's code less the
+balancing spacing, with an empty HOME), whose `make test` now also runs the
+lock of both `lp` configurations, passed its three groups in 1,455 s while
+the release runs took the rest of the machine.
+
+<img src="doc/images/cep_top_lp_routed.png" width="420" alt="cep_top, power-recovered variant lp, routed: the compact floorplan with the four new partitions along the south edge and the eight banks in three rows">
+
+| figure of the variant | goal | release 1.5 (`lp`) | release 1.3 | run |
+|---|---|---|---|---|
+| power at the peak workload, sign-off, 25 C (block) | at most 97.7 mW | 101.68 mW (4.3% under release 1.3); missed | 106.25 mW | R24 |
+| partition, each copy | at most 13.15 mW | 13.607 mW (4.8% under); missed | 14.294 mW | Q22 |
+| top's own cells and bank SRAMs | | 28.86 mW and 18.39 mW | 30.69 mW and 18.38 mW | R24 |
+| clock network of the block (power map) | | 12.77 mW (27.6% under) | 17.64 mW | R24, Q22 (`make power-table`) |
+| hold cells of the block (power map) | | 1.17 mW | 0.37 mW | R24, Q22 |
+| energy per event at 4.0 events a cycle | | 221.2 pJ | 231.1 pJ | R24 |
+| block with every SRAM at its table energy | | 119.49 mW at 25 C, 121.70 mW with leakage bounded at 125 C | 124.06 mW at 25 C | R24 (`make sram-table`) |
+| power with leakage bounded at 125 C, sign-off's SRAM count | | 103.89 mW | 108.45 mW | R24 (`make hot-power`) |
+| setup at the slow corner, 5% OCV | at least +0.50 ns in every mode | partition +1.551 ns (func, capture, mbist), +4.777 ns (shift); top +0.769 ns, +2.381 ns (shift) | +1.907 / +1.505 ns | Q22, R24 |
+| hold | met; top at least +0.05 ns at the fast corner | partition +0.085 ns (fast), +0.287 ns (slow); top +0.114 ns at the fast corner in every mode | +0.084 / +0.065 ns | Q22, R24 |
+| flat timing across the hierarchy | at least +0.50 ns, hold met | setup +0.920 ns (func, capture, mbist), +2.102 ns (shift); hold +0.085 ns | +1.629 / +0.910 ns | R24 (`make flat-timing`) |
+| crosstalk bound (coupling x2 late, x0 early) | at or above 0 in every mode | setup +0.526 ns (func, capture, mbist), +1.607 ns (shift), hold +0.074 ns; partition alone +1.339 ns, hold +0.078 ns | +0.689 / +0.556 ns | R24 (`make flat-crosstalk`) |
+| clock of the top, slow corner | skew aim at most 0.61 ns | skew 1.193 ns (own clock report; sign-off's `clock_skew_ns` 1.009 ns), mean insertion 2.507 ns; aim missed | 0.84 ns, 2.31 ns | R24 |
+| clock of the partition, slow corner | | skew 0.300 ns (sign-off), mean insertion 1.440 ns | 0.118 ns, 1.337 ns | Q22 (`make clock-table`) |
+| SRAM clock lead below its tap, slow corner | at least 0.8 ns | banks 0.939 to 1.118 ns; map SRAM 0.750 ns, missed | banks from 0.733 ns, map 0.799 ns | R24, Q22 (`make clock-table`) |
+| die | at most 4,900,000 um2 at 1.55:1 to 1.65:1 | 2,763.36 x 1,772.82 um, 4,898,940 um2, 1.559:1 | the same | R24 |
+| cells | | top 33,562 (4,643 hold cells), partition 8,803 (467 hold cells), fill excluded | | R24, Q22 (`7_recover.rpt`) |
+| static IR drop at 1.25 x peak, SRAMs at table energy | 2% merged | merged 0.957%; partition's own grid 0.026%, top's 0.802% | 0.984% | R24 (`make merged-grid em-quad em-top`) |
+| current density at 1.25 x peak, SRAMs at table energy | under 60% of the DC limit | merged: 61.24% per square micron of cut on one VSS Via4 in OpenROAD's solution (35.63% in the router's); top's own grid 60.81% (35.64%); partition's 24.85%; missed | 48.05% | R24 |
+| throughput at peak and uniform | 4.0 and 3.5 events a cycle | 4.0 and 4.0 events a cycle: 460 M events/s | the same | R24 (bench) |
 
 ## Release 1.4: speed grade g125
 
@@ -79,7 +176,7 @@ and 1.3 (runs Q21, R23 and E6) and ended in `SIGNOFF PASS` at all three
 (29, 30 and 31 passed) with every recorded figure equal to the committed
 ones, the top's GDS equal to release 1.2's committed layer table and the
 changed top's to release 1.3's (`runs/release_1.3_layers.tsv`), 39 of 39
-layers each. `signoff/pending` is empty. The continuous integration
+layers each. `signoff/pending` was empty then. The continuous integration
 (`.ci/run` in a clean clone of commit `30d2259` with an empty HOME), whose
 `make test` now also runs the lock, design and bench of `cep_top-g125`,
 passed its three groups in 1,476 s while the release runs took the rest of
@@ -129,7 +226,7 @@ both grids, antenna rules, minimum area and hand-off) passing on the same
 outputs. The release runs of that checkout (`signoff run signoff/NAME.toml --release`)
 ended in `SIGNOFF PASS cep_quad-compact: 30 passed`,
 `SIGNOFF PASS cep_top-compact: 31 passed` and
-`SIGNOFF PASS cep_top-eco: 32 passed` (run E5). `signoff/pending` is
+`SIGNOFF PASS cep_top-eco: 32 passed` (run E5). `signoff/pending` was
 empty. The continuous integration (`.ci/run` in a clean clone
 of commit `894bcae` with an empty HOME), whose `make test` now also runs the
 patched model's tests and the lock, design and bench of `cep_top-eco`, passed
@@ -221,7 +318,46 @@ checks on the changed top (`make eco-checks`), and release 1.4: the speed
 grade `g125` at 8.00 ns with its constraints, configurations, design
 descriptions, layout, sign-off of both levels (Q20, R22) and release runs
 (G10), and its own checks (`make grade-checks` and the grade's stages of
-`make signoff VARIANT=g125`).
+`make signoff VARIANT=g125`), and of release 1.5: the power map of release
+1.3 by group, unit and net with the SRAM comparison (trial P1), the variant
+`lp` with its configurations, flow variants of both levels, recovery stage,
+power estimate, clock table and power table, both levels laid out again and
+signed off with every check but the power goals passing (Q22, R24), flat
+timing and the bound in every mode, the partition timed flat under release
+1.3's top before the top was laid out (P4F), the grids with the SRAMs at
+table energy, the hand-off of `lp`, and release 1.4's layer table
+(`runs/release_1.4_layers.tsv`), which `make signoff VARIANT=g125` now
+compares.
+
+Open in release 1.5, each listed with its best figure in `runs/power.rst`:
+
+- The power target of `lp`: 101.68 mW against at most 97.7 mW (R24), and
+  the partition's share, 13.607 mW against 13.15 mW (Q22), after three
+  attempts; both stand in `signoff/pending`, so neither level is signed off
+  and the release runs of `lp` do not pass. The clock networks gave 4.87 mW,
+  the hold cells took 0.80 mW back, and the registers' clock pins (26 mW) and
+  the SRAMs (35 mW) stay with the function and the workload.
+- Sign-off's power figure counts each bank SRAM at 0.508 of its table
+  energy (17.8 mW short in all, trial P1), a limit of that figure; `lp`'s
+  grids take the SRAMs at table energy.
+- With the SRAMs at table energy, one VSS Via4 of the top's grid at
+  (2676.6, 1504.3) um carries 61.24% of its limit per square micron of cut in
+  OpenROAD's solution of the merged grid (60.81% in the top's own grid;
+  35.63% in the router's solution). The grid is `compact`'s, sized for
+  sign-off's count of the SRAMs; release 1.3 was not solved at table energy.
+- The partition's map SRAM keeps 0.750 ns of register latency below its tap
+  at the slow corner (Q22, `make clock-table`) against 0.8 ns, although its
+  branch aimed at 0.85 ns; sign-off's hold into it passes.
+- The top's skew at the slow corner is 1.193 ns against the aim of 0.61 ns,
+  and the top holds 4,643 hold cells (release 1.3: 986).
+- The recovery step's own view under the bound's coupling reads the top at
+  -0.481 ns (setup), while flat timing under the bound on sign-off's
+  parasitics reads +0.526 ns; the step keeps what the late repair left there
+  and recovers only elsewhere.
+- The first `make signoff VARIANT=lp` (commit `19d37e8`) failed the top's
+  trunk check on two balancing stages' nets; with the stages 60 um apart the
+  run of record (`2651cb1`) passed it. The default and `g125` rebuilds of
+  `19d37e8` were stopped and started again at `2651cb1`.
 
 Open in release 1.4, each listed with its best figure in `runs/grade125.rst`:
 
@@ -360,7 +496,8 @@ The test command is
 which runs the reference model's tests and `signoff run --only
 lock,design,bench,coverage` at both levels, release 1.3's patched model
 tests and the lock, design and bench of `cep_top-eco`, and the lock, design
-and bench of the speed grade's top `cep_top-g125` at 8.00 ns. `.ci/run` calls it, then runs the mutants,
+and bench of the speed grade's top `cep_top-g125` at 8.00 ns, and the lock
+check of both lp configurations. `.ci/run` calls it, then runs the mutants,
 synthesizes and places the partition through placement, checks the placed
 floorplan and scan chains (`scripts/check_floorplan.py`), proves the
 partition's netlist equal to its RTL, and runs `signoff run --early` on both
@@ -397,6 +534,11 @@ levels.
 | `make signoff VARIANT=g125` | the speed grade: compact's partition built and signed off at 8.00 ns (`cep_quad-g125`), its models, the grade's top from the patched RTL, its sign-off (`cep_top-g125`) and the grade's own checks, in `build/g125` and `build/signoff/*_g125` |
 | `make grade-checks VARIANT=g125` | the periods and bounds of every mode as read, the crossings' launch skew, floorplan and spare checks, each bank's own column on the routed top, the routed skew against its aim, and the partition's layer table against release 1.2's |
 | `make bench-g125` | lock, design and bench of `cep_top-g125` |
+| `make signoff VARIANT=lp` | the power-recovered variant: both levels laid out again with the recovery stage (`recover-quad`, `recover-top`), signed off as `cep_quad-lp` and `cep_top-lp`, and the variant's own checks, in `build/lp` and `build/signoff/*_lp` |
+| `make grade-checks VARIANT=lp` | the grade's checks without the layer tables, plus the power table (`make power-table`) and the clock table (`make clock-table-release`) against release 1.2's partition and release 1.3's top |
+| `make sram-table VARIANT=lp` | the hot power tables with every SRAM at its table energy, which lp's grids read |
+| `make power-estimate-quad`, `make power-estimate-top` | the layout flow's own power estimate of a stage (`POWER_STAGE`, `POWER_PARASITICS`, `POWER_ACTIVITY_quad` or `_top`), for ranking trials |
+| `make lock-lp` | the lock check of both lp configurations (in `make test`) |
 | `make layers-release-eco layers-quad-release` | release 1.3's changed top against its committed layer table, and the partition against release 1.2's |
 
 The project needs the installed `signoff` command, which is its sign-off:
