@@ -603,7 +603,7 @@ since been made, and the figures below are theirs (Q22 and R24).
        there. The registers' clock pins take about 26 mW that neither sizing
        nor the tree changes. The partition's fanout limit of 8 needs at least
        four levels for its 1,516 sinks, so fewer levels gain little there.
-       A new step or setting in a shared script would change ``compact`` and
+       A new step or setting in a common script would change ``compact`` and
        ``g125``.
      - low
      - The target is sign-off's figure at 25 C alone, and the power at 125 C
@@ -612,7 +612,7 @@ since been made, and the figures below are theirs (Q22 and R24).
        the partition's is ``compact``'s. The trees take smaller cells rather
        than fewer levels. Every new step and setting is on in ``lp`` alone
        (``flow/cep_quad/lp.mk``, ``flow/cep_top/lp.mk``, the recovery stage
-       and the variant's checks). The one change to a shared script, in the
+       and the variant's checks). The one change to a common script, in the
        top's clock balance, acts only where a free buffer is fed straight
        from a port, which ``compact`` and ``g125`` never reach.
      - Trial P1's register table (Glockner-CEP run records, Power recovery),
