@@ -113,10 +113,9 @@ rebuilt release 1.4 (runs Q24 and R26) and ended in
 passed`, every recorded figure held to the committed ones (`record`, 25 of
 25 at each level), the partition's GDS equal to release 1.2's partition on
 35 of 35 layers and the top's to release 1.4's new table on 39 of 39. The continuous integration
-(`.ci/run` in a clean clone of commit `90ee8a2`, the release's code less the
-balancing spacing, with an empty HOME), whose `make test` now also runs the
-lock of both `lp` configurations, passed its three groups in 1,455 s while
-the release runs took the rest of the machine.
+(`.ci/run` in a clean clone of commit `be540dc`, the release with its records
+and documents, with an empty HOME), whose `make test` now also runs the lock
+of both `lp` configurations, passed its three groups in 965 s.
 
 <img src="doc/images/cep_top_lp_routed.png" width="420" alt="cep_top, power-recovered variant lp, routed: the compact floorplan with the four new partitions along the south edge and the eight banks in three rows">
 
