@@ -8,6 +8,12 @@ PYTHON ?= python3
 # outline: compact (release 1.2) or base (release 1.1)
 VARIANT ?= compact
 export VARIANT
+
+# Only compact is laid out from this RTL. base, g125 and lp are built at the
+# commit that the README names for them.
+ifneq ($(filter base g125 lp,$(VARIANT)),)
+$(error VARIANT=$(VARIANT) is not built from this RTL; build it at commit 363badc, as the README says)
+endif
 VARIANT_FLAG = -D variant=$(VARIANT)
 
 # speed grade g125 (specification, section Speed grade: 125 MHz): the compact
@@ -99,7 +105,7 @@ export FLOW_HOME PDK_ROOT
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
 # test command of the README
-test: model-test model-test-eco bench-quad bench-top bench-eco bench-g125 lock-lp
+test: model-test model-test-eco bench-quad bench-top
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -107,19 +113,20 @@ model-test:
 rate:
 	$(PYTHON) -m model.cep_rate
 
-bench-quad:
+bench-quad: eco-source
 	$(SIGNOFF) run $(QUAD_CONFIG) --only lock,design,bench,coverage -j $(JOBS) --out $(QUAD_SIGNOFF_DIR:build/signoff/cep_%=build/signoff/bench_%)
 
-bench-top:
+bench-top: eco-source
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage -j $(JOBS) --out $(TOP_SIGNOFF_DIR:build/signoff/cep_%=build/signoff/bench_%)
 
 mutants: mutants-quad mutants-top
 
-# release 1.3: the map error flag, a metal-only change of the compact top
-# The frozen sources stay as they are: the patches in eco/ are applied to a
-# copy in the build folder, which the change's synthesis, bench and sign-off
-# read. A patch that does not apply exactly stops the build.
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+# testbench and model of the design
+# The locked testbench stays as it is: its patch in eco/ (the map error flag)
+# is applied with the model's patch to a copy in the build folder, which every
+# bench reads. A patch that does not apply exactly stops the build. The RTL
+# holds the map error flag itself, so eco/rtl.patch is no longer applied.
+ECO_PATCHES := eco/model.patch eco/tb.patch
 ECO_INPUTS := $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
 
 # The model's case files are generated from the model, so they are copied and
@@ -179,10 +186,10 @@ early-top:
 MUTANT_JOBS ?= 5
 
 .PHONY: mutants-quad mutants-top ci-layout
-mutants-quad:
+mutants-quad: eco-source
 	$(SIGNOFF) run signoff/cep_quad.toml $(VARIANT_FLAG) --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants_quad
 
-mutants-top:
+mutants-top: eco-source
 	$(SIGNOFF) run signoff/cep_top.toml $(VARIANT_FLAG) --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants_top
 
 ci-layout:
@@ -206,10 +213,6 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_RECORD empty it holds them to the committed ones instead.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_STAGES := build/signoff/stages.txt
-# Release 1.3's stages (the change of the compact top, below) run only for
-# compact. They come first among the stages, since theirs is the longest
-# chain, and must be set before the rule that lists them.
-ECO_STAGES := $(if $(filter compact,$(VARIANT)),stage-eco-checks)
 # A speed grade's own checks (flow/grade.mk) come after both sign-off runs.
 GRADE_STAGES := $(if $(GRADE),stage-grade-checks)
 ECO_SIGNOFF_JOBS ?= 6
@@ -229,7 +232,7 @@ signoff:
 	$(MAKE) --no-print-directory -j 3 signoff-stages
 	@cat $(SIGNOFF_STAGES); ! grep -v "exit 0$$" $(SIGNOFF_STAGES) | grep -q " exit "
 
-signoff-stages: $(ECO_STAGES) $(GRADE_STAGES) stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
+signoff-stages: $(GRADE_STAGES) stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
 
 stage-layout-quad:
 	$(call stage_run,layout-quad,$(STAGE_MAKE) synth-quad && $(STAGE_MAKE) place-quad && $(STAGE_MAKE) views-quad)
@@ -237,7 +240,7 @@ stage-layout-quad:
 # A grade's partition is tested in the patched top's bench, so the patched
 # copy is made first.
 stage-signoff-quad: stage-layout-quad
-	$(call stage_run,signoff-quad,$(if $(GRADE),$(STAGE_MAKE) eco-source && )$(SIGNOFF) run $(QUAD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(QUAD_SIGNOFF_DIR))
+	$(call stage_run,signoff-quad,$(STAGE_MAKE) eco-source && $(SIGNOFF) run $(QUAD_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(QUAD_SIGNOFF_DIR))
 
 stage-models-quad: stage-signoff-quad
 	$(call stage_run,models-quad,$(STAGE_MAKE) models-quad)
@@ -278,9 +281,10 @@ stage-handoff: stage-signoff-quad stage-signoff-top
 stage-grade-checks: stage-signoff-quad stage-signoff-top
 	$(call stage_run,grade-checks,$(STAGE_MAKE) grade-checks)
 
-# release 1.3 on the compact top: the patched sources, the change on the
-# routed top, its sign-off and the project's own checks of its layout. Its
-# sign-off runs beside the compact top's, so it takes fewer jobs.
+# release 1.3's metal-only change of release 1.2's routed top, its sign-off and
+# its own checks. The compact layout is now built from the RTL that holds the
+# change, so these stages are in no build or CI. They read the frozen RTL with
+# eco/rtl.patch and run at the commit that the README names.
 
 .PHONY: stage-eco-source stage-layout-eco stage-signoff-eco stage-eco-checks
 stage-eco-source:

@@ -45,7 +45,7 @@
       "rtl/cep_ro_port.sv",
       "rtl/cep_mbist_ctrl.sv",
       "rtl/cep_top.sv",
-      "tb/cep_tb.sv"
+      "build/eco/source/tb/cep_tb.sv"
     ],
     "instance": "dut.u_quad0",
     "inc": [],
@@ -62,12 +62,12 @@
       "+test=core_reset",
       "+test=readout_reset",
       "+test=mbist",
-      "+test=host_errors",
+      "+test=host_errors,map_error",
       "+test=subpixel"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/cep_model.py",
+  "model": "build/eco/source/model/cep_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],

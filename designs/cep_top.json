@@ -57,7 +57,7 @@
   "bench": {
     "top": "cep_tb",
     "files": [
-      "tb/cep_tb.sv"
+      "build/eco/source/tb/cep_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -73,12 +73,12 @@
       "+test=core_reset",
       "+test=readout_reset",
       "+test=mbist",
-      "+test=host_errors",
+      "+test=host_errors,map_error",
       "+test=subpixel"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/cep_model.py",
+  "model": "build/eco/source/model/cep_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",

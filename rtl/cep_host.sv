@@ -23,7 +23,10 @@ module cep_host (
   output logic        readout_request,
   output logic        clear_request,
   input  logic        command_done,
-  output logic        packet_error
+  output logic        packet_error,
+
+  output logic        map_error,
+  input  logic        map_error_clear
 );
 
   typedef enum logic [1:0] {
@@ -50,6 +53,7 @@ module cep_host (
   logic        known_opcode;
   logic        last_entry;
   logic        error_next;
+  logic        map_error_set;
   logic        window_load;
   logic        window_clk;
   logic        map_clk;
@@ -182,6 +186,22 @@ module cep_host (
     end else begin
       map_addr <= entry_addr;
       map_data <= host_data;
+    end
+  end
+
+  // map error flag
+  // A packet error in the entries state or on a MAP header is a MAP error.
+  // Set wins over clear, although the two never meet: the host stream takes
+  // nothing while a READOUT runs.
+  assign map_error_set = error_next && ((state == ENTRIES) || (opcode == OP_MAP));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_error <= 1'b0;
+    end else if (map_error_set) begin
+      map_error <= 1'b1;
+    end else if (map_error_clear) begin
+      map_error <= 1'b0;
     end
   end
 

@@ -28,6 +28,8 @@ module cep_readout #(
   input  logic [31:0]                    counted,
   input  logic [31:0]                    dropped,
   input  logic [15:0]                    errors,
+  input  logic                           map_error,
+  output logic                           map_error_clear,
 
   output logic                           fifo_wr_en,
   output logic [32:0]                    fifo_wr_data,
@@ -229,9 +231,12 @@ module cep_readout #(
     end else if (trailer_word == 2'd1) begin
       stage_next = {1'b0, dropped};
     end else begin
-      stage_next = {1'b1, 16'd0, errors};
+      stage_next = {1'b1, 1'b0, map_error, 14'd0, errors};
     end
   end
+
+  // the flag goes out with T2, the only word whose last flag is set
+  assign map_error_clear = stage_load && stage_next[32];
 
   cep_clock_gate u_stage_gate (
     .clk       (clk),

@@ -78,6 +78,8 @@ module cep_top #(
   logic                clear_request;
   logic                command_done;
   logic                packet_error;
+  logic                map_error;
+  logic                map_error_clear;
 
   logic [3:0]          pos_valid;
   logic [3:0]          pos_ready;
@@ -284,7 +286,9 @@ module cep_top #(
     .readout_request (readout_request),
     .clear_request   (clear_request),
     .command_done    (command_done),
-    .packet_error    (packet_error)
+    .packet_error    (packet_error),
+    .map_error       (map_error),
+    .map_error_clear (map_error_clear)
   );
 
   cep_counters u_counters (
@@ -324,6 +328,8 @@ module cep_top #(
     .counted         (counted),
     .dropped         (dropped),
     .errors          (errors),
+    .map_error       (map_error),
+    .map_error_clear (map_error_clear),
     .fifo_wr_en      (fifo_wr_en),
     .fifo_wr_data    (fifo_wr_data),
     .fifo_read_ptr   (fifo_read_ptr)

@@ -123,7 +123,7 @@ files = [
   "rtl/cep_ro_port.sv",
   "rtl/cep_mbist_ctrl.sv",
   "rtl/cep_top.sv",
-  "tb/cep_tb.sv",
+  "build/eco/source/tb/cep_tb.sv",
   "tb/sram_fault.sv"
 ]
 plusargs = [

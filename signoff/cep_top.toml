@@ -111,7 +111,7 @@ reason = "scan flops and chains are added after synthesis; the RTL declares the 
 [[extra_bench]]
 top = "cep_tb"
 files = [
-  "tb/cep_tb.sv",
+  "build/eco/source/tb/cep_tb.sv",
   "tb/sram_fault.sv"
 ]
 plusargs = [
