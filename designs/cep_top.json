@@ -4,6 +4,7 @@
     "rtl/cep_clock_gate.sv",
     "rtl/cep_sync.sv",
     "rtl/cep_reset_sync.sv",
+    "rtl/cep_sram_reset.sv",
     "rtl/cep_map_sram.sv",
     "rtl/cep_mbist.sv",
     "rtl/cep_event_input.sv",

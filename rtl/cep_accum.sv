@@ -3,6 +3,7 @@ module cep_accum #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              bank_rst_n,
   input  logic                              scan_en,
   input  logic [3:0]                        pos_valid,
   output logic [3:0]                        pos_ready,
@@ -165,7 +166,7 @@ module cep_accum #(
   for (genvar b = 0; b < N_BANKS; b++) begin : g_bank
     cep_bank u_bank (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (bank_rst_n),
       .scan_en       (scan_en),
       .lane_push     (lane_push[b]),
       .lane_entry    (lane_entry),

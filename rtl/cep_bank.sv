@@ -71,6 +71,7 @@ module cep_bank (
   logic             w3_clk;
 
   logic             bist_active;
+  logic             bist_read_port;
   logic             bist_read;
   logic             bist_write;
   logic [8:0]       bist_address;
@@ -331,34 +332,36 @@ module cep_bank (
 
   // memory
   cep_bank_sram u_sram (
-    .clk           (clk),
-    .read_enable   (r_access),
-    .read_address  (r_word),
-    .read_data     (sram_data),
-    .write_enable  (w_valid),
-    .write_address (w_word),
-    .write_data    (w_data),
-    .bist_active   (bist_active),
-    .bist_read     (bist_read),
-    .bist_write    (bist_write),
-    .bist_address  (bist_address),
-    .bist_data     (bist_data)
+    .clk            (clk),
+    .read_enable    (r_access),
+    .read_address   (r_word),
+    .read_data      (sram_data),
+    .write_enable   (w_valid),
+    .write_address  (w_word),
+    .write_data     (w_data),
+    .bist_active    (bist_active),
+    .bist_read_port (bist_read_port),
+    .bist_read      (bist_read),
+    .bist_write     (bist_write),
+    .bist_address   (bist_address),
+    .bist_data      (bist_data)
   );
 
   cep_mbist u_mbist (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .mbist_mode  (mbist_mode),
-    .mbist_start (mbist_start),
-    .bist_active (bist_active),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_addr   (bist_address),
-    .bist_wdata  (bist_data),
-    .bist_rdata  (sram_data),
-    .done        (mbist_done),
-    .fail        (mbist_fail)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .mbist_mode     (mbist_mode),
+    .mbist_start    (mbist_start),
+    .bist_active    (bist_active),
+    .bist_read_port (bist_read_port),
+    .bist_write     (bist_write),
+    .bist_read      (bist_read),
+    .bist_addr      (bist_address),
+    .bist_wdata     (bist_data),
+    .bist_rdata     (sram_data),
+    .done           (mbist_done),
+    .fail           (mbist_fail)
   );
 
 endmodule

@@ -7,13 +7,15 @@ module cep_bank_sram (
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
   input  logic        bist_active,
+  input  logic        bist_read_port,
   input  logic        bist_read,
   input  logic        bist_write,
   input  logic [8:0]  bist_address,
   input  logic [31:0] bist_data
 );
 
-  // port A reads and port B writes, in use and under test alike
+  // port A reads and port B writes, in use and under test alike. The memory
+  // test takes port B for its whole run and port A from its first read.
   /* verilator lint_off PINCONNECTEMPTY */
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -26,7 +28,7 @@ module cep_bank_sram (
     .A_DOUT      (read_data),
     .A_BM        (32'h0000_0000),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_active),
+    .A_BIST_EN   (bist_read_port),
     .A_BIST_MEN  (bist_read),
     .A_BIST_WEN  (1'b0),
     .A_BIST_REN  (bist_read),

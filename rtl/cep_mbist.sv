@@ -5,6 +5,7 @@ module cep_mbist (
   input  logic        mbist_mode,
   input  logic        mbist_start,
   output logic        bist_active,
+  output logic        bist_read_port,
   output logic        bist_write,
   output logic        bist_read,
   output logic [8:0]  bist_addr,
@@ -15,6 +16,9 @@ module cep_mbist (
 );
 
   // march elements 0 to 5: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
+  // Element 0 only writes, so a two-port macro's read port is taken only from
+  // element 1 on (bist_read_port). Reads issued before the mode rose then
+  // still reach the macro.
 
   logic        mode;
   logic        start;
@@ -44,13 +48,16 @@ module cep_mbist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= 1'b0;
-      start <= 1'b0;
-      start_last <= 1'b0;
     end else begin
       mode <= mbist_mode;
-      start <= mbist_start;
-      start_last <= start;
     end
+  end
+
+  // The start edge registers have no reset, so a start held at 1 through a
+  // core reset is not seen as a new rising edge after it.
+  always_ff @(posedge clk) begin
+    start <= mbist_start;
+    start_last <= start;
   end
 
   assign start_rise = mode & start & ~start_last;
@@ -81,6 +88,7 @@ module cep_mbist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_active <= 1'b0;
+      bist_read_port <= 1'b0;
       bist_write <= 1'b0;
       bist_read <= 1'b0;
       bist_addr <= '0;
@@ -90,11 +98,13 @@ module cep_mbist (
       finishing <= 1'b0;
     end else if (!mode) begin
       bist_active <= 1'b0;
+      bist_read_port <= 1'b0;
       bist_write <= 1'b0;
       bist_read <= 1'b0;
       finishing <= 1'b0;
     end else if (start_rise) begin
       bist_active <= 1'b1;
+      bist_read_port <= 1'b0;
       bist_write <= 1'b1;
       bist_read <= 1'b0;
       bist_addr <= '0;
@@ -104,6 +114,7 @@ module cep_mbist (
       finishing <= 1'b0;
     end else if (bist_active && run_end) begin
       bist_active <= 1'b0;
+      bist_read_port <= 1'b0;
       bist_write <= 1'b0;
       bist_read <= 1'b0;
       finishing <= 1'b1;
@@ -111,6 +122,7 @@ module cep_mbist (
       bist_addr <= next_address;
       element <= next_element;
       second <= next_second;
+      bist_read_port <= next_element != 3'd0;
       bist_write <= next_element == 3'd0 || next_second;
       bist_read <= next_element != 3'd0 && !next_second;
       data <= next_background ^ next_second;

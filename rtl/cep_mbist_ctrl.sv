@@ -17,17 +17,21 @@ module cep_mbist_ctrl #(
 
   logic [4:0] done_q;
 
-  // requests out, results back, each through a register
+  // requests out
+  // The two request registers have no reset: the mode then holds the streams
+  // through a core reset, and a start held at 1 through it is not a new edge.
+  always_ff @(posedge clk) begin
+    memory_test <= mbist_mode;
+    memory_test_start <= mbist_start;
+  end
+
+  // results back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      memory_test <= 1'b0;
-      memory_test_start <= 1'b0;
       done_q <= '0;
       mbist_done <= 1'b0;
       mbist_fail <= '0;
     end else begin
-      memory_test <= mbist_mode;
-      memory_test_start <= mbist_start;
       done_q <= {bank_done, quad_done};
       mbist_done <= &done_q;
       mbist_fail <= {bank_fail, quad_fail};

@@ -28,6 +28,7 @@ module cep_quad (
 );
 
   logic               reset_n;
+  logic               sram_reset_n;
   logic               memory_test;
   logic               advance;
   logic               issue;
@@ -96,12 +97,19 @@ module cep_quad (
     .rst_n_out (reset_n)
   );
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      memory_test <= 1'b0;
-    end else begin
-      memory_test <= mbist_mode;
-    end
+  // the map read stage and the memory test drive the SRAM pins, so their
+  // reset changes only at clk edges
+  cep_sram_reset u_sram_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (sram_reset_n)
+  );
+
+  // The mode register has no reset, so the streams stay held through a core
+  // reset in memory test mode.
+  always_ff @(posedge clk) begin
+    memory_test <= mbist_mode;
   end
 
   // the pipeline up to the map address moves as one. it holds while a map
@@ -216,7 +224,7 @@ module cep_quad (
   // P7
   cep_map_read u_map_read (
     .clk             (clk),
-    .rst_n           (reset_n),
+    .rst_n           (sram_reset_n),
     .scan_en         (scan_en),
     .memory_test     (memory_test),
     .map_valid       (map_valid),
@@ -272,19 +280,20 @@ module cep_quad (
 
   // memory test
   cep_mbist u_mbist (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .scan_en     (scan_en),
-    .mbist_mode  (mbist_mode),
-    .mbist_start (mbist_start),
-    .bist_active (bist_active),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_addr   (bist_address),
-    .bist_wdata  (bist_write_data),
-    .bist_rdata  (sram_read_data),
-    .done        (mbist_done),
-    .fail        (mbist_fail)
+    .clk            (clk),
+    .rst_n          (sram_reset_n),
+    .scan_en        (scan_en),
+    .mbist_mode     (mbist_mode),
+    .mbist_start    (mbist_start),
+    .bist_active    (bist_active),
+    .bist_read_port (),
+    .bist_write     (bist_write),
+    .bist_read      (bist_read),
+    .bist_addr      (bist_address),
+    .bist_wdata     (bist_write_data),
+    .bist_rdata     (sram_read_data),
+    .done           (mbist_done),
+    .fail           (mbist_fail)
   );
 
 endmodule

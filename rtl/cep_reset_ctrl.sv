@@ -7,6 +7,7 @@ module cep_reset_ctrl (
   output logic core_rst_n,
   output logic ro_side_rst_n,
   output logic store_rst_n,
+  output logic sram_rst_n,
   output logic core_link,
   output logic ro_down,
   output logic ro_link,
@@ -44,6 +45,14 @@ module cep_reset_ctrl (
     .rst_n_in  (ro_rst_n),
     .test_mode (test_mode),
     .rst_n_out (store_rst_n)
+  );
+
+  // the banks drive their SRAMs' pins, so their reset changes only at clk edges
+  cep_sram_reset u_sram_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (sram_rst_n)
   );
 
   // core reset request, held until the ro_clk side answers or is in reset

@@ -54,6 +54,7 @@ module cep_top #(
   logic                core_rst_n;
   logic                ro_side_rst_n;
   logic                store_rst_n;
+  logic                sram_rst_n;
   logic                core_link;
   logic                ro_down;
   logic                ro_link;
@@ -121,6 +122,7 @@ module cep_top #(
     .core_rst_n    (core_rst_n),
     .ro_side_rst_n (ro_side_rst_n),
     .store_rst_n   (store_rst_n),
+    .sram_rst_n    (sram_rst_n),
     .core_link     (core_link),
     .ro_down       (ro_down),
     .ro_link       (ro_link),
@@ -240,6 +242,7 @@ module cep_top #(
   cep_accum #(.N_BANKS(N_BANKS)) u_accum (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .bank_rst_n    (sram_rst_n),
     .scan_en       (scan_en),
     .pos_valid     (pos_valid),
     .pos_ready     (pos_ready),

@@ -1,6 +1,8 @@
-# The same area as base at a lower aspect: 1,326 sites give 144 rows at the
-# starting density, so the die stays under the partition's area goal.
+# The same area as base at a lower aspect: 1,326 sites gave 144 rows at the
+# starting density, so the die stays under the partition's area goal. The top
+# places this outline, so the rows stay at 144 when the cells change.
 export DIE_WIDTH = 646.1
+export CORE_ROWS = 144
 
 # spare cells (flow/spares.tcl), one module in every 150 um tile of
 # standard-cell area, none in the south port strip or in the delay-cell rows

@@ -36,6 +36,12 @@ set sites [expr { int(floor(($::env(DIE_WIDTH) - 2 * $margin_x) / $site_width)) 
 set core_width [expr { $sites * $site_width }]
 set core_needed [expr { $cell_area / $::env(TARGET_DENSITY) + $macro_area }]
 set rows [expr { int(ceil($core_needed / $core_width / $row_height)) }]
+
+# An outline that the top already places keeps its row count, and the starting
+# density follows from the cells.
+if { [info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne "" } {
+  set rows $::env(CORE_ROWS)
+}
 set core_height [expr { $rows * $row_height }]
 
 set die_width [expr { $core_width + 2 * $margin_x }]
@@ -47,3 +53,5 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 puts [format "floorplan: cells %.0f um2 with scan, macros and halos %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: %d rows of %d sites, core %.2f x %.2f um, die %.2f x %.2f um" \
   $rows $sites $core_width $core_height $die_width $die_height]
+puts [format "floorplan: starting density %.1f %%" \
+  [expr { 100.0 * $cell_area / ($core_width * $core_height - $macro_area) }]]
