@@ -222,8 +222,8 @@ foreach cell $order {
 # clock, reset and scan enable of the spare flops
 # A spare flop takes the reset net of its nearest flop on the same clock whose
 # reset comes, through buffers only, from the level's main reset (the root
-# that most of these flops share). The synchronizer's own stages, on the reset
-# port, are left out.
+# that most of the level's flops share, behind clock gates too). The
+# synchronizer's own stages, on the reset port, are left out.
 set clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
 set enable_net [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
 if { $clock_net eq "NULL" || $enable_net eq "NULL" } {
@@ -251,7 +251,7 @@ set roots [dict create]
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   set reset [$inst findITerm RESET_B]
-  if { [$inst findITerm SCD] eq "NULL" || $reset eq "NULL" || [$clock getNet] ne $clock_net } {
+  if { $clock eq "NULL" || $reset eq "NULL" || [$clock getNet] eq "NULL" } {
     continue
   }
   set reset_net [$reset getNet]
@@ -260,7 +260,9 @@ foreach inst [$block getInsts] {
   }
   set root [reset_root $reset_net]
   dict incr roots $root
-  lappend neighbours [list $inst $reset_net $root]
+  if { [$inst findITerm SCD] ne "NULL" && [$clock getNet] eq $clock_net } {
+    lappend neighbours [list $inst $reset_net $root]
+  }
 }
 if { [dict size $roots] == 0 } {
   error "spares: no flop on [$clock_net getName] with a synchronized reset"
