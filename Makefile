@@ -101,6 +101,7 @@ export FLOW_HOME PDK_ROOT
 -include flow/grade.mk
 -include flow/power.mk
 -include flow/clock_table.mk
+-include flow/sram_pins.mk
 
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
@@ -199,6 +200,7 @@ ci-layout:
 	$(MAKE) equiv-quad
 	$(MAKE) early-quad
 	$(MAKE) synth-top
+	$(MAKE) sram-pins-synth sram-pins-bad
 	$(MAKE) early-top
 
 # every level from a clean checkout to GDS, the whole sign-off of each level,
@@ -269,7 +271,7 @@ stage-area: stage-signoff-top
 
 stage-simulation: stage-layout-top
 	$(call stage_run,simulation,$(STAGE_MAKE) scan-sim SCAN_STAGE=6_final SCAN_DIR=$(SIM_DIR)/scan_final && \
-	  $(STAGE_MAKE) xprop xprop-placed && $(STAGE_MAKE) mbist-gate$(if $(GRADE), && $(STAGE_MAKE) grade-xprop))
+	  $(STAGE_MAKE) xprop xprop-placed && $(STAGE_MAKE) mbist-gate && $(STAGE_MAKE) sram-pins$(if $(GRADE), && $(STAGE_MAKE) grade-xprop))
 
 stage-handoff: stage-signoff-quad stage-signoff-top
 	$(call stage_run,handoff,$(MAKE) -j 4 handoff)
