@@ -358,7 +358,9 @@ given in Glockner-CEP interface, Resets.
      - core domain, ``rst_n``
      - readout domain, ``ro_rst_n``
    * - assertion
-     - At once, in the top and in every partition, without a clock edge.
+     - At once, in the top and in every partition, without a clock edge. The
+       logic that drives the SRAM pins follows at the next one or two
+       ``clk`` edges.
      - At once, ``ro_valid`` included, without a clock edge.
    * - during reset
      - ``ev<q>_ready`` and ``host_ready`` are 0. Configuration, counters,
@@ -370,7 +372,8 @@ given in Glockner-CEP interface, Resets.
    * - effect on the other domain
      - An open frame keeps the word on ``ro_*`` until it is taken, then ends
        with three aborted trailer words.
-     - A READOUT taken during the reset ends without a frame.
+     - A READOUT taken during the reset gives a whole frame or none, as
+       Glockner-CEP interface, READOUT and CLEAR, gives.
    * - release
      - Each level has its own synchronizer, so the partitions and the top
        may leave reset a cycle apart. The ready outputs rise within four
@@ -526,20 +529,20 @@ port             dir  width  use
 A test runs in this order:
 
 #. Raise ``mbist_mode``. The event and host streams take nothing, and a frame
-   in progress pauses. The testbench waits four cycles before the start.
-#. Raise ``mbist_start``. Only its rising edge counts, and its level after
-   that starts nothing.
-#. ``mbist_done`` rises 5,128 ``clk`` cycles after the start, 44.6 us at
-   8.70 ns, of which 5,120 are the ten March C- operations on each of the 512
-   words. ``mbist_done`` and ``mbist_fail`` then hold until ``mbist_mode``
-   falls or the next start.
+   in progress pauses.
+#. Raise ``mbist_start``, in the same cycle or later. Only its rising edge
+   counts, and its level after that starts nothing, also through a core
+   reset.
+#. ``mbist_done`` rises when Glockner-CEP interface, Memory test, gives (44.6
+   us at 8.70 ns), of which 5,120 cycles are the ten March C- operations on
+   each of the 512 words. ``mbist_done`` and ``mbist_fail`` then hold until
+   ``mbist_mode`` falls or the next start.
 #. Lower ``mbist_mode``. The test destroys the maps and the counts, so the
    maps are loaded again and CLEAR is sent before START.
 
 A core reset ends a test in progress and clears both outputs. The cycle count
-is the testbench's figure, the same on the RTL and on the final netlists of
-both levels (sign-off runs R19 and Q17, bench and gate-level simulation of the
-run ``mbist``). ``make mbist-gate`` ran the memory test on the final netlists
+is the testbench's figure on the RTL and on the final netlists of both
+levels. ``make mbist-gate`` ran the memory test on the final netlists
 of R19 and Q17, those of the top after its late repair, and saw each SRAM's
 fail bit, and only that bit, rise when a fault was forced into that SRAM's
 model (Memory BIST on the final netlists). Sign-off times the memory test
@@ -860,9 +863,8 @@ stay asynchronous, and the block's crossings keep their own bounds. Capture
 is launch-on-capture at 8.00 ns, so the chip's clock controller gives its
 launch and capture pulses 8.00 ns apart.
 
-A memory test takes 5,128 ``clk`` cycles, the count of the testbench in runs
-R19 and Q17, which the grade's memory test controllers keep. At 8.00 ns that
-is 41.0 us. Scan shift stays at 40 ns on both clock ports.
+A memory test takes as many ``clk`` cycles as Glockner-CEP interface, Memory
+test, gives, and at 8.00 ns that is 41.0 us. Scan shift stays at 40 ns on both clock ports.
 
 The generated tables of these notes are those of ``compact``, from runs R19
 and Q17, and were not generated for the grade. The grade's pins, outline and

@@ -10,6 +10,7 @@ chains that the top adds to the sixteen of its partitions.
 Every stream is valid/ready. A word moves on a rising edge of its clock at
 which both valid and ready are 1. A valid word stays on the port, unchanged,
 until it moves. No port takes a word while the logic behind it is in reset.
+A sender may withdraw or change a word while the receiving domain is in reset.
 
 Ports of cep_top
 ----------------
@@ -164,8 +165,12 @@ release 1.3 on, such an error also sets the map error flag, which the next
 frame reports in its trailer (see `Readout frame`_). Every packet error, MAP
 errors included, still counts once in errors.
 
-``host_ready`` is 0 during reset, in memory test mode, while a MAP entry waits
-for its partition, while a READOUT runs and while a CLEAR runs.
+An event accepted after the cycle in which a MAP entry's host word moves reads
+the new entry. One accepted earlier may read the old or the new one.
+
+``host_ready`` is 0 during reset, in memory test mode and while a MAP entry
+waits for its partition. It is also 0 from the cycle after a READOUT or CLEAR
+header moves until the command ends.
 
 Configuration
 -------------
@@ -184,12 +189,11 @@ map error       0           MAP packet error, 1 bit (release 1.3 and ``g125``)
 
 The counters saturate and are cleared by CLEAR and by a core reset. The map
 error flag is set and cleared as given with the frame's trailer (see
-`Readout frame`_). MODE,
-WINDOW and START take effect in the cycle after their header moves. MODE then
-applies to events that reach a partition's sums after the change; events
-already past that point may be taken in either mode. WINDOW applies to
-positions that reach the window test after the change; those already past it
-count in the bins of the old origin.
+`Readout frame`_).
+
+MODE applies to every event accepted after the cycle in which its header
+moves, and WINDOW and START to the positions of those events. An event
+accepted earlier may take the old or the new setting.
 
 Accumulation
 ------------
@@ -230,12 +234,15 @@ accumulation goes on when the command ends.
 
 READOUT then reads the window into the readout stream and ends when the last
 word of its frame, the trailer, has entered the readout FIFO. A READOUT that
-arrives while the readout domain is in reset ends without a frame.
+arrives while the readout domain is in reset gives a whole frame if that reset
+and the handshake after it end within 31 cycles, and otherwise ends without a
+frame, at most 35 cycles after its header.
 
 CLEAR writes zero to every word of every bank (512 cycles) and clears the
-counters. Positions held during a CLEAR count in the new histogram if run is
-1, at the origin that holds then, so a host that changes the window sends
-START 0, CLEAR, WINDOW and START 1.
+counters. With no position in flight, a CLEAR holds ``host_ready`` at 0 for at
+most 523 cycles after its header. Positions held during a CLEAR count in the
+new histogram if run is 1, at the origin that holds then, so a host that
+changes the window sends START 0, CLEAR, WINDOW and START 1.
 
 Readout frame
 -------------
@@ -314,14 +321,17 @@ trailer words: T0 and T1 are 0, T2 has the abort flag and 0 in every other
 bit (map error and errors included), and the last carries ``ro_last``. This
 holds also when the word on the outputs was the frame's own T0 or T1, so such a
 frame is three words longer. If the word on the outputs was the frame's own T2,
-the frame ends normally. Words that had not reached the outputs are discarded.
-If no word of the frame had been offered, nothing is sent. ``ro_valid`` then
+the frame ends normally. Up to three further words of the frame can follow it
+before the readout side sees the reset, so the frame can also end whole, and
+the rest are discarded. If no word of the frame had been offered, nothing is sent. ``ro_valid`` then
 stays 0 until both domains are out of reset.
 
 Readout reset. ``ro_valid`` falls at once and the frame is cut without a
 trailer. The core side abandons a READOUT in progress, discards what it had not
 sent, and accumulation goes on. ``ro_valid`` stays 0 until both domains are out
-of reset; the next READOUT gives a whole frame.
+of reset; the next READOUT gives a whole frame. A readout reset that meets a
+READOUT before the frame's first word is on the outputs gives no frame or a
+whole frame, never part of one.
 
 A readout reset does not change the map error flag, but a frame that it cuts
 after the frame's T2 was loaded towards the readout FIFO loses that report,
@@ -332,8 +342,11 @@ packet failed after the cut frame's READOUT. If MAP packets failed only
 between the previous frame's READOUT and the cut frame's, it may be 0 or 1.
 
 The ready outputs of a domain rise within four clock edges after its reset
-port is released, and a transfer is accepted in the first cycle in which they
-are 1.
+port is released, unless memory test mode holds them, and a transfer is
+accepted in the first cycle in which they are 1.
+
+Either clock may stop outside reset and start again later. Nothing is lost,
+and what needs the stopped domain waits for it.
 
 Memory test
 -----------
@@ -341,16 +354,31 @@ Memory test
 With ``mbist_mode`` at 1, a rising ``mbist_start`` runs March C- on every SRAM
 at once: ascending write 0, ascending read 0 write 1, ascending read 1 write 0,
 descending read 0 write 1, descending read 1 write 0, ascending read 0, with
-words of all zeros and all ones. ``mbist_done`` rises when every SRAM has
-finished and holds, with the fail bits, until ``mbist_mode`` falls or the next
-start. ``mbist_fail`` bit q is the map SRAM of partition q and bit 4 + b bank
-b. A core reset ends a test in progress and clears ``mbist_done`` and
-``mbist_fail``. The test destroys the map and the counts. It does not set the
-map error flag, because it destroys every map by design and is started from
-the ports, so the maps must be loaded after it in any case. In memory test
-mode the event and host streams take nothing. A frame in progress pauses: a
-word already on the readout outputs stays until it moves, and no further word
-is offered until ``mbist_mode`` falls.
+words of all zeros and all ones. ``mbist_start`` may rise in the same cycle as
+``mbist_mode`` or in any later one. Only its rising edge counts, and its level
+starts nothing, also when it is held at 1 through a core reset. After
+``rst_n`` rises, the first rising edge of ``clk`` that samples a rising
+``mbist_start`` at 1 must be the second edge or a later one. A rising
+``mbist_start`` during a test starts it again.
+
+Counting the edge that samples the rising ``mbist_start`` as the first,
+``mbist_done`` is 1 after the 5,128th rising edge of ``clk``. It holds, with
+the fail bits, until ``mbist_mode`` falls or the next start, and falls five
+cycles after either. ``mbist_fail`` bit q is the map SRAM of partition q and
+bit 4 + b bank b. A core reset ends a test in progress and clears
+``mbist_done`` and ``mbist_fail``. The test destroys the map and the counts. It
+does not set the map error flag, because it destroys every map by design and is
+started from the ports, so the maps must be loaded after it in any case.
+
+In memory test mode the event and host streams take nothing, through a core
+reset too. A frame in progress pauses: a word already on the readout outputs
+stays until it moves, and no further word is offered until ``mbist_mode``
+falls. An aborted trailer that a core reset owes is sent in memory test mode
+too. On entry, the event and host streams can still take a word at the first
+three ``clk`` edges that sample ``mbist_mode`` at 1, and the readout side can
+send up to three words behind the one on its outputs at its first ``ro_clk``
+edges after ``mbist_mode`` rises. After ``mbist_mode`` falls the ready outputs
+are 1 again within eight cycles.
 
 Speed grade: 125 MHz
 --------------------
@@ -368,7 +396,7 @@ peak, 4.0 events a cycle         460 M events/s      500 M events/s
 uniform, 3.5 events a cycle      402.5 M events/s    437.5 M events/s
 readout stream                   80 MHz              80 MHz
 CLEAR, 512 cycles                4.45 us             4.10 us
-memory test, 5,128 cycles        44.6 us             41.0 us
+memory test (`Memory test`_)     44.6 us             41.0 us
 ===============================  ==================  ==================
 
 Because the readout clock does not change, a frame takes as long to read out

@@ -205,8 +205,9 @@ packet that ends before its count, or goes on past it, counts one packet
 error. The entries already written stay, so the host must load that map
 again.
 
-A READOUT taken while the readout domain is in reset ends without a frame
-(see `Readout reset alone`_).
+A READOUT taken while the readout domain is in reset gives a whole frame or
+none, as Glockner-CEP interface, READOUT and CLEAR, gives (see `Readout reset
+alone`_).
 
 Counters
 ~~~~~~~~
@@ -244,8 +245,8 @@ bank     RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77   ``N_BANKS``    ``
 Each macro sits behind a wrapper (``cep_map_sram``, ``cep_bank_sram``) that
 ties A_DLY and B_DLY to 1, ties the bit masks high and connects the BIST
 ports. Clock gates (``cep_clock_gate``, sg13g2_slgcp_1 with its test enable on
-``scan_en``) and synchronizers (``cep_sync``, ``cep_reset_sync``) have wrappers
-too. Both macros have their signal pins along one long edge, which is the
+``scan_en``) and synchronizers (``cep_sync``, ``cep_reset_sync``,
+``cep_sram_reset``) have wrappers too. Both macros have their signal pins along one long edge, which is the
 south edge in R0.
 
 The kit's fast SRAM views are characterized at -55 C while the standard cells'
@@ -321,6 +322,18 @@ that follows the release of its reset input (two synchronizer stages and the
 output register), unless Glockner-CEP interface gives another reason for it to
 be 0. In ``test_mode`` the synchronizers are bypassed.
 
+The logic that drives SRAM pins takes a reset of its own in each level
+(``cep_sram_reset``): the banks with their queues and BIST controllers at the
+top, and the map read stage and BIST controller in each partition. Its first
+flop is cleared asynchronously by ``rst_n``, so a reset of any width is caught,
+and its second flop has no clear. This reset therefore asserts one or two
+edges after ``rst_n`` falls and releases at the same edge as the core reset,
+and no register at an SRAM pin changes between two edges of ``clk``. A
+position whose write is under way when ``rst_n`` falls is either written
+whole or dropped, and no other word changes. The memory test's mode and start
+registers have no reset, so a core reset in memory test mode keeps the
+streams held and a start held at 1 through it starts nothing.
+
 Each reset is also carried into the other domain, as a request held until
 that domain has answered. The readout FIFO is split along the domains. Its
 write pointer and the writer's copy of the read pointer belong to the core
@@ -332,7 +345,8 @@ words written before it.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The core domain resets asynchronously, the FIFO write pointer included. A
+The core domain resets asynchronously, the FIFO write pointer included, and
+the logic at the SRAM pins at the next edges (see `Resets`_). A
 request flop in the ``clk`` domain is set asynchronously by the core reset and
 stays set until the ``ro_clk`` side acknowledges it, or until the readout
 side's own request shows that it is itself in reset. Because the request is
@@ -381,10 +395,8 @@ on), holds its write pointer and its copy of the read pointer at zero, and
 acknowledges. The next READOUT gives a whole frame.
 
 A READOUT taken while the readout domain is in reset pauses accumulation as
-usual and ends without a frame once the request has been seen for 15 cycles.
-That is longer than the handshake lasts after a readout reset has ended, so a
-READOUT that meets only the end of the handshake waits for it and gives a whole
-frame.
+usual. Whether it gives a frame is given in Glockner-CEP interface, READOUT and
+CLEAR.
 
 Modes
 -----
@@ -423,8 +435,8 @@ chip's clock controller outside this block, so each clock port carries either
 the tester's shift clock or the functional clock, and no clock is generated or
 divided inside the block.
 
-In memory test mode the streams take nothing and ``ro_valid`` is 0. A rising
-``mbist_start`` runs March C- on every SRAM at once (see `Memory BIST`_).
+Memory test mode is given in Glockner-CEP interface, Memory test, and its
+controllers in `Memory BIST`_.
 
 Floorplan
 ---------
@@ -887,7 +899,8 @@ of 3.5 events a cycle is 437.5 M events/s. The readout stays at 80 MHz, so a
 frame takes as long to read out as before. The core side fills the readout
 FIFO faster and waits on its full flag more often, and a READOUT pauses
 accumulation for as long as before, which is more core cycles. A memory test
-of 5,120 to 5,128 cycles takes 41.0 us, and a CLEAR of 512 cycles 4.10 us.
+(Glockner-CEP interface, Memory test) takes 41.0 us, and a CLEAR of 512
+cycles 4.10 us.
 
 The handshake after a readout reset, which a READOUT waits for (see
 `Readout reset alone`_), is partly counted in ``ro_clk`` cycles. After
@@ -1772,8 +1785,11 @@ Memory BIST
 
 Memory BIST runs March C- on all SRAMs in parallel at 115 MHz, through the
 SRAMs' own BIST ports, and reports a fail bit for each (Glockner-CEP
-interface, Memory test). One pass is 10 operations on each of 512 words, about
-5,120 cycles (45 us). Each partition's controller tests its map SRAM and
+interface, Memory test, which gives its length). One pass is 10 operations on
+each of 512 words, about 45 us. A bank's controller takes the SRAM's write
+port at the start and its read port only from the first read, in March
+element 1, so that bank reads issued before the mode rose still reach the
+macro. Each partition's controller tests its map SRAM and
 answers the top over the link. The top's sequencer in the north band drives
 the bank SRAMs, and the compares sit beside the banks. BIST must pass on all
 SRAMs in simulation of the final netlist.
@@ -1828,8 +1844,8 @@ after each reset is asserted, before any clock edge: the ready outputs,
        cut, accumulation goes on, a READOUT during the reset ends without a
        frame, and the next READOUT gives a whole frame.
    * - ``mbist``
-     - March C- on every SRAM: ``mbist_done`` 5,120 to 5,128 cycles after
-       the start with clear fail bits, results cleared at once by a core
+     - March C- on every SRAM: ``mbist_done`` no later than Glockner-CEP
+       interface, Memory test, gives, with clear fail bits, results cleared at once by a core
        reset, and two tests cut by a core reset at cycles 1,880 and 4,400
        whose SRAM contents, read back through the banks and the maps, show
        the march's order and length.
