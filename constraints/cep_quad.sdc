@@ -31,9 +31,15 @@ foreach {cep_name cep_default} {CEP_CLK_PERIOD 8.70 CEP_RESET_NS 8.0} {
 set core_period $cep_setting(CEP_CLK_PERIOD)
 set reset_bound $cep_setting(CEP_RESET_NS)
 
+# timing models
+# The session that writes the hand-off models sets the Tcl variable
+# CEP_TIMING_MODEL to 1 and reads the layout mode otherwise.
+set timing_model [expr {[info exists ::CEP_TIMING_MODEL] && $::CEP_TIMING_MODEL}]
+
 # clocks
+set shift_period 40.0
 if {$cep_mode eq "shift"} {
-    set clk_period 40.0
+    set clk_period $shift_period
 } else {
     set clk_period $core_period
 }
@@ -56,7 +62,7 @@ switch $cep_mode {
         set_case_analysis 0 [get_ports mbist_mode]
     }
     shift {
-        # scan shift: the reset synchronizer is bypassed while scan_en is timed as an input
+        # scan shift: the reset synchronizer is bypassed
         set_case_analysis 1 [get_ports test_mode]
     }
     capture {
@@ -85,6 +91,11 @@ set core [at_mean_arrival clk]
 # port budgets
 # Each port that passes straight through the top gets the top's budget plus the
 # top's buffers and wire: 0.8 ns on the south edge, 2.0 ns from the north edge.
+# scan_en gets 10.0 ns in shift instead, where it is timed, because it reaches
+# this pin through the top's scan enable tree, which also feeds every scan flop
+# of the top and changes with each layout of the top: flat timing of the
+# routed top T7 put 6.3 ns between the top's port and this pin. That is
+# 10 + 10.0 = 20.0 ns of the 40 ns period, and 20 ns are left inside.
 if {$cep_mode eq "shift"} {
     set top_test_delay [expr {0.25 * $clk_period}]
     set patch_delay [expr {$top_test_delay + 0.8}]
@@ -95,6 +106,8 @@ if {$cep_mode eq "shift"} {
 set link_delay [expr {0.5 * $clk_period}]
 set scan_delay [expr {$top_test_delay + 0.8}]
 set test_delay [expr {$top_test_delay + 2.0}]
+set scan_en_shift_delay [expr {0.25 * $shift_period + 10.0}]
+set scan_en_delay [expr {$cep_mode eq "shift" ? $scan_en_shift_delay : $test_delay}]
 
 # patch stream
 set patch_inputs [get_ports {ev_valid ev_patch* ev_col* ev_row*}]
@@ -118,7 +131,8 @@ set_output_delay {*}$core -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # test controls
-set_input_delay {*}$core -max $test_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $test_delay [get_ports test_mode]
+set_input_delay {*}$core -max $scan_en_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 
 # asynchronous reset
@@ -141,10 +155,15 @@ if {$cep_mode eq "layout"} {
     }
 }
 
-# static test pins in the layout flow
-# test_mode and scan_en are held by case analysis in every mode but shift, where
-# scan_en is timed against the 40 ns tester clock. At the functional clocks their
-# setup is therefore not repaired by the flow; their hold paths still are.
-if {$cep_mode eq "layout"} {
-    set_false_path -setup -from [get_ports {test_mode scan_en}]
+# test pins in the layout flow
+# test_mode is held by case analysis in every mode, so its setup is not
+# repaired by the flow; its hold paths still are. scan_en is timed only in
+# shift, where it has the 40 ns period less its 20.0 ns input delay. The flow
+# holds it to those 20 ns from its input delay here by a maximum delay in
+# place of the functional period, so that repair builds its tree for the
+# requirement of shift. The timing models keep the setup arcs of both pins, so
+# that the top can time the settling that launch-on-capture needs.
+if {$cep_mode eq "layout" && !$timing_model} {
+    set_false_path -setup -from [get_ports test_mode]
+    set_max_delay [expr {$shift_period - $scan_en_shift_delay + $scan_en_delay}] -from [get_ports scan_en]
 }

@@ -33,11 +33,17 @@ set core_period $cep_setting(CEP_CLK_PERIOD)
 set crossing_bound $cep_setting(CEP_CROSSING_NS)
 set reset_bound $cep_setting(CEP_RESET_NS)
 
+# timing models
+# The session that writes the hand-off models sets the Tcl variable
+# CEP_TIMING_MODEL to 1 and reads the layout mode otherwise.
+set timing_model [expr {[info exists ::CEP_TIMING_MODEL] && $::CEP_TIMING_MODEL}]
+
 # clocks
 # In shift the tester drives both clock ports at 40 ns.
+set shift_period 40.0
 if {$cep_mode eq "shift"} {
-    set clk_period 40.0
-    set ro_period 40.0
+    set clk_period $shift_period
+    set ro_period $shift_period
     set ro_setup 0.26
 } else {
     set clk_period $core_period
@@ -69,12 +75,6 @@ switch $cep_mode {
     shift {
         # scan shift: the reset synchronizers are bypassed
         set_case_analysis 1 [get_ports test_mode]
-        # scan shift: the tester holds scan_en at 1 through the whole shift and
-        # changes it only between shift and capture, with the clocks stopped by
-        # the chip's clock controller. Held here, the flops take only their scan
-        # inputs, so no path crosses between the two asynchronous 40 ns clocks
-        # through scan_en or a functional input.
-        set_case_analysis 1 [get_ports scan_en]
     }
     capture {
         # scan capture: the reset synchronizers stay bypassed
@@ -168,8 +168,16 @@ set_output_delay {*}$readout -min 0.0 [get_ports "scan_out\[$ro_chain\]"]
 # the launch skew of the pointer registers, which -ignore_clock_latency does not
 # count: 8.0 ns leaves 0.70 ns of it at 8.70 ns, and the speed grade's 7.0 ns
 # leaves 1.0 ns at 8.00 ns.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ro_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ro_clk] -to [get_clocks clk]
+# The bound starts at each clock's registers, where every crossing starts.
+# scan_en has an input delay against both clocks, but its paths from one
+# clock's delay into the other clock's registers are no crossing: the pin
+# changes only between shift and capture with both clocks stopped, and each
+# register's enable settles against its own clock. In shift both clocks run
+# at 40 ns, so these paths get the same requirement as scan_en's own paths,
+# and the layout flow bounds all of scan_en's paths alike. A false path would
+# leave them with no bound between the clocks.
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ro_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock ro_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ro_clk]
 set_false_path -hold -from [get_clocks ro_clk] -to [get_clocks clk]
 
@@ -195,12 +203,18 @@ if {$cep_mode eq "layout"} {
     }
 }
 
-# static test pins in the layout flow
-# test_mode and scan_en are held by case analysis in every mode but shift, where
-# scan_en is timed against the 40 ns tester clock. At the functional clocks their
-# setup is therefore not repaired by the flow; their hold paths still are.
-if {$cep_mode eq "layout"} {
-    set_false_path -setup -from [get_ports {test_mode scan_en}]
+# test pins in the layout flow
+# test_mode is held by case analysis in every mode, so its setup is not
+# repaired by the flow; its hold paths still are. scan_en is timed only in
+# shift, where it has the 40 ns period less its 10 ns input delay. The flow
+# holds it to those 30 ns from its input delay against clk here (a little less
+# from its larger one against ro_clk) by a maximum delay in place of the
+# functional periods, so that repair builds its tree for the requirement of
+# shift. The timing models keep the setup arcs of both pins, so that the chip
+# can time the settling that launch-on-capture needs.
+if {$cep_mode eq "layout" && !$timing_model} {
+    set_false_path -setup -from [get_ports test_mode]
+    set_max_delay [expr {0.75 * $shift_period + $test_delay}] -from [get_ports scan_en]
 }
 
 # hold margin at the top's own inputs in the layout flow

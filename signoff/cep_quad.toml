@@ -69,9 +69,16 @@ input_ns = [0.0, 10.8]
 output_ns = [0.0, 10.8]
 
 [[timing.port]]
-name = ["scan_en", "test_mode"]
+name = ["test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 12.0]
+
+# scan_en in shift: the top's 10 ns and 10.0 ns for the top's scan enable tree
+# from its port to this pin
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = ["*"]
