@@ -102,6 +102,7 @@ export FLOW_HOME PDK_ROOT
 -include flow/power.mk
 -include flow/clock_table.mk
 -include flow/sram_pins.mk
+-include flow/scan_en.mk
 
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
@@ -226,7 +227,7 @@ stage_run = @mkdir -p build/signoff/stage; start=$$(date +%s); \
   echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(SIGNOFF_STAGES); \
   tail -n 3 build/signoff/stage/$(1).log
 
-.PHONY: signoff signoff-stages stage-layout-quad stage-signoff-quad stage-models-quad stage-layout-top stage-signoff-top \
+.PHONY: signoff signoff-stages stage-scan-en stage-layout-quad stage-signoff-quad stage-models-quad stage-layout-top stage-signoff-top \
   stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
 
 signoff:
@@ -234,7 +235,7 @@ signoff:
 	$(MAKE) --no-print-directory -j 3 signoff-stages
 	@cat $(SIGNOFF_STAGES); ! grep -v "exit 0$$" $(SIGNOFF_STAGES) | grep -q " exit "
 
-signoff-stages: $(GRADE_STAGES) stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff
+signoff-stages: $(GRADE_STAGES) stage-flat stage-grid stage-antenna stage-area stage-simulation stage-handoff stage-scan-en
 
 stage-layout-quad:
 	$(call stage_run,layout-quad,$(STAGE_MAKE) synth-quad && $(STAGE_MAKE) place-quad && $(STAGE_MAKE) views-quad)
@@ -275,6 +276,11 @@ stage-simulation: stage-layout-top
 
 stage-handoff: stage-signoff-quad stage-signoff-top
 	$(call stage_run,handoff,$(MAKE) -j 4 handoff)
+
+# scan_en in shift from its port to every scan-enable load, on sign-off's
+# netlist and parasitics of the top
+stage-scan-en: stage-signoff-top
+	$(call stage_run,scan-en-timing,$(STAGE_MAKE) scan-en-timing)
 
 # a speed grade's own checks: the periods and bounds of every mode as read,
 # the FIFO pointers' launch skew, the placed floorplan, scan and spare cells,
