@@ -490,9 +490,14 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Shift runs at 25 MHz
 ``scan_en`` at 1 and ``rst_n`` and ``ro_rst_n`` held at 1, because with the
 synchronizers bypassed a reset would clear the flops at once. A full load of
 the longest chain takes 484 shift cycles (19.36 us). The ``ro_clk`` chain is
-shifted by ``ro_clk`` alone. With ``scan_en`` held at 1 the flops take only
-their scan inputs, so no path crosses between the two clocks in shift, and
-the two shift clocks need no relation to each other.
+shifted by ``ro_clk`` alone. ``scan_en`` is timed in shift from its port,
+at 10 ns against each clock, to every scan-enable pin of the top and each
+partition's ``scan_en`` pin, which takes it at 20.0 ns. The hand-off timing
+models of both levels carry setup and hold arcs for ``scan_en`` and
+``test_mode``, so the chip can time the settling of ``scan_en`` before a
+capture. The two shift clocks need no relation to each other, because every
+path between them is a crossing with its own bound or a path of ``scan_en``
+that is also timed against the other clock.
 
 Sign-off times shift at 40 ns. The top's setup slack is +2.055 ns at the slow
 corner and its hold slack +0.065 ns at the fast corner (run R19), and the

@@ -295,7 +295,7 @@ Timing exceptions
    * - exception
      - reason
    * - ``clk`` and ``ro_clk`` asynchronous, every crossing bounded by
-       set_max_delay 8.0 ns (data path only)
+       set_max_delay 8.0 ns (data path only) from the registers of its clock
      - The clocks have no phase relation. The bound keeps the bits of a Gray
        pointer, and the FIFO entry it points at, within one period of the
        faster clock, so the reading side never sees a pointer ahead of its
@@ -418,7 +418,8 @@ Modes
      - 40 ns on both clock ports
      - ``test_mode`` 1
      - The scan chains and every port at 25% of the period. ``scan_en`` is
-       timed as an input, because it switches between shift and capture.
+       timed as an input against each clock at its own registers, because it
+       switches between shift and capture.
    * - capture
      - ``clk`` 8.70 ns, ``ro_clk`` 12.5 ns
      - ``test_mode`` 1, ``scan_en`` 0
@@ -970,11 +971,14 @@ levels, are derived again at 8.00 ns.
      - 4.00
      - Registered on both sides, so each side gets half the period.
    * - every port in shift
-     - 10, at the partition 10.8 (12.0 for ``scan_en`` and ``test_mode``),
-       links 20
+     - 10, at the partition 10.8 (12.0 for ``test_mode``, 20.0 for
+       ``scan_en``), links 20
      - unchanged
      - A quarter of 40 ns with the same allowances, and half of it on the
-       links.
+       links. ``scan_en`` reaches the partitions through the top's scan
+       enable tree, which also feeds every scan flop of the top, so it is
+       given 10.0 ns of the top's wiring: a routed trial of the top measured
+       7.10 ns from the port to a partition's pin at the slow corner.
    * - ``rst_n`` and ``ro_rst_n``
      - max delay 8.0
      - max delay 7.9
