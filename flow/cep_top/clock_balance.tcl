@@ -10,8 +10,11 @@ set slow $::env(BALANCE_SCENE)
 set scenes [list $slow $::env(HOLD_SCENE)]
 
 # Where the next stage goes: BALANCE_SPACING um from the head towards the
-# buffer that feeds it, or halfway when that is nearer. Stages that abut leave
-# nets too short for the router to keep on the trunk's layers.
+# buffer that feeds it. Where that buffer is nearer than twice the spacing,
+# the stage goes the spacing beyond the head instead, since stages closer than
+# that leave nets short enough for the router to take them off the trunk's
+# layers: halfway steps left stages 8 and 22 um apart, whose nets were routed
+# on Metal3 and failed the trunk check.
 proc step_toward { head driver } {
   set x [inst_um $head x]
   set y [inst_um $head y]
@@ -21,7 +24,10 @@ proc step_toward { head driver } {
   if { $distance < 1.0 } {
     return [list $x $y]
   }
-  set step [expr { min($::env(BALANCE_SPACING), $distance / 2.0) / $distance }]
+  set step [expr { $::env(BALANCE_SPACING) / $distance }]
+  if { $distance < 2.0 * $::env(BALANCE_SPACING) } {
+    set step [expr { -$step }]
+  }
   list [expr { $x + $dx * $step }] [expr { $y + $dy * $step }]
 }
 

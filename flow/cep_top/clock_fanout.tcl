@@ -1,8 +1,8 @@
 # Clock nets that the tree builder left over the fanout limit are split into
 # groups of CLOCK_FANOUT_LIMIT loads, each behind a buffer at its loads'
-# centre, and the tree is then balanced as in compact. With cells of up to
-# four times drive, the builder hangs up to 27 branches on a net that a trunk
-# buffer drives (trial P6).
+# centre, and the tree is then balanced. With cells of up to four times drive
+# (lp), the builder hangs up to 27 branches on a net that a trunk buffer drives
+# (trial P6), and with the stock cells it hung nine on a group tap.
 
 source $::env(FLOW_DIR)/cep_top/clock_common.tcl
 

@@ -37,7 +37,13 @@ export GRID_TOPMETAL2_OFFSET = 15.0
 export GRID_TOPMETAL2_SPACING = 2.0
 
 # clock tree
+# The tree builder can hang more than eight leaf buffers on a group tap (nine
+# on clk_tap2 with the repaired RTL), which breaks the fanout limit, so such
+# nets are split behind buffers before the balance, as in lp.
 export PRE_CTS_TCL = $(FLOW_DIR)/cep_top/compact/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cep_top/clock_fanout.tcl
+export CLOCK_FANOUT_LIMIT = 8
+export CLOCK_FANOUT_BUFFER = sg13g2_buf_8
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/cep_top/compact/strips.tcl

@@ -33,11 +33,11 @@ export CTS_LOCAL_ARGS = -sink_clustering_size 8 -max_skew $(CLOCK_MAX_SKEW) -app
   -sink_buffer_max_cap_derate 1.0 -buf_list {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
 # After the tree, clock nets over the fanout limit are split behind buffers,
-# then the tree is balanced (flow/cep_top/lp/clock_fanout.tcl). The balance's
+# then the tree is balanced (flow/cep_top/clock_fanout.tcl). The balance's
 # stages stand 60 um apart: with 40 um, as in compact, the first release run
 # of lp routed jogs of two stage nets on Metal2 and Metal3 and failed the
 # trunk check, while 60 um passed on the same placement and 30 um failed.
-export POST_CTS_TCL = $(FLOW_DIR)/cep_top/lp/clock_fanout.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cep_top/clock_fanout.tcl
 export CLOCK_FANOUT_LIMIT = 8
 export CLOCK_FANOUT_BUFFER = sg13g2_buf_8
 export BALANCE_SPACING = 60
