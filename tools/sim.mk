@@ -205,3 +205,24 @@ bench-eco-unpatched: eco-unpatched
 	test $$flag_misses -gt 0 -a $$other_errors -eq 0 || status=1; \
 	echo "bench-eco-unpatched: $$flag_misses T2 without bit 30, $$other_errors other errors, exit $$status, log in $$dir"; \
 	exit $$status
+
+# The tests of the memory test and reset repairs on the RTL before them, from
+# the copy that make eco-unrepaired builds. Each must fail there with an ERROR
+# line, so the target passes only when all three runs fail.
+UNREPAIRED_TESTS := mbist_reset_held mbist_readout_pause mbist_reset_streams
+UNREPAIRED_DIR ?= $(SIM_DIR)/unrepaired
+
+.PHONY: bench-unrepaired
+bench-unrepaired: eco-unrepaired
+	@set -u; dir=$(UNREPAIRED_DIR); status=0; mkdir -p $$dir; \
+	files=$$($(PYTHON) -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	  $(UNREPAIRED)/designs/cep_top.json $(UNREPAIRED)); \
+	for test in $(UNREPAIRED_TESTS); do \
+	  $(SIM_RUN) --top cep_tb $(KIT_MODELS) $$files $(UNREPAIRED)/tb/cep_tb.sv +test=$$test > $$dir/$$test.log 2>&1; \
+	  if grep -q "^BENCH FAIL" $$dir/$$test.log && grep -q "^ERROR" $$dir/$$test.log; then \
+	    echo "$$test: fails before the repairs: $$(grep -m 1 "^ERROR" $$dir/$$test.log)"; \
+	  else \
+	    echo "$$test: did not fail before the repairs"; status=1; \
+	  fi; \
+	done; \
+	echo "bench-unrepaired: exit $$status, logs in $$dir"; exit $$status
