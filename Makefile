@@ -107,7 +107,7 @@ export FLOW_HOME PDK_ROOT
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
 # test command of the README
-test: model-test model-test-eco bench-quad bench-top
+test: model-test model-test-eco bench-quad bench-top bench-unrepaired
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -124,11 +124,12 @@ bench-top: eco-source
 mutants: mutants-quad mutants-top
 
 # testbench and model of the design
-# The locked testbench stays as it is: its patch in eco/ (the map error flag)
-# is applied with the model's patch to a copy in the build folder, which every
-# bench reads. A patch that does not apply exactly stops the build. The RTL
-# holds the map error flag itself, so eco/rtl.patch is no longer applied.
-ECO_PATCHES := eco/model.patch eco/tb.patch
+# The locked testbench stays as it is: its patches in eco/ (the map error flag,
+# then the tests of the memory test and reset repairs) are applied with the
+# model's patch to a copy in the build folder, which every bench reads. A
+# patch that does not apply exactly stops the build. The RTL holds the map
+# error flag itself, so eco/rtl.patch is no longer applied.
+ECO_PATCHES := eco/model.patch eco/tb.patch eco/tb_repair.patch
 ECO_INPUTS := $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
 
 # The model's case files are generated from the model, so they are copied and
@@ -173,6 +174,19 @@ eco-unpatched: $(ECO_UNPATCHED)/patched
 
 $(ECO_UNPATCHED)/patched: $(ECO_PATCHES) $(ECO_INPUTS)
 	$(call eco_copy,$(ECO_UNPATCHED),$(filter-out eco/rtl.patch,$(ECO_PATCHES)))
+
+# the RTL before the memory test and reset repairs, from the commit that
+# folded release 1.3's flag into rtl/, with today's testbench and model, on
+# which the repairs' tests must fail (make bench-unrepaired)
+UNREPAIRED_COMMIT := 1e043ba
+UNREPAIRED := build/eco/unrepaired
+.PHONY: eco-unrepaired
+eco-unrepaired: $(UNREPAIRED)/patched
+
+$(UNREPAIRED)/patched: $(ECO_PATCHES) $(ECO_INPUTS)
+	$(call eco_copy,$(UNREPAIRED),$(ECO_PATCHES))
+	rm -rf $(UNREPAIRED)/rtl
+	git archive $(UNREPAIRED_COMMIT) rtl designs/cep_top.json | tar -x -C $(UNREPAIRED)
 
 # early sign-off: the partition on its placed DEF, the top on its netlist
 QUAD_PLACED_DEF := build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/3_place.odb.def

@@ -62,7 +62,7 @@
       "+test=back_to_back",
       "+test=core_reset",
       "+test=readout_reset",
-      "+test=mbist",
+      "+test=mbist,mbist_reset_held,mbist_readout_pause,mbist_reset_streams",
       "+test=host_errors,map_error",
       "+test=subpixel"
     ]
