@@ -75,3 +75,9 @@ export SPARE_TIE_MAX_CAP = 0.3
 # early side keeps its coupling: with none, hold at the slow corner read
 # -0.48 ns on the repair's own extraction and its repair did not converge.
 export ECO_COUPLING = slow 2 1
+# Hold is repaired to 0.075 ns on the repair's own view, for the goal of
+# +0.05 ns at the fast corner: with the common target of 0, the first build
+# from the repaired RTL ended its repair at +0.061 ns and sign-off read
+# +0.037 ns (a scan path into u_host.map_valid).
+export ECO_HOLD_TARGET = 0.075
+export ECO_HOLD_MARGIN = 0.075
