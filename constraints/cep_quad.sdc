@@ -161,9 +161,12 @@ if {$cep_mode eq "layout"} {
 # shift, where it has the 40 ns period less its 20.0 ns input delay. The flow
 # holds it to those 20 ns from its input delay here by a maximum delay in
 # place of the functional period, so that repair builds its tree for the
-# requirement of shift. The timing models keep the setup arcs of both pins, so
-# that the top can time the settling that launch-on-capture needs.
-if {$cep_mode eq "layout" && !$timing_model} {
+# requirement of shift. The timing models keep scan_en's setup arc, so that the
+# top can time the settling that launch-on-capture needs, and test_mode's
+# false path, since test_mode never switches between shift and capture.
+if {$cep_mode eq "layout"} {
     set_false_path -setup -from [get_ports test_mode]
+}
+if {$cep_mode eq "layout" && !$timing_model} {
     set_max_delay [expr {$shift_period - $scan_en_shift_delay + $scan_en_delay}] -from [get_ports scan_en]
 }

@@ -168,16 +168,23 @@ set_output_delay {*}$readout -min 0.0 [get_ports "scan_out\[$ro_chain\]"]
 # the launch skew of the pointer registers, which -ignore_clock_latency does not
 # count: 8.0 ns leaves 0.70 ns of it at 8.70 ns, and the speed grade's 7.0 ns
 # leaves 1.0 ns at 8.00 ns.
-# The bound starts at each clock's registers, where every crossing starts.
-# scan_en has an input delay against both clocks, but its paths from one
-# clock's delay into the other clock's registers are no crossing: the pin
-# changes only between shift and capture with both clocks stopped, and each
-# register's enable settles against its own clock. In shift both clocks run
-# at 40 ns, so these paths get the same requirement as scan_en's own paths,
-# and the layout flow bounds all of scan_en's paths alike. A false path would
-# leave them with no bound between the clocks.
-set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ro_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock ro_clk] -to [get_clocks clk]
+# In shift the bound starts at each clock's registers, where every crossing
+# starts. scan_en has an input delay against both clocks there, but its paths
+# from one clock's delay into the other clock's registers are no crossing: the
+# pin changes only between shift and capture with both clocks stopped, and
+# each register's enable settles against its own clock. Both clocks run at
+# 40 ns in shift, so these paths get the same requirement as scan_en's own
+# paths. A false path would leave them with no bound between the clocks. The
+# other modes, the layout flow and the timing models keep the bound between
+# the clocks themselves: a timing model, which has no registers, read
+# host_ready 0.44 ns later than the routed top with the bound from registers.
+if {$cep_mode eq "shift"} {
+    set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ro_clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock ro_clk] -to [get_clocks clk]
+} else {
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ro_clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ro_clk] -to [get_clocks clk]
+}
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ro_clk]
 set_false_path -hold -from [get_clocks ro_clk] -to [get_clocks clk]
 
@@ -210,10 +217,13 @@ if {$cep_mode eq "layout"} {
 # holds it to those 30 ns from its input delay against clk here (a little less
 # from its larger one against ro_clk) by a maximum delay in place of the
 # functional periods, so that repair builds its tree for the requirement of
-# shift. The timing models keep the setup arcs of both pins, so that the chip
-# can time the settling that launch-on-capture needs.
-if {$cep_mode eq "layout" && !$timing_model} {
+# shift. The timing models keep scan_en's setup arc, so that the chip can time
+# the settling that launch-on-capture needs, and test_mode's false path, since
+# test_mode never switches between shift and capture.
+if {$cep_mode eq "layout"} {
     set_false_path -setup -from [get_ports test_mode]
+}
+if {$cep_mode eq "layout" && !$timing_model} {
     set_max_delay [expr {0.75 * $shift_period + $test_delay}] -from [get_ports scan_en]
 }
 

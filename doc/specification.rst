@@ -295,7 +295,8 @@ Timing exceptions
    * - exception
      - reason
    * - ``clk`` and ``ro_clk`` asynchronous, every crossing bounded by
-       set_max_delay 8.0 ns (data path only) from the registers of its clock
+       set_max_delay 8.0 ns (data path only), in shift from the registers
+       of its clock
      - The clocks have no phase relation. The bound keeps the bits of a Gray
        pointer, and the FIFO entry it points at, within one period of the
        faster clock, so the reading side never sees a pointer ahead of its

@@ -72,9 +72,8 @@ handoff_copy = mkdir -p $(@D) && cp $< $@.tmp && mv $@.tmp $@
 # which would count the clock port's driver into every arc. No mode is named,
 # so the test pins stay free as in the layout flow and each model holds the
 # scan paths beside the functional ones. CEP_TIMING_MODEL leaves out the layout
-# flow's own setup exceptions on test_mode and scan_en (a false path and a
-# maximum delay), so that both pins get setup arcs from their paths alone and
-# the chip can time scan_en's settling before a capture.
+# flow's maximum delay on scan_en, so that scan_en gets a setup arc from its
+# paths alone and the chip can time its settling before a capture.
 $(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	echo 'set ::CEP_TIMING_MODEL 1' > $@.tmp
