@@ -42,8 +42,15 @@ spare cells    ``spares.tsv``, both levels in one table
 model check    ``lib/model_check.txt``                           slow and fast
 =============  ================================================  ===============================
 
-Every figure names the run that made it. Run R19 is the routed ``cep_top`` and
-its whole sign-off run, and run Q17 the routed ``cep_quad`` and its own. Both
+Every figure names the run that made it. The block delivered since release
+1.6 is that of runs R27 (the routed ``cep_top`` and its whole sign-off run)
+and Q25 (the routed ``cep_quad`` and its own), one ``make signoff`` of commit
+5497a67, which ended in SIGNOFF PASS at both levels with every check of the
+project passing on the same outputs (``runs/repairs.rst``). The sections Port
+budgets, Memory BIST and Scan give R27's figures where they name it, and every
+other table and figure below is still that of release 1.2's runs, not printed
+again from R27 and Q25. Run R19 is the routed ``cep_top`` and its
+whole sign-off run, and run Q17 the routed ``cep_quad`` and its own. Both
 come from one ``make signoff`` of commit af2d026, the release candidate of
 release 1.2, which also ran flat timing across the hierarchy, the merged
 supply grid, electromigration, the scan flush, the memory test on the final
@@ -440,26 +447,26 @@ may change at the earliest when the block's registers see the clock edge.
 The reset inputs have no budget. They are asynchronous, and each is bounded
 by set_max_delay 8.0 ns from its port, with no hold check.
 
-The mode pins below are held by case analysis, and each must stay at its
-value through the mode.
+The mode pins below are held by case analysis where the table gives a value,
+and each must stay at its value through the mode.
 
 ==========  ====  =======  =====  =====
 port        func  capture  mbist  shift
 ==========  ====  =======  =====  =====
 mbist_mode  0     timed    1      timed
-scan_en     0     0        0      1
+scan_en     0     0        0      timed
 test_mode   0     1        0      1
 ==========  ====  =======  =====  =====
 
-Generated, ``--section budgets``, from the constraints as sign-off run R19
+Generated, ``--section budgets``, from the constraints as sign-off run R27
 read them at the slow corner.
 
 Capture keeps the functional budgets, although the tester holds the inputs and
-masks the outputs. In run R19 the worst setup slack is +1.506 ns in the
-functional, capture and memory test modes and +2.055 ns in shift, both at the
-slow corner, and the worst hold slack +0.065 ns at the fast corner in every
-mode. The worst setup path runs from ``host_valid`` to
-``u_host.run$_DFFE_PN0P_``.
+masks the outputs. In run R27 the worst setup slack is +1.147 ns in the
+functional, capture and memory test modes and +1.471 ns in shift, both at the
+slow corner, and the worst hold slack +0.066 ns at the fast corner in every
+mode. The worst setup path runs from ``host_valid`` to the clock gate
+``u_host.u_window_gate``, and in shift from ``rst_n`` to ``u_quad0/rst_n``.
 
 Scan
 ----
@@ -499,9 +506,8 @@ capture. The two shift clocks need no relation to each other, because every
 path between them is a crossing with its own bound or a path of ``scan_en``
 that is also timed against the other clock.
 
-Sign-off times shift at 40 ns. The top's setup slack is +2.055 ns at the slow
-corner and its hold slack +0.065 ns at the fast corner (run R19), and the
-partition's +2.487 ns and +0.084 ns (run Q17). Capture is launch-on-capture at
+Sign-off times shift at 40 ns. The top's setup slack is +1.471 ns at the slow
+corner and its hold slack +0.066 ns at the fast corner (run R27). Capture is launch-on-capture at
 the functional clocks with ``scan_en`` at 0, and the launch and capture pulses
 come from the chip's clock controller. In capture the paths between ``clk``
 and ``ro_clk`` are timed only as asynchronous crossings, so a pattern must not
@@ -786,8 +792,9 @@ empty. What the block's figures leave out or only estimate is listed here.
      - Short resets were simulated on the RTL and on the final netlist without
        delays only.
    * - ``mbist_mode`` ahead of ``mbist_start``
-     - four cycles before ``mbist_start`` simulated
-     - A shorter interval was not simulated.
+     - four cycles, one cycle and the same cycle simulated, the last two
+       over a paused frame
+     - Other intervals over a paused frame were not simulated.
 
 Speed grade: 125 MHz
 --------------------

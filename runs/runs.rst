@@ -95,6 +95,14 @@ G10    cep_top   release     +0.598     0         +0.062     8         0, 0   2,
 Q21    cep_quad  sign-off    +1.907     0         +0.084     0         0, 0   646.08 x 559.44       Speed grade g125
 R23    cep_top   sign-off    +1.506     0         +0.065     24        0, 0   2,763.36 x 1,772.82   Speed grade g125
 E6     cep_top   sign-off    +1.505     0         +0.065     --        0, 0   2,763.36 x 1,772.82   Speed grade g125
+M3     cep_quad  sign-off    +2.008     0         +0.076     0         0, 0   646.08 x 559.44       Memory test and reset repairs
+M4     cep_top   sign-off    +0.893     0         +0.064     --        0, 0   2,763.36 x 1,772.82   Memory test and reset repairs
+M8     cep_top   sign-off    +1.176     0         +0.063     --        --     2,763.36 x 1,772.82   Memory test and reset repairs
+M9     cep_quad  sign-off    +1.927     0         +0.089     0         0, 0   646.08 x 559.44       Memory test and reset repairs
+M9     cep_top   sign-off    +0.842     0         +0.037     --        0, 0   2,763.36 x 1,772.82   Memory test and reset repairs
+M10    cep_top   sign-off    +1.200     0         +0.074     --        0, 0   2,763.36 x 1,772.82   Memory test and reset repairs
+Q25    cep_quad  sign-off    +1.927     0         +0.089     0         0, 0   646.08 x 559.44       Memory test and reset repairs
+R27    cep_top   sign-off    +1.147     0         +0.066     --        0, 0   2,763.36 x 1,772.82   Memory test and reset repairs
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -213,3 +221,13 @@ checkouts of the same commit, both with their records held to the committed
 figures (``SIGNOFF_RECORD=``). Q24 and R26 ended in SIGNOFF PASS with 30
 and 31 checks, every recorded figure held, and both GDS equal to their
 committed layer tables (35 and 39 layers).
+
+M1 to M8 are the trials of release 1.6 on the repaired RTL (record Memory
+test, reset and scan_en repairs): M3 is a partition sign-off run while its
+shift constraints were being edited, M4 the top's first layout and sign-off
+(failed on one clock pin over the fanout limit), and M8 the top with the split
+and the balance's spacing, judged by sign-off's slack, electrical and clock
+checks alone. M9 is the first ``make signoff`` of the repaired design, from
+a clean checkout of 2582d68 outside the project's folder (no lock compared),
+and M10 its top laid out again from placement. Q25 and R27 are release 1.6, one ``make signoff`` from a clean
+checkout of commit 5497a67.

@@ -31,19 +31,19 @@ cep_quad-compact,bench_peak_busy_to_ns,161886
 cep_quad-compact,bench_peak_events_per_cycle,4
 cep_quad-compact,bench_shared_bank_events_per_cycle,1
 cep_quad-compact,bench_sustained_events_per_cycle,4
-cep_quad-compact,cell_area_um2,163940
+cep_quad-compact,cell_area_um2,167143
 cep_quad-compact,core_area_um2,346449
 cep_quad-compact,die_area_um2,361443
 cep_quad-compact,excepted_endpoints,6076
 cep_quad-compact,exceptions,11
-cep_quad-compact,hold_slack_ns,0.084326
+cep_quad-compact,hold_slack_ns,0.089068
 cep_quad-compact,max_delays_ns,8
 cep_quad-compact,period_ns,8.7
-cep_quad-compact,power_mw,14.2942
-cep_quad-compact,setup_slack_ns,1.90665
-cep_quad-compact,synth_cells,6758
-cep_quad-compact,timed_endpoints,20306
-cep_quad-compact,wire_length_um,350890
+cep_quad-compact,power_mw,14.5442
+cep_quad-compact,setup_slack_ns,1.92706
+cep_quad-compact,synth_cells,6904
+cep_quad-compact,timed_endpoints,20314
+cep_quad-compact,wire_length_um,352922
 cep_quad-g125,aspect,1.15487
 cep_quad-g125,bench_column_events_per_cycle,2
 cep_quad-g125,bench_cycles,25462
@@ -122,19 +122,19 @@ cep_top-compact,bench_peak_busy_to_ns,161886
 cep_top-compact,bench_peak_events_per_cycle,4
 cep_top-compact,bench_shared_bank_events_per_cycle,1
 cep_top-compact,bench_sustained_events_per_cycle,4
-cep_top-compact,cell_area_um2,601660
+cep_top-compact,cell_area_um2,617636
 cep_top-compact,core_area_um2,4.60277e+06
 cep_top-compact,die_area_um2,4.89894e+06
-cep_top-compact,excepted_endpoints,24036
-cep_top-compact,exceptions,16
-cep_top-compact,hold_slack_ns,0.065138
+cep_top-compact,excepted_endpoints,30215
+cep_top-compact,exceptions,17
+cep_top-compact,hold_slack_ns,0.065983
 cep_top-compact,max_delays_ns,8
 cep_top-compact,period_ns,8.7
-cep_top-compact,power_mw,106.249
-cep_top-compact,setup_slack_ns,1.50637
-cep_top-compact,synth_cells,16849
-cep_top-compact,timed_endpoints,80628
-cep_top-compact,wire_length_um,2.70323e+06
+cep_top-compact,power_mw,107.927
+cep_top-compact,setup_slack_ns,1.1467
+cep_top-compact,synth_cells,16795
+cep_top-compact,timed_endpoints,86885
+cep_top-compact,wire_length_um,2.94254e+06
 cep_top-eco,aspect,1.55874
 cep_top-eco,bench_column_events_per_cycle,2
 cep_top-eco,bench_cycles,24946
