@@ -217,7 +217,7 @@ current density per cut                       21.89% (VSS TopMetal2)            
 current density per square micron of cut      48.56% (VDD Via4, ``u_quad3``)      48.05%
 scan_en in shift, 6,203 loads                 setup +14.251 ns, hold +0.686 ns    not timed
 SRAM pin groups at ``clk`` edges              172 of 172 (12 SRAMs)               0 of 172 (synthesized netlists)
-hand-off model check                          16 figures, largest 0.3 ps          2.2 ps
+hand-off model check                          16 figures, largest 0.9 ps          2.2 ps
 ============================================  ==================================  ==================================
 
 The memory test ran on the final netlists of both levels with 5,128 cycles

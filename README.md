@@ -11,20 +11,93 @@ readout stream.
 
 <img src="doc/images/cep_top_compact_routed.png" width="560" alt="cep_top, compact outline, routed: the four partitions along the south edge, bank rows A and B facing the strip between them, row C back to back with row B, the side area to the west, the TopMetal2 straps across the die">
 
-The block comes in two outlines built from the same RTL, constraints and
-scripts. `compact` (release 1.2, the default) stands the eight banks in three
-rows over a narrower partition row, carries spare cells in both levels for a
-later metal-only change, and sizes its supply vias for both readings of a cut
-layer's current limit. `base` is release 1.1's outline, kept buildable
-unchanged (`make signoff VARIANT=base`). `g125` (release 1.4) is a speed grade
-of `compact` with the core clock at 8.00 ns (125 MHz): release 1.2's
-partition, signed off again at 8.00 ns, under a new top built from release
-1.3's function (`make signoff VARIANT=g125`). `lp` (release 1.5) is a
-power-recovered implementation of `compact` with release 1.3's function at
-the specification's clocks, both levels laid out again
-(`make signoff VARIANT=lp`).
+The block comes in two outlines. `compact` (the default) stands the eight
+banks in three rows over a narrower partition row, carries spare cells in
+both levels for a later metal-only change, and sizes its supply vias for both
+readings of a cut layer's current limit. Since release 1.6 it is built from
+the repaired RTL, which holds release 1.3's map error flag. `base` is release
+1.1's outline, and `g125` (release 1.4, the core clock at 8.00 ns) and `lp`
+(release 1.5, power recovered) are implementations of release 1.3's function.
+Those three do not carry release 1.6's repairs: they are built at commit
+`363badc` (`make signoff VARIANT=base`, `g125` or `lp` there), and this
+commit's Makefile stops on them.
 
-Both levels of `compact` are signed off. Release 1.2 is commit `af2d026`: one
+## Release 1.6: memory test, reset and scan_en repairs
+
+Release 1.6 mends five faults of the compact design with release 1.3's
+function and lays out both levels of `compact` again from the repaired RTL.
+Only `compact` carries the repairs. `base`, `g125` and `lp` keep their
+releases' RTL and layouts and are built at commit `363badc`, where
+`make signoff VARIANT=...` and release 1.3's metal-only change of release
+1.2's top (`make signoff` with `stage-eco-checks`, `eco/rtl.patch`,
+`flow/map_error*.mk`, `signoff/cep_top-eco.toml`, `make eco-checks`,
+`make bench-eco-unpatched`) still run. At this commit the Makefile stops on
+those variants, and the change's scripts and patches stay in the tree
+outside the build and CI.
+
+- The RTL holds the map error flag itself (`eco/rtl.patch` folded in), and
+  the benches read the locked testbench with its release 1.3 patch and a
+  further patch, `eco/tb_repair.patch`, that adds the repairs' tests.
+- `mbist_start` held at 1 through a core reset no longer starts a test, and a
+  start rising one cycle after `rst_n` rises still does (test
+  `mbist_reset_held`).
+- A memory test started with `mbist_mode`, or a cycle after it, no longer puts
+  a stale word into a paused frame: a bank's BIST takes the SRAM's read port
+  only from its first read (test `mbist_readout_pause`). The test keeps its
+  5,128 cycles.
+- The event and host streams stay held through a core reset in memory test
+  mode (test `mbist_reset_streams`).
+- Every register at an SRAM pin changes only at `clk` edges: the banks, the
+  map read stages and the BIST controllers take a reset that asserts and
+  releases at `clk` edges (`cep_sram_reset`), checked on the final netlists
+  of both levels by `make sram-pins`.
+- `scan_en` is timed in shift at the top from its port to every scan-enable
+  pin against each clock, the hand-off models carry its setup arc, and the
+  partition takes it at 20.0 ns of 40 ns (the top's 10 ns and 10.0 ns for its
+  tree), checked by `make scan-en-timing`.
+
+Each test failed before the repair: `make bench-unrepaired` runs the three
+bench tests on the RTL of `1e043ba` and passes only when each fails there,
+the SRAM pin check failed all 12 SRAMs of the old netlists, and the scan_en
+check timed none of the old top's loads (`runs/repairs.rst`). The layout
+needed these changes, each with its cause recorded there: the partition keeps
+its 144 rows (starting density 56.5%), spare flops take the reset that most
+flops share, the top's clock nets over the fanout limit are split and the
+balance's stages never stand closer than their spacing, the top's late repair
+aims at 0.075 ns of hold, and the crossing bound starts at the registers only
+in shift, so that the hand-off models match the routed top.
+
+One `make signoff` in a clean checkout of commit `5497a67` with a new empty
+build folder built both levels from the RTL, every stage ending with exit 0
+in 36 minutes, and ended in `SIGNOFF PASS cep_quad-compact: 29 passed` (run
+Q25) and `SIGNOFF PASS cep_top-compact: 30 passed` (run R27), with every one
+of the project's own checks passing on the same outputs (scan flush, reset
+check, memory test with 12 faults, SRAM pins, scan_en timing, flat timing and
+its crosstalk bound in every mode, both levels' grids and the merged grid,
+antenna rules, minimum area, hand-off with its model check). `signoff/pending`
+holds only lp's two power goals of release 1.5. The release runs
+(`--release`) of Q25 and R27 were not made. The records are
+`runs/repairs.rst` and `runs/runs.rst`.
+
+| figure | required | release 1.6 (`compact`) | run |
+|---|---|---|---|
+| die of the top | at most 4,900,000 um2 at 1.55:1 to 1.65:1 | 2,763.36 x 1,772.82 um, 4,898,940 um2, 1.559:1 | R27 (`goals`) |
+| die of the partition | at most 362,500 um2, 56% starting density | 646.08 x 559.44 um, 361,443 um2; 144 rows, starting density 56.5% | Q25 (`goals`) |
+| peak workload and uniform rate | 4.0 and 3.5 events a cycle | 4.0 and 4.0 | R27 (bench) |
+| setup at the slow corner, 5% OCV | met | partition +1.927 ns, top +1.147 ns; flat +1.308 ns (func, mbist), +0.270 ns (shift, capture, on `rst_n`) | Q25, R27, `make flat-timing` |
+| hold | met; top at least +0.05 ns at the fast corner | partition +0.089 ns, top +0.066 ns, flat +0.066 ns | Q25, R27 |
+| crosstalk bound (coupling x2 late, x0 early) | at or above 0 | setup +0.453 ns (func, mbist), +0.069 ns (shift, capture), hold +0.022 ns | R27, `make flat-crosstalk` |
+| `scan_en` in shift | timed at every load | 6,203 loads (302 clock gates, 5,897 scan flops, 4 partition pins), setup +14.251 ns, hold +0.686 ns at the fast corner | R27, `make scan-en-timing` |
+| SRAM pins at `clk` edges | every SRAM | 172 of 172 pin groups of the 12 SRAMs | R27, Q25 (`make sram-pins`) |
+| memory BIST on the final netlists | passes | 5,128 cycles, each of 12 forced faults raises its own fail bit alone | `make mbist-gate` |
+| power at the peak workload | (input to IR and EM) | 107.93 mW at 25 C in sign-off, partition 14.544 mW; 110.17 mW with leakage bounded at 125 C | R27, Q25, `make hot-power` |
+| static IR drop at 1.25 x peak | 2% merged | 0.998% (VSS, `u_quad1`); partition's own grid 0.043%, top's 0.831% | `make merged-grid em-quad em-top` |
+| current density at 1.25 x peak | under 60% of the DC limit | merged 21.89% per cut (VSS TopMetal2), 48.56% per square micron of cut (VDD Via4 at `u_quad3`), which binds | `make merged-grid` |
+| hand-off models | within 25 ps of the routed levels | 16 figures, largest difference 0.9 ps; `scan_en` with setup and hold arcs | `make handoff-check` |
+
+## Release 1.2: compact outline
+
+Release 1.2 is commit `af2d026`: one
 `make signoff` in a clean checkout of it built both levels from the RTL and
 ended in `SIGNOFF PASS cep_quad-compact` (run Q17, 29 checks) and
 `SIGNOFF PASS cep_top-compact` (run R19, 30 checks), with every one of the
@@ -252,11 +325,12 @@ spare modules used.
 | new bench cases | pass on the patched RTL, fail on the frozen one | bench 16 of 16 with `map_error`; on the frozen RTL the map error cases fail on T2 bit 30 alone | E4, `make bench-eco-unpatched` (`runs/eco_bench.rst`) |
 | coverage and mutants | sign-off bars | lines 99.4%, branches 99.0%; mutants 28 of 30 (survivors 12 and 27, as release 1.2's) | E4 |
 
-## Targets and results
+## Targets and results of release 1.2
 
 Every figure is that of `compact` from release 1.2's `make signoff` (Q17 for
 the partition, R19 for the top, and the project's own checks of the same run)
-unless the row names another run; the run records are in `runs/` and the
+unless the row names another run. Release 1.6's figures are in its own
+section above; the run records are in `runs/` and the
 table of runs is `runs/runs.rst`.
 
 | target | required | `compact` (release 1.2) | run |
@@ -283,12 +357,44 @@ setup +1.891 ns (partition) and +1.691 ns (top), hold +0.090 ns and +0.064 ns;
 density 22.19% per cut (99.81% per square micron of cut, listed and not judged
 for `base`). The runs are Q12 and R14, and Q16 and R18.
 
-`N_BANKS` is 8. RTL freeze: the RTL is frozen at commit `3f7db6e`, and no RTL
-change was made after it. The testbench is locked.
+`N_BANKS` is 8. RTL freeze: the RTL was frozen at commit `3f7db6e` for
+releases 1.1 to 1.5, whose later function stood as patches in `eco/`.
+Release 1.6 changes it: commit `1e043ba` folds release 1.3's patch into
+`rtl/`, and `75fdcbf` holds the repairs. The testbench is locked, and its
+patches stand in `eco/`.
 
 ## Closed and open
 
-Closed: the specification (`doc/specification.rst`, with the compact outline
+Closed in release 1.6: the five repairs in the RTL and the constraints with
+their tests in `eco/tb_repair.patch`, `make bench-unrepaired`, the SRAM pin
+check (`make sram-pins`) and the scan_en timing check (`make
+scan-en-timing`), each seen to fail before its repair; the map error flag in
+`rtl/`; both levels of `compact` laid out again and signed off (Q25, R27);
+the documents' rules on the memory test, the resets, the host stream and the
+readout that the RTL bears out (`doc/interface.rst`).
+
+Open in release 1.6:
+
+- The release runs (`signoff run signoff/NAME.toml --release`) of Q25 and
+  R27 were not made.
+- `base`, `g125` and `lp` do not carry the repairs; they are built at
+  `363badc`. lp's two power goals stay in `signoff/pending`.
+- The locked testbench fails `ro_valid` at 1 more than four `clk` cycles into
+  memory test mode, while the interface lets the readout side send the word
+  on its outputs and up to three more at its first `ro_clk` edges. An RTL that
+  did so at any phase would fail it, so `mbist_readout_pause` picks mode edges
+  at which the present readout side stops in time; a changed readout pipeline
+  could leave that test passing without a bank read in flight.
+- The SRAM pin check is structural: no timed simulation of the final netlists
+  with a reset asserted between edges was made.
+- Flat setup in shift and capture fell from +0.910 to +0.270 ns (on `rst_n`
+  through the reset bypass, within its 8.0 ns bound), and the crosstalk bound
+  leaves +0.069 ns there.
+- The integration notes' generated tables (pins, clocks, budgets, scan, edges,
+  outline, taps) are still those of runs R19 and Q17; they were not generated
+  again from R27 and Q25.
+
+Closed before release 1.6: the specification (`doc/specification.rst`, with the compact outline
 derived in its section Compact outline), the interface (`doc/interface.rst`),
 the design review table with the compact outline's findings
 (`doc/design_review.rst`), the integration notes for the chip team
@@ -492,19 +598,21 @@ The test command is
 
     make test
 
-which runs the reference model's tests and `signoff run --only
-lock,design,bench,coverage` at both levels, release 1.3's patched model
-tests and the lock, design and bench of `cep_top-eco`, and the lock, design
-and bench of the speed grade's top `cep_top-g125` at 8.00 ns, and the lock
-check of both lp configurations. `.ci/run` calls it, then runs the mutants,
-synthesizes and places the partition through placement, checks the placed
-floorplan and scan chains (`scripts/check_floorplan.py`), proves the
-partition's netlist equal to its RTL, and runs `signoff run --early` on both
-levels.
+which runs the reference model's tests and the patched model's, `signoff run
+--only lock,design,bench,coverage` at both levels on the patched testbench,
+and `make bench-unrepaired`, on whose RTL before the repairs the three new
+tests must fail. `.ci/run` calls it, then runs the mutants, synthesizes and
+places the partition through placement, checks the placed floorplan and scan
+chains (`scripts/check_floorplan.py`), proves the partition's netlist equal
+to its RTL, runs the SRAM pin check on the synthesized netlists and on a bad
+netlist that it must fail, and runs `signoff run --early` on both levels.
 
 | target | does |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS, both whole sign-off runs and the project's own checks, and for `compact` release 1.3's change, its sign-off (`cep_top-eco`) and its own checks, side by side where they can run so; stage times in `build/signoff/stages.txt` |
+| `make signoff` | every level of `compact` from a clean checkout to GDS, both whole sign-off runs and the project's own checks, side by side where they can run so; stage times in `build/signoff/stages.txt` |
+| `make sram-pins sram-pins-synth sram-pins-bad` | every SRAM input pin traced to flops that change only at `clk` edges, on the final or synthesized netlists of both levels, and on a bad netlist that must fail |
+| `make scan-en-timing` | `scan_en` in shift from its port to every scan-enable pin of the top and the partitions, setup and hold, on sign-off's netlist and parasitics |
+| `make bench-unrepaired` | the three tests of the repairs on the RTL before them (commit `1e043ba`), where each must fail |
 | `make synth-quad synth-top` | synthesis of each level |
 | `make place-quad abstract-quad place-top` | floorplan to placement, the partition's views, then the top (which needs the partition's sign-off and models) |
 | `make check-quad check-top` | floorplan and scan targets of the placed design, spare cells included |
@@ -524,7 +632,15 @@ levels.
 | `make handoff handoff-check` | the hand-off views, the spare cell table and their manifest, and the models against the routed databases |
 | `make picture-routed picture-routed-quad` | the routed pictures in `doc/images` |
 | `make rate` | the crossbar rate table of the cycle model |
-| `make eco-source synth-eco` | release 1.3's RTL, model and testbench patches of `eco/` applied to a copy in `build/eco/source`, and synthesis of the patched top with the top's own script |
+| `make eco-source` | the model and testbench patches of `eco/` applied to a copy in `build/eco/source`, which every bench reads |
+
+The targets of release 1.3's metal-only change and of `g125` and `lp` below
+run at commit `363badc`, where `eco/rtl.patch` is still applied to the frozen
+RTL; at this commit they are outside the build and CI.
+
+| target | does |
+|---|---|
+| `make synth-eco` | synthesis of the patched top with the top's own script |
 | `make model-test-eco bench-eco eco-unpatched` | the patched model's tests, the patched bench of `cep_top-eco` (lock, design and bench), and a second copy with the model and bench patches alone, on which the new cases must fail |
 | `make map-error-top map-error-timing` | the metal-only change of the compact top (flow variant `compact_eco`, from a copy of the compact top's final database), then the flag's paths before and after it in every mode at the slow and fast corners |
 | `make map-error-spares picture-map-error` | the spare check of the changed top with its used spares listed, and the picture of the change |
@@ -537,7 +653,7 @@ levels.
 | `make grade-checks VARIANT=lp` | the grade's checks without the layer tables, plus the power table (`make power-table`) and the clock table (`make clock-table-release`) against release 1.2's partition and release 1.3's top |
 | `make sram-table VARIANT=lp` | the hot power tables with every SRAM at its table energy, which lp's grids read |
 | `make power-estimate-quad`, `make power-estimate-top` | the layout flow's own power estimate of a stage (`POWER_STAGE`, `POWER_PARASITICS`, `POWER_ACTIVITY_quad` or `_top`), for ranking trials |
-| `make lock-lp` | the lock check of both lp configurations (in `make test`) |
+| `make lock-lp` | the lock check of both lp configurations |
 | `make layers-release-eco layers-quad-release` | release 1.3's changed top against its committed layer table, and the partition against release 1.2's |
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -551,7 +667,7 @@ names a particular tool is kept in `tools/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | release 1.3's change as patches of the frozen RTL, model and testbench |
+| `eco/` | the patches of the locked testbench (release 1.3's cases and release 1.6's tests) and of the model, and release 1.3's RTL patch of the frozen RTL, which runs at `363badc` |
 | `tb/` | the self-checking testbench |
 | `tests/` | generated directed cases, the scan flush, the reset check and the memory test benches |
 | `model/` | reference model, rate model and their tests |
