@@ -581,7 +581,10 @@ The map SRAM stays in the north-west corner in R0 with its pin edge facing the
 logic, the link pins lie on the north edge east of its keep-out, and the 280
 patch pins and four scan pins spread over the 646 um south edge, about 2.3 um
 a pin. Placed with its spare cells, the partition's density is 59.8%
-(run Q13).
+(run Q13). The repaired RTL of release 1.6 synthesizes to 147,150 um² of
+cells with scan flops, which at 56% would need 145 rows, so the outline keeps
+its 144 rows, which the top places, and starts at 56.5%; placed, it is 60.2%
+(run Q25).
 
 Across the die the bank rows share three columns, each of one bank width,
 at 467.85, 1,253.18 and 1,978.51 um. The gap after column 0 is 99.84 um, and
