@@ -76,8 +76,13 @@ check, memory test with 12 faults, SRAM pins, scan_en timing, flat timing and
 its crosstalk bound in every mode, both levels' grids and the merged grid,
 antenna rules, minimum area, hand-off with its model check). `signoff/pending`
 holds only lp's two power goals of release 1.5. The release runs
-(`--release`) of Q25 and R27 were not made. The records are
-`runs/repairs.rst` and `runs/runs.rst`.
+(`--release`) of Q25 and R27 were not made. The continuous integration
+(`.ci/run` in a clean clone of commit `ffa26f9` with an empty HOME), whose
+`make test` now runs the repairs' tests and `make bench-unrepaired`, and whose
+layout group runs the SRAM pin check, passed its three groups in 959 s. The
+figures of this section come from commit `5497a67`; the commits after it
+change documents and records only. The records are `runs/repairs.rst` and
+`runs/runs.rst`.
 
 | figure | required | release 1.6 (`compact`) | run |
 |---|---|---|---|
