@@ -195,7 +195,15 @@ stage ended with exit 0, in 36 minutes::
    SIGNOFF PASS cep_top-compact: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Both runs wrote their figures to ``runs/signoff.csv`` (``--record``), whose
-compact rows are now release 1.6's.
+compact rows are now release 1.6's. After the run, the release runs of the
+same checkout (``signoff run signoff/NAME.toml --release``, 7 jobs each, side
+by side) ended in::
+
+   SIGNOFF PASS cep_quad-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cep_top-compact: 31 passed; not applicable: frozen, rebuilt, faults
+
+with ``record`` holding every figure to the committed ones (25 of 25 in the
+partition).
 
 ============================================  ==================================  ==================================
 figure                                        release 1.6 (Q25, R27)              release 1.2 (Q17, R19)

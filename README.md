@@ -75,8 +75,11 @@ of the project's own checks passing on the same outputs (scan flush, reset
 check, memory test with 12 faults, SRAM pins, scan_en timing, flat timing and
 its crosstalk bound in every mode, both levels' grids and the merged grid,
 antenna rules, minimum area, hand-off with its model check). `signoff/pending`
-holds only lp's two power goals of release 1.5. The release runs
-(`--release`) of Q25 and R27 were not made. The continuous integration
+holds only lp's two power goals of release 1.5. After it had ended, the
+release runs of the same checkout (`signoff run signoff/NAME.toml --release`)
+ended in `SIGNOFF PASS cep_quad-compact: 30 passed` and
+`SIGNOFF PASS cep_top-compact: 31 passed`, every recorded figure held. The
+continuous integration
 (`.ci/run` in a clean clone of commit `ffa26f9` with an empty HOME), whose
 `make test` now runs the repairs' tests and `make bench-unrepaired`, and whose
 layout group runs the SRAM pin check, passed its three groups in 959 s. The
@@ -374,14 +377,13 @@ Closed in release 1.6: the five repairs in the RTL and the constraints with
 their tests in `eco/tb_repair.patch`, `make bench-unrepaired`, the SRAM pin
 check (`make sram-pins`) and the scan_en timing check (`make
 scan-en-timing`), each seen to fail before its repair; the map error flag in
-`rtl/`; both levels of `compact` laid out again and signed off (Q25, R27);
+`rtl/`; both levels of `compact` laid out again and signed off (Q25, R27),
+and their release runs;
 the documents' rules on the memory test, the resets, the host stream and the
 readout that the RTL bears out (`doc/interface.rst`).
 
 Open in release 1.6:
 
-- The release runs (`signoff run signoff/NAME.toml --release`) of Q25 and
-  R27 were not made.
 - `base`, `g125` and `lp` do not carry the repairs; they are built at
   `363badc`. lp's two power goals stay in `signoff/pending`.
 - The locked testbench fails `ro_valid` at 1 more than four `clk` cycles into
