@@ -202,8 +202,8 @@ by side) ended in::
    SIGNOFF PASS cep_quad-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS cep_top-compact: 31 passed; not applicable: frozen, rebuilt, faults
 
-with ``record`` holding every figure to the committed ones (25 of 25 in the
-partition).
+with ``record`` holding every figure to the committed ones (25 of 25 at
+each level).
 
 ============================================  ==================================  ==================================
 figure                                        release 1.6 (Q25, R27)              release 1.2 (Q17, R19)
