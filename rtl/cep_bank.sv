@@ -35,6 +35,7 @@ module cep_bank (
 
   logic             a_update;
   logic             a_read;
+  logic             a_unsent;
   logic [8:0]       a_word;
   logic             a_half;
   logic             a_clk;
@@ -44,6 +45,7 @@ module cep_bank (
 
   logic             d_update;
   logic             d_read;
+  logic             d_unsent;
   logic [8:0]       d_word;
   logic             d_half;
   logic [2:0]       d_forward;
@@ -150,14 +152,17 @@ module cep_bank (
     end
   end
 
-  // A: macro access, forward compares for the next stage
+  // A: macro access, forward compares for the next stage. A readout read that
+  // the wrapper holds back while the memory test owns port B returns 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_update <= 1'b0;
       a_read <= 1'b0;
+      a_unsent <= 1'b0;
     end else begin
       a_update <= r_update;
       a_read <= r_read;
+      a_unsent <= r_read & bist_active;
     end
   end
 
@@ -188,9 +193,11 @@ module cep_bank (
     if (!rst_n) begin
       d_update <= 1'b0;
       d_read <= 1'b0;
+      d_unsent <= 1'b0;
     end else begin
       d_update <= a_update;
       d_read <= a_read;
+      d_unsent <= a_unsent;
     end
   end
 
@@ -320,7 +327,7 @@ module cep_bank (
 
   // readout return and drain state
   assign read_valid = d_read;
-  assign read_data = d_data & {32{d_read}};
+  assign read_data = d_data & {32{d_read & ~d_unsent}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

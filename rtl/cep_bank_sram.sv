@@ -14,14 +14,20 @@ module cep_bank_sram (
   input  logic [31:0] bist_data
 );
 
-  // port A reads and port B writes, in use and under test alike. The memory
-  // test takes port B for its whole run and port A from its first read.
+  logic read_access;
+
+  // Port A reads and port B writes, in use and under test alike. The memory
+  // test takes port B for its whole run and port A from its first read. A
+  // read is not sent while the test holds port B, because the macro does not
+  // resolve a read of the word that port B writes at the same edge.
+  assign read_access = read_enable & ~bist_active;
+
   /* verilator lint_off PINCONNECTEMPTY */
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (read_enable),
+    .A_MEN       (read_access),
     .A_WEN       (1'b0),
-    .A_REN       (read_enable),
+    .A_REN       (read_access),
     .A_ADDR      (read_address),
     .A_DIN       (32'h0000_0000),
     .A_DLY       (1'b1),

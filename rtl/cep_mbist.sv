@@ -17,8 +17,8 @@ module cep_mbist (
 
   // march elements 0 to 5: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   // Element 0 only writes, so a two-port macro's read port is taken only from
-  // element 1 on (bist_read_port). Reads issued before the mode rose then
-  // still reach the macro.
+  // element 1 on (bist_read_port). The bank holds back its own reads while
+  // bist_active, so none meets a write of this test.
 
   logic        mode;
   logic        start;
