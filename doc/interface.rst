@@ -323,8 +323,9 @@ holds also when the word on the outputs was the frame's own T0 or T1, so such a
 frame is three words longer. If the word on the outputs was the frame's own T2,
 the frame ends normally. Up to three further words of the frame can follow it
 before the readout side sees the reset, so the frame can also end whole, and
-the rest are discarded. If no word of the frame had been offered, nothing is sent. ``ro_valid`` then
-stays 0 until both domains are out of reset.
+the rest are discarded. If no word of the frame had been offered, nothing is
+sent, or up to three of its first words and then the aborted trailer.
+``ro_valid`` then stays 0 until both domains are out of reset.
 
 Readout reset. ``ro_valid`` falls at once and the frame is cut without a
 trailer. The core side abandons a READOUT in progress, discards what it had not
