@@ -31,6 +31,11 @@ proc step_toward { head driver } {
   list [expr { $x + $dx * $step }] [expr { $y + $dy * $step }]
 }
 
+# A stage under a TopMetal1 strap is moved beside it, further from its head,
+# because the strap's via stacks close Metal4 above the stage's input and its
+# trunk net then came down on Metal3, which failed the trunk check.
+set ::balance_straps [strap_spans $block]
+
 # Put buffers in front of a trunk buffer until what measure (a command that is
 # given the scene) reaches the targets (a dict of scene and time). It stops
 # once within half a stage of the target in any scene, so it errs early.
@@ -57,6 +62,8 @@ proc delay_to { head measure targets } {
     } else {
       lassign [step_toward $head [$feeder getInst]] x y
     }
+    set direction [expr { $x < [inst_um $head x] - 1.0 ? -1 : ($x > [inst_um $head x] + 1.0 ? 1 : 0) }]
+    set x [beside_straps $x $::balance_straps $::env(BALANCE_STRAP_CLEARANCE) $direction]
     set feed [get_nets [[$input getNet] getName]]
     unset_dont_touch [get_cells [$head getName]]
     unset_dont_touch $feed

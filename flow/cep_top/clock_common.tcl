@@ -37,6 +37,40 @@ proc gap_nearer_to { target a b } {
   nearer_to $target [expr { ([lindex $a 0] + [lindex $a 1]) / 2.0 }] [expr { ([lindex $b 0] + [lindex $b 1]) / 2.0 }]
 }
 
+# x spans {left right} of the vertical straps on TRUNK_STRAP_LAYER
+proc strap_spans { block } {
+  set straps {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [[$box getTechLayer] getName] eq $::env(TRUNK_STRAP_LAYER) && [$box getDY] > [$box getDX] } {
+          lappend straps [list [dbu_um [$box xMin]] [dbu_um [$box xMax]]]
+        }
+      }
+    }
+  }
+  return $straps
+}
+
+# x moved the clearance beyond the edge of any strap it stands under, on the
+# side that direction gives (-1 west, 1 east, 0 the nearer edge)
+proc beside_straps { x straps clearance direction } {
+  foreach strap $straps {
+    lassign $strap left right
+    if { $x > $left - $clearance && $x < $right + $clearance } {
+      if { $direction < 0 || ($direction == 0 && $x - $left < $right - $x) } {
+        set x [expr { $left - $clearance }]
+      } else {
+        set x [expr { $right + $clearance }]
+      }
+    }
+  }
+  return $x
+}
+
 # The x in a gap {left right} farthest from every strap {left right}, on a
 # 0.48 um step and 2 um inside the gap's edges.
 proc clear_of { gap straps } {

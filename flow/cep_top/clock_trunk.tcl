@@ -97,19 +97,7 @@ foreach bank [concat $row_a $row_b] {
 # and turns along the pin channel. Its buffer stands above the row, on the x
 # in the gap farthest from the TopMetal1 straps, whose via stacks down to the
 # rails of the gap's rows close Metal4 at every row.
-set straps {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} } {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if { ![$box isVia] && [[$box getTechLayer] getName] eq $::env(TRUNK_STRAP_LAYER) && [$box getDY] > [$box getDX] } {
-        lappend straps [list [dbu_um [$box xMin]] [dbu_um [$box xMax]]]
-      }
-    }
-  }
-}
+set straps [strap_spans $block]
 set gaps {}
 set edge [expr { [$core xMin] / double($dbu) }]
 foreach bank $row_a {

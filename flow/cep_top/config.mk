@@ -79,6 +79,7 @@ export BALANCE_STEP = 0.1
 export BALANCE_MAX_STAGES = 16
 export BALANCE_BUFFER = sg13g2_buf_2
 export BALANCE_SPACING = 40
+export BALANCE_STRAP_CLEARANCE = 4.0
 export PARTITION_CLOCK_SLEW = 0.1
 # Hold is repaired with 0.1 ns in hand. From this repair at global route to
 # sign-off, the top's worst hold slack fell by 0.061 ns in run R10 (0.200 to
