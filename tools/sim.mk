@@ -226,3 +226,51 @@ bench-unrepaired: eco-unrepaired
 	  fi; \
 	done; \
 	echo "bench-unrepaired: exit $$status, logs in $$dir"; exit $$status
+
+# The memory test started in the first cycles of a READOUT, with the collision
+# watch bound into every bank SRAM. On the current RTL the bench must pass with
+# every bank SRAM watched, memory-test writes seen and no collision. On the RTL
+# before the mend (make eco-before-mend) the run must show collisions.
+FRAME_START_DIR ?= $(SIM_DIR)/frame_start
+FRAME_START_SRAMS := 8
+FRAME_START_WATCH := tb/sram_collision.sv
+
+# $(1) log name, $(2) source copy, $(3) its design description
+define frame_start_run
+	mkdir -p $(FRAME_START_DIR); \
+	files=$$($(PYTHON) -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	  $(3) $(2)); \
+	start=$$(date +%s); \
+	$(SIM_RUN) --top cep_tb $(KIT_MODELS) $$files $(2)/tb/cep_tb.sv $(FRAME_START_WATCH) \
+	  +test=mbist_frame_start$(SIM_PERIOD_PLUSARG) > $(FRAME_START_DIR)/$(1).log 2>&1; \
+	sim_status=$$?; \
+	log=$(FRAME_START_DIR)/$(1).log; \
+	grep -E "^(memory test in the first|sram collision watch|BENCH)" $$log || tail -n 8 $$log; \
+	watch=$$(grep -E "^sram collision watch: [0-9]+ SRAMs watched, [0-9]+ memory-test writes, [0-9]+ port-A reads with the test holding port B, [0-9]+ collisions$$" $$log); \
+	srams=$$(echo "$$watch" | sed -nE 's/^sram collision watch: ([0-9]+) SRAMs.*/\1/p'); \
+	writes=$$(echo "$$watch" | sed -nE 's/.* ([0-9]+) memory-test writes.*/\1/p'); \
+	collisions=$$(echo "$$watch" | sed -nE 's/.* ([0-9]+) collisions$$/\1/p'); \
+	collision_lines=$$(grep -c "^ERROR collision " $$log); \
+	other_errors=$$(grep "^ERROR" $$log | grep -vc "^ERROR collision "); \
+	echo "$(1): simulator exit $$sim_status, $${srams:-no} SRAMs watched, $${writes:-no} memory-test writes, $${collisions:-no} collisions, $$collision_lines collision lines, $$other_errors other errors, $$(( $$(date +%s) - start )) s wall"
+endef
+
+.PHONY: bench-frame-start bench-frame-start-before
+bench-frame-start: eco-source
+	@set -u; status=0; \
+	$(call frame_start_run,current,$(ECO_SOURCE),designs/cep_top.json); \
+	test $$sim_status -eq 0 || status=1; \
+	grep -q "^BENCH PASS" $$log || status=1; \
+	test "$${srams:-0}" -eq $(FRAME_START_SRAMS) -a "$${writes:-0}" -gt 0 || status=1; \
+	test -n "$$collisions" && test "$$collisions" -eq 0 -a $$collision_lines -eq 0 -a $$other_errors -eq 0 || status=1; \
+	echo "bench-frame-start: exit $$status, log in $$log"; exit $$status
+
+# Before the mend the bench itself can pass, because the SRAM model returns the
+# old word where a read meets a write. The target passes only when the watch
+# saw every bank SRAM and the run printed collisions.
+bench-frame-start-before: eco-before-mend
+	@set -u; status=0; \
+	$(call frame_start_run,before_mend,$(BEFORE_MEND),$(BEFORE_MEND)/designs/cep_top.json); \
+	test "$${srams:-0}" -eq $(FRAME_START_SRAMS) -a "$${writes:-0}" -gt 0 || status=1; \
+	test "$${collisions:-0}" -gt 0 -a $$collision_lines -gt 0 || status=1; \
+	echo "bench-frame-start-before: exit $$status, log in $$log"; exit $$status
