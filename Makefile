@@ -107,7 +107,7 @@ export FLOW_HOME PDK_ROOT
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
 # test command of the README
-test: model-test model-test-eco bench-quad bench-top bench-unrepaired
+test: model-test model-test-eco bench-quad bench-top bench-unrepaired bench-frame-start bench-frame-start-before
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -187,6 +187,20 @@ $(UNREPAIRED)/patched: $(ECO_PATCHES) $(ECO_INPUTS)
 	$(call eco_copy,$(UNREPAIRED),$(ECO_PATCHES))
 	rm -rf $(UNREPAIRED)/rtl
 	git archive $(UNREPAIRED_COMMIT) rtl designs/cep_top.json | tar -x -C $(UNREPAIRED)
+
+# the RTL before the mend of readout reads against the memory test's writes,
+# with today's testbench and model, where the collision watch must fire (make
+# bench-frame-start-before)
+BEFORE_MEND_COMMIT := b4b9b47
+BEFORE_MEND := build/eco/before_mend
+.PHONY: eco-before-mend
+eco-before-mend: $(BEFORE_MEND)/patched
+
+$(BEFORE_MEND)/patched: $(ECO_PATCHES) $(ECO_INPUTS)
+	$(call eco_copy,$(BEFORE_MEND),$(ECO_PATCHES))
+	rm -rf $@ $(BEFORE_MEND)/rtl
+	git archive $(BEFORE_MEND_COMMIT) rtl designs/cep_top.json | tar -x -C $(BEFORE_MEND)
+	touch $@
 
 # early sign-off: the partition on its placed DEF, the top on its netlist
 QUAD_PLACED_DEF := build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/3_place.odb.def

@@ -73,7 +73,7 @@
       "+test=back_to_back",
       "+test=core_reset",
       "+test=readout_reset",
-      "+test=mbist,mbist_reset_held,mbist_readout_pause,mbist_reset_streams",
+      "+test=mbist,mbist_reset_held,mbist_readout_pause,mbist_reset_streams,mbist_frame_start +frame_start_step=7",
       "+test=host_errors,map_error",
       "+test=subpixel"
     ]

@@ -1,6 +1,6 @@
 --- a/tb/cep_tb.sv
 +++ b/tb/cep_tb.sv
-@@ -215,6 +215,22 @@
+@@ -215,6 +215,28 @@
    longint mbist_off_cycles;
    logic [4+N_BANKS-1:0] fault_bits;
  
@@ -20,10 +20,16 @@
 +  bit stream_guard;
 +  int guard_moves;
 +
++  // memory test in the first cycles of a READOUT
++  localparam int START_DELAY_LAST = 24;
++  bit start_check;
++  int start_index;
++  int start_zero;
++
    // model state
    logic [31:0] map_now [4][512];
    logic [31:0] map_prev [4][512];
-@@ -966,6 +982,58 @@
+@@ -966,6 +988,67 @@
      end
    end
  
@@ -79,10 +85,19 @@
 +    end
 +  end
 +
++  // the frame's first 2N data words, words 0 and 1 of every bank
++  always @(posedge ro_clk) begin
++    if (start_check && checks_on && ro_rst_n && ro_valid === 1'b1 && ro_ready === 1'b1) begin
++      if (start_index < 2 * N_BANKS && ro_data === 32'h0)
++        start_zero++;
++      start_index++;
++    end
++  end
++
    // watchdog
    initial begin
      #(8ms);
-@@ -2562,6 +2630,363 @@
+@@ -2562,6 +2645,550 @@
                        0, 3);
    endtask
  
@@ -443,16 +458,204 @@
 +    check_readout();
 +  endtask
 +
++  // Whether a clk edge at this time may be the first to sample mbist_mode.
++  // The readout side stops at the third ro_clk edge after it, and the bench's
++  // check of ro_valid allows that only before the fifth clk edge.
++  function automatic bit mode_edge_fits(real sample, real margin_ns);
++    real first;
++    first = ro_edge_time[0] + ro_period;
++    while (first <= sample)
++      first += ro_period;
++    return first + 2.0 * ro_period < sample + 4.0 * clk_period - margin_ns;
++  endfunction
++
++  // Counts in the first 2N data words, then a READOUT whose header moves at
++  // clk edge H. mbist_mode is first sampled at edge H + delay, and
++  // mbist_start at the same edge or the next one.
++  task automatic frame_start_case(int delay, bit same_edge);
++    logic [31:0] entries [$];
++    stim_t s;
++    string timing;
++    longint header_edge;
++    longint mode_edge;
++    longint start_edge;
++    longint done_cycles;
++    longint host_before;
++    real mode_time;
++    real phase;
++    int waited;
++    int b;
++
++    // the test leaves no map entry, so quadrant 0 gets four runs of 16,
++    // whose offsets lie 64 apart in x and 16 apart in y
++    if (known_list[0].size() == 0) begin
++      for (int bx = 0; bx < 32; bx += 8) begin
++        entries.delete();
++        for (int by = 0; by < 16; by++)
++          entries.push_back(linear_entry(16 * bx + by));
++        push_map(0, 16 * bx, entries);
++      end
++      host_wait();
++    end
++
++    // bins (x, 0) count 1 to 3, by x and the case
++    for (int x = 0; x < 4 * N_BANKS; x++) begin
++      if (!aimed_event(0, x, 0, s))
++        bench_error($sformatf("quadrant 0 cannot reach bin (%0d, 0)", x));
++      repeat (1 + (x + delay + same_edge) % 3)
++        feed[0].push_back(s);
++    end
++    drain();
++
++    // the model settles an event only DRAIN cycles after the hold of the last CLEAR
++    waited = 0;
++    while (pending.size() > 0) begin
++      @(posedge clk);
++      waited++;
++      if (waited > 2 * DRAIN)
++        bench_error($sformatf("%0d events never settled in the model", pending.size()));
++    end
++    for (int i = 0; i < DATA_WORDS; i++) begin
++      b = (i / (8 * N_BANKS)) * WIDTH + 2 * (i % (8 * N_BANKS));
++      if (lo[b] != hi[b] || lo[b + 1] != hi[b + 1])
++        bench_error($sformatf("model holds word %0d at %0d to %0d and %0d to %0d", i, lo[b], hi[b], lo[b + 1],
++                              hi[b + 1]));
++      pause_count[i] = {16'(lo[b + 1]), 16'(lo[b])};
++      if (i < 2 * N_BANKS && pause_count[i] == 32'h0)
++        bench_error($sformatf("word %0d holds no count before the test", i));
++    end
++
++    ro_policy = 0;
++    pause_index = 0;
++    pause_mark = DATA_WORDS;
++    pause_kept = 0;
++    pause_zero = 0;
++    pause_late = 0;
++    pause_check = 1;
++    start_index = 0;
++    start_zero = 0;
++    start_check = 1;
++
++    // The header is pushed a quarter period after a falling edge, so the
++    // driver offers it at the next one and it moves at the edge after that.
++    waited = 0;
++    do begin
++      @(negedge clk);
++      #(clk_period / 4.0);
++      mode_time = $realtime + (1.25 + delay) * clk_period;
++      waited++;
++    end while (!mode_edge_fits(mode_time, 0.5) && waited < 100);
++    if (waited >= 100)
++      bench_error($sformatf("no clk edge suits a memory test %0d cycles into a READOUT", delay));
++    phase = ro_edge_time[0] + ro_period - mode_time;
++    while (phase <= 0.0)
++      phase += ro_period;
++    host_before = host_accepted;
++    host_push(header(OP_READOUT, 28'h0), 1);
++    header_edge = cycle + 2;
++    mode_edge = header_edge + delay;
++    start_edge = mode_edge + (same_edge ? 0 : 1);
++
++    // mode and start rise a quarter period after the falling edge before
++    // the clk edge that is to sample them
++    while (cycle < start_edge) begin
++      if (cycle + 1 == mode_edge) begin
++        mbist_mode = 1;
++        pause_mark = pause_index;
++      end
++      if (cycle + 1 == start_edge)
++        mbist_start = 1;
++      @(negedge clk);
++      #(clk_period / 4.0);
++      if (cycle == header_edge && (host_accepted != host_before + 1 || frames.size() != 1))
++        fail($sformatf("READOUT header offered to a ready host stream did not move at clk edge %0d", header_edge));
++    end
++    if (frames.size() != 1)
++      bench_error("no frame expected over the memory test");
++    for (int k = 0; k < BINS; k++)
++      frames[0].lo[k] = 0;
++    frames[0].sum_exact = 0;
++
++    waited = 0;
++    while (mbist_done !== 1'b1 && waited < MBIST_CYCLES) begin
++      @(negedge clk);
++      waited++;
++    end
++    done_cycles = cycle - start_edge + 1;
++    if (mbist_done !== 1'b1)
++      fail($sformatf("mbist_done still %b %0d cycles after the start", mbist_done, done_cycles));
++    else if (done_cycles < MARCH_CYCLES)
++      fail($sformatf("mbist_done rose %0d cycles after the start, before March C- could end", done_cycles));
++    for (int i = 0; i < 4; i++) begin
++      @(negedge clk);
++      if (mbist_done !== 1'b1 || mbist_fail !== '0)
++        fail($sformatf("mbist_done %b, mbist_fail %b after a test in the first cycles of a READOUT", mbist_done,
++                       mbist_fail));
++    end
++
++    // start falls, then the mode, and the frame goes on
++    mbist_start = 0;
++    cycles(4);
++    @(negedge clk);
++    mbist_mode = 0;
++
++    // March C- ends with every word at zero
++    forget_maps();
++    for (int k = 0; k < BINS; k++) begin
++      lo[k] = 0;
++      hi[k] = 0;
++    end
++    histogram_exact = 0;
++    wait_frames(20000);
++    pause_check = 0;
++    start_check = 0;
++    if (pause_index != DATA_WORDS + 3)
++      fail($sformatf("frame over a memory test gave %0d words, %0d expected", pause_index, DATA_WORDS + 3));
++    if (pause_late > 4)
++      fail($sformatf("%0d readout words moved with mbist_mode at 1, the one on the outputs and three behind it expected",
++                     pause_late));
++    if (same_edge)
++      timing = "at the same edge";
++    else
++      timing = "one cycle later";
++    $display("memory test %0d cycles into a READOUT, start %s: header at clk edge %0d, first ro_clk edge %0.2f ns after the mode's first clk edge, %0d words moved before the mode and %0d in memory test mode, mbist_done after %0d cycles, first %0d data words %0d with their count and %0d zero",
++             delay, timing, header_edge, phase, pause_mark, pause_late, done_cycles, 2 * N_BANKS,
++             2 * N_BANKS - start_zero, start_zero);
++  endtask
++
++  // +frame_start_step=N runs every Nth delay only
++  task automatic test_mbist_frame_start();
++    int cases;
++    int zeros;
++    int step;
++    if (!$value$plusargs("frame_start_step=%d", step))
++      step = 1;
++    if (step < 1)
++      bench_error($sformatf("+frame_start_step=%0d must be 1 or more", step));
++    bring_up(0);
++    cases = 0;
++    zeros = 0;
++    for (int delay = 0; delay <= START_DELAY_LAST; delay += step)
++      for (int timing = 0; timing < 2; timing++) begin
++        frame_start_case(delay, timing == 0);
++        cases++;
++        zeros += start_zero;
++      end
++    $display("memory test in the first cycles of a READOUT: %0d cases, mode 0 to %0d cycles after the header, start with it and one cycle later, %0d of %0d first data words read as zero",
++             cases, START_DELAY_LAST, zeros, cases * 2 * N_BANKS);
++  endtask
++
    // patches swept across the central pixel, ring samples included
    function automatic logic [249:0] swept_patch(int k);
      /*verilator no_inline_task*/
-@@ -2837,6 +3262,9 @@
+@@ -2837,6 +3464,10 @@
          "host_errors": test_host_errors();
          "map_error": test_map_error();
          "mbist_fault": test_mbist_fault();
 +        "mbist_reset_held": test_mbist_reset_held();
 +        "mbist_readout_pause": test_mbist_readout_pause();
 +        "mbist_reset_streams": test_mbist_reset_streams();
++        "mbist_frame_start": test_mbist_frame_start();
          "subpixel": test_subpixel();
          default: bench_error($sformatf("unknown test %s", names[i]));
        endcase
