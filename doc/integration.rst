@@ -793,8 +793,10 @@ empty. What the block's figures leave out or only estimate is listed here.
        delays only.
    * - ``mbist_mode`` ahead of ``mbist_start``
      - four cycles, one cycle and the same cycle simulated, the last two
-       over a paused frame
-     - Other intervals over a paused frame were not simulated.
+       over a paused frame, at each of a READOUT's first 25 cycles and later
+       in the frame
+     - Other intervals over a paused frame were not simulated. The frame
+       starts were run at 8 banks with ``ro_ready`` at 1, on the RTL.
 
 Speed grade: 125 MHz
 --------------------

@@ -1796,8 +1796,12 @@ SRAMs' own BIST ports, and reports a fail bit for each (Glockner-CEP
 interface, Memory test, which gives its length). One pass is 10 operations on
 each of 512 words, about 45 us. A bank's controller takes the SRAM's write
 port at the start and its read port only from the first read, in March
-element 1, so that bank reads issued before the mode rose still reach the
-macro. Each partition's controller tests its map SRAM and
+element 1. While the test holds the write port, the bank sends no read on the
+read port, because the macro does not resolve a read of a word written at the
+same edge, and a readout read held back returns 0. Readout reads issued before
+the mode rose reach the macro up to four edges later, so a test started with
+the mode or one cycle after it returns 0 for up to two of them.
+Each partition's controller tests its map SRAM and
 answers the top over the link. The top's sequencer in the north band drives
 the bank SRAMs, and the compares sit beside the banks. BIST must pass on all
 SRAMs in simulation of the final netlist.
@@ -1857,6 +1861,16 @@ after each reset is asserted, before any clock edge: the ready outputs,
        reset, and two tests cut by a core reset at cycles 1,880 and 4,400
        whose SRAM contents, read back through the banks and the maps, show
        the march's order and length.
+   * - ``mbist_reset_held``, ``mbist_readout_pause``, ``mbist_reset_streams``
+     - A start held at 1 through a core reset starts nothing, a paused frame
+       keeps its counts or 0 over a test started with the mode or a cycle
+       after it, and the streams stay held through a core reset in memory
+       test mode.
+   * - ``mbist_frame_start``
+     - A test started with the mode or a cycle after it, at each of the first
+       25 cycles of a READOUT. The frame keeps its counts or 0. Run with
+       ``tb/sram_collision.sv`` bound into the bank SRAMs, no port-A read and
+       memory-test write meet on one word at one edge.
    * - ``mbist_fault``
      - Second bench only (``tb/sram_fault.sv`` forces a read data bit of one
        SRAM model or of all twelve): the fail bits of exactly the faulted
