@@ -375,8 +375,8 @@ In memory test mode the event and host streams take nothing, through a core
 reset too. A frame in progress pauses: a word already on the readout outputs
 stays until it moves, and no further word is offered until ``mbist_mode``
 falls. When the test has ended with no fail bit, each data word of the paused
-frame holds its count from before the test or 0. An aborted trailer that a core reset owes is sent in memory test mode
-too. On entry, the event and host streams can still take a word at the first
+frame holds its count from before the test or 0. An aborted trailer that a
+core reset owes is sent in memory test mode too. On entry, the event and host streams can still take a word at the first
 three ``clk`` edges that sample ``mbist_mode`` at 1, and the readout side can
 send up to three words behind the one on its outputs at its first ``ro_clk``
 edges after ``mbist_mode`` rises. After ``mbist_mode`` falls the ready outputs

@@ -1800,9 +1800,8 @@ element 1. While the test holds the write port, the bank sends no read on the
 read port, because the macro does not resolve a read of a word written at the
 same edge, and a readout read held back returns 0. Readout reads issued before
 the mode rose reach the macro up to four edges later, so a test started with
-the mode or one cycle after it returns 0 for up to two of them.
-Each partition's controller tests its map SRAM and
-answers the top over the link. The top's sequencer in the north band drives
+the mode or one cycle after it returns 0 for up to two of them. Each
+partition's controller tests its map SRAM and answers the top over the link. The top's sequencer in the north band drives
 the bank SRAMs, and the compares sit beside the banks. BIST must pass on all
 SRAMs in simulation of the final netlist.
 
