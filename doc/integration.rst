@@ -43,13 +43,13 @@ model check    ``lib/model_check.txt``                           slow and fast
 =============  ================================================  ===============================
 
 Every figure names the run that made it. The block delivered since release
-1.6 is that of runs R27 (the routed ``cep_top`` and its whole sign-off run)
-and Q25 (the routed ``cep_quad`` and its own), one ``make signoff`` of commit
-5497a67, which ended in SIGNOFF PASS at both levels with every check of the
-project passing on the same outputs (``runs/repairs.rst``). The sections Port
-budgets, Memory BIST and Scan give R27's figures where they name it, and every
-other table and figure below is still that of release 1.2's runs, not printed
-again from R27 and Q25. Run R19 is the routed ``cep_top`` and its
+1.7 is that of runs R30 (the routed ``cep_top`` and its whole sign-off run)
+and Q26 (the routed ``cep_quad`` and its own), one ``make signoff`` of commit
+61402d4, which ended in SIGNOFF PASS at both levels with every check of the
+project passing on the same outputs (``runs/frame_start.rst``). The sections
+Port budgets, Memory BIST and Scan give R30's figures where they name it, and
+every other table and figure below is still that of release 1.2's runs, not
+printed again from R30 and Q26. Run R19 is the routed ``cep_top`` and its
 whole sign-off run, and run Q17 the routed ``cep_quad`` and its own. Both
 come from one ``make signoff`` of commit af2d026, the release candidate of
 release 1.2, which also ran flat timing across the hierarchy, the merged
@@ -458,15 +458,16 @@ scan_en     0     0        0      timed
 test_mode   0     1        0      1
 ==========  ====  =======  =====  =====
 
-Generated, ``--section budgets``, from the constraints as sign-off run R27
+Generated, ``--section budgets``, from the constraints as sign-off run R30
 read them at the slow corner.
 
 Capture keeps the functional budgets, although the tester holds the inputs and
-masks the outputs. In run R27 the worst setup slack is +1.147 ns in the
-functional, capture and memory test modes and +1.471 ns in shift, both at the
-slow corner, and the worst hold slack +0.066 ns at the fast corner in every
-mode. The worst setup path runs from ``host_valid`` to the clock gate
-``u_host.u_window_gate``, and in shift from ``rst_n`` to ``u_quad0/rst_n``.
+masks the outputs. In run R30 the worst setup slack is +0.905 ns in the
+functional, capture and memory test modes and +1.315 ns in shift, both at the
+slow corner, and the worst hold slack +0.074 ns at the fast corner in every
+mode. The worst setup path is bank 6's SRAM read into its BIST compare
+register, and in shift the recovery of a ``u_mbist_ctrl`` register from
+``rst_n``.
 
 Scan
 ----
@@ -506,8 +507,9 @@ capture. The two shift clocks need no relation to each other, because every
 path between them is a crossing with its own bound or a path of ``scan_en``
 that is also timed against the other clock.
 
-Sign-off times shift at 40 ns. The top's setup slack is +1.471 ns at the slow
-corner and its hold slack +0.066 ns at the fast corner (run R27). Capture is launch-on-capture at
+Sign-off times shift at 40 ns. The top's setup slack is +1.315 ns at the slow
+corner and its hold slack +0.074 ns at the fast corner (run R30). Capture is
+launch-on-capture at
 the functional clocks with ``scan_en`` at 0, and the launch and capture pulses
 come from the chip's clock controller. In capture the paths between ``clk``
 and ``ro_clk`` are timed only as asynchronous crossings, so a pattern must not
@@ -554,7 +556,7 @@ A test runs in this order:
 A core reset ends a test in progress and clears both outputs. The cycle count
 is the testbench's figure on the RTL and on the final netlists of both
 levels. ``make mbist-gate`` ran the memory test on the final netlists
-of R19 and Q17, those of the top after its late repair, and saw each SRAM's
+of R30 and Q26, those of the top after its late repair, and saw each SRAM's
 fail bit, and only that bit, rise when a fault was forced into that SRAM's
 model (Memory BIST on the final netlists). Sign-off times the memory test
 mode at speed.

@@ -103,6 +103,10 @@ M9     cep_top   sign-off    +0.842     0         +0.037     --        0, 0   2,
 M10    cep_top   sign-off    +1.200     0         +0.074     --        0, 0   2,763.36 x 1,772.82   Memory test and reset repairs
 Q25    cep_quad  sign-off    +1.927     0         +0.089     0         0, 0   646.08 x 559.44       Memory test and reset repairs
 R27    cep_top   sign-off    +1.147     0         +0.066     --        0, 0   2,763.36 x 1,772.82   Memory test and reset repairs
+R28    cep_top   routing     --         --        --         --        --     2,763.36 x 1,772.82   Memory test at a frame's start
+R29    cep_top   sign-off    +0.905     0         +0.074     --        0, 0   2,763.36 x 1,772.82   Memory test at a frame's start
+Q26    cep_quad  sign-off    +1.927     0         +0.089     0         0, 0   646.08 x 559.44       Memory test at a frame's start
+R30    cep_top   sign-off    +0.905     0         +0.074     --        0, 0   2,763.36 x 1,772.82   Memory test at a frame's start
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -231,3 +235,11 @@ checks alone. M9 is the first ``make signoff`` of the repaired design, from
 a clean checkout of 2582d68 outside the project's folder (no lock compared),
 and M10 its top laid out again from placement. Q25 and R27 are release 1.6, one ``make signoff`` from a clean
 checkout of commit 5497a67.
+
+R28 and R29 are the top laid out from the RTL of d646ba8, whose bank SRAM
+wrapper sends no read while the memory test holds port B (record Memory test
+at a frame's start). R28 stopped at the trunk check, and R29, with the
+balance stages kept clear of the TopMetal1 straps, reached sign-off, which
+failed only ``levels`` (the partition's report predated the RTL) and
+``record``. Q26 and R30 are one ``make signoff`` from a clean checkout of
+commit 61402d4.
