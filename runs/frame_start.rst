@@ -101,7 +101,15 @@ Every stage ended with exit 0, in 39 minutes::
    SIGNOFF PASS cep_quad-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS cep_top-compact: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Both runs wrote their figures to ``runs/signoff.csv`` (``--record``).
+Both runs wrote their figures to ``runs/signoff.csv`` (``--record``). After
+the run, the release runs of the same checkout (``signoff run
+signoff/NAME.toml --release``, 7 jobs each, side by side) ended in::
+
+   SIGNOFF PASS cep_quad-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cep_top-compact: 31 passed; not applicable: frozen, rebuilt, faults
+
+with ``record`` holding every figure to the committed ones (25 of 25 at
+each level).
 
 ============================================  ==================================  ==================================
 figure                                        Q26, R30                            Q25, R27
