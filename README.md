@@ -18,9 +18,65 @@ readings of a cut layer's current limit. Since release 1.6 it is built from
 the repaired RTL, which holds release 1.3's map error flag. `base` is release
 1.1's outline, and `g125` (release 1.4, the core clock at 8.00 ns) and `lp`
 (release 1.5, power recovered) are implementations of release 1.3's function.
-Those three do not carry release 1.6's repairs: they are built at commit
+Those three do not carry the repairs of releases 1.6 and 1.7: they are built at commit
 `363badc` (`make signoff VARIANT=base`, `g125` or `lp` there), and this
 commit's Makefile stops on them.
+
+## Release 1.7: memory test at a frame's start
+
+Release 1.7 mends one fault of `compact`: a memory test started with
+`mbist_mode`, or one cycle after it, in the first cycles of a READOUT could
+write a bank SRAM word on port B at the edge at which a readout read issued
+before the mode read it on port A, which the macro does not resolve. The bank
+SRAM wrapper now sends no read while the test holds port B, and a readout
+read held back returns 0 (commit `d646ba8`). The test keeps its 5,128
+cycles. Only the top's RTL changed, so the partition's netlist and figures are
+those of release 1.6 (run Q26 repeats Q25's figures), and the top was laid
+out again.
+
+- `mbist_frame_start` (in `eco/tb_repair.patch`) starts a test at each of the
+  first 25 cycles of a READOUT, with the mode and one cycle after it, and
+  checks every word of the frame. The SRAM model returns the old word where a
+  read meets a write, so the test runs with a collision watch bound into every
+  bank SRAM (`tb/sram_collision.sv`): `make bench-frame-start` passes with no
+  collision, and `make bench-frame-start-before` passes only when the RTL
+  before the mend (`b4b9b47`) shows collisions, of which it showed 24.
+  `make test` runs both. The sign-off
+  bench takes every seventh start (8 cases).
+- The top's clock balance keeps its stages clear of the TopMetal1 straps,
+  whose via stacks had pushed a trunk net onto Metal3 (run R28).
+- The interface now says what a paused frame's words hold over a test and
+  that a core reset before a frame's first word is offered can still send up
+  to three first words and the aborted trailer.
+
+One `make signoff` in a clean checkout of commit `61402d4` with a new empty
+build folder built both levels from the RTL, every stage ending with exit 0
+in 39 minutes, and ended in `SIGNOFF PASS cep_quad-compact: 29 passed` (run
+Q26) and `SIGNOFF PASS cep_top-compact: 30 passed` (run R30), with every one
+of the project's own checks passing on the same outputs. After it had ended,
+the release runs of the same checkout (`signoff run signoff/NAME.toml
+--release`) ended in `SIGNOFF PASS cep_quad-compact: 30 passed` and
+`SIGNOFF PASS cep_top-compact: 31 passed`, every recorded figure held. The continuous integration (`.ci/run` in a clean
+clone of commit `78df80c` with an empty HOME), whose `make test` now runs
+`make bench-frame-start` and `bench-frame-start-before`, passed its three
+groups in 883 s.
+The figures of this section come from commit `61402d4`; the commits after it
+change documents and records only. The record is `runs/frame_start.rst`.
+
+| figure | required | release 1.7 (`compact`) | run |
+|---|---|---|---|
+| setup at the slow corner, 5% OCV | met | partition +1.927 ns, top +0.905 ns; flat +0.904 ns (func, mbist), +0.868 ns (shift, capture) | Q26, R30, `make flat-timing` |
+| hold | met; top at least +0.05 ns at the fast corner | partition +0.089 ns, top +0.074 ns, flat +0.074 ns | Q26, R30 |
+| crosstalk bound (coupling x2 late, x0 early) | at or above 0 | setup +0.713 ns (func, mbist), +0.128 ns (shift, capture), hold +0.023 ns | R30, `make flat-crosstalk` |
+| `scan_en` in shift | timed at every load | 6,219 loads, setup +16.222 ns, hold +0.779 ns at the fast corner | R30, `make scan-en-timing` |
+| SRAM pins at `clk` edges | every SRAM | 172 of 172 pin groups | R30, Q26 (`make sram-pins`) |
+| memory BIST on the final netlists | passes | 5,128 cycles, each of 12 forced faults raises its own fail bit alone | `make mbist-gate` |
+| power at the peak workload | (input to IR and EM) | 107.58 mW at 25 C in sign-off, partition 14.544 mW; 109.82 mW with leakage bounded at 125 C | R30, Q26, `make hot-power` |
+| static IR drop at 1.25 x peak | 2% merged | 0.999% (VSS, `u_quad1`) | `make merged-grid` |
+| current density at 1.25 x peak | under 60% of the DC limit | 21.92% per cut (VSS TopMetal2), 48.60% per square micron of cut (VDD Via4 at `u_quad3`), which binds | `make merged-grid` |
+| hand-off models | within 25 ps of the routed levels | 16 figures, largest difference 0.8 ps | `make handoff-check` |
+
+The die sizes and event rates are those of release 1.6's table.
 
 ## Release 1.6: memory test, reset and scan_en repairs
 
@@ -372,6 +428,28 @@ Release 1.6 changes it: commit `1e043ba` folds release 1.3's patch into
 patches stand in `eco/`.
 
 ## Closed and open
+
+Closed in release 1.7: the mend of bank reads against the memory test's
+writes (`d646ba8`) with its test `mbist_frame_start`, the collision watch and
+`make bench-frame-start` and `bench-frame-start-before`; the balance stages
+clear of the straps; both levels signed off again (Q26, R30) and their
+release runs; the interface's sentences on a paused frame's words and on a
+core reset before a frame's first word.
+
+Open in release 1.7:
+
+- The frame check of `mbist_frame_start` accepts 0 for any word of a paused
+  frame and passes on the faulty RTL; only the collision watch tells the two
+  apart. It ran on the RTL at 8 banks with `ro_ready` at 1 and one `ro_clk`
+  phase a case, and phases at which the locked testbench's rule on
+  `ro_valid` would fail are skipped. The sign-off bench runs 8 of its 50
+  cases, without the watch.
+- The late repair's own view (coupling x2 late) ends at setup -0.255 ns on
+  bank 6's `r_word`, from a queue register under group 3's tree to one under
+  group 1's; sign-off reads +0.905 ns and the crosstalk bound +0.713 ns.
+  The top's setup slack fell from +1.147 ns (R27) to +0.905 ns (R30).
+- The items of release 1.6 below stay open, but for flat setup in shift,
+  which is +0.868 ns in R30 (crosstalk bound +0.128 ns).
 
 Closed in release 1.6: the five repairs in the RTL and the constraints with
 their tests in `eco/tb_repair.patch`, `make bench-unrepaired`, the SRAM pin
