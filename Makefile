@@ -129,7 +129,7 @@ mutants: mutants-quad mutants-top
 # model's patch to a copy in the build folder, which every bench reads. A
 # patch that does not apply exactly stops the build. The RTL holds the map
 # error flag itself, so eco/rtl.patch is no longer applied.
-ECO_PATCHES := eco/model.patch eco/tb.patch eco/tb_repair.patch
+ECO_PATCHES := eco/model.patch eco/tb.patch eco/tb_repair.patch eco/tb_full_queue.patch
 ECO_INPUTS := $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
 
 # The model's case files are generated from the model, so they are copied and
@@ -201,6 +201,18 @@ $(BEFORE_MEND)/patched: $(ECO_PATCHES) $(ECO_INPUTS)
 	rm -rf $@ $(BEFORE_MEND)/rtl
 	git archive $(BEFORE_MEND_COMMIT) rtl designs/cep_top.json | tar -x -C $(BEFORE_MEND)
 	touch $@
+
+# today's RTL with one fault in the source's place stage, which keeps a dropped
+# position in the stage while the source has no credit for the bank of its bin
+# (tests/mutants/place_free.patch), with today's testbench and model, where the
+# test drop_full_queue must fail (make bench-full-queue-mutant)
+FULL_QUEUE_MUTANT := build/eco/full_queue_mutant
+FULL_QUEUE_MUTATION := tests/mutants/place_free.patch
+.PHONY: eco-full-queue-mutant
+eco-full-queue-mutant: $(FULL_QUEUE_MUTANT)/patched
+
+$(FULL_QUEUE_MUTANT)/patched: $(ECO_PATCHES) $(ECO_INPUTS) $(FULL_QUEUE_MUTATION)
+	$(call eco_copy,$(FULL_QUEUE_MUTANT),$(ECO_PATCHES) $(FULL_QUEUE_MUTATION))
 
 # early sign-off: the partition on its placed DEF, the top on its netlist
 QUAD_PLACED_DEF := build/cep_quad/results/ihp-sg13g2/cep_quad/$(VARIANT)/3_place.odb.def

@@ -67,7 +67,7 @@
       "+test=peak_workload",
       "+test=uniform",
       "+test=collisions",
-      "+test=one_bank",
+      "+test=one_bank,drop_full_queue",
       "+test=map_while_running",
       "+test=readout_backpressure",
       "+test=back_to_back",
