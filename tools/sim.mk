@@ -274,3 +274,42 @@ bench-frame-start-before: eco-before-mend
 	test "$${srams:-0}" -eq $(FRAME_START_SRAMS) -a "$${writes:-0}" -gt 0 || status=1; \
 	test "$${collisions:-0}" -gt 0 -a $$collision_lines -gt 0 || status=1; \
 	echo "bench-frame-start-before: exit $$status, log in $$log"; exit $$status
+
+# Positions dropped behind a full queue (test drop_full_queue). On today's RTL
+# the bench must pass; on the RTL with the place-stage fault (make
+# eco-full-queue-mutant) it must fail, with every ERROR line a T1 or T0 + T1
+# line of the frame's trailer.
+FULL_QUEUE_DIR ?= $(SIM_DIR)/full_queue
+
+# $(1) log name, $(2) source copy
+define full_queue_run
+	mkdir -p $(FULL_QUEUE_DIR); \
+	files=$$($(PYTHON) -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	  designs/cep_top.json $(2)); \
+	$(SIM_RUN) --top cep_tb $(KIT_MODELS) $$files $(2)/tb/cep_tb.sv \
+	  +test=drop_full_queue$(SIM_PERIOD_PLUSARG) > $(FULL_QUEUE_DIR)/$(1).log 2>&1; \
+	sim_status=$$?; \
+	log=$(FULL_QUEUE_DIR)/$(1).log; \
+	grep -E "^(positions on a full queue|frame:|ERROR|BENCH)" $$log || tail -n 8 $$log; \
+	trailer_errors=$$(grep -cE "^ERROR .*: (T1 dropped|T0 \+ T1 is)" $$log); \
+	other_errors=$$(grep "^ERROR" $$log | grep -cvE "^ERROR .*: (T1 dropped|T0 \+ T1 is)"); \
+	echo "$(1): simulator exit $$sim_status, $$trailer_errors T1 errors, $$other_errors other errors"
+endef
+
+.PHONY: bench-full-queue bench-full-queue-mutant
+bench-full-queue: eco-source
+	@set -u; status=0; \
+	$(call full_queue_run,current,$(ECO_SOURCE)); \
+	test $$sim_status -eq 0 || status=1; \
+	grep -q "^BENCH PASS" $$log || status=1; \
+	grep -q "^positions on a full queue: " $$log || status=1; \
+	test $$trailer_errors -eq 0 -a $$other_errors -eq 0 || status=1; \
+	echo "bench-full-queue: exit $$status, log in $$log"; exit $$status
+
+bench-full-queue-mutant: eco-full-queue-mutant
+	@set -u; status=0; \
+	$(call full_queue_run,mutant,$(FULL_QUEUE_MUTANT)); \
+	grep -q "^BENCH FAIL" $$log || status=1; \
+	grep -q "^positions on a full queue: " $$log || status=1; \
+	test $$trailer_errors -gt 0 -a $$other_errors -eq 0 || status=1; \
+	echo "bench-full-queue-mutant: exit $$status, log in $$log"; exit $$status
