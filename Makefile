@@ -107,7 +107,7 @@ export FLOW_HOME PDK_ROOT
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
 # test command of the README
-test: model-test model-test-eco bench-quad bench-top bench-unrepaired bench-frame-start bench-frame-start-before
+test: model-test model-test-eco bench-quad bench-top bench-unrepaired bench-frame-start bench-frame-start-before bench-full-queue bench-full-queue-mutant
 
 model-test:
 	$(PYTHON) -m pytest -q model

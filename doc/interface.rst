@@ -221,6 +221,8 @@ Outcomes where requests meet:
   a bin hit k times goes up by k, up to 65,535.
 * A full queue in a bank holds its source, and the source holds its partition's
   position stream, so no position is lost.
+* A dropped position counts once in dropped, also while full queues hold its
+  source.
 
 Counts are not cleared by reset. CLEAR sets every count to zero.
 

@@ -170,7 +170,8 @@ and credit return. A source that sends to one bank every cycle therefore needs
 waits behind another source. With fewer entries a source that stays on one
 bank loses launches (4 in 5 cycles with 4 entries). A full queue holds its
 source, and the source holds its partition's position stream, so no position
-is lost.
+is lost. A dropped position takes no credit and leaves the source's last
+stage in one cycle, whatever its credits.
 
 Bank read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1835,6 +1836,13 @@ after each reset is asserted, before any clock edge: the ready outputs,
      - One quadrant on one bank (one launch a cycle), then all four on one
        bank (no loss under a full queue), then a one-pixel column and a
        one-row spot spread over all banks.
+   * - ``drop_full_queue``
+     - Every quadrant on one bank, each position followed by one 64 rows
+       above or below it, outside the window, so every source's queue in the
+       bank fills and its credits run out between dropped positions. Each
+       dropped position counts once in dropped. ``make
+       bench-full-queue-mutant`` runs it on a source that keeps a dropped
+       position while it has no credit, where it must fail.
    * - ``map_while_running``
      - MAP packets during full event traffic. Writes never wait, events after
        a write read the new entry, and the host stream is not held.

@@ -685,8 +685,10 @@ The test command is
 
 which runs the reference model's tests and the patched model's, `signoff run
 --only lock,design,bench,coverage` at both levels on the patched testbench,
-and `make bench-unrepaired`, on whose RTL before the repairs the three new
-tests must fail. `.ci/run` calls it, then runs the mutants, synthesizes and
+`make bench-unrepaired`, on whose RTL before the repairs the three new
+tests must fail, `make bench-frame-start` and `bench-frame-start-before`, and
+`make bench-full-queue` and `bench-full-queue-mutant`, on whose source fault
+the test `drop_full_queue` must fail. `.ci/run` calls it, then runs the mutants, synthesizes and
 places the partition through placement, checks the placed floorplan and scan
 chains (`scripts/check_floorplan.py`), proves the partition's netlist equal
 to its RTL, runs the SRAM pin check on the synthesized netlists and on a bad
@@ -698,6 +700,7 @@ netlist that it must fail, and runs `signoff run --early` on both levels.
 | `make sram-pins sram-pins-synth sram-pins-bad` | every SRAM input pin traced to flops that change only at `clk` edges, on the final or synthesized netlists of both levels, and on a bad netlist that must fail |
 | `make scan-en-timing` | `scan_en` in shift from its port to every scan-enable pin of the top and the partitions, setup and hold, on sign-off's netlist and parasitics |
 | `make bench-unrepaired` | the three tests of the repairs on the RTL before them (commit `1e043ba`), where each must fail |
+| `make bench-full-queue bench-full-queue-mutant` | the test `drop_full_queue` on today's RTL, where it must pass, and on a source that keeps a dropped position while it has no credit (`tests/mutants/place_free.patch`), where it must fail |
 | `make synth-quad synth-top` | synthesis of each level |
 | `make place-quad abstract-quad place-top` | floorplan to placement, the partition's views, then the top (which needs the partition's sign-off and models) |
 | `make check-quad check-top` | floorplan and scan targets of the placed design, spare cells included |
