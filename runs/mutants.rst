@@ -275,6 +275,58 @@ counter always enabled), 32 and 93 (the updates of ``bist_read`` and
 its reset). The fault bench catches 32 and nothing else of this draw. The
 survivors are listed as found, not analysed.
 
+A fault outside the draw: the source's place stage
+--------------------------------------------------
+
+One line of ``rtl/cep_source.sv``, changed in a copy,
+
+.. code-block:: systemverilog
+
+   assign place_free = ~place_valid | ~place_keep | credit_ok;   // the RTL
+   assign place_free = ~place_valid & ~place_keep | credit_ok;   // the fault
+
+passed every test of the continuous integration at commit ``b547294``. The
+faulty source keeps a position in its last stage while it has no credit for
+the bank of the position's bin, also when the position is dropped (``drop``
+is 1) or the stage is empty and its last position went to that bank. It has
+two effects at the ports of ``cep_top``:
+
+* A dropped position that waits counts in dropped once in every cycle it
+  waits, so the trailer's T1 is too large and T0 + T1 exceeds the positions
+  taken.
+* After a gap in the stream, a position waits for a credit of the bank that
+  the source's previous position took, so ``ev<q>_ready`` can fall where the
+  RTL keeps it at 1. The interface leaves the number of cycles between an
+  event and its position open, and no test looks at this effect.
+
+No test before made a source's credits for a bank run out just before a
+dropped position whose bin lies on that bank. The test ``drop_full_queue``
+(in ``eco/tb_full_queue.patch``) does: all four quadrants send positions on
+bank 6, which takes one a cycle, so each source's queue there fills, and
+after each of them the quadrant sends a position 64 rows above (quadrants 0
+and 1) or below (2 and 3) it, outside the window, whose bin lies on the same
+bank. The frame after them is checked as in every run. The fault is kept as
+``tests/mutants/place_free.patch``, and ``make bench-full-queue`` and ``make
+bench-full-queue-mutant`` run the test on the RTL and on a copy with the
+fault, in the simulator. These are their results in the continuous
+integration (``.ci/run`` in a clean clone of commit ``12bc60e`` with an empty
+HOME, which passed in 1,077 s):
+
+=================================  ====================================================
+RTL                                result
+=================================  ====================================================
+``rtl/`` (bench-full-queue)        4,000 counted and 4,000 dropped positions sent in
+                                   3,965 cycles; frame: counted 4,000 + dropped 4,000;
+                                   ``BENCH PASS``
+fault (bench-full-queue-mutant)    3,966 cycles; ``T1 dropped: expected 4000 to 4000,
+                                   seen 11930`` and ``T0 + T1 is 15930, but 8000 to
+                                   8000 positions were taken``; ``BENCH FAIL``
+=================================  ====================================================
+
+Each target was seen to fail once when given the other's RTL. The sign-off
+bench runs the test with ``one_bank`` in one run, since twelve runs are the
+most it takes.
+
 Checks seen to fail
 -------------------
 
