@@ -46,7 +46,10 @@ Every figure names the run that made it. The block delivered since release
 1.7 is that of runs R30 (the routed ``cep_top`` and its whole sign-off run)
 and Q26 (the routed ``cep_quad`` and its own), one ``make signoff`` of commit
 61402d4, which ended in SIGNOFF PASS at both levels with every check of the
-project passing on the same outputs (``runs/frame_start.rst``). The sections
+project passing on the same outputs (``runs/frame_start.rst``). Release
+1.8 adds a test and changes no design file; its run of record, R31 and Q27
+(one ``make signoff`` of commit 12bc60e), repeated every recorded figure of
+R30 and Q26. The sections
 Port budgets, Memory BIST and Scan give R30's figures where they name it, and
 every other table and figure below is still that of release 1.2's runs, not
 printed again from R30 and Q26. Run R19 is the routed ``cep_top`` and its

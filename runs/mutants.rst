@@ -325,7 +325,9 @@ fault (bench-full-queue-mutant)    3,966 cycles; ``T1 dropped: expected 4000 to 
 
 Each target was seen to fail once when given the other's RTL. The sign-off
 bench runs the test with ``one_bank`` in one run, since twelve runs are the
-most it takes.
+most it takes. In the run of record R31 (commit ``12bc60e``, record Runs) that run
+passed with the other eleven, and the top's release draw caught 28 of 30,
+with survivors 14 and 28.
 
 Checks seen to fail
 -------------------

@@ -107,6 +107,8 @@ R28    cep_top   routing     --         --        --         --        --     2,
 R29    cep_top   sign-off    +0.905     0         +0.074     --        0, 0   2,763.36 x 1,772.82   Memory test at a frame's start
 Q26    cep_quad  sign-off    +1.927     0         +0.089     0         0, 0   646.08 x 559.44       Memory test at a frame's start
 R30    cep_top   sign-off    +0.905     0         +0.074     --        0, 0   2,763.36 x 1,772.82   Memory test at a frame's start
+Q27    cep_quad  sign-off    +1.927     0         +0.089     0         0, 0   646.08 x 559.44       Mutants
+R31    cep_top   sign-off    +0.905     0         +0.074     --        0, 0   2,763.36 x 1,772.82   Mutants
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -243,3 +245,17 @@ balance stages kept clear of the TopMetal1 straps, reached sign-off, which
 failed only ``levels`` (the partition's report predated the RTL) and
 ``record``. Q26 and R30 are one ``make signoff`` from a clean checkout of
 commit 61402d4.
+
+Q27 and R31 are one ``make signoff`` from a clean checkout of commit
+12bc60e, whose RTL, constraints and layout scripts are those of 61402d4 and
+whose testbench adds the test ``drop_full_queue`` (record Mutants, A fault
+outside the draw). Every stage ended with exit 0 in 2,452 s, both levels
+ended in SIGNOFF PASS (29 and 30 passed), and every figure of the record,
+``runs/signoff.csv``, came out as Q26's and R30's, so the file did not
+change. The release runs of the same checkout (7 jobs each, side by side)
+ended in SIGNOFF PASS with 30 and 31 passed and ``record`` 25 of 25 at each
+level. The top's release draw of mutants caught 28 of 30; its survivors are
+14 (``stage2`` of the store reset synchronizer never reset,
+``cep_reset_sync.sv:11``) and 28 (bit 0 of ``map_ready_q`` stuck at 1,
+``cep_host.sv:132``), listed as found, not analysed. The partition's release
+survivors are 6, 92 and 107, as before.

@@ -22,6 +22,53 @@ Those three do not carry the repairs of releases 1.6 and 1.7: they are built at 
 `363badc` (`make signoff VARIANT=base`, `g125` or `lp` there), and this
 commit's Makefile stops on them.
 
+## Release 1.8: dropped positions behind a full queue
+
+Release 1.8 adds one test and changes no RTL, constraint or layout script. A
+one-line fault in the source's place stage,
+`assign place_free = ~place_valid & ~place_keep | credit_ok;` for
+`~place_valid | ~place_keep | credit_ok`, passed every test of the continuous
+integration at commit `b547294`. A source with it keeps a position in its
+last stage while it has no credit for the bank of the position's bin, also
+when the position is dropped, and then counts it in dropped in every cycle it
+waits.
+
+- `drop_full_queue` (in `eco/tb_full_queue.patch`) sends all four quadrants
+  on bank 6, each position followed by one 64 rows above or below it, outside
+  the window, so that every source's credits for the bank run out just
+  before a dropped position whose bin lies on it. On the RTL the frame's
+  trailer reads counted 4,000 and dropped 4,000. With the fault
+  (`tests/mutants/place_free.patch`) dropped reads 11,930 and T0 + T1
+  exceeds the 8,000 positions taken, so the bench fails. `make
+  bench-full-queue` and `bench-full-queue-mutant` run the two, and `make
+  test` runs both. The sign-off bench runs the test with `one_bank`.
+- The fault's other effect, a position after a gap waiting for a credit of
+  the bank that the source's previous position took, shows only in the
+  timing of `ev<q>_ready`, which the interface leaves open; no test looks at
+  it.
+- The interface and the specification now say that a dropped position takes
+  no credit, leaves the source in one cycle and counts once, also while full
+  queues hold its source. The run record is Mutants, section A fault
+  outside the draw.
+
+One `make signoff` in a clean checkout of commit `12bc60e` with a new empty
+build folder ended every stage with exit 0 in 2,452 s, in
+`SIGNOFF PASS cep_quad-compact: 29 passed` (run Q27) and
+`SIGNOFF PASS cep_top-compact: 30 passed` (run R31), with every one of the
+project's own checks passing. Every figure of release 1.7's table came out
+the same (top setup +0.905 ns, hold +0.074 ns, 107.58 mW; partition +1.927 /
++0.089 ns, 14.544 mW; flat +0.904 / +0.868 ns, crosstalk bound +0.713 /
++0.128 ns; merged drop 0.999%; 48.60% per square micron of cut; `scan_en`
+6,219 loads; 172 of 172 SRAM pin groups; hand-off models within 0.8 ps), and
+`runs/signoff.csv` did not change. The release runs of the same checkout
+ended in `SIGNOFF PASS cep_quad-compact: 30 passed` and
+`SIGNOFF PASS cep_top-compact: 31 passed`, with `record` 25 of 25 at each
+level; the top's release draw caught 28 of 30 mutants (survivors 14 and 28,
+not analysed). The continuous integration (`.ci/run` in a clean clone of
+commit `12bc60e` with an empty HOME) passed its three groups in 1,077 s.
+The figures of this section come from commit `12bc60e`; the commits after it
+change documents and records only.
+
 ## Release 1.7: memory test at a frame's start
 
 Release 1.7 mends one fault of `compact`: a memory test started with
@@ -428,6 +475,20 @@ Release 1.6 changes it: commit `1e043ba` folds release 1.3's patch into
 patches stand in `eco/`.
 
 ## Closed and open
+
+Closed in release 1.8: the test `drop_full_queue`, which fails on the
+place-stage fault, with `make bench-full-queue` and
+`bench-full-queue-mutant`; both levels signed off again at commit `12bc60e`
+(Q27, R31) with release 1.7's figures, and their release runs.
+
+Open in release 1.8:
+
+- The place-stage fault's effect on `ev<q>_ready` timing is not tested; the
+  interface does not fix that timing.
+- The top's release draw leaves mutants 14 (`stage2` of the store reset
+  synchronizer never reset) and 28 (bit 0 of `map_ready_q` in the host stuck
+  at 1) alive, above the bar and not analysed.
+- The items of release 1.7 below stay open.
 
 Closed in release 1.7: the mend of bank reads against the memory test's
 writes (`d646ba8`) with its test `mbist_frame_start`, the collision watch and
