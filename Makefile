@@ -107,7 +107,8 @@ export FLOW_HOME PDK_ROOT
 .PHONY: test model-test rate bench-top bench-quad mutants ci
 
 # test command of the README
-test: model-test model-test-eco bench-quad bench-top bench-unrepaired bench-frame-start bench-frame-start-before bench-full-queue bench-full-queue-mutant
+test: model-test model-test-eco bench-quad bench-top bench-unrepaired bench-frame-start bench-frame-start-before bench-full-queue bench-full-queue-mutant \
+  topmetal2-space-test
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -120,6 +121,21 @@ bench-quad: eco-source
 
 bench-top: eco-source
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage -j $(JOBS) --out $(TOP_SIGNOFF_DIR:build/signoff/cep_%=build/signoff/bench_%)
+
+# The kit's wide-line rule TM2.bR (TopMetal2 lines wider than 5.0 um keep
+# 5.0 um from their neighbours over runs of more than 50.0 um), which the
+# top's sign-off runs as its own deck: the deck on a small layout of line
+# pairs that break and keep the rule, and the deck on the top's GDS alone.
+DECK_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+TOPMETAL2_DECK := scripts/topmetal2_wide_space.drc
+TOPMETAL2_GDS ?= build/cep_top/results/ihp-sg13g2/cep_top/$(VARIANT)/6_final.gds
+
+.PHONY: topmetal2-space-test topmetal2-space
+topmetal2-space-test:
+	$(DECK_PYTHON) scripts/topmetal2_space_test.py test $(TOPMETAL2_DECK) build/decks/topmetal2_test
+
+topmetal2-space:
+	$(DECK_PYTHON) scripts/topmetal2_space_test.py run $(TOPMETAL2_DECK) $(TOPMETAL2_GDS) cep_top build/decks/topmetal2_top
 
 mutants: mutants-quad mutants-top
 

@@ -13,6 +13,14 @@ patience = 6
 variant = "compact"
 quad_models = "build/handoff/lib"
 
+# The kit's wide-line rule TM2.bR for TopMetal2. The kit's main deck, run in
+# KLayout 0.30.8 with its TopMetal2 table on the test layout of make
+# topmetal2-space-test, marked one of its five pairs that break the rule, a
+# 10 um line beside a 2 um one, and none of those where both lines are wide,
+# as the grid's straps are. This deck marks all five.
+[decks]
+own = ["scripts/topmetal2_wide_space.drc"]
+
 [files]
 synth = "build/synth/cep_top/cep_top.v"
 def = "build/cep_top/results/ihp-sg13g2/cep_top/$variant/6_final.def"
