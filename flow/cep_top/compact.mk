@@ -31,10 +31,14 @@ export READOUT_PORT_SPAN = 0.25 0.42
 export GRID_METAL5_WIDTH = 2.6
 export GRID_BANK_METAL5_WIDTH = 2.8
 export GRID_TOPMETAL1_WIDTH = 6.0
-# TopMetal2 straps in VSS and VDD pairs 2 um apart, so that a pair runs
-# through the pin channel, whose rows no other VDD strap reaches
-export GRID_TOPMETAL2_OFFSET = 15.0
-export GRID_TOPMETAL2_SPACING = 2.0
+# TopMetal2 straps in VSS and VDD pairs, so that a pair runs through the pin
+# channel, whose rows no other VDD strap reaches. The straps are 10 um wide,
+# so the kit's wide-line rule TM2.bR holds them 5.0 um apart. The first VSS
+# strap is centred 10.5 um above the core's south edge, so the highest VDD
+# strap stays 5.84 um from the ring's inner TopMetal2 segment; the pair in
+# the pin channel lies 5.82 um and 19.02 um inside the macros' halos.
+export GRID_TOPMETAL2_OFFSET = 10.5
+export GRID_TOPMETAL2_SPACING = 5.0
 
 # clock tree
 # The tree builder can hang more than eight leaf buffers on a group tap (nine

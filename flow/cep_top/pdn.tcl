@@ -9,7 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ring, straps across the die to its edges, and the top's own rows
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {10.0 10.0} -spacings {2.0 2.0} \
+# The TopMetal2 ring is 8.5 um wide with 5.0 um between its nets, as the
+# kit's wide-line rule TM2.bR asks of lines wider than 5.0 um, so it keeps
+# the 22 um band of the TopMetal1 ring (10 um lines 2.0 um apart).
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {8.5 10.0} -spacings {5.0 2.0} \
   -core_offsets {4.0 4.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $::env(GRID_METAL5_WIDTH) -pitch 75.6 -offset 17.0

@@ -15,5 +15,5 @@ max = 1.65
 # the ring's ten TopMetal2 taps, the only feed points: three VDD west and two
 # east, two VSS west and three east (copied from the grid script's output,
 # build/cep_top/power_sources.toml, which flow/cep_top/taps.tcl writes)
-sources.VDD = [["TopMetal2", 1.000, 297.240], ["TopMetal2", 1.000, 897.240], ["TopMetal2", 1.000, 1497.240], ["TopMetal2", 2762.360, 537.240], ["TopMetal2", 2762.360, 1137.240]]
-sources.VSS = [["TopMetal2", 1.000, 645.240], ["TopMetal2", 1.000, 1125.240], ["TopMetal2", 2762.360, 285.240], ["TopMetal2", 2762.360, 885.240], ["TopMetal2", 2762.360, 1485.240]]
+sources.VDD = [["TopMetal2", 1.000, 295.740], ["TopMetal2", 1.000, 895.740], ["TopMetal2", 1.000, 1495.740], ["TopMetal2", 2762.360, 535.740], ["TopMetal2", 2762.360, 1135.740]]
+sources.VSS = [["TopMetal2", 1.000, 640.740], ["TopMetal2", 1.000, 1240.740], ["TopMetal2", 2762.360, 280.740], ["TopMetal2", 2762.360, 880.740], ["TopMetal2", 2762.360, 1480.740]]
