@@ -65,7 +65,7 @@ if { $hold >= $::env(ECO_HOLD_TARGET) && $setup >= 0 && $limits == 0 } {
   exit
 }
 
-# pins and places before the repair
+# pins and places before a repair
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -73,16 +73,79 @@ proc net_pins { net } {
   }
   return [lsort $pins]
 }
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [net_pins $net]
+proc snapshot {} {
+  global pins_before place_before
+  array unset pins_before
+  array unset place_before
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+  foreach inst [$block getInsts] {
+    set place_before([$inst getName]) [$inst getLocation]
+  }
 }
-foreach inst [$block getInsts] {
-  set place_before([$inst getName]) [$inst getLocation]
+
+# nets whose pins changed or moved lose their wires, and the router wires
+# them again with the incremental global route's guides
+proc reroute_touched { label } {
+  global pins_before place_before
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![info exists place_before($name)] || $place_before($name) ne [$inst getLocation] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] ne "NULL" } {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { ![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net] } {
+      dict set touched $name 1
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $::report "eco: ${label}[dict size $touched] nets rerouted"
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+  detailed_route {*}$route_args
+  if { [repair_antennas] } {
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+  if { ![design_is_routed] } {
+    error "eco: nets left unrouted"
+  }
+
+  # fill again
+  source_env_var_if_exists PRE_FILLCELL_TCL
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
 }
 
 # repair
 # The layers and capacities of the routing stage; the top's clock nets keep
 # to the trunk's layers.
+snapshot
 source $::env(FLOW_DIR)/global_route.tcl
 if { [info exists ::env(TRUNK_LAYERS)] } {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TRUNK_LAYERS)
@@ -100,60 +163,28 @@ if { $hold < $::env(ECO_HOLD_TARGET) } {
 }
 detailed_placement
 check_placement
-
-# nets whose pins changed or moved lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![info exists place_before($name)] || $place_before($name) ne [$inst getLocation] } {
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] ne "NULL" } {
-        dict set touched [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { ![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net] } {
-    dict set touched $name 1
-  }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts $report "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
-detailed_route {*}$route_args
-if { [repair_antennas] } {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
-if { ![design_is_routed] } {
-  error "eco: nets left unrouted"
-}
-
-# fill again
-source_env_var_if_exists PRE_FILLCELL_TCL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+reroute_touched ""
 
 read_corner_parasitics after
-misses after
+lassign [misses after] hold setup limits
+
+# Further rounds for slew, capacitance and fanout alone, on the routed
+# parasitics: the repair estimates its own new wires before they are routed,
+# and where the router then takes a long way round an SRAM, a pin can end
+# over its slew limit (ECO_LIMIT_ROUNDS rounds in all, 1 by default). Timing
+# is not repaired again in them.
+set rounds [expr { [info exists ::env(ECO_LIMIT_ROUNDS)] ? $::env(ECO_LIMIT_ROUNDS) : 1 }]
+for { set round 2 } { $round <= $rounds && $limits > 0 } { incr round } {
+  snapshot
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  check_placement
+  reroute_touched "limits round $round: "
+  read_corner_parasitics after
+  lassign [misses "after limits round $round"] hold setup limits
+}
 close $report
 # the worst setup paths of the repair's own view, for its log
 report_checks -path_delay max -group_path_count 10 -format end

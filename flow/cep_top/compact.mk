@@ -72,6 +72,15 @@ export SPARE_TIE = sg13g2_tielo L_LO
 export SPARE_TIE_FANOUT = 8
 export SPARE_TIE_MAX_CAP = 0.3
 
+# reset inputs
+# The flat crosstalk bound takes coupling inside the partitions' reset trees
+# too, which their timing models leave out: in trial W1, the first build with
+# the grid of 5.0 um pairs, the bound read rst_n to u_quad3's input registers
+# in shift at -0.266 ns, 0.843 ns under the same path at factor 1, while the
+# layout flow saw the path inside its 8.0 ns. The layout flow therefore times rst_n and ro_rst_n 0.8 ns inside
+# their bound, as the speed grade does (constraints/cep_top.sdc).
+export CEP_RESET_LAYOUT_MARGIN = 0.8
+
 # late repair
 # Long links of the compact top missed the flat crosstalk bound by 0.605 ns
 # in run R17 (bank 7's read data, weak drivers on long wires), so the late
@@ -85,3 +94,9 @@ export ECO_COUPLING = slow 2 1
 # +0.037 ns (a scan path into u_host.map_valid).
 export ECO_HOLD_TARGET = 0.075
 export ECO_HOLD_MARGIN = 0.075
+# The late repair's own wires are routed after it, and in trial W1 (the grid of
+# 5.0 um pairs) the router took a buffer's new net to bank 1's BIST_ADDR[5] pins
+# 1,309 um round the SRAM, where sign-off read a slew of 0.717 ns against
+# 0.595 ns. Up to two more rounds repair slew, capacitance and fanout alone on
+# the routed parasitics.
+export ECO_LIMIT_ROUNDS = 3
