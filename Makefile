@@ -137,6 +137,13 @@ topmetal2-space-test:
 topmetal2-space:
 	$(DECK_PYTHON) scripts/topmetal2_space_test.py run $(TOPMETAL2_DECK) $(TOPMETAL2_GDS) cep_top build/decks/topmetal2_top
 
+# the south-east corner of the top: the TopMetal2 ring's two lines and the
+# first strap pair, with the TopMetal1 ring and the TopVia2 arrays
+.PHONY: picture-topmetal2
+picture-topmetal2:
+	$(DECK_PYTHON) scripts/picture_topmetal2.py $(TOPMETAL2_GDS) cep_top doc/images/cep_top_$(VARIANT)_topmetal2_corner.png \
+	  2680 0 2763.36 75
+
 mutants: mutants-quad mutants-top
 
 # testbench and model of the design
