@@ -109,6 +109,10 @@ Q26    cep_quad  sign-off    +1.927     0         +0.089     0         0, 0   64
 R30    cep_top   sign-off    +0.905     0         +0.074     --        0, 0   2,763.36 x 1,772.82   Memory test at a frame's start
 Q27    cep_quad  sign-off    +1.927     0         +0.089     0         0, 0   646.08 x 559.44       Mutants
 R31    cep_top   sign-off    +0.905     0         +0.074     --        0, 0   2,763.36 x 1,772.82   Mutants
+W1     cep_top   sign-off    +0.731     0         +0.080     --        0, 0   2,763.36 x 1,772.82   TopMetal2 wide-line space
+W2     cep_top   sign-off    +1.034     0         +0.081     --        --     2,763.36 x 1,772.82   TopMetal2 wide-line space
+Q28    cep_quad  sign-off    +1.927     0         +0.089     0         0, 0   646.08 x 559.44       TopMetal2 wide-line space
+R32    cep_top   sign-off    +1.034     0         +0.081     --        0, 0   2,763.36 x 1,772.82   TopMetal2 wide-line space
 =====  ========  ==========  =========  ========  =========  ========  =====  ====================  ==========================
 
 The global routes of Q2, T2 and T3 were side runs from those placements, and
@@ -259,3 +263,13 @@ level. The top's release draw of mutants caught 28 of 30; its survivors are
 ``cep_reset_sync.sv:11``) and 28 (bit 0 of ``map_ready_q`` stuck at 1,
 ``cep_host.sv:132``), listed as found, not analysed. The partition's release
 survivors are 6, 92 and 107, as before.
+
+W1 and W2 are the top with the grid of 5.0 um TopMetal2 pairs, built on
+the partition of commit 35a2c97 (record TopMetal2 wide-line space). W1
+(commit 093cdbd) failed sign-off's ``electrical`` on a slew at bank 1's
+BIST address pins and the flat crosstalk bound on a reset path; W2 (commit
+5ff228b) ran sign-off's ``parasitics``, ``electrical`` and ``slack`` alone
+and flat timing with the bound, all passing. Q28 and R32 are one ``make
+signoff`` from a clean checkout of commit 5ff228b: every stage ended with
+exit 0 in 4,804 s, both levels ended in SIGNOFF PASS (29 and 30 passed), the
+partition's layout and figures are Q27's, and the top's layout is W2's.

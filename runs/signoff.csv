@@ -122,19 +122,19 @@ cep_top-compact,bench_peak_busy_to_ns,161886
 cep_top-compact,bench_peak_events_per_cycle,4
 cep_top-compact,bench_shared_bank_events_per_cycle,1
 cep_top-compact,bench_sustained_events_per_cycle,4
-cep_top-compact,cell_area_um2,618665
+cep_top-compact,cell_area_um2,617237
 cep_top-compact,core_area_um2,4.60277e+06
 cep_top-compact,die_area_um2,4.89894e+06
 cep_top-compact,excepted_endpoints,30295
 cep_top-compact,exceptions,17
-cep_top-compact,hold_slack_ns,0.074449
+cep_top-compact,hold_slack_ns,0.080646
 cep_top-compact,max_delays_ns,8
 cep_top-compact,period_ns,8.7
-cep_top-compact,power_mw,107.58
-cep_top-compact,setup_slack_ns,0.90504
+cep_top-compact,power_mw,107.608
+cep_top-compact,setup_slack_ns,1.03386
 cep_top-compact,synth_cells,16853
 cep_top-compact,timed_endpoints,87093
-cep_top-compact,wire_length_um,2.73117e+06
+cep_top-compact,wire_length_um,2.80362e+06
 cep_top-eco,aspect,1.55874
 cep_top-eco,bench_column_events_per_cycle,2
 cep_top-eco,bench_cycles,24946

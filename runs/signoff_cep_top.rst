@@ -1,6 +1,57 @@
 Sign-off of cep_top
 ===================
 
+Run R32
+-------
+
+The top of release 1.9, with the grid of 5.0 um TopMetal2 pairs: ``make
+signoff`` in a clean checkout of commit 5ff228b, with an empty build folder,
+which built both levels from the RTL, signed off the partition (Q28) and
+built the top on the partition's hand-off models (record TopMetal2 wide-line
+space). The top's check lines, copied from the stage's log with the notes
+left out::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 4 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  structure    6 of 6 items passed, 28 s
+   PASS  equiv        6 of 6 items passed, 223 s
+   PASS  antenna      1 of 1 items passed, 258 s
+   PASS  grid         7 of 7 items passed, 265 s
+   PASS  placement    3 of 3 items passed, 403 s
+   PASS  crossings    15 of 15 items passed, 640 s
+   PASS  routing      6 of 6 items passed, 647 s
+   PASS  macros       11 of 11 items passed, 864 s
+   PASS  parasitics   3 of 3 items passed, 931 s
+   PASS  electrical   37 of 37 items passed, 932 s
+   PASS  corners      18 of 18 items passed, 934 s
+   PASS  slack        90 of 90 items passed, 935 s
+   PASS  lvs          11 of 11 items passed, 1172 s
+   PASS  coverage     3 of 3 items passed, 1287 s
+   PASS  power        4 of 4 items passed, 1725 s
+   PASS  rtl          6 of 6 items passed, 1768 s
+   PASS  bench        16 of 16 items passed, 1846 s
+   PASS  ir           2 of 2 items passed, 1926 s
+   PASS  gatesim      24 of 24 items passed, 1954 s
+   PASS  exceptions   3 of 3 items passed, 2267 s
+   PASS  clocks       32 of 32 items passed, 2268 s
+   PASS  constrained  33 of 33 items passed, 2269 s
+   PASS  sdc          43 of 43 items passed, 2273 s
+   PASS  mutants      2 of 2 items passed, 2450 s
+   PASS  drc          4 of 4 items passed, 2656 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cep_top-compact: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The ``drc`` check's items are ``own/topmetal2_wide_space`` (1 rule ran),
+``gds/wires``, ``gds/cells`` and ``deck`` (862 KLayout rules), all passing.
+Setup at the slow corner is +1.034 ns, hold at the fast corner +0.081 ns,
+power 107.61 mW and the IR check's drop 0.62%.
+
 Run R19
 -------
 
