@@ -43,16 +43,19 @@ model check    ``lib/model_check.txt``                           slow and fast
 =============  ================================================  ===============================
 
 Every figure names the run that made it. The block delivered since release
-1.7 is that of runs R30 (the routed ``cep_top`` and its whole sign-off run)
-and Q26 (the routed ``cep_quad`` and its own), one ``make signoff`` of commit
-61402d4, which ended in SIGNOFF PASS at both levels with every check of the
-project passing on the same outputs (``runs/frame_start.rst``). Release
-1.8 adds a test and changes no design file; its run of record, R31 and Q27
-(one ``make signoff`` of commit 12bc60e), repeated every recorded figure of
-R30 and Q26. The sections
-Port budgets, Memory BIST and Scan give R30's figures where they name it, and
-every other table and figure below is still that of release 1.2's runs, not
-printed again from R30 and Q26. Run R19 is the routed ``cep_top`` and its
+1.9 is that of runs R32 (the routed ``cep_top`` and its whole sign-off run)
+and Q28 (the routed ``cep_quad`` and its own), one ``make signoff`` of commit
+5ff228b, which ended in SIGNOFF PASS at both levels with every check of the
+project passing on the same outputs (``runs/topmetal2_space.rst``). Release
+1.9 changed the top's power grid for the kit's TopMetal2 wide-line rule, and
+the top was laid out again; the partition's layout is that of Q26 and Q27.
+The section Supply gives R32's and Q28's figures, and the sections Port
+budgets and Scan give R32's slacks (their budgets table was printed from R30's
+constraints, which are unchanged). The section Memory BIST gives R32's and
+Q28's run of the memory test on the final netlists, and every other table and
+figure below is still that of release 1.2's runs, not printed again from R30
+or R32.
+Run R19 is the routed ``cep_top`` and its
 whole sign-off run, and run Q17 the routed ``cep_quad`` and its own. Both
 come from one ``make signoff`` of commit af2d026, the release candidate of
 release 1.2, which also ran flat timing across the hierarchy, the merged
@@ -191,13 +194,16 @@ Supply
 The block has one supply, VDD at 1.2 V, with its ground VSS. The SRAMs'
 array supply is joined to VDD inside the block. The core ring lies in the
 core margin with VDD outside and VSS inside it. The VDD ring is on TopMetal1
-3.76 um from the east and west edges and on TopMetal2 4.24 um from the north
-and south edges. TopMetal2 straps 10 um wide cross the die from the west edge
-to the east edge in pairs, a VSS strap and a VDD strap 2 um apart, one pair
-every 120 um (the first VSS strap centred at y = 45.24 um and its VDD strap
-at 57.24 um), 15 straps of each net. Every strap ends flush with both edges.
+3.76 um from the east and west edges (lines of 10 um, 2 um apart) and on
+TopMetal2 4.24 um from the north and south edges (lines of 8.5 um, 5.0 um
+apart). TopMetal2 straps 10 um wide cross the die from the west edge to the
+east edge in pairs, a VSS strap and a VDD strap 5.0 um apart, one pair every
+120 um (the first VSS strap centred at y = 40.74 um and its VDD strap at
+55.74 um), 15 straps of each net. Every strap ends flush with both edges.
 The straps stand in pairs so that a strap of each net crosses the pin
-channel north of the partitions and feeds its rows.
+channel north of the partitions and feeds its rows. The spaces of 5.0 um
+are those of the kit's rule TM2.bR for TopMetal2 lines wider than 5.0 um
+over runs of more than 50 um.
 
 The chip feeds the block at ten of these strap ends, the taps. They are the
 only feed points of the block's IR drop and current density analyses, and
@@ -206,32 +212,32 @@ only feed points of the block's IR drop and current density analyses, and
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
 net  edge  y (um)    width (um)  layer      merged, P&R solver (mA)  merged, OpenROAD (mA)  top alone, OpenROAD (mA)  1.25 x worst (% of limit)
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
-VDD  west  297.24    10.00       TopMetal2  23.81                    23.47                  25.16                     19.7
-VDD  west  897.24    10.00       TopMetal2  13.50                    13.58                  13.06                     10.6
-VDD  west  1,497.24  10.00       TopMetal2  11.76                    11.83                  11.68                     9.2
-VDD  east  537.24    10.00       TopMetal2  23.79                    23.84                  23.04                     18.6
-VDD  east  1,137.24  10.00       TopMetal2  17.51                    17.65                  17.42                     13.8
-VSS  west  645.24    10.00       TopMetal2  21.77                    21.14                  18.98                     17.0
-VSS  west  1,125.24  10.00       TopMetal2  14.85                    13.86                  13.38                     11.6
-VSS  east  285.24    10.00       TopMetal2  27.57                    27.10                  30.29                     23.7
-VSS  east  885.24    10.00       TopMetal2  13.99                    14.96                  14.56                     11.7
-VSS  east  1,485.24  10.00       TopMetal2  12.18                    13.31                  13.16                     10.4
+VDD  west  295.74    10.00       TopMetal2  24.12                    23.77                  25.50                     19.9
+VDD  west  895.74    10.00       TopMetal2  13.67                    13.73                  13.22                     10.7
+VDD  west  1,495.74  10.00       TopMetal2  11.96                    12.03                  11.88                     9.4
+VDD  east  535.74    10.00       TopMetal2  24.22                    24.28                  23.44                     19.0
+VDD  east  1,135.74  10.00       TopMetal2  17.58                    17.74                  17.50                     13.9
+VSS  west  640.74    10.00       TopMetal2  22.81                    22.00                  19.83                     17.8
+VSS  west  1,240.74  10.00       TopMetal2  14.72                    13.82                  13.39                     11.5
+VSS  east  280.74    10.00       TopMetal2  28.01                    27.56                  30.68                     24.0
+VSS  east  880.74    10.00       TopMetal2  14.03                    15.06                  14.69                     11.8
+VSS  east  1,480.74  10.00       TopMetal2  11.97                    13.10                  12.95                     10.2
 ===  ====  ========  ==========  =========  =======================  =====================  ========================  =========================
 
 Generated, ``--section taps``, from the merged grid and the top's own grid
-of ``make merged-grid em-top`` on the outputs of sign-off runs R19 and Q17,
+of ``make merged-grid em-top`` on the outputs of sign-off runs R32 and Q28,
 with each cell's leakage bounded at the rated 125 C junction (run records
-Merged supply grid and Electromigration).
+Merged supply grid, Electromigration and TopMetal2 wide-line space).
 
 The y figure is the centre of the strap. The west edge is at x = 0 and the
 east edge at x = 2,763.36 um. A tap's current is the sum of the currents in
 the solver's resistors that leave its feed square, a square of the strap's
 width at the edge. The currents are static, at the peak workload's power of
-108.45 mW, which draws 90.37 mA from each rail at 1.2 V. That power is the
-internal and switching power of sign-off's power runs (R19 and Q17, typical
+109.85 mW, which draws 91.54 mA from each rail at 1.2 V. That power is the
+internal and switching power of sign-off's power runs (R32 and Q28, typical
 corner of 1.20 V and 25 C, activity of the testbench run ``peak_workload``
 over its busy stretch) with every cell's leakage replaced by its bound at
-125 C and 1.20 V for the typical process (2.22 mW in all, against 0.02 mW at
+125 C and 1.20 V for the typical process (2.26 mW in all, against 0.02 mW at
 25 C). In every solution the five taps of a net add up to that current within
 0.01 mA, and the script stops if they are more than 1% off.
 
@@ -246,14 +252,14 @@ TopMetal2, so 160 mA). It bounds the strap at the tap from above, and the
 chip's own feed to each tap carries the same current.
 
 From the taps, the drop to the worst cell pin at the peak workload's power is
-0.634% of VDD and 0.787% of VSS on the merged grid (both from the P&R solver,
-where OpenROAD gives 0.615% and 0.760%), against the block's share of 1.6% at
+0.641% of VDD and 0.802% of VSS on the merged grid (both from the P&R solver,
+where OpenROAD gives 0.619% and 0.774%), against the block's share of 1.6% at
 the peak workload's power (Glockner-CEP specification, IR drop and
 electromigration). The merged grid's report gives them at 1.25 times the power
-(0.793% and 0.984% at worst). The top's own grid, which feeds each partition
-at its pins, gives 0.465% of VDD and 0.619% of VSS (OpenROAD) and 0.646% and
-0.819% (P&R solver), where sign-off's IR check of the top gave 0.61% at 25 C
-(run R19). The taps were held at exactly 1.2 V and 0 V, so the chip's drop up
+(0.801% and 1.002% at worst). The top's own grid, which feeds each partition
+at its pins, gives 0.473% of VDD and 0.632% of VSS (OpenROAD) and 0.657% and
+0.834% (P&R solver), where sign-off's IR check of the top gave 0.62% at 25 C
+(run R32). The taps were held at exactly 1.2 V and 0 V, so the chip's drop up
 to the taps adds to these figures.
 
 The supply pins of the routed DEF hold every TopMetal2 strap with both of its
@@ -279,11 +285,11 @@ partition   TopVia1 under each TopMetal1 strap, over the   9 x 6
             map SRAM
 ==========  =============================================  ========
 
-On the merged grid at 1.25 times the peak workload's power (runs R19 and Q17)
-the worst via reads 48.05% of the limit per square micron of cut (VDD Via4 at
+On the merged grid at 1.25 times the peak workload's power (runs R32 and Q28)
+the worst via reads 48.23% of the limit per square micron of cut (VDD Via4 at
 the map SRAM's Metal4 pin in ``u_quad3``, OpenROAD), and the worst wire or via
-per cut 21.54% (the VSS TopMetal2 strap at the east tap at y = 285.24 um, P&R
-solver), both under the bar of 60% (run record Merged supply grid).
+per cut 21.88% (the VSS TopMetal2 strap at the east tap at y = 280.74 um, P&R
+solver), both under the bar of 60% (run record TopMetal2 wide-line space).
 
 Clocks
 ------
@@ -462,15 +468,15 @@ test_mode   0     1        0      1
 ==========  ====  =======  =====  =====
 
 Generated, ``--section budgets``, from the constraints as sign-off run R30
-read them at the slow corner.
+read them at the slow corner; the constraints did not change after it.
 
 Capture keeps the functional budgets, although the tester holds the inputs and
-masks the outputs. In run R30 the worst setup slack is +0.905 ns in the
-functional, capture and memory test modes and +1.315 ns in shift, both at the
-slow corner, and the worst hold slack +0.074 ns at the fast corner in every
-mode. The worst setup path is bank 6's SRAM read into its BIST compare
-register, and in shift the recovery of a ``u_mbist_ctrl`` register from
-``rst_n``.
+masks the outputs. In run R32 the worst setup slack is +1.034 ns in the
+functional, capture and memory test modes and +2.189 ns in shift, both at the
+slow corner, and the worst hold slack +0.081 ns at the fast corner in every
+mode. The worst setup path runs from ``host_valid`` into the host decoder's
+``entry_addr`` register, and in shift it is the recovery of a source
+register from ``rst_n``.
 
 Scan
 ----
@@ -510,8 +516,8 @@ capture. The two shift clocks need no relation to each other, because every
 path between them is a crossing with its own bound or a path of ``scan_en``
 that is also timed against the other clock.
 
-Sign-off times shift at 40 ns. The top's setup slack is +1.315 ns at the slow
-corner and its hold slack +0.074 ns at the fast corner (run R30). Capture is
+Sign-off times shift at 40 ns. The top's setup slack is +2.189 ns at the slow
+corner and its hold slack +0.081 ns at the fast corner (run R32). Capture is
 launch-on-capture at
 the functional clocks with ``scan_en`` at 0, and the launch and capture pulses
 come from the chip's clock controller. In capture the paths between ``clk``
@@ -559,7 +565,7 @@ A test runs in this order:
 A core reset ends a test in progress and clears both outputs. The cycle count
 is the testbench's figure on the RTL and on the final netlists of both
 levels. ``make mbist-gate`` ran the memory test on the final netlists
-of R30 and Q26, those of the top after its late repair, and saw each SRAM's
+of R32 and Q28, those of the top after its late repair, and saw each SRAM's
 fail bit, and only that bit, rise when a fault was forced into that SRAM's
 model (Memory BIST on the final netlists). Sign-off times the memory test
 mode at speed.
@@ -698,12 +704,14 @@ metal lies up to half its width nearer the edge.
 The chip must therefore hold each layer's spacing rule to the block's
 boundary everywhere except where its own wire joins a pin or a tap. No chip
 TopMetal2 shape may run along the east or west edge, where it would join the
-ends of VDD and VSS straps.
+ends of VDD and VSS straps. A chip TopMetal2 line that runs beside the
+block's ring along the north or south edge for more than 50 um keeps 5.0 um
+from it (rule TM2.bR), since the ring's lines are 8.5 um wide.
 
 Open items and estimates
 ------------------------
 
-Both levels are signed off (runs Q17 and R19), and ``signoff/pending`` is
+Both levels are signed off (runs Q28 and R32), and ``signoff/pending`` is
 empty. What the block's figures leave out or only estimate is listed here.
 
 .. list-table::
@@ -748,12 +756,12 @@ empty. What the block's figures leave out or only estimate is listed here.
        switching power are those of the typical corner at 25 C, and only the
        leakage is taken at the rated junction, bounded for the typical process.
        A die of the fast process corner would leak 4.34 times that bound
-       (115.86 mW in all on R19 and Q17), which was not solved on the grid. The
-       three solutions differ by up to 15% at one tap (18.98 to 21.77 mA at the
-       VSS tap at 645.24 um on the west edge).
+       (117.38 mW in all on R32 and Q28), which was not solved on the grid. The
+       three solutions differ by up to 15% at one tap (19.83 to 22.81 mA at the
+       VSS tap at 640.74 um on the west edge).
    * - Metal1 rails of the merged grid
-     - worst 14.85% of the LEF limit (OpenROAD), 11.24% (P&R solver), at 1.25
-       times the currents
+     - worst 16.12% of the LEF limit (OpenROAD), 11.59% (P&R solver), at 1.25
+       times the currents (R32 and Q28)
      - The P&R solver has no rail node between two via stacks, so it leaves out
        the cells' own current along the rail, and OpenROAD's figure stands (run
        record Merged supply grid).

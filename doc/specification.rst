@@ -646,8 +646,9 @@ Metal5 stripes over the top's rows     1.8 um      2.6 um
 Metal5 stripes over the banks          1.8 um      2.8 um
 TopMetal1 straps (rows and banks)      4.0 um      6.0 um
 TopMetal2 straps of VSS and VDD        alternate   in pairs,
-                                       every       2 um
+                                       every       5.0 um
                                        60 um       between
+TopMetal2 ring, line and space         10 / 2 um   8.5 / 5.0 um
 rail via stack, Via1 to Via4           1 x 10      1 x 14
 rail via stack, TopVia1                1 x 4       1 x 6
 Via4 at a bank's Metal4 pin            4 x 9       6 x 9
@@ -664,12 +665,30 @@ The wider straps and stripes cost about 3% of Metal5's and 7% of Metal2's and
 Metal4's routing capacity in the partition (run Q13).
 
 The TopMetal2 straps stand in pairs so that a strap of each net runs through
-the pin channel, whose rows another VDD strap would not reach. The Metal5
-stripes of 2.6 um keep 0.27 um from the Metal5 pads of the rail stacks on
-either side. The ring is fed through its ten TopMetal2 taps, VDD at 297.24,
-897.24 and 1,497.24 um on the west edge and 537.24 and 1,137.24 um on the
-east, VSS at 645.24 and 1,125.24 um west and 285.24, 885.24 and 1,485.24 um
-east, which signoff/variant/cep_top.compact.toml gives to IR analysis.
+the pin channel, whose rows another VDD strap would not reach. The kit's
+rule TM2.bR holds TopMetal2 lines 5.0 um apart where one of them is wider
+than 5.0 um and they run side by side for more than 50 um, so the straps of
+a pair (10 um each) stand 5.0 um apart, and the TopMetal2 ring has lines of
+8.5 um 5.0 um apart, which keeps the 22 um band of the TopMetal1 ring. The
+first VSS strap is centred 10.5 um above the core's south edge, so the pair
+in the pin channel lies within the channel's rows and the highest VDD strap
+stays 5.84 um from the ring. The Metal5 stripes of 2.6 um keep 0.27 um from
+the Metal5 pads of the rail stacks on either side. The ring is fed through
+its ten TopMetal2 taps, VDD at 295.74, 895.74 and 1,495.74 um on the west
+edge and 535.74 and 1,135.74 um on the east, VSS at 640.74 and 1,240.74 um
+west and 280.74, 880.74 and 1,480.74 um east, which
+signoff/variant/cep_top.compact.toml gives to IR analysis.
+
+The grid of release 1.9 moved every TopVia2 array, and placement and routing
+of the top came out different. Since then the compact layout flow times
+``rst_n`` and ``ro_rst_n`` 0.8 ns inside their bound
+(``CEP_RESET_LAYOUT_MARGIN``), as the speed grade does, and its late repair
+runs up to two more rounds of slew, capacitance and fanout repair on its
+own routed parasitics (``ECO_LIMIT_ROUNDS``): in the first build with the
+new grid the bound missed a reset path into ``u_quad3`` in shift by
+0.266 ns, and a net that the late repair had added was routed round a bank
+SRAM to a slew over the SRAM's limit (Glockner-CEP run records, TopMetal2
+wide-line space).
 
 Spare cells stand in both levels for a later metal-only change. They serve no
 function of this release. A fix found after tape-out then needs new metal masks
