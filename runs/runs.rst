@@ -272,4 +272,7 @@ BIST address pins and the flat crosstalk bound on a reset path; W2 (commit
 and flat timing with the bound, all passing. Q28 and R32 are one ``make
 signoff`` from a clean checkout of commit 5ff228b: every stage ended with
 exit 0 in 4,804 s, both levels ended in SIGNOFF PASS (29 and 30 passed), the
-partition's layout and figures are Q27's, and the top's layout is W2's.
+partition's layout and figures are Q27's, and the top's layout is W2's. The release runs of the same checkout (7 jobs each, side by side)
+ended in SIGNOFF PASS with 30 and 31 passed and ``record`` 25 of 25 at each
+level; the top's draw caught 28 of 30 mutants (survivors 14 and 28, as in
+R31's release run) and the partition's 29 of 30.

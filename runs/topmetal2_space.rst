@@ -126,7 +126,12 @@ The partition's final DEF is byte for byte that of the build from
 levels ended in ``SIGNOFF PASS cep_quad-compact: 29 passed`` and
 ``SIGNOFF PASS cep_top-compact: 30 passed``. The top's ``drc`` check lists
 ``own/topmetal2_wide_space`` (1 rule ran, no marker) beside the kit's 862
-rules. The late repair's report::
+rules. The release runs of the same checkout (``signoff run
+signoff/NAME.toml --release``, 7 jobs each, side by side) ended in
+``SIGNOFF PASS cep_quad-compact: 30 passed`` and
+``SIGNOFF PASS cep_top-compact: 31 passed``, with ``record`` 25 of 25 at each
+level and the top's draw of mutants at 28 of 30 (survivors 14 and 28, as
+before). The late repair's report::
 
    eco: before hold -0.145 setup -2.436 slew 31 capacitance 104 fanout 0
    eco: 2292 nets rerouted

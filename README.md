@@ -22,6 +22,72 @@ Those three do not carry the repairs of releases 1.6 and 1.7: they are built at 
 `363badc` (`make signoff VARIANT=base`, `g125` or `lp` there), and this
 commit's Makefile stops on them.
 
+## Release 1.9: TopMetal2 wide-line space
+
+The kit's rule TM2.bR holds TopMetal2 lines 5.0 um apart where one of them is
+wider than 5.0 um and they run side by side for more than 50 um. The compact
+top broke it at 18 places, `cep_top-compact:drc:rule/TM2.bR`: its 10 um
+straps stood in VSS and VDD pairs 2 um apart (15 gaps), its TopMetal2 ring
+had lines of 10 um 2 um apart (north and south), and its highest VDD strap
+ended 4.34 um from the ring. Sign-off's DRC passed it. The kit's deck, run
+on a test layout in KLayout 0.30.8, marks a wide line beside a narrow one but
+no pair of wide lines.
+
+- An own deck, `scripts/topmetal2_wide_space.drc`, checks the rule, and the
+  top's sign-off runs it (`decks.own`, item `own/topmetal2_wide_space`).
+  `make topmetal2-space-test`, in `make test`, runs it on nine line pairs,
+  where exactly the five that break the rule must be marked; it failed on
+  three changed copies of the deck. `make topmetal2-space` runs it on the
+  top's GDS: 18 markers on the top built from commit `35a2c97`, 0 now.
+- The straps of a pair now stand 5.0 um apart (VSS centred at
+  y = 40.74 + 120k um, VDD at 55.74 + 120k um), and the TopMetal2 ring has
+  lines of 8.5 um 5.0 um apart in the same 22 um band. The ten taps moved
+  with the straps (`signoff/variant/cep_top.compact.toml`).
+- The new grid moved every TopVia2 array, and the top's placement and
+  routing came out different. The first such build (trial W1) missed a slew
+  limit at bank 1's BIST address pins, where the router had taken a net of
+  the late repair 1,309 um round the SRAM, and the flat crosstalk bound on a
+  reset path into `u_quad3` by 0.266 ns. The late repair now runs up to two
+  more rounds of slew, capacitance and fanout repair on its routed
+  parasitics (`ECO_LIMIT_ROUNDS`), and the compact layout flow times
+  `rst_n` and `ro_rst_n` 0.8 ns inside their bound, as the speed grade does.
+
+One `make signoff` in a clean checkout of commit `5ff228b` with a new empty
+build folder ended every stage with exit 0 in 4,804 s, in
+`SIGNOFF PASS cep_quad-compact: 29 passed` (run Q28, the partition's layout
+and figures unchanged) and `SIGNOFF PASS cep_top-compact: 30 passed` (run
+R32), with every one of the project's own checks passing. The release runs of
+the same checkout (7 jobs each, side by side) ended in
+`SIGNOFF PASS cep_quad-compact: 30 passed` and
+`SIGNOFF PASS cep_top-compact: 31 passed`, with `record` 25 of 25 at each
+level; the top's release draw caught 28 of 30 mutants, with the same
+survivors 14 and 28 as release 1.8. The continuous integration (`.ci/run`
+in a clean clone of commit `5656a2d` with an empty HOME), whose `make test`
+now runs `make topmetal2-space-test`, passed its three groups in 2,050 s; on
+this machine `make test`'s two sign-off benches alone took 20 minutes, and
+release 1.8's run took 1,106 s on an earlier one.
+The figures of this section come from commit `5ff228b`; the commits after it
+add the corner picture's target (`make picture-topmetal2`) and change
+documents and records only. The record is `runs/topmetal2_space.rst`.
+
+<img src="doc/images/cep_top_compact_topmetal2_corner.png" width="420" alt="the top's south-east corner, 83 x 75 um: the TopMetal2 ring's two lines of 8.5 um 5.0 um apart at the bottom, the first VSS and VDD straps of 10 um 5.0 um apart above them, the TopMetal1 ring in green outlines and the TopVia2 arrays in black">
+
+| figure | required | release 1.9 (`compact`) | run |
+|---|---|---|---|
+| TopMetal2 wide-line space (TM2.bR) | no marker | 0 markers (18 on the build from `35a2c97`) | R32 (`drc`, `own/topmetal2_wide_space`), `make topmetal2-space` |
+| setup at the slow corner, 5% OCV | met | partition +1.927 ns, top +1.034 ns; flat +1.192 ns (func, capture, mbist), +2.023 ns (shift) | Q28, R32, `make flat-timing` |
+| hold | met; top at least +0.05 ns at the fast corner | partition +0.089 ns, top +0.081 ns, flat +0.081 ns | Q28, R32 |
+| crosstalk bound (coupling x2 late, x0 early) | at or above 0 | setup +0.740 ns (func, capture, mbist), +1.581 ns (shift), hold +0.035 ns | R32, `make flat-crosstalk` |
+| `scan_en` in shift | timed at every load | 6,219 loads, setup +15.844 ns, hold +0.682 ns at the fast corner | R32, `make scan-en-timing` |
+| SRAM pins at `clk` edges | every SRAM | 172 of 172 pin groups | R32, Q28 (`make sram-pins`) |
+| memory BIST on the final netlists | passes | 5,128 cycles, each of 12 forced faults raises its own fail bit alone | `make mbist-gate` |
+| power at the peak workload | (input to IR and EM) | 107.61 mW at 25 C in sign-off, partition 14.544 mW; 109.85 mW with leakage bounded at 125 C | R32, Q28, `make hot-power` |
+| static IR drop at 1.25 x peak | 2% merged | 1.002% (VSS, `u_quad1`) | `make merged-grid` |
+| current density at 1.25 x peak | under 60% of the DC limit | 21.88% per cut (VSS TopMetal2 at the east tap at y = 280.74 um), 48.23% per square micron of cut (VDD Via4 at `u_quad3`), which binds | `make merged-grid` |
+| hand-off models | within 25 ps of the routed levels | 16 figures, largest difference 2.0 ps | `make handoff-check` |
+
+The die sizes and event rates are those of release 1.6's table.
+
 ## Release 1.8: dropped positions behind a full queue
 
 Release 1.8 adds one test and changes no RTL, constraint or layout script. A
@@ -476,6 +542,37 @@ patches stand in `eco/`.
 
 ## Closed and open
 
+Closed in release 1.9: rule TM2.bR on the compact top (18 markers to 0)
+with the own deck in the top's sign-off and its test in `make test`; the
+late repair's rounds for slew, capacitance and fanout and compact's reset
+margin in the layout flow; both levels signed off again (Q28, R32) and their
+release runs; the integration notes' Supply section (taps, drops, current
+density) and the slacks of Port budgets and Scan from R32 and Q28.
+
+Open in release 1.9:
+
+- `base`, `g125` and `lp`, built at `363badc`, keep the TopMetal2 ring of
+  10 um lines 2 um apart, and `g125` and `lp` also the strap pairs 2 um
+  apart. Read from their scripts, they break TM2.bR as the compact top did
+  (`cep_top-base:drc:rule/TM2.bR`, `cep_top-g125:drc:rule/TM2.bR`,
+  `cep_top-lp:drc:rule/TM2.bR`); they were not built or run through the deck
+  in this release.
+- The kit's deck did not mark two wide TopMetal2 lines too close on the test
+  layout, and sign-off's DRC passed the top that broke TM2.bR; the own deck
+  covers TM2.bR alone, and no other rule of the kit was held to a test
+  layout in this way.
+- The top's global route ends 141 tracks on 136 gcell edges over the router's
+  derated capacity (R32; 25 on 24 in R31), none short of tracks; detailed
+  routing ends with no violation.
+- The continuous integration took 2,050 s at commit `5656a2d`, over the
+  20 minutes it aims at; its sign-off benches ran slower on this machine
+  than on the one of release 1.8 (1,106 s), and it was not shortened.
+- The late repair's own view (coupling x2 late) ends at setup -0.197 ns,
+  where sign-off reads +1.034 ns and the crosstalk bound +0.740 ns.
+- The items of release 1.8 below stay open, but for the late repair's view
+  and the top's setup in release 1.7's list, which R32's figures above
+  replace.
+
 Closed in release 1.8: the test `drop_full_queue`, which fails on the
 place-stage fault, with `make bench-full-queue` and
 `bench-full-queue-mutant`; both levels signed off again at commit `12bc60e`
@@ -749,7 +846,8 @@ which runs the reference model's tests and the patched model's, `signoff run
 `make bench-unrepaired`, on whose RTL before the repairs the three new
 tests must fail, `make bench-frame-start` and `bench-frame-start-before`, and
 `make bench-full-queue` and `bench-full-queue-mutant`, on whose source fault
-the test `drop_full_queue` must fail. `.ci/run` calls it, then runs the mutants, synthesizes and
+the test `drop_full_queue` must fail, and `make topmetal2-space-test`, the
+TopMetal2 wide-line deck on line pairs that break and keep rule TM2.bR. `.ci/run` calls it, then runs the mutants, synthesizes and
 places the partition through placement, checks the placed floorplan and scan
 chains (`scripts/check_floorplan.py`), proves the partition's netlist equal
 to its RTL, runs the SRAM pin check on the synthesized netlists and on a bad
@@ -762,6 +860,7 @@ netlist that it must fail, and runs `signoff run --early` on both levels.
 | `make scan-en-timing` | `scan_en` in shift from its port to every scan-enable pin of the top and the partitions, setup and hold, on sign-off's netlist and parasitics |
 | `make bench-unrepaired` | the three tests of the repairs on the RTL before them (commit `1e043ba`), where each must fail |
 | `make bench-full-queue bench-full-queue-mutant` | the test `drop_full_queue` on today's RTL, where it must pass, and on a source that keeps a dropped position while it has no credit (`tests/mutants/place_free.patch`), where it must fail |
+| `make topmetal2-space-test topmetal2-space` | the TopMetal2 wide-line deck (rule TM2.bR), which the top's sign-off runs, on nine line pairs where exactly the five that break the rule must be marked, and on the top's GDS alone |
 | `make synth-quad synth-top` | synthesis of each level |
 | `make place-quad abstract-quad place-top` | floorplan to placement, the partition's views, then the top (which needs the partition's sign-off and models) |
 | `make check-quad check-top` | floorplan and scan targets of the placed design, spare cells included |
